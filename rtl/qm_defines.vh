@@ -1,0 +1,1 @@
+`define QM_INPUT_QUEUE_DEPTH 4

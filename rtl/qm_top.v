@@ -1,0 +1,156 @@
+// Jesi-QM stream-channel queue manager, top level with four slices.
+
+module qm_top (
+  // CLOCKS AND RESETS
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         pclk,
+  input  wire         preset_n,
+
+  // CORE 0
+  input  wire         core0_req_valid,
+  output wire         core0_req_ready,
+  input  wire [1:0]   core0_req_op,
+  input  wire [10:0]  core0_req_chan,
+  input  wire [63:0]  core0_req_token,
+  output wire         core0_rsp_valid,
+  input  wire         core0_rsp_ready,
+  output wire [63:0]  core0_rsp_token,
+  output wire [1:0]   core0_rsp_status,
+  output wire         core0_wake_valid,
+  input  wire         core0_wake_ready,
+  output wire [10:0]  core0_wake_chan,
+  output wire         core0_wake_side,
+
+  // CORE 1
+  input  wire         core1_req_valid,
+  output wire         core1_req_ready,
+  input  wire [1:0]   core1_req_op,
+  input  wire [10:0]  core1_req_chan,
+  input  wire [63:0]  core1_req_token,
+  output wire         core1_rsp_valid,
+  input  wire         core1_rsp_ready,
+  output wire [63:0]  core1_rsp_token,
+  output wire [1:0]   core1_rsp_status,
+  output wire         core1_wake_valid,
+  input  wire         core1_wake_ready,
+  output wire [10:0]  core1_wake_chan,
+  output wire         core1_wake_side,
+
+  // CORE 2
+  input  wire         core2_req_valid,
+  output wire         core2_req_ready,
+  input  wire [1:0]   core2_req_op,
+  input  wire [10:0]  core2_req_chan,
+  input  wire [63:0]  core2_req_token,
+  output wire         core2_rsp_valid,
+  input  wire         core2_rsp_ready,
+  output wire [63:0]  core2_rsp_token,
+  output wire [1:0]   core2_rsp_status,
+  output wire         core2_wake_valid,
+  input  wire         core2_wake_ready,
+  output wire [10:0]  core2_wake_chan,
+  output wire         core2_wake_side,
+
+  // CORE 3
+  input  wire         core3_req_valid,
+  output wire         core3_req_ready,
+  input  wire [1:0]   core3_req_op,
+  input  wire [10:0]  core3_req_chan,
+  input  wire [63:0]  core3_req_token,
+  output wire         core3_rsp_valid,
+  input  wire         core3_rsp_ready,
+  output wire [63:0]  core3_rsp_token,
+  output wire [1:0]   core3_rsp_status,
+  output wire         core3_wake_valid,
+  input  wire         core3_wake_ready,
+  output wire [10:0]  core3_wake_chan,
+  output wire         core3_wake_side,
+
+  // CORE 4
+  input  wire         core4_req_valid,
+  output wire         core4_req_ready,
+  input  wire [1:0]   core4_req_op,
+  input  wire [10:0]  core4_req_chan,
+  input  wire [63:0]  core4_req_token,
+  output wire         core4_rsp_valid,
+  input  wire         core4_rsp_ready,
+  output wire [63:0]  core4_rsp_token,
+  output wire [1:0]   core4_rsp_status,
+  output wire         core4_wake_valid,
+  input  wire         core4_wake_ready,
+  output wire [10:0]  core4_wake_chan,
+  output wire         core4_wake_side,
+
+  // CORE 5
+  input  wire         core5_req_valid,
+  output wire         core5_req_ready,
+  input  wire [1:0]   core5_req_op,
+  input  wire [10:0]  core5_req_chan,
+  input  wire [63:0]  core5_req_token,
+  output wire         core5_rsp_valid,
+  input  wire         core5_rsp_ready,
+  output wire [63:0]  core5_rsp_token,
+  output wire [1:0]   core5_rsp_status,
+  output wire         core5_wake_valid,
+  input  wire         core5_wake_ready,
+  output wire [10:0]  core5_wake_chan,
+  output wire         core5_wake_side,
+
+  // CORE 6
+  input  wire         core6_req_valid,
+  output wire         core6_req_ready,
+  input  wire [1:0]   core6_req_op,
+  input  wire [10:0]  core6_req_chan,
+  input  wire [63:0]  core6_req_token,
+  output wire         core6_rsp_valid,
+  input  wire         core6_rsp_ready,
+  output wire [63:0]  core6_rsp_token,
+  output wire [1:0]   core6_rsp_status,
+  output wire         core6_wake_valid,
+  input  wire         core6_wake_ready,
+  output wire [10:0]  core6_wake_chan,
+  output wire         core6_wake_side,
+
+  // CORE 7
+  input  wire         core7_req_valid,
+  output wire         core7_req_ready,
+  input  wire [1:0]   core7_req_op,
+  input  wire [10:0]  core7_req_chan,
+  input  wire [63:0]  core7_req_token,
+  output wire         core7_rsp_valid,
+  input  wire         core7_rsp_ready,
+  output wire [63:0]  core7_rsp_token,
+  output wire [1:0]   core7_rsp_status,
+  output wire         core7_wake_valid,
+  input  wire         core7_wake_ready,
+  output wire [10:0]  core7_wake_chan,
+  output wire         core7_wake_side,
+
+  // APB4 SLAVE
+  input  wire         apb_psel,
+  input  wire         apb_penable,
+  input  wire         apb_pwrite,
+  input  wire [15:0]  apb_paddr,
+  input  wire [31:0]  apb_pwdata,
+  input  wire [3:0]   apb_pstrb,
+  input  wire [2:0]   apb_pprot,
+  output wire [31:0]  apb_prdata,
+  output wire         apb_pready,
+  output wire         apb_pslverr,
+
+  // TAP
+  input  wire         tck,
+  input  wire         tms,
+  input  wire         tdi,
+  output wire         tdo,
+  input  wire         trst_n,
+
+  // SCAN
+  input  wire         scan_en,
+  input  wire         test_mode,
+  input  wire [97:0]  scan_in,
+  output wire [97:0]  scan_out
+);
+
+endmodule
