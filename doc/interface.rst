@@ -194,11 +194,12 @@ until the transfer. Ready may change at any edge and does not depend on valid in
 
 Responses return to each core in the order of its requests. A core can hold ``rsp_ready`` low for
 as long as it likes. It then stalls its own responses and, once its 16 outstanding requests are
-used up, its own requests, and nothing else.
+used up, its own requests, and no other core's traffic.
 
 A core must take wakes without waiting for any response or request of its own. A core that holds
-``wake_ready`` low can stall the channel pipelines of every slice once the wake queues fill, so
-cores are expected to take a wake within a few hundred cycles.
+``wake_ready`` low stalls the channel pipelines of every slice once its wake queue and the slices'
+wake queues fill. A core that holds ``rsp_ready`` low also delays a memory BIST, which waits for
+every response to be delivered.
 
 Wakes
 -----
@@ -368,8 +369,10 @@ Resets
      - 2 ``tck`` cycles, with ``tck`` running or stopped
      - The TAP controller (to Test-Logic-Reset), the instruction register (to IDCODE) and RUN.
 
-The resets may be asserted in any order and at any time, and may overlap. Each one is released
-synchronously inside the block, so its release need not meet any timing of its clock.
+The resets may be asserted in any order and at any time, and may overlap. ``rst_n`` and
+``preset_n`` are released synchronously inside the block, so their release need not meet any timing
+of their clocks. ``trst_n`` acts directly on the TAP, as IEEE 1149.1 requires, so ``tms`` must be
+held at 1 while ``trst_n`` rises.
 
 While ``rst_n`` is low, ``req_ready``, ``rsp_valid`` and ``wake_valid`` of every core are low. They
 fall within the same ``clk`` cycle in which ``rst_n`` falls, before the next rising edge, so no
@@ -385,7 +388,7 @@ While ``preset_n`` is low, ``apb_pready`` and ``apb_pslverr`` are low. An access
 is allowed. The first access after ``preset_n`` rises waits until the ``clk`` side has finished the
 abandoned one, and then proceeds normally.
 
-``trst_n`` low resets the TAP. A memory BIST that is running is aborted, since RUN is cleared, and
+``trst_n`` low resets the TAP and drives ``tdo`` to 0. A memory BIST that is running is aborted, since RUN is cleared, and
 ends with the sweep. ``rst_n`` alone does not reset the TAP, and ``trst_n`` alone changes no
 channel, port or APB state outside the abort.
 

@@ -1,0 +1,875 @@
+Jesi-QM implementation plan
+===========================
+
+Jesi-QM is the stream-channel queue manager of one 8-core cluster. It holds the ring buffers,
+pointers and waiter bits of 2,048 channels, executes blocking push and pop for eight cores at up to
+eight operations a cycle, and wakes threads that blocked. The top level ``qm_top`` holds the core
+ports, the request buses and response lanes, the wake queues, the APB slave, the TAP and the test
+control. It places the hardened partition ``qm_slice`` four times (``u_slice0`` to ``u_slice3``),
+and each slice owns 512 channels with their tokens. The block is built in ASAP7 at 1,066.67 MHz.
+
+This plan specifies the implementation. What is seen at the ports and registers is specified in the
+Jesi-QM interface and is not repeated here. Nothing has been run on the design yet. Every figure
+below is either derived here from the kit data and the register widths or is a planned value. The
+kit's SRAM models are abstract and typical only, so figures that rest on them are estimates.
+Measured figures will be kept in the run records.
+
+Block overview
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Contents
+   * - ``qm_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - Four channel-state SRAMs, eight token SRAMs, eight input queues, the allocator, two
+       pipelines with forwarding, the 2-by-8 token crossbar, the wake FIFO, one memory BIST engine
+   * - ``qm_top``
+     - one
+     - Eight core ports with reorder buffers, request buses and response lanes, the wake path and
+       its two SRAMs, the APB4 slave and its crossing, the TAP, the top BIST engine, test control,
+       reset synchronizers
+
+A channel number ``c`` is split as follows:
+
+- slice ``c[1:0]``,
+- local channel ``lc = c[10:2]``, the 9-bit number that a slice sees,
+- state bank ``c[3:2]`` (``lc[1:0]``),
+- row in the state bank ``c[10:4]`` (``lc[8:2]``).
+
+Consecutive channel numbers therefore fall in different slices, and within a slice in different
+state banks.
+
+Channel state word
+~~~~~~~~~~~~~~~~~~
+
+One row of a 128x64 state SRAM holds one channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - enable
+   * - 4:1
+     - log2 size ``L`` (0 to 11)
+   * - 15:5
+     - base ``B`` (token address in the slice, ``B mod 2^L = 0``)
+   * - 18:16
+     - producer core
+   * - 21:19
+     - consumer core
+   * - 33:22
+     - head ``H`` (counts modulo 4,096)
+   * - 45:34
+     - tail ``T`` (counts modulo 4,096)
+   * - 46
+     - producer waiter ``WP``
+   * - 47
+     - consumer waiter ``WC``
+   * - 62:48
+     - zero
+   * - 63
+     - parity, the XOR of bits 62:0 (inverted when INJECT is set)
+
+The pointers count modulo 4,096, twice the largest ring, so that a full ring (``n = 2^L``) and an
+empty one (``n = 0``) differ, with ``n = (T - H) mod 4096``. The all-zero word written by the sweep
+has good parity and a cleared enable.
+
+The token slot of pointer ``P`` (``T`` for a push, ``H`` for a pop, low 11 bits) is
+``B | ((P ^ skew) & (2^L - 1))`` with ``skew = 2 * state bank``. The base is aligned to the size, so
+the OR replaces an adder. The skew only permutes the slots inside a ring. Token bank is
+``slot[2:0]`` and the row in the bank is ``slot[10:3]``, so consecutive entries of one ring fall in
+consecutive banks.
+
+Slice pipeline
+--------------
+
+Each slice has eight request inputs, one per core. A request (op, local channel, token, 4-bit
+reorder slot) is registered at the slice edge and enters a FIFO of ``INPUT_QUEUE_DEPTH`` entries for
+that core (4 planned, 2 to 8 accepted). The allocator can take the input register directly when the
+FIFO is empty. The top sends a request only when it holds a credit for that queue, so a slice input
+has no back-pressure across the long buses. Each issued entry returns its credit as a one-cycle pulse
+on ``credit_return``.
+
+The slice has two pipelines. Pipe 0 takes the west cores (0 to 3) and the configuration operations,
+and pipe 1 takes the east cores (4 to 7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - S0
+     - The allocator picks up to two queue heads (see Allocator).
+   * - S1
+     - The addressed state bank samples the row.
+   * - S2
+     - The read word is registered.
+   * - S3
+     - Select the newest state, check parity, enable and core, test full and empty, advance the
+       pointer, set or clear the waiter bits, decide the wake, form the token slot.
+   * - S4
+     - State write-back of the S3 result, and token SRAM access through the 2-by-8 crossbar, both
+       addressed from the S3 registers.
+   * - S5
+     - Token read data registered.
+   * - S6
+     - Response lane register.
+
+The S3 update is a loop of one cycle by architecture, so the next operation on a channel sees an
+update one cycle later. The loop runs from the S3 registers through the compare with the in-flight
+updates, the select, the rule checks, the increment and the full and empty test back into the S3
+registers. It starts from the S2 register and not from the SRAM output, so the SRAM clock-to-output
+is outside the loop. The channel matches against the in-flight updates are computed a stage early
+and registered, which leaves only the select and the update in the loop. At the slow corner the loop
+has 0.9375 ns less 28 ps of uncertainty, flop clock-to-output and setup, which we plan as 20 to 24
+gate levels.
+
+Forwarding window
+~~~~~~~~~~~~~~~~~
+
+The state SRAM gives no write-through. A read and a write of one row at the same edge return the old
+word, and a write at edge ``e`` is seen by reads at ``e + 1`` and later.
+
+Take an operation X whose S3 register is loaded at edge ``E``. X read the SRAM at edge ``E - 2``. An
+older operation Y on the same channel, whose S3 register was loaded at edge ``F``, writes the SRAM at
+``F + 1``. X sees that write only if ``F + 1 <= E - 3``, that is ``F <= E - 4``. The updates that the
+read can miss are those with ``F = E - 1``, ``E - 2`` and ``E - 3``. While X is computed, these
+operations are in S4, S5 and S6, and their updates are held in the S3 register and in the update
+copies of S4 and S5. S3 therefore compares against exactly these three positions of both pipelines
+and otherwise takes the SRAM word. A fourth position is not needed. With a write-through SRAM
+the oldest one could be dropped.
+
+- The match is on the full local channel.
+- Two operations on one channel cannot issue in the same cycle, because they share a state bank. At
+  most one pipeline matches in each position, so the select is a priority by age (S4, S5, S6, then
+  the SRAM word).
+- An operation that returns ERROR writes nothing back and is not a forwarding source. A CONFIG write
+  is a source like a push.
+- Parity is computed on the SRAM word beside the select. A bad word gives ERROR only when no
+  in-flight update is selected.
+
+Token-bank conflicts
+~~~~~~~~~~~~~~~~~~~~
+
+Each pipeline accesses one token bank in S4. When both S3 results address the same bank, pipe 0
+accesses it in that cycle and pipe 1 in the next. For that next cycle the following hold:
+
+- S0 to S4, so the allocator issues nothing and S3 computes again from the same inputs,
+- the three update copies, so no forwarding source moves relative to the operation that uses it,
+- the S1 row, which the state SRAM reads again so that S2 can load it one cycle later.
+
+Only pipe 1 accesses the token bank in the hold cycle. Token read data, S5, S6 and the lanes keep
+moving. The token that pipe 0 read in the conflict cycle is registered in S5, and each response is
+on its lane for one cycle. The repeated state write-back of
+the held S3 result writes the same word to the same row, and the repeated S1 read can only see more
+write-backs than the first one, which the held copies already cover.
+
+Holding S5, S6 and the lanes as well is wrong. The single-port SRAM output of the older pop changes
+with pipe 1's access, so its token is lost, and a held lane register shows one response for two
+cycles, which the top takes as two. Holding less than S0 to S4 and the copies is wrong too, because an
+update can then leave the window while the operation that needs it repeats S3.
+
+A conflict costs one cycle, since only two accesses compete. A pop cannot read a slot before an older
+push to it has written, because the push reaches S4 at least one cycle earlier and the hold keeps
+their order.
+
+Allocator
+~~~~~~~~~
+
+- A pending configuration operation takes pipe 0. The west heads wait for that cycle.
+- Otherwise pipe 0 takes one west head and pipe 1 one east head, round robin over the four cores of
+  each side.
+- The two operations must be in different state banks. The side that chooses first alternates each
+  cycle, and the other side chooses among its heads in the other three banks.
+- Nothing issues during a conflict hold, the sweep or a memory BIST, or while the wake FIFO has fewer
+  free entries than the operations that could still write a wake. These are the operations in S0 to
+  S3 and the two about to issue, at most ten.
+
+One issue per side matches the single response lane per side, so a lane receives at most one
+response a cycle and needs no back-pressure.
+
+Wakes and configuration operations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+S3 decides a wake when a push clears ``WC`` or a pop clears ``WP``. The wake (target core, local
+channel, side) is written into the slice wake FIFO when the S3 result moves on, so a hold does not
+write it twice. The FIFO has 16 entries and takes up to two writes a cycle. One wake a cycle leaves
+from a register on ``wake_valid`` and ``wake_ready``. Ten entries cover the operations still in
+flight when the allocator stops, and the other six absorb bursts.
+
+A configuration operation from the top enters pipe 0 and passes S3 with forwarding like a core
+operation. A CONFIG write stores the fields with ``H = T = 0`` and both waiter bits clear, with the
+parity inverted when INJECT is set. It sends no wake and no lane response. ``cfg_done`` pulses once
+with ``cfg_rdata`` in the layout of the APB register read. The top never sends a STATE write or an
+illegal configuration. ``cfg_valid`` is a level, and the slice takes no new request until it has
+seen it low.
+
+After ``rst_n`` and after each memory BIST, completed or aborted, the slice writes the all-zero word
+to all rows of its four state banks at once, which takes 128 cycles. Its ``ready`` is low from reset
+until that sweep ends, and from the rise of ``bist_run`` until the sweep after the march ends. A rise
+of ``bist_run`` starts the slice BIST engine, and a fall while the engine is busy aborts it. The slice
+is ``idle`` when its input registers and queues are empty, no operation is in S0 to S6, the wake FIFO
+is empty and no configuration operation is pending.
+
+Top level
+---------
+
+Core port
+~~~~~~~~~
+
+Each of the eight core ports is one module.
+
+- A two-entry request buffer sits at the pins. The head entry's flops drive the request bus, and the
+  head is sent to slice ``chan[1:0]`` only with a credit for that queue.
+- ``req_ready`` is a flop. Its next value is high when, after this edge, the buffer has a free entry,
+  fewer than 16 reorder slots are in use and the ports are open. A request that waits for a credit
+  is therefore never overwritten.
+- ``req_ready``, ``rsp_valid`` and ``wake_valid`` are ANDed with the synchronized reset after their
+  flops, so they fall in the cycle in which ``rst_n`` falls and no transfer is taken in reset.
+- The reorder buffer has 16 slots of 66 bits (token and status). Slots are allocated in order when a
+  request is accepted, and released in order when the response transfers at the port. A request
+  carries its slot number to the slice. Each slot records its slice and is filled when that slice's
+  lane for this side carries valid with this core and slot.
+- There is one credit counter per slice, starting at ``INPUT_QUEUE_DEPTH``.
+- The response flops are loaded straight from the lane when the response is for the head slot and the
+  output register is free or being taken, and otherwise from the head slot.
+- The wake flops are fed from the core's wake queue. Wakes are released as they arrive and are not
+  ordered against responses.
+
+Each side's four cores drive request buses that run the length of the block past all slices, and the
+slices' response lanes for that side run back beside them. A lane carries valid, core within the
+side, slot, status and token, and is valid for one cycle per response. The top does not push back on
+a lane, because the response goes into a slot that was reserved at acceptance.
+
+Wake path
+~~~~~~~~~
+
+The wake output of each slice goes to the north strip. At most one wake a cycle enters each core's
+queue, chosen round robin over the four slices, and ``wake_ready`` to a slice is high when its head
+wake is taken. A queue entry is 16 bits, ``{4'b0, side, chan[10:0]}``, with the slice number restored into
+the channel.
+
+SRAM 0 stores the wakes of cores 0 to 3 and SRAM 1 those of cores 4 to 7. Each row holds four
+consecutive entries of one core, and each core owns 16 rows, which gives the 64 entries per core. A
+core at full rate writes one row every four cycles, so four cores fit the single write port, and the
+reads divide the same way. A four-entry write buffer and a four-entry read buffer per core sit beside
+the SRAM, with a bypass from one to the other while the core's part of the SRAM is empty. Each core's
+queue is first in, first out.
+
+A core that stops taking wakes fills its queue, then the slice wake FIFOs, and then the allocators
+stop. This cannot deadlock because the core takes wakes without waiting for any response.
+
+APB crossing
+~~~~~~~~~~~~
+
+The APB4 slave runs on ``pclk``. It decodes the address and answers ID, STATUS and any access
+with an error in the first access cycle. A channel access crosses to ``clk`` by a four-phase request
+and acknowledge, each through ``qm_sync``, with address and data held stable while either is high.
+The ``clk`` side routes it to slice ``chan[1:0]`` as a configuration operation, waits for
+``cfg_done`` and raises the acknowledge with the read data. The request takes two ``clk`` edges to
+synchronize, about ten ``clk`` cycles in the slice and back, and two ``pclk`` edges for the
+acknowledge, so ``apb_pready`` rises 3 to 5 ``pclk`` cycles into the access. Channel accesses wait
+while the ports are closed. The STATUS bits come from ``clk`` through ``qm_sync``.
+
+Test control and memory BIST
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ports open only after the post-reset sweep of all four slices has ended, and outside a memory
+BIST. The TAP's RUN bit reaches ``clk`` through ``qm_sync``. A start is taken only when the control is
+armed, which ``rst_n`` clears and which is set once the synchronized RUN has been seen low, so a RUN
+left at 1 across a reset starts nothing. A start then runs as follows:
+
+#. All ``req_ready`` outputs drop and APB channel accesses wait.
+#. The control waits until no core port has a request buffered or a slot in use, all slices are idle
+   and the wake queues are empty.
+#. ``bist_run`` rises to all slices and the top engine starts. Each engine runs March C- (10
+   operations per word) over seven data backgrounds through both ports of each 1R1W macro. The
+   256-word token SRAMs set the length at 10 x 256 x 7 = 17,920 cycles, about 16.8 us.
+#. When all engines have stopped, ``bist_run`` falls and each slice sweeps its state banks.
+#. The ports open when all slices show ``ready``.
+
+If the synchronized RUN falls while the engines are busy, they are aborted, and steps 4 and 5 follow.
+STATUS and the TAP show busy, done (all engines completed) and fail (any engine failed). The drain
+keeps in-flight operations from reading march data, and the sweep removes data backgrounds that
+would pass the parity check and make a channel look enabled.
+
+The seven backgrounds are solid 0, then 0x5555..., 0x3333..., 0x0F0F..., 0x00FF..., 0x0000FFFF...
+and 0x00000000FFFFFFFF, which is log2(64) + 1 for a 64-bit word. The march detects stuck cells,
+failed transitions, cells coupled within and across words, and address faults that select no cell,
+the wrong cell or several, in the fault models of "Samočinný test ALU za provozu" (master's thesis,
+Brno University of Technology, 2010), section 2.3.3.
+
+TAP
+~~~
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. IDCODE (4'b0001, value 0x0514_D001)
+is selected in Test-Logic-Reset, MBIST is 4'b1000 and any other code selects BYPASS. The MBIST data
+register captures ``{fail, done, busy, run}`` and takes RUN from bit 0 at Update-DR. The controller
+state, the instruction register and RUN use the kit's asynchronous-reset flop
+(``DFFASRHQNx1_ASAP7_75t_R``), cleared by ``trst_n``, because the standard requires the reset to
+work with ``tck`` stopped. ``tdo`` changes on the falling edge of ``tck``.
+
+Reset synchronizers
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Synchronizer
+     - Drives
+   * - ``rst_n``
+     - ``qm_reset_sync`` on ``clk``
+     - the ``clk`` logic of the top, the four slices (synchronous reset) and the gating of
+       ``req_ready``, ``rsp_valid`` and ``wake_valid``
+   * - ``preset_n``
+     - ``qm_reset_sync`` on ``pclk``
+     - the APB slave, the ``pclk`` side of the crossing and the gating of ``apb_pready`` and
+       ``apb_pslverr``
+   * - ``trst_n``
+     - none
+     - the TAP, asynchronously
+
+Each synchronizer asserts at once and releases after two edges of its clock. With ``test_mode`` high
+it passes its reset input straight through, so that scan test controls the resets. After ``rst_n``
+rises, the two synchronizer edges and the 128-cycle sweep keep the ``req_ready`` outputs low for
+about 132 cycles.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Kit cell
+     - Size (um)
+     - Ports
+     - Count
+     - Power, accessed every cycle
+   * - channel state
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 1R1W
+     - 4 per slice, 16
+     - 2.0 mW
+   * - tokens
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - single port
+     - 8 per slice, 32
+     - 1.5 mW
+   * - wake queues
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 1R1W
+     - 2 at the top
+     - 1.2 mW
+
+In the kit's Liberty all three have a clock-to-output of 0.218 ns and a setup and hold of 0.05 ns at
+a single typical corner. Sign-off derates typical-only instances by 10%, so we plan with 0.24 ns. The
+signal pins are on M4 along the macro's west edge in R0, and the macros block M1 to M4. The macros of
+one slice cover 8 x 702.2 + 4 x 280.9 = 6,741 um².
+
+Each macro sits behind a ``qm_sram_*`` wrapper that holds the BIST multiplexer. The simulation
+models of the three macros are written here, because the kit's model ORs a written word into the
+old one instead of replacing it. Clock gates (``qm_clock_gate``, mapped to ``ICGx1_ASAP7_75t_R``) and
+synchronizers (``qm_sync``, ``qm_reset_sync``) have wrappers too.
+
+Clocks and modes
+----------------
+
+``clk`` is one eighth of the 8,533.33 MT/s LPDDR5X rate, 1,066.67 MHz, so we constrain 0.9375 ns and
+not the rounded 0.938 ns. ``pclk`` and ``tck`` are asynchronous to ``clk`` and to each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``pclk``
+     - ``tck``
+     - ``scan_en``, ``test_mode``
+     - Use
+   * - ``func``
+     - 0.9375 ns
+     - 10 ns
+     - 40 ns
+     - 0, 0
+     - normal operation
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 10 ns
+     - 1, 1
+     - scan shift
+   * - ``bist``
+     - 0.9375 ns
+     - 10 ns
+     - 40 ns
+     - 0, 0
+     - memory BIST at ``clk``
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps in all modes. Setup is checked at SS (0.63 V,
+100 C) and hold at SS and FF (0.77 V, 0 C), both with 5% on-chip variation.
+
+Single-bit crossings go through ``qm_sync``. Multi-bit data crosses only under the APB handshake,
+which holds it stable. The crossings are the APB request and acknowledge and the STATUS
+bits between ``clk`` and ``pclk``, and RUN and the BIST status between ``tck`` and ``clk``.
+
+A register group of 16 bits or more with an enable has a ``qm_clock_gate``, whose test enable is
+``scan_en``.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters on the west edge at y = 319 um, the middle of the channel between slices 1 and 2 and
+of the slice stack. The trunk runs east along that channel and branches north and south. The
+farthest sinks are then about 381 um north and 319 um south of the entry, where an entry on the north
+edge would have to reach 700 um, so the insertion delay is about halved. Each slice's clock pin sits
+at the middle of its north edge and is fed from the channel north of it. ``pclk`` and ``tck`` enter
+on the north edge and clock only the north strip.
+
+Scan
+----
+
+All flip-flops are scan flip-flops with a synchronous reset or none, because ASAP7 has no scan
+flip-flop with an asynchronous reset. The flow stitches the chains. In the RTL the top's
+``scan_out`` bits are 0 and the slice bits connect to the slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Clock
+     - Level
+     - Flops, derived
+   * - 31:0
+     - ``clk``
+     - top
+     - about 12,000, about 375 a chain
+   * - 32
+     - ``pclk``
+     - top
+     - about 120
+   * - 33
+     - ``tck``
+     - top
+     - about 40
+   * - 34 + 16s to 49 + 16s
+     - ``clk``
+     - slice ``s``
+     - about 5,300 at depth 4 (330 a chain), 7,830 at depth 8 (490 a chain)
+
+A chain holds at most 512 flops and does not mix clocks. At the deepest accepted input queues the
+slice chains still fit. A full load takes 512 x 10 ns = 5.1 us in ``shift``.
+
+The following flops have an asynchronous reset and stay off the chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops
+     - Count
+     - Reason
+   * - ``qm_reset_sync`` for ``rst_n`` and ``preset_n``
+     - 4
+     - must assert without a running clock
+   * - TAP controller state
+     - 4
+     - IEEE 1149.1 reset by ``trst_n`` with ``tck`` stopped
+   * - instruction register, shift and update stages
+     - 8
+     - as above
+   * - RUN
+     - 1
+     - as above, so that no start survives a TAP reset
+
+Partitions and floorplan
+------------------------
+
+The die is 140 um by 700 um with the long axis north-south. The long edges face the core columns.
+The outline is set at RTL freeze from the synthesized area and never grows.
+
+We count utilization as the placed instance area, macros included, over the slice area. A slice
+120 um wide at 52% then needs a height of ``(6,741 + A) / (0.52 x 120)`` um, with ``A`` the
+standard-cell area. At 21,000 cells and 0.13 to 0.145 um² a cell (a quarter of them scan flops of
+0.36 um²), ``A`` is 2,730 to 3,050 um² and the height 152 to 157 um. The first cut uses 152 um. The
+stack of four slices, four 10 um channels and a 52 um north strip then fills the 700 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Contents
+   * - west strip
+     - 0 to 10
+     - 0 to 700
+     - core ports 0 to 3 with reorder buffers and wake outputs
+   * - east strip
+     - 130 to 140
+     - 0 to 700
+     - core ports 4 to 7
+   * - slice 0
+     - 10 to 130
+     - 0 to 152
+     - ``u_slice0``, R0
+   * - slice 1
+     - 10 to 130
+     - 162 to 314
+     - ``u_slice1``, R0
+   * - slice 2
+     - 10 to 130
+     - 324 to 476
+     - ``u_slice2``, R0
+   * - slice 3
+     - 10 to 130
+     - 486 to 638
+     - ``u_slice3``, R0
+   * - channels
+     - 10 to 130
+     - 152 to 162, 314 to 324, 476 to 486, 638 to 648
+     - bus repeaters, clock branches, nets from the north strip to the slices' north edges
+   * - north strip
+     - 10 to 130
+     - 648 to 700
+     - APB, TAP, test control, top BIST, wake queues and their SRAMs, reset synchronizers
+
+Core ``k`` and core ``k + 4`` face slice ``k``. The channels are 10 um wide, below the limit of
+12 um. A channel carries about 1,240 repeaters per slice height (the buses of both sides), about
+90 um² of its 1,200 um².
+
+Slice interior
+~~~~~~~~~~~~~~
+
+- The eight token SRAMs form a row of four along the north edge and a row of four along the south
+  edge, 6 um from the side edges. In each row they stand in two pairs whose pins face a 14 um pin
+  channel, since the kit puts every pin on the west edge of a macro. The north row uses MY and R0,
+  and the south row R180 and MX, so that address and control pins face the middle band. A pair has
+  2 x 139 signal pins, and its channel gives 388 M3 and 291 M5 tracks for them. The two pairs of a
+  row are 13 um apart.
+- The four state SRAMs sit in the middle band in two pairs (MY and R0) with 10 um pin channels and
+  12 um between the pairs, centred in the slice, with the pipelines and the crossbar around them,
+  since the S3 loop needs them close.
+- The input queues of cores 0 to 3 sit at the west edge and those of cores 4 to 7 at the east edge,
+  beside their pins.
+- The wake FIFO, the configuration port and the BIST engine sit near the north edge pins.
+- The macros have a 2 um keep-out.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Pins
+     - Edge
+     - Layer
+     - Count
+   * - ``qm_top``
+     - core ``k`` ports
+     - west for k = 0 to 3, east for 4 to 7, over the height of the slice that the core faces
+     - M6
+     - 161 per core
+   * - ``qm_top``
+     - ``clk``
+     - west, y = 319 um
+     - M6
+     - 1
+   * - ``qm_top``
+     - APB, TAP, ``rst_n``, ``pclk``, ``preset_n``, scan
+     - north
+     - M5
+     - about 300
+   * - ``qm_slice``
+     - request inputs, credits and lane of cores 0 to 3
+     - west
+     - M4
+     - 397
+   * - ``qm_slice``
+     - the same for cores 4 to 7
+     - east
+     - M4
+     - 397
+   * - ``qm_slice``
+     - configuration port, control, wake, scan, ``rst_n``, ``clk``
+     - north
+     - M5
+     - 134
+
+The west and east pins are kept to the middle band, between the token rows, which offers about
+1,300 M4 tracks on each edge for 397 pins. The north pins stand in the 13 um gap between the two
+north pairs, 274 M5 tracks for 134 pins, so that their nets reach the middle band without crossing a
+macro.
+
+Routing layers and power
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Pitch
+     - Slice
+     - Top
+   * - M1 to M3
+     - alternating
+     - 36 nm
+     - signals, rails on M1 and M2
+     - signals, rails on M1 and M2
+   * - M4
+     - horizontal
+     - 48 nm
+     - signals, macro pins
+     - signals
+   * - M5
+     - vertical
+     - 48 nm
+     - signals, supply straps and supply pins
+     - signals, buses in the strips
+   * - M6
+     - horizontal
+     - 64 nm
+     - none
+     - signals, power straps down to the slice M5 pins
+   * - M7
+     - vertical
+     - 64 nm
+     - none
+     - buses, power straps (at most 10% of the tracks over the slices)
+   * - M8
+     - horizontal
+     - 80 nm
+     - none
+     - power only
+   * - M9
+     - vertical
+     - 80 nm
+     - none
+     - power only
+
+The buses of each side use M7 over that side's half of the slices and M5 and M7 in the side strip,
+with repeaters in each channel. Nets between the north strip and the slices route in the strips and
+then along the channels to the slices' north edges.
+
+Bumps and grid
+~~~~~~~~~~~~~~
+
+Supply enters only at the package bumps over the block. They sit on a 50 um grid from the outline's
+lower-left corner. Bump (i, j) at (50i, 50j) um is VDD where i + j is even and VSS where it is odd.
+The columns are at x = 0, 50 and 100 um and the rows at y = 0 to 700 um, 45 bumps in all, 23 of
+them VDD and 22 VSS.
+
+- M9 carries a VDD and a VSS strap under each bump column, and each bump lands on the strap of its
+  net.
+- M8 carries strap pairs under each bump row and midway between them, at a 25 um pitch. The kit
+  limits an M8 wire to 2 um width.
+- M7 carries straps over the full height of both side strips and one pair over the middle of each
+  slice, between the two bus halves. That pair uses 4 um, about 3% of the M7 tracks over a slice.
+- M6 carries straps across the slices and channels, which connect to the slice M5 straps.
+- The slice grid has M1 and M2 rails, M5 straps with the slice supply pins, and M4 to M5 connections
+  at the macros.
+
+The specification's limit is 3% per rail at 1.25 times peak power. Static drop scales with current,
+so that is 2.4% at peak power. We give 1.8% to the top, from the bumps to the slice M5 pins, and 0.6%
+to the slice, from its pins to the cells. At 0.7 V these are 12.6 mV and 4.2 mV. The top takes the
+larger share because its current travels up to 40 um on M8 from a bump column and 60 um on M6 across
+a slice, while inside a slice the M5 straps are a few um apart.
+
+A first cut for M6 over a slice, as an estimate, takes the slice's BIST SRAM power of 20 mW (28.6 mA
+at 0.7 V) spread over 18,240 um². M6 is fed at x = 10, 70 and 130 um, so a strap spans 60 um between
+feeds. With the kit's M6 resistance of 0.38 ohm per square, straps 1 um wide every 10 um per net
+drop 1.57 uA/um² x 10 um x (60 um)² x 0.38 ohm / (8 x 1 um) = 2.7 mV, about a fifth of the top's
+share, and use 20% of M6 over the slices. The final widths and pitches are set by the IR analysis at
+the measured power.
+
+Peak workloads
+~~~~~~~~~~~~~~
+
+Both candidates are measured, and the grid is sized for the one with the larger drop.
+
+- The functional workload is the bench run ``+test=workload``. All eight ports issue one operation a
+  cycle, half pushes and half pops, with tokens alternating 0xAAAA_AAAA_AAAA_AAAA and
+  0x5555_5555_5555_5555. Its activity is annotated on the routed netlist. SRAM power is scaled from
+  the figures above by the access rate. Each token bank is accessed in a quarter of the cycles and
+  each state bank is read and written in half of them, which gives 7 mW a slice and 28 mW in all,
+  with the wake SRAMs idle.
+- The memory BIST workload is the bench run ``+test=bist`` with all 50 macros accessed every cycle,
+  82.4 mW of SRAM power (20 mW a slice and 2.4 mW at the top), and the activity of that run for the
+  logic.
+
+The BIST workload leads by 54 mW in the SRAMs, while the functional one toggles the logic of all
+102,000 cells, so the larger one cannot be named before the measurement. The run records will give
+both figures and name the workload that sized the grid.
+
+Derived budgets
+---------------
+
+Pop latency
+~~~~~~~~~~~
+
+Latency counts from the edge that accepts the request to the first edge at which the core samples
+``rsp_valid`` high with the token, with no other traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register loaded
+   * - 0
+     - port request buffer
+   * - 1
+     - slice input register, after the bus flight
+   * - 2
+     - S0, taking the input register directly while the queue is empty
+   * - 3
+     - S1, the state SRAM samples the row
+   * - 4
+     - S2
+   * - 5
+     - S3
+   * - 6
+     - S4, the token SRAM samples the address
+   * - 7
+     - S5
+   * - 8
+     - S6, the response lane
+   * - 9
+     - the port output register, directly when the slot is the head, else the reorder slot
+   * - 10
+     - the core samples the response
+
+That is 10 cycles against the target of 12, with 2 in reserve. The bus flight (edge 0 to 1) and the
+lane flight (edge 8 to 9) each have a full cycle. From the kit's RC figures for M7 (12.5 ohm and
+0.147 fF per um), a 162 um segment between channel repeaters has 2.0 kohm and 24 fF, about 18 ps of
+wire delay. The longest flight, from core 3 beside slice 3 to slice 0, crosses four such segments,
+far below the roughly 0.7 ns that the cycle leaves after uncertainty, clock-to-output, setup and
+three gate levels at the receiver.
+
+Reorder slots
+~~~~~~~~~~~~~
+
+A slot is taken at edge 0 and released at edge 10, when the response transfers. ``req_ready`` is
+computed at that edge with the slot free, so a new request can take it at edge 11. A slot therefore
+lives 11 cycles, and one operation a cycle per core keeps 11 of the 16 slots busy. The five spare
+slots absorb five cycles of extra delay per operation (conflict holds, allocator waits, credits)
+before a core's rate falls. A lifetime of 13 cycles would still leave three spare.
+
+Credits
+~~~~~~~
+
+A credit is spent at edge 0, when the head is sent. The slice registers the request at edge 1,
+issues it and registers the credit pulse at edge 2, and the top registers the pulse at edge 3. The
+counter's next value includes that pulse, so a send at edge 4 can use the credit again. The round
+trip is 4 cycles, and ``D`` credits sustain ``D / 4`` requests a cycle from one core into one slice.
+Depth 4 gives one a cycle, depth 2 gives half and depth 8 gives one with four credits spare. In the
+throughput workload each core sends to each slice once in four cycles on average, so about one
+credit per queue is in use.
+
+Wires per cut
+~~~~~~~~~~~~~
+
+The worst cut is the channel between slices 2 and 3, where the nets from the north strip to slices 0
+to 2 still run in the strips. Per side we count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Wires
+   * - request buses, 4 x 79 shared wires (op, local channel, token, slot) and 6 slice valids
+     - 322
+   * - response lanes, 4 x 73 (valid, core, slot, status, token)
+     - 292
+   * - credit returns crossing the cut
+     - 6
+   * - slice nets to the north strip for slices 0 to 2, half of 3 x 133 (configuration port, control,
+       wake, scan, reset)
+     - 200
+   * - wake outputs of the three cores of this side below the cut, 3 x 14
+     - 42
+   * - top scan chains of the strip, in and out
+     - 16
+   * - total
+     - 878
+
+.. list-table::
+   :header-rows: 1
+
+   * - Capacity per side and cut
+     - Tracks
+   * - M7 over a 60 um slice half at 64 nm
+     - 937
+   * - less M7 straps, at most 10%
+     - 843
+   * - M5 and M7 in the 10 um strip
+     - 364
+   * - total
+     - 1,207
+
+The count fills 73% of the capacity, above the planned two thirds, and 97% of the 905
+tracks that remain after the router's usual 25% derating. Global route of the top must confirm fill
+and overflow before the outline is frozen.
+
+Cells
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate (cells)
+     - Flops, derived
+     - Main contents
+   * - ``qm_slice``
+     - 21,000 each
+     - about 5,300
+     - input registers (640 flops) and queues (2,528 at depth 4), two pipelines (about 1,700),
+       wake FIFO (224), crossbar, BIST engine and multiplexers
+   * - ``qm_top``
+     - 18,000
+     - about 12,000
+     - reorder buffers (8,448), request buffers (1,248), response registers, wake buffers (1,024),
+       APB, TAP, BIST, test control
+   * - block
+     - 102,000
+     - about 33,000
+     - four slices and the top
+
+The estimates are the requirements' figures. The sign-off limits of the two levels state 42,000 and
+36,000 cells, which differ from them. Each queue entry changes a slice by 8 x 79 = 632 flops, about
+800 cells, so ``INPUT_QUEUE_DEPTH`` is set at the first synthesis to come nearest 21,000. The top's
+flops alone take about 12,000 of its 18,000 cells, and the 16-to-1 read multiplexer of one reorder
+buffer needs about 1,000 cells, so the top will likely exceed its estimate. The planned size is then
+corrected with the synthesized count, and nothing is cut or padded.
+
+Throughput
+~~~~~~~~~~
+
+The block sustains eight operations a cycle when all cores issue each cycle and each slice
+receives one request from a west core and one from an east core, on channels of different state
+banks whose pointers move in step.
+
+- Each port accepts one request a cycle, because a slot lives 11 cycles against 16 slots and a
+  credit returns in 4 cycles against 4 per queue.
+- Each slice issues two operations a cycle, one per side, in different state banks. Each of the four
+  1R1W state banks then sees at most one read and one write a cycle.
+- The two token accesses of a cycle do not meet in one bank. Their slots differ in bits 2:1 because
+  their skews differ and their pointers agree in the low three bits, for rings of 8 tokens or more.
+- Each side's lane takes one response a cycle, and each port delivers one.
+
+Four slices at two operations give eight a cycle, which the bench run ``+test=workload`` reports as
+``FIGURE ops_per_kcycle`` over a steady window of at least 2,000 cycles against the goal of 8,000. A
+token-bank conflict, a ring smaller than 8 tokens, a wake-FIFO stop or a core that stalls its
+responses costs cycles, and the next step if the measured figure falls short is a posted write
+buffer per token bank.
