@@ -331,7 +331,13 @@ The TAP follows IEEE 1149.1. It has no boundary scan.
 
 The instruction register captures 4'b0001. Registers shift least significant bit first, from
 ``tdi`` into the most significant bit, with bit 0 on ``tdo``. Outside Shift-IR and Shift-DR ``tdo``
-is 0.
+is 0. A new instruction and RUN take effect at the rising edge of ``tck`` that leaves Update-IR or
+Update-DR, half a cycle after the falling edge that IEEE 1149.1 names, because the update flops
+then share the rising edge and the asynchronous reset of the rest of the TAP. Test-Logic-Reset also
+clears RUN.
+
+BUSY, DONE and FAIL cross from ``clk`` separately. DONE and FAIL are set before BUSY falls, so a
+capture that reads BUSY = 0 after a start also reads the final DONE and FAIL.
 
 Setting RUN starts a memory BIST of all 50 SRAMs at once:
 
