@@ -120,8 +120,10 @@ and 0 otherwise. Every accepted request gets exactly one response.
 Operations on one channel take effect one at a time, in a single order. Each sees the state that
 all operations before it in that order left, including an operation accepted on the previous cycle
 (a pointer update is seen by the next operation on that channel one cycle later). Requests of one
-core take effect in the order that core issued them. Between requests of different cores the order
-is free. For example, when core 1 pushes and core 2 pops an empty channel in the same cycle, either
+core to channels of one slice take effect in the order that core issued them. Requests to
+different slices, and requests of different cores, take effect in a free order, and responses still
+return in request order. For example, core 0 can push to a channel of slice 1 and then try-pop a
+channel of slice 2, and the try-pop can take effect first. For example, when core 1 pushes and core 2 pops an empty channel in the same cycle, either
 the push comes first (push OK, pop OK with that token, no wake) or the pop does (pop BLOCKED with
 ``WC`` set, then push OK and a wake to core 2). A testbench must accept both.
 
@@ -336,8 +338,10 @@ Update-DR, half a cycle after the falling edge that IEEE 1149.1 names, because t
 then share the rising edge and the asynchronous reset of the rest of the TAP. Test-Logic-Reset also
 clears RUN.
 
-BUSY, DONE and FAIL cross from ``clk`` separately. DONE and FAIL are set before BUSY falls, so a
-capture that reads BUSY = 0 after a start also reads the final DONE and FAIL.
+BUSY, DONE and FAIL cross from ``clk`` separately. BUSY is high from the start until the sweep
+after the march ends, and DONE and FAIL are final when the march ends, at least 128 ``clk`` cycles
+before BUSY falls. Software therefore waits for BUSY = 1 after setting RUN, then for BUSY = 0, and
+reads DONE and FAIL after that.
 
 Setting RUN starts a memory BIST of all 50 SRAMs at once:
 
@@ -350,9 +354,10 @@ Setting RUN starts a memory BIST of all 50 SRAMs at once:
    data can pass the parity check.
 #. The ports open again. DONE and FAIL hold the result until the next start.
 
-Clearing RUN while BUSY aborts the march: the sweep of step 4 and step 5 follow, and DONE stays 0.
-RUN must be seen at 0 after ``rst_n`` before a start is taken, so a RUN bit left at 1 from before a
-reset of ``clk`` starts nothing. A memory BIST therefore loses every channel's configuration and
+Clearing RUN at any point after the start, during the wait of step 2 too, aborts the BIST: the
+sweep of step 4 and step 5 follow, and DONE stays 0. A start is taken when RUN rises, and only once
+RUN has been seen at 0 after ``rst_n`` and after the previous start. A RUN bit left at 1 from before
+a reset of ``clk`` therefore starts nothing, and RUN held at 1 gives exactly one BIST. A memory BIST therefore loses every channel's configuration and
 tokens, like a reset.
 
 Resets
@@ -381,18 +386,23 @@ of their clocks. ``trst_n`` acts directly on the TAP, as IEEE 1149.1 requires, s
 held at 1 while ``trst_n`` rises.
 
 While ``rst_n`` is low, ``req_ready``, ``rsp_valid`` and ``wake_valid`` of every core are low. They
-fall within the same ``clk`` cycle in which ``rst_n`` falls, before the next rising edge, so no
-request is taken once ``rst_n`` is low. After release, every ``req_ready`` stays low until the sweep
+fall within the ``clk`` cycle in which ``rst_n`` falls, through a path from ``rst_n`` that bypasses
+the flops. A transfer at the first rising edge after ``rst_n`` falls still takes place when
+``rst_n`` fell too late to stop it (less than the 330 ps output budget plus that path before the
+edge), and it is then lost like every request in flight. After release, every ``req_ready`` stays low until the sweep
 of the channel state ends (about 132 cycles), and the first request can be taken in the cycle after
 ``req_ready`` rises. Requests, responses and wakes that were in flight are lost, and the cores must
 discard what they were waiting for. A channel access from APB that is in progress when ``rst_n``
-falls completes after the sweep: a CONFIG write then takes effect after the sweep, and a read returns
-the swept state.
+falls ends normally, at the latest after the sweep. Its CONFIG write either takes effect after the
+sweep or took effect before the reset and is erased by the sweep, and a read returns either the
+state before the reset or the swept state. Software treats a reset of ``clk`` as the loss of every
+channel's configuration.
 
 While ``preset_n`` is low, ``apb_pready`` and ``apb_pslverr`` are low. An access in progress when
 ``preset_n`` falls is abandoned. Its write to CONFIG has taken effect or has not, and either outcome
-is allowed. The first access after ``preset_n`` rises waits until the ``clk`` side has finished the
-abandoned one, and then proceeds normally.
+is allowed. The first channel access after ``preset_n`` rises waits until the ``clk`` side has finished the
+abandoned one, and then proceeds normally. The ``clk`` side takes its own copy of the address and
+data, so the abandoned access never writes a channel that it did not address.
 
 ``trst_n`` low resets the TAP and drives ``tdo`` to 0. A memory BIST that is running is aborted, since RUN is cleared, and
 ends with the sweep. ``rst_n`` alone does not reset the TAP, and ``trst_n`` alone changes no
