@@ -153,4 +153,657 @@ module qm_top (
   output wire [97:0]  scan_out
 );
 
+  genvar k;
+  genvar s;
+
+  // RESETS
+  wire          rst_n_sync;
+  wire          preset_n_sync;
+
+  qm_reset_sync u_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_n_sync)
+  );
+
+  qm_reset_sync u_preset_sync (
+    .clk       (pclk),
+    .rst_n_in  (preset_n),
+    .test_mode (test_mode),
+    .rst_n_out (preset_n_sync)
+  );
+
+  // CORE PINS
+  wire [7:0]    core_req_valid;
+  wire [7:0]    core_req_ready;
+  wire [15:0]   core_req_op;
+  wire [87:0]   core_req_chan;
+  wire [511:0]  core_req_token;
+  wire [7:0]    core_rsp_valid;
+  wire [7:0]    core_rsp_ready;
+  wire [511:0]  core_rsp_token;
+  wire [15:0]   core_rsp_status;
+  wire [7:0]    core_wake_valid;
+  wire [7:0]    core_wake_ready;
+  wire [87:0]   core_wake_chan;
+  wire [7:0]    core_wake_side;
+
+  assign core_req_valid[0] = core0_req_valid;
+  assign core_req_op[1:0] = core0_req_op;
+  assign core_req_chan[10:0] = core0_req_chan;
+  assign core_req_token[63:0] = core0_req_token;
+  assign core_rsp_ready[0] = core0_rsp_ready;
+  assign core_wake_ready[0] = core0_wake_ready;
+  assign core0_req_ready = core_req_ready[0];
+  assign core0_rsp_valid = core_rsp_valid[0];
+  assign core0_rsp_token = core_rsp_token[63:0];
+  assign core0_rsp_status = core_rsp_status[1:0];
+  assign core0_wake_valid = core_wake_valid[0];
+  assign core0_wake_chan = core_wake_chan[10:0];
+  assign core0_wake_side = core_wake_side[0];
+
+  assign core_req_valid[1] = core1_req_valid;
+  assign core_req_op[3:2] = core1_req_op;
+  assign core_req_chan[21:11] = core1_req_chan;
+  assign core_req_token[127:64] = core1_req_token;
+  assign core_rsp_ready[1] = core1_rsp_ready;
+  assign core_wake_ready[1] = core1_wake_ready;
+  assign core1_req_ready = core_req_ready[1];
+  assign core1_rsp_valid = core_rsp_valid[1];
+  assign core1_rsp_token = core_rsp_token[127:64];
+  assign core1_rsp_status = core_rsp_status[3:2];
+  assign core1_wake_valid = core_wake_valid[1];
+  assign core1_wake_chan = core_wake_chan[21:11];
+  assign core1_wake_side = core_wake_side[1];
+
+  assign core_req_valid[2] = core2_req_valid;
+  assign core_req_op[5:4] = core2_req_op;
+  assign core_req_chan[32:22] = core2_req_chan;
+  assign core_req_token[191:128] = core2_req_token;
+  assign core_rsp_ready[2] = core2_rsp_ready;
+  assign core_wake_ready[2] = core2_wake_ready;
+  assign core2_req_ready = core_req_ready[2];
+  assign core2_rsp_valid = core_rsp_valid[2];
+  assign core2_rsp_token = core_rsp_token[191:128];
+  assign core2_rsp_status = core_rsp_status[5:4];
+  assign core2_wake_valid = core_wake_valid[2];
+  assign core2_wake_chan = core_wake_chan[32:22];
+  assign core2_wake_side = core_wake_side[2];
+
+  assign core_req_valid[3] = core3_req_valid;
+  assign core_req_op[7:6] = core3_req_op;
+  assign core_req_chan[43:33] = core3_req_chan;
+  assign core_req_token[255:192] = core3_req_token;
+  assign core_rsp_ready[3] = core3_rsp_ready;
+  assign core_wake_ready[3] = core3_wake_ready;
+  assign core3_req_ready = core_req_ready[3];
+  assign core3_rsp_valid = core_rsp_valid[3];
+  assign core3_rsp_token = core_rsp_token[255:192];
+  assign core3_rsp_status = core_rsp_status[7:6];
+  assign core3_wake_valid = core_wake_valid[3];
+  assign core3_wake_chan = core_wake_chan[43:33];
+  assign core3_wake_side = core_wake_side[3];
+
+  assign core_req_valid[4] = core4_req_valid;
+  assign core_req_op[9:8] = core4_req_op;
+  assign core_req_chan[54:44] = core4_req_chan;
+  assign core_req_token[319:256] = core4_req_token;
+  assign core_rsp_ready[4] = core4_rsp_ready;
+  assign core_wake_ready[4] = core4_wake_ready;
+  assign core4_req_ready = core_req_ready[4];
+  assign core4_rsp_valid = core_rsp_valid[4];
+  assign core4_rsp_token = core_rsp_token[319:256];
+  assign core4_rsp_status = core_rsp_status[9:8];
+  assign core4_wake_valid = core_wake_valid[4];
+  assign core4_wake_chan = core_wake_chan[54:44];
+  assign core4_wake_side = core_wake_side[4];
+
+  assign core_req_valid[5] = core5_req_valid;
+  assign core_req_op[11:10] = core5_req_op;
+  assign core_req_chan[65:55] = core5_req_chan;
+  assign core_req_token[383:320] = core5_req_token;
+  assign core_rsp_ready[5] = core5_rsp_ready;
+  assign core_wake_ready[5] = core5_wake_ready;
+  assign core5_req_ready = core_req_ready[5];
+  assign core5_rsp_valid = core_rsp_valid[5];
+  assign core5_rsp_token = core_rsp_token[383:320];
+  assign core5_rsp_status = core_rsp_status[11:10];
+  assign core5_wake_valid = core_wake_valid[5];
+  assign core5_wake_chan = core_wake_chan[65:55];
+  assign core5_wake_side = core_wake_side[5];
+
+  assign core_req_valid[6] = core6_req_valid;
+  assign core_req_op[13:12] = core6_req_op;
+  assign core_req_chan[76:66] = core6_req_chan;
+  assign core_req_token[447:384] = core6_req_token;
+  assign core_rsp_ready[6] = core6_rsp_ready;
+  assign core_wake_ready[6] = core6_wake_ready;
+  assign core6_req_ready = core_req_ready[6];
+  assign core6_rsp_valid = core_rsp_valid[6];
+  assign core6_rsp_token = core_rsp_token[447:384];
+  assign core6_rsp_status = core_rsp_status[13:12];
+  assign core6_wake_valid = core_wake_valid[6];
+  assign core6_wake_chan = core_wake_chan[76:66];
+  assign core6_wake_side = core_wake_side[6];
+
+  assign core_req_valid[7] = core7_req_valid;
+  assign core_req_op[15:14] = core7_req_op;
+  assign core_req_chan[87:77] = core7_req_chan;
+  assign core_req_token[511:448] = core7_req_token;
+  assign core_rsp_ready[7] = core7_rsp_ready;
+  assign core_wake_ready[7] = core7_wake_ready;
+  assign core7_req_ready = core_req_ready[7];
+  assign core7_rsp_valid = core_rsp_valid[7];
+  assign core7_rsp_token = core_rsp_token[511:448];
+  assign core7_rsp_status = core_rsp_status[15:14];
+  assign core7_wake_valid = core_wake_valid[7];
+  assign core7_wake_chan = core_wake_chan[87:77];
+  assign core7_wake_side = core_wake_side[7];
+
+  // REQUEST BUSES
+  wire [31:0]   bus_valid;             // 4 per core, one per slice
+  wire [15:0]   bus_op;
+  wire [71:0]   bus_chan;
+  wire [511:0]  bus_token;
+  wire [31:0]   bus_slot;
+  wire [31:0]   slice_req_valid;       // 8 per slice, one per core
+  wire [31:0]   slice_credit;
+  wire [31:0]   port_credit;           // 4 per core
+
+  generate
+    for (k = 0; k < 8; k = k + 1) begin : g_bus
+      for (s = 0; s < 4; s = s + 1) begin : g_slice
+        assign slice_req_valid[8*s + k] = bus_valid[4*k + s];
+        assign port_credit[4*k + s] = slice_credit[8*s + k];
+      end
+    end
+  endgenerate
+
+  // RESPONSE LANES
+  wire [3:0]    west_valid;
+  wire [7:0]    west_core;
+  wire [15:0]   west_slot;
+  wire [7:0]    west_status;
+  wire [255:0]  west_token;
+  wire [3:0]    east_valid;
+  wire [7:0]    east_core;
+  wire [15:0]   east_slot;
+  wire [7:0]    east_status;
+  wire [255:0]  east_token;
+
+  // WAKE PATH
+  wire [3:0]    slice_wake_valid;
+  wire [3:0]    slice_wake_ready;
+  wire [11:0]   slice_wake_core;
+  wire [35:0]   slice_wake_chan;
+  wire [3:0]    slice_wake_side;
+  wire [7:0]    queue_push;
+  wire [95:0]   queue_entry;
+  wire [7:0]    queue_space;
+  wire [7:0]    queue_valid;
+  wire [95:0]   queue_head;
+  wire [7:0]    queue_ready;
+  wire          router_empty;
+  wire [1:0]    store_empty;
+
+  // CONFIGURATION AND CONTROL
+  wire [3:0]    cfg_valid;
+  wire          cfg_write;
+  wire          cfg_word;
+  wire [8:0]    cfg_chan;
+  wire [31:0]   cfg_wdata;
+  wire [3:0]    cfg_done;
+  wire [127:0]  cfg_rdata;
+  wire          config_active;
+  wire [3:0]    slice_ready;
+  wire [3:0]    slice_idle;
+  wire          slice_bist_run;
+  wire [3:0]    slice_bist_busy;
+  wire [3:0]    slice_bist_done;
+  wire [3:0]    slice_bist_fail;
+  wire          ports_open;
+  wire [7:0]    port_empty;
+
+  // CORE PORTS
+  generate
+    for (k = 0; k < 8; k = k + 1) begin : g_port
+      // Cores 0 to 3 take the west lanes and cores 4 to 7 the east lanes.
+      qm_core_port #(
+        .CORE (k)
+      ) u_port (
+        .clk           (clk),
+        .rst_n         (rst_n_sync),
+        .scan_en       (scan_en),
+        .open          (ports_open),
+        .req_valid     (core_req_valid[k]),
+        .req_ready     (core_req_ready[k]),
+        .req_op        (core_req_op[2*k +: 2]),
+        .req_chan      (core_req_chan[11*k +: 11]),
+        .req_token     (core_req_token[64*k +: 64]),
+        .rsp_valid     (core_rsp_valid[k]),
+        .rsp_ready     (core_rsp_ready[k]),
+        .rsp_token     (core_rsp_token[64*k +: 64]),
+        .rsp_status    (core_rsp_status[2*k +: 2]),
+        .wake_valid    (core_wake_valid[k]),
+        .wake_ready    (core_wake_ready[k]),
+        .wake_chan     (core_wake_chan[11*k +: 11]),
+        .wake_side     (core_wake_side[k]),
+        .bus_valid     (bus_valid[4*k +: 4]),
+        .bus_op        (bus_op[2*k +: 2]),
+        .bus_chan      (bus_chan[9*k +: 9]),
+        .bus_token     (bus_token[64*k +: 64]),
+        .bus_slot      (bus_slot[4*k +: 4]),
+        .credit_return (port_credit[4*k +: 4]),
+        .lane_valid    (k < 4 ? west_valid : east_valid),
+        .lane_core     (k < 4 ? west_core : east_core),
+        .lane_slot     (k < 4 ? west_slot : east_slot),
+        .lane_status   (k < 4 ? west_status : east_status),
+        .lane_token    (k < 4 ? west_token : east_token),
+        .queue_valid   (queue_valid[k]),
+        .queue_entry   (queue_head[12*k +: 12]),
+        .queue_ready   (queue_ready[k]),
+        .empty         (port_empty[k])
+      );
+    end
+  endgenerate
+
+  // SLICE 0
+  qm_slice u_slice0 (
+    .clk             (clk),
+    .rst_n           (rst_n_sync),
+    .req_valid       (slice_req_valid[7:0]),
+    .req_op          (bus_op),
+    .req_chan        (bus_chan),
+    .req_token       (bus_token),
+    .req_slot        (bus_slot),
+    .credit_return   (slice_credit[7:0]),
+    .rsp_west_valid  (west_valid[0]),
+    .rsp_west_core   (west_core[1:0]),
+    .rsp_west_slot   (west_slot[3:0]),
+    .rsp_west_status (west_status[1:0]),
+    .rsp_west_token  (west_token[63:0]),
+    .rsp_east_valid  (east_valid[0]),
+    .rsp_east_core   (east_core[1:0]),
+    .rsp_east_slot   (east_slot[3:0]),
+    .rsp_east_status (east_status[1:0]),
+    .rsp_east_token  (east_token[63:0]),
+    .wake_valid      (slice_wake_valid[0]),
+    .wake_ready      (slice_wake_ready[0]),
+    .wake_core       (slice_wake_core[2:0]),
+    .wake_chan       (slice_wake_chan[8:0]),
+    .wake_side       (slice_wake_side[0]),
+    .cfg_valid       (cfg_valid[0]),
+    .cfg_write       (cfg_write),
+    .cfg_word        (cfg_word),
+    .cfg_chan        (cfg_chan),
+    .cfg_wdata       (cfg_wdata),
+    .cfg_done        (cfg_done[0]),
+    .cfg_rdata       (cfg_rdata[31:0]),
+    .ready           (slice_ready[0]),
+    .idle            (slice_idle[0]),
+    .bist_run        (slice_bist_run),
+    .bist_busy       (slice_bist_busy[0]),
+    .bist_done       (slice_bist_done[0]),
+    .bist_fail       (slice_bist_fail[0]),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in[49:34]),
+    .scan_out        (scan_out[49:34])
+  );
+
+  // SLICE 1
+  qm_slice u_slice1 (
+    .clk             (clk),
+    .rst_n           (rst_n_sync),
+    .req_valid       (slice_req_valid[15:8]),
+    .req_op          (bus_op),
+    .req_chan        (bus_chan),
+    .req_token       (bus_token),
+    .req_slot        (bus_slot),
+    .credit_return   (slice_credit[15:8]),
+    .rsp_west_valid  (west_valid[1]),
+    .rsp_west_core   (west_core[3:2]),
+    .rsp_west_slot   (west_slot[7:4]),
+    .rsp_west_status (west_status[3:2]),
+    .rsp_west_token  (west_token[127:64]),
+    .rsp_east_valid  (east_valid[1]),
+    .rsp_east_core   (east_core[3:2]),
+    .rsp_east_slot   (east_slot[7:4]),
+    .rsp_east_status (east_status[3:2]),
+    .rsp_east_token  (east_token[127:64]),
+    .wake_valid      (slice_wake_valid[1]),
+    .wake_ready      (slice_wake_ready[1]),
+    .wake_core       (slice_wake_core[5:3]),
+    .wake_chan       (slice_wake_chan[17:9]),
+    .wake_side       (slice_wake_side[1]),
+    .cfg_valid       (cfg_valid[1]),
+    .cfg_write       (cfg_write),
+    .cfg_word        (cfg_word),
+    .cfg_chan        (cfg_chan),
+    .cfg_wdata       (cfg_wdata),
+    .cfg_done        (cfg_done[1]),
+    .cfg_rdata       (cfg_rdata[63:32]),
+    .ready           (slice_ready[1]),
+    .idle            (slice_idle[1]),
+    .bist_run        (slice_bist_run),
+    .bist_busy       (slice_bist_busy[1]),
+    .bist_done       (slice_bist_done[1]),
+    .bist_fail       (slice_bist_fail[1]),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in[65:50]),
+    .scan_out        (scan_out[65:50])
+  );
+
+  // SLICE 2
+  qm_slice u_slice2 (
+    .clk             (clk),
+    .rst_n           (rst_n_sync),
+    .req_valid       (slice_req_valid[23:16]),
+    .req_op          (bus_op),
+    .req_chan        (bus_chan),
+    .req_token       (bus_token),
+    .req_slot        (bus_slot),
+    .credit_return   (slice_credit[23:16]),
+    .rsp_west_valid  (west_valid[2]),
+    .rsp_west_core   (west_core[5:4]),
+    .rsp_west_slot   (west_slot[11:8]),
+    .rsp_west_status (west_status[5:4]),
+    .rsp_west_token  (west_token[191:128]),
+    .rsp_east_valid  (east_valid[2]),
+    .rsp_east_core   (east_core[5:4]),
+    .rsp_east_slot   (east_slot[11:8]),
+    .rsp_east_status (east_status[5:4]),
+    .rsp_east_token  (east_token[191:128]),
+    .wake_valid      (slice_wake_valid[2]),
+    .wake_ready      (slice_wake_ready[2]),
+    .wake_core       (slice_wake_core[8:6]),
+    .wake_chan       (slice_wake_chan[26:18]),
+    .wake_side       (slice_wake_side[2]),
+    .cfg_valid       (cfg_valid[2]),
+    .cfg_write       (cfg_write),
+    .cfg_word        (cfg_word),
+    .cfg_chan        (cfg_chan),
+    .cfg_wdata       (cfg_wdata),
+    .cfg_done        (cfg_done[2]),
+    .cfg_rdata       (cfg_rdata[95:64]),
+    .ready           (slice_ready[2]),
+    .idle            (slice_idle[2]),
+    .bist_run        (slice_bist_run),
+    .bist_busy       (slice_bist_busy[2]),
+    .bist_done       (slice_bist_done[2]),
+    .bist_fail       (slice_bist_fail[2]),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in[81:66]),
+    .scan_out        (scan_out[81:66])
+  );
+
+  // SLICE 3
+  qm_slice u_slice3 (
+    .clk             (clk),
+    .rst_n           (rst_n_sync),
+    .req_valid       (slice_req_valid[31:24]),
+    .req_op          (bus_op),
+    .req_chan        (bus_chan),
+    .req_token       (bus_token),
+    .req_slot        (bus_slot),
+    .credit_return   (slice_credit[31:24]),
+    .rsp_west_valid  (west_valid[3]),
+    .rsp_west_core   (west_core[7:6]),
+    .rsp_west_slot   (west_slot[15:12]),
+    .rsp_west_status (west_status[7:6]),
+    .rsp_west_token  (west_token[255:192]),
+    .rsp_east_valid  (east_valid[3]),
+    .rsp_east_core   (east_core[7:6]),
+    .rsp_east_slot   (east_slot[15:12]),
+    .rsp_east_status (east_status[7:6]),
+    .rsp_east_token  (east_token[255:192]),
+    .wake_valid      (slice_wake_valid[3]),
+    .wake_ready      (slice_wake_ready[3]),
+    .wake_core       (slice_wake_core[11:9]),
+    .wake_chan       (slice_wake_chan[35:27]),
+    .wake_side       (slice_wake_side[3]),
+    .cfg_valid       (cfg_valid[3]),
+    .cfg_write       (cfg_write),
+    .cfg_word        (cfg_word),
+    .cfg_chan        (cfg_chan),
+    .cfg_wdata       (cfg_wdata),
+    .cfg_done        (cfg_done[3]),
+    .cfg_rdata       (cfg_rdata[127:96]),
+    .ready           (slice_ready[3]),
+    .idle            (slice_idle[3]),
+    .bist_run        (slice_bist_run),
+    .bist_busy       (slice_bist_busy[3]),
+    .bist_done       (slice_bist_done[3]),
+    .bist_fail       (slice_bist_fail[3]),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in[97:82]),
+    .scan_out        (scan_out[97:82])
+  );
+
+  // WAKE ROUTER
+  qm_wake_router u_wake_router (
+    .clk         (clk),
+    .rst_n       (rst_n_sync),
+    .wake_valid  (slice_wake_valid),
+    .wake_ready  (slice_wake_ready),
+    .wake_core   (slice_wake_core),
+    .wake_chan   (slice_wake_chan),
+    .wake_side   (slice_wake_side),
+    .queue_push  (queue_push),
+    .queue_entry (queue_entry),
+    .queue_space (queue_space),
+    .empty       (router_empty)
+  );
+
+  // WAKE STORES
+  wire          top_bist_busy;
+  wire          top_bist_ren;
+  wire [5:0]    top_bist_raddr;
+  wire          top_bist_wen;
+  wire [5:0]    top_bist_waddr;
+  wire [63:0]   top_bist_wdata;
+  wire [127:0]  wake_sram_rdata;
+  wire [1:0]    wake_sram_ren;
+  wire [11:0]   wake_sram_raddr;
+  wire [1:0]    wake_sram_wen;
+  wire [11:0]   wake_sram_waddr;
+  wire [127:0]  wake_sram_wdata;
+
+  qm_wake_store u_wake_store0 (
+    .clk        (clk),
+    .rst_n      (rst_n_sync),
+    .push       (queue_push[3:0]),
+    .entry      (queue_entry[47:0]),
+    .space      (queue_space[3:0]),
+    .out_valid  (queue_valid[3:0]),
+    .out_entry  (queue_head[47:0]),
+    .out_ready  (queue_ready[3:0]),
+    .sram_ren   (wake_sram_ren[0]),
+    .sram_raddr (wake_sram_raddr[5:0]),
+    .sram_row   ({wake_sram_rdata[59:48], wake_sram_rdata[43:32], wake_sram_rdata[27:16], wake_sram_rdata[11:0]}),
+    .sram_wen   (wake_sram_wen[0]),
+    .sram_waddr (wake_sram_waddr[5:0]),
+    .sram_wdata (wake_sram_wdata[63:0]),
+    .empty      (store_empty[0])
+  );
+
+  qm_wake_store u_wake_store1 (
+    .clk        (clk),
+    .rst_n      (rst_n_sync),
+    .push       (queue_push[7:4]),
+    .entry      (queue_entry[95:48]),
+    .space      (queue_space[7:4]),
+    .out_valid  (queue_valid[7:4]),
+    .out_entry  (queue_head[95:48]),
+    .out_ready  (queue_ready[7:4]),
+    .sram_ren   (wake_sram_ren[1]),
+    .sram_raddr (wake_sram_raddr[11:6]),
+    .sram_row   ({wake_sram_rdata[123:112], wake_sram_rdata[107:96], wake_sram_rdata[91:80], wake_sram_rdata[75:64]}),
+    .sram_wen   (wake_sram_wen[1]),
+    .sram_waddr (wake_sram_waddr[11:6]),
+    .sram_wdata (wake_sram_wdata[127:64]),
+    .empty      (store_empty[1])
+  );
+
+  qm_sram_2p_64x64 u_wake_sram0 (
+    .clk        (clk),
+    .ren        (wake_sram_ren[0]),
+    .raddr      (wake_sram_raddr[5:0]),
+    .rdata      (wake_sram_rdata[63:0]),
+    .wen        (wake_sram_wen[0]),
+    .waddr      (wake_sram_waddr[5:0]),
+    .wdata      (wake_sram_wdata[63:0]),
+    .bist_en    (top_bist_busy),
+    .bist_ren   (top_bist_ren),
+    .bist_raddr (top_bist_raddr),
+    .bist_wen   (top_bist_wen),
+    .bist_waddr (top_bist_waddr),
+    .bist_wdata (top_bist_wdata)
+  );
+
+  qm_sram_2p_64x64 u_wake_sram1 (
+    .clk        (clk),
+    .ren        (wake_sram_ren[1]),
+    .raddr      (wake_sram_raddr[11:6]),
+    .rdata      (wake_sram_rdata[127:64]),
+    .wen        (wake_sram_wen[1]),
+    .waddr      (wake_sram_waddr[11:6]),
+    .wdata      (wake_sram_wdata[127:64]),
+    .bist_en    (top_bist_busy),
+    .bist_ren   (top_bist_ren),
+    .bist_raddr (top_bist_raddr),
+    .bist_wen   (top_bist_wen),
+    .bist_waddr (top_bist_waddr),
+    .bist_wdata (top_bist_wdata)
+  );
+
+  // APB SLAVE AND CROSSING
+  wire          cross_req;
+  wire          cross_write;
+  wire          cross_word;
+  wire [10:0]   cross_chan;
+  wire [31:0]   cross_wdata;
+  wire          cross_ack;
+  wire          cross_busy;
+  wire [31:0]   cross_rdata;
+  wire          bist_busy;
+  wire          bist_done;
+  wire          bist_fail;
+
+  qm_apb_slave u_apb_slave (
+    .pclk        (pclk),
+    .preset_n    (preset_n_sync),
+    .psel        (apb_psel),
+    .penable     (apb_penable),
+    .pwrite      (apb_pwrite),
+    .paddr       (apb_paddr[15:2]),
+    .pwdata      (apb_pwdata),
+    .pstrb       (apb_pstrb),
+    .prdata      (apb_prdata),
+    .pready      (apb_pready),
+    .pslverr     (apb_pslverr),
+    .status_open (ports_open),
+    .status_busy (bist_busy),
+    .status_done (bist_done),
+    .status_fail (bist_fail),
+    .cross_req   (cross_req),
+    .cross_write (cross_write),
+    .cross_word  (cross_word),
+    .cross_chan  (cross_chan),
+    .cross_wdata (cross_wdata),
+    .cross_ack   (cross_ack),
+    .cross_busy  (cross_busy),
+    .cross_rdata (cross_rdata)
+  );
+
+  qm_config_bridge u_config_bridge (
+    .clk         (clk),
+    .rst_n       (rst_n_sync),
+    .open        (ports_open),
+    .cross_req   (cross_req),
+    .cross_write (cross_write),
+    .cross_word  (cross_word),
+    .cross_chan  (cross_chan),
+    .cross_wdata (cross_wdata),
+    .cross_ack   (cross_ack),
+    .cross_busy  (cross_busy),
+    .cross_rdata (cross_rdata),
+    .cfg_valid   (cfg_valid),
+    .cfg_write   (cfg_write),
+    .cfg_word    (cfg_word),
+    .cfg_chan    (cfg_chan),
+    .cfg_wdata   (cfg_wdata),
+    .cfg_done    (cfg_done),
+    .cfg_rdata   (cfg_rdata),
+    .active      (config_active)
+  );
+
+  // TEST CONTROL
+  wire          tap_run;
+  wire          top_bist_start;
+  wire          top_bist_abort;
+  wire          top_bist_done;
+  wire          top_bist_fail;
+
+  qm_test_ctrl u_test_ctrl (
+    .clk             (clk),
+    .rst_n           (rst_n_sync),
+    .tap_run         (tap_run),
+    .slice_ready     (slice_ready),
+    .slice_idle      (slice_idle),
+    .slice_bist_run  (slice_bist_run),
+    .slice_bist_busy (slice_bist_busy),
+    .slice_bist_done (slice_bist_done),
+    .slice_bist_fail (slice_bist_fail),
+    .top_bist_start  (top_bist_start),
+    .top_bist_abort  (top_bist_abort),
+    .top_bist_busy   (top_bist_busy),
+    .top_bist_done   (top_bist_done),
+    .top_bist_fail   (top_bist_fail),
+    .port_empty      (port_empty),
+    .wake_empty      (router_empty & (&store_empty)),
+    .config_active   (config_active),
+    .open            (ports_open),
+    .busy            (bist_busy),
+    .done            (bist_done),
+    .fail            (bist_fail)
+  );
+
+  qm_top_mbist u_top_mbist (
+    .clk      (clk),
+    .rst_n    (rst_n_sync),
+    .start    (top_bist_start),
+    .abort    (top_bist_abort),
+    .busy     (top_bist_busy),
+    .done     (top_bist_done),
+    .fail     (top_bist_fail),
+    .rf_ren   (top_bist_ren),
+    .rf_raddr (top_bist_raddr),
+    .rf_wen   (top_bist_wen),
+    .rf_waddr (top_bist_waddr),
+    .rf_wdata (top_bist_wdata),
+    .rf_rdata (wake_sram_rdata)
+  );
+
+  // TAP
+  qm_tap u_tap (
+    .tck       (tck),
+    .trst_n    (trst_n),
+    .tms       (tms),
+    .tdi       (tdi),
+    .tdo       (tdo),
+    .bist_run  (tap_run),
+    .bist_busy (bist_busy),
+    .bist_done (bist_done),
+    .bist_fail (bist_fail)
+  );
+
+  // SCAN
+  // The flow stitches the top-level chains, so their outputs are tied off here.
+  assign scan_out[33:0] = 34'd0;
+
 endmodule

@@ -1,0 +1,353 @@
+// Port of one core: request buffer, slice credits, reorder buffer and wake output.
+
+`include "qm_defines.vh"
+
+module qm_core_port #(
+  parameter CORE              = 0,
+  parameter INPUT_QUEUE_DEPTH = `QM_INPUT_QUEUE_DEPTH
+) (
+  input  wire          clk,
+  input  wire          rst_n,          // synchronized, asserted asynchronously
+  input  wire          scan_en,
+  input  wire          open,
+
+  // CORE REQUEST
+  input  wire          req_valid,
+  output wire          req_ready,
+  input  wire [1:0]    req_op,
+  input  wire [10:0]   req_chan,
+  input  wire [63:0]   req_token,
+
+  // CORE RESPONSE
+  output wire          rsp_valid,
+  input  wire          rsp_ready,
+  output wire [63:0]   rsp_token,
+  output wire [1:0]    rsp_status,
+
+  // CORE WAKE
+  output wire          wake_valid,
+  input  wire          wake_ready,
+  output wire [10:0]   wake_chan,
+  output wire          wake_side,
+
+  // REQUEST BUS
+  output wire [3:0]    bus_valid,      // one per slice
+  output wire [1:0]    bus_op,
+  output wire [8:0]    bus_chan,       // chan[10:2]
+  output wire [63:0]   bus_token,
+  output wire [3:0]    bus_slot,
+  input  wire [3:0]    credit_return,
+
+  // RESPONSE LANES OF THIS SIDE
+  input  wire [3:0]    lane_valid,
+  input  wire [7:0]    lane_core,
+  input  wire [15:0]   lane_slot,
+  input  wire [7:0]    lane_status,
+  input  wire [255:0]  lane_token,
+
+  // WAKE QUEUE
+  input  wire          queue_valid,
+  input  wire [11:0]   queue_entry,    // {side, chan}
+  output wire          queue_ready,
+
+  output wire          empty           // nothing buffered, no slot in use
+);
+
+  localparam SLOTS = 16;
+  localparam [31:0] LANE_INDEX = CORE % 4;
+  localparam [1:0] LANE_CORE = LANE_INDEX[1:0];   // position of this core on its side
+  localparam [3:0] CREDITS = INPUT_QUEUE_DEPTH;
+
+  genvar i;
+  genvar s;
+
+  // REQUEST BUFFER
+  // Entry fields {slot, token, chan, op}
+  reg  [1:0]   buffer_count;
+  reg  [80:0]  head_entry;
+  reg  [80:0]  second_entry;
+  reg  [3:0]   bus_valid_q;
+  reg          ready_q;
+
+  reg  [3:0]   tail_slot;
+  reg  [3:0]   head_slot;
+  reg  [15:0]  head_onehot;
+  reg  [4:0]   slots_used;
+  reg  [15:0]  filled;
+  reg  [63:0]  slot_select;          // one-hot slice, 4 bits per slot
+
+  reg          rsp_valid_q;
+  reg  [65:0]  rsp_data_q;           // {status, token}
+
+  wire         accept = req_valid & ready_q;
+  wire         leave = |bus_valid_q;
+  wire         deliver = rsp_valid_q & rsp_ready;
+  wire [80:0]  pin_entry = {tail_slot, req_token, req_chan, req_op};
+
+  wire         head_from_pin = accept & ((buffer_count == 2'd0) | leave);
+  wire         head_from_second = leave & (buffer_count == 2'd2);
+  wire         second_from_pin = accept & (buffer_count == 2'd1) & !leave;
+  wire         head_load = head_from_pin | head_from_second;
+
+  // The pin terms only select between precomputed values, to keep them within two gate levels.
+  wire [1:0]   buffer_count_next = (accept & !leave) ? buffer_count + 2'd1 : (!accept & leave) ? buffer_count - 2'd1 : buffer_count;
+  wire [4:0]   slots_used_next = (accept & !deliver) ? slots_used + 5'd1 : (!accept & deliver) ? slots_used - 5'd1 : slots_used;
+  wire         buffer_room = accept ? !((buffer_count == 2'd1) & !leave) : !((buffer_count == 2'd2) & !leave);
+  wire         slot_room = accept ? !((slots_used == 5'd15) & !deliver) : !((slots_used == 5'd16) & !deliver);
+
+  wire         head_stays = !leave & (buffer_count != 2'd0);
+
+  wire         head_clk;
+  wire         second_clk;
+
+  qm_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  qm_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second_from_pin),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always @(posedge head_clk) begin
+    head_entry <= head_from_second ? second_entry : pin_entry;
+  end
+
+  always @(posedge second_clk) begin
+    second_entry <= pin_entry;
+  end
+
+  // SLICE CREDITS
+  reg  [3:0]   credit_return_q;
+  reg  [3:0]   credit_count [0:3];
+  wire [3:0]   credit_available;
+  wire [3:0]   send_next;
+
+  generate
+    for (s = 0; s < 4; s = s + 1) begin : g_credit
+      localparam [1:0] SLICE = s;
+
+      wire pin_send;
+      wire held_send;
+
+      assign credit_available[s] = (credit_count[s] != 4'd0) | credit_return_q[s];
+      assign pin_send = (req_chan[1:0] == SLICE) & credit_available[s];
+      assign held_send = (head_from_second ? (second_entry[3:2] == SLICE) : (head_stays & (head_entry[3:2] == SLICE))) & credit_available[s];
+      assign send_next[s] = head_from_pin ? pin_send : held_send;
+
+      always @(posedge clk) begin
+        if (!rst_n)
+          credit_count[s] <= CREDITS;
+        else
+          credit_count[s] <= credit_count[s] + {3'd0, credit_return_q[s]} - {3'd0, send_next[s]};
+      end
+    end
+  endgenerate
+
+  // BUFFER CONTROL
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_count <= 2'd0;
+      bus_valid_q <= 4'd0;
+      credit_return_q <= 4'd0;
+      ready_q <= 1'b0;
+    end else begin
+      buffer_count <= buffer_count_next;
+      bus_valid_q <= send_next;
+      credit_return_q <= credit_return;
+      ready_q <= open & buffer_room & slot_room;
+    end
+  end
+
+  assign req_ready = ready_q & rst_n;
+
+  assign bus_valid = bus_valid_q;
+  assign bus_op = head_entry[1:0];
+  assign bus_chan = head_entry[12:4];
+  assign bus_token = head_entry[76:13];
+  assign bus_slot = head_entry[80:77];
+
+  // LANE MATCH
+  wire [3:0]    lane_mine;
+  wire [263:0]  lane_data;             // {status, token} of each lane
+  wire [15:0]   slot_write;
+  wire [1055:0] slot_flat;
+
+  generate
+    for (s = 0; s < 4; s = s + 1) begin : g_lane
+      assign lane_mine[s] = lane_valid[s] & (lane_core[2*s +: 2] == LANE_CORE);
+      assign lane_data[66*s +: 66] = {lane_status[2*s +: 2], lane_token[64*s +: 64]};
+    end
+  endgenerate
+
+  // REORDER SLOTS
+  // A slot keeps its slice as a one-hot select, so that its write data is a plain AND-OR of the
+  // four lanes. This halves the multiplexer cells of the 1,056 slot bits.
+  generate
+    for (i = 0; i < SLOTS; i = i + 1) begin : g_slot
+      localparam [3:0] INDEX = i;
+
+      wire [3:0]  select = slot_select[4*i +: 4];
+      wire [3:0]  hit;
+      wire        slot_clk;
+      reg  [65:0] data;
+
+      for (s = 0; s < 4; s = s + 1) begin : g_hit
+        assign hit[s] = lane_mine[s] & (lane_slot[4*s +: 4] == INDEX);
+      end
+
+      assign slot_write[i] = |(hit & select);
+
+      qm_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (slot_write[i]),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always @(posedge slot_clk) begin
+        data <= ({66{select[0]}} & lane_data[65:0]) | ({66{select[1]}} & lane_data[131:66]) | ({66{select[2]}} & lane_data[197:132]) | ({66{select[3]}} & lane_data[263:198]);
+      end
+
+      assign slot_flat[66*i +: 66] = data;
+    end
+  endgenerate
+
+  // HEAD AND BYPASS
+  reg  [65:0]  head_data;
+  reg  [3:0]   head_select;
+  wire [3:0]   head_hit;
+  integer      n;
+
+  always @* begin
+    head_data = 66'd0;
+    head_select = 4'd0;
+    for (n = 0; n < SLOTS; n = n + 1) begin
+      head_data = head_data | ({66{head_onehot[n]}} & slot_flat[66*n +: 66]);
+      head_select = head_select | ({4{head_onehot[n]}} & slot_select[4*n +: 4]);
+    end
+  end
+
+  generate
+    for (s = 0; s < 4; s = s + 1) begin : g_head_hit
+      assign head_hit[s] = lane_mine[s] & (lane_slot[4*s +: 4] == head_slot);
+    end
+  endgenerate
+
+  wire         head_filled = |(filled & head_onehot);
+  wire         head_bypass = |(head_hit & head_select);
+  wire         out_free = !rsp_valid_q | rsp_ready;
+  wire         out_load = out_free & (head_filled | head_bypass);
+  wire [65:0]  bypass_data = ({66{head_select[0]}} & lane_data[65:0]) | ({66{head_select[1]}} & lane_data[131:66]) | ({66{head_select[2]}} & lane_data[197:132]) | ({66{head_select[3]}} & lane_data[263:198]);
+  wire [65:0]  out_data = head_filled ? head_data : bypass_data;
+  wire         out_clk;
+
+  qm_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always @(posedge out_clk) begin
+    rsp_data_q <= out_data;
+  end
+
+  // SLOT BOOKKEEPING
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      tail_slot <= 4'd0;
+      head_slot <= 4'd0;
+      head_onehot <= 16'd1;
+      slots_used <= 5'd0;
+      filled <= 16'd0;
+      slot_select <= 64'd0;
+      rsp_valid_q <= 1'b0;
+    end else begin
+      slots_used <= slots_used_next;
+
+      if (accept) begin
+        tail_slot <= tail_slot + 4'd1;
+        slot_select[4*tail_slot +: 4] <= 4'd1 << req_chan[1:0];
+      end
+
+      if (out_load) begin
+        head_slot <= head_slot + 4'd1;
+        head_onehot <= {head_onehot[14:0], head_onehot[15]};
+      end
+
+      filled <= (filled | slot_write) & ~(head_onehot & {16{out_load}});
+
+      if (out_load)
+        rsp_valid_q <= 1'b1;
+      else if (rsp_ready)
+        rsp_valid_q <= 1'b0;
+    end
+  end
+
+  assign rsp_valid = rsp_valid_q & rst_n;
+  assign rsp_token = rsp_data_q[63:0];
+  assign rsp_status = rsp_data_q[65:64];
+
+  // WAKE OUTPUT
+  // The queue sees a registered ready, so a second register catches the entry that arrives while
+  // the core holds wake_ready low.
+  reg          wake_valid_q;
+  reg  [11:0]  wake_entry_q;
+  reg          spare_valid;
+  reg  [11:0]  spare_entry;
+  reg          queue_ready_q;
+
+  wire         wake_take = queue_valid & queue_ready_q;
+  wire         wake_free = !wake_valid_q | wake_ready;
+  wire         wake_held = wake_valid_q & !wake_ready;
+  wire         wake_full_next = (wake_held & spare_valid) | (wake_held & wake_take) | (spare_valid & wake_take);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      wake_valid_q <= 1'b0;
+      spare_valid <= 1'b0;
+      queue_ready_q <= 1'b0;
+    end else begin
+      queue_ready_q <= !wake_full_next;
+
+      if (wake_free) begin
+        wake_valid_q <= spare_valid | wake_take;
+        spare_valid <= spare_valid & wake_take;
+      end else if (wake_take) begin
+        spare_valid <= 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (wake_free)
+      wake_entry_q <= spare_valid ? spare_entry : queue_entry;
+
+    if (wake_take & (!wake_free | spare_valid))
+      spare_entry <= queue_entry;
+  end
+
+  assign queue_ready = queue_ready_q;
+  assign wake_valid = wake_valid_q & rst_n;
+  assign wake_chan = wake_entry_q[10:0];
+  assign wake_side = wake_entry_q[11];
+
+  // DRAIN STATUS
+  reg          empty_q;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      empty_q <= 1'b0;
+    else
+      empty_q <= (buffer_count == 2'd0) & (slots_used == 5'd0) & !wake_valid_q & !spare_valid;
+  end
+
+  assign empty = empty_q;
+
+endmodule
