@@ -341,6 +341,51 @@ it passes its reset input straight through, so that scan test controls the reset
 rises, the two synchronizer edges and the 128-cycle sweep keep the ``req_ready`` outputs low for
 about 132 cycles.
 
+Protocol models
+---------------
+
+We check the wake protocol and the slice pipeline with two Murphi models, ``model/murphi/qm_messages.m``
+and ``model/murphi/qm_pipeline.m``, run by ``make model`` outside CI (rumur, one thread, C compiled
+with -O2 -mcx16). Each also runs in a variant with the earlier rule, which must fail.
+
+The message model has one channel of one token, a producer core and a consumer core with two
+threads each, a wake queue of one entry per core with back-pressure into issue, and wakes that can
+overtake responses. A message that a state does not expect is an error. It checks that only the
+producer pushes and only the consumer pops, that every token is popped once and in order, that
+responses keep each core's order, and that every run can finish with no thread asleep beside a token
+or a free slot. With wakes released at once and a core that remembers a wake that arrives before its
+BLOCKED response, it finds no error in 48,656 states. Holding a wake until the responses it found
+outstanding are delivered deadlocks as soon as a core has more requests outstanding than its wake
+queue has entries. A core that parks a thread on a late BLOCKED response leaves it asleep.
+
+The pipeline model runs both pipelines cycle by cycle with S0 to S6, a state SRAM without
+write-through, forwarding from S4, S5 and S6 and two single-port token banks, for two channels in
+different state banks with rings of two. It checks that every operation gets exactly one response,
+that a pop returns the token of its push, and that no pointer update is lost or repeated. With S0 to
+S4 and the forwarding copies held on a conflict, it finds no error in 3,187,856 states. Holding every
+stage and lane repeats a response and loses a pop's token. Without the S6 forwarding copy, a push
+followed by a push on the same channel three cycles later uses a stale state word.
+
+The pipeline model holds at most three operations in flight, since four did not finish in five
+minutes. It leaves out waiter bits, try forms, ERROR, configuration operations, parity and the input
+queues. The four-operation case of DR-2 is therefore covered by ``+test=conflict`` only.
+
+What the models decide:
+
+- The message model lumps the slice wake FIFO and the top's wake queue into one queue per core, and
+  issues nothing while any wake queue is full. A wake that finds no thread waiting is dropped, since
+  it can follow a retry that already succeeded.
+- A wake resumes every sleeping thread of that side and marks every thread still waiting. A marked
+  thread that gets BLOCKED retries at once.
+- On a conflict, pipe 0's operation moves on to S5 at once and neither accesses the bank again nor
+  enters S5 twice, while its update copy stays a forwarding source. The held S4 operations write back
+  the same word again, which changes nothing.
+- A token bank's output is defined only in the cycle after its read.
+
+The counterexamples of the failing variants are cases of ``+test=blocking`` (a wake held behind
+responses, a wake taken before its BLOCKED response) and ``+test=conflict`` (a conflict while an
+older push's response is in S6, and a pop whose token the held S5 would miss).
+
 Memories
 --------
 
