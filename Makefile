@@ -1,0 +1,97 @@
+SHELL := /bin/bash
+OPENROAD := openroad -no_init -no_splash -threads 6 -exit
+YOSYS := yosys
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LEVELS := qm_slice qm_top
+STAGES := floorplan:2 tapcell:3 pdn:4 global_place:5 scan_stitch:6 detail_place:7
+
+.PHONY: all ci ci-flow clean $(foreach level,$(LEVELS),$(level) $(level)-synth $(level)-early $(level)-check $(level)-views $(foreach stage,$(STAGES),$(level)-$(word 1,$(subst :, ,$(stage)))))
+.SECONDARY:
+
+all: $(LEVELS)
+
+# LIBRARIES
+# The timers need plain Liberty files, and each SRAM view once per corner
+# under a library name of its own.
+build/lib/.done:
+	mkdir -p build/lib
+	for file in $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_{SS,TT,FF}_nldm_2[12]*.lib*; do \
+	    name=$$(basename $$file .gz); \
+	    case $$file in *.gz) zcat $$file > build/lib/$$name ;; *) cp $$file build/lib/$$name ;; esac; \
+	done
+	for sram in fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64; do \
+	    for corner in SS TT FF; do \
+	        sed "1,5s/^library *( *$$sram *)/library ($${sram}_$$corner)/" $(PLATFORM)/lib/NLDM/$$sram.lib > build/lib/$${sram}_$$corner.lib; \
+	    done; \
+	done
+	touch $@
+
+# SYNTHESIS
+rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+build/%/1_synth.v: build/lib/.done flow/synth.tcl flow/qm_clock_gate.v flow/config/kit.tcl flow/config/%.tcl designs/%.json $(wildcard rtl/*.v rtl/*.vh)
+	mkdir -p build/$*/logs build/$*/reports
+	DESIGN=$* RTL_FILES="$(call rtl_files,$*)" $(YOSYS) -q -l build/$*/logs/1_synth.log -c flow/synth.tcl
+
+build/qm_top/1_synth.v: $(foreach corner,SS TT FF,build/qm_slice/views/qm_slice_$(corner).lib) build/qm_slice/views/qm_slice.lef
+
+# PHYSICAL STAGES
+run_stage = DESIGN=$(1) $(OPENROAD) flow/$(2).tcl > build/$(1)/logs/$(3).log 2>&1 || { tail -20 build/$(1)/logs/$(3).log; exit 1; }
+
+build/%/2_floorplan.odb: build/%/1_synth.v flow/floorplan.tcl flow/floorplan_%.tcl
+	$(call run_stage,$*,floorplan,2_floorplan)
+
+build/qm_top/2_floorplan.odb: build/qm_slice/views/qm_slice.lef
+
+build/%/3_tapcell.odb: build/%/2_floorplan.odb flow/tapcell.tcl
+	$(call run_stage,$*,tapcell,3_tapcell)
+
+build/%/4_pdn.odb: build/%/3_tapcell.odb flow/pdn.tcl flow/pdn_%.tcl
+	$(call run_stage,$*,pdn,4_pdn)
+
+build/%/5_global_place.odb: build/%/4_pdn.odb flow/global_place.tcl flow/load.tcl constraints/%.sdc
+	$(call run_stage,$*,global_place,5_global_place)
+
+build/%/6_scan_stitch.odb: build/%/5_global_place.odb flow/scan_stitch.tcl
+	$(call run_stage,$*,scan_stitch,6_scan_stitch)
+
+build/%/7_detail_place.odb: build/%/6_scan_stitch.odb flow/detail_place.tcl flow/load.tcl constraints/%.sdc
+	$(call run_stage,$*,detail_place,7_detail_place)
+
+# BLOCK VIEWS
+# Each timing view is written in a session of its own, since with several
+# corners loaded every view would get the slow clock-to-output.
+build/qm_slice/views/qm_slice_%.lib: build/qm_slice/7_detail_place.odb flow/views.tcl flow/load.tcl constraints/qm_slice.sdc
+	mkdir -p build/qm_slice/views
+	DESIGN=qm_slice CORNERS=$* $(OPENROAD) flow/views.tcl > build/qm_slice/logs/views_$*.log 2>&1 || { tail -20 build/qm_slice/logs/views_$*.log; exit 1; }
+
+build/qm_slice/views/qm_slice.lef: build/qm_slice/views/qm_slice_TT.lib
+
+# TARGETS BY LEVEL AND STAGE
+define level_targets
+$(1): $(1)-detail_place
+$(1)-synth: build/$(1)/1_synth.v
+$(foreach stage,$(STAGES),
+$(1)-$(word 1,$(subst :, ,$(stage))): build/$(1)/$(word 2,$(subst :, ,$(stage)))_$(word 1,$(subst :, ,$(stage))).odb)
+$(1)-views: build/qm_slice/views/qm_slice_SS.lib build/qm_slice/views/qm_slice_TT.lib build/qm_slice/views/qm_slice_FF.lib
+$(1)-check: build/$(1)/7_detail_place.odb
+	scripts/check_floorplan $(1) build/$(1)/7_detail_place.odb
+$(1)-early: build/$(1)/7_detail_place.odb
+	signoff run signoff/$(1).toml --early build/$(1)/7_detail_place.odb --out build/signoff/$(1).early -j 6
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
+
+# CONTINUOUS INTEGRATION
+ci-flow: build/qm_slice/6_scan_stitch.odb
+	DESIGN=qm_slice STAGE=6_scan_stitch $(OPENROAD) flow/ci_checks.tcl > build/qm_slice/logs/ci_checks.log 2>&1 || { grep FAIL build/qm_slice/logs/ci_checks.log | head -40; exit 1; }
+	scripts/check_floorplan qm_slice build/qm_slice/6_scan_stitch.odb
+
+# The top is judged early on its netlist, which needs the placed slice's views.
+ci: ci-flow build/qm_top/1_synth.v
+	signoff run signoff/qm_slice.toml --only lock,design,bench --out build/signoff/qm_slice.only -j 6
+	signoff run signoff/qm_top.toml --only lock,design,bench --out build/signoff/qm_top.only -j 6
+	signoff run signoff/qm_slice.toml --early build/qm_slice/6_scan_stitch.odb --out build/signoff/qm_slice.early -j 6
+	signoff run signoff/qm_top.toml --early build/qm_top/1_synth.v --out build/signoff/qm_top.early -j 6
+
+clean:
+	rm -rf $(addprefix build/,$(LEVELS))

@@ -1,0 +1,48 @@
+set design qm_slice
+
+# SYNTHESIS
+set rtl_top rtl/qm_slice.v
+set clock_period 937.5
+set abc_delay_target 800
+
+# FLOORPLAN
+# Slice k sits at x 10 to 130 of the top, so the slice is exactly 120 um wide;
+# its height follows from the area at the starting utilization.
+set die_width 120.042
+set core_margin 0.54
+set target_utilization 0.52
+set macro_halo 2.0
+
+# Token SRAMs: two mirrored pairs along the north edge and two along the south
+# edge, each pair sharing one pin channel.
+set token_pair_channel 14.0
+set token_edge_gap 6.0
+
+# State SRAMs: two mirrored pairs in the middle band with the pipelines
+# between and beside them.
+set state_pair_channel 10.0
+set state_middle_gap 12.0
+
+# PINS
+set horizontal_pin_layer M4
+set vertical_pin_layer M5
+
+# POWER GRID
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set supply_pin_layer M5
+
+# PLACEMENT
+set tap_distance 25
+set placement_density 0.62
+
+# SCAN
+set scan_domains {clk 0 15}
+set scan_chains 16
+set longest_chain 512
+
+# ROUTING
+set signal_layers M2-M5
+set clock_layers M4-M5

@@ -1,0 +1,38 @@
+set previous_stage 6_scan_stitch
+source flow/load.tcl
+set reports $out/reports
+estimate_parasitics -placement
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# ELECTRICAL REPAIR
+set_dont_use $dont_use
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# SETUP REPAIR
+# The clocks are still ideal, so only setup is repaired here; hold waits for
+# the tree.
+repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# REPORTS
+tee -quiet -file $reports/7_area.txt {report_design_area}
+report_cell_usage -verbose -file $reports/7_cells.txt
+tee -quiet -file $reports/7_setup.txt {report_worst_slack -max}
+tee -quiet -append -file $reports/7_setup.txt {report_tns -max}
+report_checks -path_delay max -scenes SS -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $reports/7_setup.txt
+tee -quiet -file $reports/7_hold.txt {report_worst_slack -min}
+report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded -digits 1 >> $reports/7_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_electrical.txt
+
+write_db $out/7_detail_place.odb

@@ -1,0 +1,31 @@
+source flow/config/kit.tcl
+source flow/config/$::env(DESIGN).tcl
+set out build/$design
+set_thread_count $thread_count
+
+# LIBRARIES
+suppress_message STA 1212
+# Setup is repaired at SS and hold at FF, in one session.
+set timing_corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {SS FF}}]
+define_corners {*}$timing_corners
+foreach corner $timing_corners {
+    foreach file [corner_libraries $corner] {
+        read_liberty -corner $corner $file
+    }
+    foreach file [macro_libraries $corner] {
+        read_liberty -corner $corner $file
+    }
+    if {[info exists blocks]} {
+        foreach block $blocks {
+            read_liberty -corner $corner build/$block/views/${block}_$corner.lib
+        }
+    }
+}
+
+read_db $out/$previous_stage.odb
+
+# CONSTRAINTS
+set timing_mode flow
+read_sdc constraints/$design.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers

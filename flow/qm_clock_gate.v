@@ -1,0 +1,17 @@
+// Clock gate wrapper mapped onto the kit's integrated clock gate for synthesis.
+
+module qm_clock_gate (
+  input  wire clk,
+  input  wire enable,
+  input  wire test_enable,
+  output wire gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,57 @@
+yosys -import
+source flow/config/kit.tcl
+source flow/config/$::env(DESIGN).tcl
+set out build/$design
+
+# LIBRARIES
+set slow_libraries [corner_libraries SS]
+foreach file [concat $slow_libraries [macro_libraries SS]] {
+    read_liberty -lib -ignore_miss_dir -setattr blackbox $file
+}
+if {[info exists blocks]} {
+    foreach block $blocks {
+        read_liberty -lib -setattr blackbox build/$block/views/${block}_SS.lib
+    }
+}
+
+# ELABORATION
+# The RTL clock gate is behavioural; the flow reads its own wrapper, which
+# instantiates the kit's ICG. A hardened block is read from its view.
+set sources [lsearch -all -inline -not -glob $::env(RTL_FILES) */qm_clock_gate.v]
+if {[info exists blocks]} {
+    foreach block $blocks {
+        set sources [lsearch -all -inline -not -glob $sources */$block.v]
+    }
+}
+read_slang --top $design -I rtl {*}$sources flow/qm_clock_gate.v
+hierarchy -check -top $design
+
+# GENERIC SYNTHESIS
+synth -top $design -flatten -noabc -run :fine
+synth -top $design -flatten -noabc -run fine:check
+opt_clean -purge
+
+# Register cells take the names of their outputs, so that equivalence can
+# pair them with the RTL.
+splitnets
+yosys rename -wire {t:$_*DFF*}
+
+# MAPPING
+set dont_use_args [concat {*}[lmap cell $dont_use { list -dont_use $cell }]]
+dfflibmap -liberty [lindex [lsearch -all -inline -glob $slow_libraries *SEQ_LVT*] 0] {*}$dont_use_args
+opt
+
+abc -D $abc_delay_target {*}[concat {*}[lmap file $slow_libraries { list -liberty $file }]] {*}$dont_use_args
+setundef -zero
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+opt_clean -purge
+
+# REPORTS
+tee -o $out/reports/synth_check.txt check -mapped
+check -assert -mapped
+tee -o $out/reports/synth_stat.txt stat {*}[concat {*}[lmap file [concat $slow_libraries [macro_libraries SS]] { list -liberty $file }]]
+
+write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v

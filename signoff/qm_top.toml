@@ -1,0 +1,80 @@
+include = "signoff/qm_top.limits.toml"
+design = "designs/qm_top.json"
+patience = 3
+
+[files]
+synth = "build/qm_top/1_synth.v"
+odb = "build/qm_top/10_final.odb"
+gds = "build/qm_top/10_final.gds"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.33]
+output_ns = [0.0, 0.33]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[mode]]
+name = "func"
+sdc = ["constraints/qm_top.sdc"]
+vars = { timing_mode = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/qm_top.sdc"]
+vars = { timing_mode = "shift" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/qm_top.sdc"]
+vars = { timing_mode = "bist" }
+
+[[macro]]
+name = "qm_slice"
+lef = "build/qm_slice/views/qm_slice.lef"
+gds = "build/qm_slice/10_final.gds"
+lib = { slow = "build/qm_slice/views/qm_slice_SS.lib", typical = "build/qm_slice/views/qm_slice_TT.lib", fast = "build/qm_slice/views/qm_slice_FF.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["model/macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and the chains are stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "preset_n"]
+modes = ["func", "bist"]
+reason = "outside resets, asserted asynchronously and released through the reset synchronizers"
+
+# Bump (i, j) stands at (50i, 50j) um and is VDD where i + j is even. Each
+# feeds the M9 strap of its net under the bump.
+[power]
+sources.VDD = [
+    ["M9", 4.64, 1.0], ["M9", 4.64, 100.0], ["M9", 4.64, 200.0], ["M9", 4.64, 300.0],
+    ["M9", 4.64, 400.0], ["M9", 4.64, 500.0], ["M9", 4.64, 600.0], ["M9", 4.64, 700.0],
+    ["M9", 54.64, 50.0], ["M9", 54.64, 150.0], ["M9", 54.64, 250.0], ["M9", 54.64, 350.0],
+    ["M9", 54.64, 450.0], ["M9", 54.64, 550.0], ["M9", 54.64, 650.0], ["M9", 54.64, 750.0],
+    ["M9", 104.64, 1.0], ["M9", 104.64, 100.0], ["M9", 104.64, 200.0], ["M9", 104.64, 300.0],
+    ["M9", 104.64, 400.0], ["M9", 104.64, 500.0], ["M9", 104.64, 600.0], ["M9", 104.64, 700.0],
+]
+sources.VSS = [
+    ["M9", 1.04, 50.0], ["M9", 1.04, 150.0], ["M9", 1.04, 250.0], ["M9", 1.04, 350.0],
+    ["M9", 1.04, 450.0], ["M9", 1.04, 550.0], ["M9", 1.04, 650.0], ["M9", 1.04, 750.0],
+    ["M9", 51.04, 1.0], ["M9", 51.04, 100.0], ["M9", 51.04, 200.0], ["M9", 51.04, 300.0],
+    ["M9", 51.04, 400.0], ["M9", 51.04, 500.0], ["M9", 51.04, 600.0], ["M9", 51.04, 700.0],
+    ["M9", 101.04, 50.0], ["M9", 101.04, 150.0], ["M9", 101.04, 250.0], ["M9", 101.04, 350.0],
+    ["M9", 101.04, 450.0], ["M9", 101.04, 550.0], ["M9", 101.04, 650.0], ["M9", 101.04, 750.0],
+]
