@@ -74,7 +74,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 8,
+    "seconds": 6,
     "plusargs": [
       "+test=workload",
       "+test=latency",

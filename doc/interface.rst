@@ -21,11 +21,11 @@ Clocks and resets
    * - ``clk``
      - Core clock, 1,066.67 MHz (period 0.9375 ns). Every core port and the channel pipelines run on it.
    * - ``rst_n``
-     - Reset of the ``clk`` domain, active low, asynchronous assertion.
+     - Reset of the ``clk`` domain, active low, asynchronous to ``clk``.
    * - ``pclk``
      - APB clock, 100 MHz, asynchronous to ``clk``.
    * - ``preset_n``
-     - Reset of the APB logic, active low, asynchronous assertion.
+     - Reset of the APB logic, active low, asynchronous to ``pclk``.
    * - ``tck``
      - TAP clock, 25 MHz, asynchronous to both.
    * - ``trst_n``
@@ -385,11 +385,11 @@ The resets may be asserted in any order and at any time, and may overlap. ``rst_
 of their clocks. ``trst_n`` acts directly on the TAP, as IEEE 1149.1 requires, so ``tms`` must be
 held at 1 while ``trst_n`` rises.
 
-While ``rst_n`` is low, ``req_ready``, ``rsp_valid`` and ``wake_valid`` of every core are low. They
-fall within the ``clk`` cycle in which ``rst_n`` falls, through a path from ``rst_n`` that bypasses
-the flops. A transfer at the first rising edge after ``rst_n`` falls still takes place when
-``rst_n`` fell too late to stop it (less than the 330 ps output budget plus that path before the
-edge), and it is then lost like every request in flight. After release, every ``req_ready`` stays low until the sweep
+``rst_n`` passes a two-stage synchronizer on ``clk``, so ``clk`` must run while ``rst_n`` is low.
+From the fourth rising edge of ``clk`` after ``rst_n`` falls (the third when the first stage resolves
+at once), ``req_ready``, ``rsp_valid`` and ``wake_valid`` of every core are low. The logic behind
+the ports enters reset one edge later, so no port takes a transfer while that logic is in reset. A
+transfer in the edges before is taken and then lost like every request in flight. After release, every ``req_ready`` stays low until the sweep
 of the channel state ends (about 132 cycles), and the first request can be taken in the cycle after
 ``req_ready`` rises. Requests, responses and wakes that were in flight are lost, and the cores must
 discard what they were waiting for. A channel access from APB that is in progress when ``rst_n``
@@ -398,7 +398,9 @@ sweep or took effect before the reset and is erased by the sweep, and a read ret
 state before the reset or the swept state. Software treats a reset of ``clk`` as the loss of every
 channel's configuration.
 
-While ``preset_n`` is low, ``apb_pready`` and ``apb_pslverr`` are low. An access in progress when
+``preset_n`` passes a two-stage synchronizer on ``pclk``, so ``pclk`` must run while it is low.
+From the third rising edge of ``pclk`` after ``preset_n`` falls, ``apb_pready`` and ``apb_pslverr``
+are low until the reset ends. An access in progress when
 ``preset_n`` falls is abandoned. Its write to CONFIG has taken effect or has not, and either outcome
 is allowed. The first channel access after ``preset_n`` rises waits until the ``clk`` side has finished the
 abandoned one, and then proceeds normally. The ``clk`` side takes its own copy of the address and

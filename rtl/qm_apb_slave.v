@@ -83,7 +83,10 @@ module qm_apb_slave (
   );
 
   // DECODE
-  wire        setup = psel & !penable;
+  reg         pready_q;
+  // An access phase with no answer pending also starts an access, because its setup phase can fall
+  // in the two edges while preset_n is still held by the synchronizer.
+  wire        setup = psel & (!penable | !pready_q);
   wire        select_id = (paddr[15:2] == 14'd0);
   wire        select_status = (paddr[15:2] == 14'd1);
   wire        select_channel = (paddr[15:14] == 2'b01);
@@ -104,7 +107,6 @@ module qm_apb_slave (
   // ACCESS CONTROL
   reg  [1:0]  state;
   reg         req_q;
-  reg         pready_q;
   reg         pslverr_q;
   reg  [31:0] prdata_q;
   reg         write_q;

@@ -7,7 +7,8 @@ module qm_core_port #(
   parameter INPUT_QUEUE_DEPTH = `QM_INPUT_QUEUE_DEPTH
 ) (
   input  wire          clk,
-  input  wire          rst_n,          // synchronized, asserted asynchronously
+  input  wire          rst_n,          // logic reset
+  input  wire          rst_early_n,    // one edge ahead, for the handshake flops
   input  wire          scan_en,
   input  wire          open,
 
@@ -155,16 +156,25 @@ module qm_core_port #(
       buffer_count <= 2'd0;
       bus_valid_q <= 4'd0;
       credit_return_q <= 4'd0;
-      ready_q <= 1'b0;
     end else begin
       buffer_count <= buffer_count_next;
       bus_valid_q <= send_next;
       credit_return_q <= credit_return;
-      ready_q <= open & buffer_room & slot_room;
     end
   end
 
-  assign req_ready = ready_q & rst_n;
+  // HANDSHAKE FLOPS
+  // These reset on the early reset as well, one edge before the logic behind them.
+  wire         handshake_reset = !rst_early_n | !rst_n;
+
+  always @(posedge clk) begin
+    if (handshake_reset)
+      ready_q <= 1'b0;
+    else
+      ready_q <= open & buffer_room & slot_room;
+  end
+
+  assign req_ready = ready_q;
 
   assign bus_valid = bus_valid_q;
   assign bus_op = head_entry[1:0];
@@ -267,7 +277,6 @@ module qm_core_port #(
       slots_used <= 5'd0;
       filled <= 16'd0;
       slot_select <= 64'd0;
-      rsp_valid_q <= 1'b0;
     end else begin
       slots_used <= slots_used_next;
 
@@ -282,15 +291,19 @@ module qm_core_port #(
       end
 
       filled <= (filled | slot_write) & ~(head_onehot & {16{out_load}});
-
-      if (out_load)
-        rsp_valid_q <= 1'b1;
-      else if (rsp_ready)
-        rsp_valid_q <= 1'b0;
     end
   end
 
-  assign rsp_valid = rsp_valid_q & rst_n;
+  always @(posedge clk) begin
+    if (handshake_reset)
+      rsp_valid_q <= 1'b0;
+    else if (out_load)
+      rsp_valid_q <= 1'b1;
+    else if (rsp_ready)
+      rsp_valid_q <= 1'b0;
+  end
+
+  assign rsp_valid = rsp_valid_q;
   assign rsp_token = rsp_data_q[63:0];
   assign rsp_status = rsp_data_q[65:64];
 
@@ -310,19 +323,23 @@ module qm_core_port #(
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      wake_valid_q <= 1'b0;
       spare_valid <= 1'b0;
       queue_ready_q <= 1'b0;
     end else begin
       queue_ready_q <= !wake_full_next;
 
-      if (wake_free) begin
-        wake_valid_q <= spare_valid | wake_take;
+      if (wake_free)
         spare_valid <= spare_valid & wake_take;
-      end else if (wake_take) begin
+      else if (wake_take)
         spare_valid <= 1'b1;
-      end
     end
+  end
+
+  always @(posedge clk) begin
+    if (handshake_reset)
+      wake_valid_q <= 1'b0;
+    else if (wake_free)
+      wake_valid_q <= spare_valid | wake_take;
   end
 
   always @(posedge clk) begin
@@ -334,7 +351,7 @@ module qm_core_port #(
   end
 
   assign queue_ready = queue_ready_q;
-  assign wake_valid = wake_valid_q & rst_n;
+  assign wake_valid = wake_valid_q;
   assign wake_chan = wake_entry_q[10:0];
   assign wake_side = wake_entry_q[11];
 

@@ -1,4 +1,4 @@
-// Reset synchronizer with asynchronous assertion and synchronous release.
+// Reset synchronizer: two plain stages, so the reset is synchronous everywhere it is used.
 
 module qm_reset_sync (
   input  wire clk,
@@ -10,15 +10,11 @@ module qm_reset_sync (
   reg stage1;
   reg stage2;
 
-  // These two flops use the kit's asynchronous-clear flip-flop and stay off the scan chains.
-  always @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // Assertion is synchronous too, because every flop of the block resets synchronously and the
+  // reset is then distributed over a full cycle. The minimum reset length covers the two stages.
+  always @(posedge clk) begin
+    stage1 <= rst_n_in;
+    stage2 <= stage1;
   end
 
   // In test mode the reset pin drives the logic directly, so the tester controls it.

@@ -59,6 +59,14 @@ module qm_slice #(
   output wire [15:0]   scan_out
 );
 
+  // RESET
+  // The reset input is registered once, so that its tree inside the slice gets a full cycle.
+  reg          reset_n;
+
+  always @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   genvar k;
 
   // INPUT QUEUES
@@ -74,7 +82,7 @@ module qm_slice #(
         .DEPTH (INPUT_QUEUE_DEPTH)
       ) u_queue (
         .clk        (clk),
-        .rst_n      (rst_n),
+        .rst_n      (reset_n),
         .scan_en    (scan_en),
         .in_valid   (req_valid[k]),
         .in_op      (req_op[2*k +: 2]),
@@ -115,7 +123,7 @@ module qm_slice #(
 
   qm_slice_control u_control (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n),
     .scan_en            (scan_en),
     .cfg_valid          (cfg_valid),
     .cfg_write          (cfg_write),
@@ -167,7 +175,7 @@ module qm_slice #(
 
   qm_allocator u_allocator (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .enable         (open & wake_room & advance),
     .head_valid     (head_valid),
     .head_bank      (head_bank),
@@ -245,7 +253,7 @@ module qm_slice #(
         .SIDE (k)
       ) u_pipe (
         .clk               (clk),
-        .rst_n             (rst_n),
+        .rst_n             (reset_n),
         .scan_en           (scan_en),
         .advance           (advance),
         .issue_valid       (issue_valid[k]),
@@ -333,7 +341,7 @@ module qm_slice #(
 
   qm_slice_mbist u_mbist (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (reset_n),
     .start    (engine_start),
     .abort    (engine_abort),
     .busy     (engine_busy),
@@ -407,7 +415,7 @@ module qm_slice #(
 
   qm_token_xbar u_token_xbar (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .next_access  (next_token_access),
     .next_bank    (next_token_bank),
     .response     (response),
@@ -450,7 +458,7 @@ module qm_slice #(
 
   qm_wake_fifo u_wake_fifo (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .write       (wake & {2{advance}}),
     .write_entry (wake_entry),
     .room        (wake_room),

@@ -167,6 +167,14 @@ module qm_top (
     .rst_n_out (rst_n_sync)
   );
 
+  // The logic resets one edge after the handshake flops of the core ports, so that no port takes a
+  // transfer while the logic behind it is in reset. The slices register their reset input once.
+  reg           rst_n_logic;
+
+  always @(posedge clk) begin
+    rst_n_logic <= rst_n_sync;
+  end
+
   qm_reset_sync u_preset_sync (
     .clk       (pclk),
     .rst_n_in  (preset_n),
@@ -373,7 +381,8 @@ module qm_top (
         .CORE (k)
       ) u_port (
         .clk           (clk),
-        .rst_n         (rst_n_sync),
+        .rst_n         (rst_n_logic),
+        .rst_early_n   (rst_n_sync),
         .scan_en       (scan_en),
         .open          (ports_open),
         .req_valid     (core_req_valid[k]),
@@ -587,7 +596,7 @@ module qm_top (
   // WAKE ROUTER
   qm_wake_router u_wake_router (
     .clk         (clk),
-    .rst_n       (rst_n_sync),
+    .rst_n       (rst_n_logic),
     .wake_valid  (slice_wake_valid),
     .wake_ready  (slice_wake_ready),
     .wake_core   (slice_wake_core),
@@ -615,7 +624,7 @@ module qm_top (
 
   qm_wake_store u_wake_store0 (
     .clk        (clk),
-    .rst_n      (rst_n_sync),
+    .rst_n      (rst_n_logic),
     .push       (queue_push[3:0]),
     .entry      (queue_entry[47:0]),
     .space      (queue_space[3:0]),
@@ -633,7 +642,7 @@ module qm_top (
 
   qm_wake_store u_wake_store1 (
     .clk        (clk),
-    .rst_n      (rst_n_sync),
+    .rst_n      (rst_n_logic),
     .push       (queue_push[7:4]),
     .entry      (queue_entry[95:48]),
     .space      (queue_space[7:4]),
@@ -722,7 +731,7 @@ module qm_top (
 
   qm_config_bridge u_config_bridge (
     .clk         (clk),
-    .rst_n       (rst_n_sync),
+    .rst_n       (rst_n_logic),
     .open        (ports_open),
     .cross_req   (cross_req),
     .cross_write (cross_write),
@@ -751,7 +760,7 @@ module qm_top (
 
   qm_test_ctrl u_test_ctrl (
     .clk             (clk),
-    .rst_n           (rst_n_sync),
+    .rst_n           (rst_n_logic),
     .tap_run         (tap_run),
     .slice_ready     (slice_ready),
     .slice_idle      (slice_idle),
@@ -775,7 +784,7 @@ module qm_top (
 
   qm_top_mbist u_top_mbist (
     .clk      (clk),
-    .rst_n    (rst_n_sync),
+    .rst_n    (rst_n_logic),
     .start    (top_bist_start),
     .abort    (top_bist_abort),
     .busy     (top_bist_busy),

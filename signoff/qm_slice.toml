@@ -41,3 +41,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains are stitched by location after global placement"
+
+[[mutants.keep]]
+module = "qm_clock_gate"
+reason = "the latch that holds the enable while clk is high is the gate's function; read flat by Yosys its enable races the clock edge"

@@ -78,3 +78,7 @@ sources.VSS = [
     ["M9", 101.04, 50.0], ["M9", 101.04, 150.0], ["M9", 101.04, 250.0], ["M9", 101.04, 350.0],
     ["M9", 101.04, 450.0], ["M9", 101.04, 550.0], ["M9", 101.04, 650.0], ["M9", 101.04, 750.0],
 ]
+
+[[mutants.keep]]
+module = "qm_clock_gate"
+reason = "the latch that holds the enable while clk is high is the gate's function; read flat by Yosys its enable races the clock edge"

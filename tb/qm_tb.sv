@@ -1,0 +1,2276 @@
+`timescale 1ns/1ps
+
+module qm_tb;
+
+  import qm_model::*;
+
+  // CLOCKS AND RESETS
+  real clk_half = 0.46875;
+  real pclk_half = 5.0;
+  real tck_half = 20.0;
+
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic tck = 1'b0;
+  logic rst_n = 1'b1;
+  logic preset_n = 1'b1;
+  logic trst_n = 1'b1;
+
+  // CORE PORTS
+  logic [7:0]       req_valid = '0;
+  wire  [7:0]       req_ready;
+  logic [7:0][1:0]  req_op = '0;
+  logic [7:0][10:0] req_chan = '0;
+  logic [7:0][63:0] req_token = '0;
+  wire  [7:0]       rsp_valid;
+  logic [7:0]       rsp_ready = '0;
+  wire  [7:0][63:0] rsp_token;
+  wire  [7:0][1:0]  rsp_status;
+  wire  [7:0]       wake_valid;
+  logic [7:0]       wake_ready = '0;
+  wire  [7:0][10:0] wake_chan;
+  wire  [7:0]       wake_side;
+
+  // APB, TAP AND SCAN
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [15:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [3:0]  apb_pstrb = '0;
+  logic [2:0]  apb_pprot = '0;
+  wire  [31:0] apb_prdata;
+  wire         apb_pready;
+  wire         apb_pslverr;
+  logic        tms = 1'b1;
+  logic        tdi = 1'b0;
+  wire         tdo;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [97:0] scan_in = '0;
+  wire  [97:0] scan_out;
+
+  qm_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .preset_n(preset_n),
+
+    .core0_req_valid(req_valid[0]),
+    .core0_req_ready(req_ready[0]),
+    .core0_req_op(req_op[0]),
+    .core0_req_chan(req_chan[0]),
+    .core0_req_token(req_token[0]),
+    .core0_rsp_valid(rsp_valid[0]),
+    .core0_rsp_ready(rsp_ready[0]),
+    .core0_rsp_token(rsp_token[0]),
+    .core0_rsp_status(rsp_status[0]),
+    .core0_wake_valid(wake_valid[0]),
+    .core0_wake_ready(wake_ready[0]),
+    .core0_wake_chan(wake_chan[0]),
+    .core0_wake_side(wake_side[0]),
+
+    .core1_req_valid(req_valid[1]),
+    .core1_req_ready(req_ready[1]),
+    .core1_req_op(req_op[1]),
+    .core1_req_chan(req_chan[1]),
+    .core1_req_token(req_token[1]),
+    .core1_rsp_valid(rsp_valid[1]),
+    .core1_rsp_ready(rsp_ready[1]),
+    .core1_rsp_token(rsp_token[1]),
+    .core1_rsp_status(rsp_status[1]),
+    .core1_wake_valid(wake_valid[1]),
+    .core1_wake_ready(wake_ready[1]),
+    .core1_wake_chan(wake_chan[1]),
+    .core1_wake_side(wake_side[1]),
+
+    .core2_req_valid(req_valid[2]),
+    .core2_req_ready(req_ready[2]),
+    .core2_req_op(req_op[2]),
+    .core2_req_chan(req_chan[2]),
+    .core2_req_token(req_token[2]),
+    .core2_rsp_valid(rsp_valid[2]),
+    .core2_rsp_ready(rsp_ready[2]),
+    .core2_rsp_token(rsp_token[2]),
+    .core2_rsp_status(rsp_status[2]),
+    .core2_wake_valid(wake_valid[2]),
+    .core2_wake_ready(wake_ready[2]),
+    .core2_wake_chan(wake_chan[2]),
+    .core2_wake_side(wake_side[2]),
+
+    .core3_req_valid(req_valid[3]),
+    .core3_req_ready(req_ready[3]),
+    .core3_req_op(req_op[3]),
+    .core3_req_chan(req_chan[3]),
+    .core3_req_token(req_token[3]),
+    .core3_rsp_valid(rsp_valid[3]),
+    .core3_rsp_ready(rsp_ready[3]),
+    .core3_rsp_token(rsp_token[3]),
+    .core3_rsp_status(rsp_status[3]),
+    .core3_wake_valid(wake_valid[3]),
+    .core3_wake_ready(wake_ready[3]),
+    .core3_wake_chan(wake_chan[3]),
+    .core3_wake_side(wake_side[3]),
+
+    .core4_req_valid(req_valid[4]),
+    .core4_req_ready(req_ready[4]),
+    .core4_req_op(req_op[4]),
+    .core4_req_chan(req_chan[4]),
+    .core4_req_token(req_token[4]),
+    .core4_rsp_valid(rsp_valid[4]),
+    .core4_rsp_ready(rsp_ready[4]),
+    .core4_rsp_token(rsp_token[4]),
+    .core4_rsp_status(rsp_status[4]),
+    .core4_wake_valid(wake_valid[4]),
+    .core4_wake_ready(wake_ready[4]),
+    .core4_wake_chan(wake_chan[4]),
+    .core4_wake_side(wake_side[4]),
+
+    .core5_req_valid(req_valid[5]),
+    .core5_req_ready(req_ready[5]),
+    .core5_req_op(req_op[5]),
+    .core5_req_chan(req_chan[5]),
+    .core5_req_token(req_token[5]),
+    .core5_rsp_valid(rsp_valid[5]),
+    .core5_rsp_ready(rsp_ready[5]),
+    .core5_rsp_token(rsp_token[5]),
+    .core5_rsp_status(rsp_status[5]),
+    .core5_wake_valid(wake_valid[5]),
+    .core5_wake_ready(wake_ready[5]),
+    .core5_wake_chan(wake_chan[5]),
+    .core5_wake_side(wake_side[5]),
+
+    .core6_req_valid(req_valid[6]),
+    .core6_req_ready(req_ready[6]),
+    .core6_req_op(req_op[6]),
+    .core6_req_chan(req_chan[6]),
+    .core6_req_token(req_token[6]),
+    .core6_rsp_valid(rsp_valid[6]),
+    .core6_rsp_ready(rsp_ready[6]),
+    .core6_rsp_token(rsp_token[6]),
+    .core6_rsp_status(rsp_status[6]),
+    .core6_wake_valid(wake_valid[6]),
+    .core6_wake_ready(wake_ready[6]),
+    .core6_wake_chan(wake_chan[6]),
+    .core6_wake_side(wake_side[6]),
+
+    .core7_req_valid(req_valid[7]),
+    .core7_req_ready(req_ready[7]),
+    .core7_req_op(req_op[7]),
+    .core7_req_chan(req_chan[7]),
+    .core7_req_token(req_token[7]),
+    .core7_rsp_valid(rsp_valid[7]),
+    .core7_rsp_ready(rsp_ready[7]),
+    .core7_rsp_token(rsp_token[7]),
+    .core7_rsp_status(rsp_status[7]),
+    .core7_wake_valid(wake_valid[7]),
+    .core7_wake_ready(wake_ready[7]),
+    .core7_wake_chan(wake_chan[7]),
+    .core7_wake_side(wake_side[7]),
+
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_pstrb(apb_pstrb),
+    .apb_pprot(apb_pprot),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .trst_n(trst_n),
+
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // TEST STATE
+  queue_manager model = new();
+  string test_name = "";
+  int bench_errors = 0;
+  longint cycle = 0;
+  longint cycle_limit = 200000;
+  bit [31:0] random_state = 32'h1234_5678;
+  event tick;
+
+  localparam bit [31:0] ID_VALUE = 32'h514D_0100;
+  localparam bit [31:0] IDCODE_VALUE = 32'h0514_D001;
+  localparam int SWEEP_CYCLES = 128;
+
+  function automatic void fail(string message);
+    bench_errors++;
+    if (bench_errors <= 30)
+      $display("ERROR cycle %0d time %0t: %s", cycle, $time, message);
+  endfunction
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return limit <= 1 ? 0 : int'(random32() % limit);
+  endfunction
+
+  function automatic bit [63:0] random64();
+    return {random32(), random32()};
+  endfunction
+
+  function automatic int channel_of(int slice, int bank, int row);
+    return row * 16 + bank * 4 + slice;
+  endfunction
+
+  function automatic int token_bank(int c, bit [11:0] pointer);
+    bit [10:0] mask = (11'd1 << model.log2size[c]) - 11'd1;
+    bit [10:0] skew = 11'(2 * ((c >> 2) & 3));
+    bit [10:0] slot = model.base[c] | ((pointer[10:0] ^ skew) & mask);
+    return slot[2:0];
+  endfunction
+
+  // CLOCK GENERATION
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period))
+      clk_half = period / 2.0;
+    forever begin
+      #(clk_half);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    forever begin
+      #(pclk_half);
+      pclk = ~pclk;
+    end
+  end
+
+  // tck runs while tck_enable is set and rests low otherwise.
+  bit tck_enable = 1;
+  initial begin
+    forever begin
+      #(tck_half);
+      tck = tck_enable ? ~tck : 1'b0;
+    end
+  end
+
+  // EDGE COUNTERS
+  longint pclk_edges = 0;
+  longint tck_edges = 0;
+  always @(posedge pclk)
+    pclk_edges++;
+  always @(posedge tck) begin
+    tck_edges++;
+    if (!trst_n && tdo !== 1'b0)
+      fail($sformatf("tdo is %b while trst_n is low", tdo));
+  end
+
+  // CORE AGENTS
+  typedef struct {
+    bit [1:0]  op;
+    bit [10:0] chan;
+    bit [63:0] token;
+    int        thread;
+    int        delay;
+  } request_t;
+
+  localparam int THREADS = 256;
+  localparam int THREAD_READY = 0;
+  localparam int THREAD_BUSY = 1;
+  localparam int THREAD_WAITING = 2;
+
+  request_t send_queue [8][$];
+  request_t offer [8];
+  bit [7:0] offering = '0;
+  int delay_left [8];
+  int valid_percent [8];
+  int rsp_ready_percent [8];
+  int wake_ready_percent [8];
+  bit [7:0] rsp_hold = '0;
+  bit [7:0] wake_hold = '0;
+  int wake_seen [8][2048][2];
+  int thread_pick [8];
+
+  int thread_total = 0;
+  int thread_core [THREADS];
+  request_t thread_program [THREADS][$];
+  int thread_state [THREADS];
+  int thread_wait_chan [THREADS];
+  int thread_wait_side [THREADS];
+  int thread_mark [THREADS];
+  int thread_retries [THREADS];
+  bit [63:0] thread_tokens [THREADS][$];
+  bit [1:0] thread_status [THREADS][$];
+
+  // PORT MONITORS
+  bit reset_acted = 0;
+  bit [7:0] previous_rsp_valid = '0;
+  bit [7:0] previous_rsp_ready = '0;
+  bit [7:0][63:0] previous_rsp_token;
+  bit [7:0][1:0] previous_rsp_status;
+  bit [7:0] previous_wake_valid = '0;
+  bit [7:0] previous_wake_ready = '0;
+  bit [7:0][10:0] previous_wake_chan;
+  bit [7:0] previous_wake_side;
+  bit hold_checks = 0;
+  longint release_cycle = 0;
+  bit released = 0;
+  int accepted_count = 0;
+  int response_count = 0;
+  int latency_last = 0;
+  longint rsp_cycle_last [8];
+  bit expect_closed = 0;
+  bit scrambling = 0;
+  longint ready_rise_cycle = 0;
+  bit [7:0] previous_req_ready = '0;
+  operation response_entry;
+
+  function automatic void clear_agents();
+    for (int k = 0; k < 8; k++) begin
+      send_queue[k].delete();
+      delay_left[k] = 0;
+      thread_pick[k] = 0;
+      for (int c = 0; c < 2048; c++) begin
+        wake_seen[k][c][0] = 0;
+        wake_seen[k][c][1] = 0;
+      end
+    end
+    offering = '0;
+    for (int t = 0; t < THREADS; t++) begin
+      thread_program[t].delete();
+      thread_tokens[t].delete();
+      thread_status[t].delete();
+      thread_state[t] = THREAD_READY;
+      thread_retries[t] = 0;
+    end
+    thread_total = 0;
+  endfunction
+
+  function automatic void set_traffic(int valid, int response, int wake);
+    for (int k = 0; k < 8; k++) begin
+      valid_percent[k] = valid;
+      rsp_ready_percent[k] = response;
+      wake_ready_percent[k] = wake;
+    end
+  endfunction
+
+  function automatic void wake_threads(int k, int c, int side);
+    for (int t = 0; t < thread_total; t++)
+      if (thread_core[t] == k && thread_state[t] == THREAD_WAITING &&
+          thread_wait_chan[t] == c && thread_wait_side[t] == side)
+        thread_state[t] = THREAD_READY;
+  endfunction
+
+  function automatic void thread_response(operation entry);
+    int t = entry.thread;
+    int k = entry.core;
+    int c = entry.chan;
+    int side = side_of(entry.op);
+    if (entry.status == STATUS_BLOCKED && is_blocking(entry.op)) begin
+      thread_retries[t]++;
+      if (wake_seen[k][c][side] > thread_mark[t])
+        thread_state[t] = THREAD_READY;
+      else begin
+        thread_state[t] = THREAD_WAITING;
+        thread_wait_chan[t] = c;
+        thread_wait_side[t] = side;
+      end
+      return;
+    end
+    thread_status[t].push_back(entry.status);
+    if (entry.status == STATUS_OK && !is_push(entry.op))
+      thread_tokens[t].push_back(entry.result);
+    void'(thread_program[t].pop_front());
+    thread_state[t] = THREAD_READY;
+  endfunction
+
+  function automatic bit next_offer(int k, output request_t request);
+    for (int i = 0; i < thread_total; i++) begin
+      int t = (thread_pick[k] + i) % thread_total;
+      if (thread_core[t] == k && thread_state[t] == THREAD_READY && thread_program[t].size() != 0) begin
+        request = thread_program[t][0];
+        request.thread = t;
+        thread_state[t] = THREAD_BUSY;
+        thread_pick[k] = t + 1;
+        return 1;
+      end
+    end
+    if (send_queue[k].size() != 0) begin
+      request = send_queue[k].pop_front();
+      request.thread = -1;
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  always @(posedge clk) begin
+    model.now = cycle;
+
+    // RESET AND HOLD CHECKS
+    if (!rst_n)
+      reset_acted = 1;
+    if (reset_acted && !rst_n && (req_ready != 0 || rsp_valid != 0 || wake_valid != 0))
+      fail($sformatf("ports active while rst_n is low: req_ready %b rsp_valid %b wake_valid %b",
+                     req_ready, rsp_valid, wake_valid));
+    if (reset_acted && rst_n && released && cycle - release_cycle < SWEEP_CYCLES && req_ready != 0)
+      fail($sformatf("req_ready %b only %0d cycles after rst_n rose", req_ready, cycle - release_cycle));
+    if (hold_checks && rst_n) begin
+      for (int k = 0; k < 8; k++) begin
+        if (previous_rsp_valid[k] && !previous_rsp_ready[k] &&
+            (!rsp_valid[k] || rsp_token[k] != previous_rsp_token[k] || rsp_status[k] != previous_rsp_status[k]))
+          fail($sformatf("core %0d: response changed before it was taken", k));
+        if (previous_wake_valid[k] && !previous_wake_ready[k] &&
+            (!wake_valid[k] || wake_chan[k] != previous_wake_chan[k] || wake_side[k] != previous_wake_side[k]))
+          fail($sformatf("core %0d: wake changed before it was taken", k));
+        if (model.open_requests(k) >= 16 && req_ready[k])
+          fail($sformatf("core %0d: req_ready high with %0d requests open", k, model.open_requests(k)));
+      end
+      if (expect_closed && req_ready != 0)
+        fail($sformatf("req_ready %b while the ports should be closed", req_ready));
+    end
+    if (req_ready != 0 && previous_req_ready == 0)
+      ready_rise_cycle = cycle;
+    previous_req_ready = req_ready;
+
+    // HANDSHAKES
+    if (reset_acted && rst_n) begin
+      for (int k = 0; k < 8; k++) begin
+        if (wake_valid[k] && wake_ready[k]) begin
+          model.wake(k, wake_chan[k], wake_side[k]);
+          wake_seen[k][wake_chan[k]][wake_side[k]]++;
+          wake_threads(k, wake_chan[k], wake_side[k]);
+        end
+        if (rsp_valid[k] && rsp_ready[k]) begin
+          response_entry = model.respond(k, rsp_status[k], rsp_token[k]);
+          response_count++;
+          rsp_cycle_last[k] = cycle;
+          if (response_entry != null) begin
+            latency_last = int'(cycle - response_entry.accepted);
+            if (response_entry.thread >= 0)
+              thread_response(response_entry);
+          end
+        end
+        if (req_valid[k] && req_ready[k]) begin
+          void'(model.accept(k, offer[k].op, offer[k].chan, offer[k].token, offer[k].thread));
+          accepted_count++;
+          if (offer[k].thread >= 0)
+            thread_mark[offer[k].thread] = wake_seen[k][offer[k].chan][side_of(offer[k].op)];
+          offering[k] = 0;
+        end
+      end
+    end
+
+    // NEXT OFFERS AND READY LEVELS
+    for (int k = 0; k < 8; k++) begin
+      if (!offering[k]) begin
+        request_t request;
+        if (delay_left[k] > 0)
+          delay_left[k]--;
+        else if (random_below(100) < valid_percent[k] && next_offer(k, request)) begin
+          if (request.delay > 0) begin
+            delay_left[k] = request.delay - 1;
+            request.delay = 0;
+            if (request.thread >= 0) begin
+              thread_program[request.thread][0].delay = 0;
+              thread_state[request.thread] = THREAD_READY;
+            end
+            else
+              send_queue[k].push_front(request);
+          end
+          else begin
+            offer[k] = request;
+            offering[k] = 1;
+          end
+        end
+      end
+      if (scrambling) begin
+        req_valid[k] <= random32() & 1;
+        req_op[k] <= 2'(random32());
+        req_chan[k] <= 11'(random32());
+        req_token[k] <= random64();
+        rsp_ready[k] <= random32() & 1;
+        wake_ready[k] <= random32() & 1;
+      end
+      else begin
+        req_valid[k] <= offering[k];
+        req_op[k] <= offer[k].op;
+        req_chan[k] <= offer[k].chan;
+        req_token[k] <= offer[k].token;
+        rsp_ready[k] <= !rsp_hold[k] && random_below(100) < rsp_ready_percent[k];
+        wake_ready[k] <= !wake_hold[k] && random_below(100) < wake_ready_percent[k];
+      end
+    end
+
+    previous_rsp_valid = rsp_valid;
+    previous_rsp_ready = rsp_ready;
+    previous_rsp_token = rsp_token;
+    previous_rsp_status = rsp_status;
+    previous_wake_valid = wake_valid;
+    previous_wake_ready = wake_ready;
+    previous_wake_chan = wake_chan;
+    previous_wake_side = wake_side;
+    hold_checks = reset_acted && rst_n;
+
+    cycle++;
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: %0d cycles", cycle_limit));
+      finish_run();
+    end
+    -> tick;
+  end
+
+  // APB MONITOR
+  bit preset_acted = 0;
+  always @(posedge pclk) begin
+    if (!preset_n)
+      preset_acted = 1;
+    if (preset_acted && !preset_n && (apb_pready || apb_pslverr))
+      fail("apb_pready or apb_pslverr high while preset_n is low");
+  end
+
+  // BASIC WAITS
+  task automatic idle(int cycles);
+    repeat (cycles) @(tick);
+  endtask
+
+  task automatic send(int k, bit [1:0] op, int c, bit [63:0] token, int delay = 0);
+    request_t request;
+    request.op = op;
+    request.chan = 11'(c);
+    request.token = token;
+    request.thread = -1;
+    request.delay = delay;
+    send_queue[k].push_back(request);
+  endtask
+
+  function automatic int new_thread(int k);
+    int t = thread_total;
+    if (t == THREADS) begin
+      fail("bench: out of threads");
+      return 0;
+    end
+    thread_total++;
+    thread_core[t] = k;
+    thread_state[t] = THREAD_READY;
+    thread_program[t].delete();
+    thread_tokens[t].delete();
+    thread_status[t].delete();
+    thread_retries[t] = 0;
+    return t;
+  endfunction
+
+  function automatic void thread_add(int t, bit [1:0] op, int c, bit [63:0] token, int delay = 0);
+    request_t request;
+    request.op = op;
+    request.chan = 11'(c);
+    request.token = token;
+    request.thread = t;
+    request.delay = delay;
+    thread_program[t].push_back(request);
+  endfunction
+
+  function automatic bit agents_idle();
+    for (int k = 0; k < 8; k++)
+      if (send_queue[k].size() != 0 || offering[k] || delay_left[k] != 0)
+        return 0;
+    for (int t = 0; t < thread_total; t++)
+      if (thread_program[t].size() != 0)
+        return 0;
+    return model.all_open_requests() == 0;
+  endfunction
+
+  // Waits until every request is answered and every expected wake has arrived, then checks
+  // that no extra wake follows.
+  task automatic drain(int limit = 20000);
+    int waited = 0;
+    while (!agents_idle()) begin
+      @(tick);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("drain: traffic still open after %0d cycles (%0d requests open)", limit, model.all_open_requests()));
+        for (int t = 0; t < thread_total; t++)
+          if (thread_program[t].size() != 0)
+            $display("  thread %0d core %0d state %0d ops left %0d", t, thread_core[t], thread_state[t], thread_program[t].size());
+        return;
+      end
+    end
+    waited = 0;
+    while (!model.wakes_settled() && waited < 1000) begin
+      @(tick);
+      waited++;
+    end
+    idle(40);
+    model.check_drained();
+  endtask
+
+  // APB MASTER
+  bit apb_busy = 0;
+  int apb_last_waits = 0;
+  int apb_wait_limit = 1000;
+
+  task automatic apb_access(input bit write, input bit [15:0] address, input bit [31:0] wdata, input bit [3:0] strobe,
+                            output bit [31:0] rdata, output bit slverr, output bit completed);
+    int waits = 0;
+    completed = 0;
+    rdata = 0;
+    slverr = 0;
+    @(posedge pclk);
+    apb_busy = 1;
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= wdata;
+    apb_pstrb <= write ? strobe : 4'b0000;
+    apb_pprot <= 3'(random32());
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    forever begin
+      @(posedge pclk);
+      if (!preset_n)
+        break;
+      if (apb_pready) begin
+        completed = 1;
+        rdata = apb_prdata;
+        slverr = apb_pslverr;
+        break;
+      end
+      waits++;
+      if (waits > apb_wait_limit) begin
+        fail($sformatf("APB access to %h never completed", address));
+        break;
+      end
+    end
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_last_waits = waits;
+    apb_busy = 0;
+  endtask
+
+  // BACKGROUND APB ACCESS
+  bit background_go = 0;
+  bit background_done = 1;
+  bit background_write;
+  bit [15:0] background_address;
+  bit [31:0] background_wdata;
+  bit [31:0] background_rdata;
+  bit background_slverr;
+  bit background_completed;
+  longint background_end_time;
+  longint background_end_cycle;
+
+  always begin
+    wait (background_go);
+    background_go = 0;
+    apb_access(background_write, background_address, background_wdata, 4'hF, background_rdata,
+               background_slverr, background_completed);
+    background_end_time = $time;
+    background_end_cycle = cycle;
+    background_done = 1;
+  end
+
+  task automatic start_background(bit write, bit [15:0] address, bit [31:0] wdata);
+    background_write = write;
+    background_address = address;
+    background_wdata = wdata;
+    background_done = 0;
+    background_go = 1;
+    wait (apb_busy);
+  endtask
+
+  task automatic apb_write(bit [15:0] address, bit [31:0] data, bit expect_error = 0, bit [3:0] strobe = 4'hF);
+    bit [31:0] rdata;
+    bit slverr;
+    bit completed;
+    apb_access(1, address, data, strobe, rdata, slverr, completed);
+    if (completed && slverr != expect_error)
+      fail($sformatf("APB write %h to %h: pslverr %0d, expected %0d", data, address, slverr, expect_error));
+    if (completed && expect_error && apb_last_waits != 0)
+      fail($sformatf("APB write to %h: error after %0d wait states", address, apb_last_waits));
+  endtask
+
+  task automatic apb_read(bit [15:0] address, output bit [31:0] data, input bit expect_error = 0);
+    bit slverr;
+    bit completed;
+    apb_access(0, address, 0, 0, data, slverr, completed);
+    if (completed && slverr != expect_error)
+      fail($sformatf("APB read of %h: pslverr %0d, expected %0d", address, slverr, expect_error));
+    if (completed && expect_error && apb_last_waits != 0)
+      fail($sformatf("APB read of %h: error after %0d wait states", address, apb_last_waits));
+  endtask
+
+  function automatic bit [15:0] config_address(int c);
+    return 16'h4000 + 16'(8 * c);
+  endfunction
+
+  function automatic bit [15:0] state_address(int c);
+    return 16'h4004 + 16'(8 * c);
+  endfunction
+
+  function automatic bit [31:0] config_value(bit enable, int log2size, int base, int producer, int consumer, bit inject = 0);
+    bit [31:0] value = 0;
+    value[0] = enable;
+    value[4:1] = 4'(log2size);
+    value[15:5] = 11'(base);
+    value[18:16] = 3'(producer);
+    value[21:19] = 3'(consumer);
+    value[31] = inject;
+    return value;
+  endfunction
+
+  task automatic write_config(int c, bit [31:0] value);
+    apb_write(config_address(c), value);
+    model.configure(c, value);
+  endtask
+
+  task automatic check_channel(int c);
+    bit [31:0] data;
+    apb_read(config_address(c), data);
+    model.check_config(c, data);
+    apb_read(state_address(c), data);
+    model.check_state(c, data);
+  endtask
+
+  task automatic check_status(bit [31:0] expected, bit [31:0] mask = 32'hFFFF_FFFF);
+    bit [31:0] data;
+    repeat (4) @(posedge pclk);
+    apb_read(16'h0004, data);
+    if (apb_last_waits != 0)
+      fail($sformatf("STATUS answered after %0d wait states", apb_last_waits));
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("STATUS reads %h, expected %h under mask %h", data, expected, mask));
+  endtask
+
+  // CHANNEL SET-UP
+  int next_base [4];
+
+  function automatic int allocate(int slice, int log2size);
+    int ring = 1 << log2size;
+    int base = ((next_base[slice] + ring - 1) / ring) * ring;
+    if (base + ring > 2048) begin
+      fail($sformatf("bench: token memory of slice %0d used up", slice));
+      base = 0;
+    end
+    next_base[slice] = base + ring;
+    return base;
+  endfunction
+
+  task automatic setup_channel(int c, int log2size, int producer, int consumer);
+    int base = allocate(c & 3, log2size);
+    write_config(c, config_value(1, log2size, base, producer, consumer));
+  endtask
+
+  task automatic forget_channels();
+    for (int s = 0; s < 4; s++)
+      next_base[s] = 0;
+  endtask
+
+  // TAP MASTER
+  localparam int TAP_RESET = 0;
+  localparam int TAP_IDLE = 1;
+  localparam int TAP_SELECT_DR = 2;
+  localparam int TAP_CAPTURE_DR = 3;
+  localparam int TAP_SHIFT_DR = 4;
+  localparam int TAP_EXIT1_DR = 5;
+  localparam int TAP_PAUSE_DR = 6;
+  localparam int TAP_EXIT2_DR = 7;
+  localparam int TAP_UPDATE_DR = 8;
+  localparam int TAP_SELECT_IR = 9;
+  localparam int TAP_CAPTURE_IR = 10;
+  localparam int TAP_SHIFT_IR = 11;
+  localparam int TAP_EXIT1_IR = 12;
+  localparam int TAP_PAUSE_IR = 13;
+  localparam int TAP_EXIT2_IR = 14;
+  localparam int TAP_UPDATE_IR = 15;
+
+  int tap_state = TAP_RESET;
+  bit tap_known = 0;
+  longint tap_capture_cycle = 0;
+
+  function automatic int tap_next(int state, bit mode);
+    case (state)
+      TAP_RESET: return mode ? TAP_RESET : TAP_IDLE;
+      TAP_IDLE: return mode ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_DR: return mode ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+      TAP_CAPTURE_DR: return mode ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_SHIFT_DR: return mode ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_EXIT1_DR: return mode ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+      TAP_PAUSE_DR: return mode ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+      TAP_EXIT2_DR: return mode ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+      TAP_UPDATE_DR: return mode ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_IR: return mode ? TAP_RESET : TAP_CAPTURE_IR;
+      TAP_CAPTURE_IR: return mode ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_SHIFT_IR: return mode ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_EXIT1_IR: return mode ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+      TAP_PAUSE_IR: return mode ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+      TAP_EXIT2_IR: return mode ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+      default: return mode ? TAP_SELECT_DR : TAP_IDLE;
+    endcase
+  endfunction
+
+  // One tck cycle: inputs change on the falling edge, tdo is sampled on the rising edge.
+  task automatic tap_cycle(bit mode, bit data_in, output bit data_out);
+    @(negedge tck);
+    tms = mode;
+    tdi = data_in;
+    @(posedge tck);
+    data_out = tdo;
+    if (tap_known && tap_state != TAP_SHIFT_DR && tap_state != TAP_SHIFT_IR && tdo !== 1'b0)
+      fail($sformatf("tdo is %b outside Shift-IR and Shift-DR (TAP state %0d)", tdo, tap_state));
+    if (tap_state == TAP_CAPTURE_DR)
+      tap_capture_cycle = cycle;
+    if (trst_n)
+      tap_state = tap_next(tap_state, mode);
+  endtask
+
+  task automatic tap_step(bit mode);
+    bit ignored;
+    tap_cycle(mode, 1'b0, ignored);
+  endtask
+
+  task automatic tap_to_idle();
+    repeat (5) tap_step(1'b1);
+    tap_step(1'b0);
+  endtask
+
+  task automatic tap_shift_ir(bit [3:0] instruction, output bit [3:0] captured);
+    bit out;
+    if (tap_state == TAP_RESET)
+      tap_step(1'b0);
+    tap_step(1'b1);
+    tap_step(1'b1);
+    tap_step(1'b0);
+    tap_step(1'b0);
+    for (int i = 0; i < 4; i++) begin
+      tap_cycle(i == 3, instruction[i], out);
+      captured[i] = out;
+    end
+    tap_step(1'b1);
+    tap_step(1'b0);
+  endtask
+
+  task automatic tap_shift_dr(int length, bit [31:0] data_in, output bit [31:0] data_out);
+    bit out;
+    data_out = 0;
+    if (tap_state == TAP_RESET)
+      tap_step(1'b0);
+    tap_step(1'b1);
+    tap_step(1'b0);
+    tap_step(1'b0);
+    for (int i = 0; i < length; i++) begin
+      tap_cycle(i == length - 1, data_in[i], out);
+      data_out[i] = out;
+    end
+    tap_step(1'b1);
+    tap_step(1'b0);
+  endtask
+
+  task automatic tap_check_idcode();
+    bit [31:0] code;
+    tap_shift_dr(32, 32'h0, code);
+    if (code != IDCODE_VALUE)
+      fail($sformatf("IDCODE reads %h, expected %h", code, IDCODE_VALUE));
+  endtask
+
+  // Returns {FAIL, DONE, BUSY, RUN} and leaves RUN at run.
+  task automatic tap_mbist(bit run, output bit [3:0] flags);
+    bit [31:0] captured;
+    tap_shift_dr(4, {28'b0, 3'b000, run}, captured);
+    flags = captured[3:0];
+  endtask
+
+  task automatic tap_select_mbist();
+    bit [3:0] captured;
+    tap_shift_ir(4'b1000, captured);
+    if (captured != 4'b0001)
+      fail($sformatf("instruction register captures %b, expected 0001", captured));
+  endtask
+
+  // RESETS
+  longint rst_assert_cycle = 0;
+  longint preset_assert_edge = 0;
+  longint trst_assert_edge = 0;
+  realtime trst_assert_time = 0;
+  bit trst_running = 1;
+
+  task automatic assert_rst_n();
+    rst_n = 1'b0;
+    rst_assert_cycle = cycle;
+    released = 0;
+    model.reset();
+    clear_agents();
+    forget_channels();
+  endtask
+
+  task automatic release_rst_n();
+    rst_n = 1'b1;
+    released = 1;
+    release_cycle = cycle;
+  endtask
+
+  // Pulses rst_n in the middle of a clk cycle for the given number of rising edges.
+  task automatic pulse_rst_n(int edges);
+    @(tick);
+    #(clk_half * 0.6);
+    assert_rst_n();
+    repeat (edges) @(posedge clk);
+    #(clk_half * 0.3);
+    release_rst_n();
+  endtask
+
+  task automatic assert_preset_n();
+    preset_n = 1'b0;
+    preset_assert_edge = pclk_edges;
+  endtask
+
+  // Releases every asserted reset once it has lasted its minimum length: 3 clk or pclk rising
+  // edges, and 2 tck cycles or their time while tck is stopped.
+  task automatic release_resets();
+    while (!rst_n || !preset_n || !trst_n) begin
+      #(0.05);
+      if (!rst_n && cycle - rst_assert_cycle >= 3)
+        release_rst_n();
+      if (!preset_n && pclk_edges - preset_assert_edge >= 3)
+        preset_n = 1'b1;
+      if (!trst_n && (trst_running ? tck_edges - trst_assert_edge >= 2 : $realtime - trst_assert_time >= 4 * tck_half))
+        release_trst_n();
+    end
+  endtask
+
+  task automatic pulse_preset_n(int edges);
+    @(posedge pclk);
+    #(pclk_half * 0.7);
+    preset_n = 1'b0;
+    repeat (edges) @(posedge pclk);
+    #(pclk_half * 0.4);
+    preset_n = 1'b1;
+  endtask
+
+  task automatic assert_trst_n(bit running);
+    @(negedge tck);
+    tck_enable = running;
+    trst_running = running;
+    tms = 1'b1;
+    #(tck_half * 0.5);
+    trst_n = 1'b0;
+    trst_assert_edge = tck_edges;
+    trst_assert_time = $realtime;
+    tap_state = TAP_RESET;
+  endtask
+
+  task automatic release_trst_n();
+    if (tdo !== 1'b0)
+      fail($sformatf("tdo is %b while trst_n is low", tdo));
+    trst_n = 1'b1;
+    tap_state = TAP_RESET;
+    tap_known = 1;
+    tck_enable = 1;
+  endtask
+
+  task automatic pulse_trst_n(int cycles, bit running);
+    assert_trst_n(running);
+    if (running)
+      repeat (cycles) @(posedge tck);
+    else
+      #(2 * tck_half * cycles + 1.0);
+    #(tck_half * 0.5);
+    release_trst_n();
+  endtask
+
+  task automatic wait_open(int limit = 1000);
+    int waited = 0;
+    while (req_ready != 8'hFF && waited < limit) begin
+      @(tick);
+      waited++;
+    end
+    if (req_ready != 8'hFF)
+      fail($sformatf("ports still closed after %0d cycles (req_ready %b)", limit, req_ready));
+  endtask
+
+  // Starts every domain from reset with each reset at least its minimum length.
+  task automatic start_up();
+    release_resets();
+    wait_open();
+    check_status(32'h1);
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    int channel_of_core [8][4];
+    int window_start;
+    int window_length = 2400;
+    int requests = 3200;
+    int first;
+    int count;
+    int figure;
+    longint start_cycle;
+
+    // Core k feeds slice (k + i) mod 4 with its request i, so that every slice gets one west and one
+    // east request each cycle. Core k pushes to its own channel and pops the channel of core k ^ 1,
+    // four requests of each in turn, and the east core beside it uses the state bank s ^ 2.
+    for (int k = 0; k < 8; k++)
+      for (int s = 0; s < 4; s++) begin
+        int bank = k < 4 ? s : s ^ 2;
+        channel_of_core[k][s] = channel_of(s, bank, k);
+        setup_channel(channel_of_core[k][s], 4, k, k ^ 1);
+      end
+
+    for (int k = 0; k < 8; k++)
+      for (int s = 0; s < 4; s++)
+        for (int j = 0; j < 2; j++)
+          send(k, OP_PUSH, channel_of_core[k][s], j[0] ? 64'h5555_5555_5555_5555 : 64'hAAAA_AAAA_AAAA_AAAA);
+    drain();
+
+    for (int k = 0; k < 8; k++)
+      for (int i = 0; i < requests; i++) begin
+        int s = ((k & 3) + i) % 4;
+        int visit = i / 4;
+        bit [63:0] pattern = (i[0] ^ visit[1]) ? 64'h5555_5555_5555_5555 : 64'hAAAA_AAAA_AAAA_AAAA;
+        if (visit[0] == 0)
+          send(k, OP_PUSH, channel_of_core[k][s], pattern);
+        else
+          send(k, OP_POP, channel_of_core[k ^ 1][s], pattern);
+      end
+    start_cycle = cycle;
+    idle(400);
+    first = response_count;
+    window_start = int'(cycle);
+    $display("FIGURE window_start_ns %0d", longint'($time));
+    idle(window_length);
+    count = response_count - first;
+    $display("FIGURE window_end_ns %0d", longint'($time));
+    figure = (count * 1000 + window_length / 2) / window_length;
+    $display("workload: %0d responses in %0d cycles from cycle %0d", count, window_length, window_start);
+    $display("FIGURE ops_per_kcycle %0d", figure);
+    drain();
+    if (model.status_count[STATUS_BLOCKED] != 0 || model.status_count[STATUS_ERROR] != 0)
+      fail($sformatf("workload: %0d BLOCKED and %0d ERROR responses", model.status_count[STATUS_BLOCKED],
+                     model.status_count[STATUS_ERROR]));
+    for (int k = 0; k < 8; k++)
+      for (int s = 0; s < 4; s++)
+        check_channel(channel_of_core[k][s]);
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    int worst = 0;
+    int samples = 0;
+    for (int s = 0; s < 4; s++)
+      for (int side = 0; side < 2; side++) begin
+        int k = s + 4 * side;
+        int c = channel_of(s, (s + side) & 3, 1 + side);
+        setup_channel(c, 3, k, k);
+
+        // Uncontended pop
+        for (int n = 0; n < 3; n++) begin
+          send(k, OP_PUSH, c, random64());
+          drain();
+          send(k, OP_POP, c, 0);
+          drain();
+          samples++;
+          if (latency_last > worst)
+            worst = latency_last;
+          if (latency_last > 12)
+            fail($sformatf("core %0d: pop latency %0d cycles on channel %0d", k, latency_last, c));
+        end
+
+        // Pop right behind a push
+        for (int distance = 1; distance <= 4; distance++) begin
+          send(k, OP_PUSH, c, random64());
+          send(k, OP_POP, c, 0, distance - 1);
+          send(k, OP_PUSH, c, random64());
+          send(k, OP_PUSH, c, random64(), distance - 1);
+          send(k, OP_POP, c, 0);
+          send(k, OP_POP, c, 0, distance - 1);
+          send(k, OP_TRY_POP, c, 0, distance - 1);
+          send(k, OP_POP, c, 0);
+          send(k, OP_PUSH, c, random64(), distance - 1);
+          send(k, OP_POP, c, 0, distance - 1);
+          drain();
+        end
+        check_channel(c);
+      end
+
+    // Producer and consumer on opposite sides
+    for (int s = 0; s < 4; s++) begin
+      int c = channel_of(s, 3 - s, 5);
+      setup_channel(c, 5, s, 7 - s);
+      for (int distance = 1; distance <= 4; distance++) begin
+        send(s, OP_PUSH, c, random64());
+        send(7 - s, OP_POP, c, 0, distance);
+        drain();
+      end
+      check_channel(c);
+    end
+    $display("latency: worst %0d cycles over %0d uncontended pops", worst, samples);
+    $display("FIGURE pop_latency_cycles %0d", worst);
+  endtask
+
+  // MEMORY BIST
+  task automatic bist_status_check(bit busy_expected);
+    bit [31:0] data;
+    repeat (4) @(posedge pclk);
+    apb_read(16'h0004, data);
+    if (data[1] != busy_expected)
+      fail($sformatf("STATUS reads %h during memory BIST, BUSY expected %0d", data, busy_expected));
+    if (busy_expected && data[0])
+      fail($sformatf("STATUS reads %h: ports OPEN during memory BIST", data));
+  endtask
+
+  // Every poll that captures BUSY also checks that no req_ready rose since the march began. BUSY
+  // reaches the TAP through a synchronizer, so it may still read 1 up to three tck cycles after
+  // the ports open.
+  task automatic wait_bist_idle(int limit_tck, longint march_start, output bit [3:0] flags);
+    int polls = 0;
+    flags = 4'b0010;
+    while (flags[1] && polls < limit_tck / 16) begin
+      tap_mbist(1'b1, flags);
+      if (flags[1] && ready_rise_cycle >= march_start && ready_rise_cycle + 130 < tap_capture_cycle)
+        fail($sformatf("req_ready rose at cycle %0d, before BUSY was captured low", ready_rise_cycle));
+      polls++;
+    end
+    if (flags[1])
+      fail("memory BIST still BUSY");
+  endtask
+
+  task automatic test_bist();
+    bit [3:0] flags;
+    bit [31:0] data;
+    int c = channel_of(1, 2, 9);
+    longint start_cycle;
+    longint closed_since;
+    longint read_done;
+
+    tap_check_idcode();
+    tap_select_mbist();
+    tap_mbist(1'b0, flags);
+    if (flags != 4'b0000)
+      fail($sformatf("MBIST register reads %b after reset, expected 0000", flags));
+
+    // Abort while the BIST waits for a core that holds its responses
+    setup_channel(c, 4, 2, 6);
+    rsp_hold[6] = 1;
+    for (int i = 0; i < 20; i++) begin
+      send(2, OP_PUSH, c, random64());
+      send(6, OP_POP, c, 0);
+    end
+    idle(100);
+    tap_mbist(1'b1, flags);
+    idle(200);
+    if (req_ready != 0)
+      fail($sformatf("req_ready %b while the memory BIST waits for responses", req_ready));
+    tap_mbist(1'b0, flags);
+    if (flags[0] != 1'b1 || flags[2] != 1'b0)
+      fail($sformatf("MBIST register reads %b while the BIST waits for responses, expected RUN without DONE", flags));
+    idle(200);
+    rsp_hold[6] = 0;
+    while (model.all_open_requests() != 0)
+      @(tick);
+    model.check_drained();
+    model.sweep();
+    forget_channels();
+    wait_open(4000);
+    drain();
+    tap_mbist(1'b0, flags);
+    if (flags != 4'b0000)
+      fail($sformatf("MBIST register reads %b after an abort in the drain, expected 0000", flags));
+    check_channel(c);
+
+    // Start with traffic in flight: the ports close and accepted operations finish
+    setup_channel(c, 4, 2, 6);
+    set_traffic(100, 40, 60);
+    for (int i = 0; i < 400; i++) begin
+      send(2, OP_PUSH, c, random64());
+      send(6, OP_POP, c, 0);
+    end
+    idle(50);
+    tap_mbist(1'b1, flags);
+    start_cycle = cycle;
+    closed_since = cycle;
+    while (cycle - closed_since < 40 && cycle - start_cycle < 2000) begin
+      @(tick);
+      if (req_ready != 0)
+        closed_since = cycle;
+    end
+    for (int k = 0; k < 8; k++)
+      send_queue[k].delete();
+    expect_closed = 1;
+    while (model.all_open_requests() != 0 && cycle - start_cycle < 4000)
+      @(tick);
+    if (model.all_open_requests() != 0)
+      fail("memory BIST start: operations in flight did not finish");
+    idle(1000);
+    model.check_drained();
+    model.sweep();
+    forget_channels();
+    set_traffic(100, 100, 100);
+    tap_mbist(1'b1, flags);
+    if (flags[1:0] != 2'b11)
+      fail($sformatf("MBIST register reads %b after start, expected BUSY and RUN", flags));
+    bist_status_check(1);
+
+    // Abort
+    tap_mbist(1'b0, flags);
+    expect_closed = 0;
+    wait_open(4000);
+    tap_mbist(1'b0, flags);
+    if (flags != 4'b0000)
+      fail($sformatf("MBIST register reads %b after abort, expected 0000", flags));
+    drain();
+    check_channel(c);
+    check_status(32'h1);
+
+    // Full march, with a STATE read that must wait for the sweep
+    setup_channel(c, 4, 2, 6);
+    send(2, OP_PUSH, c, random64());
+    drain();
+    tap_mbist(1'b1, flags);
+    idle(300);
+    start_cycle = cycle;
+    if (req_ready != 0)
+      fail($sformatf("req_ready %b during memory BIST", req_ready));
+    bist_status_check(1);
+    apb_wait_limit = 4000;
+    start_background(0, state_address(c), 0);
+    wait_bist_idle(2400, start_cycle, flags);
+    wait (background_done);
+    apb_wait_limit = 1000;
+    read_done = background_end_cycle;
+    if (!background_completed || background_slverr || background_rdata != 0)
+      fail($sformatf("STATE read during memory BIST returned %h, expected the swept state", background_rdata));
+    if (flags != 4'b0101)
+      fail($sformatf("MBIST register reads %b after the march, expected DONE and RUN", flags));
+    $display("bist: march and sweep within %0d cycles", cycle - start_cycle);
+    wait_open(4000);
+    if (read_done < ready_rise_cycle - 10)
+      fail($sformatf("STATE read completed at cycle %0d, before the ports opened at %0d", read_done, ready_rise_cycle));
+    check_status(32'h5);
+    model.reset();
+    forget_channels();
+    check_channel(c);
+    check_channel(channel_of(3, 3, 127));
+    for (int i = 0; i < 3; i++) begin
+      tap_mbist(1'b1, flags);
+      if (flags != 4'b0101)
+        fail($sformatf("MBIST register reads %b with RUN held at 1 after the march", flags));
+    end
+    send(6, OP_POP, c, 0);
+    send(2, OP_PUSH, c, 1);
+    drain();
+
+    // RUN left at 1 across rst_n starts nothing
+    pulse_rst_n(5);
+    wait_open();
+    for (int i = 0; i < 6; i++) begin
+      tap_mbist(1'b1, flags);
+      if (flags[1])
+        fail("memory BIST started from a RUN bit left set across rst_n");
+      if (req_ready != 8'hFF)
+        fail($sformatf("ports closed after rst_n with RUN left set (req_ready %b)", req_ready));
+    end
+    check_status(32'h1, 32'h3);
+    setup_channel(c, 4, 2, 6);
+    send(2, OP_PUSH, c, 77);
+    send(6, OP_POP, c, 0, 20);
+    drain();
+
+    // RUN through 0 starts again
+    tap_mbist(1'b0, flags);
+    tap_mbist(1'b1, flags);
+    idle(300);
+    tap_mbist(1'b1, flags);
+    if (flags[1] != 1'b1)
+      fail("memory BIST did not start after RUN went through 0");
+    tap_mbist(1'b0, flags);
+    wait_open(4000);
+    model.reset();
+    forget_channels();
+    check_channel(c);
+  endtask
+
+  // BLOCKING AND WAKES
+  task automatic test_blocking();
+    int c_empty = channel_of(0, 1, 3);
+    int c_full = channel_of(1, 0, 3);
+    int c_try = channel_of(2, 3, 3);
+    int c_early = channel_of(3, 2, 3);
+    int c_pair = channel_of(2, 0, 6);
+    bit [31:0] data;
+    longint start;
+    int t0;
+    int t1;
+
+    setup_channel(c_empty, 2, 1, 5);
+    setup_channel(c_full, 0, 6, 2);
+    setup_channel(c_try, 1, 3, 4);
+    setup_channel(c_early, 3, 0, 7);
+    setup_channel(c_pair, 2, 4, 3);
+
+    // Consumer waiter bit
+    send(5, OP_POP, c_empty, 0);
+    drain();
+    check_channel(c_empty);
+    send(1, OP_PUSH, c_empty, 64'h1111);
+    drain();
+    check_channel(c_empty);
+    send(5, OP_POP, c_empty, 0);
+    send(5, OP_POP, c_empty, 0);
+    send(5, OP_POP, c_empty, 0);
+    drain();
+    send(1, OP_PUSH, c_empty, 64'h2222);
+    send(1, OP_PUSH, c_empty, 64'h3333);
+    drain();
+    check_channel(c_empty);
+
+    // Producer waiter bit on a ring of one
+    send(6, OP_PUSH, c_full, 64'hA1);
+    send(6, OP_PUSH, c_full, 64'hA2);
+    drain();
+    check_channel(c_full);
+    send(2, OP_POP, c_full, 0);
+    drain();
+    check_channel(c_full);
+    send(6, OP_PUSH, c_full, 64'hA3);
+    send(6, OP_PUSH, c_full, 64'hA4);
+    send(6, OP_PUSH, c_full, 64'hA5);
+    send(2, OP_POP, c_full, 0, 30);
+    send(2, OP_POP, c_full, 0);
+    drain();
+    check_channel(c_full);
+
+    // Try forms leave no waiter bit
+    send(4, OP_TRY_POP, c_try, 0);
+    drain();
+    check_channel(c_try);
+    send(3, OP_PUSH, c_try, 64'hB1);
+    send(3, OP_PUSH, c_try, 64'hB2);
+    send(3, OP_TRY_PUSH, c_try, 64'hB3);
+    drain();
+    check_channel(c_try);
+    send(4, OP_TRY_POP, c_try, 0);
+    send(4, OP_TRY_POP, c_try, 0);
+    send(4, OP_TRY_POP, c_try, 0);
+    send(3, OP_TRY_PUSH, c_try, 64'hB4);
+    drain();
+    check_channel(c_try);
+
+    // Wake ahead of its BLOCKED response: core 7 keeps rsp_ready low and must still get the wake
+    t0 = new_thread(7);
+    thread_add(t0, OP_POP, c_early, 0);
+    rsp_hold[7] = 1;
+    start = cycle;
+    while (model.open_requests(7) == 0 && cycle - start < 100)
+      @(tick);
+    idle(30);
+    send(0, OP_PUSH, c_early, 64'hC1);
+    start = cycle;
+    while (wake_seen[7][c_early][1] == 0 && cycle - start < 300)
+      @(tick);
+    if (wake_seen[7][c_early][1] == 0)
+      fail("core 7: no wake while its BLOCKED response was held");
+    idle(20);
+    rsp_hold[7] = 0;
+    drain();
+    if (thread_tokens[t0].size() != 1 || thread_tokens[t0][0] != 64'hC1)
+      fail("core 7: retried pop did not return the token");
+    check_channel(c_early);
+
+    // Two threads of one core on one channel
+    t0 = new_thread(3);
+    t1 = new_thread(3);
+    for (int i = 0; i < 6; i++) begin
+      thread_add(t0, OP_POP, c_pair, 0);
+      thread_add(t1, OP_POP, c_pair, 0);
+    end
+    idle(60);
+    for (int i = 0; i < 12; i++)
+      send(4, OP_PUSH, c_pair, 64'hD00 + i, i < 4 ? 40 : random_below(30));
+    drain();
+    if (thread_tokens[t0].size() != 6 || thread_tokens[t1].size() != 6)
+      fail($sformatf("two threads on channel %0d got %0d and %0d tokens", c_pair, thread_tokens[t0].size(),
+                     thread_tokens[t1].size()));
+    check_channel(c_pair);
+
+    // Many blocked channels while one core holds its wakes back
+    begin
+      int channels [96];
+      int threads_per_core [8];
+      for (int i = 0; i < 96; i++) begin
+        channels[i] = channel_of(i & 3, (i >> 2) & 3, 16 + (i >> 4));
+        setup_channel(channels[i], 1 + (i % 3), (i + 1) % 8, i < 72 ? 0 : (i % 7) + 1);
+      end
+      wake_hold[0] = 1;
+      for (int i = 0; i < 96; i++) begin
+        int t = new_thread(model.consumer[channels[i]]);
+        for (int j = 0; j < 4; j++)
+          thread_add(t, OP_POP, channels[i], 0);
+      end
+      idle(200);
+      for (int i = 0; i < 96; i++) begin
+        int t = new_thread(model.producer[channels[i]]);
+        for (int j = 0; j < 4; j++)
+          thread_add(t, OP_PUSH, channels[i], random64(), j == 0 ? 0 : random_below(20));
+      end
+      idle(300);
+      wake_hold[0] = 0;
+      drain(30000);
+      for (int t = 0; t < thread_total; t++)
+        if (thread_program[t].size() != 0)
+          fail($sformatf("thread %0d of core %0d never finished", t, thread_core[t]));
+      for (int i = 0; i < 96; i += 7)
+        check_channel(channels[i]);
+    end
+  endtask
+
+  // ERRORS
+  task automatic test_errors();
+    int c = channel_of(2, 1, 40);
+    int c_off = channel_of(1, 3, 41);
+    int c_parity = channel_of(0, 2, 42);
+    bit [31:0] data;
+    bit [31:0] good;
+
+    // Disabled channels, including after a CONFIG write with enable 0
+    for (int k = 0; k < 8; k++) begin
+      send(k, OP_PUSH, channel_of(k & 3, k >> 1, 100 + k), random64());
+      send(k, OP_POP, channel_of(k & 3, k >> 1, 100 + k), 0);
+      send(k, OP_TRY_PUSH, c_off, 1);
+      send(k, OP_TRY_POP, c_off, 0);
+    end
+    drain();
+    write_config(c_off, config_value(0, 4, 16, 1, 2));
+    check_channel(c_off);
+    send(1, OP_PUSH, c_off, 5);
+    send(2, OP_POP, c_off, 0);
+    drain();
+
+    // Wrong core for every operation
+    setup_channel(c, 3, 5, 2);
+    for (int k = 0; k < 8; k++) begin
+      if (k != 5) begin
+        send(k, OP_PUSH, c, random64());
+        send(k, OP_TRY_PUSH, c, random64());
+      end
+      if (k != 2) begin
+        send(k, OP_POP, c, 0);
+        send(k, OP_TRY_POP, c, 0);
+      end
+    end
+    send(5, OP_PUSH, c, 64'hE1);
+    send(5, OP_POP, c, 0);
+    send(2, OP_PUSH, c, 64'hE2);
+    drain();
+    check_channel(c);
+    send(2, OP_POP, c, 0);
+    send(2, OP_POP, c, 0);
+    drain();
+    check_channel(c);
+
+    // Injected parity error
+    good = config_value(1, 2, 1000, 6, 6);
+    write_config(c_parity, good);
+    send(6, OP_PUSH, c_parity, 64'hF1);
+    drain();
+    write_config(c_parity, good | 32'h8000_0000);
+    check_channel(c_parity);
+    for (int k = 0; k < 8; k++) begin
+      send(k, OP_PUSH, c_parity, random64());
+      send(k, OP_POP, c_parity, 0);
+    end
+    drain();
+    check_channel(c_parity);
+    write_config(c_parity, config_value(0, 2, 1000, 6, 6, 1));
+    check_channel(c_parity);
+    send(6, OP_TRY_POP, c_parity, 0);
+    drain();
+    write_config(c_parity, good);
+    check_channel(c_parity);
+    send(6, OP_PUSH, c_parity, 64'hF2);
+    send(6, OP_POP, c_parity, 0);
+    send(6, OP_POP, c_parity, 0);
+    drain();
+    check_channel(c_parity);
+
+    // APB errors
+    apb_read(16'h0000, data);
+    if (data != ID_VALUE || apb_last_waits != 0)
+      fail($sformatf("ID reads %h after %0d wait states", data, apb_last_waits));
+    apb_read(16'h0003, data);
+    if (data != ID_VALUE)
+      fail($sformatf("ID at address 3 reads %h", data));
+    begin
+      bit [15:0] holes [11] = '{16'h0008, 16'h000C, 16'h0100, 16'h2000, 16'h3FFC, 16'h3FFF,
+                                16'h8000, 16'h8004, 16'hC000, 16'hFFFC, 16'hFFFF};
+      foreach (holes[i]) begin
+        apb_read(holes[i], data, 1);
+        apb_write(holes[i], 32'hFFFF_FFFF, 1);
+      end
+    end
+    apb_write(16'h0000, 32'h0, 1);
+    apb_write(16'h0004, 32'hFFFF_FFFF, 1);
+    apb_write(state_address(c), 32'h0, 1);
+    apb_write(state_address(c) | 16'h3, 32'h0, 1);
+    begin
+      bit [3:0] strobes [5] = '{4'b0000, 4'b0111, 4'b1110, 4'b1000, 4'b0001};
+      foreach (strobes[i])
+        apb_write(config_address(c), config_value(1, 3, 512, 0, 0), 1, strobes[i]);
+    end
+    apb_write(config_address(c), config_value(1, 12, 0, 5, 2), 1);
+    apb_write(config_address(c), config_value(1, 15, 0, 5, 2), 1);
+    apb_write(config_address(c), config_value(1, 3, 4, 5, 2), 1);
+    apb_write(config_address(c), config_value(1, 11, 1024, 5, 2), 1);
+    apb_write(config_address(c), config_value(1, 1, 3, 5, 2), 1);
+    check_channel(c);
+    send(5, OP_PUSH, c, 64'hE3);
+    send(2, OP_POP, c, 0);
+    drain();
+    check_channel(c);
+
+    // Accepted corner values
+    write_config(c_off, config_value(0, 13, 7, 3, 4));
+    check_channel(c_off);
+    write_config(c_off, config_value(1, 11, 0, 3, 4) | 32'h7FC0_0000);
+    check_channel(c_off);
+    write_config(c_off, config_value(0, 0, 0, 0, 0));
+    check_channel(c_off);
+    check_status(32'h1);
+  endtask
+
+  // CONFIGURATION
+  task automatic test_config();
+    int c_one = channel_of(3, 1, 20);
+    int c_big = channel_of(1, 2, 21);
+    int c_use = channel_of(2, 3, 22);
+    int c_many [32];
+    bit [31:0] data;
+    bit [63:0] tokens [$];
+    bit [63:0] kept [$];
+    int earliest;
+    int trailing;
+    int split;
+    longint write_start;
+    longint write_end;
+
+    // Readback of many configurations
+    for (int i = 0; i < 32; i++) begin
+      int log2size = random_below(12);
+      c_many[i] = channel_of(i & 3, random_below(4), 60 + i);
+      write_config(c_many[i], config_value(random_below(2), log2size, random_below(2048 >> log2size) << log2size,
+                                           random_below(8), random_below(8)));
+    end
+    for (int i = 0; i < 32; i++)
+      check_channel(c_many[i]);
+    for (int i = 0; i < 32; i++)
+      write_config(c_many[i], 0);
+
+    // Ring of one token
+    write_config(c_one, config_value(1, 0, 2047, 4, 0));
+    send(4, OP_TRY_PUSH, c_one, 64'h0101);
+    send(4, OP_TRY_PUSH, c_one, 64'h0102);
+    send(4, OP_PUSH, c_one, 64'h0103);
+    drain();
+    check_channel(c_one);
+    send(0, OP_TRY_POP, c_one, 0);
+    send(0, OP_TRY_POP, c_one, 0);
+    send(0, OP_POP, c_one, 0);
+    drain();
+    check_channel(c_one);
+    for (int i = 0; i < 40; i++) begin
+      send(4, OP_TRY_PUSH, c_one, random64());
+      send(0, OP_TRY_POP, c_one, 0, random_below(3));
+    end
+    drain();
+    check_channel(c_one);
+
+    // Ring of 2,048 tokens filled, emptied and wrapped past 4,096
+    write_config(c_big, config_value(1, 11, 0, 1, 5));
+    for (int i = 0; i < 2048; i++)
+      send(1, OP_PUSH, c_big, {32'hB16, i[31:0]});
+    send(1, OP_TRY_PUSH, c_big, 64'hDEAD);
+    drain();
+    check_channel(c_big);
+    for (int i = 0; i < 2048; i++)
+      send(5, OP_POP, c_big, 0);
+    for (int i = 0; i < 2048; i++)
+      send(1, OP_TRY_PUSH, c_big, {32'hB17, i[31:0]}, i == 0 ? 200 : 0);
+    drain();
+    check_channel(c_big);
+    for (int i = 0; i < 2100; i++)
+      send(5, OP_TRY_POP, c_big, 0);
+    drain();
+    check_channel(c_big);
+
+    // CONFIG write to a channel in use splits its operations in two
+    write_config(c_use, config_value(1, 6, 64, 0, 4));
+    for (int i = 0; i < 10; i++)
+      send(0, OP_PUSH, c_use, 64'hC0_0000 + i);
+    drain();
+    model.ignore[c_use] = 1;
+    model.ignored.delete();
+    for (int i = 0; i < 48; i++) begin
+      tokens.push_back(64'hC1_0000 + i);
+      send(0, OP_PUSH, c_use, tokens[i]);
+    end
+    idle(8);
+    write_start = cycle;
+    apb_write(config_address(c_use), config_value(1, 6, 128, 0, 5));
+    write_end = cycle;
+    drain();
+    earliest = 0;
+    trailing = 0;
+    foreach (model.ignored[i]) begin
+      if (model.ignored[i].status != STATUS_OK || model.ignored[i].result != 0)
+        fail($sformatf("push %0d on channel %0d around a CONFIG write gave %s", i, c_use,
+                       status_name(model.ignored[i].status)));
+      if (model.ignored[i].answered < write_start)
+        earliest++;
+      if (model.ignored[i].accepted > write_end)
+        trailing++;
+    end
+    apb_read(state_address(c_use), data);
+    split = 48 - int'(data[23:12]);
+    if (data[11:0] != 0 || data[31:24] != 0 || split < earliest || split > 48 - trailing)
+      fail($sformatf("channel %0d: STATE %h after a CONFIG write in use, split allowed from %0d to %0d",
+                     c_use, data, earliest, 48 - trailing));
+    else begin
+      for (int i = split; i < 48; i++)
+        kept.push_back(tokens[i]);
+      $display("config: CONFIG write in use took effect after %0d of 48 pushes (%0d to %0d allowed)",
+               split, earliest, 48 - trailing);
+    end
+    model.ignore[c_use] = 0;
+    model.configure(c_use, config_value(1, 6, 128, 0, 5));
+    model.load(c_use, 0, kept);
+    check_channel(c_use);
+    send(4, OP_TRY_POP, c_use, 0);
+    for (int i = 0; i < 50; i++)
+      send(5, OP_TRY_POP, c_use, 0);
+    drain();
+    check_channel(c_use);
+  endtask
+
+  // TOKEN-BANK CONFLICTS
+  task automatic test_conflict();
+    int west [4];
+    int east [4];
+    int c_u = channel_of(0, 0, 30);
+    int c_v = channel_of(0, 0, 31);
+    int c_w1 = channel_of(0, 1, 30);
+    int c_w2 = channel_of(0, 1, 31);
+    int c_x = channel_of(0, 2, 30);
+    int c_y = channel_of(0, 3, 30);
+    int c_credit [3];
+
+    // Two pops of one slice in one token bank: ring of 8 in bank 0 and bank 1 with pointers 0 and 2
+    for (int s = 0; s < 4; s++) begin
+      west[s] = channel_of(s, 0, 32);
+      east[s] = channel_of(s, 1, 32);
+      setup_channel(west[s], 3, s, s);
+      setup_channel(east[s], 3, s + 4, s + 4);
+    end
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 6; i++) begin
+        send(s, OP_PUSH, west[s], random64());
+        send(s + 4, OP_PUSH, east[s], random64());
+      end
+      send(s + 4, OP_POP, east[s], 0);
+      send(s + 4, OP_POP, east[s], 0);
+    end
+    drain();
+    for (int s = 0; s < 4; s++)
+      if (token_bank(west[s], model.head[west[s]]) != token_bank(east[s], model.head[east[s]]))
+        fail("bench: conflict set-up does not meet in one bank");
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 4; i++) begin
+        send(s, OP_POP, west[s], 0);
+        send(s + 4, OP_POP, east[s], 0);
+        send(s, OP_PUSH, west[s], random64());
+        send(s + 4, OP_PUSH, east[s], random64());
+      end
+    drain();
+    for (int s = 0; s < 4; s++) begin
+      check_channel(west[s]);
+      check_channel(east[s]);
+    end
+
+    // Push U, push Y three cycles later, while the ops between them conflict with the east side
+    setup_channel(c_u, 4, 1, 2);
+    setup_channel(c_v, 4, 1, 1);
+    for (int offset = 0; offset < 16; offset++) begin
+      int bank = offset & 7;
+      int channel_uy = offset < 8 ? c_u : c_v;
+      write_config(c_w1, config_value(1, 0, 1024 + bank, 1, 1));
+      write_config(c_w2, config_value(1, 0, 1032 + bank, 1, 1));
+      write_config(c_x, config_value(1, 0, 1040 + bank, 5, 5));
+      write_config(c_y, config_value(1, 0, 1048 + bank, 6, 6));
+      send(1, OP_PUSH, channel_uy, 64'h0100 + offset);
+      send(1, OP_TRY_PUSH, c_w1, random64());
+      send(1, OP_TRY_PUSH, c_w2, random64());
+      if (offset < 8)
+        send(1, OP_PUSH, c_u, 64'h0200 + offset);
+      else
+        send(1, OP_POP, c_v, 0);
+      send(1, OP_TRY_POP, c_w1, 0);
+      send(1, OP_TRY_POP, c_w2, 0);
+      for (int i = 0; i < 4; i++) begin
+        send(5, i[0] ? OP_TRY_POP : OP_TRY_PUSH, c_x, random64(), i == 0 ? offset & 7 : 0);
+        send(6, i[0] ? OP_TRY_POP : OP_TRY_PUSH, c_y, random64(), i == 0 ? offset & 7 : 0);
+      end
+      if (offset < 8) begin
+        send(2, OP_POP, c_u, 0, 20);
+        send(2, OP_POP, c_u, 0);
+      end
+      drain();
+      check_channel(channel_uy);
+    end
+
+    // Random storms of conflicts in one slice
+    for (int s = 0; s < 4; s++)
+      for (int round = 0; round < 3; round++) begin
+        for (int i = 0; i < 40; i++) begin
+          int which = random_below(2);
+          send(s, which ? OP_TRY_POP : OP_TRY_PUSH, west[s], random64(), random_below(2));
+          send(s + 4, random_below(2) ? OP_TRY_POP : OP_TRY_PUSH, east[s], random64(), random_below(2));
+        end
+        drain();
+      end
+
+    // Cores 0 and 1 both push into slice 2
+    begin
+      int c0 = channel_of(2, 0, 33);
+      int c1 = channel_of(2, 1, 33);
+      setup_channel(c0, 8, 0, 6);
+      setup_channel(c1, 8, 1, 7);
+      for (int i = 0; i < 100; i++) begin
+        send(0, OP_PUSH, c0, random64());
+        send(1, OP_PUSH, c1, random64());
+      end
+      drain();
+      check_channel(c0);
+      check_channel(c1);
+      for (int i = 0; i < 100; i++) begin
+        send(6, OP_POP, c0, 0);
+        send(7, OP_POP, c1, 0);
+        send(0, OP_PUSH, c0, random64());
+        send(1, OP_PUSH, c1, random64());
+      end
+      drain();
+      check_channel(c0);
+      check_channel(c1);
+    end
+
+    // One core outruns its credits in one slice
+    for (int i = 0; i < 3; i++) begin
+      c_credit[i] = channel_of(3, i, 34);
+      setup_channel(c_credit[i], 6, 3, 3);
+    end
+    for (int i = 0; i < 60; i++)
+      send(3, OP_PUSH, c_credit[i % 3], random64());
+    for (int i = 0; i < 60; i++)
+      send(3, i % 5 == 0 ? OP_TRY_POP : OP_POP, c_credit[i % 3], 0);
+    drain();
+    for (int i = 0; i < 3; i++)
+      check_channel(c_credit[i]);
+    rsp_ready_percent[3] = 30;
+    for (int i = 0; i < 80; i++) begin
+      send(3, OP_PUSH, c_credit[0], random64());
+      send(3, OP_POP, c_credit[0], 0);
+    end
+    drain();
+    check_channel(c_credit[0]);
+    rsp_ready_percent[3] = 100;
+
+    // A core that holds its responses stalls nothing else, even in its own slice
+    begin
+      int c_other = channel_of(3, 3, 35);
+      longint start;
+      setup_channel(c_other, 6, 7, 7);
+      rsp_hold[3] = 1;
+      for (int i = 0; i < 40; i++)
+        send(3, OP_PUSH, c_credit[1], random64());
+      idle(50);
+      for (int i = 0; i < 60; i++) begin
+        send(7, OP_PUSH, c_other, random64());
+        send(7, OP_POP, c_other, 0);
+      end
+      start = cycle;
+      while ((send_queue[7].size() != 0 || model.open_requests(7) != 0) && cycle - start < 1000)
+        @(tick);
+      if (send_queue[7].size() != 0 || model.open_requests(7) != 0)
+        fail("core 7 stalled while core 3 held its responses");
+      if (model.open_requests(3) != 16)
+        fail($sformatf("core 3 has %0d requests open while holding its responses, expected 16", model.open_requests(3)));
+      rsp_hold[3] = 0;
+      drain();
+      check_channel(c_other);
+      check_channel(c_credit[1]);
+    end
+  endtask
+
+  // RANDOM STRESS
+  // Random traffic uses channels of rows 64 to 119 and sends its error cases to rows 120 to 127,
+  // which directed parts of a run never use.
+  int stress_channels [$];
+  int core_channels [8][$];
+
+  task automatic stress_setup(int count);
+    stress_channels.delete();
+    for (int k = 0; k < 8; k++)
+      core_channels[k].delete();
+    for (int i = 0; i < count; i++) begin
+      int c;
+      int producer = random_below(8);
+      int consumer = random_below(4) == 0 ? producer : random_below(8);
+      do
+        c = 1024 + random_below(896);
+      while (model.enable[c]);
+      setup_channel(c, random_below(7), producer, consumer);
+      stress_channels.push_back(c);
+      core_channels[producer].push_back(c);
+      if (consumer != producer)
+        core_channels[consumer].push_back(c);
+    end
+  endtask
+
+  task automatic stress_traffic(int per_core, int error_percent);
+    for (int k = 0; k < 8; k++)
+      for (int i = 0; i < per_core; i++) begin
+        int c;
+        bit [1:0] op;
+        if (core_channels[k].size() == 0 || random_below(100) < error_percent) begin
+          c = random_below(3) == 0 || core_channels[k].size() == 0 ? 1920 + random_below(128) :
+              core_channels[k][random_below(core_channels[k].size())];
+          op = 2'(random_below(4));
+        end
+        else begin
+          c = core_channels[k][random_below(core_channels[k].size())];
+          if (model.producer[c] == k && (model.consumer[c] != k || random_below(2)))
+            op = random_below(4) == 0 ? OP_TRY_PUSH : OP_PUSH;
+          else
+            op = random_below(4) == 0 ? OP_TRY_POP : OP_POP;
+        end
+        send(k, op, c, random64(), random_below(8) == 0 ? random_below(6) : 0);
+      end
+  endtask
+
+  task automatic stress_empty_rings();
+    foreach (stress_channels[i]) begin
+      int c = stress_channels[i];
+      for (int j = 0; j < model.size(c) + 1; j++)
+        send(model.consumer[c], OP_TRY_POP, c, 0);
+    end
+    drain();
+    foreach (stress_channels[i])
+      check_channel(stress_channels[i]);
+  endtask
+
+  task automatic test_stress();
+    stress_setup(40);
+    for (int round = 0; round < 4; round++) begin
+      set_traffic(50 + random_below(50), 30 + random_below(70), 40 + random_below(60));
+      stress_traffic(150, 10);
+      for (int i = 0; i < 6; i++) begin
+        bit [31:0] data;
+        int c = stress_channels[random_below(stress_channels.size())];
+        idle(random_below(60));
+        apb_read(state_address(c), data);
+        model.check_state_bounds(c, data);
+      end
+      drain();
+      foreach (stress_channels[i])
+        if (i % 4 == round)
+          check_channel(stress_channels[i]);
+    end
+    set_traffic(100, 100, 100);
+    stress_empty_rings();
+  endtask
+
+  // CLK-DOMAIN RESET
+  task automatic traffic_burst(int per_core);
+    stress_traffic(per_core, 5);
+  endtask
+
+  task automatic check_after_reset(int c);
+    bit [31:0] data;
+    apb_read(config_address(c), data);
+    if (data != 0)
+      fail($sformatf("channel %0d: CONFIG reads %h after rst_n", c, data));
+    apb_read(state_address(c), data);
+    if (data != 0)
+      fail($sformatf("channel %0d: STATE reads %h after rst_n", c, data));
+  endtask
+
+  // The first request after rst_n must be taken at the first edge where req_ready is high.
+  task automatic first_requests_after_reset();
+    bit [7:0] pending = 8'hFF;
+    int waited = 0;
+    for (int k = 0; k < 8; k++)
+      send(k, k[0] ? OP_POP : OP_PUSH, channel_of(k & 3, 0, 5), random64());
+    while (pending != 0 && waited < 1000) begin
+      @(tick);
+      waited++;
+      for (int k = 0; k < 8; k++)
+        if (pending[k] && req_ready[k]) begin
+          pending[k] = 0;
+          if (send_queue[k].size() != 0 || offering[k])
+            fail($sformatf("core %0d: first request after rst_n not taken when req_ready rose", k));
+        end
+    end
+    if (pending != 0)
+      fail($sformatf("req_ready %b never rose after rst_n", ~pending));
+    drain();
+  endtask
+
+  // The access ends normally, at the latest after the sweep. A write either lands after the sweep or
+  // landed before the reset and was erased, and a read returns the state from before or after.
+  task automatic apb_access_across_rst_n(int offset, bit write, int c, bit [31:0] value);
+    bit [31:0] previous;
+    bit [31:0] data;
+    longint reset_time;
+    previous = model.state_word(c);
+    start_background(write, write ? config_address(c) : state_address(c), value);
+    repeat (offset) @(tick);
+    #(clk_half * 0.5);
+    reset_time = $time;
+    assert_rst_n();
+    repeat (3) @(posedge clk);
+    #(clk_half * 0.2);
+    release_rst_n();
+    wait (background_done);
+    if (!background_completed || background_slverr)
+      fail($sformatf("APB access across rst_n at offset %0d: completed %0d pslverr %0d", offset,
+                     background_completed, background_slverr));
+    wait_open();
+    apb_read(config_address(c), data);
+    if (write && data == value && background_end_time > reset_time &&
+        real'(background_end_time - reset_time) >= SWEEP_CYCLES * clk_half * 2.0)
+      model.configure(c, value);
+    else if (data != 0)
+      fail($sformatf("channel %0d: CONFIG reads %h after an access that met rst_n at offset %0d", c, data, offset));
+    if (!write && background_rdata != previous && background_rdata != 0)
+      fail($sformatf("channel %0d: STATE read across rst_n returned %h, expected %h or the swept state",
+                     c, background_rdata, previous));
+    check_channel(c);
+  endtask
+
+  task automatic test_reset_clk();
+    int c = channel_of(1, 1, 50);
+    longint begin_cycle;
+    int access_cycles;
+    bit [31:0] data;
+
+    // rst_n in mid-traffic at several lengths
+    for (int round = 0; round < 3; round++) begin
+      stress_setup(16);
+      set_traffic(90, 70, 80);
+      traffic_burst(60);
+      idle(40 + random_below(60));
+      pulse_rst_n(round == 0 ? 3 : 3 + random_below(20));
+      set_traffic(100, 100, 100);
+      first_requests_after_reset();
+      check_after_reset(stress_channels[0]);
+      check_status(32'h1);
+    end
+
+    // STATUS during the sweep, and a CONFIG write issued while the ports are closed
+    pulse_rst_n(3);
+    repeat (4) @(posedge pclk);
+    apb_read(16'h0004, data);
+    if (data[0] || apb_last_waits != 0)
+      fail($sformatf("STATUS reads %h during the sweep after rst_n", data));
+    apb_write(config_address(c), config_value(1, 2, 8, 3, 7));
+    model.configure(c, config_value(1, 2, 8, 3, 7));
+    if (cycle - release_cycle < SWEEP_CYCLES)
+      fail("CONFIG write completed before the sweep ended");
+    send(3, OP_PUSH, c, 64'h77);
+    send(7, OP_POP, c, 0);
+    drain();
+    check_channel(c);
+
+    // rst_n in each clk cycle of an APB channel access
+    begin_cycle = cycle;
+    apb_write(config_address(c), config_value(1, 2, 8, 3, 7));
+    access_cycles = int'(cycle - begin_cycle);
+    model.configure(c, config_value(1, 2, 8, 3, 7));
+    $display("reset_clk: CONFIG write takes %0d clk cycles", access_cycles);
+    for (int offset = 0; offset <= access_cycles + 2; offset++)
+      apb_access_across_rst_n(offset, 1, c, config_value(1, 3, 8 * (offset % 200), offset & 7, 7 - (offset & 7)));
+    for (int offset = 0; offset <= access_cycles + 2; offset += 3)
+      apb_access_across_rst_n(offset, 0, c, 0);
+    set_traffic(100, 100, 100);
+    setup_channel(c, 2, 3, 7);
+    send(3, OP_PUSH, c, 64'h78);
+    send(7, OP_POP, c, 0);
+    drain();
+    check_status(32'h1);
+  endtask
+
+  // APB RESET
+  task automatic test_reset_apb();
+    int c = channel_of(2, 2, 51);
+    bit [31:0] data;
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+
+    stress_setup(16);
+    set_traffic(90, 80, 80);
+    traffic_burst(300);
+
+    // preset_n in each pclk cycle of a CONFIG write
+    old_value = config_value(1, 2, 1984, 1, 1);
+    write_config(c, old_value);
+    for (int offset = 0; offset < 9; offset++) begin
+      bit completed;
+      new_value = config_value(1, 2, 1988 + 4 * offset, 1, 1);
+      start_background(1, config_address(c), new_value);
+      repeat (offset) @(posedge pclk);
+      #(pclk_half * 0.5);
+      preset_n = 1'b0;
+      repeat (3) @(posedge pclk);
+      #(pclk_half * 0.3);
+      preset_n = 1'b1;
+      wait (background_done);
+      completed = background_completed;
+      if (completed && background_slverr)
+        fail("CONFIG write met preset_n and answered pslverr");
+      // First access right after preset_n rises
+      apb_read(config_address(c), data);
+      if (data == new_value)
+        model.configure(c, new_value);
+      else if (completed || data != old_value)
+        fail($sformatf("channel %0d: CONFIG reads %h after preset_n, expected %h or %h", c, data, old_value, new_value));
+      old_value = model.config_word(c);
+      check_channel(c);
+      send(1, OP_PUSH, c, random64());
+      send(1, OP_POP, c, 0);
+    end
+
+    // preset_n in each pclk cycle of a STATE read
+    for (int offset = 0; offset < 8; offset++) begin
+      start_background(0, state_address(c), 0);
+      repeat (offset) @(posedge pclk);
+      pulse_preset_n(3);
+      wait (background_done);
+      apb_read(16'h0000, data);
+      if (data != ID_VALUE)
+        fail($sformatf("ID reads %h right after preset_n", data));
+      check_channel(c);
+    end
+    drain();
+    pulse_preset_n(3);
+    check_status(32'h1);
+    traffic_burst(100);
+    pulse_preset_n(7);
+    drain();
+    foreach (stress_channels[i])
+      check_channel(stress_channels[i]);
+  endtask
+
+  // TAP RESET
+  task automatic test_reset_tap();
+    bit [3:0] flags;
+    bit [3:0] captured;
+    bit [3:0] bypass_codes [3] = '{4'b1111, 4'b0101, 4'b0000};
+    int c = channel_of(0, 3, 52);
+
+    // trst_n alone, tck stopped and running, with traffic
+    stress_setup(16);
+    set_traffic(90, 80, 80);
+    traffic_burst(200);
+    tap_select_mbist();
+    pulse_trst_n(2, 0);
+    tap_check_idcode();
+    tap_select_mbist();
+    pulse_trst_n(2, 1);
+    tap_to_idle();
+    tap_check_idcode();
+    foreach (bypass_codes[i]) begin
+      bit [31:0] out;
+      tap_shift_ir(bypass_codes[i], captured);
+      tap_shift_dr(3, 3'b101, out);
+      if (out[0] != 1'b0 || out[2:1] != 2'b01)
+        fail($sformatf("BYPASS register for code %b shifts %b", bypass_codes[i], out[2:0]));
+    end
+    drain();
+    foreach (stress_channels[i])
+      check_channel(stress_channels[i]);
+    check_status(32'h1);
+
+    // trst_n during a memory BIST aborts it
+    setup_channel(c, 3, 0, 0);
+    tap_select_mbist();
+    tap_mbist(1'b1, flags);
+    idle(400);
+    bist_status_check(1);
+    pulse_trst_n(2, 0);
+    tap_check_idcode();
+    wait_open(4000);
+    tap_select_mbist();
+    tap_mbist(1'b0, flags);
+    if (flags != 4'b0000)
+      fail($sformatf("MBIST register reads %b after trst_n abort", flags));
+    check_status(32'h1);
+    model.reset();
+    forget_channels();
+    check_channel(c);
+    setup_channel(c, 3, 0, 0);
+    send(0, OP_PUSH, c, 3);
+    send(0, OP_POP, c, 0);
+    drain();
+  endtask
+
+  // ALL RESETS TOGETHER
+  // Drives random inputs on every port before the first reset, so that the resets start from
+  // whatever state the block has reached.
+  task automatic scramble(int cycles);
+    scrambling = 1;
+    for (int i = 0; i < cycles / 10; i++) begin
+      @(posedge pclk);
+      apb_psel <= random32() & 1;
+      apb_penable <= random32() & 1;
+      apb_pwrite <= random32() & 1;
+      apb_paddr <= 16'(random32());
+      apb_pwdata <= random32();
+      apb_pstrb <= 4'(random32());
+      tms = random32() & 1;
+      tdi = random32() & 1;
+    end
+    scrambling = 0;
+    @(posedge pclk);
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    tms = 1'b1;
+  endtask
+
+  task automatic all_resets_together(bit tck_running);
+    @(tick);
+    #(clk_half * 0.4);
+    if (!tck_running)
+      tck_enable = 0;
+    trst_running = tck_running;
+    tms = 1'b1;
+    assert_rst_n();
+    assert_preset_n();
+    trst_n = 1'b0;
+    trst_assert_edge = tck_edges;
+    trst_assert_time = $realtime;
+    tap_state = TAP_RESET;
+    release_resets();
+  endtask
+
+  task automatic test_reset_all();
+    bit [3:0] flags;
+    int c = channel_of(3, 0, 53);
+    stress_setup(12);
+    set_traffic(90, 80, 80);
+    traffic_burst(200);
+    idle(100);
+    all_resets_together(1);
+    set_traffic(100, 100, 100);
+    first_requests_after_reset();
+    tap_check_idcode();
+    check_status(32'h1);
+    stress_setup(12);
+    traffic_burst(100);
+    drain();
+
+    // Resets overlapping in other orders during a BIST
+    setup_channel(c, 2, 4, 0);
+    tap_select_mbist();
+    tap_mbist(1'b1, flags);
+    idle(300);
+    assert_trst_n(0);
+    #(20.0);
+    assert_preset_n();
+    #(15.0);
+    assert_rst_n();
+    release_resets();
+    wait_open(4000);
+    tap_check_idcode();
+    check_status(32'h1);
+    check_after_reset(c);
+    stress_setup(12);
+    traffic_burst(100);
+    all_resets_together(0);
+    set_traffic(100, 100, 100);
+    wait_open();
+    stress_setup(12);
+    traffic_burst(100);
+    drain();
+    stress_empty_rings();
+  endtask
+
+  // RUN CONTROL
+  task automatic finish_run();
+    bench_errors += model.errors;
+    $display("%s: %0d cycles, %0d requests, %0d responses, %0d wakes", test_name, cycle,
+             accepted_count, model.responses, model.wakes);
+    if (bench_errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", bench_errors);
+    $finish;
+  endtask
+
+  initial begin
+    int seed;
+    int trace_channel;
+    if ($value$plusargs("seed=%d", seed))
+      random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
+    if ($value$plusargs("trace=%d", trace_channel))
+      model.trace = trace_channel;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    clear_agents();
+    set_traffic(100, 100, 100);
+    forget_channels();
+    for (int k = 0; k < 8; k++)
+      rsp_cycle_last[k] = 0;
+    reset_acted = 0;
+
+    // The resets fall after time 0 so that their asynchronous clears see an edge.
+    if (test_name == "reset_all")
+      scramble(400);
+    else
+      tck_enable = 0;
+    #(0.1);
+    trst_running = tck_enable;
+    trst_assert_edge = tck_edges;
+    trst_assert_time = $realtime;
+    trst_n = 1'b0;
+    assert_preset_n();
+    assert_rst_n();
+    start_up();
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "bist": begin
+        cycle_limit = 60000;
+        test_bist();
+      end
+      "blocking": test_blocking();
+      "errors": test_errors();
+      "config": test_config();
+      "conflict": test_conflict();
+      "stress": test_stress();
+      "reset_clk": test_reset_clk();
+      "reset_apb": test_reset_apb();
+      "reset_tap": test_reset_tap();
+      "reset_all": test_reset_all();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain();
+    finish_run();
+  end
+
+endmodule
