@@ -154,3 +154,102 @@ Second review
      - A wake resumes every blocked thread of that core on that channel and side. The threads retry,
        and one that loses blocks again and sets the bit again (Jesi-QM interface, section Wakes).
      - ``+test=blocking`` (two threads of one core on one channel), ``qm_messages.m``. Not run yet.
+
+Third review
+------------
+
+The plan with the second review's fixes went to a reviewer who had no part in it and read only the
+requirements, the plan and the interface. The findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R3-1
+     - Two pops A0 (pipe 0) and A1 (pipe 1) need token bank 3. If S4 holds with S3 while S5 moves,
+       S5 loads the older S4 twice, so one response is repeated with A0's token and A0 then returns
+       A1's token.
+     - high
+     - The response path is kept apart from the update copies. Pipe 0's response moves on at the
+       conflict edge and pipe 1's takes a bubble, then the reverse on the next edge. Only S0 to S3
+       and the update copies hold.
+     - ``+test=conflict`` (two pops in one bank), ``qm_pipeline.m``.
+   * - R3-2
+     - A CONFIG write with INJECT is followed at once by a push. The push selects the forwarded
+       configuration word, which carries no parity, returns OK and writes back good parity.
+     - medium
+     - Every forwarded update carries a parity-bad flag, set by an INJECT write, and a selected bad
+       word gives ERROR like a bad SRAM word.
+     - ``+test=errors`` (INJECT, then an operation at once).
+   * - R3-3
+     - Each reorder slot selects one of four lanes, which puts the top above 36,000 cells, against
+       the estimate of 18,000.
+     - high
+     - None in the architecture. The slots keep one lane select each, stored one-hot. The trial
+       synthesis counted 49,734 cells at the top and the first full synthesis 52,209, and the
+       planned size is corrected with the count, as the plan foresees. Pools of four slots per
+       slice would remove the select, at the price of four outstanding requests per core and slice,
+       and stay the next step if the side strips do not place.
+     - Synthesis and placement of ``qm_top``.
+   * - R3-4
+     - The count of wires per cut leaves out the M7 straps in the side strips and the strips' own M5
+       use, and then leaves 27 derated tracks, or fewer than the 878 wires with wider straps.
+     - medium
+     - To be settled by the global route of the top, which measures the fill per layer and cut.
+     - Global route of ``qm_top`` (DR-8).
+   * - R3-5
+     - ``preset_n`` falls while the ``clk`` side holds an access that a stalled slice cannot issue.
+       The next access sees no acknowledge, starts, and takes the abandoned access's acknowledge and
+       data, while the stalled access runs on the reset address.
+     - medium
+     - The ``clk`` side copies address and data when it takes a request and returns a busy level
+       through a synchronizer that ``preset_n`` does not reset. A new access starts only when busy
+       and acknowledge are both low.
+     - ``+test=reset_apb`` (``preset_n`` while a slice is stalled).
+   * - R3-6
+     - ``rst_n`` falls while the acknowledge of a finished CONFIG write is crossing to ``pclk``. The
+       access completes, and the sweep then erases the write.
+     - medium
+     - The interface now allows both outcomes of an access that spans a reset of ``clk``, since a
+       reset of ``clk`` loses every configuration anyway. The four-phase handshake survives either
+       case because the ``clk`` side looks at the request only after the sweep.
+     - ``+test=reset_clk`` (``rst_n`` in each cycle of an APB transfer).
+   * - R3-7
+     - BUSY, DONE and FAIL cross one bit at a time, so a reader can see DONE without the FAIL that
+       was set in the same cycle.
+     - medium
+     - BUSY stays high through the sweep after the march, at least 128 cycles after DONE and FAIL
+       are final, and software reads them after BUSY falls (Jesi-QM interface, section TAP and
+       memory BIST).
+     - ``+test=bist``.
+   * - R3-8
+     - A core pushes to slice 1 and then try-pops a channel of slice 2, and the try-pop takes
+       effect first. The interface promised per-core order across slices, which no design of
+       independent slices keeps.
+     - medium
+     - The interface now promises order only for a core's requests to one slice. Responses still
+       return in request order.
+     - The reference model accepts every order that the interface allows.
+   * - R3-9
+     - ``trst_n`` clears RUN while the start waits for the drain, and the march runs in full anyway.
+     - low
+     - RUN at 0 at any point after a start, the drain included, aborts the BIST.
+     - ``+test=bist`` (RUN cleared during the drain), ``+test=reset_tap``.
+   * - R3-10
+     - With RUN held at 1 nothing disarms the start, so one BIST follows another.
+     - low
+     - Taking a start clears the arming, so RUN must be seen at 0 before the next start.
+     - ``+test=bist`` (RUN held at 1 gives one BIST).
+   * - R3-11
+     - The output gating by the synchronized reset cannot reach core ports 600 um away within the
+       330 ps output budget, so a port can take a transfer after its logic is in reset.
+     - low
+     - The reset is synchronous end to end. The handshake flops reset one edge before the logic
+       behind them, so no transfer is taken while that logic is in reset, and no path from the reset
+       pin reaches an output within a cycle.
+     - ``+test=reset_clk``, ``+test=reset_all``, placed timing of ``qm_top``.

@@ -137,8 +137,10 @@ The three clocks are asynchronous to each other. In ``shift`` every clock runs a
      - ``tck``
      - 2 ``tck`` cycles, with ``tck`` running or stopped
 
-All resets are active low and asynchronous in assertion. They may come in any order and overlap.
-``rst_n`` and ``preset_n`` are released through reset synchronizers inside the block. ``trst_n``
+All resets are active low and asynchronous to their clocks. They may come in any order and
+overlap. ``rst_n`` and ``preset_n`` pass two-stage synchronizers inside the block, so ``clk`` and
+``pclk`` must run while they are low, and the core ports close from the fourth ``clk`` edge after
+``rst_n`` falls. ``trst_n``
 acts on the TAP directly. Keep ``tms`` at 1 while ``trst_n`` rises, so that the TAP stays in
 Test-Logic-Reset whatever the timing of the release against ``tck``.
 
@@ -198,9 +200,9 @@ Scan
 
 No chain holds more than 512 flops or mixes clocks. During scan test ``test_mode`` is 1, which makes
 ``rst_n`` and ``preset_n`` act on the logic directly, and ``scan_en`` is 1 while shifting. Both are 0
-in functional use. A full load takes at most 512 shift cycles, 5.1 us at 100 MHz. The reset
-synchronizers, the TAP controller, its instruction register and the RUN bit are on no chain, because
-they need an asynchronous reset, which the kit offers only on non-scan flops.
+in functional use. A full load takes at most 512 shift cycles, 5.1 us at 100 MHz. The TAP
+controller, its instruction register and the RUN bit are on no chain, because they need an
+asynchronous reset, which the kit offers only on non-scan flops.
 
 Memory BIST
 -----------

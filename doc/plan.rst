@@ -230,8 +230,10 @@ Each of the eight core ports is one module.
 - ``req_ready`` is a flop. Its next value is high when, after this edge, the buffer has a free entry,
   fewer than 16 reorder slots are in use and the ports are open. A request that waits for a credit
   is therefore never overwritten.
-- ``req_ready``, ``rsp_valid`` and ``wake_valid`` are ANDed with the synchronized reset after their
-  flops, so they fall in the cycle in which ``rst_n`` falls and no transfer is taken in reset.
+- ``req_ready``, ``rsp_valid`` and ``wake_valid`` come straight from flops. These three flops reset
+  on the synchronized reset itself, one edge before the rest of the port, which resets on the
+  registered copy ``rst_n_logic``. A port therefore never takes a transfer while the logic behind it
+  is in reset, and no path runs from the reset pin to an output within a cycle.
 - The reorder buffer has 16 slots of 66 bits (token and status). Slots are allocated in order when a
   request is accepted, and released in order when the response transfers at the port. A request
   carries its slot number to the slice. Each slot records its slice and is filled when that slice's
@@ -326,8 +328,8 @@ Reset synchronizers
      - Drives
    * - ``rst_n``
      - ``qm_reset_sync`` on ``clk``
-     - the ``clk`` logic of the top, the four slices (synchronous reset) and the gating of
-       ``req_ready``, ``rsp_valid`` and ``wake_valid``
+     - the handshake flops of the core ports and the four slices' ``rst_n`` inputs, and through one
+       more register (``rst_n_logic``) the rest of the ``clk`` logic of the top
    * - ``preset_n``
      - ``qm_reset_sync`` on ``pclk``
      - the APB slave, the ``pclk`` side of the crossing and the gating of ``apb_pready`` and
@@ -336,10 +338,15 @@ Reset synchronizers
      - none
      - the TAP, asynchronously
 
-Each synchronizer asserts at once and releases after two edges of its clock. With ``test_mode`` high
-it passes its reset input straight through, so that scan test controls the resets. After ``rst_n``
-rises, the two synchronizer edges and the 128-cycle sweep keep the ``req_ready`` outputs low for
-about 132 cycles.
+Each synchronizer is two plain flops, so both assertion and release are synchronous and the reset
+can be distributed over a full cycle. Each slice registers its ``rst_n`` input once before its own
+tree, so the slices and the top's logic enter reset on the same edge. The first placed top showed
+why: an asynchronously asserted reset that gated the port outputs within the cycle needed 1.35 ns
+from the pin to the far core ports, against 0.61 ns. The minimum reset length of three cycles
+covers the two synchronizer stages. With ``test_mode`` high the synchronizer passes its reset input
+straight through, so that scan test controls the resets. After ``rst_n`` rises, the synchronizer,
+the registers after it and the 128-cycle sweep keep the ``req_ready`` outputs low for about 132
+cycles.
 
 Protocol models
 ---------------
@@ -523,9 +530,6 @@ The following flops have an asynchronous reset and stay off the chains:
    * - Flops
      - Count
      - Reason
-   * - ``qm_reset_sync`` for ``rst_n`` and ``preset_n``
-     - 4
-     - must assert without a running clock
    * - TAP controller state
      - 4
      - IEEE 1149.1 reset by ``trst_n`` with ``tck`` stopped
