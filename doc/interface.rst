@@ -213,6 +213,10 @@ that is blocked on that channel and side. The resumed threads retry their operat
 that loses the race blocks again and sets the bit again, so no thread is left sleeping with a token
 or a free slot in its channel.
 
+Each core has a wake queue of 64 entries at the top level, and each slice a wake queue of 16
+entries shared by all cores. A core that holds ``wake_ready`` low fills its own queue first, and
+only then the slices' queues, which stop the slices' pipelines.
+
 Wakes are released as they arrive at the core port and are not ordered against responses. A wake
 can therefore reach the core before the BLOCKED response of the operation that set the waiter bit.
 A core that receives a wake for a channel and side on which it still has an operation outstanding

@@ -233,6 +233,7 @@ module qm_core_port #(
   reg  [3:0]   head_select;
   wire [3:0]   head_hit;
   integer      n;
+  integer      slot;
 
   always @* begin
     head_data = 66'd0;
@@ -280,9 +281,12 @@ module qm_core_port #(
     end else begin
       slots_used <= slots_used_next;
 
-      if (accept) begin
+      if (accept)
         tail_slot <= tail_slot + 4'd1;
-        slot_select[4*tail_slot +: 4] <= 4'd1 << req_chan[1:0];
+
+      for (slot = 0; slot < SLOTS; slot = slot + 1) begin
+        if (accept & (tail_slot == slot[3:0]))
+          slot_select[4*slot +: 4] <= 4'd1 << req_chan[1:0];
       end
 
       if (out_load) begin

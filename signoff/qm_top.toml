@@ -57,7 +57,46 @@ reason = "scan flops are swapped in at the floorplan and the chains are stitched
 scheme = "reset"
 from = ["rst_n", "preset_n"]
 modes = ["func", "bist"]
-reason = "outside resets, asserted asynchronously and released through the reset synchronizers"
+reason = "outside resets, sampled by the two plain stages of qm_reset_sync on clk and on pclk"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["tap_run", "u_tap.ir", "u_tap.ir_shift", "u_tap.state"]
+reason = "IEEE 1149.1 clears the TAP asynchronously, and tms is held at 1 while trst_n rises, so the controller stays in Test-Logic-Reset whichever tck edge sees the release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cross_req", "cross_ack", "cross_busy"]
+reason = "four-phase request and acknowledge of an APB channel access, and the busy level of the clk side, each through qm_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cross_write", "cross_word", "cross_chan", "cross_wdata"]
+to = ["cfg_write", "cfg_word", "cfg_chan", "cfg_valid", "cfg_wdata", "u_config_bridge.slice_q"]
+reason = "access fields held on pclk from before cross_req rises until the acknowledge, taken on clk when the synchronized request starts the operation"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cross_rdata"]
+to = ["apb_prdata"]
+reason = "read data held on clk while cross_ack is high, taken on pclk when the synchronized acknowledge ends the access"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_port*.u_port.open", "bist_busy", "bist_done", "bist_fail"]
+reason = "STATUS bits into pclk and the MBIST status into tck, each a level through qm_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["tap_run"]
+reason = "the TAP's RUN bit into clk through qm_sync, taken only once it has been seen low after reset"
+
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.cfg_rdata"]
+to = ["cross_rdata"]
+reason = "bits 31:27 of a slice's configuration read data are tied to 0 inside the slice, so its timing view gives them no clock"
 
 # Bump (i, j) stands at (50i, 50j) um and is VDD where i + j is even. Each
 # feeds the M9 strap of its net under the bump.

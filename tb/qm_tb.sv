@@ -266,8 +266,6 @@ module qm_tb;
   // EDGE COUNTERS
   longint pclk_edges = 0;
   longint tck_edges = 0;
-  always @(posedge pclk)
-    pclk_edges++;
   always @(posedge tck) begin
     tck_edges++;
     if (!trst_n && tdo !== 1'b0)
@@ -312,7 +310,13 @@ module qm_tb;
   bit [1:0] thread_status [THREADS][$];
 
   // PORT MONITORS
+  // The ports follow rst_n through the synchronizer, so they are judged by the number of clk edges
+  // since rst_n fell. Edges 1 to 3 still carry transfers, and the outputs are low after edge 3.
+  localparam int RESET_EDGES = 3;
   bit reset_acted = 0;
+  bit rst_pending = 0;
+  bit ports_quiet = 0;
+  longint rst_assert_cycle = 0;
   bit [7:0] previous_rsp_valid = '0;
   bit [7:0] previous_rsp_ready = '0;
   bit [7:0][63:0] previous_rsp_token;
@@ -323,14 +327,18 @@ module qm_tb;
   bit [7:0] previous_wake_side;
   bit hold_checks = 0;
   longint release_cycle = 0;
-  bit released = 0;
+  bit released = 1;
   int accepted_count = 0;
   int response_count = 0;
   int latency_last = 0;
   longint rsp_cycle_last [8];
   bit expect_closed = 0;
+  bit expect_open = 0;
+  longint accept_cycle [8];
+  int early_wakes = 0;
   bit scrambling = 0;
   longint ready_rise_cycle = 0;
+  longint ready_rise_time = 0;
   bit [7:0] previous_req_ready = '0;
   operation response_entry;
 
@@ -377,8 +385,10 @@ module qm_tb;
     int side = side_of(entry.op);
     if (entry.status == STATUS_BLOCKED && is_blocking(entry.op)) begin
       thread_retries[t]++;
-      if (wake_seen[k][c][side] > thread_mark[t])
+      if (wake_seen[k][c][side] > thread_mark[t]) begin
+        early_wakes++;
         thread_state[t] = THREAD_READY;
+      end
       else begin
         thread_state[t] = THREAD_WAITING;
         thread_wait_chan[t] = c;
@@ -416,14 +426,19 @@ module qm_tb;
     model.now = cycle;
 
     // RESET AND HOLD CHECKS
-    if (!rst_n)
+    if (rst_pending && cycle - rst_assert_cycle >= RESET_EDGES) begin
+      rst_pending = 0;
+      ports_quiet = 1;
       reset_acted = 1;
-    if (reset_acted && !rst_n && (req_ready != 0 || rsp_valid != 0 || wake_valid != 0))
-      fail($sformatf("ports active while rst_n is low: req_ready %b rsp_valid %b wake_valid %b",
-                     req_ready, rsp_valid, wake_valid));
-    if (reset_acted && rst_n && released && cycle - release_cycle < SWEEP_CYCLES && req_ready != 0)
+    end
+    if (reset_acted && !rst_pending && !released && req_ready != 0)
+      fail($sformatf("req_ready %b at clk edge %0d after rst_n fell", req_ready, cycle - rst_assert_cycle + 1));
+    if (ports_quiet && (rsp_valid != 0 || wake_valid != 0))
+      fail($sformatf("rsp_valid %b wake_valid %b at clk edge %0d after rst_n fell, with no request taken since",
+                     rsp_valid, wake_valid, cycle - rst_assert_cycle + 1));
+    if (reset_acted && !rst_pending && released && cycle - release_cycle < SWEEP_CYCLES && req_ready != 0)
       fail($sformatf("req_ready %b only %0d cycles after rst_n rose", req_ready, cycle - release_cycle));
-    if (hold_checks && rst_n) begin
+    if (hold_checks && !ports_quiet) begin
       for (int k = 0; k < 8; k++) begin
         if (previous_rsp_valid[k] && !previous_rsp_ready[k] &&
             (!rsp_valid[k] || rsp_token[k] != previous_rsp_token[k] || rsp_status[k] != previous_rsp_status[k]))
@@ -434,15 +449,19 @@ module qm_tb;
         if (model.open_requests(k) >= 16 && req_ready[k])
           fail($sformatf("core %0d: req_ready high with %0d requests open", k, model.open_requests(k)));
       end
+      if (expect_open && req_ready != 8'hFF)
+        fail($sformatf("req_ready %b while the ports should be open", req_ready));
       if (expect_closed && req_ready != 0)
         fail($sformatf("req_ready %b while the ports should be closed", req_ready));
     end
-    if (req_ready != 0 && previous_req_ready == 0)
+    if (req_ready != 0 && previous_req_ready == 0) begin
       ready_rise_cycle = cycle;
+      ready_rise_time = $time;
+    end
     previous_req_ready = req_ready;
 
     // HANDSHAKES
-    if (reset_acted && rst_n) begin
+    if (reset_acted && (rst_pending || released)) begin
       for (int k = 0; k < 8; k++) begin
         if (wake_valid[k] && wake_ready[k]) begin
           model.wake(k, wake_chan[k], wake_side[k]);
@@ -462,11 +481,20 @@ module qm_tb;
         if (req_valid[k] && req_ready[k]) begin
           void'(model.accept(k, offer[k].op, offer[k].chan, offer[k].token, offer[k].thread));
           accepted_count++;
+          accept_cycle[k] = cycle;
           if (offer[k].thread >= 0)
             thread_mark[offer[k].thread] = wake_seen[k][offer[k].chan][side_of(offer[k].op)];
           offering[k] = 0;
+          ports_quiet = 0;
         end
       end
+    end
+
+    // Everything in flight at the third edge is lost.
+    if (rst_pending && cycle - rst_assert_cycle == RESET_EDGES - 1) begin
+      model.reset();
+      clear_agents();
+      forget_channels();
     end
 
     // NEXT OFFERS AND READY LEVELS
@@ -518,7 +546,7 @@ module qm_tb;
     previous_wake_ready = wake_ready;
     previous_wake_chan = wake_chan;
     previous_wake_side = wake_side;
-    hold_checks = reset_acted && rst_n;
+    hold_checks = reset_acted;
 
     cycle++;
     if (cycle > cycle_limit) begin
@@ -529,12 +557,24 @@ module qm_tb;
   end
 
   // APB MONITOR
-  bit preset_acted = 0;
+  // apb_pready and apb_pslverr are low after the third pclk edge since preset_n fell, and until
+  // the second edge after it rose has released the synchronizer.
+  longint preset_assert_edge = 0;
+  longint preset_release_edge = 0;
+  always @(negedge preset_n)
+    preset_assert_edge = pclk_edges;
+  always @(posedge preset_n)
+    preset_release_edge = pclk_edges;
+
   always @(posedge pclk) begin
-    if (!preset_n)
-      preset_acted = 1;
-    if (preset_acted && !preset_n && (apb_pready || apb_pslverr))
-      fail("apb_pready or apb_pslverr high while preset_n is low");
+    longint since_fall;
+    longint since_rise;
+    pclk_edges++;
+    since_fall = pclk_edges - preset_assert_edge;
+    since_rise = pclk_edges - preset_release_edge;
+    if (preset_assert_edge > 0 && since_fall > 3 && (!preset_n || since_rise <= 2) && (apb_pready || apb_pslverr))
+      fail($sformatf("apb_pready %b apb_pslverr %b at pclk edge %0d after preset_n fell", apb_pready, apb_pslverr,
+                     since_fall));
   end
 
   // BASIC WAITS
@@ -896,8 +936,6 @@ module qm_tb;
   endtask
 
   // RESETS
-  longint rst_assert_cycle = 0;
-  longint preset_assert_edge = 0;
   longint trst_assert_edge = 0;
   realtime trst_assert_time = 0;
   bit trst_running = 1;
@@ -905,10 +943,8 @@ module qm_tb;
   task automatic assert_rst_n();
     rst_n = 1'b0;
     rst_assert_cycle = cycle;
+    rst_pending = 1;
     released = 0;
-    model.reset();
-    clear_agents();
-    forget_channels();
   endtask
 
   task automatic release_rst_n();
@@ -917,10 +953,11 @@ module qm_tb;
     release_cycle = cycle;
   endtask
 
-  // Pulses rst_n in the middle of a clk cycle for the given number of rising edges.
-  task automatic pulse_rst_n(int edges);
+  // Pulses rst_n for the given number of rising edges, falling at a point of the clk cycle given in
+  // half periods after the rising edge.
+  task automatic pulse_rst_n(int edges, real phase = 0.6);
     @(tick);
-    #(clk_half * 0.6);
+    #(clk_half * phase);
     assert_rst_n();
     repeat (edges) @(posedge clk);
     #(clk_half * 0.3);
@@ -929,7 +966,6 @@ module qm_tb;
 
   task automatic assert_preset_n();
     preset_n = 1'b0;
-    preset_assert_edge = pclk_edges;
   endtask
 
   // Releases every asserted reset once it has lasted its minimum length: 3 clk or pclk rising
@@ -1258,11 +1294,13 @@ module qm_tb;
     forget_channels();
     check_channel(c);
     check_channel(channel_of(3, 3, 127));
+    expect_open = 1;
     for (int i = 0; i < 3; i++) begin
       tap_mbist(1'b1, flags);
       if (flags != 4'b0101)
         fail($sformatf("MBIST register reads %b with RUN held at 1 after the march", flags));
     end
+    expect_open = 0;
     send(6, OP_POP, c, 0);
     send(2, OP_PUSH, c, 1);
     drain();
@@ -1274,6 +1312,8 @@ module qm_tb;
       tap_mbist(1'b1, flags);
       if (flags[1])
         fail("memory BIST started from a RUN bit left set across rst_n");
+      if (!flags[0])
+        fail($sformatf("MBIST register reads %b after rst_n, which must leave the TAP and RUN alone", flags));
       if (req_ready != 8'hFF)
         fail($sformatf("ports closed after rst_n with RUN left set (req_ready %b)", req_ready));
     end
@@ -1304,6 +1344,7 @@ module qm_tb;
     int c_try = channel_of(2, 3, 3);
     int c_early = channel_of(3, 2, 3);
     int c_pair = channel_of(2, 0, 6);
+    int c_other = channel_of(1, 2, 4);
     bit [31:0] data;
     longint start;
     int t0;
@@ -1364,24 +1405,56 @@ module qm_tb;
     check_channel(c_try);
 
     // Wake ahead of its BLOCKED response: core 7 keeps rsp_ready low and must still get the wake
+    setup_channel(c_other, 1, 2, 7);
     t0 = new_thread(7);
     thread_add(t0, OP_POP, c_early, 0);
+    send(7, OP_TRY_POP, c_other, 0, 1);
     rsp_hold[7] = 1;
     start = cycle;
-    while (model.open_requests(7) == 0 && cycle - start < 100)
+    while (model.open_requests(7) < 2 && cycle - start < 100)
       @(tick);
     idle(30);
+    if (!rsp_valid[7])
+      fail("core 7: no BLOCKED response offered 30 cycles after the pop");
     send(0, OP_PUSH, c_early, 64'hC1);
     start = cycle;
     while (wake_seen[7][c_early][1] == 0 && cycle - start < 300)
       @(tick);
     if (wake_seen[7][c_early][1] == 0)
       fail("core 7: no wake while its BLOCKED response was held");
+    else if (model.open_requests(7) != 2 || thread_retries[t0] != 0)
+      fail($sformatf("core 7: %0d responses open when the wake was taken, expected both held", model.open_requests(7)));
     idle(20);
     rsp_hold[7] = 0;
     drain();
-    if (thread_tokens[t0].size() != 1 || thread_tokens[t0][0] != 64'hC1)
-      fail("core 7: retried pop did not return the token");
+    if (thread_retries[t0] != 1 || thread_tokens[t0].size() != 1 || thread_tokens[t0][0] != 64'hC1)
+      fail($sformatf("core 7: pop blocked %0d times and returned %0d tokens, expected one BLOCKED and a retry with C1",
+                     thread_retries[t0], thread_tokens[t0].size()));
+    check_channel(c_early);
+    check_channel(c_other);
+
+    // Wake that overtakes the BLOCKED response while rsp_ready is often low: the thread retries
+    early_wakes = 0;
+    rsp_ready_percent[7] = 25;
+    for (int gap = 0; gap < 12; gap++)
+      for (int pair = 0; pair < 2; pair++) begin
+        int producer = pair ? 4 : 0;
+        int t;
+        if (pair)
+          write_config(c_early, config_value(1, 3, model.base[c_early], producer, 7));
+        t = new_thread(7);
+        thread_add(t, OP_POP, c_early, 0);
+        send(producer, OP_PUSH, c_early, 64'hC200 + 2 * gap + pair, gap + 1);
+        drain();
+        if (thread_tokens[t].size() != 1 || thread_tokens[t][0] != 64'hC200 + 2 * gap + pair)
+          fail($sformatf("core 7: pop with a push %0d cycles behind did not return its token", gap));
+        if (pair)
+          write_config(c_early, config_value(1, 3, model.base[c_early], 0, 7));
+      end
+    rsp_ready_percent[7] = 100;
+    $display("blocking: %0d wakes reached core 7 ahead of their BLOCKED response", early_wakes);
+    if (early_wakes == 0)
+      fail("bench: no wake overtook its BLOCKED response, so the retry case was not reached");
     check_channel(c_early);
 
     // Two threads of one core on one channel
@@ -1429,9 +1502,138 @@ module qm_tb;
       for (int i = 0; i < 96; i += 7)
         check_channel(channels[i]);
     end
+
+    // Two east cores hold 48 wakes each, from slices 2 and 3. That is within the 64 entries of a
+    // core's wake queue, so no pipeline may stall, and both queues then drain together.
+    begin
+      int channels [$];
+      for (int i = 0; i < 96; i++) begin
+        int c = channel_of(3 - (i & 1), (i >> 1) & 3, 40 + (i >> 3));
+        setup_channel(c, 0, i % 4, i < 48 ? 5 : 6);
+        channels.push_back(c);
+        send(model.consumer[c], OP_POP, c, 0);
+      end
+      drain();
+      wake_hold[5] = 1;
+      wake_hold[6] = 1;
+      foreach (channels[i])
+        send(model.producer[channels[i]], OP_PUSH, channels[i], random64());
+      for (int i = 0; i < 40; i++) begin
+        send(4, OP_PUSH, c_pair, random64());
+        send(3, OP_POP, c_pair, 0);
+      end
+      idle(400);
+      if (model.all_open_requests() != 0 || send_queue[4].size() != 0)
+        fail($sformatf("%0d requests stalled while cores 5 and 6 hold 48 wakes each", model.all_open_requests()));
+      wake_hold[5] = 0;
+      wake_hold[6] = 0;
+      drain();
+      foreach (channels[i])
+        send(model.consumer[channels[i]], OP_POP, channels[i], 0);
+      drain();
+
+      // Bursts of wakes to core 6 while it takes them at random
+      for (int round = 0; round < 4; round++) begin
+        wake_ready_percent[6] = round == 0 ? 50 : 20 + 20 * round;
+        for (int i = 48; i < 96; i++)
+          send(6, OP_POP, channels[i], 0);
+        drain();
+        for (int i = 48; i < 96; i++)
+          send(model.producer[channels[i]], OP_PUSH, channels[i], random64());
+        drain();
+        for (int i = 48; i < 96; i++)
+          send(6, OP_POP, channels[i], 0);
+        drain();
+      end
+      wake_ready_percent[6] = 100;
+      for (int i = 0; i < 96; i += 5)
+        check_channel(channels[i]);
+    end
+
+    // Every core holds 48 wakes from one slice without stalling it
+    for (int k = 0; k < 8; k++) begin
+      int channels [$];
+      for (int i = 0; i < 48; i++) begin
+        int c = channel_of(k & 3, i & 3, 56 + (i >> 2));
+        write_config(c, config_value(1, 0, 1900 + i, (k + 1 + i % 3) % 8, k));
+        channels.push_back(c);
+        send(k, OP_POP, c, 0);
+      end
+      drain();
+      wake_hold[k] = 1;
+      foreach (channels[i])
+        send(model.producer[channels[i]], OP_PUSH, channels[i], random64());
+      idle(300);
+      if (model.all_open_requests() != 0)
+        fail($sformatf("slice %0d stalled with %0d requests open while core %0d holds 48 wakes", k & 3,
+                       model.all_open_requests(), k));
+      wake_hold[k] = 0;
+      drain();
+      foreach (channels[i])
+        send(k, OP_POP, channels[i], 0);
+      drain();
+      check_channel(channels[k]);
+      if (k >= 4)
+        foreach (channels[i])
+          write_config(channels[i], 0);
+    end
   endtask
 
   // ERRORS
+  // Streams try-pushes and try-pops through a CONFIG write that sets or clears INJECT. Each core's
+  // operations switch between ERROR and the other statuses once, and an operation taken after
+  // another has answered on the new side is on the new side too.
+  task automatic stream_across_config(int c, bit [31:0] value, int producer, int consumer);
+    bit [63:0] pushed [2][$];
+    bit [63:0] popped [2][$];
+    bit [63:0] kept [$];
+    bit injected = value[31];
+    longint write_end;
+
+    model.ignore[c] = 1;
+    model.ignored.delete();
+    for (int i = 0; i < 60; i++) begin
+      send(producer, OP_TRY_PUSH, c, 64'hF100 + i);
+      send(consumer, OP_TRY_POP, c, 0);
+    end
+    idle(20);
+    apb_write(config_address(c), value);
+    write_end = cycle;
+    drain();
+    foreach (model.ignored[i]) begin
+      operation x = model.ignored[i];
+      bit x_new = (x.status == STATUS_ERROR) == injected;
+      if (x.accepted > write_end && !x_new)
+        fail($sformatf("channel %0d: %s taken after the CONFIG write ended gave %s", c, op_name(x.op),
+                       status_name(x.status)));
+      foreach (model.ignored[j]) begin
+        operation y = model.ignored[j];
+        bit y_new = (y.status == STATUS_ERROR) == injected;
+        if (x_new && !y_new && y.accepted > x.answered)
+          fail($sformatf("channel %0d: %s taken at %0d gave %s after %s answered %s at %0d", c, op_name(y.op),
+                         y.accepted, status_name(y.status), op_name(x.op), status_name(x.status), x.answered));
+      end
+      if (x.result != 0 && (x.status != STATUS_OK || is_push(x.op)))
+        fail($sformatf("channel %0d: %s %s with token %h", c, op_name(x.op), status_name(x.status), x.result));
+      if (x.status == STATUS_OK) begin
+        if (is_push(x.op))
+          pushed[x_new].push_back(x.token);
+        else
+          popped[x_new].push_back(x.result);
+      end
+    end
+    for (int side = 0; side < 2; side++)
+      foreach (popped[side][i])
+        if (i >= pushed[side].size() || popped[side][i] != pushed[side][i])
+          fail($sformatf("channel %0d: pop %0d %s the CONFIG write returned %h", c, i, side ? "after" : "before",
+                         popped[side][i]));
+    for (int i = popped[1].size(); i < pushed[1].size(); i++)
+      kept.push_back(pushed[1][i]);
+    model.ignore[c] = 0;
+    model.configure(c, value);
+    model.load(c, 12'(popped[1].size()), kept);
+  endtask
+
   task automatic test_errors();
     int c = channel_of(2, 1, 40);
     int c_off = channel_of(1, 3, 41);
@@ -1499,6 +1701,43 @@ module qm_tb;
     send(6, OP_POP, c_parity, 0);
     drain();
     check_channel(c_parity);
+
+    // INJECT followed at once by operations and a STATE read, and the write that clears it
+    begin
+      int c_fast = channel_of(3, 1, 43);
+      bit [31:0] clean = config_value(1, 2, 1008, 2, 3);
+      longint write_end;
+      for (int round = 0; round < 2; round++) begin
+        write_config(c_fast, clean);
+        send(2, OP_PUSH, c_fast, 64'hF3);
+        send(2, OP_PUSH, c_fast, 64'hF4);
+        drain();
+        write_config(c_fast, clean | 32'h8000_0000);
+        write_end = cycle;
+        send(3, round ? OP_TRY_POP : OP_POP, c_fast, 0);
+        send(2, round ? OP_PUSH : OP_TRY_PUSH, c_fast, 64'hF5);
+        apb_read(state_address(c_fast), data);
+        model.check_state(c_fast, data);
+        if (accept_cycle[3] - write_end > 3 || accept_cycle[2] - write_end > 3)
+          fail($sformatf("bench: operations taken %0d and %0d cycles after the INJECT write", accept_cycle[3] - write_end,
+                         accept_cycle[2] - write_end));
+        drain();
+        write_config(c_fast, clean);
+        write_end = cycle;
+        send(2, OP_PUSH, c_fast, 64'hF6);
+        send(3, OP_POP, c_fast, 0, 1);
+        apb_read(state_address(c_fast), data);
+        model.check_state_bounds(c_fast, data);
+        drain();
+        check_channel(c_fast);
+      end
+      write_config(c_fast, clean);
+      stream_across_config(c_fast, clean | 32'h8000_0000, 2, 3);
+      check_channel(c_fast);
+      stream_across_config(c_fast, clean, 2, 3);
+      check_channel(c_fast);
+      write_config(c_fast, 0);
+    end
 
     // APB errors
     apb_read(16'h0000, data);
@@ -1669,6 +1908,70 @@ module qm_tb;
     int c_x = channel_of(0, 2, 30);
     int c_y = channel_of(0, 3, 30);
     int c_credit [3];
+
+    // Pop and push of two state banks meet in token bank 0 behind a push still in flight. Channel 0
+    // pops its token 0 and channel 4 pushes its token 0 at base 8, both in bank 0.
+    for (int gap = 0; gap < 4; gap++) begin
+      int first;
+      write_config(0, config_value(1, 1, 0, 4, 0));
+      write_config(4, config_value(1, 1, 8, 5, 1));
+      first = response_count;
+      send(4, OP_PUSH, 0, 64'hA000 + gap);
+      send(0, OP_POP, 0, 0, gap);
+      send(5, OP_PUSH, 4, 64'hB000 + gap, gap);
+      while (model.all_open_requests() == 0)
+        @(tick);
+      while (model.all_open_requests() != 0)
+        @(tick);
+      idle(40);
+      if (accept_cycle[0] - accept_cycle[4] != gap || accept_cycle[5] - accept_cycle[4] != gap)
+        fail($sformatf("bench: conflict requests taken at %0d, %0d and %0d", accept_cycle[4], accept_cycle[0], accept_cycle[5]));
+      if (response_count - first != 3)
+        fail($sformatf("push, pop and push %0d cycles apart gave %0d responses", gap, response_count - first));
+      send(0, OP_TRY_POP, 0, 0);
+      send(1, OP_TRY_POP, 4, 0);
+      send(1, OP_TRY_POP, 4, 0);
+      drain();
+      check_channel(0);
+      check_channel(4);
+    end
+    write_config(0, 0);
+    write_config(4, 0);
+
+    // Two pops of one slice in one token bank, from every pair of state banks, taken in one cycle
+    for (int bank_west = 0; bank_west < 4; bank_west++)
+      for (int bank_east = 0; bank_east < 4; bank_east++)
+        if (bank_west != bank_east) begin
+          int c_west = channel_of(1, bank_west, 36);
+          int c_east = channel_of(1, bank_east, 36);
+          int head_east = (2 * bank_west) ^ (2 * bank_east);
+          write_config(c_west, config_value(1, 3, 1024, 1, 1));
+          write_config(c_east, config_value(1, 3, 1032, 5, 5));
+          for (int i = 0; i < 3; i++)
+            send(1, OP_PUSH, c_west, random64());
+          for (int i = 0; i < head_east; i++)
+            send(5, OP_PUSH, c_east, random64());
+          for (int i = 0; i < head_east; i++)
+            send(5, OP_POP, c_east, 0);
+          for (int i = 0; i < 3; i++)
+            send(5, OP_PUSH, c_east, random64());
+          drain();
+          if (token_bank(c_west, model.head[c_west]) != token_bank(c_east, model.head[c_east]))
+            fail("bench: pops of two state banks do not meet in one token bank");
+          for (int i = 0; i < 3; i++) begin
+            send(1, OP_POP, c_west, 0);
+            send(5, OP_POP, c_east, 0);
+          end
+          while (model.open_requests(1) == 0)
+            @(tick);
+          if (accept_cycle[1] != accept_cycle[5])
+            fail("bench: the two pops were not taken in one cycle");
+          drain();
+          check_channel(c_west);
+          check_channel(c_east);
+          write_config(c_west, 0);
+          write_config(c_east, 0);
+        end
 
     // Two pops of one slice in one token bank: ring of 8 in bank 0 and bank 1 with pointers 0 and 2
     for (int s = 0; s < 4; s++) begin
@@ -1950,6 +2253,9 @@ module qm_tb;
       fail($sformatf("APB access across rst_n at offset %0d: completed %0d pslverr %0d", offset,
                      background_completed, background_slverr));
     wait_open();
+    if (real'(background_end_time) > real'(ready_rise_time) + 20.0 * pclk_half)
+      fail($sformatf("APB access across rst_n at offset %0d ended %0d ns after the ports opened", offset,
+                     background_end_time - ready_rise_time));
     apb_read(config_address(c), data);
     if (write && data == value && background_end_time > reset_time &&
         real'(background_end_time - reset_time) >= SWEEP_CYCLES * clk_half * 2.0)
@@ -1974,7 +2280,7 @@ module qm_tb;
       set_traffic(90, 70, 80);
       traffic_burst(60);
       idle(40 + random_below(60));
-      pulse_rst_n(round == 0 ? 3 : 3 + random_below(20));
+      pulse_rst_n(round == 0 ? 3 : 3 + random_below(20), round == 1 ? 1.9 : round == 2 ? 0.1 : 0.6);
       set_traffic(100, 100, 100);
       first_requests_after_reset();
       check_after_reset(stress_channels[0]);
@@ -2015,6 +2321,78 @@ module qm_tb;
   endtask
 
   // APB RESET
+  // Core 0 holds wake_ready low until its wake queue and the wake queue of slice 2 are full and
+  // slice 2 stalls. A CONFIG access to slice 2 is then held and abandoned by preset_n. The next
+  // access, to another channel, must wait for the abandoned one and return its own data.
+  task automatic held_access_across_preset_n(bit held_write, bit write, bit state, int c_next);
+    int c_held = channel_of(2, 2, 55);
+    int blocked [$];
+    bit [31:0] held_old = config_value(1, 3, 1536, 3, 4);
+    bit [31:0] held_new = config_value(1, 4, 1552, 5, 6);
+    bit [31:0] next_old = config_value(1, 2, 1600, 1, 2);
+    bit [31:0] next_new = config_value(1, 3, 1608, 2, 1);
+    bit [31:0] data;
+    longint start;
+
+    write_config(c_held, held_old);
+    write_config(c_next, next_old);
+    send(1, OP_PUSH, c_next, 64'hC0DE);
+    send(1, OP_PUSH, c_next, 64'hC0DF);
+    for (int i = 0; i < 160; i++) begin
+      int c = channel_of(2, i & 3, i >> 2);
+      write_config(c, config_value(1, 0, allocate(2, 0), 1 + (i % 7), 0));
+      blocked.push_back(c);
+      send(0, OP_POP, c, 0);
+    end
+    drain();
+    wake_hold[0] = 1;
+    foreach (blocked[i])
+      send(model.producer[blocked[i]], OP_PUSH, blocked[i], 64'hAB00 + i);
+    idle(300);
+    if (model.all_open_requests() == 0)
+      fail("bench: the wake path did not fill, every push was answered");
+
+    start_background(held_write, config_address(c_held), held_new);
+    idle(300);
+    if (background_done)
+      fail("bench: the access to slice 2 was not held by the full wake path");
+    pulse_preset_n(3);
+    wait (background_done);
+    if (background_completed)
+      fail("bench: the held access completed across preset_n");
+
+    start_background(write, state ? state_address(c_next) : config_address(c_next), next_new);
+    idle(200);
+    if (background_done)
+      fail($sformatf("access to channel %0d after preset_n ended while the abandoned one was still held", c_next));
+    wake_hold[0] = 0;
+    wait (background_done);
+    if (!background_completed || background_slverr)
+      fail($sformatf("access to channel %0d after preset_n: completed %0d pslverr %0d", c_next, background_completed,
+                     background_slverr));
+    else if (!write && background_rdata != (state ? model.state_word(c_next) : next_old))
+      fail($sformatf("%s read of channel %0d after preset_n returned %h, expected %h", state ? "STATE" : "CONFIG",
+                     c_next, background_rdata, state ? model.state_word(c_next) : next_old));
+    drain();
+    if (write)
+      model.configure(c_next, next_new);
+    apb_read(config_address(c_held), data);
+    if (held_write && data == held_new)
+      model.configure(c_held, held_new);
+    check_channel(c_held);
+    check_channel(c_next);
+    foreach (blocked[i])
+      send(0, OP_POP, blocked[i], 0);
+    drain();
+    foreach (blocked[i]) begin
+      if (i % 16 == 0)
+        check_channel(blocked[i]);
+      write_config(blocked[i], 0);
+    end
+    write_config(c_held, 0);
+    write_config(c_next, 0);
+  endtask
+
   task automatic test_reset_apb();
     int c = channel_of(2, 2, 51);
     bit [31:0] data;
@@ -2073,6 +2451,11 @@ module qm_tb;
     drain();
     foreach (stress_channels[i])
       check_channel(stress_channels[i]);
+
+    // preset_n during an access held by a full wake path, then an access to another channel
+    held_access_across_preset_n(0, 0, 0, channel_of(0, 1, 52));
+    held_access_across_preset_n(1, 1, 0, channel_of(2, 3, 53));
+    held_access_across_preset_n(1, 0, 1, channel_of(0, 1, 54));
   endtask
 
   // TAP RESET
