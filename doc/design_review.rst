@@ -7,8 +7,10 @@ in the Jesi-QM implementation plan or the Jesi-QM interface, or the reason for n
 it.
 
 Bench runs are named by their ``+test`` argument. The Murphi models ``qm_messages.m`` (messages)
-and ``qm_pipeline.m`` (pipeline, cycle by cycle) run by ``make model``. None of these runs, models or
-flow runs has been made yet, so every case below is covered only by a run still to be made.
+and ``qm_pipeline.m`` (pipeline, cycle by cycle) run by ``make model``. Every bench run and both
+models named below have been run and pass (run records "Testbench and protocol models" and
+"Verification after the reset change"). Flow runs are named where they cover a case, and a case
+that rests on a flow run not made yet says so.
 
 First review
 ------------
@@ -29,7 +31,7 @@ First review
      - high
      - A two-entry request buffer at each core port. ``req_ready`` is a flop, high only while the
        buffer has a free entry and a slot is free.
-     - ``+test=conflict`` (a core outrunning its credits), ``+test=stress +seed=1``. Not run yet.
+     - ``+test=conflict`` (a core outrunning its credits), ``+test=stress +seed=1``.
    * - DR-2
      - Push U on channel c, then push Y on c three cycles later. With Y in S3 and U in S6, the two
        pipelines meet in a token bank. A hold of S0 to S5 alone lets U leave S6, and Y repeats S3
@@ -41,7 +43,6 @@ First review
        compares against the updates in S4, S5 and S6 of both pipelines, because the state SRAM has no
        write-through. R2-2 narrows the stages that hold and keeps this property.
      - ``+test=conflict`` (push U, push Y three cycles later, under conflicts), ``qm_pipeline.m``.
-       Not run yet.
    * - DR-3
      - Cores 0 and 1 push into one slice on channels of different state banks. The slice completes
        two west responses a cycle, the single west lane takes one, and responses are dropped within
@@ -49,7 +50,7 @@ First review
      - high
      - The allocator issues at most one operation from cores 0 to 3 and one from cores 4 to 7 each
        cycle, one per lane.
-     - ``+test=conflict`` (two west cores into one slice). Not run yet.
+     - ``+test=conflict`` (two west cores into one slice).
    * - DR-4
      - Counted edge by edge, the first pop path took 11 or 12 cycles instead of 10. A slot then lives
        13 cycles, and 12 slots give 12/13 of an operation a cycle per core, 7.4 for the block
@@ -59,7 +60,7 @@ First review
        head slot bypasses into the port output register. The plan states the 10-cycle path edge by
        edge (Jesi-QM implementation plan, section Pop latency).
      - ``+test=latency`` (``FIGURE pop_latency_cycles``), ``+test=workload``
-       (``FIGURE ops_per_kcycle``). Not run yet.
+       (``FIGURE ops_per_kcycle``).
    * - DR-5
      - With size-aligned bases the token bank is the low bits of the pointer. Two channels served at
        one rate keep equal pointers, meet in one token bank every cycle and, with the hold, stay in
@@ -70,7 +71,7 @@ First review
        operations issued together are in different state banks, so in-step pointers of rings of 8
        or more never meet. If the measured throughput falls short, a posted write buffer per token
        bank comes next.
-     - ``+test=workload`` (pointers in step), ``+test=conflict`` (two pops in one bank). Not run yet.
+     - ``+test=workload`` (pointers in step), ``+test=conflict`` (two pops in one bank).
    * - DR-6
      - A memory BIST starts with the ports open, or after the post-reset sweep. Operations in flight
        read march data. Afterwards a state row holds a data background with good parity, so an
@@ -79,7 +80,7 @@ First review
      - A start closes the ports, holds APB channel accesses and drains both pipelines and the wake
        path. After the march ends or is aborted, the state sweep runs again before the ports reopen.
      - ``+test=bist`` (all 50 macros, abort, channels swept after), ``+test=reset_tap`` (``trst_n``
-       during a BIST). Not run yet.
+       during a BIST).
    * - DR-7
      - The TAP is built from synchronous-reset scan flops and ``tck`` is parked. ``trst_n`` low then
        resets nothing, the power-up state can decode MBIST with RUN set, and the start reaches
@@ -88,8 +89,8 @@ First review
      - The TAP controller, the instruction register and RUN use the kit's asynchronous-reset flop,
        cleared by ``trst_n``, and stay off the scan chains with the reason written down. The ``clk``
        side takes a start only when armed, and ``rst_n`` clears the arming.
-     - ``+test=reset_tap``, ``+test=bist`` (RUN left at 1 across ``rst_n``), the scan shift
-       simulation of every chain. Not run yet.
+     - ``+test=reset_tap``, ``+test=bist`` (RUN left at 1 across ``rst_n``), and the scan shift
+       simulation of every chain, which is not written yet.
    * - DR-8
      - A cut through slice 3 needs about 636 bus wires and 185 north-strip nets per side, against
        656 M7 tracks over a slice half once straps take 30%, and about 490 after the router's usual
@@ -100,7 +101,8 @@ First review
        M8 to M6 connection made mainly in the channels and strips. The plan's count is 878 wires
        against 1,207 tracks per side (73%), to be confirmed at global route before the outline is
        frozen.
-     - Global-route fill and overflow of the top's M7 over the slices. Not run yet.
+     - Global-route fill and overflow of the top's M7 over the slices (run record "Global route of
+       the top").
    * - DR-9
      - A pop blocks on an empty channel and sets the consumer waiter bit. A push on the next cycle
        wakes the consumer. The wake reaches the core while the pop's BLOCKED response still waits
@@ -111,7 +113,6 @@ First review
        delivered. The R2-1 fix replaces it. Wakes are released at once, and the core remembers a
        wake that precedes its BLOCKED response and retries then (Jesi-QM interface, section Wakes).
      - ``+test=blocking`` (wake before its BLOCKED response), ``qm_messages.m`` (no wake lost).
-       Not run yet.
 
 Second review
 -------------
@@ -135,7 +136,7 @@ Second review
        remembers a wake that arrives before the BLOCKED response it answers. This replaces the
        DR-9 fix.
      - ``+test=blocking`` (many blocked channels with wake traffic), ``+test=stress +seed=1``
-       (random back-pressure on wakes), ``qm_messages.m`` (deadlock). Not run yet.
+       (random back-pressure on wakes), ``qm_messages.m`` (deadlock).
    * - R2-2
      - Two pops meet in one token bank. The pop in pipe 0 reads in the conflict cycle, and the SRAM
        shows its token for one cycle. If S5, S6 and the lanes hold, that token is not registered and
@@ -144,7 +145,7 @@ Second review
      - high
      - Only S0 to S4 and the update copies hold. Token data, S5, S6 and the lanes keep moving, and
        each response is valid on its lane for one cycle.
-     - ``+test=conflict`` (two pops in one bank), ``qm_pipeline.m``. Not run yet.
+     - ``+test=conflict`` (two pops in one bank), ``qm_pipeline.m``.
    * - R2-3
      - Two threads of one core pop an empty channel and both block on its single consumer waiter
        bit. A push clears the bit and sends one wake. Whether that wake resumes one thread or both
@@ -153,7 +154,7 @@ Second review
      - medium
      - A wake resumes every blocked thread of that core on that channel and side. The threads retry,
        and one that loses blocks again and sets the bit again (Jesi-QM interface, section Wakes).
-     - ``+test=blocking`` (two threads of one core on one channel), ``qm_messages.m``. Not run yet.
+     - ``+test=blocking`` (two threads of one core on one channel), ``qm_messages.m``.
 
 Third review
 ------------
