@@ -164,8 +164,10 @@ module qm_core_port #(
   end
 
   // HANDSHAKE FLOPS
-  // These reset on the early reset as well, one edge before the logic behind them.
-  wire         handshake_reset = !rst_early_n | !rst_n;
+  // These reset on the early reset alone, one edge before the logic behind them. At release the
+  // logic is still in reset for that edge and holds all three low, since open, the slots and the
+  // wake spare are all cleared.
+  wire         handshake_reset = !rst_early_n;
 
   always @(posedge clk) begin
     if (handshake_reset)
