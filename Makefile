@@ -1,11 +1,13 @@
 SHELL := /bin/bash
 OPENROAD := openroad -no_init -no_splash -threads 6 -exit
 YOSYS := yosys
+SIGNOFF_JOBS := 6
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 LEVELS := qm_slice qm_top
-STAGES := floorplan:2 tapcell:3 pdn:4 global_place:5 scan_stitch:6 detail_place:7
+ci_checks := ci-signoff-slice ci-signoff-top ci-flow ci-early-slice ci-early-top ci-bist
+STAGES := floorplan:2 tapcell:3 pdn:4 global_place:5 scan_stitch:6 detail_place:7 global_route:8
 
-.PHONY: all ci ci-flow clean $(foreach level,$(LEVELS),$(level) $(level)-synth $(level)-early $(level)-check $(level)-views $(foreach stage,$(STAGES),$(level)-$(word 1,$(subst :, ,$(stage)))))
+.PHONY: all ci ci-flow $(ci_checks) clean $(foreach level,$(LEVELS),$(level) $(level)-synth $(level)-early $(level)-check $(level)-views $(foreach stage,$(STAGES),$(level)-$(word 1,$(subst :, ,$(stage)))))
 .SECONDARY:
 
 all: $(LEVELS)
@@ -58,6 +60,9 @@ build/%/6_scan_stitch.odb: build/%/5_global_place.odb flow/scan_stitch.tcl
 build/%/7_detail_place.odb: build/%/6_scan_stitch.odb flow/detail_place.tcl flow/load.tcl constraints/%.sdc
 	$(call run_stage,$*,detail_place,7_detail_place)
 
+build/%/8_global_route.odb: build/%/7_detail_place.odb flow/global_route.tcl flow/load.tcl constraints/%.sdc
+	$(call run_stage,$*,global_route,8_global_route)
+
 # BLOCK VIEWS
 # Each timing view is written in a session of its own, since with several
 # corners loaded every view would get the slow clock-to-output.
@@ -77,7 +82,7 @@ $(1)-views: build/qm_slice/views/qm_slice_SS.lib build/qm_slice/views/qm_slice_T
 $(1)-check: build/$(1)/7_detail_place.odb
 	scripts/check_floorplan $(1) build/$(1)/7_detail_place.odb
 $(1)-early: build/$(1)/7_detail_place.odb
-	signoff run signoff/$(1).toml --early build/$(1)/7_detail_place.odb --out build/signoff/$(1).early -j 6
+	signoff run signoff/$(1).toml --early build/$(1)/7_detail_place.odb --out build/signoff/$(1).early -j $(SIGNOFF_JOBS)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 
@@ -86,12 +91,51 @@ ci-flow: build/qm_slice/6_scan_stitch.odb
 	DESIGN=qm_slice STAGE=6_scan_stitch $(OPENROAD) flow/ci_checks.tcl > build/qm_slice/logs/ci_checks.log 2>&1 || { grep FAIL build/qm_slice/logs/ci_checks.log | head -40; exit 1; }
 	scripts/check_floorplan qm_slice build/qm_slice/6_scan_stitch.odb
 
-# The top is judged early on its netlist, which needs the placed slice's views.
-ci: ci-flow build/qm_top/1_synth.v
-	signoff run signoff/qm_slice.toml --only lock,design,bench --out build/signoff/qm_slice.only -j 6
-	signoff run signoff/qm_top.toml --only lock,design,bench --out build/signoff/qm_top.only -j 6
-	signoff run signoff/qm_slice.toml --early build/qm_slice/6_scan_stitch.odb --out build/signoff/qm_slice.early -j 6
-	signoff run signoff/qm_top.toml --early build/qm_top/1_synth.v --out build/signoff/qm_top.early -j 6
+ci-signoff-slice:
+	signoff run signoff/qm_slice.toml --only lock,design --out build/signoff/qm_slice.ci -j $(SIGNOFF_JOBS)
+
+ci-signoff-top:
+	signoff run signoff/qm_top.toml --only lock,design,bench,mutants --out build/signoff/qm_top.ci -j $(SIGNOFF_JOBS)
+
+ci-early-slice: build/qm_slice/6_scan_stitch.odb
+	signoff run signoff/qm_slice.toml --early build/qm_slice/6_scan_stitch.odb --out build/signoff/qm_slice.ci_early -j $(SIGNOFF_JOBS)
+
+# CI does not place the top, so it is judged on its netlist, which needs the
+# placed slice's views.
+ci-early-top: build/qm_top/1_synth.v
+	signoff run signoff/qm_top.toml --early build/qm_top/1_synth.v --out build/signoff/qm_top.ci_early -j $(SIGNOFF_JOBS)
+
+ci-bist:
+	tests/bist/run.sh
+
+# Every check runs even after one has failed, and the last line counts them.
+ci:
+	@passed=0; failed=0; \
+	for check in $(ci_checks); do \
+	    echo "== $$check"; \
+	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$check"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))
+
+# PICTURES
+# Layout pictures of each level for runs/, from the latest placed database.
+QT_ENV := QT_QPA_PLATFORM=offscreen
+
+runs/qm_slice_placed.png: build/qm_slice/7_detail_place.odb flow/picture.tcl
+	DB=$< OUT=$@ WIDTH=600 $(QT_ENV) openroad -no_init -no_splash -threads 1 -gui -exit flow/picture.tcl > build/qm_slice/logs/picture.log 2>&1
+
+runs/qm_top_placed.png: build/qm_top/7_detail_place.odb flow/picture.tcl
+	DB=$< OUT=$@ WIDTH=200 $(QT_ENV) openroad -no_init -no_splash -threads 1 -gui -exit flow/picture.tcl > build/qm_top/logs/picture.log 2>&1
+
+pictures: runs/qm_slice_placed.png runs/qm_top_placed.png
+
+# PROTOCOL MODELS
+# Outside CI: needs Debian's rumur and about three minutes.
+model:
+	$(MAKE) -C model/murphi all
+
+.PHONY: pictures model

@@ -26,12 +26,20 @@ switch $timing_mode {
         # The test mode only bypasses the reset synchronizers, on paths that
         # the shift mode times at its own period.
         set_case_analysis 0 [get_ports test_mode]
+        # The scan inputs are held low outside scan test. The slices' timing
+        # views carry no scan enable, so their chains would otherwise be timed
+        # from the north pins at the core period; the shift mode times them.
+        set_case_analysis 0 [get_ports scan_in*]
     }
     func -
     bist {
         # Functional and memory BIST operation run with scan off.
         set_case_analysis 0 [get_ports scan_en]
         set_case_analysis 0 [get_ports test_mode]
+        # The scan inputs are held low outside scan test. The slices' timing
+        # views carry no scan enable, so this removes their chains from the
+        # functional paths; the shift mode times them.
+        set_case_analysis 0 [get_ports scan_in*]
     }
     shift {
         # Scan shift holds the scan enable and the test mode high throughout.
@@ -74,13 +82,18 @@ set_output_delay {*}$tap_outside -max [expr {$tap_period / 4}] [get_ports tdo]
 set_output_delay {*}$tap_outside -min 0 [get_ports tdo]
 
 # RESETS
-# Each reset is asserted asynchronously and released through a synchronizer,
-# or straight into the TAP as IEEE 1149.1 asks for trst_n. Bound each to one
-# period of the clock it resets, with no hold check.
+# rst_n and preset_n are asynchronous and reach only the first stage of their
+# two-stage synchronizers. Each is bounded to one period of its sampling
+# clock, which keeps the pin's wire short, and has no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay $apb_period -ignore_clock_latency -from [get_ports preset_n]
 set_false_path -hold -from [get_ports preset_n]
+
+# trst_n clears the TAP flops asynchronously, as IEEE 1149.1 requires, and the
+# tester holds tms high while it releases them, so the controller stays in
+# Test-Logic-Reset whichever tck edge sees the release. It is bounded to one
+# tck period and has no removal check.
 set_max_delay $tap_period -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 

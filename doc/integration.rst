@@ -200,7 +200,8 @@ Scan
 
 No chain holds more than 512 flops or mixes clocks. During scan test ``test_mode`` is 1, which makes
 ``rst_n`` and ``preset_n`` act on the logic directly, and ``scan_en`` is 1 while shifting. Both are 0
-in functional use. A full load takes at most 512 shift cycles, 5.1 us at 100 MHz. The TAP
+in functional use, and the chip holds every ``scan_in`` bit low outside scan test, which the
+functional timing assumes. A full load takes at most 512 shift cycles, 5.1 us at 100 MHz. The TAP
 controller, its instruction register and the RUN bit are on no chain, because they need an
 asynchronous reset, which the kit offers only on non-scan flops.
 

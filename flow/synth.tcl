@@ -26,6 +26,10 @@ if {[info exists blocks]} {
 read_slang --top $design -I rtl {*}$sources flow/qm_clock_gate.v
 hierarchy -check -top $design
 
+# Copies of a reset register would be merged into one flop that drives the whole level, so every
+# register whose output is named as a reset copy is kept.
+setattr -set keep 1 w:*port_reset_n* %ci1:+\$dff
+
 # GENERIC SYNTHESIS
 synth -top $design -flatten -noabc -run :fine
 synth -top $design -flatten -noabc -run fine:check

@@ -169,10 +169,14 @@ module qm_top (
 
   // The logic resets one edge after the handshake flops of the core ports, so that no port takes a
   // transfer while the logic behind it is in reset. The slices register their reset input once.
+  // Each core port gets its own copy of the logic reset, which synthesis keeps apart, so that each
+  // copy is placed beside its port instead of one register driving the whole top.
   reg           rst_n_logic;
+  reg  [7:0]    port_reset_n;
 
   always @(posedge clk) begin
     rst_n_logic <= rst_n_sync;
+    port_reset_n <= {8{rst_n_sync}};
   end
 
   qm_reset_sync u_preset_sync (
@@ -381,7 +385,7 @@ module qm_top (
         .CORE (k)
       ) u_port (
         .clk           (clk),
-        .rst_n         (rst_n_logic),
+        .rst_n         (port_reset_n[k]),
         .rst_early_n   (rst_n_sync),
         .scan_en       (scan_en),
         .open          (ports_open),

@@ -7,14 +7,18 @@ set clock_period 937.5
 set abc_delay_target 800
 
 # FLOORPLAN
-# The slices stand in a column between a 10 um strip on each long edge, with
-# 10 um channels between them and the 55 um north strip above.
-set edge_strip 10.0
+# The slices stand in a column between a strip on each long edge, with 10 um
+# channels between them and the 55 um north strip above. A core port needs
+# about 915 um2 of cells beside a 169 um slice; 10 um strips left ports 3 and
+# 7 spilling into the north strip, so the strips are 14 um.
+set edge_strip 14.0
 set slice_channel 10.0
 set north_strip 55.0
 set core_margin 0.54
 set target_utilization 0.52
-set macro_halo 2.0
+# A 2 um keep-out left the side strips 7.5 um wide, too narrow for the core
+# ports beside each slice, and the ports spilled into the north strip.
+set macro_halo 1.0
 
 # PINS
 set horizontal_pin_layer M4
@@ -26,7 +30,9 @@ set supply_pin_layer M9
 
 # PLACEMENT
 set tap_distance 25
-set placement_density 0.70
+# The core ports need about 70% of the side strips, the former target, and
+# spilled into the north strip at that density.
+set placement_density 0.80
 
 # SCAN
 set scan_domains {clk 0 31 pclk 32 32 tck 33 33}

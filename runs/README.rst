@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is a run that decided something, with its record. Timing is at SS for setup and FF for
+hold, with ideal clocks until a clock tree is built. Areas are die areas.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - slice 1
+     - ``qm_slice``
+     - detailed placement
+     - +5.0
+     - 0
+     - +4.4
+     - not routed
+     - not run
+     - 20,322
+     - 02_slice_first_place
+   * - top 0
+     - ``qm_top``
+     - detailed placement
+     - -811.6
+     - -348.7
+     - +4.15
+     - not routed
+     - not run
+     - 105,305
+     - 03_top_first_place
+   * - slice 2
+     - ``qm_slice``
+     - detailed placement
+     - +22.5
+     - 0
+     - +4.3
+     - not routed
+     - not run
+     - 20,289
+     - 06_top_placement_attempts
+   * - top 1
+     - ``qm_top``
+     - detailed placement
+     - -505.1
+     - -63.9
+     - not read
+     - not routed
+     - not run
+     - 106,666
+     - 06_top_placement_attempts
+   * - top 2
+     - ``qm_top``
+     - global route (estimate)
+     - -366.5 (placed), -615 (routed estimate)
+     - -52.5
+     - +4.12
+     - 23,471
+     - not run
+     - 106,666
+     - 06_top_placement_attempts, 07_top_global_route
+
+Records without a row: 01_first_synthesis (cell counts), 04_bench_and_models and
+05_verification_after_reset_change (testbench, mutants, coverage, Murphi models, BIST fault test).
