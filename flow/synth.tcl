@@ -26,9 +26,9 @@ if {[info exists blocks]} {
 read_slang --top $design -I rtl {*}$sources flow/qm_clock_gate.v
 hierarchy -check -top $design
 
-# Copies of a reset register would be merged into one flop that drives the whole level, so every
-# register whose output is named as a reset copy is kept.
-setattr -set keep 1 w:*port_reset_n* %ci1:+\$dff
+# Copies of a reset register would be merged into one flop that drives the whole level, so the
+# per-port reset copies are kept.
+setattr -set keep 1 w:*g_port_reset*copy* %ci1:+\$dff
 
 # GENERIC SYNTHESIS
 synth -top $design -flatten -noabc -run :fine

@@ -172,12 +172,23 @@ module qm_top (
   // Each core port gets its own copy of the logic reset, which synthesis keeps apart, so that each
   // copy is placed beside its port instead of one register driving the whole top.
   reg           rst_n_logic;
-  reg  [7:0]    port_reset_n;
+  wire [7:0]    port_reset_n;
 
   always @(posedge clk) begin
     rst_n_logic <= rst_n_sync;
-    port_reset_n <= {8{rst_n_sync}};
   end
+
+  generate
+    for (k = 0; k < 8; k = k + 1) begin : g_port_reset
+      reg copy;
+
+      always @(posedge clk) begin
+        copy <= rst_n_sync;
+      end
+
+      assign port_reset_n[k] = copy;
+    end
+  endgenerate
 
   qm_reset_sync u_preset_sync (
     .clk       (pclk),
