@@ -203,6 +203,7 @@ module qm_tb;
   localparam bit [31:0] ID_VALUE = 32'h514D_0100;
   localparam bit [31:0] IDCODE_VALUE = 32'h0514_D001;
   localparam int SWEEP_CYCLES = 128;
+  localparam int POP_LATENCY = 10;
 
   function automatic void fail(string message);
     bench_errors++;
@@ -335,6 +336,7 @@ module qm_tb;
   bit expect_closed = 0;
   bit expect_open = 0;
   longint accept_cycle [8];
+  int requests_taken [8];
   int early_wakes = 0;
   bit scrambling = 0;
   longint ready_rise_cycle = 0;
@@ -482,6 +484,7 @@ module qm_tb;
           void'(model.accept(k, offer[k].op, offer[k].chan, offer[k].token, offer[k].thread));
           accepted_count++;
           accept_cycle[k] = cycle;
+          requests_taken[k]++;
           if (offer[k].thread >= 0)
             thread_mark[offer[k].thread] = wake_seen[k][offer[k].chan][side_of(offer[k].op)];
           offering[k] = 0;
@@ -495,6 +498,7 @@ module qm_tb;
       model.reset();
       clear_agents();
       forget_channels();
+      requests_taken = '{default: 0};
     end
 
     // NEXT OFFERS AND READY LEVELS
@@ -1098,28 +1102,39 @@ module qm_tb;
 
   // LATENCY
   task automatic test_latency();
+    bit [1:0] steps [6] = '{OP_PUSH, OP_PUSH, OP_POP, OP_POP, OP_PUSH, OP_POP};
     int worst = 0;
     int samples = 0;
+
+    // Uncontended pop of every core in every slice
+    // Each pop runs alone. The six operations per slice put the pops of one slice on request counts
+    // of both parities, and on other counts in every slice.
+    for (int k = 0; k < 8; k++)
+      for (int s = 0; s < 4; s++) begin
+        int c = channel_of(s, (k + s) & 3, 8 + k);
+        setup_channel(c, 3, k, k);
+        foreach (steps[i]) begin
+          int count = requests_taken[k];
+          send(k, steps[i], c, steps[i] == OP_PUSH ? random64() : 64'd0);
+          drain();
+          if (steps[i] == OP_POP) begin
+            samples++;
+            if (latency_last > worst)
+              worst = latency_last;
+            if (latency_last != POP_LATENCY)
+              fail($sformatf("core %0d: pop of channel %0d in slice %0d as request %0d took %0d cycles, expected %0d",
+                             k, c, s, count, latency_last, POP_LATENCY));
+          end
+        end
+        check_channel(c);
+      end
+
+    // Pop right behind a push
     for (int s = 0; s < 4; s++)
       for (int side = 0; side < 2; side++) begin
         int k = s + 4 * side;
         int c = channel_of(s, (s + side) & 3, 1 + side);
         setup_channel(c, 3, k, k);
-
-        // Uncontended pop
-        for (int n = 0; n < 3; n++) begin
-          send(k, OP_PUSH, c, random64());
-          drain();
-          send(k, OP_POP, c, 0);
-          drain();
-          samples++;
-          if (latency_last > worst)
-            worst = latency_last;
-          if (latency_last > 12)
-            fail($sformatf("core %0d: pop latency %0d cycles on channel %0d", k, latency_last, c));
-        end
-
-        // Pop right behind a push
         for (int distance = 1; distance <= 4; distance++) begin
           send(k, OP_PUSH, c, random64());
           send(k, OP_POP, c, 0, distance - 1);
@@ -1897,6 +1912,83 @@ module qm_tb;
     check_channel(c_use);
   endtask
 
+  // STALLED SLICE
+  // The holder is producer and consumer of 112 rings of one token in the slow slice and holds its
+  // wakes, so that the wake queues fill and the slow slice stops. Every other core then pops the
+  // slow slice and the three idle ones. The idle pops must take effect while the slow pop is held,
+  // and the responses must still return in request order with their tokens.
+  task automatic overtake_stalled_slice(int slow, int holder);
+    int wake_channels [$];
+    int own_channel [8][4];
+    int idle_slices [$];
+    bit [31:0] data;
+
+    for (int s = 0; s < 4; s++)
+      if (s != slow)
+        idle_slices.push_back(s);
+    for (int i = 0; i < 112; i++) begin
+      int c = channel_of(slow, i & 3, 64 + (i >> 2));
+      write_config(c, config_value(1, 0, allocate(slow, 0), holder, holder));
+      wake_channels.push_back(c);
+    end
+    for (int k = 0; k < 8; k++)
+      for (int s = 0; s < 4; s++) begin
+        own_channel[k][s] = channel_of(s, (k + s) & 3, 96 + k);
+        setup_channel(own_channel[k][s], 3, k, k);
+      end
+
+    for (int round = 0; round < 6; round++) begin
+      // Holder waits on every ring, one token per own ring
+      foreach (wake_channels[i]) begin
+        if (round != 0)
+          send(holder, OP_POP, wake_channels[i], 0);
+        send(holder, OP_POP, wake_channels[i], 0);
+      end
+      for (int k = 0; k < 8; k++)
+        for (int s = 0; s < 4; s++)
+          send(k, OP_PUSH, own_channel[k][s], random64());
+      drain();
+
+      // Stall the slow slice
+      wake_hold[holder] = 1;
+      foreach (wake_channels[i])
+        send(holder, OP_PUSH, wake_channels[i], 64'h5A00 + i);
+      idle(300);
+      if (model.open_requests(holder) == 0)
+        fail($sformatf("bench: slice %0d did not stall while core %0d held its wakes", slow, holder));
+
+      // Slow pop, then the idle slices in turn
+      // An ERROR pad puts the slow pop on an even request count in half of the rounds.
+      for (int k = 0; k < 8; k++)
+        if (k != holder) begin
+          if (requests_taken[k][0] != ((round / 3 + k) & 1))
+            send(k, OP_TRY_POP, channel_of(idle_slices[0], 3, 127), 0);
+          send(k, OP_POP, own_channel[k][slow], 0);
+          for (int i = 0; i < 3; i++)
+            send(k, OP_POP, own_channel[k][idle_slices[(round + k + i) % 3]], 0);
+        end
+      idle(100);
+      for (int k = 0; k < 8; k++)
+        if (k != holder) begin
+          int c = own_channel[k][idle_slices[(round + k) % 3]];
+          apb_read(state_address(c), data);
+          if (data[11:0] != model.head[c] + 12'd1)
+            fail($sformatf("core %0d: pop of channel %0d did not take effect while slice %0d was stalled (STATE %h)",
+                           k, c, slow, data));
+          if (model.open_requests(k) != 4)
+            fail($sformatf("core %0d: %0d of 4 requests open while slice %0d is stalled, expected all held behind its pop",
+                           k, model.open_requests(k), slow));
+        end
+      if (model.open_requests(holder) == 0)
+        fail($sformatf("bench: slice %0d resumed while core %0d held its wakes", slow, holder));
+      wake_hold[holder] = 0;
+      drain();
+    end
+    for (int k = 0; k < 8; k++)
+      for (int s = 0; s < 4; s++)
+        check_channel(own_channel[k][s]);
+  endtask
+
   // TOKEN-BANK CONFLICTS
   task automatic test_conflict();
     int west [4];
@@ -1908,6 +2000,10 @@ module qm_tb;
     int c_x = channel_of(0, 2, 30);
     int c_y = channel_of(0, 3, 30);
     int c_credit [3];
+
+    // Later pops to idle slices overtake one held in a stalled slice
+    overtake_stalled_slice(0, 7);
+    overtake_stalled_slice(2, 0);
 
     // Pop and push of two state banks meet in token bank 0 behind a push still in flight. Channel 0
     // pops its token 0 and channel 4 pushes its token 0 at base 8, both in bank 0.
@@ -2616,8 +2712,10 @@ module qm_tb;
     clear_agents();
     set_traffic(100, 100, 100);
     forget_channels();
-    for (int k = 0; k < 8; k++)
+    for (int k = 0; k < 8; k++) begin
       rsp_cycle_last[k] = 0;
+      requests_taken[k] = 0;
+    end
     reset_acted = 0;
 
     // The resets fall after time 0 so that their asynchronous clears see an edge.
