@@ -552,6 +552,12 @@ standard-cell area. At 21,000 cells and 0.13 to 0.145 um² a cell (a quarter of 
 0.36 um²), ``A`` is 2,730 to 3,050 um² and the height 152 to 157 um. The first cut uses 152 um. The
 stack of four slices, four 10 um channels and a 52 um north strip then fills the 700 um.
 
+The placement runs moved this first cut (run records "First placement of the slice" and "Placement
+of the top after the reset change"). The measured slice area gives a height of 169.0 um at 52%, and
+a core port needs about 915 um² of cells beside its slice, which did not fit a 10 um strip. The
+strips are therefore 14 um and the die is 148.0 um by 761.7 um (5.15:1). The table below is the
+first cut. The outline is frozen at RTL freeze, which has not been declared yet.
+
 .. list-table::
    :header-rows: 1
 

@@ -26,9 +26,9 @@ if {[info exists blocks]} {
 read_slang --top $design -I rtl {*}$sources flow/qm_clock_gate.v
 hierarchy -check -top $design
 
-# Copies of a reset register would be merged into one flop that drives the whole level, so the
-# per-port reset copies are kept.
-setattr -set keep 1 w:*g_port_reset*copy* %ci1:+\$dff
+# Registers that copy another on purpose would be merged into one flop, so every register named
+# as a copy is kept: the per-port reset copies and the wake-ready copy of each core port.
+setattr -set keep 1 w:*copy* %ci1:+\$dff
 
 # GENERIC SYNTHESIS
 synth -top $design -flatten -noabc -run :fine

@@ -321,6 +321,7 @@ module qm_core_port #(
   reg          spare_valid;
   reg  [11:0]  spare_entry;
   reg          queue_ready_q;
+  reg          queue_ready_copy;    // drives the wake store in the north strip
 
   wire         wake_take = queue_valid & queue_ready_q;
   wire         wake_free = !wake_valid_q | wake_ready;
@@ -331,8 +332,10 @@ module qm_core_port #(
     if (!rst_n) begin
       spare_valid <= 1'b0;
       queue_ready_q <= 1'b0;
+      queue_ready_copy <= 1'b0;
     end else begin
       queue_ready_q <= !wake_full_next;
+      queue_ready_copy <= !wake_full_next;
 
       if (wake_free)
         spare_valid <= spare_valid & wake_take;
@@ -356,7 +359,9 @@ module qm_core_port #(
       spare_entry <= queue_entry;
   end
 
-  assign queue_ready = queue_ready_q;
+  // The wake store sits in the north strip. A second register drives it, so that the one in the
+  // port's own loop is placed beside the port rather than pulled toward the store.
+  assign queue_ready = queue_ready_copy;
   assign wake_valid = wake_valid_q;
   assign wake_chan = wake_entry_q[10:0];
   assign wake_side = wake_entry_q[11];

@@ -24,7 +24,13 @@ differently. The port now writes it through constant indices, and the core port 
 every other module.
 
 With new directed cases in ``+test=blocking`` (wake floods that must not stall a slice) the mutants
-went from 22 of 30 caught to 26 of 30, and 18 of 20 in control logic. The survivors that stay:
+went from 22 of 30 caught to 26 of 30. Once the core port was mutated too, a fault in the slot
+compare of its head bypass survived: it adds one cycle to the pops of one core from one slice. The
+latency run now requires exactly 10 cycles for isolated pops of every core from every slice, on
+both parities of the reorder slot (96 pops), and catches it; with the mutant on, core 4's pops from
+slice 2 take 11 cycles. The final run (``signoff run signoff/qm_top.toml --only
+lock,design,bench,mutants``, 451 s for mutants) catches 26 of 30 (86.7%, bar 85%) and 18 of 20 in
+control logic (90%, bar 70%). The survivors that stay:
 
 .. list-table::
    :header-rows: 1
@@ -48,4 +54,4 @@ Coverage of all twelve runs: 99.6% of lines (821 of 824) and 97.1% of branches (
 misses are the TAP's Pause-DR and Pause-IR states and the ``test_mode`` branch of the reset
 synchronizer, which only scan test uses.
 
-The twelve runs take about 8 s of simulation, 60 s with the Verilator build.
+The twelve runs take about 11 s of simulation, 66 s with the Verilator build.

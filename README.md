@@ -13,11 +13,53 @@ times, with 50 SRAMs in all.
 Figures are from the runs named in [runs/README.rst](runs/README.rst), made on commit FIGURES_COMMIT.
 Every level is placed and not yet routed, so nothing here is signed off.
 
-TARGET_TABLE
+| Target | Requirement | Measured | Run |
+|---|---|---|---|
+| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice placed: +22.5 ps setup at SS, +4.3 ps hold at FF; top placed: TOP_WNS | runs 06, TOP_RECORD |
+| Uncertainty | 28 ps setup, 8 ps hold | in every mode's SDC; early sign-off passes sdc on both levels | runs 06 |
+| Port budgets | core ports 330 ps, APB 5 ns of pclk | in the top's SDC; early sign-off passes | runs 06 |
+| Throughput | 8 operations a cycle | 8,000 operations per 1,000 cycles (`+test=workload`) | run 05 |
+| Pop latency | at most 12 cycles | 10 cycles on every core and slice (`+test=latency`) | run 05 |
+| Pointer update | seen by the next operation one cycle later | back-to-back operations at distances 1 to 4 pass; Murphi pipeline model finds no error | runs 04, 05 |
+| BIST march | stuck, transition, coupling and address faults | 165 of 165 injected faults detected on the three macro types | run 04 |
+| SLVT share | at most 32% of cells | slice 0%, top TOP_SLVT at placement | runs 06, TOP_RECORD |
+| Static IR drop | at most 3% per rail at 1.25 times peak power | not measured: no routed grid yet | none |
+| Peak power, both workloads | measured, larger one sizes the grid | not measured | none |
+| Slice utilization | 52% at the start | 53.2% placed (cells, taps and macros over the core) | run 06 |
+| Outline | about 5:1, long edges facing the cores | TOP_DIE | TOP_RECORD |
+| Channels between partitions | at most 12 um | 10 um | run 06 |
+| Cells | about 21,000 a slice, 18,000 at the top (estimates) | slice 20,744 synthesized; top TOP_CELLS synthesized | runs 01, TOP_RECORD |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 (86.7%), 18 of 20 in control logic (90%) | run 05 |
+| Coverage | 90% of lines and branches (from RTL freeze) | 99.6% of lines, 97.1% of branches | run 05 |
 
 ## Status
 
-STATUS_TEXT
+This is the trial netlist: the specification, the protocol models, the full RTL, the testbench and
+both levels placed on the designed floorplan. No level has a clock tree, routing or GDS yet, and
+`signoff run` has been made only with `--only lock,design,bench,mutants` and `--early`, so the
+design is not signed off.
+
+Closed:
+
+- the interface, the implementation plan, the integration notes and the review table (three
+  reviews, 23 findings, each with its fix and covering run)
+- the Murphi models of the wake protocol and of the slice pipeline, and every bench run, with the
+  throughput and latency goals met
+- mutants (26 of 30, 18 of 20 in control logic) and coverage (99.6% of lines, 97.1% of branches)
+- the slice placed at +22.5 ps setup at SS and +4.3 ps hold at FF, with ideal clocks
+
+Open:
+
+- the top's placed timing, TOP_STATUS
+- the review's routing risk (DR-8, R3-4): the global route of the top was made with an abstract
+  of the slice that does not block its M5, so it does not settle whether the buses fit
+- clock trees, routing, GDS, the power grid as routed, power and IR of both peak workloads, and
+  every sign-off check that needs a routed database
+- the scan shift simulation and the four-state simulation, which are not written yet
+- RTL freeze and the outline, which follow the first full pass
+
+`signoff/pending` lists that the locked planned sizes (42,000 cells a slice and 36,000 at the top)
+are twice the requirements' estimates. No row is a `tool:` row.
 
 ## Layout of the repository
 
