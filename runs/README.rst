@@ -68,5 +68,26 @@ hold, with ideal clocks until a clock tree is built. Areas are die areas.
      - 106,666
      - 06_top_placement_attempts, 07_top_global_route
 
+   * - top 4
+     - ``qm_top``
+     - detailed placement
+     - -241.1
+     - -0.41
+     - +4.53
+     - not routed
+     - not run
+     - 112,759
+     - 08_top_wider_strips
+   * - top 5
+     - ``qm_top``
+     - detailed placement
+     - -216.4
+     - -0.37
+     - +4.68
+     - not routed
+     - not run
+     - 112,759
+     - 08_top_wider_strips
+
 Records without a row: 01_first_synthesis (cell counts), 04_bench_and_models and
 05_verification_after_reset_change (testbench, mutants, coverage, Murphi models, BIST fault test).

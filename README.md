@@ -10,25 +10,25 @@ times, with 50 SRAMs in all.
 
 ## Targets
 
-Figures are from the runs named in [runs/README.rst](runs/README.rst), made on commit FIGURES_COMMIT.
+Figures are from the runs named in [runs/README.rst](runs/README.rst), made on commit 79a0e82.
 Every level is placed and not yet routed, so nothing here is signed off.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice placed: +22.5 ps setup at SS, +4.3 ps hold at FF; top placed: TOP_WNS | runs 06, TOP_RECORD |
-| Uncertainty | 28 ps setup, 8 ps hold | in every mode's SDC; early sign-off passes sdc on both levels | runs 06 |
-| Port budgets | core ports 330 ps, APB 5 ns of pclk | in the top's SDC; early sign-off passes | runs 06 |
+| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice placed: +22.5 ps setup at SS, +4.3 ps hold at FF; top placed: -216 ps setup at SS on 4 endpoints (TNS -0.37 ns), +4.7 ps hold at FF; ideal clocks | runs 06, 08 |
+| Uncertainty | 28 ps setup, 8 ps hold | in every mode's SDC; early sign-off passes sdc on both levels | run 06 |
+| Port budgets | core ports 330 ps, APB 5 ns of pclk | in the top's SDC; early sign-off passes | run 06 |
 | Throughput | 8 operations a cycle | 8,000 operations per 1,000 cycles (`+test=workload`) | run 05 |
 | Pop latency | at most 12 cycles | 10 cycles on every core and slice (`+test=latency`) | run 05 |
 | Pointer update | seen by the next operation one cycle later | back-to-back operations at distances 1 to 4 pass; Murphi pipeline model finds no error | runs 04, 05 |
 | BIST march | stuck, transition, coupling and address faults | 165 of 165 injected faults detected on the three macro types | run 04 |
-| SLVT share | at most 32% of cells | slice 0%, top TOP_SLVT at placement | runs 06, TOP_RECORD |
+| SLVT share | at most 32% of cells | slice 0%, top 0.31% at placement | runs 06, 08 |
 | Static IR drop | at most 3% per rail at 1.25 times peak power | not measured: no routed grid yet | none |
 | Peak power, both workloads | measured, larger one sizes the grid | not measured | none |
 | Slice utilization | 52% at the start | 53.2% placed (cells, taps and macros over the core) | run 06 |
-| Outline | about 5:1, long edges facing the cores | TOP_DIE | TOP_RECORD |
+| Outline | about 5:1, long edges facing the cores | 148.04 um by 761.67 um (5.15:1), not frozen | run 08 |
 | Channels between partitions | at most 12 um | 10 um | run 06 |
-| Cells | about 21,000 a slice, 18,000 at the top (estimates) | slice 20,744 synthesized; top TOP_CELLS synthesized | runs 01, TOP_RECORD |
+| Cells | about 21,000 a slice, 18,000 at the top (estimates) | slice 20,744 synthesized; top 52,197 synthesized | runs 01, 08 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 (86.7%), 18 of 20 in control logic (90%) | run 05 |
 | Coverage | 90% of lines and branches (from RTL freeze) | 99.6% of lines, 97.1% of branches | run 05 |
 
@@ -50,7 +50,7 @@ Closed:
 
 Open:
 
-- the top's placed timing, TOP_STATUS
+- the top's placed timing, 216 ps short on the wake-ready loop of core ports 0 and 4, which crosses to the north strip and back within a cycle and needs an RTL change (run 08)
 - the review's routing risk (DR-8, R3-4): the global route of the top was made with an abstract
   of the slice that does not block its M5, so it does not settle whether the buses fit
 - clock trees, routing, GDS, the power grid as routed, power and IR of both peak workloads, and
