@@ -159,8 +159,8 @@ Second review
 Third review
 ------------
 
-The plan with the second review's fixes went to a reviewer who had no part in it and read only the
-requirements, the plan and the interface. The findings and what became of them:
+The plan with the second review's fixes was reviewed a third time, from the requirements, the plan
+and the interface alone, with no part in the plan. The findings and what became of them:
 
 .. list-table::
    :header-rows: 1
