@@ -5,10 +5,11 @@ SIGNOFF_JOBS := 6
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 LEVELS := qm_slice qm_top
 ci_checks := ci-signoff-slice ci-signoff-top ci-flow ci-early-slice ci-early-top ci-bist
-STAGES := floorplan:2 tapcell:3 pdn:4 global_place:5 scan_stitch:6 detail_place:7 global_route:8
+STAGES := floorplan:2 tapcell:3 pdn:4 global_place:5 scan_stitch:6 detail_place:7 cts:8 global_route:9 detail_route:10 final:11
 
 .PHONY: all ci ci-flow $(ci_checks) clean $(foreach level,$(LEVELS),$(level) $(level)-synth $(level)-early $(level)-check $(level)-views $(foreach stage,$(STAGES),$(level)-$(word 1,$(subst :, ,$(stage)))))
 .SECONDARY:
+.SECONDEXPANSION:
 
 all: $(LEVELS)
 
@@ -51,7 +52,7 @@ build/%/3_tapcell.odb: build/%/2_floorplan.odb flow/tapcell.tcl
 build/%/4_pdn.odb: build/%/3_tapcell.odb flow/pdn.tcl flow/pdn_%.tcl
 	$(call run_stage,$*,pdn,4_pdn)
 
-build/%/5_global_place.odb: build/%/4_pdn.odb flow/global_place.tcl flow/load.tcl constraints/%.sdc
+build/%/5_global_place.odb: build/%/4_pdn.odb flow/global_place.tcl $$(wildcard flow/regions_$$*.tcl) flow/load.tcl constraints/%.sdc
 	$(call run_stage,$*,global_place,5_global_place)
 
 build/%/6_scan_stitch.odb: build/%/5_global_place.odb flow/scan_stitch.tcl
@@ -60,25 +61,55 @@ build/%/6_scan_stitch.odb: build/%/5_global_place.odb flow/scan_stitch.tcl
 build/%/7_detail_place.odb: build/%/6_scan_stitch.odb flow/detail_place.tcl flow/load.tcl constraints/%.sdc
 	$(call run_stage,$*,detail_place,7_detail_place)
 
-build/%/8_global_route.odb: build/%/7_detail_place.odb flow/global_route.tcl flow/load.tcl constraints/%.sdc
-	$(call run_stage,$*,global_route,8_global_route)
+build/%/8_cts.odb: build/%/7_detail_place.odb flow/cts.tcl flow/load.tcl constraints/%.sdc
+	$(call run_stage,$*,cts,8_cts)
+
+build/%/9_global_route.odb: build/%/8_cts.odb flow/global_route.tcl flow/load.tcl constraints/%.sdc
+	$(call run_stage,$*,global_route,9_global_route)
+
+build/%/10_detail_route.odb: build/%/9_global_route.odb flow/detail_route.tcl flow/load.tcl constraints/%.sdc
+	$(call run_stage,$*,detail_route,10_detail_route)
+
+build/%/11_final.odb: build/%/10_detail_route.odb flow/final.tcl flow/load.tcl constraints/%.sdc
+	$(call run_stage,$*,final,11_final)
+
+# LAYOUT STREAM
+kit_gds = $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+kit_lef = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach sram,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM)/lef/$(sram).lef)
+
+build/qm_slice/11_final.gds: build/qm_slice/11_final.odb flow/gds.py
+	DESIGN=qm_slice LEF_FILES="$(kit_lef)" GDS_FILES="$(kit_gds)" $(PYTHON_EXE) flow/gds.py build/qm_slice/11_final.def $@ > build/qm_slice/logs/11_gds.log 2>&1 || { tail -20 build/qm_slice/logs/11_gds.log; exit 1; }
+
+build/qm_top/11_final.gds: build/qm_top/11_final.odb build/qm_slice/11_final.gds flow/gds.py
+	DESIGN=qm_top LEF_FILES="$(kit_lef) build/qm_slice/views/qm_slice.lef" GDS_FILES="$(kit_gds) build/qm_slice/11_final.gds" $(PYTHON_EXE) flow/gds.py build/qm_top/11_final.def $@ > build/qm_top/logs/11_gds.log 2>&1 || { tail -20 build/qm_top/logs/11_gds.log; exit 1; }
 
 # BLOCK VIEWS
 # Each timing view is written in a session of its own, since with several
-# corners loaded every view would get the slow clock-to-output.
-build/qm_slice/views/qm_slice_%.lib: build/qm_slice/7_detail_place.odb flow/views.tcl flow/load.tcl constraints/qm_slice.sdc
+# corners loaded every view would get the slow clock-to-output. The views come
+# from the routed slice; CI, which routes nothing, takes them from the placed
+# one (VIEW_STAGE=7_detail_place).
+VIEW_STAGE := 11_final
+
+build/qm_slice/views/qm_slice_%.lib: build/qm_slice/$(VIEW_STAGE).odb flow/views.tcl flow/load.tcl constraints/qm_slice.sdc
 	mkdir -p build/qm_slice/views
-	DESIGN=qm_slice CORNERS=$* $(OPENROAD) flow/views.tcl > build/qm_slice/logs/views_$*.log 2>&1 || { tail -20 build/qm_slice/logs/views_$*.log; exit 1; }
+	DESIGN=qm_slice CORNERS=$* VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) flow/views.tcl > build/qm_slice/logs/views_$*.log 2>&1 || { tail -20 build/qm_slice/logs/views_$*.log; exit 1; }
 
 build/qm_slice/views/qm_slice.lef: build/qm_slice/views/qm_slice_TT.lib
 
+build/qm_top/views/qm_top_%.lib: build/qm_top/11_final.odb flow/views.tcl flow/load.tcl constraints/qm_top.sdc
+	mkdir -p build/qm_top/views
+	DESIGN=qm_top CORNERS=$* VIEW_STAGE=11_final $(OPENROAD) flow/views.tcl > build/qm_top/logs/views_$*.log 2>&1 || { tail -20 build/qm_top/logs/views_$*.log; exit 1; }
+
+build/qm_top/views/qm_top.lef: build/qm_top/views/qm_top_TT.lib
+
 # TARGETS BY LEVEL AND STAGE
 define level_targets
-$(1): $(1)-detail_place
+$(1): $(1)-final build/$(1)/11_final.gds
 $(1)-synth: build/$(1)/1_synth.v
 $(foreach stage,$(STAGES),
 $(1)-$(word 1,$(subst :, ,$(stage))): build/$(1)/$(word 2,$(subst :, ,$(stage)))_$(word 1,$(subst :, ,$(stage))).odb)
-$(1)-views: build/qm_slice/views/qm_slice_SS.lib build/qm_slice/views/qm_slice_TT.lib build/qm_slice/views/qm_slice_FF.lib
+$(1)-views: $(foreach corner,SS TT FF,build/$(1)/views/$(1)_$(corner).lib) build/$(1)/views/$(1).lef
 $(1)-check: build/$(1)/7_detail_place.odb
 	scripts/check_floorplan $(1) build/$(1)/7_detail_place.odb
 $(1)-early: build/$(1)/7_detail_place.odb
@@ -113,10 +144,68 @@ ci:
 	@passed=0; failed=0; \
 	for check in $(ci_checks); do \
 	    echo "== $$check"; \
+	    if $(MAKE) --no-print-directory $$check VIEW_STAGE=7_detail_place; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$check"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# SIGN-OFF
+# Every level is rebuilt to GDS, then the sign-off command judges each level
+# and the project's own scripts measure what it does not.
+signoff_checks := signoff-qm_slice signoff-qm_top scan-qm_slice scan-qm_top xcheck \
+	own-slvt own-utilization own-flat-timing own-clock-tree
+
+signoff-qm_slice: qm_slice
+	signoff run signoff/qm_slice.toml --out build/signoff/qm_slice -j $(SIGNOFF_JOBS)
+
+signoff-qm_top: qm_top
+	signoff run signoff/qm_top.toml --out build/signoff/qm_top -j $(SIGNOFF_JOBS)
+
+scan-qm_slice: build/qm_slice/11_final.odb
+	scripts/scan_shift qm_slice build/qm_slice/11_final.odb
+
+scan-qm_top: build/qm_top/11_final.odb build/qm_slice/11_final.odb
+	scripts/scan_shift qm_top build/qm_top/11_final.odb build/qm_slice/11_final.odb
+
+xcheck: build/qm_slice/11_final.odb build/qm_top/11_final.odb
+	scripts/x_check qm_slice
+	scripts/x_check qm_top
+	scripts/x_check qm_slice build/qm_slice/11_final.odb
+	scripts/x_check qm_top build/qm_top/11_final.odb build/qm_slice/11_final.odb
+
+own-slvt: build/qm_slice/11_final.odb build/qm_top/11_final.odb
+	scripts/check_slvt build/qm_slice/11_final.odb build/qm_top/11_final.odb
+
+own-utilization: build/qm_slice/11_final.odb build/qm_top/11_final.odb
+	scripts/check_utilization build/qm_slice/11_final.odb build/qm_top/11_final.odb
+
+own-flat-timing:
+	scripts/flat_timing -jobs $(SIGNOFF_JOBS) -out build/flat_timing build/signoff/qm_top build/signoff/qm_slice
+
+own-clock-tree:
+	scripts/check_clock_tree -jobs $(SIGNOFF_JOBS) -out build/clock_tree build/signoff/qm_slice build/signoff/qm_top
+
+signoff:
+	@passed=0; failed=0; \
+	for check in $(signoff_checks); do \
+	    echo "== $$check"; \
 	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$check"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# HAND-OFF VIEWS
+# GDS, abstract, timing views, netlist, parasitics and constraints of each
+# level, gathered from the routed databases.
+views: $(foreach level,$(LEVELS),build/$(level)/11_final.gds build/$(level)/views/$(level).lef $(foreach corner,SS TT FF,build/$(level)/views/$(level)_$(corner).lib))
+	mkdir -p build/views
+	for level in $(LEVELS); do \
+	    cp build/$$level/11_final.gds build/views/$$level.gds; \
+	    cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib build/views/; \
+	    cp build/$$level/11_final.v build/views/$$level.v; \
+	    cp build/$$level/11_final.spef build/views/$$level.spef; \
+	    cp constraints/$$level.sdc build/views/; \
+	done
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))
@@ -138,4 +227,4 @@ pictures: runs/qm_slice_placed.png runs/qm_top_placed.png
 model:
 	$(MAKE) -C model/murphi all
 
-.PHONY: pictures model
+.PHONY: pictures model signoff views $(signoff_checks)

@@ -48,10 +48,15 @@ set outside [at_mean_arrival clk]
 set input_budget 600
 set output_budget 600
 
+# Every input is launched by a register of the top, whose clock arrives with
+# the slice's mean, and comes through at least the register and one buffer.
+# The top's timing holds that minimum against this view's hold checks.
+set input_minimum 30
+
 # REQUEST BUSES
 set request_inputs [get_ports {req_valid* req_op* req_chan* req_token* req_slot*}]
 set_input_delay {*}$outside -max $input_budget $request_inputs
-set_input_delay {*}$outside -min 0 $request_inputs
+set_input_delay {*}$outside -min $input_minimum $request_inputs
 set_output_delay {*}$outside -max $output_budget [get_ports credit_return*]
 set_output_delay {*}$outside -min 0 [get_ports credit_return*]
 
@@ -62,7 +67,7 @@ set_output_delay {*}$outside -min 0 $lane_outputs
 
 # WAKE EVENTS
 set_input_delay {*}$outside -max $input_budget [get_ports wake_ready]
-set_input_delay {*}$outside -min 0 [get_ports wake_ready]
+set_input_delay {*}$outside -min $input_minimum [get_ports wake_ready]
 set wake_outputs [get_ports {wake_valid wake_core* wake_chan* wake_side}]
 set_output_delay {*}$outside -max $output_budget $wake_outputs
 set_output_delay {*}$outside -min 0 $wake_outputs
@@ -70,7 +75,7 @@ set_output_delay {*}$outside -min 0 $wake_outputs
 # CONFIGURATION
 set config_inputs [get_ports {cfg_valid cfg_write cfg_word cfg_chan* cfg_wdata*}]
 set_input_delay {*}$outside -max $input_budget $config_inputs
-set_input_delay {*}$outside -min 0 $config_inputs
+set_input_delay {*}$outside -min $input_minimum $config_inputs
 set config_outputs [get_ports {cfg_done cfg_rdata*}]
 set_output_delay {*}$outside -max $output_budget $config_outputs
 set_output_delay {*}$outside -min 0 $config_outputs
@@ -78,7 +83,7 @@ set_output_delay {*}$outside -min 0 $config_outputs
 # CONTROL AND MEMORY BIST
 set control_inputs [get_ports {rst_n bist_run}]
 set_input_delay {*}$outside -max $input_budget $control_inputs
-set_input_delay {*}$outside -min 0 $control_inputs
+set_input_delay {*}$outside -min $input_minimum $control_inputs
 set control_outputs [get_ports {ready idle bist_busy bist_done bist_fail}]
 set_output_delay {*}$outside -max $output_budget $control_outputs
 set_output_delay {*}$outside -min 0 $control_outputs
@@ -86,7 +91,7 @@ set_output_delay {*}$outside -min 0 $control_outputs
 # SCAN
 set scan_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max $input_budget $scan_controls
-set_input_delay {*}$outside -min 0 $scan_controls
+set_input_delay {*}$outside -min $input_minimum $scan_controls
 
 # The scan enable changes only between shift and capture, and every sign-off
 # mode holds it, so the flow times it to the shift period.
@@ -94,7 +99,7 @@ if {$timing_mode eq "flow"} {
     set_max_delay 10000 -from [get_ports scan_en]
 }
 set_input_delay {*}$outside -max $input_budget [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$outside -min $input_minimum [get_ports scan_in*]
 set_output_delay {*}$outside -max $output_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 

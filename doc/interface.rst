@@ -436,6 +436,7 @@ Scan and test
        ``tck`` chain, and bits 34 + 16s to 49 + 16s the chains of slice ``s``. No chain is longer than
        512 flops or mixes clocks.
 
-The TAP controller, the instruction register, RUN and the reset synchronizers use flops with an
-asynchronous reset, which the kit has only without scan, so they are on no chain. In scan shift
-every clock runs at 100 MHz.
+The TAP controller, the instruction register and RUN use flops with an asynchronous reset, which
+the kit has only without scan, so they are on no chain. The ``tdo`` flop changes on the falling edge
+of ``tck`` and is on no chain either. The reset synchronizers are plain flops and are on the chains.
+In scan shift every clock runs at 100 MHz.

@@ -9,10 +9,9 @@ control. It places the hardened partition ``qm_slice`` four times (``u_slice0`` 
 and each slice owns 512 channels with their tokens. The block is built in ASAP7 at 1,066.67 MHz.
 
 This plan specifies the implementation. What is seen at the ports and registers is specified in the
-Jesi-QM interface and is not repeated here. Nothing has been run on the design yet. Every figure
-below is either derived here from the kit data and the register widths or is a planned value. The
-kit's SRAM models are abstract and typical only, so figures that rest on them are estimates.
-Measured figures will be kept in the run records.
+Jesi-QM interface and is not repeated here. Every figure below is either derived here from the kit
+data and the register widths or is a planned value. The kit's SRAM models are abstract and typical
+only, so figures that rest on them are estimates. Measured figures are kept in the run records.
 
 Block overview
 --------------
@@ -267,6 +266,13 @@ queue is first in, first out.
 A core that stops taking wakes fills its queue, then the slice wake FIFOs, and then the allocators
 stop. This cannot deadlock because the core takes wakes without waiting for any response.
 
+The queues of cores 0 and 4 are about 650 um from their ports, so no combinational path may cross
+between store and port twice in one cycle. The store offers its head from a register, and the port
+holds two entries and raises its ready from its own registers alone. It counts every cycle in which
+its ready was high as a take, whether or not the store offered an entry. Ready can therefore drop
+for a cycle that took nothing, but it never admits an entry with both registers full, and each of
+the two paths crosses the die once.
+
 APB crossing
 ~~~~~~~~~~~~
 
@@ -488,6 +494,18 @@ edge would have to reach 700 um, so the insertion delay is about halved. Each sl
 at the middle of its north edge and is fed from the channel north of it. ``pclk`` and ``tck`` enter
 on the north edge and clock only the north strip.
 
+Left to itself, the tree builder gives the SRAMs a tree of their own, clocked well ahead of the
+registers they exchange data with. Their clock pins are therefore taken off the net before the tree
+is built. Each SRAM then gets a leaf buffer of its own beside its clock pins, driven from the net
+above the nearest register leaf, so that it stands at the registers' depth of the tree. The
+reset synchronizer on ``clk`` is held in a small region beside the trunk, since its output must reach
+the handshake flops of every core port within a cycle.
+
+The chains are stitched by location before the tree exists. Once it is built, each chain keeps its
+registers but visits them from the latest clock arrival to the earliest. Most links then run from a
+register to one clocked no later, which needs no hold buffer. Hold repair may use the kit's two
+smaller delay cells, which the rest of the flow does not use.
+
 Scan
 ----
 
@@ -606,7 +624,8 @@ Slice interior
 ~~~~~~~~~~~~~~
 
 - The eight token SRAMs form a row of four along the north edge and a row of four along the south
-  edge, 6 um from the side edges. In each row they stand in two pairs whose pins face a 14 um pin
+  edge, 6 um from the side edges and 4 um from the north and south edges. The SRAMs block M2 to M4,
+  so the 4 um corridor is the only horizontal route between the pin channels of one row. In each row they stand in two pairs whose pins face a 14 um pin
   channel, since the kit puts every pin on the west edge of a macro. The north row uses MY and R0,
   and the south row R180 and MX, so that address and control pins face the middle band. A pair has
   2 x 139 signal pins, and its channel gives 388 M3 and 291 M5 tracks for them. The two pairs of a

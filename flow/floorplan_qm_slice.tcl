@@ -52,8 +52,8 @@ proc place_pairs {names width y left_flip right_flip first_x pair_gap channel} {
 set tokens [masters_named fakeram_256x64]
 lassign [master_size fakeram_256x64] token_width token_height
 set token_gap [expr {$die_width - 2 * $token_edge_gap - 4 * $token_width - 2 * $token_pair_channel}]
-set north_y [on_row [expr {$die_height - $core_margin - $token_height}]]
-set south_y $core_margin
+set north_y [on_row [expr {$die_height - $core_margin - $token_corridor - $token_height}]]
+set south_y [on_row [expr {$core_margin + $token_corridor}]]
 place_pairs [lrange $tokens 0 3] $token_width $north_y MY R0 $token_edge_gap $token_gap $token_pair_channel
 place_pairs [lrange $tokens 4 7] $token_width $south_y R180 MX $token_edge_gap $token_gap $token_pair_channel
 

@@ -27,5 +27,8 @@ read_db $out/$previous_stage.odb
 # CONSTRAINTS
 set timing_mode flow
 read_sdc constraints/$design.sdc
+if {[info exists clock_tree_built] && $clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

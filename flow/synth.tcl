@@ -27,8 +27,9 @@ read_slang --top $design -I rtl {*}$sources flow/qm_clock_gate.v
 hierarchy -check -top $design
 
 # Registers that copy another on purpose would be merged into one flop, so every register named
-# as a copy is kept: the per-port reset copies and the wake-ready copy of each core port.
-setattr -set keep 1 w:*copy* %ci1:+\$dff
+# as a copy is kept, and so is its original. Kept alone, a copy absorbed its original, and one
+# flop again served both ends of the die.
+setattr -set keep 1 w:*copy* w:*rst_n_logic w:*queue_ready_q %u %u %ci1 t:\$dff %i
 
 # GENERIC SYNTHESIS
 synth -top $design -flatten -noabc -run :fine

@@ -1,12 +1,20 @@
 # The views leave out the SDC's drivers, which the model would otherwise count
 # into every arc.
 set write_views 1
-set previous_stage 7_detail_place
+set clock_tree_built [expr {$::env(VIEW_STAGE) ne "7_detail_place"}]
+set previous_stage $::env(VIEW_STAGE)
 source flow/load.tcl
 set corner $timing_corners
-estimate_parasitics -placement
+
+# Views of the placed block, for the top's early checks, take estimated
+# wires; the views of the routed block take its extracted parasitics.
+if {$clock_tree_built} {
+    read_spef $out/11_final.spef
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$corner -cell_name $design build/$design/views/${design}_$corner.lib
 if {$corner eq "TT"} {
-    write_abstract_lef build/$design/views/$design.lef
+    write_abstract_lef -bloat_occupied_layers build/$design/views/$design.lef
 }

@@ -326,7 +326,11 @@ module qm_core_port #(
   wire         wake_take = queue_valid & queue_ready_q;
   wire         wake_free = !wake_valid_q | wake_ready;
   wire         wake_held = wake_valid_q & !wake_ready;
-  wire         wake_full_next = (wake_held & spare_valid) | (wake_held & wake_take) | (spare_valid & wake_take);
+
+  // Ready counts every cycle with ready high as a take, so that it never waits for the queue's valid,
+  // which comes from the north strip. It can drop for a cycle that took nothing, and never lets an
+  // entry in with both registers full.
+  wire         wake_full_next = (wake_held & spare_valid) | (wake_held & queue_ready_q) | (spare_valid & queue_ready_q);
 
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -3,12 +3,12 @@ design = "designs/qm_slice.json"
 
 [files]
 synth = "build/qm_slice/1_synth.v"
-odb = "build/qm_slice/10_final.odb"
-gds = "build/qm_slice/10_final.gds"
+odb = "build/qm_slice/11_final.odb"
+gds = "build/qm_slice/11_final.gds"
 
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.6]
+input_ns = [0.03, 0.6]
 output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/qm_top/1_synth.v"
-odb = "build/qm_top/10_final.odb"
-gds = "build/qm_top/10_final.gds"
+odb = "build/qm_top/11_final.odb"
+gds = "build/qm_top/11_final.gds"
 
 [[timing.port]]
 name = "*"
@@ -32,7 +32,7 @@ vars = { timing_mode = "bist" }
 [[macro]]
 name = "qm_slice"
 lef = "build/qm_slice/views/qm_slice.lef"
-gds = "build/qm_slice/10_final.gds"
+gds = "build/qm_slice/11_final.gds"
 lib = { slow = "build/qm_slice/views/qm_slice_SS.lib", typical = "build/qm_slice/views/qm_slice_TT.lib", fast = "build/qm_slice/views/qm_slice_FF.lib" }
 
 [[macro]]

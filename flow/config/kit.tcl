@@ -29,7 +29,8 @@ proc macro_libraries {corner} {
 # PHYSICAL VIEWS
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt {R L SL} { string cat $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
-set macro_lefs [lmap name {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} { string cat $platform_dir/lef/$name.lef }]
+set sram_masters {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
+set macro_lefs [lmap name $sram_masters { string cat $platform_dir/lef/$name.lef }]
 set site asap7sc7p5t
 
 # CELL CHOICES
@@ -39,3 +40,7 @@ set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set tap_cell TAPCELL_ASAP7_75t_R
 set port_buffer BUFx4_ASAP7_75t_L
+
+# CLOCK TREE
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

@@ -17,6 +17,11 @@ set macro_halo 2.0
 # edge, each pair sharing one pin channel.
 set token_pair_channel 14.0
 set token_edge_gap 6.0
+# A routing corridor between each token row and the die edge. The SRAMs block
+# M2 to M4, so without it the pin channels of a row were pockets that only
+# their open side could reach, and nets between two pockets of one row
+# overflowed global routing across the SRAM between them.
+set token_corridor 4.0
 
 # State SRAMs: two mirrored pairs in the middle band with the pipelines
 # between and beside them.
@@ -42,6 +47,11 @@ set placement_density 0.62
 set scan_domains {clk 0 15}
 set scan_chains 16
 set longest_chain 512
+
+# CLOCK TREE
+# Flat timing of the hierarchy read hold inside a block a few picoseconds
+# worse than the block alone, so the block keeps a margin.
+set hold_margin 6
 
 # ROUTING
 set signal_layers M2-M5

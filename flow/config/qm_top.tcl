@@ -39,6 +39,9 @@ set scan_domains {clk 0 31 pclk 32 32 tck 33 33}
 set scan_chains 34
 set longest_chain 512
 
+# CLOCK TREE
+set hold_margin 5
+
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7

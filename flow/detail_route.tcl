@@ -1,0 +1,23 @@
+set clock_tree_built 1
+set previous_stage 9_global_route
+source flow/load.tcl
+set reports $out/reports
+
+# DETAILED ROUTING
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $reports/10_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# ANTENNAS
+# The kit's technology LEF states no antenna rules, so this check has nothing
+# to find; it stays so that a kit update with rules would show here.
+check_antennas -report_file $reports/10_antennas.txt
+
+# REPORTS
+estimate_parasitics -global_routing
+tee -quiet -file $reports/10_area.txt {report_design_area}
+tee -quiet -file $reports/10_setup.txt {report_worst_slack -max}
+tee -quiet -append -file $reports/10_setup.txt {report_tns -max}
+tee -quiet -file $reports/10_hold.txt {report_worst_slack -min}
+
+write_db $out/10_detail_route.odb

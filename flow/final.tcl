@@ -1,0 +1,37 @@
+set clock_tree_built 1
+set previous_stage 10_detail_route
+source flow/load.tcl
+set reports $out/reports
+
+# FILL
+# Only fillers go in after routing: the decap cells carry M1 shapes that can
+# break spacing to the routed wires.
+filler_placement [list FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R]
+global_connect
+check_placement
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db $out/11_final.odb
+write_def $out/11_final.def
+write_verilog $out/11_final.v
+
+# PARASITICS
+# The kit has one set of extraction rules, used at every corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/11_final.spef
+
+# REPORTS
+foreach corner $timing_corners {
+    read_spef -corner $corner $out/11_final.spef
+}
+tee -quiet -file $reports/11_area.txt {report_design_area}
+tee -quiet -file $reports/11_setup.txt {report_worst_slack -max}
+tee -quiet -append -file $reports/11_setup.txt {report_tns -max}
+report_checks -path_delay max -scenes SS -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $reports/11_setup.txt
+tee -quiet -file $reports/11_hold.txt {report_worst_slack -min}
+tee -quiet -append -file $reports/11_hold.txt {report_tns -min}
+report_checks -path_delay min -scenes FF -group_path_count 10 -format full_clock_expanded -digits 1 >> $reports/11_hold.txt
+tee -quiet -file $reports/11_clock_tree.txt {report_clock_skew}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/11_electrical.txt
