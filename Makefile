@@ -1,5 +1,6 @@
 SHELL := /bin/bash
-OPENROAD := openroad -no_init -no_splash -threads 6 -exit
+THREADS := 6
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS := yosys
 SIGNOFF_JOBS := 6
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -32,7 +33,7 @@ build/lib/.done:
 # SYNTHESIS
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
-build/%/1_synth.v: build/lib/.done flow/synth.tcl flow/qm_clock_gate.v flow/config/kit.tcl flow/config/%.tcl designs/%.json $(wildcard rtl/*.v rtl/*.vh)
+build/%/1_synth.v: build/lib/.done flow/synth.tcl flow/qm_clock_gate.v flow/config/kit.tcl flow/config/%.tcl designs/%.json $$(call rtl_files,$$*) $(wildcard rtl/*.vh)
 	mkdir -p build/$*/logs build/$*/reports
 	DESIGN=$* RTL_FILES="$(call rtl_files,$*)" $(YOSYS) -q -l build/$*/logs/1_synth.log -c flow/synth.tcl
 
@@ -61,16 +62,16 @@ build/%/6_scan_stitch.odb: build/%/5_global_place.odb flow/scan_stitch.tcl
 build/%/7_detail_place.odb: build/%/6_scan_stitch.odb flow/detail_place.tcl flow/load.tcl constraints/%.sdc
 	$(call run_stage,$*,detail_place,7_detail_place)
 
-build/%/8_cts.odb: build/%/7_detail_place.odb flow/cts.tcl flow/load.tcl constraints/%.sdc
+build/%/8_cts.odb: build/%/7_detail_place.odb flow/cts.tcl flow/reports.tcl flow/load.tcl constraints/%.sdc
 	$(call run_stage,$*,cts,8_cts)
 
-build/%/9_global_route.odb: build/%/8_cts.odb flow/global_route.tcl flow/load.tcl constraints/%.sdc
+build/%/9_global_route.odb: build/%/8_cts.odb flow/global_route.tcl flow/reports.tcl flow/load.tcl constraints/%.sdc
 	$(call run_stage,$*,global_route,9_global_route)
 
 build/%/10_detail_route.odb: build/%/9_global_route.odb flow/detail_route.tcl flow/load.tcl constraints/%.sdc
 	$(call run_stage,$*,detail_route,10_detail_route)
 
-build/%/11_final.odb: build/%/10_detail_route.odb flow/final.tcl flow/load.tcl constraints/%.sdc
+build/%/11_final.odb: build/%/10_detail_route.odb flow/final.tcl flow/reports.tcl flow/load.tcl constraints/%.sdc
 	$(call run_stage,$*,final,11_final)
 
 # LAYOUT STREAM

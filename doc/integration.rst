@@ -139,7 +139,7 @@ The three clocks are asynchronous to each other. In ``shift`` every clock runs a
 
 All resets are active low and asynchronous to their clocks. They may come in any order and
 overlap. ``rst_n`` and ``preset_n`` pass two-stage synchronizers inside the block, so ``clk`` and
-``pclk`` must run while they are low, and the core ports close from the fourth ``clk`` edge after
+``pclk`` must run while they are low, and the core ports close from the fifth ``clk`` edge after
 ``rst_n`` falls. ``trst_n``
 acts on the TAP directly. Keep ``tms`` at 1 while ``trst_n`` rises, so that the TAP stays in
 Test-Logic-Reset whatever the timing of the release against ``tck``.

@@ -390,11 +390,11 @@ of their clocks. ``trst_n`` acts directly on the TAP, as IEEE 1149.1 requires, s
 held at 1 while ``trst_n`` rises.
 
 ``rst_n`` passes a two-stage synchronizer on ``clk``, so ``clk`` must run while ``rst_n`` is low.
-From the fourth rising edge of ``clk`` after ``rst_n`` falls (the third when the first stage resolves
+From the fifth rising edge of ``clk`` after ``rst_n`` falls (the fourth when the first stage resolves
 at once), ``req_ready``, ``rsp_valid`` and ``wake_valid`` of every core are low. The logic behind
 the ports enters reset one edge later, so no port takes a transfer while that logic is in reset. A
 transfer in the edges before is taken and then lost like every request in flight. After release, every ``req_ready`` stays low until the sweep
-of the channel state ends (about 132 cycles), and the first request can be taken in the cycle after
+of the channel state ends (about 133 cycles), and the first request can be taken in the cycle after
 ``req_ready`` rises. Requests, responses and wakes that were in flight are lost, and the cores must
 discard what they were waiting for. A channel access from APB that is in progress when ``rst_n``
 falls ends normally, at the latest after the sweep. Its CONFIG write either takes effect after the

@@ -230,9 +230,9 @@ Each of the eight core ports is one module.
   fewer than 16 reorder slots are in use and the ports are open. A request that waits for a credit
   is therefore never overwritten.
 - ``req_ready``, ``rsp_valid`` and ``wake_valid`` come straight from flops. These three flops reset
-  on the synchronized reset itself, one edge before the rest of the port, which resets on the
-  registered copy ``rst_n_logic``. A port therefore never takes a transfer while the logic behind it
-  is in reset, and no path runs from the reset pin to an output within a cycle.
+  on the port's first copy of the synchronized reset, one edge before the rest of the port, which
+  resets on its second copy. A port therefore never takes a transfer while the logic behind it is in
+  reset, and no path runs from the reset pin to an output within a cycle.
 - The reorder buffer has 16 slots of 66 bits (token and status). Slots are allocated in order when a
   request is accepted, and released in order when the response transfers at the port. A request
   carries its slot number to the slice. Each slot records its slice and is filled when that slice's
@@ -334,8 +334,9 @@ Reset synchronizers
      - Drives
    * - ``rst_n``
      - ``qm_reset_sync`` on ``clk``
-     - the handshake flops of the core ports and the four slices' ``rst_n`` inputs, and through one
-       more register (``rst_n_logic``) the rest of the ``clk`` logic of the top
+     - through a copy register beside each group: the handshake flops of each core port, each
+       slice's ``rst_n`` input, and, through a second register, the logic of each core port and
+       the rest of the ``clk`` logic of the top
    * - ``preset_n``
      - ``qm_reset_sync`` on ``pclk``
      - the APB slave, the ``pclk`` side of the crossing and the gating of ``apb_pready`` and
@@ -345,8 +346,10 @@ Reset synchronizers
      - the TAP, asynchronously
 
 Each synchronizer is two plain flops, so both assertion and release are synchronous and the reset
-can be distributed over a full cycle. Each slice registers its ``rst_n`` input once before its own
-tree, so the slices and the top's logic enter reset on the same edge. The first placed top showed
+can be distributed over a full cycle. The ``clk`` synchronizer stands at mid-height beside the clock
+trunk, and each copy register beside the logic that it resets, so every reset wire that crosses the
+die runs between two registers. Each slice registers its ``rst_n`` input once before its own tree,
+so the slices and the top's logic enter reset on the same edge. The first placed top showed
 why: an asynchronously asserted reset that gated the port outputs within the cycle needed 1.35 ns
 from the pin to the far core ports, against 0.61 ns. The minimum reset length of three cycles
 covers the two synchronizer stages. With ``test_mode`` high the synchronizer passes its reset input

@@ -252,13 +252,7 @@ estimate_parasitics -placement
 global_connect
 
 # REPORTS
-tee -quiet -file $reports/8_area.txt {report_design_area}
-tee -quiet -file $reports/8_setup.txt {report_worst_slack -max}
-tee -quiet -append -file $reports/8_setup.txt {report_tns -max}
-report_checks -path_delay max -scenes SS -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $reports/8_setup.txt
-tee -quiet -file $reports/8_hold.txt {report_worst_slack -min}
-tee -quiet -append -file $reports/8_hold.txt {report_tns -min}
-report_checks -path_delay min -scenes FF -group_path_count 10 -format full_clock_expanded -digits 1 >> $reports/8_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/8_electrical.txt
+source flow/reports.tcl
+write_stage_reports 8
 
 write_db $out/8_cts.odb

@@ -4,9 +4,8 @@ source flow/load.tcl
 set reports $out/reports
 
 # DETAILED ROUTING
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $reports/10_route_drc.rpt -droute_end_iter 64 -verbose 1
+# The routing layers are those that set_routing_layers gave on loading.
+detailed_route -output_drc $reports/10_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # ANTENNAS
 # The kit's technology LEF states no antenna rules, so this check has nothing

@@ -26,12 +26,6 @@ write_spef $out/11_final.spef
 foreach corner $timing_corners {
     read_spef -corner $corner $out/11_final.spef
 }
-tee -quiet -file $reports/11_area.txt {report_design_area}
-tee -quiet -file $reports/11_setup.txt {report_worst_slack -max}
-tee -quiet -append -file $reports/11_setup.txt {report_tns -max}
-report_checks -path_delay max -scenes SS -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $reports/11_setup.txt
-tee -quiet -file $reports/11_hold.txt {report_worst_slack -min}
-tee -quiet -append -file $reports/11_hold.txt {report_tns -min}
-report_checks -path_delay min -scenes FF -group_path_count 10 -format full_clock_expanded -digits 1 >> $reports/11_hold.txt
+source flow/reports.tcl
+write_stage_reports 11
 tee -quiet -file $reports/11_clock_tree.txt {report_clock_skew}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/11_electrical.txt

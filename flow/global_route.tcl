@@ -4,9 +4,10 @@ source flow/load.tcl
 set reports $out/reports
 
 # ROUTING RESOURCES
-# A quarter of every layer's tracks is held back, the router's usual
-# derating, which the count of wires per cut also assumes.
-set_global_routing_layer_adjustment $signal_layers 0.25
+# A sixth of every layer's tracks is held back for the detailed router. With
+# the usual quarter, the slice's horizontal wires did not find their way
+# round the SRAMs, which block M2 to M4, and global routing never converged.
+set_global_routing_layer_adjustment $signal_layers 0.15
 
 pin_access
 global_route -congestion_iterations 30 -verbose \
@@ -14,32 +15,32 @@ global_route -congestion_iterations 30 -verbose \
 estimate_parasitics -global_routing
 
 # ELECTRICAL AND TIMING REPAIR
-# Each repair moves cells, so the changed nets are routed again at once.
+# Each repair moves cells, so the changed nets are routed again, and a net
+# routed again round the SRAMs can break slew or setup anew. The rounds stop
+# once a route leaves neither.
 set_dont_use $dont_use
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/9_congestion_repair_design.rpt
-estimate_parasitics -global_routing
+for {set round 1} {$round <= 3} {incr round} {
+    repair_design
+    repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+    unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67*}]
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $dont_use
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/9_congestion_round$round.rpt
+    estimate_parasitics -global_routing
 
-repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
-unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67*}]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $dont_use
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/9_congestion_repair_timing.rpt
-estimate_parasitics -global_routing
+    set setup_slack [sta::worst_slack_cmd max]
+    set slew_violations [sta::max_slew_violation_count]
+    puts [format "repair round %d: setup %.1f ps, %d slew violations" $round [sta::time_sta_ui $setup_slack] $slew_violations]
+    if {$setup_slack >= 0 && $slew_violations == 0} {
+        break
+    }
+}
 global_connect
 
 # REPORTS
-tee -quiet -file $reports/9_area.txt {report_design_area}
-tee -quiet -file $reports/9_setup.txt {report_worst_slack -max}
-tee -quiet -append -file $reports/9_setup.txt {report_tns -max}
-report_checks -path_delay max -scenes SS -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $reports/9_setup.txt
-tee -quiet -file $reports/9_hold.txt {report_worst_slack -min}
-tee -quiet -append -file $reports/9_hold.txt {report_tns -min}
-report_checks -path_delay min -scenes FF -group_path_count 10 -format full_clock_expanded -digits 1 >> $reports/9_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/9_electrical.txt
+source flow/reports.tcl
+write_stage_reports 9
 
 write_db $out/9_global_route.odb

@@ -371,15 +371,20 @@ module qm_core_port #(
   assign wake_side = wake_entry_q[11];
 
   // DRAIN STATUS
+  // Test control sits in the north strip, so the status takes a second register there.
   reg          empty_q;
+  reg          empty_copy;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       empty_q <= 1'b0;
-    else
+      empty_copy <= 1'b0;
+    end else begin
       empty_q <= (buffer_count == 2'd0) & (slots_used == 5'd0) & !wake_valid_q & !spare_valid;
+      empty_copy <= empty_q;
+    end
   end
 
-  assign empty = empty_q;
+  assign empty = empty_copy;
 
 endmodule

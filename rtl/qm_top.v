@@ -167,26 +167,44 @@ module qm_top (
     .rst_n_out (rst_n_sync)
   );
 
-  // The logic resets one edge after the handshake flops of the core ports, so that no port takes a
-  // transfer while the logic behind it is in reset. The slices register their reset input once.
-  // Each core port gets its own copy of the logic reset, which synthesis keeps apart, so that each
-  // copy is placed beside its port instead of one register driving the whole top.
+  // The synchronizer stands at mid-height, and every group of logic takes the reset through a copy
+  // register of its own, placed beside it, so that no reset wire crosses the die within a cycle.
+  // The handshake flops of a port take the first copy, and the logic behind them the second, one
+  // edge later, so that no port takes a transfer while the logic behind it is in reset. The
+  // slices register their reset input once more, so they enter reset with the logic of the ports.
+  reg           north_reset_copy;
   reg           rst_n_logic;
+  wire [7:0]    port_early_reset_n;
   wire [7:0]    port_reset_n;
+  wire [3:0]    slice_reset_n;
 
   always @(posedge clk) begin
-    rst_n_logic <= rst_n_sync;
+    north_reset_copy <= rst_n_sync;
+    rst_n_logic <= north_reset_copy;
   end
 
   generate
     for (k = 0; k < 8; k = k + 1) begin : g_port_reset
+      reg early_copy;
+      reg copy;
+
+      always @(posedge clk) begin
+        early_copy <= rst_n_sync;
+        copy <= early_copy;
+      end
+
+      assign port_early_reset_n[k] = early_copy;
+      assign port_reset_n[k] = copy;
+    end
+
+    for (s = 0; s < 4; s = s + 1) begin : g_slice_reset
       reg copy;
 
       always @(posedge clk) begin
         copy <= rst_n_sync;
       end
 
-      assign port_reset_n[k] = copy;
+      assign slice_reset_n[s] = copy;
     end
   endgenerate
 
@@ -397,7 +415,7 @@ module qm_top (
       ) u_port (
         .clk           (clk),
         .rst_n         (port_reset_n[k]),
-        .rst_early_n   (rst_n_sync),
+        .rst_early_n   (port_early_reset_n[k]),
         .scan_en       (scan_en),
         .open          (ports_open),
         .req_valid     (core_req_valid[k]),
@@ -435,7 +453,7 @@ module qm_top (
   // SLICE 0
   qm_slice u_slice0 (
     .clk             (clk),
-    .rst_n           (rst_n_sync),
+    .rst_n           (slice_reset_n[0]),
     .req_valid       (slice_req_valid[7:0]),
     .req_op          (bus_op),
     .req_chan        (bus_chan),
@@ -479,7 +497,7 @@ module qm_top (
   // SLICE 1
   qm_slice u_slice1 (
     .clk             (clk),
-    .rst_n           (rst_n_sync),
+    .rst_n           (slice_reset_n[1]),
     .req_valid       (slice_req_valid[15:8]),
     .req_op          (bus_op),
     .req_chan        (bus_chan),
@@ -523,7 +541,7 @@ module qm_top (
   // SLICE 2
   qm_slice u_slice2 (
     .clk             (clk),
-    .rst_n           (rst_n_sync),
+    .rst_n           (slice_reset_n[2]),
     .req_valid       (slice_req_valid[23:16]),
     .req_op          (bus_op),
     .req_chan        (bus_chan),
@@ -567,7 +585,7 @@ module qm_top (
   // SLICE 3
   qm_slice u_slice3 (
     .clk             (clk),
-    .rst_n           (rst_n_sync),
+    .rst_n           (slice_reset_n[3]),
     .req_valid       (slice_req_valid[31:24]),
     .req_op          (bus_op),
     .req_chan        (bus_chan),

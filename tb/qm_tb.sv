@@ -312,8 +312,8 @@ module qm_tb;
 
   // PORT MONITORS
   // The ports follow rst_n through the synchronizer, so they are judged by the number of clk edges
-  // since rst_n fell. Edges 1 to 3 still carry transfers, and the outputs are low after edge 3.
-  localparam int RESET_EDGES = 3;
+  // since rst_n fell. Edges 1 to 4 still carry transfers, and the outputs are low after edge 4.
+  localparam int RESET_EDGES = 4;
   bit reset_acted = 0;
   bit rst_pending = 0;
   bit ports_quiet = 0;
@@ -493,7 +493,7 @@ module qm_tb;
       end
     end
 
-    // Everything in flight at the third edge is lost.
+    // Everything in flight at the fourth edge is lost.
     if (rst_pending && cycle - rst_assert_cycle == RESET_EDGES - 1) begin
       model.reset();
       clear_agents();
@@ -1026,8 +1026,11 @@ module qm_tb;
     release_trst_n();
   endtask
 
+  // A reset that is still on its way to the ports has not closed them yet.
   task automatic wait_open(int limit = 1000);
     int waited = 0;
+    while (rst_pending)
+      @(tick);
     while (req_ready != 8'hFF && waited < limit) begin
       @(tick);
       waited++;
