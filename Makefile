@@ -127,7 +127,7 @@ ci-signoff-slice:
 	signoff run signoff/qm_slice.toml --only lock,design --out build/signoff/qm_slice.ci -j $(SIGNOFF_JOBS)
 
 ci-signoff-top:
-	signoff run signoff/qm_top.toml --only lock,design,bench,mutants --out build/signoff/qm_top.ci -j $(SIGNOFF_JOBS)
+	signoff run signoff/qm_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/qm_top.ci -j $(SIGNOFF_JOBS)
 
 ci-early-slice: build/qm_slice/6_scan_stitch.odb
 	signoff run signoff/qm_slice.toml --early build/qm_slice/6_scan_stitch.odb --out build/signoff/qm_slice.ci_early -j $(SIGNOFF_JOBS)

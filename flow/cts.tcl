@@ -1,7 +1,9 @@
 set previous_stage 7_detail_place
 source flow/load.tcl
 set reports $out/reports
+set db [ord::get_db]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # CLOCK WIRES
 # The platform estimates every wire at M2/M3 resistance. The tree is routed
@@ -24,9 +26,45 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
 
+# BLOCK CLOCK PINS
+# A hardened block brings its own tree, whose insertion delay its timing view
+# states. The tree builder, given those pins, clocked the top's registers
+# more than 5 ns late to balance them. The pins are taken off the net here
+# and fed later from the point of the top's tree whose arrival, plus the
+# block's insertion, meets the top's registers.
+set block_clock_pins {}
+if {[info exists blocks]} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $blocks} continue
+        set iterm [$inst findITerm clk]
+        lappend block_clock_pins [list $iterm [[$iterm getNet] getName]]
+        $iterm disconnect
+    }
+}
+
 # TREE
 set_dont_use $dont_use
 clock_tree_synthesis -sink_clustering_enable -root_buf $clock_root_buffer -buf_list $clock_buffers
+
+# Nets of the tree below a clock net, through its buffers only.
+proc tree_nets {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set current [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend found $current
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || ![string match {BUF*} [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend queue $output
+            }
+        }
+    }
+    return $found
+}
 
 # SRAMS ONTO THE REGISTER TREE
 # Each SRAM gets a leaf buffer of its own beside its clock pins, driven from
@@ -35,26 +73,19 @@ clock_tree_synthesis -sink_clustering_enable -root_buf $clock_root_buffer -buf_l
 # (that of about fifty flops) delayed the leaf's registers too.
 proc register_leaf_buffers {net} {
     set buffers {}
-    set queue [list $net]
-    while {[llength $queue]} {
-        set current [lindex $queue 0]
-        set queue [lrange $queue 1 end]
+    foreach current [tree_nets $net] {
+        set driver ""
+        set drives_registers 0
         foreach iterm [$current getITerms] {
-            if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
             set inst [$iterm getInst]
-            if {![string match {BUF*} [[$inst getMaster] getName]]} continue
-            set output [[$inst findITerm Y] getNet]
-            if {$output eq "NULL"} continue
-            set drives_registers 0
-            foreach load [$output getITerms] {
-                if {[regexp {^(DFF|SDF)} [[[$load getInst] getMaster] getName]]} {
-                    set drives_registers 1
-                }
+            if {[$iterm isOutputSignal]} {
+                set driver $inst
+            } elseif {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+                set drives_registers 1
             }
-            if {$drives_registers} {
-                lappend buffers $inst
-            }
-            lappend queue $output
+        }
+        if {$drives_registers && $driver ne "" && [string match {BUF*} [[$driver getMaster] getName]]} {
+            lappend buffers $driver
         }
     }
     return $buffers
@@ -102,7 +133,13 @@ foreach sram $sram_clock_insts {
 }
 global_connect
 
-set_placement_padding -global -left 1 -right 1
+# A site of padding each side leaves room for the repair that follows. The
+# detailed placer crashes on padding where the block has a placement region
+# (the top), so a level with regions goes without.
+set padding [expr {[llength [$block getGroups]] == 0}]
+if {$padding} {
+    set_placement_padding -global -left 1 -right 1
+}
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 
@@ -113,6 +150,73 @@ set clock_tree_built 1
 read_sdc constraints/$design.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# BLOCKS ONTO THE TREE
+# The insertion delay is the slow corner's max_clock_tree_path of the block's
+# view. A block pin is fed by a buffer of its own beside it, from the tree net
+# within reach whose arrival is nearest the registers' mean less that delay.
+proc block_clock_insertion {file} {
+    set text [read [set channel [open $file]]]
+    close $channel
+    if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> insertion]} {
+        error "$file states no max_clock_tree_path"
+    }
+    return $insertion
+}
+
+set block_buffer_delay 30.0
+set block_reach 150.0
+foreach entry $block_clock_pins {
+    lassign $entry iterm net_name
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    set insertion [block_clock_insertion build/$master_name/views/${master_name}_SS.lib]
+    set target [expr {[mean_clock_arrival clk SS] - $insertion - $block_buffer_delay}]
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    set best ""
+    set best_error 1e12
+    foreach net [tree_nets [$block findNet $net_name]] {
+        set driver ""
+        set distance 1e12
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver $pin
+            }
+            lassign [[$pin getInst] getLocation] x y
+            set distance [expr {min($distance, abs($x - $pin_x) + abs($y - $pin_y))}]
+        }
+        if {$driver eq "" || $distance > $block_reach * $dbu} continue
+        set arrival [get_property [sta::find_pin "[[$driver getInst] getName]/Y"] arrival_max_rise]
+        if {abs($arrival - $target) < $best_error} {
+            set best $net
+            set best_error [expr {abs($arrival - $target)}]
+            set best_arrival $arrival
+        }
+    }
+    if {$best eq ""} {
+        error "no tree net within $block_reach um of [$inst getName]/clk"
+    }
+
+    set name [string map {. _ [ _ ] _} [$inst getName]]
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clock_buffer_$name]
+    set block_net [odb::dbNet_create $block clock_net_$name]
+    $block_net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $block_net
+    $iterm connect $block_net
+    $buffer setLocation $pin_x [expr {$pin_y + 2 * $dbu}]
+    $buffer setPlacementStatus PLACED
+    puts [format "%s/clk: insertion %.1f ps, target %.1f ps, fed from %s at %.1f ps" [$inst getName] $insertion $target [$best getName] $best_arrival]
+}
+if {[llength $block_clock_pins]} {
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 tee -quiet -file $reports/8_clock_tree.txt {report_clock_skew}
 report_cts -out_file $reports/8_cts.txt
 
@@ -198,6 +302,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         incr position
     }
     set order [lmap entry [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $ranked]] { lindex $entry 2 }]
+    if {$scan_order_window > 0} {
+        set windowed {}
+        foreach entry [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $ranked]] {
+            lappend windowed [list [expr {[lindex $entry 1] / $scan_order_window}] {*}$entry]
+        }
+        set order [lmap entry [lsort -integer -index 0 $windowed] { lindex $entry 3 }]
+    }
     if {[string match *.stage1* [[lindex $order end] getName]]} {
         set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
     }
@@ -244,7 +355,9 @@ unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67*}]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use
 repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
-set_placement_padding -global -left 1 -right 1
+if {$padding} {
+    set_placement_padding -global -left 1 -right 1
+}
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose

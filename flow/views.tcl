@@ -6,12 +6,19 @@ set previous_stage $::env(VIEW_STAGE)
 source flow/load.tcl
 set corner $timing_corners
 
-# Views of the placed block, for the top's early checks, take estimated
-# wires; the views of the routed block take its extracted parasitics.
-if {$clock_tree_built} {
-    read_spef $out/11_final.spef
-} else {
-    estimate_parasitics -placement
+# The views of the routed block take its extracted parasitics. Views of an
+# earlier stage, for the top's early checks and trial runs, take estimated
+# wires.
+switch $previous_stage {
+    11_final {
+        read_spef $out/11_final.spef
+    }
+    9_global_route {
+        estimate_parasitics -global_routing
+    }
+    default {
+        estimate_parasitics -placement
+    }
 }
 
 write_timing_model -library_name ${design}_$corner -cell_name $design build/$design/views/${design}_$corner.lib

@@ -47,6 +47,8 @@ set placement_density 0.62
 set scan_domains {clk 0 15}
 set scan_chains 16
 set longest_chain 512
+# The slice is compact, so each chain is ordered by clock arrival as a whole.
+set scan_order_window 0
 
 # CLOCK TREE
 # Flat timing of the hierarchy read hold inside a block a few picoseconds

@@ -38,6 +38,9 @@ set placement_density 0.80
 set scan_domains {clk 0 31 pclk 32 32 tck 33 33}
 set scan_chains 34
 set longest_chain 512
+# A chain of the top spans the die's height, so only runs of 24 registers
+# that stand together are ordered by clock arrival, to keep links short.
+set scan_order_window 24
 
 # CLOCK TREE
 set hold_margin 5
