@@ -212,20 +212,15 @@ clean:
 	rm -rf $(addprefix build/,$(LEVELS))
 
 # PICTURES
-# Layout pictures of each level for runs/, from the latest placed database.
+# Layout pictures of each level for runs/, from the routed database.
 QT_ENV := QT_QPA_PLATFORM=offscreen
 
-runs/qm_slice_placed.png: build/qm_slice/7_detail_place.odb flow/picture.tcl
+runs/qm_slice_routed.png: build/qm_slice/11_final.odb flow/picture.tcl
 	DB=$< OUT=$@ WIDTH=600 $(QT_ENV) openroad -no_init -no_splash -threads 1 -gui -exit flow/picture.tcl > build/qm_slice/logs/picture.log 2>&1
 
-runs/qm_top_placed.png: build/qm_top/7_detail_place.odb flow/picture.tcl
+runs/qm_top_routed.png: build/qm_top/11_final.odb flow/picture.tcl
 	DB=$< OUT=$@ WIDTH=200 $(QT_ENV) openroad -no_init -no_splash -threads 1 -gui -exit flow/picture.tcl > build/qm_top/logs/picture.log 2>&1
 
-pictures: runs/qm_slice_placed.png runs/qm_top_placed.png
-
-# PROTOCOL MODELS
-# Outside CI: needs Debian's rumur and about three minutes.
-model:
-	$(MAKE) -C model/murphi all
+pictures: runs/qm_slice_routed.png runs/qm_top_routed.png
 
 .PHONY: pictures model signoff views $(signoff_checks)

@@ -254,3 +254,58 @@ and the interface alone, with no part in the plan. The findings and what became 
        behind them, so no transfer is taken while that logic is in reset, and no path from the reset
        pin reaches an output within a cycle.
      - ``+test=reset_clk``, ``+test=reset_all``, placed timing of ``qm_top``.
+
+Fourth review
+-------------
+
+The changes made during the first full pass (the wake ready of the port, the reset copies, the clock
+tree steps and the corridor of the slice) were reviewed from the requirements, the plan and the
+interface alone. The findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R4-1
+     - Slice 0's wake FIFO is about 660 um from the wake router in the north strip. If the router's
+       ready to a slice depends on the same cycle's valid, the handshake crosses the die twice in a
+       cycle, as the port's did.
+     - medium
+     - No change. The router holds two entries for each slice and drives ``wake_ready`` from a
+       register, so each direction crosses the die once. The plan said otherwise and now states it.
+     - placed timing of ``qm_top`` (no failing path between the slices' wake ports and the router)
+   * - R4-2
+     - Read as written, the port's ready rule counts a cycle with ready high as a take even when the
+       core takes the held entry, which would allow only two wakes in three cycles.
+     - low
+     - The rule counts the port's held entry only when the core does not take it in that cycle
+       (``wake_ready`` is a port input and needs no crossing), so a core that takes every wake gets
+       one a cycle. The plan's wording was made exact.
+     - ``+test=blocking``, ``+test=stress``
+   * - R4-3
+     - The BIST drain would start the march with two wakes still held in a port.
+     - low
+     - The port's drain status already counts both wake registers. The plan now says so.
+     - ``+test=bist``
+   * - R4-4
+     - An SRAM's leaf buffer tapped below a clock gate would lose its clock whenever that gate is
+       closed, as in memory BIST.
+     - high
+     - The flow takes the tap only from nets reached from the SRAM's own clock net through buffers,
+       never through a clock gate, and the SRAM wrappers take the free-running clock. The plan now
+       says so.
+     - clock tree stage of both levels, ``+test=bist`` on the final netlists (open)
+   * - R4-5
+     - Ordering a whole chain by clock arrival interleaves the leaves, so each link runs to a random
+       register of the chain's region. For a slice chain of about 330 registers this is about 24 um a
+       link against 1.5 um, some 125 mm of wire for a slice.
+     - medium
+     - Confirmed: the slice's global-route wire length rose from 425,279 um to 494,317 um between
+       the two trees. The top orders runs of 24 neighbouring registers only. The slice still orders
+       whole chains and will take the same window when its tree is next built.
+     - slice 3 and top 10 (run records 09, 11)

@@ -252,8 +252,9 @@ Wake path
 ~~~~~~~~~
 
 The wake output of each slice goes to the north strip. At most one wake a cycle enters each core's
-queue, chosen round robin over the four slices, and ``wake_ready`` to a slice is high when its head
-wake is taken. A queue entry is 16 bits, ``{4'b0, side, chan[10:0]}``, with the slice number restored into
+queue, chosen round robin over the four slices. The router holds two entries for each slice and
+drives ``wake_ready`` from a register, so a wake crosses the die once from the slice's register to
+the router's, and the ready once back. A queue entry is 16 bits, ``{4'b0, side, chan[10:0]}``, with the slice number restored into
 the channel.
 
 SRAM 0 stores the wakes of cores 0 to 3 and SRAM 1 those of cores 4 to 7. Each row holds four
@@ -268,10 +269,13 @@ stop. This cannot deadlock because the core takes wakes without waiting for any 
 
 The queues of cores 0 and 4 are about 650 um from their ports, so no combinational path may cross
 between store and port twice in one cycle. The store offers its head from a register, and the port
-holds two entries and raises its ready from its own registers alone. It counts every cycle in which
-its ready was high as a take, whether or not the store offered an entry. Ready can therefore drop
-for a cycle that took nothing, but it never admits an entry with both registers full, and each of
-the two paths crosses the die once.
+holds two entries and raises its ready from its own registers and its core's ``wake_ready`` alone.
+The port is full after this edge when two of these hold: an entry is held (offered and not taken by
+the core), the second register is in use, and ready was high. A cycle with ready high thus counts as
+a take whether or not the store offered an entry. Ready can drop for a cycle that took nothing, but
+it never admits an entry with both registers full, a core that takes every wake still gets one a
+cycle, and each of the two paths crosses the die once. Both registers count in the port's drain
+status, so a memory BIST waits for them too.
 
 APB crossing
 ~~~~~~~~~~~~
@@ -500,7 +504,11 @@ on the north edge and clock only the north strip.
 Left to itself, the tree builder gives the SRAMs a tree of their own, clocked well ahead of the
 registers they exchange data with. Their clock pins are therefore taken off the net before the tree
 is built. Each SRAM then gets a leaf buffer of its own beside its clock pins, driven from the net
-above the nearest register leaf, so that it stands at the registers' depth of the tree. The
+above the nearest register leaf, so that it stands at the registers' depth of the tree. Only leaves
+reached from the free-running clock through buffers count, never one behind a clock gate, since an
+SRAM must be clocked in every cycle of a memory BIST. A hardened block's clock pin is treated alike:
+it is fed by a buffer of its own from the tree net whose arrival, plus the block's insertion delay
+from its timing view, comes nearest the top's mean register arrival. The
 reset synchronizer on ``clk`` is held in a small region beside the trunk, since its output must reach
 the handshake flops of every core port within a cycle.
 

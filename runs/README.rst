@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is a run that decided something, with its record. Timing is at SS for setup and FF for
-hold, with ideal clocks until a clock tree is built. Areas are die areas.
+hold, with ideal clocks until a clock tree is built. Areas are die areas. Slice 3 and later stand on
+a floorplan with the token rows 4 um off the north and south edges, in the same outline.
 
 .. list-table::
    :header-rows: 1
@@ -88,6 +89,56 @@ hold, with ideal clocks until a clock tree is built. Areas are die areas.
      - not run
      - 112,759
      - 08_top_wider_strips
+   * - top 6
+     - ``qm_top``
+     - detailed placement
+     - -126.0
+     - -0.37
+     - not read
+     - not routed
+     - not run
+     - 112,759
+     - 10_top_long_paths
+   * - top 7
+     - ``qm_top``
+     - detailed placement
+     - -290.8
+     - -5.51
+     - not read
+     - not routed
+     - not run
+     - 112,759
+     - 10_top_long_paths
+   * - top 8
+     - ``qm_top``
+     - detailed placement
+     - -424.9
+     - -5.65
+     - not read
+     - not routed
+     - not run
+     - 112,759
+     - 10_top_long_paths
+   * - top 9
+     - ``qm_top``
+     - detailed placement
+     - -312.0
+     - -13.46
+     - +4.48
+     - not routed
+     - not run
+     - 112,759
+     - 10_top_long_paths
+   * - slice 3
+     - ``qm_slice``
+     - global route (clock tree built)
+     - +0.3
+     - 0
+     - +4.25
+     - 0
+     - not run
+     - 20,289
+     - 09_slice_clock_tree_and_global_route
 
 Records without a row: 01_first_synthesis (cell counts), 04_bench_and_models and
 05_verification_after_reset_change (testbench, mutants, coverage, Murphi models, BIST fault test).

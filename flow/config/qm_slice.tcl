@@ -56,5 +56,9 @@ set scan_order_window 0
 set hold_margin 6
 
 # ROUTING
+# The router took 20 to 30 minutes an iteration on the slice and left 6,645
+# violations after three, so the first full pass stops it after five and
+# lists what is left.
+set route_iterations 5
 set signal_layers M2-M5
 set clock_layers M4-M5

@@ -46,5 +46,9 @@ set scan_order_window 24
 set hold_margin 5
 
 # ROUTING
+# The router took 20 to 30 minutes an iteration on the slice and left 6,645
+# violations after three, so the first full pass stops it after five and
+# lists what is left.
+set route_iterations 5
 set signal_layers M2-M7
 set clock_layers M4-M7
