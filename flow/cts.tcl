@@ -118,7 +118,7 @@ foreach sram $sram_clock_insts {
         error "no register leaf below $net_name for [$sram getName]"
     }
 
-    set name [string map {. _ [ _ ] _} [$sram getName]]
+    set name [string map {\\ {} . _ [ _ ] _} [$sram getName]]
     set buffer [odb::dbInst_create $block [$nearest getMaster] clock_buffer_$name]
     set leaf_net [odb::dbNet_create $block clock_net_$name]
     $leaf_net setSigType CLOCK
@@ -200,7 +200,7 @@ foreach entry $block_clock_pins {
         error "no tree net within $block_reach um of [$inst getName]/clk"
     }
 
-    set name [string map {. _ [ _ ] _} [$inst getName]]
+    set name [string map {\\ {} . _ [ _ ] _} [$inst getName]]
     set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clock_buffer_$name]
     set block_net [odb::dbNet_create $block clock_net_$name]
     $block_net setSigType CLOCK

@@ -5,7 +5,7 @@ set reports $out/reports
 
 # DETAILED ROUTING
 # The routing layers are those that set_routing_layers gave on loading.
-detailed_route -output_drc $reports/10_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/10_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 # ANTENNAS
 # The kit's technology LEF states no antenna rules, so this check has nothing

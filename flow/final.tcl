@@ -6,7 +6,9 @@ set reports $out/reports
 # FILL
 # Only fillers go in after routing: the decap cells carry M1 shapes that can
 # break spacing to the routed wires.
-filler_placement [list FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R]
+# A filler must match the threshold implant of its neighbours, so every
+# flavour is offered.
+filler_placement [concat {*}[lmap flavour {R L SL} { list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]]
 global_connect
 check_placement
 

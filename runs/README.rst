@@ -139,6 +139,26 @@ a floorplan with the token rows 4 um off the north and south edges, in the same 
      - not run
      - 20,289
      - 09_slice_clock_tree_and_global_route
+   * - top 10
+     - ``qm_top``
+     - clock tree (global route stopped)
+     - -615.2
+     - -241.50
+     - +5.00
+     - not reached
+     - not run
+     - 112,759
+     - 11_first_full_pass
+   * - slice 4
+     - ``qm_slice``
+     - GDS, full sign-off
+     - -40.3
+     - -2.18
+     - -0.28
+     - 0
+     - 609 router, 36 DRC markers
+     - 20,289
+     - 11_first_full_pass
 
 Records without a row: 01_first_synthesis (cell counts), 04_bench_and_models and
 05_verification_after_reset_change (testbench, mutants, coverage, Murphi models, BIST fault test).

@@ -36,6 +36,12 @@ model = ["model/macros/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["model/macros/fakeregfile_128x64.v"]
 
+# The slice is tested where it stands, in the top's bench, which also holds
+# the top's wake SRAMs.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["model/macros/fakeregfile_64x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -45,3 +51,13 @@ reason = "scan flops are swapped in at the floorplan and the chains are stitched
 [[mutants.keep]]
 module = "qm_clock_gate"
 reason = "the latch that holds the enable while clk is high is the gate's function; read flat by Yosys its enable races the clock edge"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "bits 31:27 of every configuration read word are 0 by the register layout, so the slice ties them low"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode belongs to the scan interface of every partition; the slice's reset arrives synchronized from the top, so the slice has no synchronizer for it to bypass"

@@ -6,60 +6,62 @@ eight cores at up to eight operations a cycle, and wakes the cores' blocked thre
 ASAP7 at 1,066.67 MHz as a top level, `qm_top`, that places one hardened slice, `qm_slice`, four
 times, with 50 SRAMs in all.
 
-![qm_top placed](runs/qm_top_placed.png)
+![qm_slice routed](runs/qm_slice_routed.png)
 
 ## Targets
 
-Figures are from the runs named in [runs/README.rst](runs/README.rst), made on commit 79a0e82.
-Every level is placed and not yet routed, so nothing here is signed off.
+Figures are from the runs named in [runs/README.rst](runs/README.rst). Verification figures were
+made on commit acb68d7, layout figures on the commit that adds the run record that states them.
+Nothing here is signed off.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice placed: +22.5 ps setup at SS, +4.3 ps hold at FF; top placed: -216 ps setup at SS on 4 endpoints (TNS -0.37 ns), +4.7 ps hold at FF; ideal clocks | runs 06, 08 |
-| Uncertainty | 28 ps setup, 8 ps hold | in every mode's SDC; early sign-off passes sdc on both levels | run 06 |
-| Port budgets | core ports 330 ps, APB 5 ns of pclk | in the top's SDC; early sign-off passes | run 06 |
-| Throughput | 8 operations a cycle | 8,000 operations per 1,000 cycles (`+test=workload`) | run 05 |
-| Pop latency | at most 12 cycles | 10 cycles on every core and slice (`+test=latency`) | run 05 |
+| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice, clock tree built and globally routed: +0.3 ps setup at SS, +4.25 ps hold at FF; top placed (ideal clocks, views of the routed slice): see run record 11 | runs 09, 11 |
+| Uncertainty | 28 ps setup, 8 ps hold | in every mode's SDC | run 06 |
+| Port budgets | core ports 330 ps, APB 5 ns of pclk | in the top's SDC | run 06 |
+| Throughput | 8 operations a cycle | 8,000 operations per 1,000 cycles (`+test=workload`) | bench on acb68d7 |
+| Pop latency | at most 12 cycles | 10 cycles on every core and slice (`+test=latency`) | bench on acb68d7 |
 | Pointer update | seen by the next operation one cycle later | back-to-back operations at distances 1 to 4 pass; Murphi pipeline model finds no error | runs 04, 05 |
 | BIST march | stuck, transition, coupling and address faults | 165 of 165 injected faults detected on the three macro types | run 04 |
-| SLVT share | at most 32% of cells | slice 0%, top 0.31% at placement | runs 06, 08 |
-| Static IR drop | at most 3% per rail at 1.25 times peak power | not measured: no routed grid yet | none |
-| Peak power, both workloads | measured, larger one sizes the grid | not measured | none |
-| Slice utilization | 52% at the start | 53.2% placed (cells, taps and macros over the core) | run 06 |
+| SLVT share | at most 32% of cells | slice 0.81% after the clock tree; whole chip 0.55% (`scripts/check_slvt`) | run 09 |
+| Static IR drop | at most 3% per rail at 1.25 times peak power | not measured: see Status | none |
+| Peak power, both workloads | measured, larger one sizes the grid | not measured: see Status | none |
+| Slice utilization | 52% at the start | 53.7% placed, 56% after the clock tree and hold repair | runs 06, 09 |
 | Outline | about 5:1, long edges facing the cores | 148.04 um by 761.67 um (5.15:1), not frozen | run 08 |
 | Channels between partitions | at most 12 um | 10 um | run 06 |
-| Cells | about 21,000 a slice, 18,000 at the top (estimates) | slice 20,744 synthesized; top 52,197 synthesized | runs 01, 08 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 (86.7%), 18 of 20 in control logic (90%) | run 05 |
-| Coverage | 90% of lines and branches (from RTL freeze) | 99.6% of lines, 97.1% of branches | run 05 |
+| Cells | about 21,000 a slice, 18,000 at the top (estimates) | slice 20,744 synthesized; top about 52,200 synthesized | runs 01, 08 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 (86.7%), 18 of 20 in control logic (90%) | mutants on acb68d7 |
+| Coverage | 90% of lines and branches (from RTL freeze) | passes (`signoff --only coverage` on acb68d7) | mutants on acb68d7 |
 
 ## Status
 
-This is the trial netlist: the specification, the protocol models, the full RTL, the testbench and
-both levels placed on the designed floorplan. No level has a clock tree, routing or GDS yet, and
-`signoff run` has been made only with `--only lock,design,bench,mutants` and `--early`, so the
-design is not signed off.
+This is the first full pass. The slice has been taken to GDS and through a full `signoff run`; the
+top has been placed and given its clock tree, but not routed. The RTL is not frozen, so the outline
+is not fixed yet. Nothing is signed off.
 
-Closed:
+Run and passed (commit named in each run record):
 
-- the interface, the implementation plan, the integration notes and the review table (three
-  reviews, 23 findings, each with its fix and covering run)
-- the Murphi models of the wake protocol and of the slice pipeline, and every bench run, with the
-  throughput and latency goals met
-- mutants (26 of 30, 18 of 20 in control logic) and coverage (99.6% of lines, 97.1% of branches)
-- the slice placed at +22.5 ps setup at SS and +4.3 ps hold at FF, with ideal clocks
+- the bench (17 of 17), mutants (26 of 30, 18 of 20 in control logic) and coverage of the top's
+  RTL, which tests the slices where they stand
+- the slice's `signoff run`: lock, design, placement, size, structure, grid, equivalence, macros,
+  crossings, parasitics, RTL, corners, exceptions, constraints, SDC and the bench on the slice
+- the scan shift simulation of all 16 slice chains and the four-state simulation on the routed
+  slice's netlist, the SLVT share (0.85% of the slice's cells) and its utilization (56.2%)
 
-Open:
+Failed or open, each with its figure in `signoff/pending` and the run records 09 to 11:
 
-- the top's placed timing, 216 ps short on the wake-ready loop of core ports 0 and 4, which crosses to the north strip and back within a cycle and needs an RTL change (run 08)
-- the review's routing risk (DR-8, R3-4): the global route of the top was made with an abstract
-  of the slice that does not block its M5, so it does not settle whether the buses fit
-- clock trees, routing, GDS, the power grid as routed, power and IR of both peak workloads, and
-  every sign-off check that needs a routed database
-- the scan shift simulation and the four-state simulation, which are not written yet
-- RTL freeze and the outline, which follow the first full pass
+- the slice's detailed route stopped after five iterations with 609 violations, which the DRC,
+  LVS and routing checks count; setup misses by 40.3 ps at SS after extraction, hold by 0.28 ps
+- the top misses its clock by 615 ps after the tree (wake output registers far from the pins, the
+  configuration read from slice 0, and a late clock feed to slices 0 and 3), and is not routed, so
+  its sign-off, the flat timing, power and IR of both workloads and the grid as routed are not run
+- the review's routing risk at the top (DR-8, R3-4): global routing of top 10 congested the core
+  port strips before the buses over the slices; it was stopped before its final report
+- RTL freeze and the outline follow once the top is routed
 
-`signoff/pending` lists that the locked planned sizes (42,000 cells a slice and 36,000 at the top)
-are twice the requirements' estimates. No row is a `tool:` row.
+`signoff/pending` also lists that the locked planned sizes (42,000 cells a slice and 36,000 at the
+top) are twice the requirements' estimates.
+No row is a `tool:` row.
 
 ## Layout of the repository
 
@@ -70,8 +72,8 @@ are twice the requirements' estimates. No row is a `tool:` row.
 | `tb/` | self-checking top-level testbench, twelve runs |
 | `tests/bist/` | fault-injection test of the memory BIST |
 | `constraints/` | SDC of each level, modes `func`, `shift` and `bist` |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, with their settings |
-| `designs/`, `signoff/` | design descriptions and sign-off configuration of each level, locked limits |
+| `flow/` | Yosys, OpenROAD and KLayout scripts, one per stage, with their settings |
+| `designs/`, `signoff/` | design descriptions and sign-off configuration of each level, locked limits, pending misses |
 | `scripts/` | the project's own checks |
 | `doc/` | interface, implementation plan, design review, integration notes |
 | `runs/` | the run table, run records and layout pictures |
@@ -79,15 +81,19 @@ are twice the requirements' estimates. No row is a `tool:` row.
 ## Building and testing
 
 The tools the project needs are Yosys (with read_slang), OpenROAD and OpenSTA, Verilator, Icarus
-Verilog, KLayout, the `signoff` command, which is the project's sign-off, and the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` also needs Debian's rumur.
+Verilog, KLayout with its Python module (`$PYTHON_EXE`), the `signoff` command, which is the
+project's sign-off, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
+`make model` also needs Debian's rumur, and `scripts/x_check` Tcl's json package (tcllib).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: lock, design, bench and mutants, the slice through global placement with its checks, the early sign-off of both levels, the floorplan check and the BIST fault test |
-| `make qm_slice`, `make qm_top` | synthesis through detailed placement, a database per stage under `build/LEVEL/` |
+| `make ci` | the test command, run by `.ci/run`: lock, design, bench, mutants and coverage, the slice through global placement with its checks, the early sign-off of both levels, the floorplan check and the BIST fault test |
+| `make qm_slice`, `make qm_top` | synthesis to GDS, a database per stage under `build/LEVEL/` |
+| `make signoff` | every level to GDS, `signoff run` on each level, then the project's own scripts: scan shift simulation, four-state simulation, SLVT share, utilization, flat timing and clock tree |
+| `make views` | the hand-off views of both levels in `build/views/`: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC |
 | `make qm_slice-early`, `make qm_top-early` | `signoff run --early` on the placed database |
 | `make model` | the Murphi models (outside CI, about three minutes) |
 
-`build/` is where every result goes. It may be a link to a cache folder, and every result rebuilds
-from the committed files.
+Timing views of the slice come from its routed database; `VIEW_STAGE=7_detail_place` takes them
+from the placed one instead, as CI does. `build/` is where every result goes. It may be a link to a
+cache folder, and every result rebuilds from the committed files.
