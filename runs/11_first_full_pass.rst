@@ -48,7 +48,8 @@ names before its final stage.
        listed with their reasons now, and a rerun passed
    * - bench, coverage, mutants, gatesim, power, ir
      - could not build the bench: the slice's configuration had no model for the top's wake SRAM;
-       added, and the bench then passed (4 of 4)
+       added, and a rerun of bench, power and ir gave: bench 4 of 4, power 56.5 mW (functional
+       workload, slice 0), IR drop 0.85% on VDD and 0.87% on VSS against the slice's 0.6%
    * - slack
      - setup -40.3 ps at SS (161 endpoints), hold -0.28 ps at FF (one endpoint)
    * - electrical
@@ -61,6 +62,11 @@ names before its final stage.
      - not applicable: the kit has no antenna rules
 
 The flow's own report after extraction read the same setup slack, -40.26 ps.
+
+The power run had no SRAM figures (the specification's 1.5 mW and 2.0 mW a macro are in the
+configuration now) and the drop is at the workload's power, not 1.25 times it, so the drop will rise
+when both are in. The worst drop sits beside state SRAM 1, between M5 straps 5.4 um apart: the slice
+grid needs denser straps or an M4 layer over the logic. The memory BIST workload was not run.
 
 The project's scripts on the routed slice: ``scan_shift`` passed (16 chains of 327 to 331 flops
 shifted 790 cycles), ``x_check`` passed on the netlist (10 control outputs known after reset),

@@ -61,3 +61,8 @@ reason = "bits 31:27 of every configuration read word are 0 by the register layo
 what = "unread_input"
 names = ["test_mode"]
 reason = "test_mode belongs to the scan interface of every partition; the slice's reset arrives synchronized from the top, so the slice has no synchronizer for it to bypass"
+
+# SRAM power of the specification, each macro accessed every cycle.
+[power]
+macro_mw.fakeram_256x64 = 1.5
+macro_mw.fakeregfile_128x64 = 2.0

@@ -101,6 +101,8 @@ reason = "bits 31:27 of a slice's configuration read data are tied to 0 inside t
 # Bump (i, j) stands at (50i, 50j) um and is VDD where i + j is even. Each
 # feeds the M9 strap of its net under the bump.
 [power]
+# SRAM power of the specification, each macro accessed every cycle.
+macro_mw.fakeregfile_64x64 = 1.2
 sources.VDD = [
     ["M9", 4.64, 1.0], ["M9", 4.64, 100.0], ["M9", 4.64, 200.0], ["M9", 4.64, 300.0],
     ["M9", 4.64, 400.0], ["M9", 4.64, 500.0], ["M9", 4.64, 600.0], ["M9", 4.64, 700.0],

@@ -24,8 +24,8 @@ Nothing here is signed off.
 | Pointer update | seen by the next operation one cycle later | back-to-back operations at distances 1 to 4 pass; Murphi pipeline model finds no error | runs 04, 05 |
 | BIST march | stuck, transition, coupling and address faults | 165 of 165 injected faults detected on the three macro types | run 04 |
 | SLVT share | at most 32% of cells | slice 0.81% after the clock tree; whole chip 0.55% (`scripts/check_slvt`) | run 09 |
-| Static IR drop | at most 3% per rail at 1.25 times peak power | not measured: see Status | none |
-| Peak power, both workloads | measured, larger one sizes the grid | not measured: see Status | none |
+| Static IR drop | at most 3% per rail at 1.25 times peak power (0.6% of it in a slice) | slice: 0.85% VDD, 0.87% VSS at the functional workload's power, without SRAM figures and without the factor 1.25; top not measured | run 11 |
+| Peak power, both workloads | measured, larger one sizes the grid | slice 0 at the functional workload: 56.5 mW without SRAM figures; BIST workload and top not measured | run 11 |
 | Slice utilization | 52% at the start | 53.7% placed, 56% after the clock tree and hold repair | runs 06, 09 |
 | Outline | about 5:1, long edges facing the cores | 148.04 um by 761.67 um (5.15:1), not frozen | run 08 |
 | Channels between partitions | at most 12 um | 10 um | run 06 |
@@ -52,6 +52,8 @@ Failed or open, each with its figure in `signoff/pending` and the run records 09
 
 - the slice's detailed route stopped after five iterations with 609 violations, which the DRC,
   LVS and routing checks count; setup misses by 40.3 ps at SS after extraction, hold by 0.28 ps
+- the slice's static IR drop is 0.85% against its share of 0.6%, so its grid needs denser straps;
+  the memory BIST workload has not been run for power
 - the top misses its clock by 615 ps after the tree (wake output registers far from the pins, the
   configuration read from slice 0, and a late clock feed to slices 0 and 3), and is not routed, so
   its sign-off, the flat timing, power and IR of both workloads and the grid as routed are not run
