@@ -11,7 +11,8 @@ times, with 50 SRAMs in all.
 ## Targets
 
 Figures are from the runs named in [runs/README.rst](runs/README.rst). Verification figures were
-made on commit acb68d7, layout figures on the commit that adds the run record that states them.
+made on commit acb68d7 and again by `.ci/run` in a fresh clone of 872a730, layout figures on the
+commit that adds the run record that states them.
 Nothing here is signed off.
 
 | Target | Requirement | Measured | Run |
