@@ -268,14 +268,18 @@ A core that stops taking wakes fills its queue, then the slice wake FIFOs, and t
 stop. This cannot deadlock because the core takes wakes without waiting for any response.
 
 The queues of cores 0 and 4 are about 650 um from their ports, so no combinational path may cross
-between store and port twice in one cycle. The store offers its head from a register, and the port
-holds two entries and raises its ready from its own registers and its core's ``wake_ready`` alone.
-The port is full after this edge when two of these hold: an entry is held (offered and not taken by
-the core), the second register is in use, and ready was high. A cycle with ready high thus counts as
-a take whether or not the store offered an entry. Ready can drop for a cycle that took nothing, but
-it never admits an entry with both registers full, a core that takes every wake still gets one a
-cycle, and each of the two paths crosses the die once. Both registers count in the port's drain
-status, so a memory BIST waits for them too.
+between store and port twice in one cycle, and no register may take data from both the store and
+the core's pins. The store offers its head from a register. An entry taken from it lands in a
+register of the port that nothing else loads, and moves on at the next edge into a buffer of four:
+the output register on ``wake_valid``, ``wake_chan`` and ``wake_side`` and three behind it. These
+take data only from the landing register and from each other, so the placer stands them beside the
+core's pins, and ``wake_ready`` only selects among them. Ready to the store comes from the port's
+own registers alone: a cycle with ready high counts as a take whether or not the store offered an
+entry, and no pop by the core is counted. Ready is high in a cycle only if the entries held (buffer
+and landing register), the take of the cycle before and the take of this cycle fit in four, so the
+buffer never overflows and a core that takes every wake still gets one a cycle. A wake reaches the
+core's pins two edges after the store offers it. The landing register and the buffer count in the
+port's drain status, so a memory BIST waits for them too.
 
 APB crossing
 ~~~~~~~~~~~~
@@ -284,7 +288,11 @@ The APB4 slave runs on ``pclk``. It decodes the address and answers ID, STATUS a
 with an error in the first access cycle. A channel access crosses to ``clk`` by a four-phase request
 and acknowledge, each through ``qm_sync``, with address and data held stable while either is high.
 The ``clk`` side routes it to slice ``chan[1:0]`` as a configuration operation, waits for
-``cfg_done`` and raises the acknowledge with the read data. The request takes two ``clk`` edges to
+``cfg_done`` and raises the acknowledge with the read data. Slices 0 and 3 stand up to 600 um from
+the bridge in the north strip, so each slice's ``cfg_done`` and ``cfg_rdata`` land in registers of
+their own, one edge later together, before the bridge selects among the four; ``cfg_valid`` stays
+high for that edge, which starts nothing, since a slice takes no new operation until it has seen
+``cfg_valid`` low. The request takes two ``clk`` edges to
 synchronize, about ten ``clk`` cycles in the slice and back, and two ``pclk`` edges for the
 acknowledge, so ``apb_pready`` rises 3 to 5 ``pclk`` cycles into the access. Channel accesses wait
 while the ports are closed. The STATUS bits come from ``clk`` through ``qm_sync``.

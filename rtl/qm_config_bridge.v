@@ -50,8 +50,25 @@ module qm_config_bridge (
   reg  [31:0] wdata_q;
   reg  [31:0] rdata_q;
 
+  // LANDING REGISTERS
+  // Done and read data of the far slices land one edge later, together. The slice takes nothing new
+  // until cfg_valid is low, so holding it one edge longer is harmless.
+  reg  [3:0]   done_q;
+  reg  [127:0] rdata_land;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      done_q <= 4'd0;
+    else
+      done_q <= cfg_done;
+  end
+
+  always @(posedge clk) begin
+    rdata_land <= cfg_rdata;
+  end
+
   wire        start = (state == IDLE) & req_sync & open;
-  wire        finish = (state == ISSUE) & cfg_done[slice_q];
+  wire        finish = (state == ISSUE) & done_q[slice_q];
 
   // HANDSHAKE
   always @(posedge clk) begin
@@ -102,7 +119,7 @@ module qm_config_bridge (
     end
 
     if (finish)
-      rdata_q <= cfg_rdata[32*slice_q +: 32];
+      rdata_q <= rdata_land[32*slice_q +: 32];
   end
 
   assign cfg_valid = valid_q;

@@ -166,7 +166,7 @@ module qm_core_port #(
   // HANDSHAKE FLOPS
   // These reset on the early reset alone, one edge before the logic behind them. At release the
   // logic is still in reset for that edge and holds all three low, since open, the slots and the
-  // wake spare are all cleared.
+  // wake buffer are all cleared.
   wire         handshake_reset = !rst_early_n;
 
   always @(posedge clk) begin
@@ -314,57 +314,76 @@ module qm_core_port #(
   assign rsp_status = rsp_data_q[65:64];
 
   // WAKE OUTPUT
-  // The queue sees a registered ready, so a second register catches the entry that arrives while
-  // the core holds wake_ready low.
-  reg          wake_valid_q;
-  reg  [11:0]  wake_entry_q;
-  reg          spare_valid;
-  reg  [11:0]  spare_entry;
+  // An entry from the store lands in a register of its own before the buffer of four, so that no
+  // register takes data from both the store and the core's pins. Ready counts a cycle with ready
+  // high as a take and never counts a pop, which keeps it clear of the store's valid and of
+  // wake_ready.
+  localparam WAKE_DEPTH = 4;
+
+  reg          land_valid;
+  reg  [11:0]  land_entry;
   reg          queue_ready_q;
   reg          queue_ready_copy;    // drives the wake store in the north strip
 
+  reg          wake_valid_q;
+  reg  [11:0]  wake_entry_q;
+  reg  [11:0]  behind [0:2];        // the entries behind the output register, oldest first
+  reg  [1:0]   behind_count;
+
   wire         wake_take = queue_valid & queue_ready_q;
   wire         wake_free = !wake_valid_q | wake_ready;
-  wire         wake_held = wake_valid_q & !wake_ready;
+  wire [2:0]   wake_held = {2'b0, wake_valid_q} + {1'b0, behind_count} + {2'b0, land_valid}
+                           + {2'b0, queue_ready_q};
+  wire         wake_room = wake_held < WAKE_DEPTH;
 
-  // Ready counts every cycle with ready high as a take, so that it never waits for the queue's valid,
-  // which comes from the north strip. It can drop for a cycle that took nothing, and never lets an
-  // entry in with both registers full.
-  wire         wake_full_next = (wake_held & spare_valid) | (wake_held & queue_ready_q) | (spare_valid & queue_ready_q);
+  // Landing entry straight to the output when nothing waits
+  wire         land_to_out = land_valid & wake_free & (behind_count == 2'd0);
+  wire         behind_pop = wake_free & (behind_count != 2'd0);
+  wire         behind_push = land_valid & !land_to_out;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      spare_valid <= 1'b0;
+      land_valid <= 1'b0;
       queue_ready_q <= 1'b0;
       queue_ready_copy <= 1'b0;
+      behind_count <= 2'd0;
     end else begin
-      queue_ready_q <= !wake_full_next;
-      queue_ready_copy <= !wake_full_next;
-
-      if (wake_free)
-        spare_valid <= spare_valid & wake_take;
-      else if (wake_take)
-        spare_valid <= 1'b1;
+      land_valid <= wake_take;
+      queue_ready_q <= wake_room;
+      queue_ready_copy <= wake_room;
+      behind_count <= behind_count + {1'b0, behind_push} - {1'b0, behind_pop};
     end
+  end
+
+  always @(posedge clk) begin
+    land_entry <= queue_entry;
   end
 
   always @(posedge clk) begin
     if (handshake_reset)
       wake_valid_q <= 1'b0;
     else if (wake_free)
-      wake_valid_q <= spare_valid | wake_take;
+      wake_valid_q <= behind_pop | land_valid;
   end
 
+  // Buffer shift and push
   always @(posedge clk) begin
     if (wake_free)
-      wake_entry_q <= spare_valid ? spare_entry : queue_entry;
+      wake_entry_q <= behind_pop ? behind[0] : land_entry;
 
-    if (wake_take & (!wake_free | spare_valid))
-      spare_entry <= queue_entry;
+    if (behind_pop) begin
+      behind[0] <= behind[1];
+      behind[1] <= behind[2];
+    end
+    if (behind_push) begin
+      case (behind_count - {1'b0, behind_pop})
+        2'd0:    behind[0] <= land_entry;
+        2'd1:    behind[1] <= land_entry;
+        default: behind[2] <= land_entry;
+      endcase
+    end
   end
 
-  // The wake store sits in the north strip. A second register drives it, so that the one in the
-  // port's own loop is placed beside the port rather than pulled toward the store.
   assign queue_ready = queue_ready_copy;
   assign wake_valid = wake_valid_q;
   assign wake_chan = wake_entry_q[10:0];
@@ -380,7 +399,8 @@ module qm_core_port #(
       empty_q <= 1'b0;
       empty_copy <= 1'b0;
     end else begin
-      empty_q <= (buffer_count == 2'd0) & (slots_used == 5'd0) & !wake_valid_q & !spare_valid;
+      empty_q <= (buffer_count == 2'd0) & (slots_used == 5'd0) & !wake_valid_q & (behind_count == 2'd0)
+                 & !land_valid;
       empty_copy <= empty_q;
     end
   end

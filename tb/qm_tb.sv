@@ -656,6 +656,19 @@ module qm_tb;
     model.check_drained();
   endtask
 
+  // Until core k has offered all it holds and channel c has no request open.
+  task automatic wait_sent(int k, int c, int limit = 5000);
+    int waited = 0;
+    while (send_queue[k].size() != 0 || offering[k] || delay_left[k] != 0 || !model.channel_quiet(c)) begin
+      @(tick);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("core %0d: requests to channel %0d still queued or open after %0d cycles", k, c, limit));
+        return;
+      end
+    end
+  endtask
+
   // APB MASTER
   bit apb_busy = 0;
   int apb_last_waits = 0;
@@ -1452,23 +1465,26 @@ module qm_tb;
     check_channel(c_other);
 
     // Wake that overtakes the BLOCKED response while rsp_ready is often low: the thread retries
+    // A second pass with rsp_ready high in a tenth of the cycles, since each edge of the wake path
+    // makes an overtaking wake rarer.
     early_wakes = 0;
-    rsp_ready_percent[7] = 25;
-    for (int gap = 0; gap < 12; gap++)
-      for (int pair = 0; pair < 2; pair++) begin
-        int producer = pair ? 4 : 0;
-        int t;
-        if (pair)
-          write_config(c_early, config_value(1, 3, model.base[c_early], producer, 7));
-        t = new_thread(7);
-        thread_add(t, OP_POP, c_early, 0);
-        send(producer, OP_PUSH, c_early, 64'hC200 + 2 * gap + pair, gap + 1);
-        drain();
-        if (thread_tokens[t].size() != 1 || thread_tokens[t][0] != 64'hC200 + 2 * gap + pair)
-          fail($sformatf("core 7: pop with a push %0d cycles behind did not return its token", gap));
-        if (pair)
-          write_config(c_early, config_value(1, 3, model.base[c_early], 0, 7));
-      end
+    for (int pass = 0; pass < 2; pass++)
+      for (int gap = 0; gap < 12; gap++)
+        for (int pair = 0; pair < 2; pair++) begin
+          int producer = pair ? 4 : 0;
+          int t;
+          rsp_ready_percent[7] = pass ? 10 : 25;
+          if (pair)
+            write_config(c_early, config_value(1, 3, model.base[c_early], producer, 7));
+          t = new_thread(7);
+          thread_add(t, OP_POP, c_early, 0);
+          send(producer, OP_PUSH, c_early, 64'hC200 + 2 * gap + pair, gap + 1);
+          drain();
+          if (thread_tokens[t].size() != 1 || thread_tokens[t][0] != 64'hC200 + 2 * gap + pair)
+            fail($sformatf("core 7: pop with a push %0d cycles behind did not return its token", gap));
+          if (pair)
+            write_config(c_early, config_value(1, 3, model.base[c_early], 0, 7));
+        end
     rsp_ready_percent[7] = 100;
     $display("blocking: %0d wakes reached core 7 ahead of their BLOCKED response", early_wakes);
     if (early_wakes == 0)
@@ -2529,6 +2545,9 @@ module qm_tb;
       check_channel(c);
       send(1, OP_PUSH, c, random64());
       send(1, OP_POP, c, 0);
+      // The two wait behind core 1's traffic; the next iteration's CONFIG write and STATE check
+      // expect them answered.
+      wait_sent(1, c);
     end
 
     // preset_n in each pclk cycle of a STATE read
