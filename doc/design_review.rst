@@ -306,6 +306,60 @@ interface alone. The findings and what became of them:
        link against 1.5 um, some 125 mm of wire for a slice.
      - medium
      - Confirmed: the slice's global-route wire length rose from 425,279 um to 494,317 um between
-       the two trees. The top orders runs of 24 neighbouring registers only. The slice still orders
-       whole chains and will take the same window when its tree is next built.
-     - slice 3 and top 10 (run records 09, 11)
+       the two trees. The top orders runs of 24 neighbouring registers only. Slice 5 orders runs of
+       24 too, and its global-route wire length fell to 437,895 um.
+     - slice 3, slice 5 and top 10 (run records 09, 11, 12)
+
+Fifth review
+------------
+
+The wake output of the port, the landing registers of the configuration read and the two bench
+changes of the second pass were reviewed from the requirements, the plan and the interface. The
+review ran a formal proof of the port's wake output alone (no entry lost, duplicated, reordered or
+admitted beyond four, one wake a cycle for a core that takes every wake, both resets with their
+one-edge offset), random simulations of the port and of the bridge with the APB slave and four slice
+control units under both resets, and the bench at three seeds. It found no functional fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R5-1
+     - The configuration crossing waiver named ``cross_rdata`` as the end of the unclocked bits
+       31:27 of a slice's read data, which now end at the bridge's landing register.
+     - medium
+     - The waiver names the landing register.
+     - crossings check of ``qm_top``
+   * - R5-2
+     - Items R4-2 and R4-3 describe the two-register port, which counted the core's pop in its ready.
+     - low
+     - The port no longer counts pops. Its ready admits an entry only if the output register, the
+       three behind it, the landing register, the previous cycle's take and this cycle's take fit
+       in four, so the buffer never overflows and full rate holds. The drain status counts the
+       landing register and the buffer.
+     - ``+test=blocking``, ``+test=conflict`` (a buffer of five entries fails both), ``+test=bist``
+   * - R5-3
+     - The run ``reset_apb`` checked STATE while its own push and pop still waited behind core 1's
+       traffic, and the earlier RTL failed it at other seeds too.
+     - low
+     - The run now waits until core 1 has offered all it holds and the channel has no request open.
+     - ``+test=reset_apb``
+   * - R5-4
+     - With one more edge in the wake path, the sweep for a wake that overtakes its BLOCKED response
+       reached none at some seeds.
+     - low
+     - The sweep runs a second pass with ``rsp_ready`` high in a tenth of the cycles (6 to 14
+       overtaking wakes at seeds 1 to 6).
+     - ``+test=blocking``
+   * - R5-5
+     - The landing register of the configuration read keeps 20 bits that every slice ties to 0.
+     - low
+     - No change. Synthesis of the top cannot see into the slice, and the 20 flops cost less than
+       a second variant of the bridge.
+     - none
+

@@ -931,12 +931,12 @@ Cells
        wake FIFO (224), crossbar, BIST engine and multiplexers
    * - ``qm_top``
      - 18,000
-     - about 12,000
-     - reorder buffers (8,448), request buffers (1,248), response registers, wake buffers (1,024),
-       APB, TAP, BIST, test control
+     - about 12,400
+     - reorder buffers (8,448), request buffers (1,248), response registers, wake buffers (1,330),
+       configuration landing registers (132), APB, TAP, BIST, test control
    * - block
      - 102,000
-     - about 33,000
+     - about 33,600
      - four slices and the top
 
 The estimates are the requirements' figures. The sign-off limits of the two levels state 42,000 and

@@ -44,7 +44,11 @@ if {[info exists blocks]} {
 
 # TREE
 set_dont_use $dont_use
-clock_tree_synthesis -sink_clustering_enable -root_buf $clock_root_buffer -buf_list $clock_buffers
+set ndr_option {}
+if {[info exists clock_ndr]} {
+    set ndr_option [list -apply_ndr $clock_ndr]
+}
+clock_tree_synthesis -sink_clustering_enable -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$ndr_option
 
 # Nets of the tree below a clock net, through its buffers only.
 proc tree_nets {net} {
@@ -166,12 +170,128 @@ proc block_clock_insertion {file} {
 
 set block_buffer_delay 30.0
 set block_reach 150.0
+set block_tolerance 20.0
+
+# A buffer of the root's size beside the block pin, driven from a net.
+proc feed_block_pin {iterm driver_net name x y} {
+    global block db clock_root_buffer
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clock_buffer_$name]
+    set net [odb::dbNet_create $block clock_net_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return [list $buffer $net]
+}
+
+proc pin_arrival {iterm} {
+    estimate_parasitics -placement
+    return [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+proc remove_feed {parts} {
+    foreach {buffer net} $parts {
+        foreach pin [$net getITerms] { $pin disconnect }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+}
+
+# A chain of root-size buffers from the clock port, in the west strip and
+# then along the channel above the block, one every block_chain_step um.
+proc feed_block_chain {iterm name pin_x pin_y} {
+    global block dbu block_chain_step clock_spine_x
+    set port [$block findBTerm clk]
+    set port_box [$port getBBox]
+    set x0 [$port_box xMax]
+    set y0 [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+    set spine_x [expr {round($clock_spine_x * $dbu)}]
+    set target_y [expr {$pin_y + 2 * $dbu}]
+    set corners [list $x0 $y0 $spine_x $y0 $spine_x $target_y $pin_x $target_y]
+    set step [expr {$block_chain_step * $dbu}]
+    set points [list $x0 $y0]
+    set travelled 0.0
+    set next $step
+    foreach {xa ya xb yb} [list {*}[lrange $corners 0 3] {*}[lrange $corners 2 5] {*}[lrange $corners 4 7]] {
+        set length [expr {abs($xb - $xa) + abs($yb - $ya)}]
+        while {$next < $travelled + $length} {
+            set f [expr {($next - $travelled) / $length}]
+            lappend points [expr {round($xa + $f * ($xb - $xa))}] [expr {round($ya + $f * ($yb - $ya))}]
+            set next [expr {$next + $step}]
+        }
+        set travelled [expr {$travelled + $length}]
+    }
+    lappend points $pin_x $target_y
+    set parts {}
+    set net [$port getNet]
+    set count [expr {[llength $points] / 2}]
+    set index 0
+    foreach {x y} $points {
+        incr index
+        if {$index == $count} {
+            lappend parts {*}[feed_block_pin $iterm $net $name $x $y]
+        } else {
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_root_buffer] clock_buffer_${name}_chain$index]
+            set chain_net [odb::dbNet_create $block clock_net_${name}_chain$index]
+            $chain_net setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $chain_net
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend parts $buffer $chain_net
+            set net $chain_net
+        }
+    }
+    return $parts
+}
+
+# A root-size buffer at the clock port, between a net and some of its loads.
+proc delay_buffer {loads driver_net name} {
+    global block db dbu clock_root_buffer
+    set port_box [[$block findBTerm clk] getBBox]
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clock_buffer_$name]
+    set net [odb::dbNet_create $block clock_net_$name]
+    $net setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {[$port_box xMax] + 2 * $dbu}] [$port_box yMin]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# ROOT DELAY
+# A chain from the port reaches the far end of the die later than the
+# registers' mean less a block's insertion. The top's own tree then starts
+# behind a few buffers at the port, which the chains bypass.
+if {[llength $block_clock_pins] && [info exists clock_root_delay]} {
+    set port [$block findBTerm clk]
+    set start_mean [mean_clock_arrival clk SS]
+    set count 0
+    while {[mean_clock_arrival clk SS] - $start_mean < $clock_root_delay && $count < 12} {
+        incr count
+        set port_net [$port getNet]
+        delay_buffer [$port_net getITerms] $port_net root_delay$count
+        estimate_parasitics -placement
+    }
+    puts [format "root delay: %d buffers, register mean %.1f ps to %.1f ps" $count $start_mean [mean_clock_arrival clk SS]]
+}
+
+# A block pin counts among the port registers once it is fed, so the mean is
+# taken before any is.
+set register_mean [mean_clock_arrival clk SS]
 foreach entry $block_clock_pins {
     lassign $entry iterm net_name
     set inst [$iterm getInst]
     set master_name [[$inst getMaster] getName]
     set insertion [block_clock_insertion build/$master_name/views/${master_name}_SS.lib]
-    set target [expr {[mean_clock_arrival clk SS] - $insertion - $block_buffer_delay}]
+    set pin_target [expr {$register_mean - $insertion}]
+    set target [expr {$pin_target - $block_buffer_delay}]
     set box [$iterm getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -201,15 +321,36 @@ foreach entry $block_clock_pins {
     }
 
     set name [string map {\\ {} . _ [ _ ] _} [$inst getName]]
-    set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clock_buffer_$name]
-    set block_net [odb::dbNet_create $block clock_net_$name]
-    $block_net setSigType CLOCK
-    [$buffer findITerm A] connect $best
-    [$buffer findITerm Y] connect $block_net
-    $iterm connect $block_net
-    $buffer setLocation $pin_x [expr {$pin_y + 2 * $dbu}]
-    $buffer setPlacementStatus PLACED
-    puts [format "%s/clk: insertion %.1f ps, target %.1f ps, fed from %s at %.1f ps" [$inst getName] $insertion $target [$best getName] $best_arrival]
+    set parts [feed_block_pin $iterm $best $name $pin_x [expr {$pin_y + 2 * $dbu}]]
+    set arrival [pin_arrival $iterm]
+    puts [format "%s/clk: insertion %.1f ps, pin target %.1f ps, fed from %s at %.1f ps, pin at %.1f ps" \
+              [$inst getName] $insertion $pin_target [$best getName] $best_arrival $arrival]
+
+    # A pin that no net within reach feeds early enough takes a chain of its
+    # own from the clock port, if that comes nearer the target.
+    if {[info exists block_chain_step] && $arrival - $pin_target > $block_tolerance} {
+        remove_feed $parts
+        set chain [feed_block_chain $iterm $name $pin_x $pin_y]
+        set chain_arrival [pin_arrival $iterm]
+
+        # A chain that comes early starts behind buffers of its own at the port.
+        set first [[lindex $chain 0] findITerm A]
+        set count 0
+        while {$pin_target - $chain_arrival > $block_tolerance / 2 && $count < 16} {
+            incr count
+            set buffer [delay_buffer [list $first] [$first getNet] ${name}_delay$count]
+            lappend chain $buffer [[$buffer findITerm Y] getNet]
+            set first [$buffer findITerm A]
+            set chain_arrival [pin_arrival $iterm]
+        }
+        if {abs($chain_arrival - $pin_target) < abs($arrival - $pin_target)} {
+            puts [format "%s/clk: chain of %d buffers from the port (%d of them delay), pin at %.1f ps" [$inst getName] [expr {[llength $chain] / 2}] $count $chain_arrival]
+        } else {
+            remove_feed $chain
+            feed_block_pin $iterm $best $name $pin_x [expr {$pin_y + 2 * $dbu}]
+            puts [format "%s/clk: a chain from the port reached the pin at %.1f ps; the tree feed stays" [$inst getName] $chain_arrival]
+        }
+    }
 }
 if {[llength $block_clock_pins]} {
     global_connect

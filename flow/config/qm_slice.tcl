@@ -33,10 +33,12 @@ set horizontal_pin_layer M4
 set vertical_pin_layer M5
 
 # POWER GRID
+# Straps 2.7 um apart: at 5.4 um, a row between two state SRAMs was reached
+# by one strap only and dropped 0.85% at its far end (slice 4).
 set strap_layer M5
 set strap_width 0.12
 set strap_spacing 0.072
-set strap_pitch 5.4
+set strap_pitch 2.7
 set supply_pin_layer M5
 
 # PLACEMENT
@@ -47,8 +49,9 @@ set placement_density 0.62
 set scan_domains {clk 0 15}
 set scan_chains 16
 set longest_chain 512
-# The slice is compact, so each chain is ordered by clock arrival as a whole.
-set scan_order_window 0
+# Each chain is ordered by clock arrival in runs of 24 neighbouring registers.
+# Ordering whole chains by arrival added 70 mm of wire to the slice.
+set scan_order_window 24
 
 # CLOCK TREE
 # Flat timing of the hierarchy read hold inside a block a few picoseconds
@@ -56,9 +59,9 @@ set scan_order_window 0
 set hold_margin 6
 
 # ROUTING
-# The router took 20 to 30 minutes an iteration on the slice and left 6,645
-# violations after three, so the first full pass stops it after five and
-# lists what is left.
-set route_iterations 5
+# The router took 20 to 30 minutes an iteration on the slice and left 609
+# violations after five (slice 4). The later iterations are short, so it now
+# runs until it is clean or has made 30.
+set route_iterations 30
 set signal_layers M2-M5
 set clock_layers M4-M5

@@ -44,11 +44,22 @@ set scan_order_window 24
 
 # CLOCK TREE
 set hold_margin 5
+# Slices 0 and 3 stand at the ends of the die, where no net of the tree
+# arrives early enough for their own insertion (top 10: about 100 ps late).
+# Such a slice takes a chain of root buffers from the clock port, up the
+# middle of the west strip and along the channel above it.
+set block_chain_step 90.0
+set clock_spine_x 7.0
+# Slice 3's chain reached its pin 42 ps after the registers' mean less the
+# slice's insertion, so the top's own tree starts 50 ps later. A chain that
+# comes early takes delay buffers of its own.
+set clock_root_delay 50.0
+# Global routing of top 10 dropped the tree's wider rules on 35 clock nets of
+# the east ports, where the side strip was congested; the tree takes none.
+set clock_ndr none
 
 # ROUTING
-# The router took 20 to 30 minutes an iteration on the slice and left 6,645
-# violations after three, so the first full pass stops it after five and
-# lists what is left.
-set route_iterations 5
+# The router stops when it is clean or has made 30 iterations.
+set route_iterations 30
 set signal_layers M2-M7
 set clock_layers M4-M7
