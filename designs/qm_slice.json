@@ -54,7 +54,20 @@
       "rtl"
     ],
     "instance": "dut.u_slice0",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=bist",
+      "+test=blocking",
+      "+test=errors",
+      "+test=config",
+      "+test=conflict",
+      "+test=stress +seed=1",
+      "+test=reset_clk",
+      "+test=reset_apb",
+      "+test=reset_tap",
+      "+test=reset_all"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/qm_model.sv",

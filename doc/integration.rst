@@ -1,7 +1,7 @@
 Jesi-QM integration notes
 =========================
 
-Jesi-QM is delivered as one hard block, ``qm_top``, about 140 um by 700 um, to be placed in the
+Jesi-QM is delivered as one hard block, ``qm_top``, 148.04 um by 761.67 um in the current floorplan, to be placed in the
 strip between the cluster's two core columns with its long edges facing them. Cores 0 to 3 face the
 west edge from south to north and cores 4 to 7 the east edge in the same order. The block places four
 copies of the hardened partition ``qm_slice`` inside itself. Views are made for both levels, and chip
@@ -57,15 +57,18 @@ Pins
      - Edge
      - Layer
    * - core 0, 1, 2, 3
-     - west, at y = 0 to 152, 162 to 314, 324 to 476 and 486 to 638 um
-     - M6
+     - west, at y = 2.6 to 167.6, 181.6 to 346.6, 360.6 to 525.6 and 539.6 to 704.7 um
+     - M4
    * - core 4, 5, 6, 7
      - east, at the same heights
-     - M6
+     - M4
    * - ``clk``
-     - west, at y = 319 um
-     - M6
-   * - APB, TAP, ``rst_n``, ``pclk``, ``preset_n``, scan
+     - west, at y = 353.6 um
+     - M4
+   * - ``scan_in`` and ``scan_out`` 34 to 97 (the chains of slice k are bits 34 + 16k to 49 + 16k)
+     - east, in the 9 um above slice k: y = 169.6, 348.6, 527.6 and 706.7 um upward
+     - M4
+   * - APB, TAP, ``rst_n``, ``pclk``, ``preset_n``, scan bits 0 to 33, ``scan_en``, ``test_mode``
      - north
      - M5
 

@@ -166,6 +166,7 @@ module qm_tap (
       tdo_q <= 1'b0;
   end
 
-  assign tdo = tdo_q;
+  // The falling-edge flop has no reset, so trst_n holds tdo low until its first load.
+  assign tdo = tdo_q & trst_n;
 
 endmodule

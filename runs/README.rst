@@ -159,6 +159,49 @@ a floorplan with the token rows 4 um off the north and south edges, in the same 
      - 609 router, 36 DRC markers
      - 20,289
      - 11_first_full_pass
+   * - top 11
+     - ``qm_top``
+     - detailed placement
+     - -136.3
+     - -5.67
+     - not read
+     - not routed
+     - not run
+     - 112,759
+     - 12_second_pass
+   * - top 12
+     - ``qm_top``
+     - clock tree (stopped in its repair)
+     - -91.0 (placed)
+     - -7.87 (placed)
+     - not read
+     - not routed
+     - not run
+     - 112,759
+     - 12_second_pass
+   * - slice 5
+     - ``qm_slice``
+     - GDS, full sign-off
+     - -45.5
+     - -0.43
+     - -0.01
+     - 0
+     - 17 router, 4 DRC markers
+     - 20,289
+     - 12_second_pass
+   * - top 13
+     - ``qm_top``
+     - clock tree; global route stopped
+     - -64.7 (placed), -377.4 (tree)
+     - -7.29 (placed), -343 (tree)
+     - -286.2
+     - 382,113 (probe, five extra iterations)
+     - not run
+     - 112,759
+     - 12_second_pass
 
 Records without a row: 01_first_synthesis (cell counts), 04_bench_and_models and
 05_verification_after_reset_change (testbench, mutants, coverage, Murphi models, BIST fault test).
+
+``signoff.csv`` holds the main figures of the last full ``signoff run`` of each level and is written
+by ``signoff run --record``; the command's ``record`` check compares later runs with it.

@@ -11,55 +11,57 @@ times, with 50 SRAMs in all.
 ## Targets
 
 Figures are from the runs named in [runs/README.rst](runs/README.rst). Verification figures were
-made on commit acb68d7 and again by `.ci/run` in a fresh clone of 872a730, layout figures on the
-commit that adds the run record that states them.
+made on commit 8b2b339 (bench, mutants, coverage of the top) and on the commit that adds run record
+12 (bench of the top, and coverage, mutants and gate-level runs of the slice), layout figures on
+the commit that adds the run record that states them.
 Nothing here is signed off.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice, clock tree built and globally routed: +0.3 ps setup at SS, +4.25 ps hold at FF; top placed (ideal clocks, views of the routed slice): see run record 11 | runs 09, 11 |
+| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice routed and extracted: setup -45.5 ps at SS, hold -0.01 ps at FF; top placed (ideal clocks) -64.7 ps, after its clock tree -377.4 ps | slice 5, top 13 (run 12) |
 | Uncertainty | 28 ps setup, 8 ps hold | in every mode's SDC | run 06 |
 | Port budgets | core ports 330 ps, APB 5 ns of pclk | in the top's SDC | run 06 |
-| Throughput | 8 operations a cycle | 8,000 operations per 1,000 cycles (`+test=workload`) | bench on acb68d7 |
-| Pop latency | at most 12 cycles | 10 cycles on every core and slice (`+test=latency`) | bench on acb68d7 |
+| Throughput | 8 operations a cycle | 8,000 operations per 1,000 cycles (`+test=workload`) | bench on 8b2b339 |
+| Pop latency | at most 12 cycles | 10 cycles on every core and slice (`+test=latency`) | bench on 8b2b339 |
 | Pointer update | seen by the next operation one cycle later | back-to-back operations at distances 1 to 4 pass; Murphi pipeline model finds no error | runs 04, 05 |
 | BIST march | stuck, transition, coupling and address faults | 165 of 165 injected faults detected on the three macro types | run 04 |
-| SLVT share | at most 32% of cells | slice 0.81% after the clock tree; whole chip 0.55% (`scripts/check_slvt`) | run 09 |
-| Static IR drop | at most 3% per rail at 1.25 times peak power (0.6% of it in a slice) | slice: 0.85% VDD, 0.87% VSS at the functional workload's power, without SRAM figures and without the factor 1.25; top not measured | run 11 |
-| Peak power, both workloads | measured, larger one sizes the grid | slice 0 at the functional workload: 56.5 mW without SRAM figures; BIST workload and top not measured | run 11 |
-| Slice utilization | 52% at the start | 53.7% placed, 56% after the clock tree and hold repair | runs 06, 09 |
-| Outline | about 5:1, long edges facing the cores | 148.04 um by 761.67 um (5.15:1), not frozen | run 08 |
+| SLVT share | at most 32% of cells | slice 0.80% (`scripts/check_slvt` on slice 5) | run 12 |
+| Static IR drop | at most 3% per rail at 1.25 times peak power (0.6% of it in a slice) | slice: 0.36% VDD, 0.39% VSS at the functional workload's 76.2 mW with the SRAM figures, without the factor 1.25; top not measured | run 12 |
+| Peak power, both workloads | measured, larger one sizes the grid | slice 0 at the functional workload: 76.2 mW with the SRAM figures; BIST workload and top not measured | run 12 |
+| Slice utilization | 52% at the start | 53.7% placed, 56.0% routed (`scripts/check_utilization`) | runs 06, 12 |
+| Outline | about 5:1, long edges facing the cores | 148.04 um by 761.67 um (5.15:1), not frozen | runs 08, 12 |
 | Channels between partitions | at most 12 um | 10 um | run 06 |
-| Cells | about 21,000 a slice, 18,000 at the top (estimates) | slice 20,744 synthesized; top about 52,200 synthesized | runs 01, 08 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 (86.7%), 18 of 20 in control logic (90%) | mutants on acb68d7 |
-| Coverage | 90% of lines and branches (from RTL freeze) | passes (`signoff --only coverage` on acb68d7) | mutants on acb68d7 |
+| Cells | about 21,000 a slice, 18,000 at the top (estimates) | slice 20,744 synthesized; top 53,413 synthesized | runs 01, 12 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 26 of 30 (86.7%), 18 of 20 in control logic (90%); slice 28 of 30, 18 of 20 | mutants on 8b2b339, run 12 |
+| Coverage | 90% of lines and branches (from RTL freeze) | passes on the top; slice 100% lines and branches | run 12 |
 
 ## Status
 
-This is the first full pass. The slice has been taken to GDS and through a full `signoff run`; the
-top has been placed and given its clock tree, but not routed. The RTL is not frozen, so the outline
-is not fixed yet. Nothing is signed off.
+This is the second pass. The slice has been taken to GDS again and through a full `signoff run`;
+the top has been placed and given its clock tree, and its global route shows that it cannot be
+routed on this floorplan. The RTL is not frozen, so the outline is not fixed. Nothing is signed
+off.
 
 Run and passed (commit named in each run record):
 
-- the bench (17 of 17), mutants (26 of 30, 18 of 20 in control logic) and coverage of the top's
-  RTL, which tests the slices where they stand
-- the slice's `signoff run`: lock, design, placement, size, structure, grid, equivalence, macros,
-  crossings, parasitics, RTL, corners, exceptions, constraints, SDC and the bench on the slice
+- the bench (17 of 17), mutants and coverage of the top's RTL, which tests the slices where they
+  stand; the slice's coverage, mutants and gate-level runs on its synthesized and routed netlists
+- the slice's `signoff run`: lock, design, size, structure, placement, grid, equivalence, RTL,
+  crossings, bench, parasitics, corners, macros, power, IR drop, exceptions, constraints and SDC
 - the scan shift simulation of all 16 slice chains and the four-state simulation on the routed
-  slice's netlist, the SLVT share (0.85% of the slice's cells) and its utilization (56.2%)
+  slice's netlist, the SLVT share (0.80%) and the slice's utilization (56.0%)
 
-Failed or open, each with its figure in `signoff/pending` and the run records 09 to 11:
+Failed or open, each with its figure in `signoff/pending` and run record 12:
 
-- the slice's detailed route stopped after five iterations with 609 violations, which the DRC,
-  LVS and routing checks count; setup misses by 40.3 ps at SS after extraction, hold by 0.28 ps
-- the slice's static IR drop is 0.85% against its share of 0.6%, so its grid needs denser straps;
-  the memory BIST workload has not been run for power
-- the top misses its clock by 615 ps after the tree (wake output registers far from the pins, the
-  configuration read from slice 0, and a late clock feed to slices 0 and 3), and is not routed, so
-  its sign-off, the flat timing, power and IR of both workloads and the grid as routed are not run
-- the review's routing risk at the top (DR-8, R3-4): global routing of top 10 congested the core
-  port strips before the buses over the slices; it was stopped before its final report
+- the slice misses setup by 45.5 ps at SS on 41 endpoints and hold by 0.01 ps; 182 pins exceed the
+  slew limit at SS and 7 clock pins the clock slew limit at TT; the router left 17 markers and the
+  trace of the GDS 3 shorts, where the denser M5 straps cross the north-edge pins
+- the top's global route overflows, mostly on M6 and M7 over the slices: the review's routing risk
+  DR-8 is confirmed, and the floorplan or the buses must change before the top can be routed
+- the top misses its clock by 377 ps after the tree, from the tree itself: the registers behind
+  the ports' clock gates are clocked 300 to 700 ps after their gates
+- not run for the top: routing, GDS, `signoff run`, flat timing, clock-tree check, scan shift and
+  four-state runs on a final netlist, power and IR; the memory BIST workload at either level
 - RTL freeze and the outline follow once the top is routed
 
 `signoff/pending` also lists that the locked planned sizes (42,000 cells a slice and 36,000 at the
