@@ -1,5 +1,6 @@
 name,figure,value
 qm_slice,bench_ops_per_kcycle,8000
+qm_slice,bench_pop_latency_cycles,10
 qm_slice,bench_window_end_ns,4822
 qm_slice,bench_window_start_ns,2571
 qm_slice,cell_area_um2,4282.58
