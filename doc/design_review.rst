@@ -102,7 +102,9 @@ First review
        against 1,207 tracks per side (73%), to be confirmed at global route before the outline is
        frozen.
      - Global-route fill and overflow of the top's M7 over the slices (run record "Global route of
-       the top").
+       the top"). Top 13 (run record "Second pass") did not converge: 382,113 overflow after five
+       extra iterations, with M7 at 78% and M6 at 58% of derated capacity and most of the overflow
+       over the slices. The risk is confirmed and the fix is open.
    * - DR-9
      - A pop blocks on an empty channel and sets the consumer waiter bit. A push on the next cycle
        wakes the consumer. The wake reaches the core while the pop's BLOCKED response still waits
@@ -330,10 +332,11 @@ control units under both resets, and the bench at three seeds. It found no funct
      - Fix, or reason for none
      - Covered by
    * - R5-1
-     - The configuration crossing waiver named ``cross_rdata`` as the end of the unclocked bits
-       31:27 of a slice's read data, which now end at the bridge's landing register.
+     - The configuration crossing waiver names ``cross_rdata`` as the end of the unclocked bits
+       31:27 of a slice's read data; landed, they would end at the bridge's landing register.
      - medium
-     - The waiver names the landing register.
+     - Bits 31:27 skip the landing registers and reach ``cross_rdata`` as before (see R5-5), so the
+       waiver stands unchanged.
      - crossings check of ``qm_top``
    * - R5-2
      - Items R4-2 and R4-3 describe the two-register port, which counted the core's pop in its ready.
@@ -359,7 +362,8 @@ control units under both resets, and the bench at three seeds. It found no funct
    * - R5-5
      - The landing register of the configuration read keeps 20 bits that every slice ties to 0.
      - low
-     - No change. Synthesis of the top cannot see into the slice, and the 20 flops cost less than
-       a second variant of the bridge.
-     - none
+     - First kept, since synthesis of the top cannot see into the slice; the early sign-off run of
+       the top then counted the 20 flops as unconstrained endpoints. Only bits 26:0 of each slice
+       land now.
+     - ``signoff run --early`` of ``qm_top`` (constrained endpoints)
 

@@ -52,9 +52,11 @@ module qm_config_bridge (
 
   // LANDING REGISTERS
   // Done and read data of the far slices land one edge later, together. The slice takes nothing new
-  // until cfg_valid is low, so holding it one edge longer is harmless.
+  // until cfg_valid is low, so holding it one edge longer is harmless. Bits 31:27 of a read word are
+  // 0 by the register layout and skip the landing registers.
   reg  [3:0]   done_q;
-  reg  [127:0] rdata_land;
+  reg  [107:0] rdata_land;
+  integer      slice;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -64,7 +66,8 @@ module qm_config_bridge (
   end
 
   always @(posedge clk) begin
-    rdata_land <= cfg_rdata;
+    for (slice = 0; slice < 4; slice = slice + 1)
+      rdata_land[27*slice +: 27] <= cfg_rdata[32*slice +: 27];
   end
 
   wire        start = (state == IDLE) & req_sync & open;
@@ -119,7 +122,7 @@ module qm_config_bridge (
     end
 
     if (finish)
-      rdata_q <= rdata_land[32*slice_q +: 32];
+      rdata_q <= {cfg_rdata[32*slice_q + 27 +: 5], rdata_land[27*slice_q +: 27]};
   end
 
   assign cfg_valid = valid_q;

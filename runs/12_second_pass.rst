@@ -83,7 +83,9 @@ must be placed off the strap columns, or after the grid, in the next slice.
 The TAP's ``tdo`` flop loads on the falling edge of ``tck`` and has no reset, so after power-up
 it shows its random start value until the first falling edge, though the interface requires
 ``tdo`` at 0 while ``trst_n`` is low. The RTL now gates ``tdo`` with ``trst_n``; top 13 was
-synthesized before that change. The slice's design file now lists the top's twelve bench runs, so
+synthesized before that change, and before the configuration landing registers were cut to bits
+26:0 of each slice (review item R5-5), which the early sign-off run of the top's netlist in CI found
+as 20 unconstrained endpoints. The slice's design file now lists the top's twelve bench runs, so
 its coverage, mutants and gate-level runs test what the top's do.
 
 Tops 11 to 13
@@ -157,8 +159,21 @@ arrival at the 13,572 register clock pins of top 13 (SS, placement parasitics)::
 while the registers on the ports, whose mean sets the port budgets and the slices' target, average
 654 ps, and the ports' clock gates stand near 500 ps. The registers behind the ports' clock gates
 (the reorder slots, 1,858 of the 2,000 latest pins) are clocked 300 to 700 ps after their gates.
-Why the builder puts that much delay below the gates is not yet known; it is the first thing to
-read in the next top tree.
+The clock path of ``head_onehot[7]`` in port 5 shows two causes::
+
+    clock_buffer_root_delay1/Y      120.2 ps   (the five root-delay buffers of this flow)
+    delaybuf_70_clk ... delaybuf_80_clk        11 buffers the builder added, 215 ps
+    clkbuf_regs_0_clk/Y             387.5 ps
+    clkbuf_5_10_0_clk_regs/Y        631.3 ps   (at x = 10.9, y = 419.9 um, in the west strip)
+    clkbuf_leaf_261_clk_regs/Y     1118.9 ps   (at x = 144.5, y = 206.0 um, in the east strip)
+
+The builder delayed the whole register tree by 215 ps to balance it against its other sinks, and a
+branch buffer that it meant to stand over the slices was legalized into the west strip, 350 um from
+the leaf buffers of port 5 that it drives, which costs 488 ps of wire. Of 340 leaf buffers, one has
+a sink more than 100 um away, so the long wires sit in the branches above the leaves. The tree
+builder of this OpenROAD reports ``-obstruction_aware`` as obsolete, so the next top tree needs
+branch points kept to the strips and channels by other means (a tree of its own for each strip, or
+branch buffers placed by the flow), and the balancing delay needs reading.
 
 Global route of top 13 and DR-8
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

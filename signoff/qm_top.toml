@@ -95,7 +95,7 @@ reason = "the TAP's RUN bit into clk through qm_sync, taken only once it has bee
 [[crossing]]
 scheme = "static"
 from = ["u_slice*.cfg_rdata"]
-to = ["u_config_bridge.rdata_land"]
+to = ["cross_rdata"]
 reason = "bits 31:27 of a slice's configuration read data are tied to 0 inside the slice, so its timing view gives them no clock"
 
 # Bump (i, j) stands at (50i, 50j) um and is VDD where i + j is even. Each
