@@ -10,10 +10,10 @@ times, with 50 SRAMs in all.
 
 ## Targets
 
-Figures are from the runs named in [runs/README.rst](runs/README.rst). Verification figures were
-made on commit 8b2b339 (bench, mutants, coverage of the top) and on the commit that adds run record
-12 (bench of the top, and coverage, mutants and gate-level runs of the slice), layout figures on
-the commit that adds the run record that states them.
+Figures are from the runs named in [runs/README.rst](runs/README.rst). Verification figures of the top
+were made by `.ci/run` in a fresh clone of 1f02eda (6 passed, 0 failed, about 15 minutes), those
+of the slice (coverage, mutants, gate-level runs) in run 12, and layout figures on the commit that
+adds the run record that states them.
 Nothing here is signed off.
 
 | Target | Requirement | Measured | Run |
@@ -21,8 +21,8 @@ Nothing here is signed off.
 | Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice routed and extracted: setup -45.5 ps at SS, hold -0.01 ps at FF; top placed (ideal clocks) -64.7 ps, after its clock tree -377.4 ps | slice 5, top 13 (run 12) |
 | Uncertainty | 28 ps setup, 8 ps hold | in every mode's SDC | run 06 |
 | Port budgets | core ports 330 ps, APB 5 ns of pclk | in the top's SDC | run 06 |
-| Throughput | 8 operations a cycle | 8,000 operations per 1,000 cycles (`+test=workload`) | bench on 8b2b339 |
-| Pop latency | at most 12 cycles | 10 cycles on every core and slice (`+test=latency`) | bench on 8b2b339 |
+| Throughput | 8 operations a cycle | 8,000 operations per 1,000 cycles (`+test=workload`) | CI on 1f02eda |
+| Pop latency | at most 12 cycles | 10 cycles on every core and slice (`+test=latency`) | CI on 1f02eda |
 | Pointer update | seen by the next operation one cycle later | back-to-back operations at distances 1 to 4 pass; Murphi pipeline model finds no error | runs 04, 05 |
 | BIST march | stuck, transition, coupling and address faults | 165 of 165 injected faults detected on the three macro types | run 04 |
 | SLVT share | at most 32% of cells | slice 0.80% (`scripts/check_slvt` on slice 5) | run 12 |
@@ -32,8 +32,8 @@ Nothing here is signed off.
 | Outline | about 5:1, long edges facing the cores | 148.04 um by 761.67 um (5.15:1), not frozen | runs 08, 12 |
 | Channels between partitions | at most 12 um | 10 um | run 06 |
 | Cells | about 21,000 a slice, 18,000 at the top (estimates) | slice 20,744 synthesized; top 53,413 synthesized | runs 01, 12 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 26 of 30 (86.7%), 18 of 20 in control logic (90%); slice 28 of 30, 18 of 20 | mutants on 8b2b339, run 12 |
-| Coverage | 90% of lines and branches (from RTL freeze) | passes on the top; slice 100% lines and branches | run 12 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 26 of 30 (86.7%), 18 of 20 in control logic (90%); slice 28 of 30, 18 of 20 | CI on 1f02eda, run 12 |
+| Coverage | 90% of lines and branches (from RTL freeze) | top 99.6% lines, 97.1% branches; slice 100% lines and branches | CI on 1f02eda, run 12 |
 
 ## Status
 
