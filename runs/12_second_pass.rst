@@ -77,6 +77,10 @@ must be placed off the strap columns, or after the grid, in the next slice.
        30 (93.3%) and 18 of 20 in control logic (90%), gate-level runs on the synthesized and
        routed netlists 24 of 24
 
+A last full run on slice 5, after the pending rows, the slice's run list and the TAP were updated
+and the pop latency figure was recorded, ended ``SIGNOFF OPEN qm_slice``: 22 checks passed, and
+routing, drc, lvs, slack, clocks and electrical are open with the figures above.
+
 ``scripts/scan_shift`` passed on the routed slice (16 chains of 327 to 331 flops) and
 ``scripts/x_check`` on its netlist (10 control outputs known after reset).
 
