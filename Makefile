@@ -40,7 +40,7 @@ build/%/1_synth.v: build/lib/.done flow/synth.tcl flow/qm_clock_gate.v flow/conf
 build/qm_top/1_synth.v: $(foreach corner,SS TT FF,build/qm_slice/views/qm_slice_$(corner).lib) build/qm_slice/views/qm_slice.lef
 
 # PHYSICAL STAGES
-run_stage = DESIGN=$(1) $(OPENROAD) flow/$(2).tcl > build/$(1)/logs/$(3).log 2>&1 || { tail -20 build/$(1)/logs/$(3).log; exit 1; }
+run_stage = DESIGN=$(1) THREADS=$(THREADS) $(OPENROAD) flow/$(2).tcl > build/$(1)/logs/$(3).log 2>&1 || { tail -20 build/$(1)/logs/$(3).log; exit 1; }
 
 build/%/2_floorplan.odb: build/%/1_synth.v flow/floorplan.tcl flow/floorplan_%.tcl
 	$(call run_stage,$*,floorplan,2_floorplan)
@@ -50,7 +50,7 @@ build/qm_top/2_floorplan.odb: build/qm_slice/views/qm_slice.lef
 build/%/3_tapcell.odb: build/%/2_floorplan.odb flow/tapcell.tcl
 	$(call run_stage,$*,tapcell,3_tapcell)
 
-build/%/4_pdn.odb: build/%/3_tapcell.odb flow/pdn.tcl flow/pdn_%.tcl
+build/%/4_pdn.odb: build/%/3_tapcell.odb flow/pdn.tcl flow/pdn_%.tcl $$(wildcard flow/pins_$$*.tcl)
 	$(call run_stage,$*,pdn,4_pdn)
 
 build/%/5_global_place.odb: build/%/4_pdn.odb flow/global_place.tcl $$(wildcard flow/regions_$$*.tcl) flow/load.tcl constraints/%.sdc

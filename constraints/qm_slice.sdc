@@ -103,6 +103,13 @@ set_input_delay {*}$outside -min $input_minimum [get_ports scan_in*]
 set_output_delay {*}$outside -max $output_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
+# The tester samples the scan outputs in shift alone, so the other modes
+# bound them to the shift period. Timed at the core period, they put the
+# chains' last flops beside the north edge.
+if {$timing_mode ne "shift"} {
+    set_max_delay 10000 -to [get_ports scan_out*]
+}
+
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

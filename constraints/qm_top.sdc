@@ -149,6 +149,13 @@ set_input_delay {*}$tap_outside -min 0 [get_ports {scan_in[33]}]
 set_output_delay {*}$tap_outside -max [expr {$tap_period / 4}] [get_ports {scan_out[33]}]
 set_output_delay {*}$tap_outside -min 0 [get_ports {scan_out[33]}]
 
+# The tester samples the scan outputs in shift alone, so the other modes
+# bound them to the shift period. Timed at the core period, the chains of
+# slice 0 missed it from the north edge by 136 ps (top 11).
+if {$timing_mode ne "shift"} {
+    set_max_delay 10000 -to [get_ports scan_out*]
+}
+
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

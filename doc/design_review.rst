@@ -367,3 +367,119 @@ control units under both resets, and the bench at three seeds. It found no funct
        land now.
      - ``signoff run --early`` of ``qm_top`` (constrained endpoints)
 
+
+Sixth review
+------------
+
+The floorplan and bus change for routing the top (core ports held beside their slices, wider strips,
+the routing budget), the slices' scan ports on the north edge, the slice's north pins placed after
+the grid and the designed clock tree of the top were reviewed from the requirements, the plan and
+the interface, before they were built. The review recomputed the supply and demand of every cut,
+the region capacity, the M6 turns beside the side pins, the tree's distances and arrivals, the pop
+latency and the credit loop. Latency, credits, resets and memory BIST are unchanged by the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R6-1
+     - The spine had buffers only at the channel taps, so each spine wire was 179 um of M7. Its far
+       tap would see 66 to 73 ps of slew, and cutting a net in two halves leaves such a wire as it
+       was.
+     - high
+     - A spine repeater stands level with each slice's middle, and each port's root beside it, so no
+       spine wire is longer than about 90 um.
+     - clock slew at SS after the tree (clock-tree stage report), ``scripts/check_clock_tree``
+   * - R6-2
+     - The tree is built to 55 ps at SS against a bar of 60 ps at TT. A pin built at 55 ps that
+       routes to 61 ps at SS passes the plan and would fail a bar at SS.
+     - medium
+     - None to the bar: the sign-off command's bar for clock pins on this kit is 60 ps at TT, and the
+       SDC sets no clock-path slew limit. The build target at SS stays, and
+       ``scripts/check_clock_tree`` reports the SS and FF figures of every mode beside the judged TT.
+     - ``scripts/check_clock_tree``
+   * - R6-3
+     - The cut through slice 3 below its side pins carries about 910 wires per side once the wake,
+       drain, open and reset lines of ports 0 to 2 are counted, which leaves 162 of the 1,072 allowed
+       tracks for port 3's own wiring. At the 270 tracks of the only measured port, the cut is 108
+       over the budget (77%).
+     - medium
+     - The demand of every cut is measured from the global route of the top with the ports held in
+       their regions (run record "Global route of the top on the new floorplan"). Where a cut misses
+       the budget, the narrower configuration path is the next change.
+     - per-cut fill from the top's global route
+   * - R6-4
+     - The pin table still put ``clk`` at y = 319 um, inside port 1's region and 29 um below the
+       channel where the trunk starts.
+     - medium
+     - The table now gives y = 353.6 um, the middle of the channel between slices 1 and 2, where the
+       floorplan script places the pin from the slice rows.
+     - ``scripts/check_floorplan`` (pin sides), floorplan log
+   * - R6-5
+     - The plan listed 45 bumps up to y = 700 um, but the 761.67 um die has a row at y = 750 um:
+       48 bumps, 24 of each net. The east edge is 49.8 um from the last column, not 40 um.
+     - medium
+     - The plan gives 48 bumps and the east edge's distance. The grid script places its M8 and M9
+       straps from the outline, so the bumps over the north strip were already fed.
+     - static IR of the routed top
+   * - R6-6
+     - The plan described one M7 pair over each slice's middle, while the supply table counted
+       straps every 16 um.
+     - low
+     - The plan now describes the grid as built, a VDD and a VSS strap of 0.544 um every 16 um over
+       the whole die, and the supply table follows it.
+     - grid report of the top's power-grid stage
+   * - R6-7
+     - "134 pins one track apart" fits the 225 free M5 tracks only on adjacent tracks.
+     - low
+     - The north pins now also use the 2 um keep-outs beside the gap, which leaves about 290 free
+       tracks, and stand two tracks apart. On adjacent tracks the side pins were packed as tightly,
+       and the slice's global route did not converge.
+     - ``scripts/check_floorplan`` (pins under straps)
+   * - R6-8
+     - The reset copies in the channels went to the nearest root, a port root 157 um away, whose tree
+       would then branch over slice 1.
+     - low
+     - Each channel row has a root of its own at its middle, fed from the west tap of that row, and
+       takes the registers placed outside the port regions and the north strip.
+     - clock-tree stage log (sinks per root)
+   * - T1
+     - The slices' scan ports had moved to the east edge, and the floorplan check expected them there,
+       against the requirements' north edge. The move came from the scan outputs being timed at the
+       core period in ``func`` and ``bist``, where nothing observes them.
+     - high
+     - Every scan port is on the north edge, and the floorplan check fails on any other side. In
+       every mode but ``shift`` the scan outputs are bounded to the shift period by
+       ``set_max_delay`` with its written reason.
+     - ``scripts/check_floorplan`` in CI, sign-off checks ``exceptions`` and ``sdc``
+   * - T2
+     - The locked planned sizes were listed as misstating the requirements.
+     - medium
+     - The rows are removed. The README's cell row gives the estimates, the planned sizes and why the
+       top's was corrected.
+     - ``signoff lock``
+   * - T3
+     - Slice 5's router, DRC and LVS markers sat where the 2.7 um M5 straps cross north-edge pins
+       placed before the grid.
+     - medium
+     - The slice's pins are placed after the grid, clear of every strap that reaches the north
+       edge, and the floorplan check fails on a pin under a strap of its layer. On slice 5 it failed
+       with 16 such pins.
+     - ``scripts/check_floorplan``, routing, DRC and LVS of the next routed slice
+   * - T4
+     - Slice 5 had 79.3 ps of clock slew at TT on 7 pins.
+     - medium
+     - The tree is built to 55 ps at SS, with drivers grown and long nets cut, and
+       ``scripts/check_clock_tree`` judges every pin of the tree at TT in every mode. On slice 5 it
+       failed with 22 pins over, the worst 129.9 ps.
+     - ``scripts/check_clock_tree``
+   * - T5
+     - The memory BIST workload has not been run for power and IR at either level.
+     - medium
+     - Open until the top is routed; both workloads are then run on both levels.
+     - listed in ``signoff/pending``

@@ -1,7 +1,7 @@
 Jesi-QM integration notes
 =========================
 
-Jesi-QM is delivered as one hard block, ``qm_top``, 148.04 um by 761.67 um in the current floorplan, to be placed in the
+Jesi-QM is delivered as one hard block, ``qm_top``, 149.84 um by 761.67 um in the current floorplan, to be placed in the
 strip between the cluster's two core columns with its long edges facing them. Cores 0 to 3 face the
 west edge from south to north and cores 4 to 7 the east edge in the same order. The block places four
 copies of the hardened partition ``qm_slice`` inside itself. Views are made for both levels, and chip
@@ -65,10 +65,8 @@ Pins
    * - ``clk``
      - west, at y = 353.6 um
      - M4
-   * - ``scan_in`` and ``scan_out`` 34 to 97 (the chains of slice k are bits 34 + 16k to 49 + 16k)
-     - east, in the 9 um above slice k: y = 169.6, 348.6, 527.6 and 706.7 um upward
-     - M4
-   * - APB, TAP, ``rst_n``, ``pclk``, ``preset_n``, scan bits 0 to 33, ``scan_en``, ``test_mode``
+   * - APB, TAP, ``rst_n``, ``pclk``, ``preset_n``, every ``scan_in`` and ``scan_out`` bit,
+       ``scan_en``, ``test_mode``
      - north
      - M5
 
@@ -101,7 +99,8 @@ from a flop. The exceptions are ``req_ready``, ``rsp_valid`` and ``wake_valid`` 
 as soon as their reset is asserted. Inputs reach a flop through at most three gate levels.
 
 ``tms`` and ``tdi`` are sampled on the rising edge of ``tck`` and ``tdo`` changes on the falling
-edge. Scan ports run at 100 MHz in ``shift``.
+edge. Scan ports run at 100 MHz in ``shift``. The tester samples ``scan_out`` only in ``shift``;
+in ``func`` and ``bist`` the block bounds the scan outputs to the shift period, 10 ns.
 
 Clocks and resets
 -----------------

@@ -502,21 +502,47 @@ A register group of 16 bits or more with an enable has a ``qm_clock_gate``, whos
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters on the west edge at y = 319 um, the middle of the channel between slices 1 and 2 and
-of the slice stack. The trunk runs east along that channel and branches north and south. The
-farthest sinks are then about 381 um north and 319 um south of the entry, where an entry on the north
-edge would have to reach 700 um, so the insertion delay is about halved. Each slice's clock pin sits
-at the middle of its north edge and is fed from the channel north of it. ``pclk`` and ``tck`` enter
-on the north edge and clock only the north strip.
+``clk`` enters on the west edge in the channel between slices 1 and 2, the middle of the slice
+stack. The top's tree is built as a structure, and the tree builder only adds the leaves:
+
+- A root buffer at the pin drives a trunk buffer at the middle of that channel, which feeds a tap in
+  each side strip at the same height, so that both strips start at one delay.
+- A spine in each strip runs north and south from that tap, with a tap in every channel row (below
+  slice 1, between slices 1 and 2, between 2 and 3, and below the north strip) and a repeater level
+  with each slice's middle, so that no spine wire is longer than about 90 um. A 179 um wire of M7
+  alone would give its far tap more than 60 ps of slew.
+- Each core port's region has a root buffer at its middle, beside the spine repeater that feeds it.
+  Each channel row has a root at its middle, fed from the west tap of that row, for the reset
+  copies and any other register placed there, and the north strip has a root at its middle, fed
+  from the top of the west spine.
+- Every sink of the clock pin moves to a root: a port's registers and clock gates to its region's
+  root, any other sink to the nearest channel or north root. The tree builder then builds each
+  root's tree, and the trees of ``pclk`` and ``tck`` in the north strip.
+- Each slice's clock pin, at the middle of its north edge, is fed by a buffer beside it from the
+  west tap in the channel above it.
+
+Trunk, spine and roots stand in the channel rows or at the regions' middles, so no branch buffer
+stands across a slice from its leaves. The top's registers and the slices' registers must then meet
+at one mean arrival: for a slice that is its pin's arrival plus its insertion delay, read from the
+slow corner's timing view. The latest of the regions and slices sets the target, and every other
+one takes as many delay buffers in front of its root or feed as its lead needs, a few at a time,
+until each is within 8 ps. The port budgets count from the registers' mean arrival, which this
+balance sets.
+
+The sign-off bar for a clock pin on this kit is 60 ps of slew at TT. Every pin of the tree is held to
+55 ps at SS while it is built, so the placed tree also meets 60 ps at SS, with room for the routed
+wires. ``scripts/check_clock_tree`` judges every pin of the tree at TT in every mode and reports the
+SS and FF figures beside it. The tree builder leaves the design's slew limit
+aside on its upper nets, so a net that misses it after its driver has grown to the largest buffer is
+cut in two halves, each with a buffer of its own, and every sink of that net gains the same level.
+Leaves hold at most 12 sinks within 25 um.
 
 Left to itself, the tree builder gives the SRAMs a tree of their own, clocked well ahead of the
 registers they exchange data with. Their clock pins are therefore taken off the net before the tree
 is built. Each SRAM then gets a leaf buffer of its own beside its clock pins, driven from the net
 above the nearest register leaf, so that it stands at the registers' depth of the tree. Only leaves
 reached from the free-running clock through buffers count, never one behind a clock gate, since an
-SRAM must be clocked in every cycle of a memory BIST. A hardened block's clock pin is treated alike:
-it is fed by a buffer of its own from the tree net whose arrival, plus the block's insertion delay
-from its timing view, comes nearest the top's mean register arrival. The
+SRAM must be clocked in every cycle of a memory BIST. The
 reset synchronizer on ``clk`` is held in a small region beside the trunk, since its output must reach
 the handshake flops of every core port within a cycle.
 
@@ -589,11 +615,12 @@ standard-cell area. At 21,000 cells and 0.13 to 0.145 um² a cell (a quarter of 
 0.36 um²), ``A`` is 2,730 to 3,050 um² and the height 152 to 157 um. The first cut uses 152 um. The
 stack of four slices, four 10 um channels and a 52 um north strip then fills the 700 um.
 
-The placement runs moved this first cut (run records "First placement of the slice" and "Placement
-of the top after the reset change"). The measured slice area gives a height of 169.0 um at 52%, and
-a core port needs about 915 um² of cells beside its slice, which did not fit a 10 um strip. The
-strips are therefore 14 um and the die is 148.0 um by 761.7 um (5.15:1). The table below is the
-first cut. The outline is frozen at RTL freeze, which has not been declared yet.
+The placement runs moved this first cut (run records "First placement of the slice", "Placement
+of the top after the reset change" and "Congestion of the top"). The measured slice area gives a
+height of 169.0 um at 52%. A core port takes about 1,100 um2 of cells beside a 169 um slice, and
+its strip also carries part of the buses, so the strips are 14.9 um and the die is 149.84 um by
+761.67 um (5.08:1), just under the 150 um of three bump columns. The outline may lie between 4.5:1
+and 5.5:1 until RTL freeze. The table below is the first cut.
 
 .. list-table::
    :header-rows: 1
@@ -635,9 +662,11 @@ first cut. The outline is frozen at RTL freeze, which has not been declared yet.
      - 648 to 700
      - APB, TAP, test control, top BIST, wake queues and their SRAMs, reset synchronizers
 
-Core ``k`` and core ``k + 4`` face slice ``k``. The channels are 10 um wide, below the limit of
-12 um. A channel carries about 1,240 repeaters per slice height (the buses of both sides), about
-90 um² of its 1,200 um².
+Core ``k`` and core ``k + 4`` face slice ``k``. Each core port is held in a placement region, the
+strip beside the slice that its core faces, between its pins and the slice's pins. The strip rows
+level with the channels stay outside every region, for bus repeaters and the clock tree's taps.
+The channels are 10 um wide, below the limit of 12 um. A channel carries about 1,240 repeaters per
+slice height (the buses of both sides), about 90 um² of its 1,200 um².
 
 Slice interior
 ~~~~~~~~~~~~~~
@@ -675,7 +704,7 @@ Pins
      - 161 per core
    * - ``qm_top``
      - ``clk``
-     - west, y = 319 um
+     - west, y = 353.6 um, the middle of the channel between slices 1 and 2
      - M6
      - 1
    * - ``qm_top``
@@ -701,8 +730,15 @@ Pins
 
 The west and east pins are kept to the middle band, between the token rows, which offers about
 1,300 M4 tracks on each edge for 397 pins. The north pins stand in the 13 um gap between the two
-north pairs, 274 M5 tracks for 134 pins, so that their nets reach the middle band without crossing a
-macro.
+north pairs and over the pairs' 2 um keep-outs, so that their nets reach the middle band without
+crossing a macro. The slice's M5 straps run to its north edge, so its pins are placed after the grid
+and keep 0.1 um clear of every strap. That leaves about 290 of the 358 M5 tracks over those 17.2 um
+for the 134 pins, two tracks apart. Packed onto adjacent tracks in the 13 um gap alone, the pins of
+every edge took that spacing, and the slice's global route no longer converged (slice 6). The
+floorplan check fails on any pin that a strap of its layer crosses.
+
+The top's scan ports, the slices' chains among them, stand on the north edge with APB, TAP and the
+resets, as the requirements place them.
 
 Routing layers and power
 ------------------------
@@ -760,24 +796,25 @@ Bumps and grid
 
 Supply enters only at the package bumps over the block. They sit on a 50 um grid from the outline's
 lower-left corner. Bump (i, j) at (50i, 50j) um is VDD where i + j is even and VSS where it is odd.
-The columns are at x = 0, 50 and 100 um and the rows at y = 0 to 700 um, 45 bumps in all, 23 of
-them VDD and 22 VSS.
+The columns are at x = 0, 50 and 100 um and the rows at y = 0 to 750 um, 48 bumps in all, 24 of
+them VDD and 24 VSS. The east edge lies 49.8 um beyond the last column.
 
 - M9 carries a VDD and a VSS strap under each bump column, and each bump lands on the strap of its
   net.
 - M8 carries strap pairs under each bump row and midway between them, at a 25 um pitch. The kit
   limits an M8 wire to 2 um width.
-- M7 carries straps over the full height of both side strips and one pair over the middle of each
-  slice, between the two bus halves. That pair uses 4 um, about 3% of the M7 tracks over a slice.
-- M6 carries straps across the slices and channels, which connect to the slice M5 straps.
+- M7 carries a VDD and a VSS strap, each 0.544 um wide, every 16 um over the whole die, which
+  covers 6.8% of the M7 tracks over a slice.
+- M6 carries strap pairs of 0.288 um every 5.4 um across the slices and channels, which connect to
+  the slice M5 straps.
 - The slice grid has M1 and M2 rails, M5 straps with the slice supply pins, and M4 to M5 connections
   at the macros.
 
 The specification's limit is 3% per rail at 1.25 times peak power. Static drop scales with current,
 so that is 2.4% at peak power. We give 1.8% to the top, from the bumps to the slice M5 pins, and 0.6%
 to the slice, from its pins to the cells. At 0.7 V these are 12.6 mV and 4.2 mV. The top takes the
-larger share because its current travels up to 40 um on M8 from a bump column and 60 um on M6 across
-a slice, while inside a slice the M5 straps are a few um apart.
+larger share because its current travels up to 50 um on M8 from a bump column and across a slice on
+M6 and M7, while inside a slice the M5 straps are a few um apart.
 
 A first cut for M6 over a slice, as an estimate, takes the slice's BIST SRAM power of 20 mW (28.6 mA
 at 0.7 V) spread over 18,240 um². M6 is fed at x = 10, 70 and 130 um, so a strap spans 60 um between
@@ -869,50 +906,66 @@ Depth 4 gives one a cycle, depth 2 gives half and depth 8 gives one with four cr
 throughput workload each core sends to each slice once in four cycles on average, so about one
 credit per queue is in use.
 
-Wires per cut
-~~~~~~~~~~~~~
+Routing budget
+~~~~~~~~~~~~~~
 
-The worst cut is the channel between slices 2 and 3, where the nets from the north strip to slices 0
-to 2 still run in the strips. Per side we count:
+The buses run north and south, so the budget is set at horizontal cuts, for each side on its own.
+At every cut, the wires of a side may fill at most 70% of the derated free tracks of the top's
+vertical layers there: M7 over the slice half, and M3, M5 and M7 in the strip, less what the strip's
+own logic uses. Free tracks are those that no strap covers, and derated tracks the 85% of them that
+global routing offers. The turns from M7 onto the slices' M4 side pins must fit the M6 tracks beside
+the pins with the same margin.
 
-.. list-table::
+.. list-table:: Supply per side at a cut through a slice
+   :header-rows: 1
+
+   * - Layer, region
+     - Tracks
+     - Free
+     - Derated
+   * - M7 over the 60.0 um slice half (straps 1.09 um every 16 um)
+     - 938
+     - 874
+     - 743
+   * - M7 in the 14.9 um strip (one strap pair)
+     - 233
+     - 216
+     - 184
+   * - M5 in the strip (straps 0.38 um every 5.4 um)
+     - 310
+     - 296
+     - 252
+   * - M3 in the strip
+     - 414
+     - 414
+     - 352
+   * - total
+     - 1,895
+     - 1,800
+     - 1,531
+
+.. list-table:: Demand per side
    :header-rows: 1
 
    * - Group
      - Wires
-   * - request buses, 4 x 79 shared wires (op, local channel, token, slot) and 6 slice valids
-     - 322
+   * - request buses, 4 x 79 shared wires (op, local channel, token, slot) and the slice valids
+     - 332
    * - response lanes, 4 x 73 (valid, core, slot, status, token)
      - 292
-   * - credit returns crossing the cut
-     - 6
-   * - slice nets to the north strip for slices 0 to 2, half of 3 x 133 (configuration port, control,
-       wake, scan, reset)
-     - 200
-   * - wake outputs of the three cores of this side below the cut, 3 x 14
-     - 42
-   * - top scan chains of the strip, in and out
-     - 16
-   * - total
-     - 878
+   * - slice nets to the north strip, for the slices below the cut, half of 133 each
+     - up to 200
+   * - clock tree and top scan chains
+     - about 40
 
-.. list-table::
-   :header-rows: 1
-
-   * - Capacity per side and cut
-     - Tracks
-   * - M7 over a 60 um slice half at 64 nm
-     - 937
-   * - less M7 straps, at most 10%
-     - 843
-   * - M5 and M7 in the 10 um strip
-     - 364
-   * - total
-     - 1,207
-
-The count fills 73% of the capacity, above the planned two thirds, and 97% of the 905
-tracks that remain after the router's usual 25% derating. Global route of the top must confirm fill
-and overflow before the outline is frozen.
+At a cut through slice 1, 70% of the supply is 1,072 tracks, against about 800 wires of buses,
+north nets and clock, which leaves about 270 tracks for the port's own vertical wiring. Run record
+"Congestion of the top" measured that a port placed anywhere along the die used more than that,
+since its slot data crossed the slices. Each port is therefore held beside its slice, and the
+measured fill of each cut is kept in the run records. Where a cut misses the budget, the next steps
+are, in this order: a narrower configuration path to the slices (one read bus passed from slice to
+slice, and status and BIST signals combined), which removes about 100 of the north nets per side;
+and narrower, taller slices for wider strips within the 5.5:1 outline.
 
 Cells
 ~~~~~
@@ -939,8 +992,9 @@ Cells
      - about 33,600
      - four slices and the top
 
-The estimates are the requirements' figures. The sign-off limits of the two levels state 42,000 and
-36,000 cells, which differ from them. Each queue entry changes a slice by 8 x 79 = 632 flops, about
+The estimates are the requirements' figures. The planned sizes in the sign-off limits are 42,000
+cells a slice, a ceiling at twice the estimate, and 54,000 at the top, the estimate corrected by the
+first full synthesis's count (the 16-slot reorder buffers). Each queue entry changes a slice by 8 x 79 = 632 flops, about
 800 cells, so ``INPUT_QUEUE_DEPTH`` is set at the first synthesis to come nearest 21,000. The top's
 flops alone take about 12,000 of its 18,000 cells, and the 16-to-1 read multiplexer of one reorder
 buffer needs about 1,000 cells, so the top will likely exceed its estimate. The planned size is then

@@ -43,12 +43,15 @@ if {[info exists blocks]} {
 }
 
 # TREE
+# A level with a tree of its own design builds it in a script of its own;
+# the slice's tree is the tree builder's.
 set_dont_use $dont_use
-set ndr_option {}
-if {[info exists clock_ndr]} {
-    set ndr_option [list -apply_ndr $clock_ndr]
+if {[file exists flow/clock_tree_$design.tcl]} {
+    source flow/clock_tree_$design.tcl
+} else {
+    clock_tree_synthesis -sink_clustering_enable \
+        -root_buf $clock_root_buffer -buf_list $clock_buffers
 }
-clock_tree_synthesis -sink_clustering_enable -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$ndr_option
 
 # Nets of the tree below a clock net, through its buffers only.
 proc tree_nets {net} {
@@ -144,7 +147,7 @@ set padding [expr {[llength [$block getGroups]] == 0}]
 if {$padding} {
     set_placement_padding -global -left 1 -right 1
 }
-detailed_placement
+legalize
 set_placement_padding -global -left 0 -right 0
 
 # TIMING AFTER THE TREE
@@ -155,208 +158,110 @@ read_sdc constraints/$design.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# BLOCKS ONTO THE TREE
-# The insertion delay is the slow corner's max_clock_tree_path of the block's
-# view. A block pin is fed by a buffer of its own beside it, from the tree net
-# within reach whose arrival is nearest the registers' mean less that delay.
-proc block_clock_insertion {file} {
-    set text [read [set channel [open $file]]]
-    close $channel
-    if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> insertion]} {
-        error "$file states no max_clock_tree_path"
-    }
-    return $insertion
-}
-
-set block_buffer_delay 30.0
-set block_reach 150.0
-set block_tolerance 20.0
-
-# A buffer of the root's size beside the block pin, driven from a net.
-proc feed_block_pin {iterm driver_net name x y} {
-    global block db clock_root_buffer
-    set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clock_buffer_$name]
-    set net [odb::dbNet_create $block clock_net_$name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $driver_net
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    return [list $buffer $net]
-}
-
-proc pin_arrival {iterm} {
-    estimate_parasitics -placement
-    return [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
-}
-
-proc remove_feed {parts} {
-    foreach {buffer net} $parts {
-        foreach pin [$net getITerms] { $pin disconnect }
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
-    }
-}
-
-# A chain of root-size buffers from the clock port, in the west strip and
-# then along the channel above the block, one every block_chain_step um.
-proc feed_block_chain {iterm name pin_x pin_y} {
-    global block dbu block_chain_step clock_spine_x
-    set port [$block findBTerm clk]
-    set port_box [$port getBBox]
-    set x0 [$port_box xMax]
-    set y0 [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-    set spine_x [expr {round($clock_spine_x * $dbu)}]
-    set target_y [expr {$pin_y + 2 * $dbu}]
-    set corners [list $x0 $y0 $spine_x $y0 $spine_x $target_y $pin_x $target_y]
-    set step [expr {$block_chain_step * $dbu}]
-    set points [list $x0 $y0]
-    set travelled 0.0
-    set next $step
-    foreach {xa ya xb yb} [list {*}[lrange $corners 0 3] {*}[lrange $corners 2 5] {*}[lrange $corners 4 7]] {
-        set length [expr {abs($xb - $xa) + abs($yb - $ya)}]
-        while {$next < $travelled + $length} {
-            set f [expr {($next - $travelled) / $length}]
-            lappend points [expr {round($xa + $f * ($xb - $xa))}] [expr {round($ya + $f * ($yb - $ya))}]
-            set next [expr {$next + $step}]
-        }
-        set travelled [expr {$travelled + $length}]
-    }
-    lappend points $pin_x $target_y
-    set parts {}
-    set net [$port getNet]
-    set count [expr {[llength $points] / 2}]
-    set index 0
-    foreach {x y} $points {
-        incr index
-        if {$index == $count} {
-            lappend parts {*}[feed_block_pin $iterm $net $name $x $y]
-        } else {
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_root_buffer] clock_buffer_${name}_chain$index]
-            set chain_net [odb::dbNet_create $block clock_net_${name}_chain$index]
-            $chain_net setSigType CLOCK
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $chain_net
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            lappend parts $buffer $chain_net
-            set net $chain_net
-        }
-    }
-    return $parts
-}
-
-# A root-size buffer at the clock port, between a net and some of its loads.
-proc delay_buffer {loads driver_net name} {
-    global block db dbu clock_root_buffer
-    set port_box [[$block findBTerm clk] getBBox]
-    set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clock_buffer_$name]
-    set net [odb::dbNet_create $block clock_net_$name]
-    $net setSigType CLOCK
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    [$buffer findITerm A] connect $driver_net
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr {[$port_box xMax] + 2 * $dbu}] [$port_box yMin]
-    $buffer setPlacementStatus PLACED
-    return $buffer
-}
-
-# ROOT DELAY
-# A chain from the port reaches the far end of the die later than the
-# registers' mean less a block's insertion. The top's own tree then starts
-# behind a few buffers at the port, which the chains bypass.
-if {[llength $block_clock_pins] && [info exists clock_root_delay]} {
-    set port [$block findBTerm clk]
-    set start_mean [mean_clock_arrival clk SS]
-    set count 0
-    while {[mean_clock_arrival clk SS] - $start_mean < $clock_root_delay && $count < 12} {
-        incr count
-        set port_net [$port getNet]
-        delay_buffer [$port_net getITerms] $port_net root_delay$count
-        estimate_parasitics -placement
-    }
-    puts [format "root delay: %d buffers, register mean %.1f ps to %.1f ps" $count $start_mean [mean_clock_arrival clk SS]]
-}
-
-# A block pin counts among the port registers once it is fed, so the mean is
-# taken before any is.
-set register_mean [mean_clock_arrival clk SS]
-foreach entry $block_clock_pins {
-    lassign $entry iterm net_name
-    set inst [$iterm getInst]
-    set master_name [[$inst getMaster] getName]
-    set insertion [block_clock_insertion build/$master_name/views/${master_name}_SS.lib]
-    set pin_target [expr {$register_mean - $insertion}]
-    set target [expr {$pin_target - $block_buffer_delay}]
-    set box [$iterm getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-
-    set best ""
-    set best_error 1e12
-    foreach net [tree_nets [$block findNet $net_name]] {
+# CLOCK SLEW
+# Every pin of the tree is held to clock_slew_target at SS, which leaves room
+# for the routed wires under the sign-off bar of clock_slew_limit at
+# clock_slew_corner. The tree builder left upper nets of slice 6 spanning up
+# to 160 um from one buffer (277 ps), whatever slew limit it was given. A
+# driver that misses the target takes the next larger buffer. A net whose
+# driver is already the largest, or that misses by half as much again, is cut
+# in two halves along its longer side, each driven by a buffer of its own at
+# its middle, with the old driver midway between them, so that every sink of
+# the net gains the same level.
+proc clock_slew_misses {} {
+    sta::worst_slack_cmd max
+    set misses {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
         set driver ""
-        set distance 1e12
-        foreach pin [$net getITerms] {
-            if {[$pin isOutputSignal]} {
-                set driver $pin
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "NULL"} continue
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
             }
-            lassign [[$pin getInst] getLocation] x y
-            set distance [expr {min($distance, abs($x - $pin_x) + abs($y - $pin_y))}]
+            foreach vertex [$pin vertices] {
+                foreach edge {rise fall} {
+                    set worst [expr {max($worst, [sta::time_sta_ui [$vertex slew $edge max]])}]
+                }
+            }
         }
-        if {$driver eq "" || $distance > $block_reach * $dbu} continue
-        set arrival [get_property [sta::find_pin "[[$driver getInst] getName]/Y"] arrival_max_rise]
-        if {abs($arrival - $target) < $best_error} {
-            set best $net
-            set best_error [expr {abs($arrival - $target)}]
-            set best_arrival $arrival
-        }
-    }
-    if {$best eq ""} {
-        error "no tree net within $block_reach um of [$inst getName]/clk"
-    }
-
-    set name [string map {\\ {} . _ [ _ ] _} [$inst getName]]
-    set parts [feed_block_pin $iterm $best $name $pin_x [expr {$pin_y + 2 * $dbu}]]
-    set arrival [pin_arrival $iterm]
-    puts [format "%s/clk: insertion %.1f ps, pin target %.1f ps, fed from %s at %.1f ps, pin at %.1f ps" \
-              [$inst getName] $insertion $pin_target [$best getName] $best_arrival $arrival]
-
-    # A pin that no net within reach feeds early enough takes a chain of its
-    # own from the clock port, if that comes nearer the target.
-    if {[info exists block_chain_step] && $arrival - $pin_target > $block_tolerance} {
-        remove_feed $parts
-        set chain [feed_block_chain $iterm $name $pin_x $pin_y]
-        set chain_arrival [pin_arrival $iterm]
-
-        # A chain that comes early starts behind buffers of its own at the port.
-        set first [[lindex $chain 0] findITerm A]
-        set count 0
-        while {$pin_target - $chain_arrival > $block_tolerance / 2 && $count < 16} {
-            incr count
-            set buffer [delay_buffer [list $first] [$first getNet] ${name}_delay$count]
-            lappend chain $buffer [[$buffer findITerm Y] getNet]
-            set first [$buffer findITerm A]
-            set chain_arrival [pin_arrival $iterm]
-        }
-        if {abs($chain_arrival - $pin_target) < abs($arrival - $pin_target)} {
-            puts [format "%s/clk: chain of %d buffers from the port (%d of them delay), pin at %.1f ps" [$inst getName] [expr {[llength $chain] / 2}] $count $chain_arrival]
-        } else {
-            remove_feed $chain
-            feed_block_pin $iterm $best $name $pin_x [expr {$pin_y + 2 * $dbu}]
-            puts [format "%s/clk: a chain from the port reached the pin at %.1f ps; the tree feed stays" [$inst getName] $chain_arrival]
+        if {$driver ne "" && $worst > $::clock_slew_target} {
+            lappend misses $driver $worst
         }
     }
+    return $misses
 }
-if {[llength $block_clock_pins]} {
+
+proc split_clock_net {driver} {
+    global block db clock_root_buffer
+    set net [$driver getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $driver} {
+            lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
+        }
+    }
+    if {[llength $loads] < 3} {
+        return 0
+    }
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set centres {}
+    foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+        set x [expr {round([tcl::mathop::+ {*}[lmap load $part { lindex $load 1 }]] / double([llength $part]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap load $part { lindex $load 2 }]] / double([llength $part]))}]
+        set name [incr ::clock_splits]
+        set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clock_split_$name]
+        set part_net [odb::dbNet_create $block clock_split_$name]
+        $part_net setSigType CLOCK
+        foreach load $part {
+            [lindex $load 0] disconnect
+            [lindex $load 0] connect $part_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $part_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend centres $x $y
+    }
+    lassign $centres x1 y1 x2 y2
+    set inst [$driver getInst]
+    $inst setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
+    return 1
+}
+
+set clock_splits 0
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+for {set round 1} {$round <= 12} {incr round} {
+    set grown 0
+    set split 0
+    set misses [clock_slew_misses]
+    dict for {driver worst} $misses {
+        set inst [$driver getInst]
+        set size [lsearch $clock_sizes [[$inst getMaster] getName]]
+        if {$size < 0} continue
+        if {$worst > 1.5 * $clock_slew_target || $size == [llength $clock_sizes] - 1} {
+            set cut [split_clock_net $driver]
+            incr split $cut
+            if {$cut} continue
+        }
+        if {$size < [llength $clock_sizes] - 1} {
+            $inst swapMaster [$db findMaster [lindex $clock_sizes [expr {$size + 1}]]]
+            incr grown
+        }
+    }
+    puts [format "clock slew round %d: %d nets above %.0f ps at SS, %d drivers grown, %d nets cut" $round [dict size $misses] $clock_slew_target $grown $split]
+    if {$grown + $split == 0} break
     global_connect
-    detailed_placement
     estimate_parasitics -placement
 }
+legalize
+estimate_parasitics -placement
 
 tee -quiet -file $reports/8_clock_tree.txt {report_clock_skew}
 report_cts -out_file $reports/8_cts.txt
@@ -499,7 +404,7 @@ repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,vt_s
 if {$padding} {
     set_placement_padding -global -left 1 -right 1
 }
-detailed_placement
+legalize
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 estimate_parasitics -placement

@@ -9,14 +9,14 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 # ELECTRICAL REPAIR
 set_dont_use $dont_use
 repair_design
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 # SETUP REPAIR
 # The clocks are still ideal, so only setup is repaired here; hold waits for
 # the tree.
 repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

@@ -51,8 +51,6 @@ foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] { $bterm getName
     }
     if {[regexp {^core(\d)_} $bterm -> core]} {
         lappend core_ports($core) $bterm
-    } elseif {[regexp {^scan_(in|out)\[(\d+)\]$} $bterm -> direction bit] && $bit >= 34} {
-        lappend slice_scan_ports([expr {($bit - 34) / 16}]) $bterm
     } elseif {$bterm ne "clk"} {
         lappend north $bterm
     }
@@ -61,13 +59,6 @@ for {set core 0} {$core < 8} {incr core} {
     set bottom [lindex $slice_bottom [expr {$core % 4}]]
     set side [expr {$core < 4 ? "left" : "right"}]
     set_io_pin_constraint -region $side:[expr {$bottom + 2}]-[expr {$bottom + $slice_height - 2}] -pin_names $core_ports($core)
-}
-# A slice's chains run straight from its north edge to the east edge, in the
-# channel above it. From the north edge of the die, slice 0's scan outputs
-# missed the core period by 136 ps in functional timing (top 11).
-for {set slice 0} {$slice < 4} {incr slice} {
-    set top [expr {[lindex $slice_bottom $slice] + $slice_height}]
-    set_io_pin_constraint -region right:[expr {$top}]-[expr {$top + $slice_channel - 1}] -pin_names $slice_scan_ports($slice)
 }
 set trunk [expr {[lindex $slice_bottom 2] - $slice_channel / 2}]
 set_io_pin_constraint -region left:[expr {$trunk - 1}]-[expr {$trunk + 1}] -pin_names clk

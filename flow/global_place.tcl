@@ -4,7 +4,14 @@ if {[file exists flow/regions_$design.tcl]} {
     source flow/regions_$design.tcl
 }
 
-global_placement -density $placement_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+# Buffers that timing-driven placement keeps belong to no region, and with
+# the core ports held in regions they were pushed to and fro until the wire
+# length of top 14 grew fivefold. A level with regions only estimates them.
+set keep_buffers {}
+if {[llength [[ord::get_db_block] getGroups]]} {
+    set keep_buffers {-keep_resize_below_overflow 0}
+}
+global_placement -density $placement_density -timing_driven -routability_driven -pad_left 1 -pad_right 1 {*}$keep_buffers
 
 # Timing-driven placement adds buffers, which need their supplies.
 global_connect

@@ -18,4 +18,12 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# PINS
+# A level whose pins must keep clear of the grid places them after it.
+if {[file exists flow/pins_$design.tcl]} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    source flow/pins_$design.tcl
+}
+
 write_db $out/4_pdn.odb

@@ -15,27 +15,43 @@ foreach inst [$block getInsts] {
     }
 }
 set slice_bottom [lsort -real $slice_bottom]
+set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
 
 # Members are named by prefix. The database escapes the brackets of
 # hierarchical names, which are compared without the escapes.
-proc hold_in_region {name x1 y1 x2 y2 prefixes} {
+proc plain_name {inst} {
+    return [string map {\\ {}} [$inst getName]]
+}
+
+proc hold_in_region {name x1 y1 x2 y2 members} {
+    if {[llength $members] == 0} {
+        error "region $name has no members"
+    }
     set region [odb::dbRegion_create $::block $name]
     odb::dbBox_create $region {*}[lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $::dbu)} }]
     set group [odb::dbGroup_create $region $name]
-    set members 0
+    set area 0.0
+    foreach inst $members {
+        $group addInst $inst
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
+    }
+    puts [format "region %s: %d instances, %.0f um2 in %.1f %.1f %.1f %.1f (%.0f%%)" $name [llength $members] $area $x1 $y1 $x2 $y2 \
+        [expr {100.0 * $area / (($x2 - $x1) * ($y2 - $y1))}]]
+}
+
+proc named {prefixes} {
+    set found {}
     foreach inst [$::block getInsts] {
-        set inst_name [string map {\\ {}} [$inst getName]]
+        set inst_name [plain_name $inst]
         foreach prefix $prefixes {
             if {[string equal -length [string length $prefix] $prefix $inst_name]} {
-                $group addInst $inst
-                incr members
+                lappend found $inst
+                break
             }
         }
     }
-    if {$members == 0} {
-        error "region $name: no instance named $prefixes"
-    }
-    puts [format "region %s: %d registers in %.1f %.1f %.1f %.1f" $name $members $x1 $y1 $x2 $y2]
+    return $found
 }
 
 # The detailed placer keeps every other cell out of a region, so each region
@@ -44,4 +60,73 @@ set region_size 6.0
 
 set x [expr {($edge_strip - $region_size) / 2}]
 set y [expr {[lindex $slice_bottom 2] - ($slice_channel + $region_size) / 2}]
-hold_in_region reset_synchronizer $x $y [expr {$x + $region_size}] [expr {$y + $region_size}] [list "u_reset_sync."]
+hold_in_region reset_synchronizer $x $y [expr {$x + $region_size}] [expr {$y + $region_size}] [named [list "u_reset_sync."]]
+
+# CORE PORTS
+# Each port stands in the side strip beside the slice that its core faces,
+# between its pins and the slice's pins. Left free, ports 2 and 6 were placed
+# in the north strip and ports 0 and 1 beside each other's slice (top 13), so
+# their own nets crossed the slices on M6 and M7 beside the buses. The strip
+# rows level with the channels stay free for bus repeaters and clock taps.
+#
+# Registers carry the names of their port, its pins or its request bus. The
+# combinational cells that synthesis named afresh join the port whose cells
+# alone they share nets with, in rounds from the registers outwards.
+set port_of [dict create]
+foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    if {[regexp {^g_port(?:_reset)?\[(\d)\]\.} $name -> core] || [regexp {^core(\d)_} $name -> core]} {
+        dict set port_of $inst $core
+    } elseif {[regexp {^bus_(valid|op|chan|token|slot)\[(\d+)\]} $name -> field bit]} {
+        dict set port_of $inst [expr {$bit / [dict get {valid 4 op 2 chan 9 token 64 slot 4} $field]}]
+    }
+}
+set port_fanout_limit 24
+for {set round 1} {$round <= 12} {incr round} {
+    set joined {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $port_of $inst] || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+            continue
+        }
+        set ports {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > $port_fanout_limit} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {[dict exists $port_of $neighbour]} {
+                    lappend ports [dict get $port_of $neighbour]
+                } elseif {[[$neighbour getMaster] isBlock]} {
+                    lappend ports slice
+                }
+            }
+        }
+        set ports [lsort -unique $ports]
+        if {[llength $ports] == 1 && $ports ne "slice"} {
+            lappend joined $inst $ports
+        }
+    }
+    if {[llength $joined] == 0} {
+        break
+    }
+    dict for {inst core} $joined {
+        dict set port_of $inst $core
+    }
+}
+set members [dict create]
+dict for {inst core} $port_of {
+    dict lappend members $core $inst
+}
+for {set core 0} {$core < 8} {incr core} {
+    set bottom [lindex $slice_bottom [expr {$core % 4}]]
+    if {$core < 4} {
+        set x1 $core_margin
+        set x2 [expr {$edge_strip - $macro_halo}]
+    } else {
+        set x1 [expr {$die_width - $edge_strip + $macro_halo}]
+        set x2 [expr {$die_width - $core_margin}]
+    }
+    hold_in_region core_port$core $x1 $bottom $x2 [expr {$bottom + $slice_height}] [dict get $members $core]
+}

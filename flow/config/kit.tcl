@@ -1,6 +1,6 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set library_dir build/lib
-set thread_count 6
+set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
 
 # LIBRARIES
 # LVT comes first because the first flavour gives the flops and the clock tree.
@@ -42,5 +42,10 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set port_buffer BUFx4_ASAP7_75t_L
 
 # CLOCK TREE
+# The sign-off bar for ASAP7 clock pins is 60 ps of slew at the typical corner.
+set clock_slew_limit 60
+set clock_slew_corner TT
+set clock_slew_target 55
 set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

@@ -9,9 +9,10 @@ set abc_delay_target 800
 # FLOORPLAN
 # The slices stand in a column between a strip on each long edge, with 10 um
 # channels between them and the 55 um north strip above. A core port needs
-# about 915 um2 of cells beside a 169 um slice; 10 um strips left ports 3 and
-# 7 spilling into the north strip, so the strips are 14 um.
-set edge_strip 14.0
+# about 1,100 um2 of cells beside a 169 um slice, and its strip carries part
+# of the buses on M3, M5 and M7, so the strips take the die to just under
+# 150 um, the width of three bump columns.
+set edge_strip 14.9
 set slice_channel 10.0
 set north_strip 55.0
 set core_margin 0.54
@@ -44,19 +45,9 @@ set scan_order_window 24
 
 # CLOCK TREE
 set hold_margin 5
-# Slices 0 and 3 stand at the ends of the die, where no net of the tree
-# arrives early enough for their own insertion (top 10: about 100 ps late).
-# Such a slice takes a chain of root buffers from the clock port, up the
-# middle of the west strip and along the channel above it.
-set block_chain_step 90.0
-set clock_spine_x 7.0
-# Slice 3's chain reached its pin 42 ps after the registers' mean less the
-# slice's insertion, so the top's own tree starts 50 ps later. A chain that
-# comes early takes delay buffers of its own.
-set clock_root_delay 50.0
-# Global routing of top 10 dropped the tree's wider rules on 35 clock nets of
-# the east ports, where the side strip was congested; the tree takes none.
-set clock_ndr none
+# The spines of the tree run up the middle of each side strip, through the
+# channel rows.
+set clock_spine_x 7.45
 
 # ROUTING
 # The router stops when it is clean or has made 30 iterations.

@@ -1,0 +1,271 @@
+# TRUNK, SPINES AND TAPS
+# clk enters on the west edge in the channel between slices 1 and 2. The trunk
+# runs along that channel to the middle of the die and back out to both side
+# strips. A spine in each strip climbs north and south, with a tap in every
+# channel row and a repeater level with each slice's middle, so that no spine
+# wire is longer than about 90 um. Each region's own tree hangs from a root
+# beside the spine repeater at its height.
+set slice_bottom {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $blocks} {
+        lappend slice_bottom [expr {[lindex [$inst getLocation] 1] / double($dbu)}]
+    }
+}
+set slice_bottom [lsort -real $slice_bottom]
+set slice_height [expr {[[$db findMaster [lindex $blocks 0]] getHeight] / double($dbu)}]
+set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set channel_y [lmap bottom $slice_bottom { expr {$bottom + $slice_height + $slice_channel / 2} }]
+set middle_y [lmap bottom $slice_bottom { expr {$bottom + $slice_height / 2} }]
+set spine_x [dict create west $clock_spine_x east [expr {$die_width - $clock_spine_x}]]
+
+proc um_to_dbu {value} {
+    return [expr {round($value * $::dbu)}]
+}
+
+# A clock buffer at x y (um) driven from a net; returns its output net.
+proc clock_buffer {name master driver_net x y} {
+    global block db
+    set buffer [odb::dbInst_create $block [$db findMaster $master] clock_buffer_$name]
+    set net [odb::dbNet_create $block clock_net_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [um_to_dbu $x] [um_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set trunk_y [lindex $channel_y 1]
+
+set root_net [clock_buffer root $clock_root_buffer $port_net 1.0 $trunk_y]
+set middle_net [clock_buffer trunk $clock_root_buffer $root_net [expr {$die_width / 2}] $trunk_y]
+set taps [dict create]
+set spines [dict create]
+foreach side {west east} {
+    set x [dict get $spine_x $side]
+    set tap1 [clock_buffer ${side}_tap1 $clock_root_buffer $middle_net $x [lindex $channel_y 1]]
+    set spine1 [clock_buffer ${side}_spine1 $clock_root_buffer $tap1 $x [lindex $middle_y 1]]
+    set tap0 [clock_buffer ${side}_tap0 $clock_root_buffer $spine1 $x [lindex $channel_y 0]]
+    set spine0 [clock_buffer ${side}_spine0 $clock_root_buffer $tap0 $x [lindex $middle_y 0]]
+    set spine2 [clock_buffer ${side}_spine2 $clock_root_buffer $tap1 $x [lindex $middle_y 2]]
+    set tap2 [clock_buffer ${side}_tap2 $clock_root_buffer $spine2 $x [lindex $channel_y 2]]
+    set spine3 [clock_buffer ${side}_spine3 $clock_root_buffer $tap2 $x [lindex $middle_y 3]]
+    set tap3 [clock_buffer ${side}_tap3 $clock_root_buffer $spine3 $x [lindex $channel_y 3]]
+    dict set taps $side [list $tap0 $tap1 $tap2 $tap3]
+    dict set spines $side [list $spine0 $spine1 $spine2 $spine3]
+}
+
+# REGION ROOTS
+# A port's root stands beside the spine repeater level with its slice. Each
+# channel row has a root at its middle for the registers placed there, fed
+# from the west tap of that row, and the north strip has one at its middle,
+# fed from the top of the west spine.
+set roots [dict create]
+for {set core 0} {$core < 8} {incr core} {
+    set slice [expr {$core % 4}]
+    set side [expr {$core < 4 ? "west" : "east"}]
+    dict set roots core_port$core [clock_buffer region_core_port$core $clock_root_buffer \
+        [lindex [dict get $spines $side] $slice] [dict get $spine_x $side] [lindex $middle_y $slice]]
+}
+for {set channel 0} {$channel < 3} {incr channel} {
+    dict set roots channel$channel [clock_buffer region_channel$channel $clock_root_buffer \
+        [lindex [dict get $taps west] $channel] [expr {$die_width / 2}] [lindex $channel_y $channel]]
+}
+set north_bottom [expr {[lindex $slice_bottom 3] + $slice_height + $slice_channel}]
+dict set roots north [clock_buffer region_north $clock_root_buffer [lindex [dict get $taps west] 3] \
+    [expr {$die_width / 2}] [expr {($north_bottom + $die_height) / 2}]]
+set root_of_net [dict create]
+dict for {name net} $roots {
+    dict set root_of_net [$net getName] $name
+}
+
+# Every sink of the port net moves to a root: a port's registers and gates to
+# their region's root, any other sink to the nearest root.
+set root_places [dict create]
+dict for {name net} $roots {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set root_places $name [[$iterm getInst] getLocation]
+        }
+    }
+}
+set region_sinks [dict create]
+foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match clock_buffer_* [$inst getName]]} continue
+    set group [$inst getGroup]
+    if {$group ne "NULL" && [dict exists $roots [$group getName]]} {
+        set name [$group getName]
+    } else {
+        lassign [$inst getLocation] x y
+        set name ""
+        set nearest 1e15
+        dict for {root place} $root_places {
+            if {[string match core_port* $root]} continue
+            set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set name $root
+            }
+        }
+    }
+    $iterm disconnect
+    $iterm connect [dict get $roots $name]
+    dict incr region_sinks $name
+}
+dict for {name count} $region_sinks {
+    puts "clock region $name: $count sinks"
+}
+
+# LEAF TREES
+# The tree builder builds each region's tree from its root, and the trees of
+# pclk and tck in the north strip from their ports.
+set leaf_nets [lmap net [dict values $roots] { $net getName }]
+foreach clock {pclk tck} {
+    lappend leaf_nets [[[$block findBTerm $clock] getNet] getName]
+}
+clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_enable \
+    -root_buf $clock_root_buffer -buf_list $clock_buffers
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SLICE FEEDS
+# Each slice's clock pin stands at the middle of its north edge, in the channel
+# above it, and is fed from the west tap of that channel by a buffer beside it.
+proc block_clock_insertion {file} {
+    set text [read [set channel [open $file]]]
+    close $channel
+    if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> insertion]} {
+        error "$file states no max_clock_tree_path"
+    }
+    return $insertion
+}
+
+set feeds [dict create]
+foreach entry $block_clock_pins {
+    lassign $entry iterm net_name
+    set inst [$iterm getInst]
+    set slice [lsearch -real $slice_bottom [expr {[lindex [$inst getLocation] 1] / double($dbu)}]]
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set name [string map {\\ {} . _ [ _ ] _} [$inst getName]]
+    set net [clock_buffer $name $clock_root_buffer [lindex [dict get $taps west] $slice] $pin_x [expr {$pin_y + 2}]]
+    $iterm connect $net
+    set master_name [[$inst getMaster] getName]
+    dict set feeds $name [list $iterm [block_clock_insertion build/$master_name/views/${master_name}_SS.lib]]
+}
+global_connect
+estimate_parasitics -placement
+
+# BALANCE
+# Each region's registers and each slice's registers (its pin's arrival plus
+# its insertion delay) must meet the latest of them. The earlier ones take
+# delay buffers in front of their root or feed, as many as their lead needs
+# and no more.
+# The root above a register, through the buffers and gates of its tree.
+proc root_above {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set step 0} {$step < 40 && $net ne "NULL"} {incr step} {
+        if {[dict exists $::root_of_net [$net getName]]} {
+            return [dict get $::root_of_net [$net getName]]
+        }
+        set driver [driver_of $net]
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+proc region_means {} {
+    set values [dict create]
+    dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+        set name [root_above [sta::sta_to_db_inst [$pin instance]]]
+        if {$name ne ""} {
+            dict lappend values $name [expr {[dict get $corners SS] * 1e12}]
+        }
+    }
+    set means [dict create]
+    dict for {name list} $values {
+        dict set means $name [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]
+    }
+    return $means
+}
+
+proc slice_arrivals {} {
+    set arrivals [dict create]
+    dict for {name feed} $::feeds {
+        lassign $feed iterm insertion
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        dict set arrivals $name [expr {[get_property $pin arrival_max_rise] + $insertion}]
+    }
+    return $arrivals
+}
+
+# A delay buffer between a buffer's input and the net that drove it.
+proc delay_in_front {buffer name} {
+    global block db clock_delay_buffer
+    set input [$buffer findITerm A]
+    set driver_net [$input getNet]
+    set delay [odb::dbInst_create $block [$db findMaster $clock_delay_buffer] clock_delay_$name]
+    set net [odb::dbNet_create $block clock_net_delay_$name]
+    $net setSigType CLOCK
+    [$delay findITerm A] connect $driver_net
+    [$delay findITerm Y] connect $net
+    $input disconnect
+    $input connect $net
+    lassign [$buffer getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    return $delay
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "[$net getName] has no driver"
+}
+
+set balance_tolerance 8.0
+set delay_step 16.0
+set padding [dict create]
+for {set pass 1} {$pass <= 5} {incr pass} {
+    set means [region_means]
+    set arrivals [slice_arrivals]
+    set target [tcl::mathfunc::max {*}[dict values $means] {*}[dict values $arrivals]]
+    set report [format "balance pass %d: target %.1f ps;" $pass $target]
+    set added 0
+    dict for {name mean} [dict merge $means $arrivals] {
+        append report [format " %s %.1f" $name $mean]
+        set lead [expr {$target - $mean}]
+        if {$lead <= $balance_tolerance} continue
+        set count [expr {max(1, int(round($lead / $delay_step)))}]
+        if {[dict exists $roots $name]} {
+            set front [driver_of [dict get $roots $name]]
+        } else {
+            set front [[[lindex [dict get $feeds $name] 0] getNet] getName]
+            set front [driver_of [$block findNet $front]]
+        }
+        for {set index 0} {$index < $count} {incr index} {
+            dict incr padding $name
+            set front [delay_in_front $front ${name}_[dict get $padding $name]]
+            incr added
+        }
+    }
+    puts $report
+    if {$added == 0} break
+    global_connect
+    estimate_parasitics -placement
+}
+dict for {name count} $padding {
+    puts "clock balance: $name takes $count delay buffers"
+}
