@@ -53,7 +53,7 @@ build/%/3_tapcell.odb: build/%/2_floorplan.odb flow/tapcell.tcl
 build/%/4_pdn.odb: build/%/3_tapcell.odb flow/pdn.tcl flow/pdn_%.tcl $$(wildcard flow/pins_$$*.tcl)
 	$(call run_stage,$*,pdn,4_pdn)
 
-build/%/5_global_place.odb: build/%/4_pdn.odb flow/global_place.tcl $$(wildcard flow/regions_$$*.tcl) flow/load.tcl constraints/%.sdc
+build/%/5_global_place.odb: build/%/4_pdn.odb flow/global_place.tcl $$(wildcard flow/regions_$$*.tcl flow/ports_$$*.tcl) flow/load.tcl constraints/%.sdc
 	$(call run_stage,$*,global_place,5_global_place)
 
 build/%/6_scan_stitch.odb: build/%/5_global_place.odb flow/scan_stitch.tcl
@@ -62,7 +62,7 @@ build/%/6_scan_stitch.odb: build/%/5_global_place.odb flow/scan_stitch.tcl
 build/%/7_detail_place.odb: build/%/6_scan_stitch.odb flow/detail_place.tcl flow/load.tcl constraints/%.sdc
 	$(call run_stage,$*,detail_place,7_detail_place)
 
-build/%/8_cts.odb: build/%/7_detail_place.odb flow/cts.tcl flow/reports.tcl flow/load.tcl constraints/%.sdc
+build/%/8_cts.odb: build/%/7_detail_place.odb flow/cts.tcl $$(wildcard flow/clock_tree_$$*.tcl flow/ports_$$*.tcl) flow/reports.tcl flow/load.tcl constraints/%.sdc
 	$(call run_stage,$*,cts,8_cts)
 
 build/%/9_global_route.odb: build/%/8_cts.odb flow/global_route.tcl flow/reports.tcl flow/load.tcl constraints/%.sdc

@@ -517,7 +517,8 @@ stack. The top's tree is built as a structure, and the tree builder only adds th
   from the top of the west spine.
 - Every sink of the clock pin moves to a root: a port's registers and clock gates to its region's
   root, any other sink to the nearest channel or north root. The tree builder then builds each
-  root's tree, and the trees of ``pclk`` and ``tck`` in the north strip.
+  root's tree, the tree behind each clock gate from the gate's output, and the trees of ``pclk``
+  and ``tck`` in the north strip.
 - Each slice's clock pin, at the middle of its north edge, is fed by a buffer beside it from the
   west tap in the channel above it.
 
@@ -663,7 +664,12 @@ and 5.5:1 until RTL freeze. The table below is the first cut.
      - APB, TAP, test control, top BIST, wake queues and their SRAMs, reset synchronizers
 
 Core ``k`` and core ``k + 4`` face slice ``k``. Each core port is held in a placement region, the
-strip beside the slice that its core faces, between its pins and the slice's pins. The strip rows
+strip beside the slice that its core faces, between its pins and the slice's pins. A port's registers
+are found by name, and the combinational cells join the port whose cells alone they share nets with,
+which takes in the lane decoders beside the slice pins. The north strip's logic grows alike from its
+own registers and stays outside the regions. A port then takes about 1,045 um² of its 2,260 um²
+region. The regions hold through global placement and are released before repair, whose repeaters
+then stand wherever their nets run, and legalization moves each cell only a little. The strip rows
 level with the channels stay outside every region, for bus repeaters and the clock tree's taps.
 The channels are 10 um wide, below the limit of 12 um. A channel carries about 1,240 repeaters per
 slice height (the buses of both sides), about 90 um² of its 1,200 um².
@@ -886,6 +892,14 @@ wire delay. The longest flight, from core 3 beside slice 3 to slice 0, crosses f
 far below the roughly 0.7 ns that the cycle leaves after uncertainty, clock-to-output, setup and
 three gate levels at the receiver.
 
+The global route of top 14 contradicts this estimate. With each port held beside its slice, the
+lanes from slices 0 and 3 to the ports at the other end, the wake delivery from the north strip to
+ports 0 and 4 and the drain status miss the cycle by up to 420 ps, because each carries more logic
+at its ends than the three gate levels counted here and its repeaters were spaced for slew. The
+plan's answer is a register stage in a channel for every flight longer than two slice heights: a
+lane or a request then takes one more edge, 11 cycles of the 12, and a slot lives 12 cycles, which
+the 16 slots still cover. That stage is not in the RTL yet.
+
 Reorder slots
 ~~~~~~~~~~~~~
 
@@ -931,7 +945,7 @@ the pins with the same margin.
      - 233
      - 216
      - 184
-   * - M5 in the strip (straps 0.38 um every 5.4 um)
+   * - M5 in the strip (two straps of 0.12 um every 5.4 um)
      - 310
      - 296
      - 252
@@ -959,13 +973,48 @@ the pins with the same margin.
      - about 40
 
 At a cut through slice 1, 70% of the supply is 1,072 tracks, against about 800 wires of buses,
-north nets and clock, which leaves about 270 tracks for the port's own vertical wiring. Run record
-"Congestion of the top" measured that a port placed anywhere along the die used more than that,
-since its slot data crossed the slices. Each port is therefore held beside its slice, and the
-measured fill of each cut is kept in the run records. Where a cut misses the budget, the next steps
-are, in this order: a narrower configuration path to the slices (one read bus passed from slice to
-slice, and status and BIST signals combined), which removes about 100 of the north nets per side;
-and narrower, taller slices for wider strips within the 5.5:1 outline.
+north nets and clock at the busiest cut, the one through slice 3 below its side pins once the wake,
+drain and reset lines of the ports below it are counted. That leaves about 270 tracks for the port's
+own vertical wiring at the cut through slice 1 and about 160 at the one through slice 3.
+
+The global route of top 14, with every port held beside its slice, measured the cuts (run record
+"Global route of the top on the new floorplan"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Fill, west and east
+     - Port's own wiring, west (tracks)
+   * - through slice 0
+     - 57%, 53%
+     - 426
+   * - through slice 1
+     - 82%, 77%
+     - 453
+   * - through slice 2
+     - 85%, 91%
+     - 497
+   * - channel between slices 2 and 3
+     - 53%, 55%
+     - 189
+   * - through slice 3
+     - 57%, 63%
+     - 449
+
+The buses and north nets fit the budget at every cut. The cuts through slices 1 and 2 miss it,
+because a port 12.3 um wide and 169 um tall takes 430 to 500 vertical tracks for its own slots and
+selects, most of them on the strip's M3. The M6 turns onto the side pins overflow within 15 um of
+the slice edges, where the pins crowd the middle of the band. The budget is therefore not met yet.
+The changes that the figures call for are, in this order:
+
+- the slices' side pins spread over the whole edge and ordered like the bus tracks, so that the
+  turns spread over the edge's M6 rows;
+- more room for each port across the strip, from narrower and taller slices within the 5.5:1
+  outline, or part of its reorder slots in the channel rows beside it;
+- a narrower configuration path to the slices (one read bus passed from slice to slice, status
+  and BIST signals combined), which removes about 100 north nets per side, where a cut through
+  slice 3 still needs the room.
 
 Cells
 ~~~~~

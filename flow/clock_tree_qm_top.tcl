@@ -83,7 +83,7 @@ dict for {name net} $roots {
 }
 
 # Every sink of the port net moves to a root: a port's registers and gates to
-# their region's root, any other sink to the nearest root.
+# their region's root, any other sink to the nearest channel or north root.
 set root_places [dict create]
 dict for {name net} $roots {
     foreach iterm [$net getITerms] {
@@ -92,13 +92,14 @@ dict for {name net} $roots {
         }
     }
 }
+source flow/ports_qm_top.tcl
 set region_sinks [dict create]
 foreach iterm [$port_net getITerms] {
     set inst [$iterm getInst]
     if {[string match clock_buffer_* [$inst getName]]} continue
-    set group [$inst getGroup]
-    if {$group ne "NULL" && [dict exists $roots [$group getName]]} {
-        set name [$group getName]
+    set core [core_port_of $inst]
+    if {$core ne ""} {
+        set name core_port$core
     } else {
         lassign [$inst getLocation] x y
         set name ""
@@ -121,11 +122,25 @@ dict for {name count} $region_sinks {
 }
 
 # LEAF TREES
-# The tree builder builds each region's tree from its root, and the trees of
-# pclk and tck in the north strip from their ports.
+# The tree builder builds each region's tree from its root, the trees of pclk
+# and tck in the north strip from their ports, and the tree behind each clock
+# gate from its output.
 set leaf_nets [lmap net [dict values $roots] { $net getName }]
 foreach clock {pclk tck} {
     lappend leaf_nets [[[$block findBTerm $clock] getNet] getName]
+}
+# The trees behind the clock gates are built from each gate's output. The
+# tree builder finds no net whose name holds escaped brackets, so each gated
+# net takes a plain name first.
+set gated_count 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated ne "NULL"} {
+            $gated rename clock_gated_[incr gated_count]
+            lappend leaf_nets [$gated getName]
+        }
+    }
 }
 clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_enable \
     -root_buf $clock_root_buffer -buf_list $clock_buffers
@@ -148,7 +163,7 @@ set feeds [dict create]
 foreach entry $block_clock_pins {
     lassign $entry iterm net_name
     set inst [$iterm getInst]
-    set slice [lsearch -real $slice_bottom [expr {[lindex [$inst getLocation] 1] / double($dbu)}]]
+    set slice [lsearch -exact -real $slice_bottom [expr {[lindex [$inst getLocation] 1] / double($dbu)}]]
     set box [$iterm getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
@@ -168,15 +183,24 @@ estimate_parasitics -placement
 # and no more.
 # The root above a register, through the buffers and gates of its tree.
 proc root_above {inst} {
-    set net [[$inst findITerm CLK] getNet]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+        return ""
+    }
+    set net [$clock_pin getNet]
     for {set step 0} {$step < 40 && $net ne "NULL"} {incr step} {
         if {[dict exists $::root_of_net [$net getName]]} {
             return [dict get $::root_of_net [$net getName]]
         }
-        set driver [driver_of $net]
+        if {[catch {driver_of $net} driver]} {
+            return ""
+        }
         set input [$driver findITerm A]
         if {$input eq "NULL"} {
             set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL"} {
+            return ""
         }
         set net [$input getNet]
     }

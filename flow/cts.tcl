@@ -141,13 +141,13 @@ foreach sram $sram_clock_insts {
 global_connect
 
 # A site of padding each side leaves room for the repair that follows. The
-# detailed placer crashes on padding where the block has a placement region
-# (the top), so a level with regions goes without.
-set padding [expr {[llength [$block getGroups]] == 0}]
+# top's strips, full of ports, repeaters and the tree's delay buffers, cannot
+# take it (top 14), so a level with hardened blocks goes without.
+set padding [expr {![info exists blocks]}]
 if {$padding} {
     set_placement_padding -global -left 1 -right 1
 }
-legalize
+detailed_placement
 set_placement_padding -global -left 0 -right 0
 
 # TIMING AFTER THE TREE
@@ -217,7 +217,7 @@ proc split_clock_net {driver} {
         set y [expr {round([tcl::mathop::+ {*}[lmap load $part { lindex $load 2 }]] / double([llength $part]))}]
         set name [incr ::clock_splits]
         set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clock_split_$name]
-        set part_net [odb::dbNet_create $block clock_split_$name]
+        set part_net [odb::dbNet_create $block clock_split_net_$name]
         $part_net setSigType CLOCK
         foreach load $part {
             [lindex $load 0] disconnect
@@ -260,7 +260,7 @@ for {set round 1} {$round <= 12} {incr round} {
     global_connect
     estimate_parasitics -placement
 }
-legalize
+detailed_placement
 estimate_parasitics -placement
 
 tee -quiet -file $reports/8_clock_tree.txt {report_clock_skew}
@@ -404,7 +404,7 @@ repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,vt_s
 if {$padding} {
     set_placement_padding -global -left 1 -right 1
 }
-legalize
+detailed_placement
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 estimate_parasitics -placement

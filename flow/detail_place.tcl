@@ -3,20 +3,36 @@ source flow/load.tcl
 set reports $out/reports
 estimate_parasitics -placement
 
+# REGIONS
+# The regions hold each core port beside its slice through global placement.
+# With repair's repeaters inside them the legalizer failed to place a port's
+# registers (top 14), so they are released here, and legalization moves each
+# cell only a little from where global placement put it.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # PORT BUFFERS
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # ELECTRICAL REPAIR
 set_dont_use $dont_use
 repair_design
-legalize
+detailed_placement
 estimate_parasitics -placement
 
 # SETUP REPAIR
 # The clocks are still ideal, so only setup is repaired here; hold waits for
 # the tree.
 repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
-legalize
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

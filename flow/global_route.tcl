@@ -26,7 +26,7 @@ for {set round 1} {$round <= 3} {incr round} {
     repair_timing -hold -hold_margin $hold_margin
     set_dont_use $dont_use
     global_route -start_incremental
-    legalize
+    detailed_placement
     global_route -end_incremental -congestion_report_file $reports/9_congestion_round$round.rpt
     estimate_parasitics -global_routing
 

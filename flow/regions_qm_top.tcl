@@ -71,14 +71,20 @@ hold_in_region reset_synchronizer $x $y [expr {$x + $region_size}] [expr {$y + $
 #
 # Registers carry the names of their port, its pins or its request bus. The
 # combinational cells that synthesis named afresh join the port whose cells
-# alone they share nets with, in rounds from the registers outwards.
+# alone they share nets with, in rounds from the registers outwards. A cell
+# beside a slice pin joins too, since the lane decoders of a port sit between
+# the slice's pins and the port. Left outside, they crowded the channels and
+# global placement diverged (top 14). The logic of the north strip grows from
+# its own registers alike, so that none of it is drawn into a port.
+source flow/ports_qm_top.tcl
 set port_of [dict create]
 foreach inst [$block getInsts] {
     set name [plain_name $inst]
-    if {[regexp {^g_port(?:_reset)?\[(\d)\]\.} $name -> core] || [regexp {^core(\d)_} $name -> core]} {
+    set core [core_port_of $inst]
+    if {$core ne ""} {
         dict set port_of $inst $core
-    } elseif {[regexp {^bus_(valid|op|chan|token|slot)\[(\d+)\]} $name -> field bit]} {
-        dict set port_of $inst [expr {$bit / [dict get {valid 4 op 2 chan 9 token 64 slot 4} $field]}]
+    } elseif {[regexp {^(u_(wake|config|apb|tap|test|top_mbist|reset|preset)|(cross|cfg|apb|top_bist|slice_wake)_|config_active|north_reset_copy|rst_n_logic|g_slice_reset)} $name]} {
+        dict set port_of $inst north
     }
 }
 set port_fanout_limit 24
@@ -98,13 +104,11 @@ for {set round 1} {$round <= 12} {incr round} {
                 set neighbour [$other getInst]
                 if {[dict exists $port_of $neighbour]} {
                     lappend ports [dict get $port_of $neighbour]
-                } elseif {[[$neighbour getMaster] isBlock]} {
-                    lappend ports slice
                 }
             }
         }
         set ports [lsort -unique $ports]
-        if {[llength $ports] == 1 && $ports ne "slice"} {
+        if {[llength $ports] == 1} {
             lappend joined $inst $ports
         }
     }
@@ -119,6 +123,7 @@ set members [dict create]
 dict for {inst core} $port_of {
     dict lappend members $core $inst
 }
+puts "north strip logic kept out of the port regions: [llength [dict get $members north]] instances"
 for {set core 0} {$core < 8} {incr core} {
     set bottom [lindex $slice_bottom [expr {$core % 4}]]
     if {$core < 4} {

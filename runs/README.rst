@@ -199,9 +199,30 @@ a floorplan with the token rows 4 um off the north and south edges, in the same 
      - not run
      - 112,759
      - 12_second_pass
+   * - top 14
+     - ``qm_top``
+     - clock tree; global route as a probe
+     - -420 (global route), -776.6 (tree, placement estimate)
+     - -107.8 (global route)
+     - -67.7
+     - 16,409 (probe, five extra iterations)
+     - not run
+     - 114,130
+     - 14_top_on_the_new_floorplan
+   * - slice 6
+     - ``qm_slice``
+     - GDS, full sign-off
+     - -50.8
+     - -2.82
+     - met
+     - 0
+     - 2 router markers, 0 DRC markers
+     - 20,289
+     - 15_slice_pins_and_clock_slew
 
 Records without a row: 01_first_synthesis (cell counts), 04_bench_and_models and
-05_verification_after_reset_change (testbench, mutants, coverage, Murphi models, BIST fault test).
+05_verification_after_reset_change (testbench, mutants, coverage, Murphi models, BIST fault test),
+13_top_congestion (the congestion of top 13 by group and cut).
 
 ``signoff.csv`` holds the main figures of the last full ``signoff run`` of each level and is written
 by ``signoff run --record``; the command's ``record`` check compares later runs with it.

@@ -18,7 +18,7 @@ Nothing here is signed off.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice routed and extracted: setup -45.5 ps at SS, hold -0.01 ps at FF; top placed (ideal clocks) -64.7 ps, after its clock tree -377.4 ps | slice 5, top 13 (run 12) |
+| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice routed and extracted: setup -50.8 ps at SS, hold met at FF; top at global route -420 ps, after its clock tree -777 ps (placement estimate) | slice 6 (run 15), top 14 (run 14) |
 | Uncertainty | 28 ps setup, 8 ps hold | in every mode's SDC | run 06 |
 | Port budgets | core ports 330 ps, APB 5 ns of pclk | in the top's SDC | run 06 |
 | Throughput | 8 operations a cycle | 8,000 operations per 1,000 cycles (`+test=workload`) | CI on 1f02eda |
@@ -29,7 +29,7 @@ Nothing here is signed off.
 | Static IR drop | at most 3% per rail at 1.25 times peak power (0.6% of it in a slice) | slice: 0.36% VDD, 0.39% VSS at the functional workload's 76.2 mW with the SRAM figures, without the factor 1.25; top not measured | run 12 |
 | Peak power, both workloads | measured, larger one sizes the grid | slice 0 at the functional workload: 76.2 mW with the SRAM figures; BIST workload and top not measured | run 12 |
 | Slice utilization | 52% at the start | 53.7% placed, 56.0% routed (`scripts/check_utilization`) | runs 06, 12 |
-| Outline | about 5:1, long edges facing the cores | 148.04 um by 761.67 um (5.15:1), not frozen | runs 08, 12 |
+| Outline | about 5:1, long edges facing the cores | 149.84 um by 761.67 um (5.08:1), not frozen | run 14 |
 | Channels between partitions | at most 12 um | 10 um | run 06 |
 | Cells | estimates 21,000 a slice and 18,000 at the top; planned sizes 42,000 a slice (a ceiling at twice the estimate) and 54,000 at the top (corrected from the first synthesis's count, which the 16-slot reorder buffers set) | slice 20,744 synthesized; top 53,413 synthesized | runs 01, 12 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top 26 of 30 (86.7%), 18 of 20 in control logic (90%); slice 28 of 30, 18 of 20 | CI on 1f02eda, run 12 |
@@ -37,29 +37,34 @@ Nothing here is signed off.
 
 ## Status
 
-This is the second pass. The slice has been taken to GDS again and through a full `signoff run`;
-the top has been placed and given its clock tree, and its global route shows that it cannot be
-routed on this floorplan. The RTL is not frozen, so the outline is not fixed. Nothing is signed
-off.
+This is the third pass. The top's congestion was traced to its core ports, which the placer had
+spread far from their slices (run record 13). The ports are now held beside their slices through
+global placement, the strips are wider, and the top has a clock tree of its own design. The top's
+global route fell from 382,113 to 16,409 overflow, but it still overflows, its cuts through slices 1
+and 2 miss the routing budget, and its long flights miss the clock (run record 14), so the top is
+not routed. The slice was taken to GDS again with its north pins clear of the straps (run record
+15). The RTL is not frozen, so the outline is not fixed. Nothing is signed off.
 
 Run and passed (commit named in each run record):
 
 - the bench (17 of 17), mutants and coverage of the top's RTL, which tests the slices where they
-  stand; the slice's coverage, mutants and gate-level runs on its synthesized and routed netlists
-- the slice's `signoff run`: lock, design, size, structure, placement, grid, equivalence, RTL,
-  crossings, bench, parasitics, corners, macros, power, IR drop, exceptions, constraints and SDC
-- the scan shift simulation of all 16 slice chains and the four-state simulation on the routed
-  slice's netlist, the SLVT share (0.80%) and the slice's utilization (56.0%)
+  stand (CI); the slice's coverage, mutants and gate-level runs (24 of 24) on slice 6
+- the slice's `signoff run` on slice 6: lock, design, size, structure, LVS, crossings, placement,
+  equivalence, RTL, bench, grid, parasitics, corners, coverage, power, macros, gate-level runs,
+  DRC, IR drop, mutants, exceptions, constraints and SDC
+- the floorplan check with its new rule (no pin under a strap of its layer) and the clock-tree check
+  with its new bar (60 ps at TT at every pin of the tree), each seen to fail on slice 5
 
-Failed or open, each with its figure in `signoff/pending` and run record 12:
+Failed or open, each with its figure in `signoff/pending` and run records 14 and 15:
 
-- the slice misses setup by 45.5 ps at SS on 41 endpoints and hold by 0.01 ps; 182 pins exceed the
-  slew limit at SS and 7 clock pins the clock slew limit at TT; the router left 17 markers and the
-  trace of the GDS 3 shorts, where the denser M5 straps cross the north-edge pins
-- the top's global route overflows, mostly on M6 and M7 over the slices: the review's routing risk
-  DR-8 is confirmed, and the floorplan or the buses must change before the top can be routed
-- the top misses its clock by 377 ps after the tree, from the tree itself: the registers behind
-  the ports' clock gates are clocked 300 to 700 ps after their gates
+- the slice misses setup by 50.8 ps at SS on 151 endpoints (the S3 loop between the pipelines); 127
+  pins exceed the slew limit at SS and 27 clock pins the clock slew limit at TT (95.4 ps); the
+  router left 2 markers at state SRAM 2's pins
+- the top's global route overflows (16,409, mostly M6 turns onto the slices' side pins), and its
+  cuts through slices 1 and 2 fill 77% to 91% of the tracks against the budget of 70%
+- the top misses its clock by about 420 ps at global route on flights of up to 700 um (wake
+  delivery, lanes, drain status), which need register stages in the RTL; after its tree the
+  placement estimate reads -777 ps and hold -68 ps
 - not run for the top: routing, GDS, `signoff run`, flat timing, clock-tree check, scan shift and
   four-state runs on a final netlist, power and IR; the memory BIST workload at either level
 - RTL freeze and the outline follow once the top is routed
