@@ -467,17 +467,19 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
      - Slice 5's router, DRC and LVS markers sat where the 2.7 um M5 straps cross north-edge pins
        placed before the grid.
      - medium
-     - The slice's pins are placed after the grid, clear of every strap that reaches the north
-       edge, and the floorplan check fails on a pin under a strap of its layer. On slice 5 it failed
-       with 16 such pins.
-     - ``scripts/check_floorplan``, routing, DRC and LVS of the next routed slice
+     - After the grid, each north pin that a strap crosses moves to the nearest free track, and the
+       floorplan check fails on a pin under a strap of its layer. On slice 5 it failed with 16 such
+       pins. Slice 6 passes it, and its DRC and LVS are clean.
+     - ``scripts/check_floorplan``, ``signoff run`` of slice 6 (run record "Slice pins clear of the
+       straps")
    * - T4
      - Slice 5 had 79.3 ps of clock slew at TT on 7 pins.
      - medium
      - The tree is built to 55 ps at SS, with drivers grown and long nets cut, and
        ``scripts/check_clock_tree`` judges every pin of the tree at TT in every mode. On slice 5 it
-       failed with 22 pins over, the worst 129.9 ps.
-     - ``scripts/check_clock_tree``
+       failed with 22 pins over, the worst 129.9 ps. Open: the routed slice 6 still has 27 clock
+       pins at up to 95.4 ps at TT, since the tree met its target on placement estimates only.
+     - ``scripts/check_clock_tree``, ``signoff run`` of slice 6 (check ``clocks``)
    * - T5
      - The memory BIST workload has not been run for power and IR at either level.
      - medium

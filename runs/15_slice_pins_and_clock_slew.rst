@@ -52,6 +52,15 @@ a strap crosses move now, and the route converged as slice 5's did.
 The clock slew got worse. The tree met 55 ps at SS on the placement's estimates, but the routed and
 extracted clock nets of the input queues' entry registers reach 95 ps at TT. The estimate takes
 every clock wire at M5's resistance along a Steiner tree, and the routed nets in the dense queue
-logic are longer than that, on M4 and M5. The tree needs a margin taken from the routed slice, or the repair repeated on the global
-route's parasitics, before the next slice. Not run on slice 6: the scan shift and four-state
-simulations and the SLVT and utilization scripts (run on slice 5), and no timing ECO.
+logic are longer than that, on M4 and M5. The tree needs a margin taken from the routed slice, or
+the repair repeated on the global route's parasitics, before the next slice.
+
+``scripts/check_clock_tree`` on slice 6's sign-off output reads the same: 31 pins of the tree over
+60 ps at TT in each mode, the worst 95.4 ps, and it fails ``make signoff`` on them.
+
+.. code-block:: text
+
+    FAIL qm_slice in func at TT: 31 clock-tree pins above the clock-path slew limit of 60 ps, the worst 95.4 ps at g_queue[2].u_queue.g_entry[0].data[3]$_DFF_P_/CLK
+
+The project's scripts on the routed slice 6: scan shift through all 16 chains (327 to 331 flops)
+PASS, the four-state run PASS, SLVT 0.72% of cells, utilization 56.0%. No timing ECO was run.

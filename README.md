@@ -11,8 +11,8 @@ times, with 50 SRAMs in all.
 ## Targets
 
 Figures are from the runs named in [runs/README.rst](runs/README.rst). Verification figures of the top
-were made by `.ci/run` in a fresh clone of 1f02eda (6 passed, 0 failed, about 15 minutes), those
-of the slice (coverage, mutants, gate-level runs) in run 12, and layout figures on the commit that
+were made by `.ci/run` in a fresh clone of 86f3f98 (6 passed, 0 failed, about 21 minutes beside a
+sign-off run), those of the slice (coverage, mutants, gate-level runs) in run 15, and layout figures on the commit that
 adds the run record that states them.
 Nothing here is signed off.
 
@@ -21,19 +21,19 @@ Nothing here is signed off.
 | Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice routed and extracted: setup -50.8 ps at SS, hold met at FF; top at global route -420 ps, after its clock tree -777 ps (placement estimate) | slice 6 (run 15), top 14 (run 14) |
 | Uncertainty | 28 ps setup, 8 ps hold | in every mode's SDC | run 06 |
 | Port budgets | core ports 330 ps, APB 5 ns of pclk | in the top's SDC | run 06 |
-| Throughput | 8 operations a cycle | 8,000 operations per 1,000 cycles (`+test=workload`) | CI on 1f02eda |
-| Pop latency | at most 12 cycles | 10 cycles on every core and slice (`+test=latency`) | CI on 1f02eda |
+| Throughput | 8 operations a cycle | 8,000 operations per 1,000 cycles (`+test=workload`) | CI on 86f3f98 |
+| Pop latency | at most 12 cycles | 10 cycles on every core and slice (`+test=latency`) | CI on 86f3f98 |
 | Pointer update | seen by the next operation one cycle later | back-to-back operations at distances 1 to 4 pass; Murphi pipeline model finds no error | runs 04, 05 |
 | BIST march | stuck, transition, coupling and address faults | 165 of 165 injected faults detected on the three macro types | run 04 |
-| SLVT share | at most 32% of cells | slice 0.80% (`scripts/check_slvt` on slice 5) | run 12 |
-| Static IR drop | at most 3% per rail at 1.25 times peak power (0.6% of it in a slice) | slice: 0.36% VDD, 0.39% VSS at the functional workload's 76.2 mW with the SRAM figures, without the factor 1.25; top not measured | run 12 |
-| Peak power, both workloads | measured, larger one sizes the grid | slice 0 at the functional workload: 76.2 mW with the SRAM figures; BIST workload and top not measured | run 12 |
-| Slice utilization | 52% at the start | 53.7% placed, 56.0% routed (`scripts/check_utilization`) | runs 06, 12 |
+| SLVT share | at most 32% of cells | slice 0.72% (`scripts/check_slvt` on slice 6) | run 15 |
+| Static IR drop | at most 3% per rail at 1.25 times peak power (0.6% of it in a slice) | slice: 0.38% (worst rail, 2.68 mV) at the functional workload's 76.5 mW with the SRAM figures, without the factor 1.25; top not measured | run 15 |
+| Peak power, both workloads | measured, larger one sizes the grid | slice 0 at the functional workload: 76.5 mW with the SRAM figures; BIST workload and top not measured | run 15 |
+| Slice utilization | 52% at the start | 53.9% placed, 56.0% routed (`scripts/check_utilization` on slice 6) | run 15 |
 | Outline | about 5:1, long edges facing the cores | 149.84 um by 761.67 um (5.08:1), not frozen | run 14 |
 | Channels between partitions | at most 12 um | 10 um | run 06 |
 | Cells | estimates 21,000 a slice and 18,000 at the top; planned sizes 42,000 a slice (a ceiling at twice the estimate) and 54,000 at the top (corrected from the first synthesis's count, which the 16-slot reorder buffers set) | slice 20,744 synthesized; top 53,413 synthesized | runs 01, 12 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 26 of 30 (86.7%), 18 of 20 in control logic (90%); slice 28 of 30, 18 of 20 | CI on 1f02eda, run 12 |
-| Coverage | 90% of lines and branches (from RTL freeze) | top 99.6% lines, 97.1% branches; slice 100% lines and branches | CI on 1f02eda, run 12 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 26 of 30 (86.7%), 18 of 20 in control logic (90%); slice 28 of 30, 18 of 20 | CI on 86f3f98, run 15 |
+| Coverage | 90% of lines and branches (from RTL freeze) | top 99.6% lines, 97.1% branches; slice 100% lines and branches | CI on 86f3f98, run 15 |
 
 ## Status
 
