@@ -133,12 +133,18 @@ up to 700 um, from the north strip's wake store to ports 0 and 4 and from slices
 ports at the other end, each with logic at both ends. The placement estimate, with every wire at
 M2 and M3 resistance, read -651.5 ps.
 
+A what-if probe removed every M6 strap from the side-pin rows of the placed top 14 (104 straps,
+about 40% of the slices' M6 straps, without regard to IR) and routed it again. The overflow fell
+only from 16,409 to 13,965 (M6 from 12,167 to 10,844), so the straps are not what blocks the turns:
+the pins crowd the middle of the band, and the turns of a whole side meet within 15 um of the edge.
+
 What follows
 ------------
 
 - Register stages in the channels for the flights longer than two slice heights (lanes, wake
   delivery, drain status, configuration read), as the plan allows within the 12-cycle pop latency.
-- The slices' side pins spread over the edge and ordered like the bus tracks, for the M6 turns.
+- The slices' side pins spread over the whole edge and ordered like the bus tracks, for the M6
+  turns; thinning the M6 straps is not enough (the what-if above).
 - Narrower ports or more room for them (wider strips from narrower slices, or the reorder slots in
   the channel rows), for the strips' M3.
 
