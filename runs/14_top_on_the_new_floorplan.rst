@@ -24,6 +24,13 @@ not place a port's registers in its region, at 53% use, so the regions are relea
     north strip logic kept out of the port regions: 7852 instances
     [INFO RSZ-0038] Inserted 8814 buffers in 2242 nets.
 
+The floorplan check passes on the placed top 14 (every scan port on the north edge, no pin under a
+strap of its layer, 39.7% use of the core beside the slices):
+
+.. code-block:: text
+
+    check_floorplan qm_top: 0 failures
+
 Global route
 ------------
 
