@@ -138,7 +138,7 @@ ci-early-top: build/qm_top/1_synth.v
 	signoff run signoff/qm_top.toml --early build/qm_top/1_synth.v --out build/signoff/qm_top.ci_early -j $(SIGNOFF_JOBS)
 
 ci-bist:
-	tests/bist/run.sh
+	tests/cases/bist/run.sh
 
 # Every check runs even after one has failed, and the last line counts them.
 ci:

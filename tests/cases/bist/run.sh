@@ -1,28 +1,28 @@
 #!/usr/bin/env bash
 set -u
 
-root=$(cd "$(dirname "$0")/../.." && pwd)
+root=$(cd "$(dirname "$0")/../../.." && pwd)
 work=$root/build/bist
 mkdir -p "$work"
 
 engine_rtl="$root/rtl/qm_mbist_march.v $root/rtl/qm_mbist_compare.v $root/rtl/qm_slice_mbist.v $root/rtl/qm_top_mbist.v"
 wrappers="$root/rtl/qm_sram_sp_256x64.v $root/rtl/qm_sram_2p_128x64.v $root/rtl/qm_sram_2p_64x64.v"
-faulty_models="$root/tests/bist/bist_fault_array.v $root/tests/bist/faulty_fakeram_256x64.v $root/tests/bist/faulty_fakeregfile_128x64.v $root/tests/bist/faulty_fakeregfile_64x64.v"
+faulty_models="$root/tests/cases/bist/bist_fault_array.v $root/tests/cases/bist/faulty_fakeram_256x64.v $root/tests/cases/bist/faulty_fakeregfile_128x64.v $root/tests/cases/bist/faulty_fakeregfile_64x64.v"
 
 # BUILD
 # Icarus by default, Verilator with the argument verilator.
 simulator=${1:-icarus}
 case $simulator in
   icarus)
-    iverilog -g2012 -o "$work/clean.vvp" "$root/tests/bist/bist_tb.v" $engine_rtl $wrappers $root/model/macros/*.v || exit 1
-    iverilog -g2012 -DFAULTY_MACROS -o "$work/faulty.vvp" "$root/tests/bist/bist_tb.v" $engine_rtl $wrappers $faulty_models || exit 1
+    iverilog -g2012 -o "$work/clean.vvp" "$root/tests/cases/bist/bist_tb.v" $engine_rtl $wrappers $root/model/macros/*.v || exit 1
+    iverilog -g2012 -DFAULTY_MACROS -o "$work/faulty.vvp" "$root/tests/cases/bist/bist_tb.v" $engine_rtl $wrappers $faulty_models || exit 1
     simulate() { local image=$1; shift; vvp -n "$work/$image.vvp" "$@"; }
     ;;
   verilator)
     for image in clean faulty; do
       if [ $image = clean ]; then models="$root/model/macros/*.v"; defines=; else models=$faulty_models; defines=-DFAULTY_MACROS; fi
       verilator --binary -j 2 --timing -Wno-fatal -Wno-lint -Wno-style $defines --top-module bist_tb -Mdir "$work/verilator_$image" \
-        "$root/tests/bist/bist_tb.v" $engine_rtl $wrappers $models > "$work/verilator_$image.log" 2>&1 || { echo "verilator build of $image failed"; exit 1; }
+        "$root/tests/cases/bist/bist_tb.v" $engine_rtl $wrappers $models > "$work/verilator_$image.log" 2>&1 || { echo "verilator build of $image failed"; exit 1; }
     done
     simulate() { local image=$1; shift; "$work/verilator_$image/Vbist_tb" "$@"; }
     ;;
