@@ -1,127 +1,257 @@
 Jesi-QM integration notes
 =========================
 
-Jesi-QM is delivered as one hard block, ``qm_top``, 149.84 um by 761.67 um in the current floorplan, to be placed in the
-strip between the cluster's two core columns with its long edges facing them. Cores 0 to 3 face the
-west edge from south to north and cores 4 to 7 the east edge in the same order. The block places four
-copies of the hardened partition ``qm_slice`` inside itself. Views are made for both levels, and chip
-integration needs only those of ``qm_top``.
-Port behaviour and the registers are specified in the Jesi-QM interface. The implementation is
-described in the Jesi-QM implementation plan.
+Jesi-QM is delivered as one hard block, ``qm_top``, placed in the strip between the cluster's two
+core columns with its long edges facing them. Cores 0 to 3 face the west edge from south to north
+and cores 4 to 7 the east edge in the same order, so core k and core k + 4 stand level with slice k.
+The block places four copies of the hardened partition ``qm_slice`` inside itself. Chip integration
+needs only the views of ``qm_top``.
 
-No view has been built and nothing has been run on the design yet. The figures below are budgets
-and planned values.
+Port behaviour and the registers are specified in the Jesi-QM interface, and the implementation in
+the Jesi-QM implementation plan. The supply is described in Jesi-QM bumps and power grid.
+
+The block is not signed off, and its top level is not routed yet, so the views of ``qm_top`` cannot
+be built today. The figures below come from the committed scripts and settings or from the runs
+named beside them.
+
+Outline
+-------
+
+The outline is not frozen. It is set at RTL freeze from the synthesized area and never grows after
+that, and it may lie between 4.5:1 and 5.5:1 until then (Jesi-QM implementation plan, section
+Partitions and floorplan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Present value
+     - Source
+   * - outline
+     - 149.842 um by 761.670 um (5.08:1)
+     - floorplan stage of ``qm_top``, top 14
+   * - slice outline
+     - 120.042 um by 169.020 um, placed four times, unflipped
+     - floorplan stage of ``qm_slice``, slice 6
+   * - slices
+     - x = 14.93 to 134.97 um, from y = 0.58, 179.57, 358.61 and 537.60 um
+     - floorplan stage of ``qm_top``
+   * - side strips
+     - 14.9 um (``edge_strip``)
+     - ``flow/config/qm_top.tcl``
+   * - channels between slices
+     - 10 um (``slice_channel``)
+     - ``flow/config/qm_top.tcl``
+   * - north strip
+     - 55 um (``north_strip``)
+     - ``flow/config/qm_top.tcl``
+
+The die follows from the slice abstract and these settings in ``flow/floorplan_qm_top.tcl``. Top 14
+is the last run on this outline (run record "Global route of the top on the new floorplan").
+
+The block routes signals on M1 to M7 and uses M8 and M9 for power only. Its abstract is written
+with every layer that it uses obstructed over the whole outline, as the slice's is, so no
+chip-level route may cross the block.
 
 Views
 -----
 
-``make views`` writes the timing and abstract views and ``make gds`` the layout, each under the
-build folder of the checkout, one folder per level.
+``make views`` builds every level to GDS and gathers its views in ``build/views/``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Made by
+     - File
      - Contents
+   * - GDS
+     - ``qm_top.gds``
+     - layout of the block with the four slices merged
    * - LEF
-     - ``make views``
-     - Outline, pins, routing obstructions over the block, VDD and VSS on M8 and M9
+     - ``qm_top.lef``
+     - outline, signal pins, VDD and VSS on M9, obstructions on every layer used
    * - Liberty
-     - ``make views``
-     - One timing model per corner: slow (SS, 0.63 V, 100 C), fast (FF, 0.77 V, 0 C) and typical
-       (TT, 0.7 V, 25 C)
+     - ``qm_top_SS.lib``, ``qm_top_TT.lib``, ``qm_top_FF.lib``
+     - timing model at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), each from the
+       routed block's extracted parasitics
    * - netlist
-     - ``make views``
+     - ``qm_top.v``
      - Verilog of the routed block, with the scan chains stitched
    * - SPEF
-     - ``make views``
-     - Extracted parasitics, one file per corner
+     - ``qm_top.spef``
+     - extracted parasitics of the routed block
    * - SDC
-     - ``make views``
-     - Block constraints, one file per mode (``func``, ``shift``, ``bist``)
-   * - GDS
-     - ``make gds``
-     - Layout of the block with both slice levels merged
+     - ``qm_top.sdc``
+     - the block's constraints, with the mode chosen by the Tcl variable ``timing_mode``
+       (``func``, ``shift`` or ``bist``)
 
-The kit's SRAM models are abstract and have a typical corner only, so SRAM timing and power in these
-views are estimates at every corner.
+The SDC sources ``/opt/signoff/sdc.tcl`` of the sign-off installation, which provides
+``at_mean_arrival`` for the port budgets. A chip flow that reads the SDC elsewhere needs that file.
+The kit's SRAM models are abstract and typical only, so SRAM timing and power in every view are
+estimates.
 
 Pins
 ----
+
+The pins of each core face that core. Their positions are set by ``flow/floorplan_qm_top.tcl`` from
+the slice positions, with the layers of ``flow/config/qm_top.tcl``, and the floorplan check fails on
+a pin on another edge or layer. The pin placer packs each core's pins into about 15 um within its
+range. The present positions below are those of the floorplan stage. The LEF of the final block is
+binding, since the pins will still move (see Known limits).
 
 .. list-table::
    :header-rows: 1
 
    * - Pins
+     - Count
      - Edge
      - Layer
-   * - core 0, 1, 2, 3
-     - west, at y = 2.6 to 167.6, 181.6 to 346.6, 360.6 to 525.6 and 539.6 to 704.7 um
+     - Allowed range (um)
+     - Present positions (um)
+   * - ``core0_*``, ``core4_*``
+     - 161 each
+     - west, east
      - M4
-   * - core 4, 5, 6, 7
-     - east, at the same heights
+     - y = 2.54 to 167.56
+     - y = 152.2 to 167.5
+   * - ``core1_*``, ``core5_*``
+     - 161 each
+     - west, east
      - M4
+     - y = 181.56 to 346.58
+     - y = 331.2 to 346.6
+   * - ``core2_*``, ``core6_*``
+     - 161 each
+     - west, east
+     - M4
+     - y = 360.58 to 525.60
+     - y = 373.2 to 388.5 (core 2), 379.8 to 395.1 (core 6)
+   * - ``core3_*``, ``core7_*``
+     - 161 each
+     - west, east
+     - M4
+     - y = 539.60 to 704.62
+     - y = 539.6 to 555.0
    * - ``clk``
-     - west, at y = 353.6 um
+     - 1
+     - west
      - M4
-   * - APB, TAP, ``rst_n``, ``pclk``, ``preset_n``, every ``scan_in`` and ``scan_out`` bit,
-       ``scan_en``, ``test_mode``
+     - y = 352.58 to 354.58, the middle of the channel between slices 1 and 2
+     - y = 354.5
+   * - APB, TAP, ``rst_n``, ``pclk``, ``preset_n``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+     - 298
      - north
      - M5
+     - x = 2 to 147.84
+     - x = 65.5 to 147.8
+   * - ``VDD``, ``VSS``
+     - 3 pairs
+     - over the block
+     - M9
+     - under the bump columns
+     - Jesi-QM bumps and power grid, section Grid of the top
+
+Clocks and modes
+----------------
+
+The three clocks are asynchronous to each other. ``clk`` enters on the west edge, where the block's
+own tree starts, and ``pclk`` and ``tck`` enter on the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``pclk``
+     - ``tck``
+     - ``scan_en``
+     - ``test_mode``
+     - ``scan_in``
+   * - ``func``
+     - 0.9375 ns (1,066.67 MHz)
+     - 10 ns
+     - 40 ns
+     - 0
+     - 0
+     - all 0
+   * - ``bist``
+     - 0.9375 ns
+     - 10 ns
+     - 40 ns
+     - 0
+     - 0
+     - all 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 10 ns
+     - 1
+     - 1
+     - scan data
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode, with 5% on-chip variation.
+Setup is checked at SS and hold at SS and FF.
 
 Port timing
 -----------
 
-Port budgets count from the mean clock arrival at the block's port registers, so the block's clock
-insertion delay is not part of the integrator's budget.
+Port budgets count from the mean arrival of the port's clock at the block's registers, so the
+block's clock insertion delay is not part of the budget. The Liberty views carry that insertion
+in the block's arcs, and the chip's tree should clock the cores' port registers about that much
+after the block's ``clk`` pin. On top 14 the designed tree balanced its roots and the
+slices at about 764 ps at SS, on placement estimates (run record "Global route of the top on the new
+floorplan").
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Input delay (min, max)
-     - Output delay (min, max)
+     - Input delay, min and max
+     - Output delay, min and max
    * - ``core<k>_*``
-     - ``clk``, 0.9375 ns
+     - ``clk``
      - 0, 330 ps
      - 0, 330 ps
    * - ``apb_*``
-     - ``pclk``, 10 ns
+     - ``pclk``
      - 0, 5 ns
      - 0, 5 ns
+   * - ``tms``, ``tdi``, ``tdo``
+     - ``tck``
+     - 0, a quarter period
+     - 0, a quarter period
+   * - ``scan_en``, ``test_mode``
+     - ``clk``
+     - 0, 330 ps
+     - 
+   * - ``scan_in``, ``scan_out`` bits 31:0 and 97:34
+     - ``clk``
+     - 0, 330 ps
+     - 0, 330 ps
+   * - ``scan_in[32]``, ``scan_out[32]``
+     - ``pclk``
+     - 0, 5 ns
+     - 0, 5 ns
+   * - ``scan_in[33]``, ``scan_out[33]``
+     - ``tck``
+     - 0, a quarter period
+     - 0, a quarter period
 
-For a core port this means the core's outputs must arrive at the block within 330 ps of the edge,
-and the block's outputs are valid 330 ps before the next edge. Every core-port and APB output comes
-from a flop. The exceptions are ``req_ready``, ``rsp_valid`` and ``wake_valid`` of each core and
-``apb_pready`` and ``apb_pslverr``, which are also gated by the synchronized reset so that they fall
-as soon as their reset is asserted. Inputs reach a flop through at most three gate levels.
-
+The same budgets hold in every mode, at that mode's periods. Outside ``shift`` the scan outputs are
+bounded to the shift period of 10 ns instead, because the tester samples them in ``shift`` alone.
 ``tms`` and ``tdi`` are sampled on the rising edge of ``tck`` and ``tdo`` changes on the falling
-edge. Scan ports run at 100 MHz in ``shift``. The tester samples ``scan_out`` only in ``shift``;
-in ``func`` and ``bist`` the block bounds the scan outputs to the shift period, 10 ns.
+edge. The SDC drives every input with ``BUFx4_ASAP7_75t_R`` and loads every output with 4 fF, so
+the chip's drivers must be at least that strong and its loads no larger.
 
-Clocks and resets
------------------
+For a core port this means that the core's outputs must arrive within 330 ps of the clock edge, and
+that the block's outputs are valid 330 ps before the next edge. Every core-port output and
+``apb_prdata`` come straight from flops. ``apb_pready`` and ``apb_pslverr`` pass an AND with the
+synchronized ``preset_n``, so that they fall as soon as the reset has passed the synchronizer.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Frequency
-     - Pin
-   * - ``clk``
-     - 1,066.67 MHz (0.9375 ns)
-     - west edge, y = 319 um
-   * - ``pclk``
-     - 100 MHz
-     - north edge
-   * - ``tck``
-     - 25 MHz
-     - north edge
-
-The three clocks are asynchronous to each other. In ``shift`` every clock runs at 100 MHz.
+Resets
+------
 
 .. list-table::
    :header-rows: 1
@@ -129,26 +259,34 @@ The three clocks are asynchronous to each other. In ``shift`` every clock runs a
    * - Reset
      - Clock
      - Minimum length
+     - Path from the pin
    * - ``rst_n``
      - ``clk``
      - 3 ``clk`` cycles
+     - at most one ``clk`` period to the first synchronizer stage
    * - ``preset_n``
      - ``pclk``
      - 3 ``pclk`` cycles
+     - at most one ``pclk`` period to the first synchronizer stage
    * - ``trst_n``
      - ``tck``
      - 2 ``tck`` cycles, with ``tck`` running or stopped
+     - at most one ``tck`` period to the TAP flops
 
-All resets are active low and asynchronous to their clocks. They may come in any order and
-overlap. ``rst_n`` and ``preset_n`` pass two-stage synchronizers inside the block, so ``clk`` and
-``pclk`` must run while they are low, and the core ports close from the fifth ``clk`` edge after
-``rst_n`` falls. ``trst_n``
-acts on the TAP directly. Keep ``tms`` at 1 while ``trst_n`` rises, so that the TAP stays in
-Test-Logic-Reset whatever the timing of the release against ``tck``.
+The resets are active low and asynchronous to their clocks, and they may come in any order and
+overlap. The following rules bind the chip:
 
-After ``rst_n`` rises, ``req_ready`` stays low for about 132 cycles while the block clears the
-channel state. A reset of ``clk`` loses every channel's configuration and tokens, and the cores must
-discard the requests, responses and wakes that were outstanding.
+- ``clk`` must run while ``rst_n`` is low and ``pclk`` while ``preset_n`` is low, because both pass
+  two-stage synchronizers inside the block.
+- ``tms`` must be held at 1 while ``trst_n`` rises, so that the TAP stays in Test-Logic-Reset
+  whatever the timing of the release against ``tck``.
+- A reset of ``clk`` loses every channel's configuration and tokens. The cores must discard the
+  requests, responses and wakes that were outstanding, and software must configure the channels
+  again.
+- After ``rst_n`` rises, every ``req_ready`` stays low until the block has swept the channel state.
+
+What each reset clears and when the ports close are specified in the Jesi-QM interface, section
+Resets.
 
 Obligations of the cores
 ------------------------
@@ -160,28 +298,9 @@ Obligations of the cores
 - A wake resumes every thread of the core that is blocked on the channel and side that it names.
 - Cores keep taking responses and wakes while a memory BIST starts, because the start waits until
   the operations in flight have been delivered.
-- Software keeps the rings of one slice apart. Rings that overlap corrupt each other's tokens and
+- Software keeps the rings of one slice apart. Rings that overlap corrupt each other's tokens, and
   the block does not detect it.
 - Software reconfigures a channel only when its cores no longer use it.
-
-Bumps and power grid
---------------------
-
-Supply enters only through the package bumps over the block. The bumps are on a 50 um grid whose
-origin is the outline's lower-left corner. Bump (i, j) sits at (50i, 50j) um and is VDD where
-i + j is even and VSS where it is odd. The block uses the columns at x = 0, 50 and 100 um and the
-rows at y = 0 to 700 um, 45 bumps (23 VDD, 22 VSS). The column at x = 0 and the rows at y = 0 and
-700 um lie on the outline. The grid plan counts them as the block's, and the chip's bump plan must
-do the same.
-
-M8 and M9 carry power only. M9 has a VDD and a VSS strap under each bump column and M8 strap pairs
-under each bump row and midway between rows. The block routes signals on M1 to M7, and no chip-level
-route may cross the block.
-
-The specification's static IR limit is 3% per rail at 1.25 times peak power, from the bumps to the
-cells. It is shared between the top (1.8% at peak power) and the slices (0.6%). The grid is sized for the larger
-of two workloads, eight operations a cycle or memory BIST on all 50 SRAMs at once, and the run
-records will name the one that decided.
 
 Scan
 ----
@@ -190,50 +309,147 @@ Scan
    :header-rows: 1
 
    * - ``scan_in``, ``scan_out`` bits
+     - Clock
      - Chains
+     - Flops a chain
    * - 31:0
-     - ``clk`` flops of the top
+     - ``clk``
+     - top
+     - at most 512, not measured on a final netlist
    * - 32
-     - ``pclk`` flops
+     - ``pclk``
+     - top
+     - at most 512
    * - 33
-     - ``tck`` flops
+     - ``tck``
+     - top
+     - at most 512
    * - 34 + 16s to 49 + 16s
-     - slice ``s`` (``clk``)
+     - ``clk``
+     - slice ``s``
+     - 327 to 331 on slice 6 (run record "Slice pins clear of the straps")
 
-No chain holds more than 512 flops or mixes clocks. During scan test ``test_mode`` is 1, which makes
-``rst_n`` and ``preset_n`` act on the logic directly, and ``scan_en`` is 1 while shifting. Both are 0
-in functional use, and the chip holds every ``scan_in`` bit low outside scan test, which the
-functional timing assumes. A full load takes at most 512 shift cycles, 5.1 us at 100 MHz. The TAP
+No chain holds more than 512 flops or mixes clocks. A full load takes at most 512 shift cycles,
+5.12 us at 100 MHz. During scan test ``test_mode`` is 1, which makes ``rst_n`` and ``preset_n``
+act on the logic directly, and ``scan_en`` is 1 while shifting. In ``shift`` the tester runs all
+three clocks at 100 MHz.
+
+The flow stitches the chains after placement. In the RTL the top's ``scan_out`` bits 33:0 are tied
+to 0, so scan patterns must be made from the block's netlist and never from its RTL. The TAP
 controller, its instruction register and the RUN bit are on no chain, because they need an
-asynchronous reset, which the kit offers only on non-scan flops.
+asynchronous reset, which the kit offers only on flops without scan. The ``tdo`` flop is on no chain
+either.
 
 Memory BIST
 -----------
 
-The memory BIST is run through the TAP.
+The memory BIST of all 50 SRAMs is started and read through the TAP, so the TAP must be reachable
+from the chip's test access.
 
 #. Load the instruction MBIST (4'b1000).
 #. Shift the 4-bit MBIST register with RUN (bit 0) set. Update-DR starts the test.
 #. Poll by Capture-DR, which loads ``{FAIL, DONE, BUSY, RUN}``. Every scan of the register ends in
    Update-DR, so a poll must shift in RUN = 1 to keep the test running. APB STATUS shows the same
    bits.
-#. When BUSY has fallen, read DONE and FAIL, then clear RUN.
+#. Wait for BUSY to rise and then to fall, read DONE and FAIL, and clear RUN.
 
 The march takes about 17,920 ``clk`` cycles, 16.8 us. The core ports close during the test and open
 again after the channel state has been cleared, so a memory BIST loses every channel's configuration
 and tokens, like a reset. Clearing RUN while BUSY aborts the test. After ``rst_n`` a start is taken
 only once RUN has been seen at 0, so a RUN left at 1 from before the reset must be cleared first.
 
-Sign-off state
---------------
+The fault test of the march found 165 of 165 injected faults in the three macro types (run record
+"Testbench and protocol models"). The power of the BIST workload has not been measured at either
+level (Jesi-QM bumps and power grid, section Open).
 
-Nothing is signed off yet. The following are still to be run and recorded:
+Tie-offs
+--------
 
-- the testbench on RTL and netlists, the Murphi models, coverage and mutants,
-- equivalence and clock-domain crossings,
-- timing in all three modes at the slow and fast corners with extracted parasitics,
-- the port budgets above, slew, capacitance and fanout,
-- global route of the top, with the M7 fill over the slices,
-- placement, routing, antennas, the power grid and static IR drop for both workloads,
-- DRC and LVS of both levels,
-- the views listed above, none of which exists yet.
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - In functional use
+     - Reason
+   * - ``scan_en``, ``test_mode``
+     - 0
+     - the ``func`` and ``bist`` modes hold them at 0
+   * - ``scan_in[97:0]``
+     - 0
+     - the functional timing takes them as constant 0
+   * - ``scan_out[97:0]``
+     - open, or to the tester
+     - read in ``shift`` only
+   * - ``apb_pprot``, ``apb_paddr[1:0]``
+     - any value
+     - ignored
+   * - ``trst_n``
+     - may be held low while the TAP is not used
+     - keeps the TAP in Test-Logic-Reset, RUN at 0 and ``tdo`` at 0
+
+Bumps and power grid
+--------------------
+
+Supply enters only through the package bumps over the block, on a 50 um grid from the outline's
+lower-left corner. Bump (i, j) at (50i, 50j) um is VDD where i + j is even and VSS where it is odd.
+The present outline holds 48 bumps, 24 of each net, in the columns at x = 0, 50 and 100 um and the
+rows at y = 0 to 750 um. The west column and the south row lie on the outline, and the chip's bump
+plan must count them as the block's. Every bump, the straps of both levels and the IR budget are
+given in Jesi-QM bumps and power grid and the Jesi-QM bump table.
+
+The specification's static IR limit is 3% per rail at 1.25 times peak power. It is shared between
+the top (1.8% at peak power) and the slices (0.6%). The chip's own drop to the bumps is outside this
+budget.
+
+Known limits
+------------
+
+The block is not signed off. Each open item below stands in ``signoff/pending`` with its figure,
+or in the README's status.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Present figure
+     - Run
+   * - slice setup at SS
+     - -50.8 ps on 151 endpoints, the S3 loop between the two pipelines
+     - slice 6
+   * - slice slew
+     - 127 pins above 320 ps at SS, the worst 398 ps
+     - slice 6
+   * - slice clock slew
+     - 95.4 ps at TT on 27 clock pins, against 60 ps
+     - slice 6
+   * - slice routing
+     - 2 router markers at the pins of state SRAM 2
+     - slice 6
+   * - top routing
+     - global route overflow 16,409, cuts through slices 1 and 2 at 77% to 91% of the tracks
+       against 70%
+     - top 14
+   * - top timing
+     - setup -420 ps at global route, -776.6 ps and hold -67.7 ps after the clock tree (placement
+       estimate)
+     - top 14
+   * - top sign-off
+     - not run: routing, GDS, ``signoff run``, flat timing, clock-tree check, scan shift and
+       four-state runs on a final netlist, power and IR
+     - none
+   * - memory BIST workload
+     - power and IR not run at either level
+     - none
+
+What this means for integration:
+
+- No view of ``qm_top`` exists yet. Only the slice has been taken to GDS.
+- The top's long flights (wake delivery, response lanes, drain status, configuration read) need
+  register stages that are not in the RTL yet. The plan keeps the pop latency within its 12 cycles
+  with them, but some paths will take one more cycle than the interface states today.
+- The slices' side pins, which the core ports feed, are to be spread over the whole slice edge for
+  the top's routing (Jesi-QM implementation plan, section Routing budget). The core pins will move
+  with that change and with the outline.
+- The clock insertion delay of the block is large (about 764 ps at SS on top 14), and the trees
+  behind the top's clock gates were not balanced with their siblings, so the latest port register
+  was clocked at 1,022 ps. Both figures will change with the next tree.
