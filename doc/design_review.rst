@@ -1,13 +1,13 @@
 Jesi-QM design review
 =====================
 
-The plan was reviewed before design work began, by working concrete cases through it, and the plan
-with those fixes was reviewed a second time. Each row gives a failing case, its severity, the fix now
-in the Jesi-QM implementation plan or the Jesi-QM interface, or the reason for none, and what covers
-it.
+The plan was reviewed before design work began by working concrete cases through it, and again
+after each round of fixes and each change of the architecture. Each row gives a failing case, its
+severity, the fix now in the Jesi-QM implementation plan or the Jesi-QM interface, or the reason for
+none, and what covers it.
 
 Bench runs are named by their ``+test`` argument. The Murphi models ``qm_messages.m`` (messages)
-and ``qm_pipeline.m`` (pipeline, cycle by cycle) run by ``make model``. Every bench run and both
+and ``qm_pipeline.m`` (pipeline, cycle by cycle) are run by ``make model``. Every bench run and both
 models named below have been run and pass (run records "Testbench and protocol models" and
 "Verification after the reset change"). Flow runs are named where they cover a case, and a case
 that rests on a flow run not made yet says so.
@@ -102,9 +102,10 @@ First review
        against 1,207 tracks per side (73%), to be confirmed at global route before the outline is
        frozen.
      - Global-route fill and overflow of the top's M7 over the slices (run record "Global route of
-       the top"). Top 13 (run record "Second pass") did not converge: 382,113 overflow after five
-       extra iterations, with M7 at 78% and M6 at 58% of derated capacity and most of the overflow
-       over the slices. The risk is confirmed and the fix is open.
+       the top"). Top 13 (run record "Second pass") did not converge, with 382,113 overflow after five
+       extra iterations, M7 at 78% and M6 at 58% of derated capacity and most of the overflow over
+       the slices. Top 14 (run record "Global route of the top on the new floorplan") brought it
+       down to 16,409. The risk is confirmed and the fix is open.
    * - DR-9
      - A pop blocks on an empty channel and sets the consumer waiter bit. A push on the next cycle
        wakes the consumer. The wake reaches the core while the pop's BLOCKED response still waits
@@ -307,10 +308,11 @@ interface alone. The findings and what became of them:
        register of the chain's region. For a slice chain of about 330 registers this is about 24 um a
        link against 1.5 um, some 125 mm of wire for a slice.
      - medium
-     - Confirmed: the slice's global-route wire length rose from 425,279 um to 494,317 um between
+     - Confirmed. The slice's global-route wire length rose from 425,279 um to 494,317 um between
        the two trees. The top orders runs of 24 neighbouring registers only. Slice 5 orders runs of
        24 too, and its global-route wire length fell to 437,895 um.
-     - slice 3, slice 5 and top 10 (run records 09, 11, 12)
+     - slice 3, slice 5 and top 10 (run records "Slice clock tree and global route", "First full
+       pass" and "Second pass")
 
 Fifth review
 ------------
@@ -333,7 +335,7 @@ control units under both resets, and the bench at three seeds. It found no funct
      - Covered by
    * - R5-1
      - The configuration crossing waiver names ``cross_rdata`` as the end of the unclocked bits
-       31:27 of a slice's read data; landed, they would end at the bridge's landing register.
+       31:27 of a slice's read data. Landed, they would end at the bridge's landing register.
      - medium
      - Bits 31:27 skip the landing registers and reach ``cross_rdata`` as before (see R5-5), so the
        waiver stands unchanged.
@@ -362,9 +364,9 @@ control units under both resets, and the bench at three seeds. It found no funct
    * - R5-5
      - The landing register of the configuration read keeps 20 bits that every slice ties to 0.
      - low
-     - First kept, since synthesis of the top cannot see into the slice; the early sign-off run of
-       the top then counted the 20 flops as unconstrained endpoints. Only bits 26:0 of each slice
-       land now.
+     - The bits were first kept, since synthesis of the top cannot see into the slice. The early
+       sign-off run of the top then counted the 20 flops as unconstrained endpoints, so only bits
+       26:0 of each slice land now.
      - ``signoff run --early`` of ``qm_top`` (constrained endpoints)
 
 
@@ -399,8 +401,8 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
      - The tree is built to 55 ps at SS against a bar of 60 ps at TT. A pin built at 55 ps that
        routes to 61 ps at SS passes the plan and would fail a bar at SS.
      - medium
-     - None to the bar: the sign-off command's bar for clock pins on this kit is 60 ps at TT, and the
-       SDC sets no clock-path slew limit. The build target at SS stays, and
+     - None to the bar, which the sign-off command sets at 60 ps at TT for clock pins on this kit.
+       The SDC sets no clock-path slew limit. The build target at SS stays, and
        ``scripts/check_clock_tree`` reports the SS and FF figures of every mode beside the judged TT.
      - ``scripts/check_clock_tree``
    * - R6-3
@@ -477,11 +479,11 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
      - medium
      - The tree is built to 55 ps at SS, with drivers grown and long nets cut, and
        ``scripts/check_clock_tree`` judges every pin of the tree at TT in every mode. On slice 5 it
-       failed with 22 pins over, the worst 129.9 ps. Open: the routed slice 6 still has 27 clock
-       pins at up to 95.4 ps at TT, since the tree met its target on placement estimates only.
+       failed with 22 pins over, the worst 129.9 ps. Still open, because the routed slice 6 has 27
+       clock pins at up to 95.4 ps at TT, and the tree met its target on placement estimates only.
      - ``scripts/check_clock_tree``, ``signoff run`` of slice 6 (check ``clocks``)
    * - T5
      - The memory BIST workload has not been run for power and IR at either level.
      - medium
-     - Open until the top is routed; both workloads are then run on both levels.
+     - Open until the top is routed. Both workloads are then run on both levels.
      - listed in ``signoff/pending``

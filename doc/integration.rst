@@ -434,8 +434,8 @@ or in the README's status.
        estimate)
      - top 14
    * - top sign-off
-     - not run: routing, GDS, ``signoff run``, flat timing, clock-tree check, scan shift and
-       four-state runs on a final netlist, power and IR
+     - not run (routing, GDS, ``signoff run``, flat timing, clock-tree check, scan shift and
+       four-state runs on a final netlist, power and IR)
      - none
    * - memory BIST workload
      - power and IR not run at either level
