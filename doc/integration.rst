@@ -156,7 +156,8 @@ Clocks and modes
 ----------------
 
 The three clocks are asynchronous to each other. ``clk`` enters on the west edge, where the block's
-own tree starts, and ``pclk`` and ``tck`` enter on the north edge.
+own tree starts, and ``pclk`` and ``tck`` enter on the north edge. The modes are those of
+``constraints/qm_top.sdc``.
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +197,8 @@ Setup is checked at SS and hold at SS and FF.
 Port timing
 -----------
 
-Port budgets count from the mean arrival of the port's clock at the block's registers, so the
+The budgets below are set in ``constraints/qm_top.sdc``, and those of the core and APB ports are
+locked in the sign-off limits of ``qm_top``. They count from the mean arrival of the port's clock at the block's registers, so the
 block's clock insertion delay is not part of the budget. The Liberty views carry that insertion
 in the block's arcs, and the chip's tree should clock the cores' port registers about that much
 after the block's ``clk`` pin. On top 14 the designed tree balanced its roots and the
@@ -329,7 +331,8 @@ Scan
      - slice ``s``
      - 327 to 331 on slice 6 (run record "Slice pins clear of the straps")
 
-No chain holds more than 512 flops or mixes clocks. A full load takes at most 512 shift cycles,
+The chains and their clocks are set by ``scan_domains`` in the settings of each level. No chain
+holds more than 512 flops or mixes clocks. A full load takes at most 512 shift cycles,
 5.12 us at 100 MHz. During scan test ``test_mode`` is 1, which makes ``rst_n`` and ``preset_n``
 act on the logic directly, and ``scan_en`` is 1 while shifting. In ``shift`` the tester runs all
 three clocks at 100 MHz.
