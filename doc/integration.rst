@@ -96,8 +96,8 @@ Pins
 The pins of each core face that core. Their positions are set by ``flow/floorplan_qm_top.tcl`` from
 the slice positions, with the layers of ``flow/config/qm_top.tcl``, and the floorplan check fails on
 a pin on another edge or layer. The pin placer packs each core's pins into about 15 um within its
-range. The present positions below are those of the floorplan stage. The LEF of the final block is
-binding, since the pins will still move (see Known limits).
+range. The present positions below are those that the floorplan stage places from the committed
+scripts. The LEF of the final block is binding, since the pins will still move (see Known limits).
 
 .. list-table::
    :header-rows: 1
