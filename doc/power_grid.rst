@@ -178,10 +178,10 @@ crosses.
 Supply to the slice centres
 ---------------------------
 
-The short side spans only three bump columns, so no bump stands over most of a slice and the current
-reaches the slice centres through the straps alone. The slices stand between x = 14.93 and
-134.97 um, with their centres at x = 74.95 um and y = 85.1, 264.1, 443.1 and 622.1 um. A centre
-lies about 20 um from the M9 pair of the middle column and about 26 um from that of the east column.
+The short side spans only three bump columns. The slices stand between x = 14.93 and 134.97 um,
+with their centres at x = 74.95 um and y = 85.1, 264.1, 443.1 and 622.1 um, so no column passes
+over a slice centre, and the current reaches the centres through the straps alone. A centre lies
+about 20 um from the M9 pair of the middle column and about 26 um from that of the east column.
 
 Current from a bump takes this path:
 
