@@ -21,8 +21,8 @@ module qm_config_bridge (
   output wire          cfg_word,
   output wire [8:0]    cfg_chan,
   output wire [31:0]   cfg_wdata,
-  input  wire [3:0]    cfg_done,
-  input  wire [127:0]  cfg_rdata,
+  input  wire [3:0]    cfg_done,       // of each slice
+  input  wire [26:0]   cfg_rdata,      // of the slice that is done
 
   output wire          active          // an operation is with a slice
 );
@@ -51,12 +51,10 @@ module qm_config_bridge (
   reg  [31:0] rdata_q;
 
   // LANDING REGISTERS
-  // Done and read data of the far slices land one edge later, together. The slice takes nothing new
-  // until cfg_valid is low, so holding it one edge longer is harmless. Bits 31:27 of a read word are
-  // 0 by the register layout and skip the landing registers.
+  // Done and read data land together, one edge after they arrive from the slices and the stage. The
+  // slice takes nothing new until cfg_valid is low, so holding it one edge longer is harmless.
   reg  [3:0]   done_q;
-  reg  [107:0] rdata_land;
-  integer      slice;
+  reg  [26:0]  rdata_land;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -66,8 +64,7 @@ module qm_config_bridge (
   end
 
   always @(posedge clk) begin
-    for (slice = 0; slice < 4; slice = slice + 1)
-      rdata_land[27*slice +: 27] <= cfg_rdata[32*slice +: 27];
+    rdata_land <= cfg_rdata;
   end
 
   wire        start = (state == IDLE) & req_sync & open;
@@ -122,7 +119,7 @@ module qm_config_bridge (
     end
 
     if (finish)
-      rdata_q <= {cfg_rdata[32*slice_q + 27 +: 5], rdata_land[27*slice_q +: 27]};
+      rdata_q <= {5'd0, rdata_land};
   end
 
   assign cfg_valid = valid_q;

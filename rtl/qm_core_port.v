@@ -4,6 +4,7 @@
 
 module qm_core_port #(
   parameter CORE              = 0,
+  parameter WAKE_STAGED       = 0,     // wakes pass a register stage on their way from the store
   parameter INPUT_QUEUE_DEPTH = `QM_INPUT_QUEUE_DEPTH
 ) (
   input  wire          clk,
@@ -46,8 +47,8 @@ module qm_core_port #(
   input  wire [7:0]    lane_status,
   input  wire [255:0]  lane_token,
 
-  // WAKE QUEUE
-  input  wire          queue_valid,
+  // WAKE QUEUE OR ITS STAGE
+  input  wire          queue_valid,    // with a stage, an entry already taken
   input  wire [11:0]   queue_entry,    // {side, chan}
   output wire          queue_ready,
 
@@ -314,44 +315,52 @@ module qm_core_port #(
   assign rsp_status = rsp_data_q[65:64];
 
   // WAKE OUTPUT
-  // An entry from the store lands in a register of its own before the buffer of four, so that no
+  // An entry from the store lands in a register of its own before the buffer, so that no
   // register takes data from both the store and the core's pins. Ready counts a cycle with ready
   // high as a take and never counts a pop, which keeps it clear of the store's valid and of
-  // wake_ready.
-  localparam WAKE_DEPTH = 4;
+  // wake_ready. With a stage, ready reaches the store one cycle late and the entry lands one
+  // cycle late, so the ready of the two cycles before still counts as a take in flight, and two
+  // more entries keep one wake a cycle.
+  localparam WAKE_DEPTH = WAKE_STAGED ? 6 : 4;
+  localparam BEHIND = WAKE_DEPTH - 1;
 
   reg          land_valid;
   reg  [11:0]  land_entry;
   reg          queue_ready_q;
-  reg          queue_ready_copy;    // drives the wake store in the north strip
+  reg          queue_ready_copy;    // drives the wake store or its stage
+  reg  [1:0]   ready_history;       // ready of the cycle before and of the one before that
 
   reg          wake_valid_q;
   reg  [11:0]  wake_entry_q;
-  reg  [11:0]  behind [0:2];        // the entries behind the output register, oldest first
-  reg  [1:0]   behind_count;
+  reg  [11:0]  behind [0:BEHIND-1]; // the entries behind the output register, oldest first
+  reg  [2:0]   behind_count;
 
-  wire         wake_take = queue_valid & queue_ready_q;
+  wire         wake_take = WAKE_STAGED ? queue_valid : queue_valid & queue_ready_q;
   wire         wake_free = !wake_valid_q | wake_ready;
-  wire [2:0]   wake_held = {2'b0, wake_valid_q} + {1'b0, behind_count} + {2'b0, land_valid}
-                           + {2'b0, queue_ready_q};
+  wire [2:0]   takes_in_flight = WAKE_STAGED ? {2'b0, ready_history[0]} + {2'b0, ready_history[1]} : 3'd0;
+  wire [3:0]   wake_held = {3'b0, wake_valid_q} + {1'b0, behind_count} + {3'b0, land_valid}
+                           + {3'b0, queue_ready_q} + {1'b0, takes_in_flight};
   wire         wake_room = wake_held < WAKE_DEPTH;
 
   // Landing entry straight to the output when nothing waits
-  wire         land_to_out = land_valid & wake_free & (behind_count == 2'd0);
-  wire         behind_pop = wake_free & (behind_count != 2'd0);
+  wire         land_to_out = land_valid & wake_free & (behind_count == 3'd0);
+  wire         behind_pop = wake_free & (behind_count != 3'd0);
   wire         behind_push = land_valid & !land_to_out;
+  wire [2:0]   behind_slot = behind_count - {2'b0, behind_pop};
 
   always @(posedge clk) begin
     if (!rst_n) begin
       land_valid <= 1'b0;
       queue_ready_q <= 1'b0;
       queue_ready_copy <= 1'b0;
-      behind_count <= 2'd0;
+      ready_history <= 2'd0;
+      behind_count <= 3'd0;
     end else begin
       land_valid <= wake_take;
       queue_ready_q <= wake_room;
       queue_ready_copy <= wake_room;
-      behind_count <= behind_count + {1'b0, behind_push} - {1'b0, behind_pop};
+      ready_history <= {ready_history[0], queue_ready_q};
+      behind_count <= behind_count + {2'b0, behind_push} - {2'b0, behind_pop};
     end
   end
 
@@ -366,23 +375,32 @@ module qm_core_port #(
       wake_valid_q <= behind_pop | land_valid;
   end
 
-  // Buffer shift and push
   always @(posedge clk) begin
     if (wake_free)
       wake_entry_q <= behind_pop ? behind[0] : land_entry;
-
-    if (behind_pop) begin
-      behind[0] <= behind[1];
-      behind[1] <= behind[2];
-    end
-    if (behind_push) begin
-      case (behind_count - {1'b0, behind_pop})
-        2'd0:    behind[0] <= land_entry;
-        2'd1:    behind[1] <= land_entry;
-        default: behind[2] <= land_entry;
-      endcase
-    end
   end
+
+  // Buffer shift and push
+  generate
+    for (i = 0; i < BEHIND; i = i + 1) begin : g_behind
+      localparam [2:0] POSITION = i;
+
+      wire [11:0] shifted;
+
+      if (i < BEHIND - 1) begin : g_inner
+        assign shifted = behind_pop ? behind[i + 1] : behind[i];
+      end else begin : g_last
+        assign shifted = behind[i];
+      end
+
+      always @(posedge clk) begin
+        if (behind_push & (behind_slot == POSITION))
+          behind[i] <= land_entry;
+        else
+          behind[i] <= shifted;
+      end
+    end
+  endgenerate
 
   assign queue_ready = queue_ready_copy;
   assign wake_valid = wake_valid_q;
@@ -390,21 +408,16 @@ module qm_core_port #(
   assign wake_side = wake_entry_q[11];
 
   // DRAIN STATUS
-  // Test control sits in the north strip, so the status takes a second register there.
   reg          empty_q;
-  reg          empty_copy;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       empty_q <= 1'b0;
-      empty_copy <= 1'b0;
-    end else begin
-      empty_q <= (buffer_count == 2'd0) & (slots_used == 5'd0) & !wake_valid_q & (behind_count == 2'd0)
+    else
+      empty_q <= (buffer_count == 2'd0) & (slots_used == 5'd0) & !wake_valid_q & (behind_count == 3'd0)
                  & !land_valid;
-      empty_copy <= empty_q;
-    end
   end
 
-  assign empty = empty_copy;
+  assign empty = empty_q;
 
 endmodule

@@ -7,13 +7,13 @@ module qm_test_ctrl (
   // TAP
   input  wire         tap_run,         // tck domain
 
-  // SLICES
-  input  wire [3:0]   slice_ready,
-  input  wire [3:0]   slice_idle,
+  // SLICES, COMBINED
+  input  wire         slices_ready,    // every slice swept and out of BIST
+  input  wire         slices_busy_all,
+  input  wire         slices_busy_any,
+  input  wire         slices_done,
+  input  wire         slices_fail,
   output wire         slice_bist_run,
-  input  wire [3:0]   slice_bist_busy,
-  input  wire [3:0]   slice_bist_done,
-  input  wire [3:0]   slice_bist_fail,
 
   // TOP BIST ENGINE
   output wire         top_bist_start,
@@ -23,7 +23,7 @@ module qm_test_ctrl (
   input  wire         top_bist_fail,
 
   // DRAIN STATUS
-  input  wire [7:0]   port_empty,
+  input  wire         quiet,           // every slice idle and every core port empty
   input  wire         wake_empty,
   input  wire         config_active,
 
@@ -50,8 +50,36 @@ module qm_test_ctrl (
     .q   (run_sync)
   );
 
-  wire [4:0]  engine_busy = {top_bist_busy, slice_bist_busy};
-  wire        drained = (&port_empty) & (&slice_idle) & wake_empty & !config_active;
+  // STATUS LANDING
+  // The combined status arrives from up to three slice pitches away and is registered here first.
+  reg         ready_q;
+  reg         quiet_q;
+  reg         busy_all_q;
+  reg         busy_any_q;
+  reg         slices_done_q;
+  reg         slices_fail_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+      quiet_q <= 1'b0;
+      busy_all_q <= 1'b0;
+      busy_any_q <= 1'b0;
+      slices_done_q <= 1'b0;
+      slices_fail_q <= 1'b0;
+    end else begin
+      ready_q <= slices_ready;
+      quiet_q <= quiet;
+      busy_all_q <= slices_busy_all;
+      busy_any_q <= slices_busy_any;
+      slices_done_q <= slices_done;
+      slices_fail_q <= slices_fail;
+    end
+  end
+
+  wire        engines_all_busy = top_bist_busy & busy_all_q;
+  wire        engines_idle = !top_bist_busy & !busy_any_q;
+  wire        drained = quiet_q & wake_empty & !config_active;
 
   reg  [2:0]  state;
   reg         armed;
@@ -59,7 +87,7 @@ module qm_test_ctrl (
   reg         run_q;
   reg         start_q;
   reg         abort_q;
-  reg  [1:0]  settle;
+  reg  [2:0]  settle;
   reg         done_q;
   reg         fail_q;
 
@@ -72,7 +100,7 @@ module qm_test_ctrl (
       run_q <= 1'b0;
       start_q <= 1'b0;
       abort_q <= 1'b0;
-      settle <= 2'd0;
+      settle <= 3'd0;
     end else begin
       start_q <= 1'b0;
 
@@ -83,7 +111,7 @@ module qm_test_ctrl (
       case (state)
         RESET_SWEEP,
         BIST_SWEEP: begin
-          if (&slice_ready) begin
+          if (ready_q) begin
             open_q <= 1'b1;
             state <= OPEN;
           end
@@ -93,18 +121,20 @@ module qm_test_ctrl (
           if (armed & run_sync) begin
             armed <= 1'b0;
             open_q <= 1'b0;
-            settle <= 2'd0;
+            settle <= 3'd0;
             state <= DRAIN;
           end
         end
 
-        // The empty flags come from registers up to two cycles behind the logic they watch, so
-        // the drain must hold for four cycles in a row before the engines start.
+        // A port beside slice 0 or 1 closes two edges after open falls, and its empty flag reaches
+        // here three edges after its logic, the last of them behind this landing. A wake that has
+        // left the store shows in no flag for up to four cycles. The drain must therefore hold for
+        // eight cycles in a row before the engines start.
         DRAIN: begin
           if (!drained)
-            settle <= 2'd0;
-          else if (settle != 2'd3)
-            settle <= settle + 2'd1;
+            settle <= 3'd0;
+          else if (settle != 3'd7)
+            settle <= settle + 3'd1;
           else begin
             run_q <= 1'b1;
             start_q <= 1'b1;
@@ -113,7 +143,7 @@ module qm_test_ctrl (
         end
 
         START: begin
-          if (&engine_busy)
+          if (engines_all_busy)
             state <= MARCH;
         end
 
@@ -122,14 +152,14 @@ module qm_test_ctrl (
             run_q <= 1'b0;
             abort_q <= 1'b1;
             state <= STOP;
-          end else if (engine_busy == 5'd0) begin
+          end else if (engines_idle) begin
             run_q <= 1'b0;
             state <= STOP;
           end
         end
 
         default: begin
-          if (engine_busy == 5'd0) begin
+          if (engines_idle) begin
             abort_q <= 1'b0;
             state <= BIST_SWEEP;
           end
@@ -144,8 +174,8 @@ module qm_test_ctrl (
       done_q <= 1'b0;
       fail_q <= 1'b0;
     end else begin
-      done_q <= top_bist_done & (&slice_bist_done);
-      fail_q <= top_bist_fail | (|slice_bist_fail);
+      done_q <= top_bist_done & slices_done_q;
+      fail_q <= top_bist_fail | slices_fail_q;
     end
   end
 

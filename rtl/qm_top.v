@@ -406,18 +406,180 @@ module qm_top (
   wire          ports_open;
   wire [7:0]    port_empty;
 
+  // LANE STAGES
+  // Each slice's lane of each side is copied once, in a channel row, for the ports two and three
+  // slices away: g_lane_stage[s] holds the west lane of slice s, g_lane_stage[4 + s] its east lane.
+  wire [7:0]    lane_valid = {east_valid, west_valid};
+  wire [15:0]   lane_core = {east_core, west_core};
+  wire [31:0]   lane_slot = {east_slot, west_slot};
+  wire [15:0]   lane_status = {east_status, west_status};
+  wire [511:0]  lane_token = {east_token, west_token};
+  wire [7:0]    staged_valid;
+  wire [575:0]  staged_data;          // {core, slot, status, token} of each lane
+
+  generate
+    for (s = 0; s < 8; s = s + 1) begin : g_lane_stage
+      reg         valid;
+      reg  [71:0] data;
+      wire        data_clk;
+
+      qm_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (lane_valid[s]),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
+      );
+
+      // The lane registers in the slice reset, so a reset of three cycles leaves this copy empty.
+      always @(posedge clk) begin
+        valid <= lane_valid[s];
+      end
+
+      always @(posedge data_clk) begin
+        data <= {lane_core[2*s +: 2], lane_slot[4*s +: 4], lane_status[2*s +: 2], lane_token[64*s +: 64]};
+      end
+
+      assign staged_valid[s] = valid;
+      assign staged_data[72*s +: 72] = data;
+    end
+  endgenerate
+
+  // WAKE STAGES
+  // The store offers to ports 0, 1, 4 and 5 through a stage in the channel row between slices 2
+  // and 3. The stage takes the entry when the store offers it and the ready copy is high, and
+  // sends the port only what it took.
+  wire [7:0]    port_queue_valid;
+  wire [95:0]   port_queue_entry;
+  wire [7:0]    port_queue_ready;
+
+  generate
+    for (k = 0; k < 8; k = k + 1) begin : g_wake_stage
+      if (k % 4 < 2) begin : g_far
+        reg         ready_copy;
+        reg         valid;
+        reg  [11:0] entry;
+
+        wire        take = queue_valid[k] & ready_copy;
+
+        always @(posedge clk) begin
+          ready_copy <= port_queue_ready[k];
+          valid <= take;
+        end
+
+        always @(posedge clk) begin
+          if (take)
+            entry <= queue_head[12*k +: 12];
+        end
+
+        assign queue_ready[k] = ready_copy;
+        assign port_queue_valid[k] = valid;
+        assign port_queue_entry[12*k +: 12] = entry;
+      end else begin : g_near
+        assign queue_ready[k] = port_queue_ready[k];
+        assign port_queue_valid[k] = queue_valid[k];
+        assign port_queue_entry[12*k +: 12] = queue_head[12*k +: 12];
+      end
+    end
+  endgenerate
+
+  // STATUS AND CONFIGURATION STAGE
+  // Slices 0 and 1 and the ports beside them stand up to 560 um from the north strip, so their
+  // control, status and configuration signals pass registers in the channel row between slices 1
+  // and 2. Northward the status is combined there, and the read data of the two slices is
+  // selected there, so that one copy of each goes on north. None of these registers reset: every
+  // source resets, and a reset of three cycles flushes them.
+  reg           status_stage_open;
+  reg           status_stage_bist_run;
+  reg           status_stage_ready;
+  reg           status_stage_quiet;
+  reg           status_stage_busy_all;
+  reg           status_stage_busy_any;
+  reg           status_stage_done;
+  reg           status_stage_fail;
+
+  always @(posedge clk) begin
+    status_stage_open <= ports_open;
+    status_stage_bist_run <= slice_bist_run;
+    status_stage_ready <= slice_ready[0] & slice_ready[1];
+    status_stage_quiet <= slice_idle[0] & slice_idle[1] & port_empty[0] & port_empty[1] & port_empty[4] & port_empty[5];
+    status_stage_busy_all <= slice_bist_busy[0] & slice_bist_busy[1];
+    status_stage_busy_any <= slice_bist_busy[0] | slice_bist_busy[1];
+    status_stage_done <= slice_bist_done[0] & slice_bist_done[1];
+    status_stage_fail <= slice_bist_fail[0] | slice_bist_fail[1];
+  end
+
+  reg  [1:0]    config_stage_valid;
+  reg           config_stage_write;
+  reg           config_stage_word;
+  reg  [8:0]    config_stage_chan;
+  reg  [31:0]   config_stage_wdata;
+  reg  [1:0]    config_stage_done;
+  reg  [26:0]   config_stage_rdata;
+  wire          config_stage_clk;
+  wire          config_read_clk;
+
+  qm_clock_gate u_config_stage_gate (
+    .clk         (clk),
+    .enable      (cfg_valid[0] | cfg_valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (config_stage_clk)
+  );
+
+  qm_clock_gate u_config_read_gate (
+    .clk         (clk),
+    .enable      (cfg_done[0] | cfg_done[1]),
+    .test_enable (scan_en),
+    .gated_clk   (config_read_clk)
+  );
+
+  always @(posedge clk) begin
+    config_stage_valid <= cfg_valid[1:0];
+    config_stage_done <= cfg_done[1:0];
+  end
+
+  always @(posedge config_stage_clk) begin
+    config_stage_write <= cfg_write;
+    config_stage_word <= cfg_word;
+    config_stage_chan <= cfg_chan;
+    config_stage_wdata <= cfg_wdata;
+  end
+
+  // Bits 31:27 of a read word are 0 by the register layout, so they are not passed.
+  always @(posedge config_read_clk) begin
+    config_stage_rdata <= cfg_done[1] ? cfg_rdata[58:32] : cfg_rdata[26:0];
+  end
+
   // CORE PORTS
   generate
     for (k = 0; k < 8; k = k + 1) begin : g_port
-      // Cores 0 to 3 take the west lanes and cores 4 to 7 the east lanes.
+      // Cores 0 to 3 take the west lanes and cores 4 to 7 the east lanes, those of slices two and
+      // three away from their stages.
+      wire [3:0]   port_lane_valid;
+      wire [7:0]   port_lane_core;
+      wire [15:0]  port_lane_slot;
+      wire [7:0]   port_lane_status;
+      wire [255:0] port_lane_token;
+
+      for (s = 0; s < 4; s = s + 1) begin : g_lane
+        localparam LANE = (k / 4) * 4 + s;
+        localparam FAR = (s > k % 4 + 1) || (s + 1 < k % 4);
+
+        assign port_lane_valid[s] = FAR ? staged_valid[LANE] : lane_valid[LANE];
+        assign port_lane_core[2*s +: 2] = FAR ? staged_data[72*LANE + 70 +: 2] : lane_core[2*LANE +: 2];
+        assign port_lane_slot[4*s +: 4] = FAR ? staged_data[72*LANE + 66 +: 4] : lane_slot[4*LANE +: 4];
+        assign port_lane_status[2*s +: 2] = FAR ? staged_data[72*LANE + 64 +: 2] : lane_status[2*LANE +: 2];
+        assign port_lane_token[64*s +: 64] = FAR ? staged_data[72*LANE +: 64] : lane_token[64*LANE +: 64];
+      end
+
       qm_core_port #(
-        .CORE (k)
+        .CORE        (k),
+        .WAKE_STAGED (k % 4 < 2)
       ) u_port (
         .clk           (clk),
         .rst_n         (port_reset_n[k]),
         .rst_early_n   (port_early_reset_n[k]),
         .scan_en       (scan_en),
-        .open          (ports_open),
+        .open          (k % 4 < 2 ? status_stage_open : ports_open),
         .req_valid     (core_req_valid[k]),
         .req_ready     (core_req_ready[k]),
         .req_op        (core_req_op[2*k +: 2]),
@@ -437,14 +599,14 @@ module qm_top (
         .bus_token     (bus_token[64*k +: 64]),
         .bus_slot      (bus_slot[4*k +: 4]),
         .credit_return (port_credit[4*k +: 4]),
-        .lane_valid    (k < 4 ? west_valid : east_valid),
-        .lane_core     (k < 4 ? west_core : east_core),
-        .lane_slot     (k < 4 ? west_slot : east_slot),
-        .lane_status   (k < 4 ? west_status : east_status),
-        .lane_token    (k < 4 ? west_token : east_token),
-        .queue_valid   (queue_valid[k]),
-        .queue_entry   (queue_head[12*k +: 12]),
-        .queue_ready   (queue_ready[k]),
+        .lane_valid    (port_lane_valid),
+        .lane_core     (port_lane_core),
+        .lane_slot     (port_lane_slot),
+        .lane_status   (port_lane_status),
+        .lane_token    (port_lane_token),
+        .queue_valid   (port_queue_valid[k]),
+        .queue_entry   (port_queue_entry[12*k +: 12]),
+        .queue_ready   (port_queue_ready[k]),
         .empty         (port_empty[k])
       );
     end
@@ -475,16 +637,16 @@ module qm_top (
     .wake_core       (slice_wake_core[2:0]),
     .wake_chan       (slice_wake_chan[8:0]),
     .wake_side       (slice_wake_side[0]),
-    .cfg_valid       (cfg_valid[0]),
-    .cfg_write       (cfg_write),
-    .cfg_word        (cfg_word),
-    .cfg_chan        (cfg_chan),
-    .cfg_wdata       (cfg_wdata),
+    .cfg_valid       (config_stage_valid[0]),
+    .cfg_write       (config_stage_write),
+    .cfg_word        (config_stage_word),
+    .cfg_chan        (config_stage_chan),
+    .cfg_wdata       (config_stage_wdata),
     .cfg_done        (cfg_done[0]),
     .cfg_rdata       (cfg_rdata[31:0]),
     .ready           (slice_ready[0]),
     .idle            (slice_idle[0]),
-    .bist_run        (slice_bist_run),
+    .bist_run        (status_stage_bist_run),
     .bist_busy       (slice_bist_busy[0]),
     .bist_done       (slice_bist_done[0]),
     .bist_fail       (slice_bist_fail[0]),
@@ -519,16 +681,16 @@ module qm_top (
     .wake_core       (slice_wake_core[5:3]),
     .wake_chan       (slice_wake_chan[17:9]),
     .wake_side       (slice_wake_side[1]),
-    .cfg_valid       (cfg_valid[1]),
-    .cfg_write       (cfg_write),
-    .cfg_word        (cfg_word),
-    .cfg_chan        (cfg_chan),
-    .cfg_wdata       (cfg_wdata),
+    .cfg_valid       (config_stage_valid[1]),
+    .cfg_write       (config_stage_write),
+    .cfg_word        (config_stage_word),
+    .cfg_chan        (config_stage_chan),
+    .cfg_wdata       (config_stage_wdata),
     .cfg_done        (cfg_done[1]),
     .cfg_rdata       (cfg_rdata[63:32]),
     .ready           (slice_ready[1]),
     .idle            (slice_idle[1]),
-    .bist_run        (slice_bist_run),
+    .bist_run        (status_stage_bist_run),
     .bist_busy       (slice_bist_busy[1]),
     .bist_done       (slice_bist_done[1]),
     .bist_fail       (slice_bist_fail[1]),
@@ -779,8 +941,8 @@ module qm_top (
     .cfg_word    (cfg_word),
     .cfg_chan    (cfg_chan),
     .cfg_wdata   (cfg_wdata),
-    .cfg_done    (cfg_done),
-    .cfg_rdata   (cfg_rdata),
+    .cfg_done    ({cfg_done[3:2], config_stage_done}),
+    .cfg_rdata   (cfg_done[3] ? cfg_rdata[122:96] : cfg_done[2] ? cfg_rdata[90:64] : config_stage_rdata),
     .active      (config_active)
   );
 
@@ -791,22 +953,24 @@ module qm_top (
   wire          top_bist_done;
   wire          top_bist_fail;
 
+  // The status of slices 2 and 3 and of the ports beside them joins that of the stage on its way
+  // north, and test control registers the result before it uses it.
   qm_test_ctrl u_test_ctrl (
     .clk             (clk),
     .rst_n           (rst_n_logic),
     .tap_run         (tap_run),
-    .slice_ready     (slice_ready),
-    .slice_idle      (slice_idle),
+    .slices_ready    (status_stage_ready & slice_ready[2] & slice_ready[3]),
+    .slices_busy_all (status_stage_busy_all & slice_bist_busy[2] & slice_bist_busy[3]),
+    .slices_busy_any (status_stage_busy_any | slice_bist_busy[2] | slice_bist_busy[3]),
+    .slices_done     (status_stage_done & slice_bist_done[2] & slice_bist_done[3]),
+    .slices_fail     (status_stage_fail | slice_bist_fail[2] | slice_bist_fail[3]),
     .slice_bist_run  (slice_bist_run),
-    .slice_bist_busy (slice_bist_busy),
-    .slice_bist_done (slice_bist_done),
-    .slice_bist_fail (slice_bist_fail),
     .top_bist_start  (top_bist_start),
     .top_bist_abort  (top_bist_abort),
     .top_bist_busy   (top_bist_busy),
     .top_bist_done   (top_bist_done),
     .top_bist_fail   (top_bist_fail),
-    .port_empty      (port_empty),
+    .quiet           (status_stage_quiet & slice_idle[2] & slice_idle[3] & port_empty[2] & port_empty[3] & port_empty[6] & port_empty[7]),
     .wake_empty      (router_empty & (&store_empty)),
     .config_active   (config_active),
     .open            (ports_open),
