@@ -444,6 +444,49 @@ module qm_top (
     end
   endgenerate
 
+  // SLICE WAKE STAGES
+  // The wakes of slices 0 and 1 reach the router through a stage in the channel row between slices
+  // 2 and 3, which takes a wake when the slice offers it and the ready copy is high.
+  wire [3:0]    router_valid;
+  wire [11:0]   router_core;
+  wire [35:0]   router_chan;
+  wire [3:0]    router_side;
+  wire [3:0]    router_ready;
+
+  generate
+    for (s = 0; s < 4; s = s + 1) begin : g_slice_wake_stage
+      if (s < 2) begin : g_far
+        reg         ready_copy;
+        reg         valid;
+        reg  [12:0] entry;                // {core, side, chan}
+
+        wire        take = slice_wake_valid[s] & ready_copy;
+
+        always @(posedge clk) begin
+          ready_copy <= router_ready[s];
+          valid <= take;
+        end
+
+        always @(posedge clk) begin
+          if (take)
+            entry <= {slice_wake_core[3*s +: 3], slice_wake_side[s], slice_wake_chan[9*s +: 9]};
+        end
+
+        assign slice_wake_ready[s] = ready_copy;
+        assign router_valid[s] = valid;
+        assign router_core[3*s +: 3] = entry[12:10];
+        assign router_side[s] = entry[9];
+        assign router_chan[9*s +: 9] = entry[8:0];
+      end else begin : g_near
+        assign slice_wake_ready[s] = router_ready[s];
+        assign router_valid[s] = slice_wake_valid[s];
+        assign router_core[3*s +: 3] = slice_wake_core[3*s +: 3];
+        assign router_side[s] = slice_wake_side[s];
+        assign router_chan[9*s +: 9] = slice_wake_chan[9*s +: 9];
+      end
+    end
+  endgenerate
+
   // WAKE STAGES
   // The store offers to ports 0, 1, 4 and 5 through a stage in the channel row between slices 2
   // and 3. The stage takes the entry when the store offers it and the ready copy is high, and
@@ -789,14 +832,16 @@ module qm_top (
   );
 
   // WAKE ROUTER
-  qm_wake_router u_wake_router (
+  qm_wake_router #(
+    .STAGED (4'b0011)
+  ) u_wake_router (
     .clk         (clk),
     .rst_n       (rst_n_logic),
-    .wake_valid  (slice_wake_valid),
-    .wake_ready  (slice_wake_ready),
-    .wake_core   (slice_wake_core),
-    .wake_chan   (slice_wake_chan),
-    .wake_side   (slice_wake_side),
+    .wake_valid  (router_valid),
+    .wake_ready  (router_ready),
+    .wake_core   (router_core),
+    .wake_chan   (router_chan),
+    .wake_side   (router_side),
     .queue_push  (queue_push),
     .queue_entry (queue_entry),
     .queue_space (queue_space),
