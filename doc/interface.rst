@@ -238,9 +238,11 @@ Throughput and latency
        one from a core of 4 to 7 each cycle, on channels of different state banks whose pointers move
        in step.
    * - Pop latency
-     - 10 cycles, at most 12
+     - 10 or 11 cycles, at most 12
      - From the edge that accepts the request to the first edge at which the core samples
-       ``rsp_valid`` high with the token, with no other traffic and ``rsp_ready`` high.
+       ``rsp_valid`` high with the token, with no other traffic and ``rsp_ready`` high. It is 11
+       cycles when the channel's slice ``s`` is two or more slices from the one that core ``k`` faces
+       (``|s - k mod 4| >= 2``), and 10 cycles otherwise.
    * - Outstanding requests
      - 16 per core
      - ``req_ready`` stays low while a core has 16 requests without a delivered response.
@@ -394,7 +396,7 @@ From the fifth rising edge of ``clk`` after ``rst_n`` falls (the fourth when the
 at once), ``req_ready``, ``rsp_valid`` and ``wake_valid`` of every core are low. The logic behind
 the ports enters reset one edge later, so no port takes a transfer while that logic is in reset. A
 transfer in the edges before is taken and then lost like every request in flight. After release, every ``req_ready`` stays low until the sweep
-of the channel state ends (about 133 cycles), and the first request can be taken in the cycle after
+of the channel state ends (about 136 cycles), and the first request can be taken in the cycle after
 ``req_ready`` rises. Requests, responses and wakes that were in flight are lost, and the cores must
 discard what they were waiting for. A channel access from APB that is in progress when ``rst_n``
 falls ends normally, at the latest after the sweep. Its CONFIG write either takes effect after the

@@ -228,7 +228,8 @@ Each of the eight core ports is one module.
   head is sent to slice ``chan[1:0]`` only with a credit for that queue.
 - ``req_ready`` is a flop. Its next value is high when, after this edge, the buffer has a free entry,
   fewer than 16 reorder slots are in use and the ports are open. A request that waits for a credit
-  is therefore never overwritten.
+  is therefore never overwritten. Ports 0, 1, 4 and 5 take the open level from the status stage
+  (see Test control and memory BIST), one edge after the other ports.
 - ``req_ready``, ``rsp_valid`` and ``wake_valid`` come straight from flops. These three flops reset
   on the port's first copy of the synchronized reset, one edge before the rest of the port, which
   resets on its second copy. A port therefore never takes a transfer while the logic behind it is in
@@ -242,20 +243,33 @@ Each of the eight core ports is one module.
   output register is free or being taken, and otherwise from the head slot.
 - The wake flops are fed from the core's wake queue. Wakes are released as they arrive and are not
   ordered against responses.
+- The drain status is a single register, ``empty_q``, high when nothing is buffered, no slot is in
+  use and the wake buffer and landing register are empty.
 
 Each side's four cores drive request buses that run the length of the block past all slices, and the
 slices' response lanes for that side run back beside them. A lane carries valid, core within the
 side, slot, status and token, and is valid for one cycle per response. The top does not push back on
-a lane, because the response goes into a slot that was reserved at acceptance.
+a lane, because the response goes into a slot that was reserved at acceptance. A port takes the lanes
+of the slice it faces and of the slices next to it directly, and those of slices two and three away
+from a register copy in a channel row, one edge later (see Pop latency). The port itself does not
+know which lanes are staged.
 
 Wake path
 ~~~~~~~~~
 
 The wake output of each slice goes to the north strip. At most one wake a cycle enters each core's
-queue, chosen round robin over the four slices. The router holds two entries for each slice and
-drives ``wake_ready`` from a register, so a wake crosses the die once from the slice's register to
-the router's, and the ready once back. A queue entry is 16 bits, ``{4'b0, side, chan[10:0]}``, with the slice number restored into
-the channel.
+queue, chosen round robin over the four slices. The router drives ``wake_ready`` from a register and
+holds two entries for each of slices 2 and 3, so their wakes cross from the slice's register to the
+router's once, and the ready once back. A queue entry is 16 bits, ``{4'b0, side, chan[10:0]}``, with
+the slice number restored into the channel.
+
+Slices 0 and 1 stand 380 to 560 um from the router, so their wakes pass a stage in the channel row
+between slices 2 and 3. The stage keeps a copy of the router's ready, which drives the slice's
+``wake_ready``, and registers a wake when the slice offers it and the copy is high. The router sees
+the wake one cycle after that take, and its ready reaches the slice one cycle late. For these two
+slices it therefore holds four entries and raises ready only if the entries held after this edge,
+the ready of this cycle and of the cycle before, and one more take fit in four. A slice that offers
+a wake every cycle still hands one over each cycle, and the four entries never overflow.
 
 SRAM 0 stores the wakes of cores 0 to 3 and SRAM 1 those of cores 4 to 7. Each row holds four
 consecutive entries of one core, and each core owns 16 rows, which gives the 64 entries per core. A
@@ -270,16 +284,43 @@ stop. This cannot deadlock because the core takes wakes without waiting for any 
 The queues of cores 0 and 4 are about 650 um from their ports, so no combinational path may cross
 between store and port twice in one cycle, and no register may take data from both the store and
 the core's pins. The store offers its head from a register. An entry taken from it lands in a
-register of the port that nothing else loads, and moves on at the next edge into a buffer of four:
-the output register on ``wake_valid``, ``wake_chan`` and ``wake_side`` and three behind it. These
+register of the port that nothing else loads, and moves on at the next edge into a buffer: the
+output register on ``wake_valid``, ``wake_chan`` and ``wake_side`` and the entries behind it. These
 take data only from the landing register and from each other, so the placer stands them beside the
 core's pins, and ``wake_ready`` only selects among them. Ready to the store comes from the port's
 own registers alone: a cycle with ready high counts as a take whether or not the store offered an
-entry, and no pop by the core is counted. Ready is high in a cycle only if the entries held (buffer
-and landing register), the take of the cycle before and the take of this cycle fit in four, so the
-buffer never overflows and a core that takes every wake still gets one a cycle. A wake reaches the
-core's pins two edges after the store offers it. The landing register and the buffer count in the
-port's drain status, so a memory BIST waits for them too.
+entry, and no pop by the core is counted.
+
+Ports 0, 1, 4 and 5 are more than two slice heights from the store, so their wakes pass a stage in
+the channel row between slices 2 and 3. The stage's ready copy takes the port's ready and drives the
+store, and the stage registers the entry when the store offers it and the copy is high, so only
+taken entries travel on to the landing register. Ready is high in a cycle only if the entries held
+(buffer and landing register), the takes still in flight and the take of this cycle fit in the
+buffer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Stage
+     - Takes counted in flight
+     - Buffer (entries)
+     - Edges from the store's offer to the pins
+   * - 2, 3, 6, 7
+     - none
+     - ready of this cycle
+     - 4
+     - 2
+   * - 0, 1, 4, 5
+     - channel row between slices 2 and 3
+     - ready of this cycle and of the two before
+     - 6
+     - 3
+
+The buffer therefore never overflows, and a core that takes every wake still gets one a cycle. The
+landing register and the buffer count in the port's drain status, so a memory BIST waits for them
+too. A wake in a stage shows in no drain flag for up to four cycles, which the drain of test control
+allows for.
 
 APB crossing
 ~~~~~~~~~~~~
@@ -288,14 +329,22 @@ The APB4 slave runs on ``pclk``. It decodes the address and answers ID, STATUS a
 with an error in the first access cycle. A channel access crosses to ``clk`` by a four-phase request
 and acknowledge, each through ``qm_sync``, with address and data held stable while either is high.
 The ``clk`` side routes it to slice ``chan[1:0]`` as a configuration operation, waits for
-``cfg_done`` and raises the acknowledge with the read data. Slices 0 and 3 stand up to 600 um from
-the bridge in the north strip, so each slice's ``cfg_done`` and ``cfg_rdata`` land in registers of
-their own, one edge later together, before the bridge selects among the four; ``cfg_valid`` stays
-high for that edge, which starts nothing, since a slice takes no new operation until it has seen
-``cfg_valid`` low. The request takes two ``clk`` edges to
-synchronize, about ten ``clk`` cycles in the slice and back, and two ``pclk`` edges for the
-acknowledge, so ``apb_pready`` rises 3 to 5 ``pclk`` cycles into the access. Channel accesses wait
-while the ports are closed. The STATUS bits come from ``clk`` through ``qm_sync``.
+``cfg_done`` and raises the acknowledge with the read data.
+
+One configuration bus (``cfg_write``, ``cfg_word``, ``cfg_chan``, ``cfg_wdata``) serves all four
+slices, with a ``cfg_valid`` for each. Slices 0 and 1 stand 380 to 560 um from the bridge in the
+north strip, so their ``cfg_valid`` and the bus pass registers in the channel row between slices 1
+and 2, and their ``cfg_done`` and read data come back through the same row, where ``cfg_done``
+selects between the two read words. The read data of slices 2 and 3 joins that of the stage on its
+way north, so one 27-bit read bus and the four done bits land in registers of the bridge, one edge
+later together. Bits 31:27 of a read word are 0 by the register layout and are not passed.
+``cfg_valid`` stays high for that edge, which starts nothing, since a slice takes no new operation
+until it has seen ``cfg_valid`` low.
+
+The request takes two ``clk`` edges to synchronize, about ten ``clk`` cycles in the slice and back
+(two more for slices 0 and 1), and two ``pclk`` edges for the acknowledge, so ``apb_pready`` rises
+3 to 5 ``pclk`` cycles into the access. Channel accesses wait while the ports are closed. The
+STATUS bits come from ``clk`` through ``qm_sync``.
 
 Test control and memory BIST
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -318,6 +367,22 @@ If the synchronized RUN falls while the engines are busy, they are aborted, and 
 STATUS and the TAP show busy, done (all engines completed) and fail (any engine failed). The drain
 keeps in-flight operations from reading march data, and the sweep removes data backgrounds that
 would pass the parity check and make a channel look enabled.
+
+The status of the slices and ports reaches test control in stages. Registers in the channel row
+between slices 1 and 2 combine that of slices 0 and 1 and of ports 0, 1, 4 and 5:
+
+- ready, high when both slices are ready,
+- quiet, high when both slices are idle and the four ports empty,
+- BIST busy of both and BIST busy of either,
+- done of both and fail of either.
+
+On its way north this joins the status of slices 2 and 3 and of ports 2, 3, 6 and 7, and test control
+registers the result before it uses it. The open level and ``bist_run`` pass the same row on their
+way to ports 0, 1, 4 and 5 and to slices 0 and 1, one edge after the others. The start waits for the
+top engine and the combined busy of all slices, and the stop for neither to be busy. The drain of
+step 2 must hold for eight cycles in a row. A port beside slice 0 or 1 can still take a request two
+edges after ``open`` falls and shows it in the landed status three edges later, and a wake between
+the store and a port's landing register shows in no flag for up to four cycles.
 
 The seven backgrounds are solid 0, then 0x5555..., 0x3333..., 0x0F0F..., 0x00FF..., 0x0000FFFF...
 and 0x00000000FFFFFFFF, which is log2(64) + 1 for a 64-bit word. The march detects stuck cells,
@@ -895,19 +960,109 @@ three gate levels at the receiver.
 The global route of top 14 contradicts this estimate. With each port held beside its slice, the
 lanes from slices 0 and 3 to the ports at the other end, the wake delivery from the north strip to
 ports 0 and 4 and the drain status miss the cycle by up to 420 ps, because each carries more logic
-at its ends than the three gate levels counted here and its repeaters were spaced for slew. The
-plan's answer is a register stage in a channel for every flight longer than two slice heights: a
-lane or a request then takes one more edge, 11 cycles of the 12, and a slot lives 12 cycles, which
-the 16 slots still cover. That stage is not in the RTL yet.
+at its ends than the three gate levels counted here and its repeaters were spaced for slew. We
+therefore put a register stage in a channel row on every flight with logic at an end that is longer
+than about two slice heights. The slice pitch is about 179 um, so these are the lanes to ports two
+and three slices away, the wake delivery to ports 0, 1, 4 and 5, the wakes of slices 0 and 1, and the
+status, control and configuration signals of slices 0 and 1 and of the ports beside them.
+
+A lane two or three slices from its port passes a stage at edge 9, and the port output register
+loads at edge 10, so the core samples the token at edge 11. Pop latency in cycles, uncontended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core
+     - Slice 0
+     - Slice 1
+     - Slice 2
+     - Slice 3
+   * - 0 and 4
+     - 10
+     - 10
+     - 11
+     - 11
+   * - 1 and 5
+     - 10
+     - 10
+     - 10
+     - 11
+   * - 2 and 6
+     - 11
+     - 10
+     - 10
+     - 10
+   * - 3 and 7
+     - 11
+     - 11
+     - 10
+     - 10
+
+The request buses and the credit returns take no stage. Each runs from a register on one side to a
+register on the other, with no logic at either end, and the request buses were not among the failing
+paths of top 14.
+
+Each stage's registers carry a prefix by which the floorplan finds them. Where a stage stands is
+chosen so that the flight with logic at its end is the shorter one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Prefix
+     - Flops
+     - Carries
+     - Placed in
+   * - ``g_lane_stage[s]``, s = 0 to 3
+     - 73 each, and a clock gate
+     - west lane of slice s (valid, core, slot, status, token), for the west ports two and three away
+     - the west end of a channel row: between slices 1 and 2 for slices 0 and 3, between slices 0
+       and 1 for slice 2, between slices 2 and 3 for slice 1
+   * - ``g_lane_stage[4 + s]``
+     - 73 each, and a clock gate
+     - east lane of slice s, for the east ports two and three away
+     - the east end of the same rows
+   * - ``g_wake_stage[k]``, k = 0, 1, 4, 5
+     - 14 each
+     - ready copy to the wake store, and the taken entry (valid, side, channel) to port k
+     - the channel row between slices 2 and 3, at the end of the port's side
+   * - ``g_slice_wake_stage[s]``, s = 0, 1
+     - 15 each
+     - ready copy to slice s, and its taken wake (valid, core, side, channel) to the router
+     - the middle of the channel row between slices 2 and 3
+   * - ``status_stage_``
+     - 8
+     - open to ports 0, 1, 4 and 5, ``bist_run`` to slices 0 and 1, and their combined status north
+     - the middle of the channel row between slices 1 and 2, beside slice 1's north pins
+   * - ``config_stage_``, ``u_config_stage_gate``, ``u_config_read_gate``
+     - 74, and two clock gates
+     - ``cfg_valid`` and the configuration bus to slices 0 and 1, their done bits and selected
+       read data north
+     - the middle of the channel row between slices 1 and 2
+
+With the stages, a flight with logic at an end is at most about 380 um long (the open level to the
+far end of port 2's region, and slice 0's wake into its stage), and a register to register flight at
+most about 530 um (the wake stage to the landing register of port 0 or 4). No stage register
+resets. Each of its sources resets, and a reset of three cycles leaves the stages empty. The top has
+not yet been placed with the stages.
+
+Between the north strip and the slices, the cut through slice 3 carried 311 signal nets of the
+slices below it and of the ports' drain status. With the stages, the read data of slices 0 to 2 (96
+nets) can go north as one 27-bit bus and their status (15 nets) with the drain status of ports 0 to
+2 and 4 to 6 (6 nets) as six combined bits, so the cut carries 227 nets, 84 fewer or about 42 per
+side. This holds if the joins with slice 2's read data and status are placed below the cut, which
+their wire length favours. The rest are the one configuration bus (43 nets), the slices' wakes (45)
+and scan chains (96), which the stages leave as they are.
 
 Reorder slots
 ~~~~~~~~~~~~~
 
-A slot is taken at edge 0 and released at edge 10, when the response transfers. ``req_ready`` is
-computed at that edge with the slot free, so a new request can take it at edge 11. A slot therefore
-lives 11 cycles, and one operation a cycle per core keeps 11 of the 16 slots busy. The five spare
-slots absorb five cycles of extra delay per operation (conflict holds, allocator waits, credits)
-before a core's rate falls. A lifetime of 13 cycles would still leave three spare.
+A slot is taken at edge 0 and released at edge 10, when the response transfers, or at edge 11 for a
+pair with a lane stage. ``req_ready`` is computed at that edge with the slot free, so a new request
+can take it at the next edge. A slot therefore lives 11 cycles, or 12 through a lane stage, and one
+operation a cycle per core keeps 11 to 12 of the 16 slots busy. Responses leave in order, so a core
+that sends half of its operations to far slices keeps 12 busy. The four spare slots absorb four
+cycles of extra delay per operation (conflict holds, allocator waits, credits) before a core's rate
+falls.
 
 Credits
 ~~~~~~~
@@ -915,10 +1070,11 @@ Credits
 A credit is spent at edge 0, when the head is sent. The slice registers the request at edge 1,
 issues it and registers the credit pulse at edge 2, and the top registers the pulse at edge 3. The
 counter's next value includes that pulse, so a send at edge 4 can use the credit again. The round
-trip is 4 cycles, and ``D`` credits sustain ``D / 4`` requests a cycle from one core into one slice.
-Depth 4 gives one a cycle, depth 2 gives half and depth 8 gives one with four credits spare. In the
-throughput workload each core sends to each slice once in four cycles on average, so about one
-credit per queue is in use.
+trip is 4 cycles for every pair, since neither the request bus nor the credit return has a stage,
+and ``D`` credits sustain ``D / 4`` requests a cycle from one core into one slice. Depth 4 gives one
+a cycle, depth 2 gives half and depth 8 gives one with four credits spare. In the throughput workload
+each core sends to each slice once in four cycles on average, so about one credit per queue is in
+use.
 
 Routing budget
 ~~~~~~~~~~~~~~
@@ -1033,12 +1189,13 @@ Cells
        wake FIFO (224), crossbar, BIST engine and multiplexers
    * - ``qm_top``
      - 18,000
-     - about 12,400
-     - reorder buffers (8,448), request buffers (1,248), response registers, wake buffers (1,330),
-       configuration landing registers (132), APB, TAP, BIST, test control
+     - about 13,250
+     - reorder buffers (8,448), request buffers (1,248), response registers, wake buffers (about
+       1,490), register stages (752), configuration landing registers (31), APB, TAP, BIST, test
+       control
    * - block
      - 102,000
-     - about 33,600
+     - about 34,450
      - four slices and the top
 
 The estimates are the requirements' figures. The planned sizes in the sign-off limits are 42,000
@@ -1048,6 +1205,12 @@ first full synthesis's count (the 16-slot reorder buffers). Each queue entry cha
 flops alone take about 12,000 of its 18,000 cells, and the 16-to-1 read multiplexer of one reorder
 buffer needs about 1,000 cells, so the top will likely exceed its estimate. The planned size is then
 corrected with the synthesized count, and nothing is cut or padded.
+
+The register stages on the long flights add 752 flops, 584 of them in the eight lane copies. The
+deeper wake buffers of ports 0, 1, 4 and 5 and of the router's entries for slices 0 and 1 add 156,
+and the bridge's landing registers shrink from 112 to 31. The top gains about 850 flops in all,
+about 1,100 cells with their clock gates and selects, which takes it past the planned 54,000 cells
+(53,413 at the last synthesis). The top has not been synthesized with the stages yet.
 
 Throughput
 ~~~~~~~~~~
