@@ -1207,10 +1207,10 @@ buffer needs about 1,000 cells, so the top will likely exceed its estimate. The 
 corrected with the synthesized count, and nothing is cut or padded.
 
 The register stages on the long flights add 752 flops, 584 of them in the eight lane copies. The
-deeper wake buffers of ports 0, 1, 4 and 5 and of the router's entries for slices 0 and 1 add 156,
-and the bridge's landing registers shrink from 112 to 31. The top gains about 850 flops in all,
-about 1,100 cells with their clock gates and selects, which takes it past the planned 54,000 cells
-(53,413 at the last synthesis). The top has not been synthesized with the stages yet.
+deeper wake buffers of ports 0, 1, 4 and 5 and the router's extra entries for slices 0 and 1 add
+about 150, and the bridge's landing registers shrink from 112 to 31. The top gains about 850 flops
+in all. With these alone it passes the planned 54,000 cells (53,413 at the last synthesis), and
+how many cells the stages take in all is known only once the top is synthesized with them.
 
 Throughput
 ~~~~~~~~~~
