@@ -1000,7 +1000,7 @@ loads at edge 10, so the core samples the token at edge 11. Pop latency in cycle
 
 The request buses and the credit returns take no stage. Each runs from a register on one side to a
 register on the other, with no logic at either end, and the request buses were not among the failing
-paths of top 14.
+paths of top 14. A stage on a credit return would also lengthen the credit round trip (see Credits).
 
 Each stage's registers carry a prefix by which the floorplan finds them. Where a stage stands is
 chosen so that the flight with logic at its end is the shorter one.
@@ -1074,7 +1074,8 @@ trip is 4 cycles for every pair, since neither the request bus nor the credit re
 and ``D`` credits sustain ``D / 4`` requests a cycle from one core into one slice. Depth 4 gives one
 a cycle, depth 2 gives half and depth 8 gives one with four credits spare. In the throughput workload
 each core sends to each slice once in four cycles on average, so about one credit per queue is in
-use.
+use. With a stage on either path, the round trip to a far slice would be 5 cycles, and depth 4
+would give a core that sends every request to one far slice only four requests in five cycles.
 
 Routing budget
 ~~~~~~~~~~~~~~
