@@ -49,17 +49,86 @@ foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] { $bterm getName
     if {[[$block findBTerm $bterm] getSigType] in {POWER GROUND}} {
         continue
     }
-    if {[regexp {^core(\d)_} $bterm -> core]} {
-        lappend core_ports($core) $bterm
-    } elseif {$bterm ne "clk"} {
+    if {![regexp {^core\d_} $bterm] && $bterm ne "clk"} {
         lappend north $bterm
     }
 }
+
+# Core pins are bit-sliced like the slices' side pins: token bits 0 to 31 to
+# the south, the control pins in the middle and token bits 32 to 63 to the
+# north, so that bit b of a request, of its bus and of a response lane stands
+# at one height in the port and in every slice. Left to place_pins, a port's
+# slots and selects spread over its whole strip, and its own nets took 430 to
+# 500 vertical tracks at a cut (top 14).
+proc core_pin_order {core} {
+    set control {}
+    foreach field {req_valid req_ready req_op req_chan rsp_valid rsp_ready rsp_status wake_valid wake_ready wake_chan wake_side} {
+        set bterm [$::block findBTerm core${core}_$field]
+        if {$bterm ne "NULL"} {
+            lappend control core${core}_$field
+            continue
+        }
+        for {set bit 0} {[$::block findBTerm "core${core}_$field\[$bit\]"] ne "NULL"} {incr bit} {
+            lappend control "core${core}_$field\[$bit\]"
+        }
+    }
+    set south {}
+    set north {}
+    for {set bit 0} {$bit < 64} {incr bit} {
+        set pair [list "core${core}_req_token\[$bit\]" "core${core}_rsp_token\[$bit\]"]
+        if {$bit < 32} {
+            lappend south {*}$pair
+        } else {
+            lappend north {*}$pair
+        }
+    }
+    return [concat $south $control $north]
+}
+
+# Pins go on tracks spread evenly from y1 to y2 (um), on the west or east
+# edge. The top has no straps on its horizontal pin layer.
+set core_pin_layer [[ord::get_db_tech] findLayer $horizontal_pin_layer]
+set core_pin_width [expr {[$core_pin_layer getWidth] / double($dbu)}]
+set core_pin_length 0.192
+proc place_core_pins {pins side y1 y2} {
+    set grid [[ord::get_db_block] findTrackGrid $::core_pin_layer]
+    set pitch [expr {[lindex [$grid getGridPatternY 0] 2] / double($::dbu)}]
+    set offset [expr {[lindex [$grid getGridPatternY 0] 0] / double($::dbu)}]
+    set step [expr {($y2 - $y1) / [llength $pins]}]
+    set x [expr {$side eq "west" ? $::core_pin_length / 2 : $::die_width - $::core_pin_length / 2}]
+    set index 0
+    foreach pin $pins {
+        set y [expr {$y1 + ($index + 0.5) * $step}]
+        set y [expr {$offset + round(($y - $offset) / $pitch) * $pitch}]
+        place_pin -pin_name $pin -layer $::horizontal_pin_layer -location [list $x $y] \
+            -pin_size [list $::core_pin_length $::core_pin_width] -force_to_die_boundary
+        incr index
+    }
+}
+
+# A core's pins span the height of the slice's side pins and a margin above
+# and below, which the port's cells fill beside them.
+set slice_pin_low 1e9
+set slice_pin_high 0
+foreach mterm [$slice_master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[$box xMin] == 0} {
+                set slice_pin_low [expr {min($slice_pin_low, [$box yMin] / double($dbu))}]
+                set slice_pin_high [expr {max($slice_pin_high, [$box yMax] / double($dbu))}]
+            }
+        }
+    }
+}
+set core_pin_margin 20.0
 for {set core 0} {$core < 8} {incr core} {
     set bottom [lindex $slice_bottom [expr {$core % 4}]]
-    set side [expr {$core < 4 ? "left" : "right"}]
-    set_io_pin_constraint -region $side:[expr {$bottom + 2}]-[expr {$bottom + $slice_height - 2}] -pin_names $core_ports($core)
+    set side [expr {$core < 4 ? "west" : "east"}]
+    set y1 [expr {$bottom + max(2.0, $slice_pin_low - $core_pin_margin)}]
+    set y2 [expr {$bottom + min($slice_height - 2.0, $slice_pin_high + $core_pin_margin)}]
+    place_core_pins [core_pin_order $core] $side $y1 $y2
 }
+
 set trunk [expr {[lindex $slice_bottom 2] - $slice_channel / 2}]
 set_io_pin_constraint -region left:[expr {$trunk - 1}]-[expr {$trunk + 1}] -pin_names clk
 set_io_pin_constraint -region top:2-[expr {$die_width - 2}] -pin_names $north
