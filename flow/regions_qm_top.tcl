@@ -77,12 +77,35 @@ hold_in_region reset_synchronizer $x $y [expr {$x + $region_size}] [expr {$y + $
 # global placement diverged (top 14). The logic of the north strip grows from
 # its own registers alike, so that none of it is drawn into a port.
 source flow/ports_qm_top.tcl
+# Register stages on the long flights stand in the channel rows, each where
+# the flight with logic at its end is the shorter one. Channel c is the row
+# above slice c. A lane stage stands at its side's end of the row, a wake
+# stage of a port at its side's end, and the shared stages at the middle.
+proc channel_stage_of {name} {
+    if {[regexp {^g_lane_stage\[(\d)\]\.} $name -> lane]} {
+        set channel [dict get {0 1 1 2 2 0 3 1} [expr {$lane % 4}]]
+        return "stage_${channel}_[expr {$lane < 4 ? "west" : "east"}]"
+    }
+    if {[regexp {^g_wake_stage\[(\d)\]\.} $name -> core]} {
+        return "stage_2_[expr {$core < 4 ? "west" : "east"}]"
+    }
+    if {[regexp {^g_slice_wake_stage\[} $name]} {
+        return stage_2_middle
+    }
+    if {[regexp {^(status_stage_|config_stage_|u_config_stage_gate|u_config_read_gate)} $name]} {
+        return stage_1_middle
+    }
+    return ""
+}
+
 set port_of [dict create]
 foreach inst [$block getInsts] {
     set name [plain_name $inst]
     set core [core_port_of $inst]
     if {$core ne ""} {
         dict set port_of $inst $core
+    } elseif {[set stage [channel_stage_of $name]] ne ""} {
+        dict set port_of $inst $stage
     } elseif {[regexp {^(u_(wake|config|apb|tap|test|top_mbist|reset|preset)|(cross|cfg|apb|top_bist|slice_wake)_|config_active|north_reset_copy|rst_n_logic|g_slice_reset)} $name]} {
         dict set port_of $inst north
     }
@@ -102,7 +125,7 @@ for {set round 1} {$round <= 12} {incr round} {
             }
             foreach other [$net getITerms] {
                 set neighbour [$other getInst]
-                if {[dict exists $port_of $neighbour]} {
+                if {[dict exists $port_of $neighbour] && ![string match stage_* [dict get $port_of $neighbour]]} {
                     lappend ports [dict get $port_of $neighbour]
                 }
             }
@@ -134,4 +157,34 @@ for {set core 0} {$core < 8} {incr core} {
         set x2 [expr {$die_width - $core_margin}]
     }
     hold_in_region core_port$core $x1 $bottom $x2 [expr {$bottom + $slice_height}] [dict get $members $core]
+}
+
+# CHANNEL STAGES
+# Each group of stage registers is held in a box of the channel row sized
+# for half its area, clear of the slices' keep-outs. A stage holds only its
+# own registers and clock gates: the logic that reads a stage belongs to the
+# port behind it, and a stage draws no cell into its region.
+set stage_density 0.5
+dict for {key members} $members {
+    if {![regexp {^stage_(\d)_(\w+)$} $key -> channel place]} continue
+    set area 0.0
+    foreach inst $members {
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    set y1 [expr {[lindex $slice_bottom $channel] + $slice_height + $macro_halo}]
+    set y2 [expr {[lindex $slice_bottom [expr {$channel + 1}]] - $macro_halo}]
+    set width [expr {max(4.0, $area / $stage_density / ($y2 - $y1))}]
+    switch $place {
+        west {
+            set x1 [expr {$edge_strip + $macro_halo}]
+        }
+        east {
+            set x1 [expr {$die_width - $edge_strip - $macro_halo - $width}]
+        }
+        middle {
+            set x1 [expr {($die_width - $width) / 2}]
+        }
+    }
+    hold_in_region $key $x1 $y1 [expr {$x1 + $width}] $y2 $members
 }

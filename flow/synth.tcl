@@ -31,6 +31,11 @@ hierarchy -check -top $design
 # flop again served both ends of the die.
 setattr -set keep 1 w:*copy* w:*rst_n_logic w:*queue_ready_q %u %u %ci1 t:\$dff %i
 
+# The register stages on the long flights are found by name when they are placed in the channel
+# rows. Their output wires are kept, so that each stage register is named after its own output
+# and not after the port wire that it drives.
+setattr -set keep 1 w:*_stage*
+
 # GENERIC SYNTHESIS
 synth -top $design -flatten -noabc -run :fine
 synth -top $design -flatten -noabc -run fine:check
@@ -40,6 +45,7 @@ opt_clean -purge
 # pair them with the RTL.
 splitnets
 yosys rename -wire {t:$_*DFF*}
+setattr -unset keep w:*_stage*
 
 # MAPPING
 set dont_use_args [concat {*}[lmap cell $dont_use { list -dont_use $cell }]]
