@@ -147,6 +147,116 @@ clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_enable \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "[$net getName] has no driver"
+}
+
+# GATED SUBTREES
+# A clock gate is a sink of its region's tree, and the tree behind it adds
+# its own levels, so the registers behind the gates of top 14 were clocked up
+# to 260 ps after their region's other registers. Each gate moves up its
+# region's tree to the net whose arrival, plus the gate and its own tree,
+# comes nearest the mean of the region's ungated registers.
+proc clock_pin_arrival {inst pin} {
+    return [get_property [sta::find_pin "[$inst getName]/$pin"] arrival_max_rise]
+}
+
+proc buffered_nets {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set current [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend found $current
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || ![string match {BUF*} [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend queue $output
+            }
+        }
+    }
+    return $found
+}
+
+proc net_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [clock_pin_arrival [$iterm getInst] [[$iterm getMTerm] getName]]
+        }
+    }
+    error "[$net getName] has no driver"
+}
+
+set gates_moved 0
+dict for {name root_net} $roots {
+    set nets [buffered_nets $root_net]
+    set ungated {}
+    set gates {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(DFF|SDF)} $master]} {
+                lappend ungated [clock_pin_arrival $inst CLK]
+            } elseif {[string match ICG* $master]} {
+                lappend gates $iterm
+            }
+        }
+    }
+    if {[llength $ungated] == 0 || [llength $gates] == 0} continue
+    set target [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated]}]
+
+    foreach gate_pin $gates {
+        set gate [$gate_pin getInst]
+        set behind {}
+        foreach net [buffered_nets [[$gate findITerm GCLK] getNet]] {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+                    lappend behind [clock_pin_arrival $inst CLK]
+                }
+            }
+        }
+        if {[llength $behind] == 0} continue
+        set gate_delay [expr {[tcl::mathop::+ {*}$behind] / [llength $behind] - [clock_pin_arrival $gate CLK]}]
+        set wanted [expr {$target - $gate_delay}]
+
+        # The nets from the gate's own up to the root's, nearest first.
+        set chain {}
+        set net [$gate_pin getNet]
+        while {1} {
+            lappend chain $net
+            if {$net eq $root_net} break
+            set driver [driver_of $net]
+            set net [[$driver findITerm A] getNet]
+        }
+        set best [lindex $chain 0]
+        set best_error [expr {abs([net_arrival $best] - $wanted)}]
+        foreach net [lrange $chain 1 end] {
+            set error [expr {abs([net_arrival $net] - $wanted)}]
+            if {$error < $best_error} {
+                set best $net
+                set best_error $error
+            }
+        }
+        if {$best ne [lindex $chain 0]} {
+            $gate_pin disconnect
+            $gate_pin connect $best
+            incr gates_moved
+        }
+    }
+}
+puts "clock gates moved up their region's tree: $gates_moved"
+estimate_parasitics -placement
+
 # SLICE FEEDS
 # Each slice's clock pin stands at the middle of its north edge, in the channel
 # above it, and is fed from the west tap of that channel by a buffer beside it.
@@ -248,15 +358,6 @@ proc delay_in_front {buffer name} {
     $delay setLocation $x $y
     $delay setPlacementStatus PLACED
     return $delay
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    error "[$net getName] has no driver"
 }
 
 set balance_tolerance 8.0
