@@ -487,3 +487,48 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
      - medium
      - Open until the top is routed. Both workloads are then run on both levels.
      - listed in ``signoff/pending``
+   * - T6
+     - The top did not route at 14.9 um strips. Each port's own vertical wiring (430 to 500 tracks)
+       filled the cuts through slices 1 and 2 to 77 to 91% against the 70% budget, and the M6 turns
+       onto the slices' side pins, packed into 15 um of each edge, overflowed (12,167 of 16,409).
+     - high
+     - The slices' side pins and the top's core pins are bit-sliced and spread evenly over the
+       band between the token rows, so that bit b of a port, its bus and the lanes stand at one
+       height, a port needs vertical wiring only for its controls, and the turns spread over the
+       whole band.
+     - global route of the top (run record "Bit-sliced pins and channel stages")
+   * - T7
+     - No register stage on flights longer than two slice heights. The top's global route read
+       -420 ps on 968 endpoints (wake delivery, lanes, drain status).
+     - high
+     - Register stages in the channel rows on the lanes to ports two and three slices away, the
+       wake delivery to ports 0, 1, 4 and 5, the wakes, status, control and configuration of slices
+       0 and 1. Pop latency is 10 or 11 cycles by pair.
+     - ``+test=latency``, ``+test=workload``, ``+test=blocking``, global route of the top
+   * - T8
+     - Registers behind the top's clock gates were clocked up to 1,022 ps while the roots sat at 748
+       to 764 ps, and every port carried 20 to 24 delay buffers to match the slices' insertion.
+       Hold after the tree was -67.7 ps.
+     - medium
+     - Each clock gate moves up its region's tree to the net whose arrival, plus the gate and the
+       tree behind it, comes nearest the region's ungated registers. The padding follows the slice's
+       insertion delay as its timing view states it.
+     - clock-tree stage log of the top (gates moved, balance passes)
+   * - T9
+     - Slice 6's clock nets were renamed in the routed database by a one-off script.
+     - medium
+     - Every database is built from the committed flow. The slice is rebuilt from synthesis.
+     - the slice's run record and its commit
+   * - T10
+     - Slice clock slew reached 95.4 ps at TT on 27 pins against 60 ps, since the tree met 55 ps on
+       placement estimates only.
+     - medium
+     - The slice's tree is judged and repaired on routed parasitics (see the slice's run record).
+     - ``scripts/check_clock_tree``, ``signoff run`` of the slice (check ``clocks``)
+   * - T11
+     - Slice S3 loop at -50.8 ps (151 endpoints) while SLVT was 0.72% of cells, and two router
+       markers at state SRAM 2's pins.
+     - medium
+     - Placement of the loop around the state SRAMs first, then sizing and a Vt swap on the paths
+       read, then an ECO stage on the routed database.
+     - ``signoff run`` of the slice (checks ``slack``, ``routing``)

@@ -431,8 +431,8 @@ why: an asynchronously asserted reset that gated the port outputs within the cyc
 from the pin to the far core ports, against 0.61 ns. The minimum reset length of three cycles
 covers the two synchronizer stages. With ``test_mode`` high the synchronizer passes its reset input
 straight through, so that scan test controls the resets. After ``rst_n`` rises, the synchronizer,
-the registers after it and the 128-cycle sweep keep the ``req_ready`` outputs low for about 132
-cycles.
+the registers after it, the 128-cycle sweep and the status stage keep the ``req_ready`` outputs
+low for about 137 cycles, which the four-state run of ``scripts/x_check`` reads on the RTL.
 
 Protocol models
 ---------------
@@ -736,7 +736,14 @@ own registers and stays outside the regions. A port then takes about 1,045 um² 
 region. The regions hold through global placement and are released before repair, whose repeaters
 then stand wherever their nets run, and legalization moves each cell only a little. The strip rows
 level with the channels stay outside every region, for bus repeaters and the clock tree's taps.
-The channels are 10 um wide, below the limit of 12 um. A channel carries about 1,240 repeaters per
+The register stages on the long flights (see Pop latency) are held in boxes of the channel rows
+through global placement, each sized for half its registers' area and clear of the slices' 1 um
+keep-outs: a lane stage at its side's end of its row, the wake stages of ports 0, 1, 4 and 5 at
+their side's end of the row between slices 2 and 3, and the shared stages at the middle of their
+rows. A stage box takes only the stage's registers and clock gates, since the logic that reads a
+stage belongs to the port behind it. Synthesis keeps the stage registers apart from any register
+of the same function and names each after its own output, so that the floorplan finds them. The
+channels are 10 um wide, below the limit of 12 um. A channel carries about 1,240 repeaters per
 slice height (the buses of both sides), about 90 um² of its 1,200 um².
 
 Slice interior
@@ -770,13 +777,13 @@ Pins
      - Count
    * - ``qm_top``
      - core ``k`` ports
-     - west for k = 0 to 3, east for 4 to 7, over the height of the slice that the core faces
-     - M6
+     - west for k = 0 to 3, east for 4 to 7, beside the slice that the core faces
+     - M4
      - 161 per core
    * - ``qm_top``
      - ``clk``
      - west, y = 353.6 um, the middle of the channel between slices 1 and 2
-     - M6
+     - M4
      - 1
    * - ``qm_top``
      - APB, TAP, ``rst_n``, ``pclk``, ``preset_n``, scan
@@ -799,8 +806,25 @@ Pins
      - M5
      - 134
 
-The west and east pins are kept to the middle band, between the token rows, which offers about
-1,300 M4 tracks on each edge for 397 pins. The north pins stand in the 13 um gap between the two
+The west and east pins of a slice are spread evenly over the middle band between the token rows'
+keep-outs (48.3 to 120.4 um, 1,501 M4 tracks for 397 pins, one every 3.8 tracks). In front of a
+token row a pin could reach the slice only through the 4 um between the edge and the SRAM's
+keep-out. Packed by the pin placer into about 15 um, the pins of top 14 made every M6 turn of a
+side's buses meet there, and M6 overflowed.
+
+The side pins and the top's core pins are bit-sliced. From south to north a slice edge carries, for
+each token bit ``b`` from 0 to 31, ``req_token`` bit ``b`` of its four cores and the lane's token bit
+``b``, then the narrow fields (each core's valid, op, channel, slot and credit return, and the
+lane's valid, core, slot and status), then token bits 32 to 63 alike. A core's 161 pins follow the
+same order, token bits 0 to 31 (request and response of each bit together), the control pins, and
+token bits 32 to 63, spread over the height of the slice's side pins and 20 um more at each end.
+Bit ``b`` of a request, of its bus and of every lane therefore stands at about one height in the
+port and in every slice. A port's slots, its reorder selects and its request buffer for bit ``b``
+sit at that height, and only the port's controls (slot enables, lane selects, head and tail) run
+along it. Placed by the pin placer, a port spread its slots over its whole strip, and its own nets
+took 430 to 500 vertical tracks at a cut (top 14).
+
+The north pins stand in the 13 um gap between the two
 north pairs and over the pairs' 2 um keep-outs, so that their nets reach the middle band without
 crossing a macro. The slice's M5 straps run to its north edge, so its pins are placed after the grid
 and keep 0.1 um clear of every strap. That leaves about 290 of the 358 M5 tracks over those 17.2 um
