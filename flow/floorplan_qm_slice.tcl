@@ -70,48 +70,74 @@ foreach inst [$block getInsts] {
     }
 }
 
-# PIN PLACEMENT
-# A bus of eight per-core fields carries core k in its k-th field; cores 0 to
-# 3 face the west edge and 4 to 7 the east edge.
-set bus_widths [dict create]
-foreach bterm [$block getBTerms] {
-    if {[regexp {^(\w+)\[\d+\]$} [$bterm getName] -> bus]} {
-        dict incr bus_widths $bus
+# SIDE PINS
+# At the top each core's bus comes down from M7 and turns on M6 onto these M4
+# pins. Packed into the middle of the band by the pin placer, the turns of a
+# whole side met within 15 um and overflowed M6 (top 14), so every side pin
+# has its own track, spread evenly over the band between the token rows'
+# keep-outs. In front of a token row a pin could reach the slice only through
+# the 4 um between the die edge and the SRAM's keep-out.
+# The groups run from core 0 (west) or core 4 (east) at the south end to core
+# 3 or 7 at the north end, like the ports that the buses come from. The
+# response lane serves all four ports of its side, so it stands between the
+# second and third groups.
+set port_names [lsort -dictionary [lmap bterm [$block getBTerms] { $bterm getName }]]
+proc bus_bits {bus} {
+    return [lsearch -all -inline -regexp $::port_names "^${bus}(\\\[\\d+\\\])?\$"]
+}
+proc core_pins {core} {
+    set pins {}
+    foreach bus {req_valid req_op req_chan req_slot req_token credit_return} {
+        set bits [bus_bits $bus]
+        set width [expr {[llength $bits] / 8}]
+        lappend pins {*}[lrange $bits [expr {$core * $width}] [expr {($core + 1) * $width - 1}]]
+    }
+    return $pins
+}
+proc lane_pins {side} {
+    return [concat {*}[lmap field {valid core slot status token} { bus_bits rsp_${side}_$field }]]
+}
+set west [concat [core_pins 0] [core_pins 1] [lane_pins west] [core_pins 2] [core_pins 3]]
+set east [concat [core_pins 4] [core_pins 5] [lane_pins east] [core_pins 6] [core_pins 7]]
+
+set band_bottom 0
+set band_top $die_height
+foreach name $tokens {
+    set box [[$block findInst $name] getBBox]
+    if {[$box yMax] < $die_height * $dbu / 2} {
+        set band_bottom [expr {max($band_bottom, [$box yMax] / double($dbu) + $macro_halo)}]
+    } else {
+        set band_top [expr {min($band_top, [$box yMin] / double($dbu) - $macro_halo)}]
     }
 }
-proc core_of {port} {
-    regexp {^(\w+)\[(\d+)\]$} $port -> bus bit
-    return [expr {$bit / ([dict get $::bus_widths $bus] / 8)}]
+set pin_layer [[ord::get_db_tech] findLayer $horizontal_pin_layer]
+lassign [[$block findTrackGrid $pin_layer] getGridPatternY 0] track_origin track_count track_step
+set first_track [expr {int(ceil(($band_bottom * $dbu - $track_origin) / double($track_step)))}]
+set last_track [expr {int(floor(($band_top * $dbu - $track_origin) / double($track_step)))}]
+# The pins take the pin placer's own size.
+set pin_size {0.084 0.024}
+foreach side {west east} x [list 0.042 [expr {$die_width - 0.042}]] {
+    set pins [set $side]
+    set count [llength $pins]
+    for {set index 0} {$index < $count} {incr index} {
+        set track [expr {$first_track + round($index * ($last_track - $first_track) / double($count - 1))}]
+        set y [expr {($track_origin + $track * $track_step) / double($dbu)}]
+        place_pin -pin_name [lindex $pins $index] -layer $horizontal_pin_layer -location [list $x $y] -pin_size $pin_size
+    }
+    puts [format "%s pins: %d on %d tracks from %.3f to %.3f um" $side $count [expr {$last_track - $first_track + 1}] $band_bottom $band_top]
 }
 
-set west {}
-set east {}
+# NORTH PINS
+# The north pins stand between the two north pairs and over their keep-outs.
+# Those that a strap would cross move once the grid exists.
 set north {}
-foreach port [lsort -dictionary [lmap bterm [$block getBTerms] { $bterm getName }]] {
-    set type [[$block findBTerm $port] getSigType]
-    if {$type in {POWER GROUND}} {
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in [concat $west $east]} {
         continue
     }
-    if {[regexp {^(req_\w+|credit_return)\[} $port]} {
-        if {[core_of $port] < 4} {
-            lappend west $port
-        } else {
-            lappend east $port
-        }
-    } elseif {[string match rsp_west_* $port]} {
-        lappend west $port
-    } elseif {[string match rsp_east_* $port]} {
-        lappend east $port
-    } else {
-        lappend north $port
-    }
+    lappend north [$bterm getName]
 }
-
-set band_bottom [expr {$south_y + $token_height + $macro_halo}]
-set band_top [expr {$north_y - $macro_halo}]
 set north_left [expr {$token_edge_gap + 2 * $token_width + $token_pair_channel}]
 set north_right [expr {$die_width - $north_left}]
-set_io_pin_constraint -region left:$band_bottom-$band_top -pin_names $west
-set_io_pin_constraint -region right:$band_bottom-$band_top -pin_names $east
-set_io_pin_constraint -region top:$north_left-$north_right -pin_names $north
+set_io_pin_constraint -region top:$north_left-$north_right -pin_names [lsort -dictionary $north]
 place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -corner_avoidance 2
