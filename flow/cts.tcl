@@ -49,7 +49,22 @@ set_dont_use $dont_use
 if {[file exists flow/clock_tree_$design.tcl]} {
     source flow/clock_tree_$design.tcl
 } else {
+    # Synthesis gives every clock gate the kit's weakest RVT gate. A level
+    # that names clock_gate_master gives them a stronger LVT one, which drives
+    # its own subtree faster.
+    if {[info exists clock_gate_master]} {
+        set swapped 0
+        foreach inst [$block getInsts] {
+            if {[string match ICG* [[$inst getMaster] getName]]} {
+                $inst swapMaster [$db findMaster $clock_gate_master]
+                incr swapped
+            }
+        }
+        puts "clock gates as $clock_gate_master: $swapped"
+    }
     clock_tree_synthesis -sink_clustering_enable \
+        -sink_clustering_size $clock_leaf_sinks -sink_clustering_max_diameter $clock_leaf_diameter \
+        -macro_clustering_size $clock_gate_group -macro_clustering_max_diameter $clock_gate_group_diameter \
         -root_buf $clock_root_buffer -buf_list $clock_buffers
 }
 
@@ -168,6 +183,8 @@ estimate_parasitics -placement
 # in two halves along its longer side, each driven by a buffer of its own at
 # its middle, with the old driver midway between them, so that every sink of
 # the net gains the same level.
+source flow/clock_slew.tcl
+
 proc clock_slew_misses {} {
     sta::worst_slack_cmd max
     set misses {}
@@ -192,47 +209,6 @@ proc clock_slew_misses {} {
         }
     }
     return $misses
-}
-
-proc split_clock_net {driver} {
-    global block db clock_root_buffer
-    set net [$driver getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {$iterm ne $driver} {
-            lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
-        }
-    }
-    if {[llength $loads] < 3} {
-        return 0
-    }
-    set xs [lmap load $loads { lindex $load 1 }]
-    set ys [lmap load $loads { lindex $load 2 }]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $loads]
-    set half [expr {[llength $sorted] / 2}]
-    set centres {}
-    foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
-        set x [expr {round([tcl::mathop::+ {*}[lmap load $part { lindex $load 1 }]] / double([llength $part]))}]
-        set y [expr {round([tcl::mathop::+ {*}[lmap load $part { lindex $load 2 }]] / double([llength $part]))}]
-        set name [incr ::clock_splits]
-        set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clock_split_$name]
-        set part_net [odb::dbNet_create $block clock_split_net_$name]
-        $part_net setSigType CLOCK
-        foreach load $part {
-            [lindex $load 0] disconnect
-            [lindex $load 0] connect $part_net
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $part_net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        lappend centres $x $y
-    }
-    lassign $centres x1 y1 x2 y2
-    set inst [$driver getInst]
-    $inst setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
-    return 1
 }
 
 set clock_splits 0
@@ -262,6 +238,100 @@ for {set round 1} {$round <= 12} {incr round} {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# FREE REGISTERS TO THE GATED MEAN
+# The tree builder delays the registers that no clock gate drives until they
+# meet the latest gated register, which put them 52 ps after the gated mean
+# and made the whole tree later. A level that sets clock_balance_to_mean
+# takes out the delay buffers that feed free registers alone, one at a time,
+# until the free mean is no later than the gated mean.
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc delay_buffers_above {net} {
+    set buffers {}
+    while {[set driver [clock_driver $net]] ne ""} {
+        if {[string match delaybuf_* [$driver getName]]} {
+            lappend buffers [$driver getName]
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $buffers
+}
+
+proc behind_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {[set driver [clock_driver $net]] ne ""} {
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return 1
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return 0
+}
+
+proc register_means {} {
+    sta::worst_slack_cmd max
+    set sums {free 0.0 gated 0.0}
+    set counts {free 0 gated 0}
+    foreach inst [$::block getInsts] {
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+        set kind [expr {[behind_gate $inst] ? "gated" : "free"}]
+        dict set sums $kind [expr {[dict get $sums $kind] + [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]}]
+        dict incr counts $kind
+    }
+    return [list [expr {[dict get $sums free] / [dict get $counts free]}] [expr {[dict get $sums gated] / [dict get $counts gated]}]]
+}
+
+if {[info exists clock_balance_to_mean]} {
+    set free_only {}
+    set shared {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master] && ![behind_gate $inst]} {
+            foreach name [delay_buffers_above [[$inst findITerm CLK] getNet]] {
+                dict set free_only $name 1
+            }
+        } elseif {[regexp {^(SDF|DFF|ICG)} $master]} {
+            foreach name [delay_buffers_above [[$inst findITerm CLK] getNet]] {
+                dict set shared $name 1
+            }
+        }
+    }
+    lassign [register_means] free_mean gated_mean
+    puts [format "clock means: free registers %.1f ps, gated %.1f ps at SS" $free_mean $gated_mean]
+    foreach name [lsort -dictionary [dict keys $free_only]] {
+        if {$free_mean <= $gated_mean} break
+        if {[dict exists $shared $name]} continue
+        set inst [$block findInst $name]
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        estimate_parasitics -placement
+        lassign [register_means] free_mean gated_mean
+        puts [format "clock means without %s: free registers %.1f ps, gated %.1f ps" $name $free_mean $gated_mean]
+    }
+}
 
 tee -quiet -file $reports/8_clock_tree.txt {report_clock_skew}
 report_cts -out_file $reports/8_cts.txt
@@ -393,14 +463,14 @@ estimate_parasitics -placement
 # SETUP AND HOLD REPAIR
 # The hold margin covers the few picoseconds that the flat timing of the
 # hierarchy reads worse than the block alone.
-repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 # Hold repair may use the two smaller delay cells of the kit, which the rest
 # of the flow bars with the other weak cells. The larger ones took 130 ps at
 # SS for a hold fix of 20 ps at FF and broke setup on the input ports.
 unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67*}]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use
-repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 if {$padding} {
     set_placement_padding -global -left 1 -right 1
 }

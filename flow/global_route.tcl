@@ -18,10 +18,25 @@ estimate_parasitics -global_routing
 # Each repair moves cells, so the changed nets are routed again, and a net
 # routed again round the SRAMs can break slew or setup anew. The rounds stop
 # once a route leaves neither.
+# A level that sets route_clock_slew_target also repairs the clock nets that
+# miss it on the global route's wires, which run longer than the tree stage's
+# estimate where a leaf's registers lie on both sides of an SRAM.
+source flow/clock_slew.tcl
 set_dont_use $dont_use
 for {set round 1} {$round <= 3} {incr round} {
+    set clock_repairs 0
+    if {[info exists route_clock_slew_target]} {
+        global_route -start_incremental
+        set clock_repairs [repair_clock_slew $route_clock_slew_target clock_split_route$round]
+        # The timer's routed parasitics do not follow these edits, so the
+        # placement estimate stands in until the nets are routed again.
+        estimate_parasitics -placement
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+    }
     repair_design
-    repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+    repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
     unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67*}]
     repair_timing -hold -hold_margin $hold_margin
     set_dont_use $dont_use
@@ -33,7 +48,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set setup_slack [sta::worst_slack_cmd max]
     set slew_violations [sta::max_slew_violation_count]
     puts [format "repair round %d: setup %.1f ps, %d slew violations" $round [sta::time_sta_ui $setup_slack] $slew_violations]
-    if {$setup_slack >= 0 && $slew_violations == 0} {
+    if {$setup_slack >= 0 && $slew_violations == 0 && $clock_repairs == 0} {
         break
     }
 }

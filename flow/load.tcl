@@ -1,5 +1,8 @@
 source flow/config/kit.tcl
 source flow/config/$::env(DESIGN).tcl
+if {![info exists setup_margin]} {
+    set setup_margin 0
+}
 set out build/$design
 set_thread_count $thread_count
 

@@ -54,9 +54,29 @@ set longest_chain 512
 set scan_order_window 24
 
 # CLOCK TREE
+# Leaves of at most 12 sinks within 25 um. With the tree builder's default
+# leaves, the routed leaf nets of the input queues reached 95 ps of slew at TT
+# where the estimate had read 55 ps at SS (slice 6).
+set clock_leaf_sinks 12
+set clock_leaf_diameter 25
+
+# The 56 clock gates are grouped by twelve within 50 um, and each is an LVT
+# gate of drive 4. With the tree builder's groups of four and the
+# synthesized RVT gates, they were reached at 142 to 262 ps and their
+# registers at 274 to 374 ps at SS.
+set clock_gate_master ICGx4_ASAP7_75t_L
+set clock_gate_group 12
+set clock_gate_group_diameter 50
+set clock_balance_to_mean 1
+
 # Flat timing of the hierarchy read hold inside a block a few picoseconds
 # worse than the block alone, so the block keeps a margin.
 set hold_margin 6
+
+# TIMING REPAIR
+# The S3 loop met at global route and missed by 45 to 51 ps once extracted
+# (slices 5 and 6), so the tree and routing stages repair setup with a margin.
+set setup_margin 40
 
 # ROUTING
 # The router took 20 to 30 minutes an iteration on the slice and left 609
@@ -65,3 +85,7 @@ set hold_margin 6
 set route_iterations 30
 set signal_layers M2-M5
 set clock_layers M4-M5
+
+# Clock buffers are grown again on the global route's wires.
+set route_clock_slew_target $clock_slew_target
+
