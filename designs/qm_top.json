@@ -84,10 +84,10 @@
       "+test=config",
       "+test=conflict",
       "+test=stress +seed=1",
-      "+test=reset_clk",
-      "+test=reset_apb",
-      "+test=reset_tap",
-      "+test=reset_all"
+      "+test=reset_clk +verilator+rand+reset+2",
+      "+test=reset_apb +verilator+rand+reset+2",
+      "+test=reset_tap +verilator+rand+reset+2",
+      "+test=reset_all +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/interface.rst",

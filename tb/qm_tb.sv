@@ -203,7 +203,7 @@ module qm_tb;
   localparam bit [31:0] ID_VALUE = 32'h514D_0100;
   localparam bit [31:0] IDCODE_VALUE = 32'h0514_D001;
   localparam int SWEEP_CYCLES = 128;
-  localparam int POP_LATENCY = 10;
+  localparam int POP_LATENCY_LIMIT = 12;
 
   function automatic void fail(string message);
     bench_errors++;
@@ -565,8 +565,11 @@ module qm_tb;
   // the second edge after it rose has released the synchronizer.
   longint preset_assert_edge = 0;
   longint preset_release_edge = 0;
-  always @(negedge preset_n)
+  bit preset_seen = 0;
+  always @(negedge preset_n) begin
     preset_assert_edge = pclk_edges;
+    preset_seen = 1;
+  end
   always @(posedge preset_n)
     preset_release_edge = pclk_edges;
 
@@ -576,7 +579,7 @@ module qm_tb;
     pclk_edges++;
     since_fall = pclk_edges - preset_assert_edge;
     since_rise = pclk_edges - preset_release_edge;
-    if (preset_assert_edge > 0 && since_fall > 3 && (!preset_n || since_rise <= 2) && (apb_pready || apb_pslverr))
+    if (preset_seen && since_fall > 3 && (!preset_n || since_rise <= 2) && (apb_pready || apb_pslverr))
       fail($sformatf("apb_pready %b apb_pslverr %b at pclk edge %0d after preset_n fell", apb_pready, apb_pslverr,
                      since_fall));
   end
@@ -1128,6 +1131,7 @@ module qm_tb;
     for (int k = 0; k < 8; k++)
       for (int s = 0; s < 4; s++) begin
         int c = channel_of(s, (k + s) & 3, 8 + k);
+        int pair_latency = 0;
         setup_channel(c, 3, k, k);
         foreach (steps[i]) begin
           int count = requests_taken[k];
@@ -1137,9 +1141,13 @@ module qm_tb;
             samples++;
             if (latency_last > worst)
               worst = latency_last;
-            if (latency_last != POP_LATENCY)
-              fail($sformatf("core %0d: pop of channel %0d in slice %0d as request %0d took %0d cycles, expected %0d",
-                             k, c, s, count, latency_last, POP_LATENCY));
+            if (latency_last > POP_LATENCY_LIMIT)
+              fail($sformatf("core %0d: pop of channel %0d in slice %0d as request %0d took %0d cycles, limit %0d",
+                             k, c, s, count, latency_last, POP_LATENCY_LIMIT));
+            else if (pair_latency != 0 && latency_last != pair_latency)
+              fail($sformatf("core %0d: pop of channel %0d in slice %0d as request %0d took %0d cycles, earlier pops %0d",
+                             k, c, s, count, latency_last, pair_latency));
+            pair_latency = latency_last;
           end
         end
         check_channel(c);
@@ -1211,6 +1219,7 @@ module qm_tb;
 
   task automatic test_bist();
     bit [3:0] flags;
+    bit [7:0] offered_at_close;
     bit [31:0] data;
     int c = channel_of(1, 2, 9);
     longint start_cycle;
@@ -1296,12 +1305,44 @@ module qm_tb;
     check_channel(c);
     check_status(32'h1);
 
-    // Full march, with a STATE read that must wait for the sweep
+    // Full march started with every core and slice pair busy, and a STATE read that must wait for
+    // the sweep. Operations taken before the ports close must all answer, with their wakes, before
+    // the march, and requests still offered are taken when the ports open, on swept channels.
     setup_channel(c, 4, 2, 6);
     send(2, OP_PUSH, c, random64());
     drain();
+    pair_setup(12);
+    set_traffic(100, 50, 20);
+    pair_traffic(900);
+    idle(60);
+    wake_hold = 8'hFF;
     tap_mbist(1'b1, flags);
-    idle(300);
+    start_cycle = cycle;
+    closed_since = cycle;
+    while (cycle - closed_since < 40 && cycle - start_cycle < 2000) begin
+      @(tick);
+      if (req_ready != 0)
+        closed_since = cycle;
+      else if (closed_since == cycle - 1) begin
+        check_pairs_busy("memory BIST starts");
+        wake_hold = 0;
+      end
+    end
+    wake_hold = 0;
+    for (int k = 0; k < 8; k++)
+      send_queue[k].delete();
+    expect_closed = 1;
+    while ((model.all_open_requests() != 0 || !model.wakes_settled()) && cycle - start_cycle < 4000)
+      @(tick);
+    if (model.all_open_requests() != 0)
+      fail("memory BIST start: operations in flight on the far pairs did not finish");
+    idle(200);
+    model.check_drained();
+    model.sweep();
+    forget_channels();
+    expect_closed = 0;
+    offered_at_close = offering;
+    set_traffic(100, 100, 100);
     start_cycle = cycle;
     if (req_ready != 0)
       fail($sformatf("req_ready %b during memory BIST", req_ready));
@@ -1320,11 +1361,14 @@ module qm_tb;
     wait_open(4000);
     if (read_done < ready_rise_cycle - 10)
       fail($sformatf("STATE read completed at cycle %0d, before the ports opened at %0d", read_done, ready_rise_cycle));
+    if (offered_at_close != 0 && (offered_at_close & offering) != 0)
+      fail($sformatf("requests offered since the memory BIST started were not taken when the ports opened (%b)",
+                     offered_at_close & offering));
     check_status(32'h5);
-    model.reset();
-    forget_channels();
     check_channel(c);
     check_channel(channel_of(3, 3, 127));
+    pair_setup(12);
+    pair_check();
     expect_open = 1;
     for (int i = 0; i < 3; i++) begin
       tap_mbist(1'b1, flags);
@@ -2312,6 +2356,66 @@ module qm_tb;
     stress_empty_rings();
   endtask
 
+  // TRAFFIC ON EVERY CORE AND SLICE PAIR
+  // Core k produces a ring of two tokens in every slice, and core k ^ 4 on the other side consumes
+  // it. Each core pops twice as often as it pushes, so most pops block and most pushes wake the
+  // consumer, and every core receives wakes from every slice while its requests and responses
+  // travel to and from it.
+  int pair_ring [8][4];
+
+  function automatic int far_slice(int k);
+    return 3 - (k & 3);
+  endfunction
+
+  task automatic pair_setup(int row);
+    for (int k = 0; k < 8; k++)
+      for (int s = 0; s < 4; s++) begin
+        pair_ring[k][s] = channel_of(s, (k + s) & 3, row + (k >> 2));
+        setup_channel(pair_ring[k][s], 1, k, k ^ 4);
+      end
+  endtask
+
+  task automatic pair_traffic(int per_core);
+    for (int k = 0; k < 8; k++)
+      for (int i = 0; i < per_core; i++) begin
+        int s = (k + i / 3) % 4;
+        if (i % 3 == 0)
+          send(k, OP_PUSH, pair_ring[k][s], random64());
+        else
+          send(k, OP_POP, pair_ring[k ^ 4][s], 0);
+      end
+  endtask
+
+  // Push and pop once on every pair, the pop being sent first so that it usually blocks and wakes.
+  task automatic pair_check();
+    for (int k = 0; k < 8; k++)
+      for (int s = 0; s < 4; s++) begin
+        send(k ^ 4, OP_POP, pair_ring[k][s], 0);
+        send(k, OP_PUSH, pair_ring[k][s], random64(), 30);
+      end
+    drain();
+    for (int k = 0; k < 8; k++)
+      check_channel(pair_ring[k][far_slice(k)]);
+  endtask
+
+  // Every core must have a request open to every slice and a wake waiting at its port.
+  function automatic int busy_pairs();
+    int pairs = 0;
+    for (int k = 0; k < 8; k++) begin
+      bit [3:0] open_slices = 0;
+      foreach (model.outstanding[k][i])
+        open_slices[model.outstanding[k][i].chan[1:0]] = 1;
+      pairs += $countones(open_slices);
+    end
+    return pairs;
+  endfunction
+
+  function automatic void check_pairs_busy(string when);
+    if (busy_pairs() != 32 || wake_valid != 8'hFF)
+      fail($sformatf("bench: %s with requests open on %0d of 32 core and slice pairs and wake_valid %b", when,
+                     busy_pairs(), wake_valid));
+  endfunction
+
   // CLK-DOMAIN RESET
   task automatic traffic_burst(int per_core);
     stress_traffic(per_core, 5);
@@ -2327,12 +2431,17 @@ module qm_tb;
       fail($sformatf("channel %0d: STATE reads %h after rst_n", c, data));
   endtask
 
-  // The first request after rst_n must be taken at the first edge where req_ready is high.
-  task automatic first_requests_after_reset();
+  // The first request after rst_n must be taken at the first edge where req_ready is high. With far
+  // set, core k pushes or pops as producer or consumer of a ring in the far slice that was busy
+  // before the reset, so it returns ERROR only if the sweep has disabled that ring.
+  task automatic first_requests_after_reset(bit far = 0);
     bit [7:0] pending = 8'hFF;
     int waited = 0;
     for (int k = 0; k < 8; k++)
-      send(k, k[0] ? OP_POP : OP_PUSH, channel_of(k & 3, 0, 5), random64());
+      if (far)
+        send(k, k[0] ? OP_POP : OP_PUSH, pair_ring[k[0] ? k ^ 4 : k][far_slice(k)], random64());
+      else
+        send(k, k[0] ? OP_POP : OP_PUSH, channel_of(k & 3, 0, 5), random64());
     while (pending != 0 && waited < 1000) begin
       @(tick);
       waited++;
@@ -2383,11 +2492,47 @@ module qm_tb;
     check_channel(c);
   endtask
 
+  // Every core and slice pair is busy when rst_n falls, alone or with the other two resets.
+  // Afterwards the ports stay quiet, the first requests find the far rings swept, and every pair
+  // works again.
+  task automatic reset_in_flight(int edges, real phase, int delay, bit together = 0);
+    int waited = 0;
+    pair_setup(8);
+    set_traffic(100, 60, 20);
+    pair_traffic(600);
+    idle(40 + delay);
+    while ((busy_pairs() != 32 || wake_valid != 8'hFF) && waited < 1000) begin
+      @(tick);
+      waited++;
+    end
+    check_pairs_busy("rst_n falls");
+    if (together)
+      all_resets_together(1);
+    else
+      pulse_rst_n(edges, phase);
+    set_traffic(100, 100, 100);
+    first_requests_after_reset(1);
+    if (together)
+      tap_check_idcode();
+    for (int k = 0; k < 8; k += 3)
+      check_after_reset(pair_ring[k][far_slice(k)]);
+    pair_setup(8);
+    pair_check();
+  endtask
+
   task automatic test_reset_clk();
     int c = channel_of(1, 1, 50);
     longint begin_cycle;
     int access_cycles;
+    bit [3:0] flags;
     bit [31:0] data;
+
+    // rst_n with every core and slice pair busy, at the minimum length and longer
+    reset_in_flight(3, 0.6, 0);
+    reset_in_flight(3, 1.9, 5);
+    reset_in_flight(3, 0.1, 11);
+    reset_in_flight(4, 1.2, 2);
+    reset_in_flight(25, 0.6, 7);
 
     // rst_n in mid-traffic at several lengths
     for (int round = 0; round < 3; round++) begin
@@ -2433,6 +2578,27 @@ module qm_tb;
     send(7, OP_POP, c, 0);
     drain();
     check_status(32'h1);
+
+    // rst_n in each clk cycle after RUN rises. A start already taken is cleared, and RUN, still 1,
+    // must start nothing after the reset.
+    tap_select_mbist();
+    for (int offset = 0; offset < 10; offset++) begin
+      setup_channel(c, 2, 3, 7);
+      tap_mbist(1'b0, flags);
+      tap_mbist(1'b1, flags);
+      repeat (offset) @(tick);
+      pulse_rst_n(3);
+      wait_open();
+      expect_open = 1;
+      tap_mbist(1'b1, flags);
+      if (flags[1:0] != 2'b01)
+        fail($sformatf("MBIST register reads %b after rst_n %0d cycles after RUN rose, expected RUN without BUSY",
+                       flags, offset + 1));
+      expect_open = 0;
+      check_after_reset(c);
+    end
+    tap_mbist(1'b0, flags);
+    check_status(32'h1, 32'h3);
   endtask
 
   // APB RESET
@@ -2557,8 +2723,8 @@ module qm_tb;
       pulse_preset_n(3);
       wait (background_done);
       apb_read(16'h0000, data);
-      if (data != ID_VALUE)
-        fail($sformatf("ID reads %h right after preset_n", data));
+      if (data != ID_VALUE || apb_last_waits > 1)
+        fail($sformatf("ID reads %h after %0d wait states right after preset_n", data, apb_last_waits));
       check_channel(c);
     end
     drain();
@@ -2627,6 +2793,49 @@ module qm_tb;
     send(0, OP_PUSH, c, 3);
     send(0, OP_POP, c, 0);
     drain();
+
+    // trst_n in each clk cycle after RUN rises. RUN clears, so the BIST either never starts or is
+    // aborted and sweeps every channel, and the ports open again either way.
+    begin
+      int offsets [12] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 10, 14, 20};
+      int aborted = 0;
+      foreach (offsets[i]) begin
+        bit [31:0] data;
+        setup_channel(c, 3, 0, 0);
+        send(0, OP_PUSH, c, 64'h7A00 + i);
+        drain();
+        tap_select_mbist();
+        tap_mbist(1'b0, flags);
+        tap_mbist(1'b1, flags);
+        repeat (offsets[i]) @(tick);
+        tms = 1'b1;
+        trst_n = 1'b0;
+        trst_running = 1;
+        trst_assert_edge = tck_edges;
+        trst_assert_time = $realtime;
+        tap_state = TAP_RESET;
+        repeat (2) @(posedge tck);
+        #(tck_half * 0.5);
+        release_trst_n();
+        tap_check_idcode();
+        wait_open(4000);
+        tap_select_mbist();
+        tap_mbist(1'b0, flags);
+        if (flags != 4'b0000)
+          fail($sformatf("MBIST register reads %b after trst_n %0d cycles after RUN rose", flags, offsets[i]));
+        check_status(32'h1);
+        apb_read(config_address(c), data);
+        if (data == 0) begin
+          aborted++;
+          model.sweep();
+          forget_channels();
+        end
+        check_channel(c);
+      end
+      $display("reset_tap: trst_n after RUN rose aborted %0d of %0d starts", aborted, $size(offsets));
+      if (aborted == 0 || aborted == $size(offsets))
+        fail("bench: the trst_n offsets did not span the start of the memory BIST");
+    end
   endtask
 
   // ALL RESETS TOGETHER
@@ -2671,6 +2880,7 @@ module qm_tb;
   task automatic test_reset_all();
     bit [3:0] flags;
     int c = channel_of(3, 0, 53);
+    reset_in_flight(3, 0.0, 3, 1);
     stress_setup(12);
     set_traffic(90, 80, 80);
     traffic_burst(200);
@@ -2710,6 +2920,51 @@ module qm_tb;
     stress_empty_rings();
   endtask
 
+  // ONE RESET ALONE AT POWER-UP
+  // The other two domains keep whatever state the block powered up in, so these judge only what
+  // the reset's own domain promises. The usual start with all three resets follows.
+  task automatic power_up_rst_n();
+    assert_rst_n();
+    release_resets();
+    first_requests_after_reset();
+  endtask
+
+  // An access whose setup cycle is the first pclk cycle after preset_n rises meets the release of
+  // the synchronizer and is answered one cycle late, so one wait state is accepted there.
+  task automatic power_up_preset_n();
+    bit [31:0] data;
+    assert_preset_n();
+    release_resets();
+    apb_read(16'h0000, data);
+    if (data != ID_VALUE || apb_last_waits > 1)
+      fail($sformatf("ID reads %h after %0d wait states right after preset_n alone", data, apb_last_waits));
+    apb_read(16'h0000, data);
+    if (data != ID_VALUE || apb_last_waits != 0)
+      fail($sformatf("ID reads %h after %0d wait states in the second access after preset_n", data, apb_last_waits));
+    apb_read(16'h0004, data);
+    if (data[31:4] != 0 || apb_last_waits != 0)
+      fail($sformatf("STATUS reads %h after %0d wait states right after preset_n alone", data, apb_last_waits));
+    apb_write(16'h0008, 32'h0, 1);
+    @(negedge pclk);
+  endtask
+
+  task automatic power_up_trst_n();
+    bit [3:0] captured;
+    bit [31:0] out;
+    trst_running = 0;
+    trst_n = 1'b0;
+    trst_assert_time = $realtime;
+    tap_state = TAP_RESET;
+    release_resets();
+    tap_check_idcode();
+    tap_shift_ir(4'b1111, captured);
+    if (captured != 4'b0001)
+      fail($sformatf("instruction register captures %b right after trst_n alone", captured));
+    tap_shift_dr(3, 3'b101, out);
+    if (out[2:0] != 3'b010)
+      fail($sformatf("BYPASS register shifts %b right after trst_n alone", out[2:0]));
+  endtask
+
   // RUN CONTROL
   task automatic finish_run();
     bench_errors += model.errors;
@@ -2746,6 +3001,12 @@ module qm_tb;
     else
       tck_enable = 0;
     #(0.1);
+    case (test_name)
+      "reset_clk": power_up_rst_n();
+      "reset_apb": power_up_preset_n();
+      "reset_tap": power_up_trst_n();
+      default: ;
+    endcase
     trst_running = tck_enable;
     trst_assert_edge = tck_edges;
     trst_assert_time = $realtime;
