@@ -1124,6 +1124,7 @@ module qm_tb;
     bit [1:0] steps [6] = '{OP_PUSH, OP_PUSH, OP_POP, OP_POP, OP_PUSH, OP_POP};
     int worst = 0;
     int samples = 0;
+    int pair_latencies [8][4];
 
     // Uncontended pop of every core in every slice
     // Each pop runs alone. The six operations per slice put the pops of one slice on request counts
@@ -1150,8 +1151,16 @@ module qm_tb;
             pair_latency = latency_last;
           end
         end
+        pair_latencies[k][s] = pair_latency;
         check_channel(c);
       end
+
+    // Cores k and k + 4 face the same slice from either side, so their flights match.
+    for (int k = 0; k < 4; k++)
+      for (int s = 0; s < 4; s++)
+        if (pair_latencies[k][s] != pair_latencies[k + 4][s])
+          fail($sformatf("pops of slice %0d take %0d cycles from core %0d and %0d from core %0d", s, pair_latencies[k][s], k,
+                         pair_latencies[k + 4][s], k + 4));
 
     // Pop right behind a push
     for (int s = 0; s < 4; s++)
