@@ -11,7 +11,8 @@ set keep_buffers {}
 if {[llength [[ord::get_db_block] getGroups]]} {
     set keep_buffers {-keep_resize_below_overflow 0}
 }
-global_placement -density $placement_density -timing_driven -routability_driven -pad_left 1 -pad_right 1 {*}$keep_buffers
+set timing_args [expr {$placement_timing_driven ? [list -timing_driven {*}$keep_buffers] : {}}]
+global_placement -density $placement_density {*}$timing_args -routability_driven -pad_left 1 -pad_right 1
 
 # Timing-driven placement adds buffers, which need their supplies.
 global_connect

@@ -9,9 +9,13 @@ set reports $out/reports
 # round the SRAMs, which block M2 to M4, and global routing never converged.
 set_global_routing_layer_adjustment $signal_layers 0.15
 
+# The route is kept even where edges stay congested, so that they can be read
+# from the database. The stage fails at its end where more edges than the
+# level's route_overflow_limit are left.
+set congestion_report $reports/9_congestion.rpt
 pin_access
-global_route -congestion_iterations 30 -verbose \
-    -congestion_report_file $reports/9_congestion.rpt
+global_route -congestion_iterations 30 -verbose -allow_congestion \
+    -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 
 # ELECTRICAL AND TIMING REPAIR
@@ -42,7 +46,8 @@ for {set round 1} {$round <= 3} {incr round} {
     set_dont_use $dont_use
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -congestion_report_file $reports/9_congestion_round$round.rpt
+    set congestion_report $reports/9_congestion_round$round.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
     estimate_parasitics -global_routing
 
     set setup_slack [sta::worst_slack_cmd max]
@@ -59,3 +64,12 @@ source flow/reports.tcl
 write_stage_reports 9
 
 write_db $out/9_global_route.odb
+
+# CONGESTION LEFT
+set stream [open $congestion_report]
+set congested [regexp -all {violation type} [read $stream]]
+close $stream
+puts "global route: $congested congested edges left ([file tail $congestion_report])"
+if {$congested > $route_overflow_limit} {
+    error "global route left $congested congested edges, more than $route_overflow_limit"
+}

@@ -49,3 +49,10 @@ set clock_slew_target 55
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# PLACEMENT
+set placement_timing_driven 1
+
+# ROUTING
+# Global routing may leave no congested edge unless a level allows a few.
+set route_overflow_limit 0

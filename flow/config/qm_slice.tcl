@@ -85,6 +85,10 @@ set setup_margin 40
 set route_iterations 30
 set signal_layers M2-M5
 set clock_layers M4-M5
+# A few edges left congested by the global router, each over by a track, are
+# cleared by the detailed router (slice 8: 33 over state SRAM 1 and below the
+# north pins).
+set route_overflow_limit 60
 
 # Clock buffers are grown again on the global route's wires.
 set route_clock_slew_target $clock_slew_target

@@ -34,6 +34,10 @@ set tap_distance 25
 # The core ports need about 70% of the side strips, the former target, and
 # spilled into the north strip at that density.
 set placement_density 0.80
+# Timing-driven placement repaired the top's 57,000 nets virtually at each of
+# its two passes and ran for over an hour. The regions of the ports and the
+# stages set where the top's logic stands, and repair follows placement.
+set placement_timing_driven 0
 
 # SCAN
 set scan_domains {clk 0 31 pclk 32 32 tck 33 33}
