@@ -23,16 +23,19 @@ foreach region [$block getRegions] {
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # ELECTRICAL REPAIR
+# The top's repeaters crowd the strips beside slices 1 and 2, which every bus
+# passes, and the legalizer found no room for 105 cells within its usual 100
+# rows there (top 15), so a level may let cells move further.
 set_dont_use $dont_use
 repair_design
-detailed_placement
+detailed_placement -max_displacement $legalizer_displacement
 estimate_parasitics -placement
 
 # SETUP REPAIR
 # The clocks are still ideal, so only setup is repaired here; hold waits for
 # the tree.
 repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
-detailed_placement
+detailed_placement -max_displacement $legalizer_displacement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

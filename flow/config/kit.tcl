@@ -52,6 +52,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # PLACEMENT
 set placement_timing_driven 1
+# Sites and rows that the legalizer may move a cell after repair.
+set legalizer_displacement {500 100}
 
 # ROUTING
 # Global routing may leave no congested edge unless a level allows a few.

@@ -38,6 +38,7 @@ set placement_density 0.80
 # its two passes and ran for over an hour. The regions of the ports and the
 # stages set where the top's logic stands, and repair follows placement.
 set placement_timing_driven 0
+set legalizer_displacement {500 400}
 
 # SCAN
 set scan_domains {clk 0 31 pclk 32 32 tck 33 33}
