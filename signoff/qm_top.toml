@@ -92,12 +92,6 @@ scheme = "synchroniser"
 from = ["tap_run"]
 reason = "the TAP's RUN bit into clk through qm_sync, taken only once it has been seen low after reset"
 
-[[crossing]]
-scheme = "static"
-from = ["u_slice*.cfg_rdata"]
-to = ["cross_rdata"]
-reason = "bits 31:27 of a slice's configuration read data are tied to 0 inside the slice, so its timing view gives them no clock"
-
 # Bump (i, j) stands at (50i, 50j) um and is VDD where i + j is even. Each
 # feeds the M9 strap of its net under the bump.
 [power]
