@@ -303,6 +303,8 @@ An access gets ``apb_pslverr`` = 1 and changes nothing when:
 - it writes CONFIG with enable = 1 and log2size above 11, or with enable = 1 and a base that is not
   a multiple of ``2^L``.
 
+``apb_prdata`` is 0 when a write or an access with an error is answered.
+
 ID and STATUS answer with ``apb_pready`` high in the first access cycle. An access to a channel
 register crosses to ``clk`` and enters the channel's slice as a configuration operation, so
 ``apb_pready`` stays low for a number of ``pclk`` cycles (typically 3 to 5) until it completes. A
@@ -351,20 +353,28 @@ reads DONE and FAIL after that.
 
 Setting RUN starts a memory BIST of all 50 SRAMs at once:
 
-#. The core ports close (every ``req_ready`` low) and channel accesses from APB wait.
+#. The core ports close and channel accesses from APB wait. RUN passes a two-stage synchronizer on
+   ``clk``, and every ``req_ready`` is low from the sixth rising edge of ``clk`` after RUN rises (the
+   fifth when the first stage resolves at once). A request can still be taken at the edges before.
 #. Operations in flight finish, and their responses and wakes are delivered. The BIST waits for
    this, so the cores must keep taking responses and wakes.
-#. Every SRAM runs March C- with seven data backgrounds (about 18,000 cycles). STATUS and the MBIST
-   register show BUSY.
+#. Every SRAM runs March C- with seven data backgrounds, which takes 17,920 cycles. STATUS and the
+   MBIST register show BUSY. The march starts only after the last response and wake of step 2 has
+   been taken, so the ports open no earlier than 17,920 + 128 cycles after that transfer.
 #. The channel state is swept (every channel disabled, pointers and waiter bits 0), because march
    data can pass the parity check.
-#. The ports open again. DONE and FAIL hold the result until the next start.
+#. The ports open again. DONE and FAIL hold the result until the next start or the next reset of
+   ``clk``.
 
 Clearing RUN at any point after the start, during the wait of step 2 too, aborts the BIST: the
 sweep of step 4 and step 5 follow, and DONE stays 0. A start is taken when RUN rises, and only once
 RUN has been seen at 0 after ``rst_n`` and after the previous start. A RUN bit left at 1 from before
-a reset of ``clk`` therefore starts nothing, and RUN held at 1 gives exactly one BIST. A memory BIST therefore loses every channel's configuration and
-tokens, like a reset.
+a reset of ``clk`` therefore starts nothing, and RUN held at 1 gives exactly one BIST. A memory BIST
+therefore loses every channel's configuration and tokens, like a reset.
+
+RUN at 1 for two ``clk`` periods or more is always taken as a start. Only ``trst_n`` can end RUN
+sooner, and such a short pulse may be missed. A start that is taken closes the ports and waits as
+in steps 1 and 2 even when RUN has fallen meanwhile, and then aborts, so the channels are swept.
 
 Resets
 ------
@@ -378,7 +388,8 @@ Resets
    * - ``rst_n``
      - 3 ``clk`` cycles
      - Every channel (by a sweep of 128 cycles after release), every request, response and wake in
-       flight, the core ports, the ``clk`` side of the APB crossing, the memory BIST.
+       flight, the core ports, the ``clk`` side of the APB crossing, the memory BIST with its DONE
+       and FAIL.
    * - ``preset_n``
      - 3 ``pclk`` cycles
      - The APB slave and the ``pclk`` side of its crossing.
@@ -406,10 +417,14 @@ channel's configuration.
 
 ``preset_n`` passes a two-stage synchronizer on ``pclk``, so ``pclk`` must run while it is low.
 From the third rising edge of ``pclk`` after ``preset_n`` falls, ``apb_pready`` and ``apb_pslverr``
-are low until the reset ends. An access in progress when
-``preset_n`` falls is abandoned. Its write to CONFIG has taken effect or has not, and either outcome
-is allowed. The first channel access after ``preset_n`` rises waits until the ``clk`` side has finished the
-abandoned one, and then proceeds normally. The ``clk`` side takes its own copy of the address and
+are low until the reset ends, at the second rising edge of ``pclk`` after ``preset_n`` rises. The
+slave takes an access that is in progress at that edge as if its setup phase were the cycle after
+it. An access whose setup phase is the first ``pclk`` cycle after ``preset_n`` rises therefore gets
+one wait state, for ID, STATUS and an error too. An access that starts one cycle later or after is
+answered as in APB registers. An access in progress when ``preset_n`` falls is abandoned. Its
+write to CONFIG has taken effect or has not, and either outcome is allowed. The first channel access
+after ``preset_n`` rises waits until the ``clk`` side has finished the abandoned one, and then
+proceeds normally. The ``clk`` side takes its own copy of the address and
 data, so the abandoned access never writes a channel that it did not address.
 
 ``trst_n`` low resets the TAP and drives ``tdo`` to 0. A memory BIST that is running is aborted, since RUN is cleared, and

@@ -203,7 +203,16 @@ module qm_tb;
   localparam bit [31:0] ID_VALUE = 32'h514D_0100;
   localparam bit [31:0] IDCODE_VALUE = 32'h0514_D001;
   localparam int SWEEP_CYCLES = 128;
+  localparam int MARCH_CYCLES = 17920;
+  localparam int WAKE_HOLD_CYCLES = 1500;
   localparam int POP_LATENCY_LIMIT = 12;
+
+  // Pop latency of the interface: 11 cycles when the slice is two or more slices from the one that
+  // the core faces, else 10.
+  function automatic int pop_latency(int k, int s);
+    int distance = s > (k & 3) ? s - (k & 3) : (k & 3) - s;
+    return distance >= 2 ? 11 : 10;
+  endfunction
 
   function automatic void fail(string message);
     bench_errors++;
@@ -342,7 +351,15 @@ module qm_tb;
   longint ready_rise_cycle = 0;
   longint ready_rise_time = 0;
   bit [7:0] previous_req_ready = '0;
+  longint delivery_cycle = 0;
   operation response_entry;
+
+  // RUN reaches the ports through its synchronizer, test control and the status stage, so the ports
+  // are closed from the fifth clk edge after RUN rises. The simulation resolves the first stage at
+  // once, which the interface's later bound allows for.
+  localparam int RUN_CLOSE_EDGES = 5;
+  bit close_pending = 0;
+  longint run_rise_cycle = 0;
 
   function automatic void clear_agents();
     for (int k = 0; k < 8; k++) begin
@@ -440,6 +457,11 @@ module qm_tb;
                      rsp_valid, wake_valid, cycle - rst_assert_cycle + 1));
     if (reset_acted && !rst_pending && released && cycle - release_cycle < SWEEP_CYCLES && req_ready != 0)
       fail($sformatf("req_ready %b only %0d cycles after rst_n rose", req_ready, cycle - release_cycle));
+    if (close_pending && cycle - run_rise_cycle >= RUN_CLOSE_EDGES) begin
+      close_pending = 0;
+      if (req_ready != 0)
+        fail($sformatf("req_ready %b at clk edge %0d after RUN rose", req_ready, cycle - run_rise_cycle));
+    end
     if (hold_checks && !ports_quiet) begin
       for (int k = 0; k < 8; k++) begin
         if (previous_rsp_valid[k] && !previous_rsp_ready[k] &&
@@ -469,11 +491,13 @@ module qm_tb;
           model.wake(k, wake_chan[k], wake_side[k]);
           wake_seen[k][wake_chan[k]][wake_side[k]]++;
           wake_threads(k, wake_chan[k], wake_side[k]);
+          delivery_cycle = cycle;
         end
         if (rsp_valid[k] && rsp_ready[k]) begin
           response_entry = model.respond(k, rsp_status[k], rsp_token[k]);
           response_count++;
           rsp_cycle_last[k] = cycle;
+          delivery_cycle = cycle;
           if (response_entry != null) begin
             latency_last = int'(cycle - response_entry.accepted);
             if (response_entry.thread >= 0)
@@ -702,6 +726,8 @@ module qm_tb;
         completed = 1;
         rdata = apb_prdata;
         slverr = apb_pslverr;
+        if ((write || slverr) && rdata != 0)
+          fail($sformatf("APB %s of %h answered with apb_prdata %h", write ? "write" : "read", address, rdata));
         break;
       end
       waits++;
@@ -948,6 +974,13 @@ module qm_tb;
     flags = captured[3:0];
   endtask
 
+  // Sets RUN from 0 while the ports are open, which must close them.
+  task automatic start_bist(output bit [3:0] flags);
+    tap_mbist(1'b1, flags);
+    run_rise_cycle = cycle;
+    close_pending = 1;
+  endtask
+
   task automatic tap_select_mbist();
     bit [3:0] captured;
     tap_shift_ir(4'b1000, captured);
@@ -1124,7 +1157,6 @@ module qm_tb;
     bit [1:0] steps [6] = '{OP_PUSH, OP_PUSH, OP_POP, OP_POP, OP_PUSH, OP_POP};
     int worst = 0;
     int samples = 0;
-    int pair_latencies [8][4];
 
     // Uncontended pop of every core in every slice
     // Each pop runs alone. The six operations per slice put the pops of one slice on request counts
@@ -1132,7 +1164,6 @@ module qm_tb;
     for (int k = 0; k < 8; k++)
       for (int s = 0; s < 4; s++) begin
         int c = channel_of(s, (k + s) & 3, 8 + k);
-        int pair_latency = 0;
         setup_channel(c, 3, k, k);
         foreach (steps[i]) begin
           int count = requests_taken[k];
@@ -1142,25 +1173,13 @@ module qm_tb;
             samples++;
             if (latency_last > worst)
               worst = latency_last;
-            if (latency_last > POP_LATENCY_LIMIT)
-              fail($sformatf("core %0d: pop of channel %0d in slice %0d as request %0d took %0d cycles, limit %0d",
-                             k, c, s, count, latency_last, POP_LATENCY_LIMIT));
-            else if (pair_latency != 0 && latency_last != pair_latency)
-              fail($sformatf("core %0d: pop of channel %0d in slice %0d as request %0d took %0d cycles, earlier pops %0d",
-                             k, c, s, count, latency_last, pair_latency));
-            pair_latency = latency_last;
+            if (latency_last != pop_latency(k, s) || latency_last > POP_LATENCY_LIMIT)
+              fail($sformatf("core %0d: pop of channel %0d in slice %0d as request %0d took %0d cycles, expected %0d",
+                             k, c, s, count, latency_last, pop_latency(k, s)));
           end
         end
-        pair_latencies[k][s] = pair_latency;
         check_channel(c);
       end
-
-    // Cores k and k + 4 face the same slice from either side, so their flights match.
-    for (int k = 0; k < 4; k++)
-      for (int s = 0; s < 4; s++)
-        if (pair_latencies[k][s] != pair_latencies[k + 4][s])
-          fail($sformatf("pops of slice %0d take %0d cycles from core %0d and %0d from core %0d", s, pair_latencies[k][s], k,
-                         pair_latencies[k + 4][s], k + 4));
 
     // Pop right behind a push
     for (int s = 0; s < 4; s++)
@@ -1234,6 +1253,7 @@ module qm_tb;
     longint start_cycle;
     longint closed_since;
     longint read_done;
+    longint last_delivery;
 
     tap_check_idcode();
     tap_select_mbist();
@@ -1249,7 +1269,7 @@ module qm_tb;
       send(6, OP_POP, c, 0);
     end
     idle(100);
-    tap_mbist(1'b1, flags);
+    start_bist(flags);
     idle(200);
     if (req_ready != 0)
       fail($sformatf("req_ready %b while the memory BIST waits for responses", req_ready));
@@ -1278,7 +1298,7 @@ module qm_tb;
       send(6, OP_POP, c, 0);
     end
     idle(50);
-    tap_mbist(1'b1, flags);
+    start_bist(flags);
     start_cycle = cycle;
     closed_since = cycle;
     while (cycle - closed_since < 40 && cycle - start_cycle < 2000) begin
@@ -1316,7 +1336,8 @@ module qm_tb;
 
     // Full march started with every core and slice pair busy, and a STATE read that must wait for
     // the sweep. Operations taken before the ports close must all answer, with their wakes, before
-    // the march, and requests still offered are taken when the ports open, on swept channels.
+    // the march, and requests still offered are taken when the ports open, on swept channels. Core 0
+    // holds its wakes long after the close, and the march may start only once they are taken.
     setup_channel(c, 4, 2, 6);
     send(2, OP_PUSH, c, random64());
     drain();
@@ -1325,7 +1346,7 @@ module qm_tb;
     pair_traffic(900);
     idle(60);
     wake_hold = 8'hFF;
-    tap_mbist(1'b1, flags);
+    start_bist(flags);
     start_cycle = cycle;
     closed_since = cycle;
     while (cycle - closed_since < 40 && cycle - start_cycle < 2000) begin
@@ -1334,18 +1355,22 @@ module qm_tb;
         closed_since = cycle;
       else if (closed_since == cycle - 1) begin
         check_pairs_busy("memory BIST starts");
-        wake_hold = 0;
+        wake_hold = 8'h01;
       end
     end
-    wake_hold = 0;
     for (int k = 0; k < 8; k++)
       send_queue[k].delete();
     expect_closed = 1;
-    while ((model.all_open_requests() != 0 || !model.wakes_settled()) && cycle - start_cycle < 4000)
+    idle(WAKE_HOLD_CYCLES);
+    if (!wake_valid[0])
+      fail("bench: core 0 held no wake while the memory BIST waited");
+    wake_hold = 0;
+    while ((model.all_open_requests() != 0 || !model.wakes_settled()) && cycle - start_cycle < 6000)
       @(tick);
     if (model.all_open_requests() != 0)
       fail("memory BIST start: operations in flight on the far pairs did not finish");
     idle(200);
+    last_delivery = delivery_cycle;
     model.check_drained();
     model.sweep();
     forget_channels();
@@ -1368,6 +1393,9 @@ module qm_tb;
       fail($sformatf("MBIST register reads %b after the march, expected DONE and RUN", flags));
     $display("bist: march and sweep within %0d cycles", cycle - start_cycle);
     wait_open(4000);
+    if (ready_rise_cycle - last_delivery < MARCH_CYCLES + SWEEP_CYCLES)
+      fail($sformatf("ports opened %0d cycles after the last response or wake of the drain, before march and sweep",
+                     ready_rise_cycle - last_delivery));
     if (read_done < ready_rise_cycle - 10)
       fail($sformatf("STATE read completed at cycle %0d, before the ports opened at %0d", read_done, ready_rise_cycle));
     if (offered_at_close != 0 && (offered_at_close & offering) != 0)
@@ -1389,7 +1417,7 @@ module qm_tb;
     send(2, OP_PUSH, c, 1);
     drain();
 
-    // RUN left at 1 across rst_n starts nothing
+    // RUN left at 1 across rst_n starts nothing, and rst_n clears DONE
     pulse_rst_n(5);
     wait_open();
     for (int i = 0; i < 6; i++) begin
@@ -1398,10 +1426,12 @@ module qm_tb;
         fail("memory BIST started from a RUN bit left set across rst_n");
       if (!flags[0])
         fail($sformatf("MBIST register reads %b after rst_n, which must leave the TAP and RUN alone", flags));
+      if (flags[3:2] != 2'b00)
+        fail($sformatf("MBIST register reads %b after rst_n, which clears DONE and FAIL", flags));
       if (req_ready != 8'hFF)
         fail($sformatf("ports closed after rst_n with RUN left set (req_ready %b)", req_ready));
     end
-    check_status(32'h1, 32'h3);
+    check_status(32'h1);
     setup_channel(c, 4, 2, 6);
     send(2, OP_PUSH, c, 77);
     send(6, OP_POP, c, 0, 20);
@@ -1409,7 +1439,7 @@ module qm_tb;
 
     // RUN through 0 starts again
     tap_mbist(1'b0, flags);
-    tap_mbist(1'b1, flags);
+    start_bist(flags);
     idle(300);
     tap_mbist(1'b1, flags);
     if (flags[1] != 1'b1)
@@ -2732,8 +2762,8 @@ module qm_tb;
       pulse_preset_n(3);
       wait (background_done);
       apb_read(16'h0000, data);
-      if (data != ID_VALUE || apb_last_waits > 1)
-        fail($sformatf("ID reads %h after %0d wait states right after preset_n", data, apb_last_waits));
+      if (data != ID_VALUE || apb_last_waits != 1)
+        fail($sformatf("ID reads %h after %0d wait states right after preset_n, expected one", data, apb_last_waits));
       check_channel(c);
     end
     drain();
@@ -2784,7 +2814,7 @@ module qm_tb;
     // trst_n during a memory BIST aborts it
     setup_channel(c, 3, 0, 0);
     tap_select_mbist();
-    tap_mbist(1'b1, flags);
+    start_bist(flags);
     idle(400);
     bist_status_check(1);
     pulse_trst_n(2, 0);
@@ -2804,7 +2834,8 @@ module qm_tb;
     drain();
 
     // trst_n in each clk cycle after RUN rises. RUN clears, so the BIST either never starts or is
-    // aborted and sweeps every channel, and the ports open again either way.
+    // aborted and sweeps every channel, and the ports open again either way. From the third edge on,
+    // RUN has lasted two clk periods and must have started the BIST.
     begin
       int offsets [12] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 10, 14, 20};
       int aborted = 0;
@@ -2839,6 +2870,8 @@ module qm_tb;
           model.sweep();
           forget_channels();
         end
+        else if (offsets[i] >= 3)
+          fail($sformatf("RUN cut by trst_n %0d clk edges after it rose started no memory BIST", offsets[i]));
         check_channel(c);
       end
       $display("reset_tap: trst_n after RUN rose aborted %0d of %0d starts", aborted, $size(offsets));
@@ -2906,7 +2939,7 @@ module qm_tb;
     // Resets overlapping in other orders during a BIST
     setup_channel(c, 2, 4, 0);
     tap_select_mbist();
-    tap_mbist(1'b1, flags);
+    start_bist(flags);
     idle(300);
     assert_trst_n(0);
     #(20.0);
@@ -2938,15 +2971,15 @@ module qm_tb;
     first_requests_after_reset();
   endtask
 
-  // An access whose setup cycle is the first pclk cycle after preset_n rises meets the release of
-  // the synchronizer and is answered one cycle late, so one wait state is accepted there.
+  // The first access has its setup phase in the first pclk cycle after preset_n rises, so it gets
+  // exactly one wait state.
   task automatic power_up_preset_n();
     bit [31:0] data;
     assert_preset_n();
     release_resets();
     apb_read(16'h0000, data);
-    if (data != ID_VALUE || apb_last_waits > 1)
-      fail($sformatf("ID reads %h after %0d wait states right after preset_n alone", data, apb_last_waits));
+    if (data != ID_VALUE || apb_last_waits != 1)
+      fail($sformatf("ID reads %h after %0d wait states right after preset_n alone, expected one", data, apb_last_waits));
     apb_read(16'h0000, data);
     if (data != ID_VALUE || apb_last_waits != 0)
       fail($sformatf("ID reads %h after %0d wait states in the second access after preset_n", data, apb_last_waits));
