@@ -162,7 +162,7 @@ set padding [expr {![info exists blocks]}]
 if {$padding} {
     set_placement_padding -global -left 1 -right 1
 }
-detailed_placement
+detailed_placement -max_displacement $legalizer_displacement
 set_placement_padding -global -left 0 -right 0
 
 # TIMING AFTER THE TREE
@@ -236,7 +236,7 @@ for {set round 1} {$round <= 12} {incr round} {
     global_connect
     estimate_parasitics -placement
 }
-detailed_placement
+detailed_placement -max_displacement $legalizer_displacement
 estimate_parasitics -placement
 
 # FREE REGISTERS TO THE GATED MEAN
@@ -474,7 +474,7 @@ repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap
 if {$padding} {
     set_placement_padding -global -left 1 -right 1
 }
-detailed_placement
+detailed_placement -max_displacement $legalizer_displacement
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 estimate_parasitics -placement

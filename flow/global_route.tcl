@@ -35,7 +35,7 @@ for {set round 1} {$round <= 3} {incr round} {
         # The timer's routed parasitics do not follow these edits, so the
         # placement estimate stands in until the nets are routed again.
         estimate_parasitics -placement
-        detailed_placement
+        detailed_placement -max_displacement $legalizer_displacement
         global_route -end_incremental
         estimate_parasitics -global_routing
     }
@@ -45,7 +45,7 @@ for {set round 1} {$round <= 3} {incr round} {
     repair_timing -hold -hold_margin $hold_margin
     set_dont_use $dont_use
     global_route -start_incremental
-    detailed_placement
+    detailed_placement -max_displacement $legalizer_displacement
     set congestion_report $reports/9_congestion_round$round.rpt
     global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
     estimate_parasitics -global_routing
