@@ -78,12 +78,12 @@ No row of `signoff/pending` is a `tool:` row.
 | `rtl/` | Verilog RTL, one module per file |
 | `model/` | reference model of the channel semantics, own models of the kit SRAMs, Murphi models |
 | `tb/` | self-checking top-level testbench, twelve runs |
-| `tests/bist/` | fault-injection test of the memory BIST |
+| `tests/cases/` | test inputs written here: the fault-injection test of the memory BIST |
 | `constraints/` | SDC of each level, modes `func`, `shift` and `bist` |
 | `flow/` | Yosys, OpenROAD and KLayout scripts, one per stage, with their settings |
 | `designs/`, `signoff/` | design descriptions and sign-off configuration of each level, locked limits, pending misses |
 | `scripts/` | the project's own checks |
-| `doc/` | interface, implementation plan, design review, integration notes |
+| `doc/` | interface, implementation plan, design review, integration notes, bumps and power grid |
 | `runs/` | the run table, run records and layout pictures |
 
 ## Building and testing
