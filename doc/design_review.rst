@@ -532,3 +532,58 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
      - Placement of the loop around the state SRAMs first, then sizing and a Vt swap on the paths
        read, then an ECO stage on the routed database.
      - ``signoff run`` of the slice (checks ``slack``, ``routing``)
+
+
+Seventh review
+--------------
+
+The register stages on the long flights, the pop latency table, the wake handshake through a stage,
+the status and configuration stages, resets and memory BIST across the stages, the bit-sliced pins,
+the stage boxes in the channel rows, the routing budget and the clock-tree changes were reviewed from
+the requirements, the plan and the interface, after top 15 and slice 8 had been placed. The review
+worked a far pair's latency edge by edge, a wake offered every cycle through a stage, resets and a
+BIST start across the stages, credits and slots at full rate, and the track count of the busiest
+cut. R7-1 was confirmed by a simulation of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R7-1
+     - A reset of three cycles whose fall and rise both resolve late in the first synchronizer stage
+       is low for two synchronized cycles. Test control clears ``open`` one edge before the ports
+       leave reset, but the status stage, which has no reset, still holds the old open level, so
+       ``req_ready`` of ports 0, 1, 4 and 5 rises for one cycle and a request is taken during the
+       sweep. It returns ERROR after the ports open.
+     - medium
+     - The ``req_ready`` flop's next value also needs the port's logic reset copy released, so at
+       the first edge after the handshake copy releases it stays low, and by the next edge the
+       status stage holds the cleared level.
+     - ``+test=reset_clk`` (a two-cycle ``rst_n`` while every core holds a request)
+   * - R7-2
+     - The bit-sliced side pins put the slice's narrow fields (each core's valid, op, channel, slot
+       and credit, and the lane's control) at y = 77 to 91 um, level with the state SRAMs (y = 67.7
+       to 101.3 um), which block both horizontal layers. The allocator and pipeline 0 read them
+       beyond the SRAMs, and slice 8's global route left 33 horizontal edges over, above and below
+       state SRAM 1.
+     - medium
+     - Open. The narrow fields move out of the SRAMs' rows, above them or half above and half below,
+       and the top's core control pins follow.
+     - global route of the slice (run record "Bit-sliced pins and channel stages")
+   * - R7-3
+     - The routing budget counted up to 200 north nets per side and left 160 tracks for port 3's
+       own wiring, figures from before the stages.
+     - low
+     - Recounted: about 825 wires at the cut through slice 3, which leaves about 245 tracks.
+     - the plan's routing budget
+   * - R7-4
+     - The throughput section gave a slot lifetime of 11 cycles, while a core with half its traffic
+       to far slices holds each slot 12.
+     - low
+     - The section gives 11 or 12 cycles against 16 slots.
+     - ``+test=workload`` (8,000 operations per 1,000 cycles)

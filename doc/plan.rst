@@ -1148,15 +1148,16 @@ the pins with the same margin.
      - 332
    * - response lanes, 4 x 73 (valid, core, slot, status, token)
      - 292
-   * - slice nets to the north strip, for the slices below the cut, half of 133 each
-     - up to 200
+   * - nets between the north strip and the slices and ports below the cut, with the stages
+     - up to 114
    * - clock tree and top scan chains
      - about 40
 
-At a cut through slice 1, 70% of the supply is 1,072 tracks, against about 800 wires of buses,
-north nets and clock at the busiest cut, the one through slice 3 below its side pins once the wake,
-drain and reset lines of the ports below it are counted. That leaves about 270 tracks for the port's
-own vertical wiring at the cut through slice 1 and about 160 at the one through slice 3.
+At every cut through a slice, 70% of the supply is 1,072 tracks. The busiest cut is the one through
+slice 3 below its side pins. With the stages it carries 332 bus and 292 lane wires, 114 nets to and
+from the north strip, about 40 of clock and scan, 42 of wake delivery to the three ports below and
+about 5 drain, open and reset lines, about 825 in all. That leaves about 245 tracks for port 3's own
+vertical wiring there.
 
 The global route of top 14, with every port held beside its slice, measured the cuts (run record
 "Global route of the top on the new floorplan"):
@@ -1244,8 +1245,8 @@ The block sustains eight operations a cycle when all cores issue each cycle and 
 receives one request from a west core and one from an east core, on channels of different state
 banks whose pointers move in step.
 
-- Each port accepts one request a cycle, because a slot lives 11 cycles against 16 slots and a
-  credit returns in 4 cycles against 4 per queue.
+- Each port accepts one request a cycle, because a slot lives 11 or 12 cycles against 16 slots and
+  a credit returns in 4 cycles against 4 per queue.
 - Each slice issues two operations a cycle, one per side, in different state banks. Each of the four
   1R1W state banks then sees at most one read and one write a cycle.
 - The two token accesses of a cycle do not meet in one bank. Their slots differ in bits 2:1 because
