@@ -8,7 +8,7 @@ LEVELS := qm_slice qm_top
 ci_checks := ci-signoff-slice ci-signoff-top ci-flow ci-early-slice ci-early-top ci-bist
 STAGES := floorplan:2 tapcell:3 pdn:4 global_place:5 scan_stitch:6 detail_place:7 cts:8 global_route:9 detail_route:10 final:11
 
-.PHONY: all ci ci-flow $(ci_checks) clean $(foreach level,$(LEVELS),$(level) $(level)-synth $(level)-early $(level)-check $(level)-views $(foreach stage,$(STAGES),$(level)-$(word 1,$(subst :, ,$(stage)))))
+.PHONY: all ci ci-flow $(ci_checks) clean $(foreach level,$(LEVELS),$(level) $(level)-synth $(level)-eco $(level)-early $(level)-check $(level)-views $(foreach stage,$(STAGES),$(level)-$(word 1,$(subst :, ,$(stage)))))
 .SECONDARY:
 .SECONDEXPANSION:
 
@@ -71,6 +71,12 @@ build/%/9_global_route.odb: build/%/8_cts.odb flow/global_route.tcl flow/clock_s
 build/%/10_detail_route.odb: build/%/9_global_route.odb flow/detail_route.tcl flow/load.tcl constraints/%.sdc
 	$(call run_stage,$*,detail_route,10_detail_route)
 
+# A level with an ECO script repairs its routed database before the final stage.
+build/qm_slice/10_1_eco.odb: build/qm_slice/10_detail_route.odb flow/eco_qm_slice.tcl flow/clock_slew.tcl flow/reports.tcl flow/load.tcl constraints/qm_slice.sdc
+	$(call run_stage,qm_slice,eco_qm_slice,10_1_eco)
+
+build/qm_slice/11_final.odb: build/qm_slice/10_1_eco.odb
+
 build/%/11_final.odb: build/%/10_detail_route.odb flow/final.tcl flow/reports.tcl flow/load.tcl constraints/%.sdc
 	$(call run_stage,$*,final,11_final)
 
@@ -110,6 +116,7 @@ $(1): $(1)-final build/$(1)/11_final.gds
 $(1)-synth: build/$(1)/1_synth.v
 $(foreach stage,$(STAGES),
 $(1)-$(word 1,$(subst :, ,$(stage))): build/$(1)/$(word 2,$(subst :, ,$(stage)))_$(word 1,$(subst :, ,$(stage))).odb)
+$(1)-eco: build/$(1)/10_1_eco.odb
 $(1)-views: $(foreach corner,SS TT FF,build/$(1)/views/$(1)_$(corner).lib) build/$(1)/views/$(1).lef
 $(1)-check: build/$(1)/7_detail_place.odb
 	scripts/check_floorplan $(1) build/$(1)/7_detail_place.odb

@@ -20,3 +20,12 @@ tee -quiet -append -file $reports/10_setup.txt {report_tns -max}
 tee -quiet -file $reports/10_hold.txt {report_worst_slack -min}
 
 write_db $out/10_detail_route.odb
+
+# A level with an ECO stage repairs on extracted parasitics, which are taken
+# here after the database is written, since extraction drops the router's
+# patches.
+if {[file exists flow/eco_$design.tcl]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out/10_detail_route.spef
+}

@@ -1,5 +1,5 @@
 set clock_tree_built 1
-set previous_stage 10_detail_route
+set previous_stage [expr {[file exists flow/eco_$::env(DESIGN).tcl] ? "10_1_eco" : "10_detail_route"}]
 source flow/load.tcl
 set reports $out/reports
 

@@ -79,13 +79,20 @@ set hold_margin 6
 set setup_margin 40
 
 # ROUTING
-# The router took 20 to 30 minutes an iteration on the slice and left 609
-# violations after five (slice 4). The later iterations are short, so it now
-# runs until it is clean or has made 30.
-set route_iterations 30
+# The router stops after eight iterations. From the eighth on, each took six
+# minutes on a few tiles alone and removed few markers (98, 77, 54, 54 in
+# iterations 8 to 11 of slice 7), which the ECO stage's routing takes up.
+set route_iterations 8
 set signal_layers M2-M5
 set clock_layers M4-M5
 
 # Clock buffers are grown again on the global route's wires.
 set route_clock_slew_target $clock_slew_target
 
+# ECO
+# The ECO stage repairs the extracted, routed slice with a small margin and
+# holds every clock pin to the clock-path limit at SS, which covers it at TT.
+set eco_threads 8
+set eco_route_iterations 3
+set eco_setup_margin 10
+set eco_clock_slew_target $clock_slew_limit
