@@ -26,10 +26,9 @@ proc eco_summary {label} {
             incr clock_misses
         }
     }
-    puts [format "eco %s: setup %.1f ps, hold %.1f ps, %d slew, %d capacitance, %d fanout violations, clock slew %.1f ps at SS (%d nets above %.0f ps)" \
+    puts [format "eco %s: setup %.1f ps, hold %.1f ps, %d slew violations, clock slew %.1f ps at SS (%d nets above %.0f ps)" \
         $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count] \
-        $clock_worst $clock_misses $::eco_clock_slew_target]
+        [sta::max_slew_violation_count] $clock_worst $clock_misses $::eco_clock_slew_target]
 }
 eco_summary routed
 
