@@ -219,6 +219,16 @@ a floorplan with the token rows 4 um off the north and south edges, in the same 
      - 2 router markers, 0 DRC markers
      - 20,289
      - 15_slice_pins_and_clock_slew
+   * - slice 7
+     - ``qm_slice``
+     - ECO stage's routing (no final stage yet)
+     - -13.7 (extracted, before the ECO)
+     - not read
+     - -6.4 (extracted, before the ECO)
+     - 0
+     - 98 router markers before the ECO, 688 after its second of three iterations
+     - 20,289
+     - 16_slice_replan
 
 Records without a row: 01_first_synthesis (cell counts), 04_bench_and_models and
 05_verification_after_reset_change (testbench, mutants, coverage, Murphi models, BIST fault test),
