@@ -86,8 +86,10 @@ set route_iterations 8
 set signal_layers M2-M5
 set clock_layers M4-M5
 
-# Clock buffers are grown again on the global route's wires.
-set route_clock_slew_target $clock_slew_target
+# Clock nets are repaired again on the global route's wires, to the tree's
+# own target of 55 ps at SS. The scan and four-state scripts read this file
+# without the kit's settings, so the figures are written out.
+set route_clock_slew_target 55
 
 # ECO
 # The ECO stage repairs the extracted, routed slice with a small margin and
@@ -95,4 +97,4 @@ set route_clock_slew_target $clock_slew_target
 set eco_threads 8
 set eco_route_iterations 2
 set eco_setup_margin 10
-set eco_clock_slew_target $clock_slew_limit
+set eco_clock_slew_target 60
