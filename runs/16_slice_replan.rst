@@ -155,9 +155,20 @@ SRAM 1, which the cut in halves cannot serve.
     [INFO DRT-0199]   Number of violations = 4139.
 
 Every net whose pins or cells changed lost its wires, 1,364 nets in all, most of them for the hold
-buffers. The router's first ECO iteration left 4,139 markers, far more than the 98 it started from,
-so the three iterations that the ECO stage allows (``-droute_end_iter 2``) are not enough for a
-repair of this size.
+buffers. The router's first ECO iteration left 4,139 markers and its second 688, and the third
+stopped the stage:
+
+.. code-block:: text
+
+    [ERROR DRT-1231] Pin g_pipe\[0\].u_pipe.token_wdata\[53\]$_DFF_P_/SE does not have access point
+    Error: eco_qm_slice.tcl, 82 DRT-1231
+
+The pin is a scan enable, on a flop that legalization moved beside a new hold buffer. The ECO
+stage therefore wrote no database, and slice 7 has no final stage, GDS or sign-off run. Two
+things must change before the next run: the ECO must destroy the wires of a net whose pin the
+router cannot reach and route again, and the repair must be small enough for a few router
+iterations (hold repaired before routing to a larger margin, so that the ECO adds tens of hold
+buffers and not hundreds).
 
 .. list-table:: Slice 6 against slice 7 (routed)
    :header-rows: 1
@@ -190,19 +201,36 @@ repair of this size.
      - not recorded
      - gated mean 290 ps, free mean 287 ps, latest register 348 ps
 
+Project scripts on the routed slice 7
+-------------------------------------
+
+The scripts ran on ``10_detail_route.odb``, the routed database before the ECO, since no final
+database exists. Two of them first stopped on a setting of this pass that named a kit variable,
+which they do not read; the settings now give the figures, and the reruns passed.
+
+.. code-block:: text
+
+    scan_shift qm_slice: PASS, 16 chains of 327 to 331 flops shifted 790 cycles in 49 s
+    x_check qm_slice rtl: PASS, 10 control outputs known and 12 payloads qualified at 2402 edges, ports open after 129 cycles, 1 s
+    x_check qm_slice 10_detail_route: PASS, 10 control outputs known and 12 payloads qualified at 2402 edges, ports open after 129 cycles, 7 s
+    qm_slice cells 26137 lvt 23868 rvt 1893 slvt 376 slvt_share_pct 1.44 (fill, taps and decap 5408 not counted, macros 12)
+    qm_slice utilization_pct 55.6 stdcell_utilization_pct 41.5 (cells and taps 4358 um2, SRAMs 6742 um2, blocks 0 um2, core 19978 um2, core less macros and 2.0 um halos 10495 um2)
+    check_floorplan qm_slice: 0 failures
+
+``scripts/check_clock_tree`` needs a sign-off folder and was not run.
+
 What failed or went unchecked
 -----------------------------
 
-- The ECO stage's routing had not ended when this record was written, so slice 7 has no final
-  database, GDS or ``signoff run`` yet, and the scan shift, four-state, SLVT, utilization, clock-tree
-  and floorplan scripts were not run on a routed slice 7. Every figure of slice 7 above comes from
-  the flow's own reports and logs, with the kit's extraction rules where it says extracted.
+- The ECO stage stopped with DRT-1231, so slice 7 has no final database, GDS or ``signoff run``.
+  Every figure of slice 7 above comes from the flow's own reports and logs, with the kit's
+  extraction rules where it says extracted. The project's scripts ran on the routed database
+  before the ECO (see below), not on a final one.
 - The clock slew of slice 7 was read at SS only, in the flow. The sign-off bar is 60 ps at TT, which
   only ``signoff run`` and ``scripts/check_clock_tree`` judge.
 - The ECO's repair is too large for three router iterations: 418 hold buffers took 1,364 nets to
   route again. The hold misses after extraction (-6.4 ps) and the routing stage's 98 markers are
-  what the next pass must take before the ECO, with hold repaired on the global route's wires to a
-  larger margin and the routing stage allowed the iterations it needs.
+  what the next pass must take before the ECO.
 - The insertion delay of the routed slice's timing view was not written, so the top's padding
   against slice 6's 336 ps is not yet measured. The placement estimate of the mean register
   arrival fell from 322 ps to 290 ps.
