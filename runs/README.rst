@@ -221,12 +221,12 @@ a floorplan with the token rows 4 um off the north and south edges, in the same 
      - 15_slice_pins_and_clock_slew
    * - slice 7
      - ``qm_slice``
-     - ECO stage's routing (no final stage yet)
+     - detailed route; the ECO stage stopped on DRT-1231
      - -13.7 (extracted, before the ECO)
      - not read
      - -6.4 (extracted, before the ECO)
      - 0
-     - 98 router markers before the ECO, 688 after its second of three iterations
+     - 98 router markers before the ECO, 688 after its second iteration
      - 20,289
      - 16_slice_replan
 
