@@ -231,7 +231,10 @@ What failed or went unchecked
 - The ECO's repair is too large for three router iterations: 418 hold buffers took 1,364 nets to
   route again. The hold misses after extraction (-6.4 ps) and the routing stage's 98 markers are
   what the next pass must take before the ECO.
-- The insertion delay of the routed slice's timing view was not written, so the top's padding
-  against slice 6's 336 ps is not yet measured. The placement estimate of the mean register
-  arrival fell from 322 ps to 290 ps.
+- The insertion delay was read only from a timing view of the globally routed slice 7 at SS
+  (``flow/views.tcl`` with ``VIEW_STAGE=9_global_route``): clock tree paths of 213.5 to 328.2 ps on
+  the rising edge, against 336.0 ps in slice 6's view of the extracted slice. The mean register
+  arrival fell by about 30 ps (placement estimate), but the latest register, which sets the view's
+  insertion, moved little, so the top's padding falls by less than 10 ps. The routed view was not
+  written.
 - The macros were not moved. Placement met setup, and the worst placed paths lie inside pipe 0.
