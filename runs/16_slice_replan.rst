@@ -42,8 +42,8 @@ Placed with ideal clocks, the slice met setup by 7.8 ps. The worst paths are the
 pipe 0 (``s2_select`` through the select and update into ``s3_update``), not across the pipelines,
 and they are made of weak cells (``INVx1`` driving 11 fF at 143 ps of slew). The state SRAMs and
 the pipelines around them therefore stayed where they were, and setup is repaired with a margin
-instead: slices 5 and 6 met at the global route and then lost 45 to 51 ps once extracted, so the
-tree and routing stages now repair to 40 ps.
+instead: slice 5 met at the global route (+0.8 ps) and missed by 45.5 ps once extracted, and slice 6
+by 50.8 ps, so the tree and routing stages now repair to 40 ps.
 
 Clock tree
 ----------

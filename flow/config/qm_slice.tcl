@@ -74,8 +74,8 @@ set clock_balance_to_mean 1
 set hold_margin 6
 
 # TIMING REPAIR
-# The S3 loop met at global route and missed by 45 to 51 ps once extracted
-# (slices 5 and 6), so the tree and routing stages repair setup with a margin.
+# The S3 loop met at global route and missed by 45.5 ps once extracted
+# (slice 5), so the tree and routing stages repair setup with a margin.
 set setup_margin 40
 
 # ROUTING
