@@ -84,7 +84,8 @@ Both rows were read in trial sessions of the tree stage on the same placement. T
 flow's own tree, whose log prints the same means.
 
 The routed clock nets of slice 6 reached 95 ps at TT where the tree stage's estimate had read 55 ps at
-SS. The leaves that ran longest spanned an SRAM, with registers on both sides of it. The global-route
+SS. In slice 7 the clock nets that the global route found above 55 ps spanned an SRAM, with sinks
+on both sides of it. The global-route
 stage therefore repairs the clock nets again on the global route's wires: a net above 55 ps at SS
 takes the next larger buffer, or is cut in two halves once its driver is the largest. The ECO stage
 repeats this on the extracted wires against 60 ps at SS, which covers the bar of 60 ps at TT.
@@ -107,8 +108,8 @@ Global route
     repair round 2: setup 7.7 ps, 0 slew violations
     repair round 3: setup 5.1 ps, 0 slew violations
 
-Each round's repair reached the 40 ps margin, and the incremental route of its changes took 32 to
-37 ps of it back. Hold was met with 5.4 ps.
+The first two rounds' repair reached the 40 ps margin (40.3 and 40.0 ps on the estimate), and the
+incremental route of their changes took 32 to 37 ps of it back. Hold was met with 5.4 ps.
 
 Detailed route and ECO
 ----------------------
