@@ -78,10 +78,13 @@ foreach inst [$block getInsts] {
 # keep-outs. In front of a token row a pin could reach the slice only through
 # the 4 um between the die edge and the SRAM's keep-out.
 # The pins are bit-sliced: token bit b of the four request buses and of the
-# lane stand together, bits 0 to 31 to the south and 32 to 63 to the north,
-# with the narrow fields between them. The top's core pins follow the same
-# order, so a bit crosses a port and every slice at one height, and a port's
-# slots for bit b need no vertical wiring of their own.
+# lane stand together, from bit 0 in the south, and the narrow fields follow
+# at the north end of the band. The top's core pins follow the same order, so
+# a bit crosses a port and every slice at one height, and a port's slots for
+# bit b need no vertical wiring of their own. In the middle of the band, the
+# narrow fields stood level with the state SRAMs, which block both horizontal
+# layers, and their nets to the allocator congested the rows above and below
+# state SRAM 1 (slice 8).
 set port_names [lsort -dictionary [lmap bterm [$block getBTerms] { $bterm getName }]]
 proc bus_bits {bus} {
     return [lsearch -all -inline -regexp $::port_names "^${bus}(\\\[\\d+\\\])?\$"]
@@ -114,7 +117,7 @@ proc control_pins {side cores} {
     return $pins
 }
 foreach side {west east} cores {{0 1 2 3} {4 5 6 7}} {
-    set $side [concat [token_bits $side $cores 0 31] [control_pins $side $cores] [token_bits $side $cores 32 63]]
+    set $side [concat [token_bits $side $cores 0 63] [control_pins $side $cores]]
 }
 
 set band_bottom 0

@@ -54,10 +54,10 @@ foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] { $bterm getName
     }
 }
 
-# Core pins are bit-sliced like the slices' side pins: token bits 0 to 31 to
-# the south, the control pins in the middle and token bits 32 to 63 to the
-# north, so that bit b of a request, of its bus and of a response lane stands
-# at one height in the port and in every slice. Left to place_pins, a port's
+# Core pins are bit-sliced like the slices' side pins: token bits from 0 in
+# the south, request and response of each bit together, and the control pins
+# at the north end, so that bit b of a request, of its bus and of a response
+# lane stands at one height in the port and in every slice. Left to place_pins, a port's
 # slots and selects spread over its whole strip, and its own nets took 430 to
 # 500 vertical tracks at a cut (top 14).
 proc core_pin_order {core} {
@@ -72,17 +72,11 @@ proc core_pin_order {core} {
             lappend control "core${core}_$field\[$bit\]"
         }
     }
-    set south {}
-    set north {}
+    set tokens {}
     for {set bit 0} {$bit < 64} {incr bit} {
-        set pair [list "core${core}_req_token\[$bit\]" "core${core}_rsp_token\[$bit\]"]
-        if {$bit < 32} {
-            lappend south {*}$pair
-        } else {
-            lappend north {*}$pair
-        }
+        lappend tokens "core${core}_req_token\[$bit\]" "core${core}_rsp_token\[$bit\]"
     }
-    return [concat $south $control $north]
+    return [concat $tokens $control]
 }
 
 # Pins go on tracks spread evenly from y1 to y2 (um), on the west or east
