@@ -79,11 +79,14 @@ hold_in_region reset_synchronizer $x $y [expr {$x + $region_size}] [expr {$y + $
 source flow/ports_qm_top.tcl
 # Register stages on the long flights stand in the channel rows, each where
 # the flight with logic at its end is the shorter one. Channel c is the row
-# above slice c. A lane stage stands at its side's end of the row, a wake
-# stage of a port at its side's end, and the shared stages at the middle.
+# above slice c. A lane stage stands at its side's end of the row beside the
+# ports it serves, since the port's slot and head logic follows it: standing
+# between slices 1 and 2, slice 3's lane stage left 180 to 350 um and nine
+# logic levels to port 0 (-492 ps at the tree, top 15). A wake stage of a
+# port stands at its side's end, and the shared stages at the middle.
 proc channel_stage_of {name} {
     if {[regexp {^g_lane_stage\[(\d)\]\.} $name -> lane]} {
-        set channel [dict get {0 1 1 2 2 0 3 1} [expr {$lane % 4}]]
+        set channel [dict get {0 2 1 2 2 0 3 0} [expr {$lane % 4}]]
         return "stage_${channel}_[expr {$lane < 4 ? "west" : "east"}]"
     }
     if {[regexp {^g_wake_stage\[(\d)\]\.} $name -> core]} {
