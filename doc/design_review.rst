@@ -572,9 +572,10 @@ cut. R7-1 was confirmed by a simulation of the RTL.
        beyond the SRAMs, and slice 8's global route left 33 horizontal edges over, above and below
        state SRAM 1.
      - medium
-     - Open. The narrow fields move out of the SRAMs' rows, above them or half above and half below,
-       and the top's core control pins follow.
-     - global route of the slice (run record "Bit-sliced pins and channel stages")
+     - The narrow fields move to the north end of the band, above the state SRAMs, and the top's
+       core control pins follow. Slice 9's global route left 18 edges over (4 congested, none beside
+       the state SRAMs), against slice 8's 33. Open until the slice routes without overflow.
+     - global route of slices 8 and 9 (run record "Bit-sliced pins and channel stages")
    * - R7-3
      - The routing budget counted up to 200 north nets per side and left 160 tracks for port 3's
        own wiring, figures from before the stages.

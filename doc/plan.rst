@@ -813,11 +813,14 @@ keep-out. Packed by the pin placer into about 15 um, the pins of top 14 made eve
 side's buses meet there, and M6 overflowed.
 
 The side pins and the top's core pins are bit-sliced. From south to north a slice edge carries, for
-each token bit ``b`` from 0 to 31, ``req_token`` bit ``b`` of its four cores and the lane's token bit
-``b``, then the narrow fields (each core's valid, op, channel, slot and credit return, and the
-lane's valid, core, slot and status), then token bits 32 to 63 alike. A core's 161 pins follow the
-same order, token bits 0 to 31 (request and response of each bit together), the control pins, and
-token bits 32 to 63, spread over the height of the slice's side pins and 20 um more at each end.
+each token bit ``b`` from 0 to 63, ``req_token`` bit ``b`` of its four cores and the lane's token bit
+``b``, and then, at the north end of the band above the state SRAMs, the narrow fields (each core's
+valid, op, channel, slot and credit return, and the lane's valid, core, slot and status). A core's
+161 pins follow the same order, token bits 0 to 63 (request and response of each bit together) and
+then the control pins, spread over the height of the slice's side pins and 20 um more at each end.
+With the narrow fields in the middle of the band, level with state SRAMs 0 and 1, which block both
+horizontal layers, the slice's global route left 33 edges over around state SRAM 1 (slice 8, review
+R7-2); at the north end it left 18 (slice 9).
 Bit ``b`` of a request, of its bus and of every lane therefore stands at about one height in the
 port and in every slice. A port's slots, its reorder selects and its request buffer for bit ``b``
 sit at that height, and only the port's controls (slot enables, lane selects, head and tail) run
@@ -1039,8 +1042,8 @@ chosen so that the flight with logic at its end is the shorter one.
    * - ``g_lane_stage[s]``, s = 0 to 3
      - 73 each, and a clock gate
      - west lane of slice s (valid, core, slot, status, token), for the west ports two and three away
-     - the west end of a channel row: between slices 1 and 2 for slices 0 and 3, between slices 0
-       and 1 for slice 2, between slices 2 and 3 for slice 1
+     - the west end of a channel row beside the ports it serves: between slices 2 and 3 for
+       slices 0 and 1, between slices 0 and 1 for slices 2 and 3
    * - ``g_lane_stage[4 + s]``
      - 73 each, and a clock gate
      - east lane of slice s, for the east ports two and three away
@@ -1065,9 +1068,13 @@ chosen so that the flight with logic at its end is the shorter one.
 
 With the stages, a flight with logic at an end is at most about 380 um long (the open level to the
 far end of port 2's region, and slice 0's wake into its stage), and a register to register flight at
-most about 530 um (the wake stage to the landing register of port 0 or 4). No stage register
-resets. Each of its sources resets, and a reset of three cycles leaves the stages empty. The top has
-not yet been placed with the stages.
+most about 540 um (slice 3's lane into its stage beside ports 0 and 1). No stage register resets.
+Each of its sources resets, and a reset of three synchronized cycles leaves the stages empty (see
+the review's R7-1 for a reset whose edges both resolve late). Top 15 placed the stages with slice
+3's lane stage between slices 1 and 2, and its flight to port 0's slot and head logic read -492 ps
+after the tree at the placement estimate (run record "Bit-sliced pins and channel stages"), so the
+lane stages of slices 0 and 3 now stand beside the ports they serve. That placement has not been
+run yet.
 
 Between the north strip and the slices, the cut through slice 3 carried 311 signal nets of the
 slices below it and of the ports' drain status. With the stages, the read data of slices 0 to 2 (96

@@ -63,6 +63,43 @@ The stage keeps the route where edges stay congested and fails above the level's
 for the slice). With congestion present, the first repair round's incremental global route had
 not finished after 45 minutes, and the run was stopped there. Slice 8 has no routed database.
 
+Slice 9
+-------
+
+Slice 9 moves the narrow fields to the north end of the band (y = 106 to 120 um), above the state
+SRAMs' keep-outs, with the token bits from bit 0 at the south end, and is otherwise slice 8. The
+global route left 18 edges over and 4 congested, none beside the state SRAMs (two under the north
+pins, as in slice 8), and the wire fell by 9%:
+
+.. code-block:: text
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              397309        141039           35.50%             1 /  0 / 1
+    M4              389998        117653           30.17%             1 /  0 / 15
+    M5              356398        113306           31.79%             1 /  0 / 2
+    Total          1635438        637991           39.01%             3 /  0 / 18
+    [INFO GRT-0018] Total wirelength: 437629 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice 7 (pins by core)
+     - Slice 8 (narrow fields in the middle)
+     - Slice 9 (narrow fields to the north)
+   * - global-route overflow
+     - 0
+     - 33
+     - 18
+   * - wire length (um)
+     - 427,510
+     - 482,120
+     - 437,629
+
+The repair rounds of slice 9's global-route stage were still running when this record was written;
+slice 9 has no routed database either. The top's core pins now follow slice 9's order, which top 15
+did not have.
+
 Top 15
 ------
 
@@ -118,3 +155,37 @@ root (top 14: 20 to 24):
 
 Slice 3's clock pin is reached at 334 ps, at the top of the west spine, and its tree adds 272 ps, so
 slice 3 sets the target.
+
+After the tree and its repair, at the placement estimate:
+
+.. code-block:: text
+
+    worst slack max -491.71
+    tns max -218505.55
+    worst slack min -121.35
+    tns min -88480.59
+    [INFO RSZ-0046] Found 4458 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 4310 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Path
+   * - -491.7
+     - slice 3's west lane stage (between slices 1 and 2) to the clock gates of port 0's output and
+       slots
+   * - -57.9 (hold)
+     - slice 0's east lane stage (between slices 0 and 1) to port 6's slot data
+
+The setup paths are the same flight as after placement: the lane stage of slice 3 stands between
+slices 1 and 2, 180 to 350 um from port 0, and the port's slot, head and gate logic follows the
+flight. The lane stages of slices 0 and 3 therefore move to the channel rows beside the ports they
+serve (between slices 2 and 3, and between slices 0 and 1), where the flight with logic is at most
+about 180 um and the flight into the stage is register to register. That change is committed but
+not yet run. Hold was not met after the tree; the hold repair left misses of up to 121 ps, which
+were not read further.
+
+Not reached in this session: the global route of top 15 through the flow's stage, and with it the
+gate of zero overflow and setup within 5%; detailed routing of either level; GDS and ``signoff
+run`` of either level.
