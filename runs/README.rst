@@ -229,6 +229,36 @@ a floorplan with the token rows 4 um off the north and south edges, in the same 
      - 98 router markers before the ECO, 688 after its second iteration
      - 20,289
      - 16_slice_replan
+   * - slice 8
+     - ``qm_slice``
+     - global route, stopped in its repair rounds
+     - +42.7 (tree, placement estimate)
+     - 0
+     - +5.9
+     - 33
+     - not run
+     - 20,289
+     - 17_bit_sliced_pins_and_stages
+   * - slice 9
+     - ``qm_slice``
+     - global route (first pass)
+     - +40.8 (tree, placement estimate)
+     - 0
+     - +5.8
+     - 18
+     - not run
+     - 20,289
+     - 17_bit_sliced_pins_and_stages
+   * - top 15
+     - ``qm_top``
+     - clock tree; global route not finished
+     - -397.5 (placed), -491.7 (tree, placement estimate)
+     - -103.2 (placed), -218.5 (tree)
+     - -121.4
+     - not reached
+     - not run
+     - 114,130
+     - 17_bit_sliced_pins_and_stages
 
 Records without a row: 01_first_synthesis (cell counts), 04_bench_and_models and
 05_verification_after_reset_change (testbench, mutants, coverage, Murphi models, BIST fault test),
