@@ -189,3 +189,5 @@ were not read further.
 Not reached in this session: the global route of top 15 through the flow's stage, and with it the
 gate of zero overflow and setup within 5%; detailed routing of either level; GDS and ``signoff
 run`` of either level.
+
+The picture `qm_top_placed.png` is top 15 after its tree, drawn by `flow/picture.tcl`.

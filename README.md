@@ -10,61 +10,63 @@ times, with 50 SRAMs in all.
 
 ## Targets
 
-Figures are from the runs named in [runs/README.rst](runs/README.rst). Verification figures of the top
-were made by `.ci/run` in a fresh clone of 86f3f98 (6 passed, 0 failed, about 21 minutes beside a
-sign-off run), those of the slice (coverage, mutants, gate-level runs) in run 15, and layout figures on the commit that
-adds the run record that states them.
-Nothing here is signed off.
+Figures are from the runs named in [runs/README.rst](runs/README.rst). Verification figures of the
+top come from `signoff run --only lock,design,bench,mutants,coverage` on 2ee772c, which the merge of
+the reset fix followed (see Status), those of the slice (coverage, mutants, gate-level runs) from run
+15, and layout figures from the commit that adds the run record that states them. Nothing here is
+signed off.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice routed and extracted: setup -50.8 ps at SS, hold met at FF; top at global route -420 ps, after its clock tree -777 ps (placement estimate) | slice 6 (run 15), top 14 (run 14) |
+| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice: -50.8 ps at SS in sign-off (slice 6), -13.7 ps in the flow's extraction before its ECO (slice 7); top: -491.7 ps after its tree at the placement estimate, hold -121.4 ps (top 15), not routed | runs 15, 16, 17 |
 | Uncertainty | 28 ps setup, 8 ps hold | in every mode's SDC | run 06 |
 | Port budgets | core ports 330 ps, APB 5 ns of pclk | in the top's SDC | run 06 |
-| Throughput | 8 operations a cycle | 8,000 operations per 1,000 cycles (`+test=workload`) | CI on 86f3f98 |
-| Pop latency | at most 12 cycles | 10 cycles on every core and slice (`+test=latency`) | CI on 86f3f98 |
+| Throughput | 8 operations a cycle | 8,000 operations per 1,000 cycles (`+test=workload`) | 2ee772c |
+| Pop latency | at most 12 cycles | 10 cycles for a core and slice side by side or one apart, 11 for two or three apart, each checked against the interface (`+test=latency`) | 2ee772c |
 | Pointer update | seen by the next operation one cycle later | back-to-back operations at distances 1 to 4 pass; Murphi pipeline model finds no error | runs 04, 05 |
 | BIST march | stuck, transition, coupling and address faults | 165 of 165 injected faults detected on the three macro types | run 04 |
-| SLVT share | at most 32% of cells | slice 0.72% (`scripts/check_slvt` on slice 6) | run 15 |
+| SLVT share | at most 32% of cells | slice 1.44% (`scripts/check_slvt` on slice 7 before its ECO) | run 16 |
 | Static IR drop | at most 3% per rail at 1.25 times peak power (0.6% of it in a slice) | slice: 0.38% (worst rail, 2.68 mV) at the functional workload's 76.5 mW with the SRAM figures, without the factor 1.25; top not measured | run 15 |
 | Peak power, both workloads | measured, larger one sizes the grid | slice 0 at the functional workload: 76.5 mW with the SRAM figures; BIST workload and top not measured | run 15 |
-| Slice utilization | 52% at the start | 53.9% placed, 56.0% routed (`scripts/check_utilization` on slice 6) | run 15 |
-| Outline | about 5:1, long edges facing the cores | 149.84 um by 761.67 um (5.08:1), not frozen | run 14 |
+| Slice utilization | 52% at the start | 54% placed, 55% after the tree (slice 8); 55.6% routed (slice 7) | runs 16, 17 |
+| Outline | about 5:1, long edges facing the cores | 149.84 um by 761.67 um (5.08:1), not frozen | run 17 |
 | Channels between partitions | at most 12 um | 10 um | run 06 |
-| Cells | estimates 21,000 a slice and 18,000 at the top; planned sizes 42,000 a slice (a ceiling at twice the estimate) and 54,000 at the top (corrected from the first synthesis's count, which the 16-slot reorder buffers set) | slice 20,744 synthesized; top 53,413 synthesized | runs 01, 12 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 26 of 30 (86.7%), 18 of 20 in control logic (90%); slice 28 of 30, 18 of 20 | CI on 86f3f98, run 15 |
-| Coverage | 90% of lines and branches (from RTL freeze) | top 99.6% lines, 97.1% branches; slice 100% lines and branches | CI on 86f3f98, run 15 |
+| Cells | estimates 21,000 a slice and 18,000 at the top; planned sizes 42,000 a slice (a ceiling at twice the estimate) and 54,000 at the top (corrected from the first synthesis's count, which the 16-slot reorder buffers set) | slice 20,756 synthesized; top 55,392 synthesized with the register stages (752 stage registers) | run 17 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 26 of 30 (86.7%), 19 of 20 in control logic (95%); slice 28 of 30, 18 of 20 | 2ee772c, run 15 |
+| Coverage | 90% of lines and branches (from RTL freeze) | top 99.7% lines, 97.3% branches; slice 100% lines and branches | 2ee772c, run 15 |
 
 ## Status
 
-This is the third pass. The top's congestion was traced to its core ports, which the placer had
-spread far from their slices (run record 13). The ports are now held beside their slices through
-global placement, the strips are wider, and the top has a clock tree of its own design. The top's
-global route fell from 382,113 to 16,409 overflow, but it still overflows, its cuts through slices 1
-and 2 miss the routing budget, and its long flights miss the clock (run record 14), so the top is
-not routed. The slice was taken to GDS again with its north pins clear of the straps (run record
-15). The RTL is not frozen, so the outline is not fixed. Nothing is signed off.
+This is the fourth pass, a re-plan of the top for routing. The top's RTL has register stages in the
+channel rows on every flight longer than about two slice heights with logic at an end (response
+lanes to far ports, wake delivery, the status, control and configuration of slices 0 and 1), and
+one configuration bus for all slices. Pop latency is 10 or 11 cycles by pair. The pins of both
+levels are bit-sliced, so that bit b of every request bus and lane stands at one height in a port
+and in every slice, and the stages stand in boxes of the channel rows (run record 17). The top's
+clock gates now move up their regions' trees, which lowered the tree's target from 764 to 678 ps.
+The slice got a smaller-leaf tree, clock repair on the global route's wires and an ECO stage (run
+record 16). Neither level was routed and signed off in this pass. The RTL is not frozen, so the
+outline is not fixed.
 
 Run and passed (commit named in each run record):
 
-- the bench (17 of 17), mutants and coverage of the top's RTL, which tests the slices where they
-  stand (CI); the slice's coverage, mutants and gate-level runs (24 of 24) on slice 6
-- the slice's `signoff run` on slice 6: lock, design, size, structure, LVS, crossings, placement,
-  equivalence, RTL, bench, grid, parasitics, corners, coverage, power, macros, gate-level runs,
-  DRC, IR drop, mutants, exceptions, constraints and SDC
-- the floorplan check with its new rule (no pin under a strap of its layer) and the clock-tree check
-  with its new bar (60 ps at TT at every pin of the tree), each seen to fail on slice 5
+- the top's bench (17 of 17), mutants and coverage on the staged RTL with the new reset and BIST
+  tests, the BIST fault test (168 of 168) and the four-state run of the top's RTL, on 2ee772c
+- the top's early sign-off on its synthesized netlist, and the floorplan check on slices 8 and 9
+- the slice's `scripts/scan_shift`, `x_check`, `check_slvt` and `check_utilization` on slice 7
+  before its ECO
 
-Failed or open, each with its figure in `signoff/pending` and run records 14 and 15:
+Failed or open, each with its figure in `signoff/pending` and run records 16 and 17:
 
-- the slice misses setup by 50.8 ps at SS on 151 endpoints (the S3 loop between the pipelines); 127
-  pins exceed the slew limit at SS and 27 clock pins the clock slew limit at TT (95.4 ps); the
-  router left 2 markers at state SRAM 2's pins
-- the top's global route overflows (16,409, mostly M6 turns onto the slices' side pins), and its
-  cuts through slices 1 and 2 fill 77% to 91% of the tracks against the budget of 70%
-- the top misses its clock by about 420 ps at global route on flights of up to 700 um (wake
-  delivery, lanes, drain status), which need register stages in the RTL; after its tree the
-  placement estimate reads -777 ps and hold -68 ps
+- the top is not routed: top 15 was placed and its tree built, but its global route did not finish
+  in this pass, so the routing gate (zero overflow, setup within 5%) is not judged; after the tree
+  the placement estimate reads -491.7 ps (slice 3's lane stage to port 0, now moved beside its
+  ports but not yet run) and hold -121.4 ps
+- the bit-sliced slice did not route globally without overflow: 33 edges over with the narrow
+  fields beside the state SRAMs (slice 8), 18 with them at the north end (slice 9)
+- slice 7 (pins grouped by core) routed with 98 markers and reached -13.7 ps in the flow's
+  extraction, but its ECO stage stopped on DRT-1231, so it has no GDS or sign-off run; the last
+  slice signed off is slice 6 (SIGNOFF OPEN, run record 15)
 - not run for the top: routing, GDS, `signoff run`, flat timing, clock-tree check, scan shift and
   four-state runs on a final netlist, power and IR; the memory BIST workload at either level
 - RTL freeze and the outline follow once the top is routed
