@@ -96,8 +96,8 @@ pins, as in slice 8), and the wire fell by 9%:
      - 482,120
      - 437,629
 
-The repair rounds of slice 9's global-route stage were still running when this record was written;
-slice 9 has no routed database either. The top's core pins now follow slice 9's order, which top 15
+The repair rounds of slice 9's global-route stage were stopped after 15 minutes to free the machine
+for the continuous-integration run, so slice 9 has no routed database either. The top's core pins now follow slice 9's order, which top 15
 did not have.
 
 Top 15
