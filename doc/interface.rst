@@ -408,7 +408,9 @@ at once), ``req_ready``, ``rsp_valid`` and ``wake_valid`` of every core are low.
 the ports enters reset one edge later, so no port takes a transfer while that logic is in reset. A
 transfer in the edges before is taken and then lost like every request in flight. After release, every ``req_ready`` stays low until the sweep
 of the channel state ends (about 136 cycles), and the first request can be taken in the cycle after
-``req_ready`` rises. Requests, responses and wakes that were in flight are lost, and the cores must
+``req_ready`` rises. This also holds for a reset of the minimum length whose two edges both resolve
+late in the synchronizer, which leaves the synchronized reset low for two cycles. Requests,
+responses and wakes that were in flight are lost, and the cores must
 discard what they were waiting for. A channel access from APB that is in progress when ``rst_n``
 falls ends normally, at the latest after the sweep. Its CONFIG write either takes effect after the
 sweep or took effect before the reset and is erased by the sweep, and a read returns either the

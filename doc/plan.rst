@@ -227,9 +227,10 @@ Each of the eight core ports is one module.
 - A two-entry request buffer sits at the pins. The head entry's flops drive the request bus, and the
   head is sent to slice ``chan[1:0]`` only with a credit for that queue.
 - ``req_ready`` is a flop. Its next value is high when, after this edge, the buffer has a free entry,
-  fewer than 16 reorder slots are in use and the ports are open. A request that waits for a credit
-  is therefore never overwritten. Ports 0, 1, 4 and 5 take the open level from the status stage
-  (see Test control and memory BIST), one edge after the other ports.
+  fewer than 16 reorder slots are in use, the ports are open and the port's logic reset is released.
+  A request that waits for a credit is therefore never overwritten. Ports 0, 1, 4 and 5 take the
+  open level from the status stage (see Test control and memory BIST), one edge after the other
+  ports.
 - ``req_ready``, ``rsp_valid`` and ``wake_valid`` come straight from flops. These three flops reset
   on the port's first copy of the synchronized reset, one edge before the rest of the port, which
   resets on its second copy. A port therefore never takes a transfer while the logic behind it is in
@@ -429,7 +430,10 @@ die runs between two registers. Each slice registers its ``rst_n`` input once be
 so the slices and the top's logic enter reset on the same edge. The first placed top showed
 why: an asynchronously asserted reset that gated the port outputs within the cycle needed 1.35 ns
 from the pin to the far core ports, against 0.61 ns. The minimum reset length of three cycles
-covers the two synchronizer stages. With ``test_mode`` high the synchronizer passes its reset input
+covers the two synchronizer stages. When both edges of such a reset resolve late in the first stage,
+the synchronized reset is low for two cycles only. The status stage then still holds the open level
+at the first edge after the handshake flops leave reset, while the port's logic copy is still low.
+The next value of ``req_ready`` therefore also requires the logic copy to be released. With ``test_mode`` high the synchronizer passes its reset input
 straight through, so that scan test controls the resets. After ``rst_n`` rises, the synchronizer,
 the registers after it, the 128-cycle sweep and the status stage keep the ``req_ready`` outputs
 low for about 137 cycles, which the four-state run of ``scripts/x_check`` reads on the RTL.
@@ -1066,7 +1070,9 @@ chosen so that the flight with logic at its end is the shorter one.
 With the stages, a flight with logic at an end is at most about 380 um long (the open level to the
 far end of port 2's region, and slice 0's wake into its stage), and a register to register flight at
 most about 530 um (the wake stage to the landing register of port 0 or 4). No stage register
-resets. Each of its sources resets, and a reset of three cycles leaves the stages empty. The top has
+resets. Each of its sources resets, and a synchronized reset of three cycles leaves the stages
+empty. A synchronized reset of two cycles can leave the open level in the status stage for one
+cycle, which the core ports mask (see Core port). The top has
 not yet been placed with the stages.
 
 Between the north strip and the slices, the cut through slice 3 carried 311 signal nets of the

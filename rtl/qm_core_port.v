@@ -166,15 +166,16 @@ module qm_core_port #(
 
   // HANDSHAKE FLOPS
   // These reset on the early reset alone, one edge before the logic behind them. At release the
-  // logic is still in reset for that edge and holds all three low, since open, the slots and the
-  // wake buffer are all cleared.
+  // logic is still in reset for that edge and holds all three low. Ready also waits for the logic
+  // reset, because after a two-cycle synchronized reset the status stage still holds the open level
+  // at that edge.
   wire         handshake_reset = !rst_early_n;
 
   always @(posedge clk) begin
     if (handshake_reset)
       ready_q <= 1'b0;
     else
-      ready_q <= open & buffer_room & slot_room;
+      ready_q <= rst_n & open & buffer_room & slot_room;
   end
 
   assign req_ready = ready_q;
