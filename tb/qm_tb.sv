@@ -2559,6 +2559,40 @@ module qm_tb;
     pair_check();
   endtask
 
+  // SHORT SYNCHRONIZED RESET
+  // rst_n is held low for two clk edges. This stands in for a reset of the minimum three cycles
+  // whose fall and rise both resolve one edge late in the first synchronizer stage, which leaves
+  // the synchronized reset low for two cycles only. Every core holds a request throughout.
+  task automatic short_rst_n_with_requests();
+    int taken;
+    bit early = 0;
+    int waited = 0;
+
+    pulse_rst_n(2);
+    while (rst_pending)
+      @(tick);
+    set_traffic(100, 100, 100);
+    for (int k = 0; k < 8; k++)
+      send(k, k[0] ? OP_POP : OP_PUSH, channel_of(k & 3, 1, 6), random64());
+    taken = accepted_count;
+
+    while (req_ready != 8'hFF && waited < SWEEP_CYCLES + 100) begin
+      @(tick);
+      waited++;
+      if (!early && cycle - release_cycle < SWEEP_CYCLES && (req_ready != 0 || accepted_count != taken)) begin
+        fail($sformatf("req_ready %b and %0d requests taken %0d cycles after a two-cycle rst_n", req_ready,
+                       accepted_count - taken, cycle - release_cycle));
+        early = 1;
+      end
+    end
+    if (req_ready != 8'hFF)
+      fail($sformatf("req_ready %b %0d cycles after a two-cycle rst_n", req_ready, waited));
+    drain();
+    for (int k = 0; k < 8; k++)
+      if (requests_taken[k] != 1)
+        fail($sformatf("core %0d: %0d requests taken after a two-cycle rst_n, expected 1", k, requests_taken[k]));
+  endtask
+
   task automatic test_reset_clk();
     int c = channel_of(1, 1, 50);
     longint begin_cycle;
@@ -2572,6 +2606,7 @@ module qm_tb;
     reset_in_flight(3, 0.1, 11);
     reset_in_flight(4, 1.2, 2);
     reset_in_flight(25, 0.6, 7);
+    short_rst_n_with_requests();
 
     // rst_n in mid-traffic at several lengths
     for (int round = 0; round < 3; round++) begin
