@@ -564,7 +564,9 @@ cut. R7-1 was confirmed by a simulation of the RTL.
      - The ``req_ready`` flop's next value also needs the port's logic reset copy released, so at
        the first edge after the handshake copy releases it stays low, and by the next edge the
        status stage holds the cleared level.
-     - ``+test=reset_clk`` (a two-cycle ``rst_n`` while every core holds a request)
+     - ``+test=reset_clk`` (a two-cycle ``rst_n`` while every core holds a request). On the RTL
+       before the fix it failed with ``req_ready`` high on ports 0, 1, 4 and 5 and four requests
+       taken five cycles after the reset.
    * - R7-2
      - The bit-sliced side pins put the slice's narrow fields (each core's valid, op, channel, slot
        and credit, and the lane's control) at y = 77 to 91 um, level with the state SRAMs (y = 67.7

@@ -11,9 +11,10 @@ times, with 50 SRAMs in all.
 ## Targets
 
 Figures are from the runs named in [runs/README.rst](runs/README.rst). Verification figures of the
-top come from `signoff run --only lock,design,bench,mutants,coverage` on 2ee772c, which the merge of
-the reset fix followed (see Status), those of the slice (coverage, mutants, gate-level runs) from run
-15, and layout figures from the commit that adds the run record that states them. Nothing here is
+top come from `signoff run --only lock,design,bench,mutants,coverage` on 3b6ba1c, whose RTL and
+testbench are those of this commit, those of the slice (coverage, mutants, gate-level runs) from run
+15, and layout figures from the commit that adds the run record that states them. `.ci/run` passed
+in a fresh clone of da144b3 (6 passed, 0 failed), the commit before the reset fix. Nothing here is
 signed off.
 
 | Target | Requirement | Measured | Run |
@@ -21,8 +22,8 @@ signed off.
 | Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice: -50.8 ps at SS in sign-off (slice 6), -13.7 ps in the flow's extraction before its ECO (slice 7); top: -491.7 ps after its tree at the placement estimate, hold -121.4 ps (top 15), not routed | runs 15, 16, 17 |
 | Uncertainty | 28 ps setup, 8 ps hold | in every mode's SDC | run 06 |
 | Port budgets | core ports 330 ps, APB 5 ns of pclk | in the top's SDC | run 06 |
-| Throughput | 8 operations a cycle | 8,000 operations per 1,000 cycles (`+test=workload`) | 2ee772c |
-| Pop latency | at most 12 cycles | 10 cycles for a core and slice side by side or one apart, 11 for two or three apart, each checked against the interface (`+test=latency`) | 2ee772c |
+| Throughput | 8 operations a cycle | 8,000 operations per 1,000 cycles (`+test=workload`) | 3b6ba1c |
+| Pop latency | at most 12 cycles | 10 cycles for a core and slice side by side or one apart, 11 for two or three apart, each checked against the interface (`+test=latency`) | 3b6ba1c |
 | Pointer update | seen by the next operation one cycle later | back-to-back operations at distances 1 to 4 pass; Murphi pipeline model finds no error | runs 04, 05 |
 | BIST march | stuck, transition, coupling and address faults | 165 of 165 injected faults detected on the three macro types | run 04 |
 | SLVT share | at most 32% of cells | slice 1.44% (`scripts/check_slvt` on slice 7 before its ECO) | run 16 |
@@ -32,8 +33,8 @@ signed off.
 | Outline | about 5:1, long edges facing the cores | 149.84 um by 761.67 um (5.08:1), not frozen | run 17 |
 | Channels between partitions | at most 12 um | 10 um | run 06 |
 | Cells | estimates 21,000 a slice and 18,000 at the top; planned sizes 42,000 a slice (a ceiling at twice the estimate) and 54,000 at the top (corrected from the first synthesis's count, which the 16-slot reorder buffers set) | slice 20,756 synthesized; top 55,392 synthesized with the register stages (752 stage registers) | run 17 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 26 of 30 (86.7%), 19 of 20 in control logic (95%); slice 28 of 30, 18 of 20 | 2ee772c, run 15 |
-| Coverage | 90% of lines and branches (from RTL freeze) | top 99.7% lines, 97.3% branches; slice 100% lines and branches | 2ee772c, run 15 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 26 of 30 (86.7%), 18 of 20 in control logic (90%); slice 28 of 30, 18 of 20 | 3b6ba1c, run 15 |
+| Coverage | 90% of lines and branches (from RTL freeze) | top 99.7% lines, 97.3% branches; slice 100% lines and branches | 3b6ba1c, run 15 |
 
 ## Status
 
@@ -51,7 +52,8 @@ outline is not fixed.
 Run and passed (commit named in each run record):
 
 - the top's bench (17 of 17), mutants and coverage on the staged RTL with the new reset and BIST
-  tests, the BIST fault test (168 of 168) and the four-state run of the top's RTL, on 2ee772c
+  tests and the reset fix of review R7-1, the BIST fault test (168 of 168) and the four-state run
+  of the top's RTL, on 3b6ba1c; `.ci/run` in a fresh clone of da144b3
 - the top's early sign-off on its synthesized netlist, and the floorplan check on slices 8 and 9
 - the slice's `scripts/scan_shift`, `x_check`, `check_slvt` and `check_utilization` on slice 7
   before its ECO
