@@ -166,25 +166,6 @@ proc clock_pin_arrival {inst pin} {
     return [get_property [sta::find_pin "[$inst getName]/$pin"] arrival_max_rise]
 }
 
-proc buffered_nets {net} {
-    set found {}
-    set queue [list $net]
-    while {[llength $queue]} {
-        set current [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        lappend found $current
-        foreach iterm [$current getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isOutputSignal] || ![string match {BUF*} [[$inst getMaster] getName]]} continue
-            set output [[$inst findITerm Y] getNet]
-            if {$output ne "NULL"} {
-                lappend queue $output
-            }
-        }
-    }
-    return $found
-}
-
 proc net_arrival {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -196,7 +177,7 @@ proc net_arrival {net} {
 
 set gates_moved 0
 dict for {name root_net} $roots {
-    set nets [buffered_nets $root_net]
+    set nets [tree_nets $root_net]
     set ungated {}
     set gates {}
     foreach net $nets {
@@ -217,7 +198,7 @@ dict for {name root_net} $roots {
     foreach gate_pin $gates {
         set gate [$gate_pin getInst]
         set behind {}
-        foreach net [buffered_nets [[$gate findITerm GCLK] getNet]] {
+        foreach net [tree_nets [[$gate findITerm GCLK] getNet]] {
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
                 if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {

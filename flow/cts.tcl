@@ -42,6 +42,26 @@ if {[info exists blocks]} {
     }
 }
 
+# Nets of the tree below a clock net, through its buffers only.
+proc tree_nets {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set current [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend found $current
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || ![string match {BUF*} [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend queue $output
+            }
+        }
+    }
+    return $found
+}
+
 # TREE
 # A level with a tree of its own design builds it in a script of its own;
 # the slice's tree is the tree builder's.
@@ -66,26 +86,6 @@ if {[file exists flow/clock_tree_$design.tcl]} {
         -sink_clustering_size $clock_leaf_sinks -sink_clustering_max_diameter $clock_leaf_diameter \
         -macro_clustering_size $clock_gate_group -macro_clustering_max_diameter $clock_gate_group_diameter \
         -root_buf $clock_root_buffer -buf_list $clock_buffers
-}
-
-# Nets of the tree below a clock net, through its buffers only.
-proc tree_nets {net} {
-    set found {}
-    set queue [list $net]
-    while {[llength $queue]} {
-        set current [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        lappend found $current
-        foreach iterm [$current getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isOutputSignal] || ![string match {BUF*} [[$inst getMaster] getName]]} continue
-            set output [[$inst findITerm Y] getNet]
-            if {$output ne "NULL"} {
-                lappend queue $output
-            }
-        }
-    }
-    return $found
 }
 
 # SRAMS ONTO THE REGISTER TREE
