@@ -14,7 +14,7 @@ Figures are from the runs named in [runs/README.rst](runs/README.rst). Verificat
 top come from `signoff run --only lock,design,bench,mutants,coverage` on 3b6ba1c, whose RTL and
 testbench are those of this commit, those of the slice (coverage, mutants, gate-level runs) from run
 15, and layout figures from the commit that adds the run record that states them. `.ci/run` passed
-in a fresh clone of da144b3 (6 passed, 0 failed), the commit before the reset fix. Nothing here is
+in a fresh clone of 1e23d71 with an empty HOME (6 passed, 0 failed, 20 minutes). Nothing here is
 signed off.
 
 | Target | Requirement | Measured | Run |
@@ -53,7 +53,7 @@ Run and passed (commit named in each run record):
 
 - the top's bench (17 of 17), mutants and coverage on the staged RTL with the new reset and BIST
   tests and the reset fix of review R7-1, the BIST fault test (168 of 168) and the four-state run
-  of the top's RTL, on 3b6ba1c; `.ci/run` in a fresh clone of da144b3
+  of the top's RTL, on 3b6ba1c; `.ci/run` in a fresh clone of 1e23d71
 - the top's early sign-off on its synthesized netlist, and the floorplan check on slices 8 and 9
 - the slice's `scripts/scan_shift`, `x_check`, `check_slvt` and `check_utilization` on slice 7
   before its ECO
