@@ -79,7 +79,58 @@ puts "eco nets to route again: $rerouted"
 global_route -end_incremental -congestion_report_file $reports/10_1_eco_congestion.rpt
 
 # DETAILED ROUTING
-detailed_route -output_drc $reports/10_1_eco_route_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
+# The router can stop with DRT-1231 on a pin that it finds no access point
+# for, on a net that the repair did not touch (slice 7: the SE pin of a
+# flop beside a moved one). The named pins' nets then lose their wires too,
+# and the routing starts again, at most three times. Any other error, or a
+# fourth stop, fails the stage.
+proc route_eco {attempt} {
+    set log $::reports/10_1_eco_route_$attempt.log
+    set failed [catch {
+        tee -file $log {
+            detailed_route -output_drc $::reports/10_1_eco_route_drc.rpt \
+                -droute_end_iter $::eco_route_iterations -verbose 1
+        }
+    } message]
+    if {!$failed} {
+        return {}
+    }
+    set stream [open $log]
+    set text [read $stream]
+    close $stream
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    set names [lmap {match pin} $pins { set pin }]
+    if {[llength $names] == 0} {
+        error "eco routing failed: $message"
+    }
+    return $names
+}
+for {set attempt 1} {1} {incr attempt} {
+    set pins [route_eco $attempt]
+    if {[llength $pins] == 0} break
+    if {$attempt >= 3} {
+        error "eco routing stopped with DRT-1231 three times, last on $pins"
+    }
+    foreach name $pins {
+        set slash [string last / $name]
+        set inst_name [string range $name 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco routing: DRT-1231 names $name, which the database does not hold"
+        }
+        set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        puts "eco routing: DRT-1231 on $name, net [$net getName] loses its wires (attempt $attempt)"
+    }
+    global_route -start_incremental
+    global_route -end_incremental -congestion_report_file $reports/10_1_eco_congestion_$attempt.rpt
+}
 check_antennas -report_file $reports/10_1_eco_antennas.txt
 
 write_db $out/10_1_eco.odb

@@ -19,6 +19,9 @@ global_route -congestion_iterations 30 -verbose -allow_congestion \
 estimate_parasitics -global_routing
 
 # ELECTRICAL AND TIMING REPAIR
+# Every incremental route keeps the congestion that the first one left; without
+# -allow_congestion the incremental router went on trying to clear a few edges
+# each one track over and did not return within 45 minutes (slice 9).
 # Each repair moves cells, so the changed nets are routed again, and a net
 # routed again round the SRAMs can break slew or setup anew. The rounds stop
 # once a route leaves neither.
@@ -36,7 +39,7 @@ for {set round 1} {$round <= 3} {incr round} {
         # placement estimate stands in until the nets are routed again.
         estimate_parasitics -placement
         detailed_placement -max_displacement $legalizer_displacement
-        global_route -end_incremental
+        global_route -end_incremental -allow_congestion
         estimate_parasitics -global_routing
     }
     repair_design
