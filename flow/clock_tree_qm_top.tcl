@@ -323,8 +323,9 @@ proc slice_arrivals {} {
     return $arrivals
 }
 
-# A delay buffer between a buffer's input and the net that drove it.
-proc delay_in_front {buffer name} {
+# A delay buffer between a buffer's input and the net that drove it, placed
+# at x y (um).
+proc delay_in_front {buffer name x y} {
     global block db clock_delay_buffer
     set input [$buffer findITerm A]
     set driver_net [$input getNet]
@@ -335,10 +336,26 @@ proc delay_in_front {buffer name} {
     [$delay findITerm Y] connect $net
     $input disconnect
     $input connect $net
-    lassign [$buffer getLocation] x y
-    $delay setLocation $x $y
+    $delay setLocation [um_to_dbu $x] [um_to_dbu $y]
     $delay setPlacementStatus PLACED
     return $delay
+}
+
+# Where a region's or feed's delay buffers stand. A port's root stands level
+# with its slice's middle, where the port's cells fill the strip; its delay
+# buffers were stacked there in top 15, and legalization spread them up to
+# 45 um along the strip, which made the ports behind slices 1 and 2 up to
+# 190 ps later than the balance had measured. They stand instead beside the
+# spine in the channel row above the slice, which the regions leave free.
+# Every other root and feed stands in a channel row or the north strip, so
+# its delay buffers stand beside it.
+proc delay_place {name front} {
+    if {[regexp {^core_port([0-9])$} $name -> core]} {
+        set side [expr {$core < 4 ? "west" : "east"}]
+        return [list [dict get $::spine_x $side] [lindex $::channel_y [expr {$core % 4}]]]
+    }
+    lassign [$front getLocation] x y
+    return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
 }
 
 set balance_tolerance 8.0
@@ -361,14 +378,18 @@ for {set pass 1} {$pass <= 5} {incr pass} {
             set front [[[lindex [dict get $feeds $name] 0] getNet] getName]
             set front [driver_of [$block findNet $front]]
         }
+        lassign [delay_place $name $front] x y
         for {set index 0} {$index < $count} {incr index} {
             dict incr padding $name
-            set front [delay_in_front $front ${name}_[dict get $padding $name]]
+            set front [delay_in_front $front ${name}_[dict get $padding $name] $x $y]
             incr added
         }
     }
     puts $report
     if {$added == 0} break
+    # Each pass measures the buffers where legalization puts them, since the
+    # stage's later legalization would move them from where they were made.
+    detailed_placement -max_displacement $legalizer_displacement
     global_connect
     estimate_parasitics -placement
 }
