@@ -12,9 +12,14 @@ set_global_routing_layer_adjustment $signal_layers 0.15
 # The route is kept even where edges stay congested, so that they can be read
 # from the database. The stage fails at its end where more edges than the
 # level's route_overflow_limit are left.
+# A level may stop the router's extra iterations earlier, where a route that
+# keeps overflow is read for its causes rather than left to converge.
+if {![info exists route_congestion_iterations]} {
+    set route_congestion_iterations 30
+}
 set congestion_report $reports/9_congestion.rpt
 pin_access
-global_route -congestion_iterations 30 -verbose -allow_congestion \
+global_route -congestion_iterations $route_congestion_iterations -verbose -allow_congestion \
     -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 

@@ -55,6 +55,10 @@ set hold_margin 5
 set clock_spine_x 7.45
 
 # ROUTING
+# The global router's extra iterations took 3.5 minutes each on top 15 and
+# had not cleared its overflow after 13, so the top stops after 8 and the
+# congestion report is read.
+set route_congestion_iterations 8
 # The router stops when it is clean or has made 30 iterations.
 set route_iterations 30
 set signal_layers M2-M7
