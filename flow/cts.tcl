@@ -471,6 +471,8 @@ unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67*}]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+# Electrical repair again on what the buffer removals of setup repair left.
+repair_design
 if {$padding} {
     set_placement_padding -global -left 1 -right 1
 }

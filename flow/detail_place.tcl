@@ -35,6 +35,10 @@ estimate_parasitics -placement
 # The clocks are still ideal, so only setup is repaired here; hold waits for
 # the tree.
 repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+# Taking out buffers can leave a long net bare: after top 16's setup repair a
+# bus valid drove slice 3's pin with 2.5 ns of slew. Electrical repair runs
+# again on what the setup repair left.
+repair_design
 detailed_placement -max_displacement $legalizer_displacement
 optimize_mirroring
 check_placement -verbose

@@ -233,18 +233,32 @@ module qm_core_port #(
   endgenerate
 
   // HEAD AND BYPASS
+  // The head slot's lane select and filled flag are registers of their own, loaded with the values
+  // of the slot that will be the head at the next edge. The output multiplexer's selects then leave
+  // a register and not a 16:1 multiplexer: read as one combinational term, they set the longest path
+  // of every port (top 16, 81 endpoints from a slot to the output register, -400 ps after
+  // placement). The invariants head_select == slot_select[head] and head_filled == filled[head]
+  // are asserted below under FORMAL and proved by tests/cases/port_head.
   reg  [65:0]  head_data;
-  reg  [3:0]   head_select;
+  reg  [3:0]   head_select;            // slot_select of the head slot
+  reg          head_filled;            // filled of the head slot
+  reg  [3:0]   next_select;            // slot_select of the slot after the head
+  reg          next_filled;            // filled of the slot after the head
+  reg          next_written;           // a lane writes the slot after the head at this edge
   wire [3:0]   head_hit;
   integer      n;
   integer      slot;
 
   always @* begin
     head_data = 66'd0;
-    head_select = 4'd0;
+    next_select = 4'd0;
+    next_filled = 1'b0;
+    next_written = 1'b0;
     for (n = 0; n < SLOTS; n = n + 1) begin
       head_data = head_data | ({66{head_onehot[n]}} & slot_flat[66*n +: 66]);
-      head_select = head_select | ({4{head_onehot[n]}} & slot_select[4*n +: 4]);
+      next_select = next_select | ({4{head_onehot[(n + SLOTS - 1) % SLOTS]}} & slot_select[4*n +: 4]);
+      next_filled = next_filled | (head_onehot[(n + SLOTS - 1) % SLOTS] & filled[n]);
+      next_written = next_written | (head_onehot[(n + SLOTS - 1) % SLOTS] & slot_write[n]);
     end
   end
 
@@ -254,7 +268,6 @@ module qm_core_port #(
     end
   endgenerate
 
-  wire         head_filled = |(filled & head_onehot);
   wire         head_bypass = |(head_hit & head_select);
   wire         out_free = !rsp_valid_q | rsp_ready;
   wire         out_load = out_free & (head_filled | head_bypass);
@@ -301,6 +314,43 @@ module qm_core_port #(
       filled <= (filled | slot_write) & ~(head_onehot & {16{out_load}});
     end
   end
+
+  // The select and filled flag of the head at the next edge. A request accepted now writes the
+  // select of the tail slot, which is the head's or the next slot's only when that slot is free, and
+  // a lane that writes the head slot now is the bypass.
+  wire [3:0]   accept_select = 4'd1 << req_chan[1:0];
+  wire         accept_head = accept & (tail_slot == head_slot);
+  wire         accept_next = accept & (tail_slot == head_slot + 4'd1);
+  wire [3:0]   stay_select = accept_head ? accept_select : head_select;
+  wire [3:0]   advance_select = accept_next ? accept_select : next_select;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      head_select <= 4'd0;
+      head_filled <= 1'b0;
+    end else begin
+      head_select <= out_load ? advance_select : stay_select;
+      head_filled <= out_load ? (next_filled | next_written) : (head_filled | head_bypass);
+    end
+  end
+
+`ifdef FORMAL
+  // The registered head select and filled flag equal the head slot's own from the first edge on,
+  // which is a reset edge.
+  reg          formal_past;
+  initial formal_past = 1'b0;
+  always @(posedge clk)
+    formal_past <= 1'b1;
+  always @* begin
+    if (!formal_past)
+      assume (!rst_n);
+    if (formal_past) begin
+      assert (head_onehot == (16'd1 << head_slot));
+      assert (head_select == slot_select[4*head_slot +: 4]);
+      assert (head_filled == filled[head_slot]);
+    end
+  end
+`endif
 
   always @(posedge clk) begin
     if (handshake_reset)

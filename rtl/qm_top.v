@@ -503,15 +503,26 @@ module qm_top (
         reg  [11:0] entry;
 
         wire        take = queue_valid[k] & ready_copy;
+        wire        entry_clk;
 
         always @(posedge clk) begin
           ready_copy <= port_queue_ready[k];
           valid <= take;
         end
 
-        always @(posedge clk) begin
-          if (take)
-            entry <= queue_head[12*k +: 12];
+        // The entry loads through a clock gate of its own, so that the store's entry reaches the
+        // register directly. As a register with a load enable, its multiplexers stood between
+        // the stage and the store, and the take signal went out to them and back (top 16,
+        // -274 ps after placement).
+        qm_clock_gate u_entry_gate (
+          .clk         (clk),
+          .enable      (take),
+          .test_enable (scan_en),
+          .gated_clk   (entry_clk)
+        );
+
+        always @(posedge entry_clk) begin
+          entry <= queue_head[12*k +: 12];
         end
 
         assign queue_ready[k] = ready_copy;

@@ -82,7 +82,7 @@ No row of `signoff/pending` is a `tool:` row.
 | `rtl/` | Verilog RTL, one module per file |
 | `model/` | reference model of the channel semantics, own models of the kit SRAMs, Murphi models |
 | `tb/` | self-checking top-level testbench, twelve runs |
-| `tests/cases/` | test inputs written here: the fault-injection test of the memory BIST |
+| `tests/cases/` | test inputs written here: the fault-injection test of the memory BIST, the proof of the core port's registered head select |
 | `constraints/` | SDC of each level, modes `func`, `shift` and `bist` |
 | `flow/` | Yosys, OpenROAD and KLayout scripts, one per stage, with their settings |
 | `designs/`, `signoff/` | design descriptions and sign-off configuration of each level, locked limits, pending misses |
@@ -93,13 +93,13 @@ No row of `signoff/pending` is a `tool:` row.
 ## Building and testing
 
 The tools the project needs are Yosys (with read_slang), OpenROAD and OpenSTA, Verilator, Icarus
-Verilog, KLayout with its Python module (`$PYTHON_EXE`), the `signoff` command, which is the
+Verilog, SymbiYosys with Yices, KLayout with its Python module (`$PYTHON_EXE`), the `signoff` command, which is the
 project's sign-off, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 `make model` also needs Debian's rumur, and `scripts/x_check` Tcl's json package (tcllib).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: lock, design, bench, mutants and coverage, the slice through global placement with its checks, the early sign-off of both levels, the floorplan check and the BIST fault test |
+| `make ci` | the test command, run by `.ci/run`: lock, design, bench, mutants and coverage, the slice through global placement with its checks, the early sign-off of both levels, the floorplan check, the BIST fault test and the core port's head proof |
 | `make qm_slice`, `make qm_top` | synthesis to GDS, a database per stage under `build/LEVEL/` |
 | `make signoff` | every level to GDS, `signoff run` on each level, then the project's own scripts: scan shift simulation, four-state simulation, SLVT share, utilization, flat timing and clock tree |
 | `make views` | the hand-off views of both levels in `build/views/`: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC |
