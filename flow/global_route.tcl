@@ -54,8 +54,9 @@ for {set round 1} {$round <= 3} {incr round} {
     set_dont_use $dont_use
     global_route -start_incremental
     detailed_placement -max_displacement $legalizer_displacement
-    set congestion_report $reports/9_congestion_round$round.rpt
-    global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+    # The router writes the congestion of each incremental route to the file
+    # that the first route named.
+    global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
 
     set setup_slack [sta::worst_slack_cmd max]
