@@ -463,16 +463,14 @@ estimate_parasitics -placement
 # SETUP AND HOLD REPAIR
 # The hold margin covers the few picoseconds that the flat timing of the
 # hierarchy reads worse than the block alone.
-repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer,vt_swap"
 # Hold repair may use the two smaller delay cells of the kit, which the rest
 # of the flow bars with the other weak cells. The larger ones took 130 ps at
 # SS for a hold fix of 20 ps at FF and broke setup on the input ports.
 unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67*}]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use
-repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
-# Electrical repair again on what the buffer removals of setup repair left.
-repair_design
+repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer,vt_swap"
 if {$padding} {
     set_placement_padding -global -left 1 -right 1
 }

@@ -1,7 +1,6 @@
 set previous_stage 6_scan_stitch
 source flow/load.tcl
 set reports $out/reports
-estimate_parasitics -placement
 
 # REGIONS
 # The regions hold each core port beside its slice through global placement.
@@ -19,26 +18,69 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# TIE CELLS
+# Synthesis gives each level one tie cell of each kind, which drove 256 SRAM
+# pins across the slice and the TAP's 14 reset and set pins at the top
+# (1.0 ns of slew there). Each load gets a tie cell of its own beside it.
+foreach {cell port} [concat $tie_high $tie_low] {
+    repair_tie_fanout -separation 1 [lindex [get_lib_pins */$cell/$port] 0]
+}
+
 # PORT BUFFERS
+# buffer_ports leaves out the inputs under case analysis, such as test_mode
+# and the scan inputs, whose nets ran bare to all four slices (2.4 ns of slew
+# on test_mode, top 17). Each of those gets a buffer at its pin here, so that
+# electrical repair below buffers its net.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set db [ord::get_db]
+set bare_inputs 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} continue
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    incr bare_inputs
+    set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] input_buffer_bare$bare_inputs]
+    set buffered [odb::dbNet_create $block input_net_bare$bare_inputs]
+    foreach load $loads {
+        $load disconnect
+        $load connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+}
+puts "input ports buffered after buffer_ports: $bare_inputs"
+global_connect
+estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
 # The top's repeaters crowd the strips beside slices 1 and 2, which every bus
 # passes, and the legalizer found no room for 105 cells within its usual 100
 # rows there (top 15), so a level may let cells move further.
 set_dont_use $dont_use
-repair_design
+repair_design_free
 detailed_placement -max_displacement $legalizer_displacement
 estimate_parasitics -placement
 
 # SETUP REPAIR
 # The clocks are still ideal, so only setup is repaired here; hold waits for
-# the tree.
-repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
-# Taking out buffers can leave a long net bare: after top 16's setup repair a
-# bus valid drove slice 3's pin with 2.5 ns of slew. Electrical repair runs
-# again on what the setup repair left.
-repair_design
+# the tree. Repair takes out no buffers: after top 16's repair had done so, a
+# bus valid drove slice 3's pin bare, with 2.5 ns of slew, and electrical
+# repair run once more after it buffered the long lane nets for slew alone,
+# which left a port beside slice 0 at the far end of its own slice's lane
+# (top 17 run so: TNS -186 ns after placement, top 16 -18.8 ns).
+repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,buffer,vt_swap"
 detailed_placement -max_displacement $legalizer_displacement
 optimize_mirroring
 check_placement -verbose

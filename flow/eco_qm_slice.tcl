@@ -55,7 +55,7 @@ set before [net_signatures]
 # follow those edits and the placement estimate stands in from then on.
 global_route -start_incremental
 set_dont_use $dont_use
-repair_design
+repair_design_free
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67*}]
 repair_timing -hold -hold_margin $hold_margin

@@ -47,7 +47,7 @@ for {set round 1} {$round <= 3} {incr round} {
         global_route -end_incremental -allow_congestion
         estimate_parasitics -global_routing
     }
-    repair_design
+    repair_design_free
     repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
     unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67*}]
     repair_timing -hold -hold_margin $hold_margin

@@ -36,3 +36,26 @@ if {[info exists clock_tree_built] && $clock_tree_built} {
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+
+# ELECTRICAL REPAIR
+# The flow's constraints hold some inputs constant, such as test_mode and the
+# top's scan inputs, and repair_design leaves a constant net alone: top 17's
+# test_mode ran bare to all four slices with 2.3 ns of slew, which the
+# sign-off modes that toggle it would read. Electrical repair sees those
+# inputs free; timing repair keeps them held.
+proc repair_design_free {} {
+    set held {}
+    foreach port [all_inputs] {
+        set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+        if {$value eq "0" || $value eq "1"} {
+            lappend held $port $value
+        }
+    }
+    foreach {port value} $held {
+        unset_case_analysis $port
+    }
+    repair_design
+    foreach {port value} $held {
+        set_case_analysis $value $port
+    }
+}
