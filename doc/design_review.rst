@@ -532,6 +532,76 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
      - Placement of the loop around the state SRAMs first, then sizing and a Vt swap on the paths
        read, then an ECO stage on the routed database.
      - ``signoff run`` of the slice (checks ``slack``, ``routing``)
+   * - T12
+     - Top 15 with bit-sliced pins still does not route: global route with two extra iterations
+       left 1,635,518 tracks of overflow, M3 at 96.5% and M5 at 87.7% in the strips, and the worst
+       edges over the slices within 20 um of their side edges (M6 and M7), over slices 1 and 2. The
+       397 side pins of an edge stand in the 72 um band, 5.5 a um, and each needs an M6 run from its
+       bus track to the edge, while the router offers 5.3 M6 tracks a um over a slice (less than
+       half of what the 64 nm pitch gives, for a reason not yet found).
+     - high
+     - Open. The pins that the buses and lanes serve must leave the side edges' M6 turns: either
+       spread over the whole edge height with corridors inside the slice past the token rows (2.3
+       pins a um), or moved to the slices' north and south edges on M5, which passes over the token
+       SRAMs, so that a bus drops from M7 straight onto them in the channel rows and M7 over both
+       halves of a slice serves the buses. Either is a re-plan of both levels with a routing budget
+       per cut before it is built.
+     - global route of the top (run record "Top congestion, clock balance and the first routed
+       bit-sliced slice")
+   * - T13
+     - The top's delay buffers, stacked at each port's root in the middle of its region, were spread
+       up to 45 um by legalization, and four ports ended 100 to 190 ps later than the balance had
+       measured (top 15). Hold repair took 4,310 buffers.
+     - high
+     - A port's delay buffers stand beside the spine in the channel row above its slice, and each
+       balance pass measures them after legalization. Top 16: every region within 30 ps at SS and
+       at FF.
+     - clock arrivals by region after the tree (same run record)
+   * - T14
+     - The port's output multiplexers took their selects from a 16:1 multiplexer of the slot
+       selects and flags: 81 endpoints at -399.7 ps after placement (top 16).
+     - high
+     - The head slot's lane select and filled flag are registers loaded with the next head's. Their
+       equality with the head slot's own is proved by k-induction (``tests/cases/port_head``, which
+       also fails on a copy whose next-slot select reads the head slot's). Bench 17 of 17, mutants 26
+       of 30 and 18 of 20 in control logic, BIST fault test 168 of 168.
+     - ``tests/cases/port_head`` (in ``make ci``), ``+test=latency``, ``+test=workload``
+   * - T15
+     - A far wake stage's entry register had a load enable, whose multiplexers the placer stood
+       between the stage and the store, so the take signal went out to them and back: -274 ps after
+       placement (top 16).
+     - medium
+     - The entry register loads through a clock gate of its own.
+     - ``+test=blocking``, ``+test=workload``, timing of top 17
+   * - T16
+     - Electrical misses that repair did not see: one tie cell drove the TAP's 14 set and reset pins
+       (1.0 ns of slew) and the slice's 256 SRAM pins, ``test_mode`` ran bare to the four slices (2.3
+       ns; ``buffer_ports`` skips inputs under case analysis and repair skips constant nets), and
+       setup repair took the repeaters off a bus valid (2.5 ns at slice 3's pin, top 16).
+     - medium
+     - A tie cell for each load, a buffer on each input that ``buffer_ports`` leaves out,
+       electrical repair with the flow's held inputs free, and no buffer removal in the setup repair
+       of placement and tree. Top 17 after placement: no pin above 357 ps.
+     - ``signoff run`` (check ``electrical``)
+   * - T17
+     - The slice's global-route repair rounds did not return: the incremental routes after clock
+       repair ran without ``-allow_congestion`` and went on trying to clear edges each one track
+       over (slice 9), and the congested-edge check read per-round reports that the router never
+       writes.
+     - medium
+     - Every incremental route keeps the first route's congestion, and the check reads the report
+       that the incremental routes rewrite. Slice 10 finished its three rounds at -12.9 ps.
+     - global route of slice 10
+   * - T18
+     - The lane of slice 0 (and of slice 3) feeds the ports beside it and its stage 400 um away, and
+       the inverter that synthesis shares between the near ports' slot multiplexers and the far
+       branch stands between them: about 1 ns of repeaters on the near port's path, 1,001 endpoints
+       at up to -240 ps after placement (top 17).
+     - high
+     - Open. The near ports and the stage need branches of their own from the slice pin (or the
+       stage beside its slice, as before top 16, with its own cost), and the top needs timing-driven
+       placement at a run time it can afford.
+     - timing of the top after placement
 
 
 Seventh review

@@ -241,7 +241,10 @@ Each of the eight core ports is one module.
   lane for this side carries valid with this core and slot.
 - There is one credit counter per slice, starting at ``INPUT_QUEUE_DEPTH``.
 - The response flops are loaded straight from the lane when the response is for the head slot and the
-  output register is free or being taken, and otherwise from the head slot.
+  output register is free or being taken, and otherwise from the head slot. The head slot's lane
+  select and filled flag are registers of their own, loaded at each edge with those of the slot that
+  will then be the head, so that the output multiplexers' selects leave a register and not a 16:1
+  multiplexer. That they always equal the head slot's own is proved by ``tests/cases/port_head``.
 - The wake flops are fed from the core's wake queue. Wakes are released as they arrive and are not
   ordered against responses.
 - The drain status is a single register, ``empty_q``, high when nothing is buffered, no slot is in
@@ -295,7 +298,9 @@ entry, and no pop by the core is counted.
 Ports 0, 1, 4 and 5 are more than two slice heights from the store, so their wakes pass a stage in
 the channel row between slices 2 and 3. The stage's ready copy takes the port's ready and drives the
 store, and the stage registers the entry when the store offers it and the copy is high, so only
-taken entries travel on to the landing register. Ready is high in a cycle only if the entries held
+taken entries travel on to the landing register. The entry register loads through a clock gate of
+its own, so that the store's entry reaches it directly and no multiplexer stands between the stage
+and the store. Ready is high in a cycle only if the entries held
 (buffer and landing register), the takes still in flight and the take of this cycle fit in the
 buffer:
 
@@ -596,7 +601,11 @@ stands across a slice from its leaves. The top's registers and the slices' regis
 at one mean arrival: for a slice that is its pin's arrival plus its insertion delay, read from the
 slow corner's timing view. The latest of the regions and slices sets the target, and every other
 one takes as many delay buffers in front of its root or feed as its lead needs, a few at a time,
-until each is within 8 ps. The port budgets count from the registers' mean arrival, which this
+until each is within 8 ps. A port's delay buffers stand beside the spine in the channel row above
+its slice, which the regions leave free, and every other root's or feed's beside it; each pass
+measures them after legalization. Stacked at a port's root, in the middle of its region, they were
+spread up to 45 um by legalization, and four ports ended 100 to 190 ps later than the balance had
+measured (top 15). The port budgets count from the registers' mean arrival, which this
 balance sets.
 
 The sign-off bar for a clock pin on this kit is 60 ps of slew at TT. Every pin of the tree is held to
@@ -1208,6 +1217,16 @@ The changes that the figures call for are, in this order:
 - a narrower configuration path to the slices (one read bus passed from slice to slice, status
   and BIST signals combined), which removes about 100 north nets per side, where a cut through
   slice 3 still needs the room.
+
+All three were built into top 15, which still did not route: its global route left M3 at 96.5% and
+M5 at 87.7% in the strips and the worst edges over the slices within 20 um of their side edges (run
+record "Top congestion, clock balance and the first routed bit-sliced slice"). The side pins set a
+second bound that the cut count leaves out. Each of an edge's 397 side pins is reached by an M6 run
+from its bus track to the edge at the pin's height, and in the 72 um band that is 5.5 runs per um of
+height at the edge, against 3 M6 tracks per 0.57 um gcell (5.3 per um) that the global router offered
+over a slice in that run. The budget therefore needs, at every slice edge,
+the M6 runs per um of height within 70% of that supply, which the present pins miss by half. The
+design review (T12) names the two re-plans that meet it.
 
 Cells
 ~~~~~
