@@ -163,7 +163,7 @@ ci:
 # SIGN-OFF
 # Every level is rebuilt to GDS, then the sign-off command judges each level
 # and the project's own scripts measure what it does not.
-signoff_checks := signoff-qm_slice signoff-qm_top scan-qm_slice scan-qm_top xcheck \
+signoff_checks := signoff-qm_slice signoff-qm_top bist-power-qm_slice bist-power-qm_top scan-qm_slice scan-qm_top xcheck \
 	own-slvt own-utilization own-flat-timing own-clock-tree
 
 signoff-qm_slice: qm_slice
@@ -171,6 +171,14 @@ signoff-qm_slice: qm_slice
 
 signoff-qm_top: qm_top
 	signoff run signoff/qm_top.toml --out build/signoff/qm_top -j $(SIGNOFF_JOBS)
+
+# The second peak workload, the memory BIST of every SRAM at once: power and IR
+# of each level on the bench's BIST run (signoff/LEVEL.bist.toml).
+bist-power-qm_slice: build/qm_slice/11_final.gds
+	signoff run signoff/qm_slice.bist.toml --only power,ir --out build/signoff/qm_slice.bist -j $(SIGNOFF_JOBS)
+
+bist-power-qm_top: build/qm_top/11_final.gds
+	signoff run signoff/qm_top.bist.toml --only power,ir --out build/signoff/qm_top.bist -j $(SIGNOFF_JOBS)
 
 scan-qm_slice: build/qm_slice/11_final.odb
 	scripts/scan_shift qm_slice build/qm_slice/11_final.odb

@@ -1378,6 +1378,16 @@ module qm_tb;
     offered_at_close = offering;
     set_traffic(100, 100, 100);
     start_cycle = cycle;
+    // The power window of the memory BIST workload: 4,000 cycles inside the march, which accesses
+    // every SRAM in every cycle.
+    fork
+      begin
+        repeat (2000) @(tick);
+        $display("FIGURE bist_window_start_ns %0d", longint'($time));
+        repeat (4000) @(tick);
+        $display("FIGURE bist_window_end_ns %0d", longint'($time));
+      end
+    join_none
     if (req_ready != 0)
       fail($sformatf("req_ready %b during memory BIST", req_ready));
     bist_status_check(1);
