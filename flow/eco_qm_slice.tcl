@@ -86,12 +86,9 @@ global_route -end_incremental -congestion_report_file $reports/10_1_eco_congesti
 # fourth stop, fails the stage.
 proc route_eco {attempt} {
     set log $::reports/10_1_eco_route_$attempt.log
-    set failed [catch {
-        tee -file $log {
-            detailed_route -output_drc $::reports/10_1_eco_route_drc.rpt \
-                -droute_end_iter $::eco_route_iterations -verbose 1
-        }
-    } message]
+    set route [list detailed_route -output_drc $::reports/10_1_eco_route_drc.rpt \
+        -droute_end_iter $::eco_route_iterations -verbose 1]
+    set failed [catch {tee -file $log $route} message]
     if {!$failed} {
         return {}
     }
