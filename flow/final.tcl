@@ -1,5 +1,8 @@
 set clock_tree_built 1
-set previous_stage [expr {[file exists flow/eco_$::env(DESIGN).tcl] ? "10_1_eco" : "10_detail_route"}]
+# A level with an ECO script finishes from the ECO's database, unless the run
+# sets ECO=0 (make ECO=0), which finishes from the detailed route.
+set eco [expr {[file exists flow/eco_$::env(DESIGN).tcl] && !([info exists ::env(ECO)] && $::env(ECO) eq "0")}]
+set previous_stage [expr {$eco ? "10_1_eco" : "10_detail_route"}]
 source flow/load.tcl
 set reports $out/reports
 
