@@ -602,6 +602,23 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
        stage beside its slice, as before top 16, with its own cost), and the top needs timing-driven
        placement at a run time it can afford.
      - timing of the top after placement
+   * - T19
+     - Slice 10's router markers (1,000 listed), DRC markers (53 judged) and LVS shorts (111) all lie
+       where the state SRAM pairs' 10 um pin channels open north and south (x = 40 to 60 um, y = 50
+       to 70 and 100 to 120 um); with the narrow fields at the north end of the side pins, their
+       wiring meets the SRAMs' data pins there.
+     - high
+     - Open. The state pairs' pin channels need the width of the token pairs' (14 um) or escape
+       room at both ends, judged by the slice's detailed route before the next top.
+     - ``signoff run`` of the slice (checks ``routing``, ``drc``, ``lvs``)
+   * - T20
+     - The slice's ECO took 1,025 repaired nets' wires off and could not route them again in its
+       three iterations (23,071 markers in the second, against the routing stage's 1,006).
+     - medium
+     - Open. Slice 10 finished from its detailed route (``make ECO=0``). The repairs belong before
+       detailed routing, with margin from the routed slice, or the ECO must keep the wires it does
+       not need to move.
+     - the slice's ECO stage log
 
 
 Seventh review

@@ -259,6 +259,46 @@ a floorplan with the token rows 4 um off the north and south edges, in the same 
      - not run
      - 114,130
      - 17_bit_sliced_pins_and_stages
+   * - top 15 (probe)
+     - ``qm_top``
+     - global route with two extra iterations, from the tree stage's database
+     - -1,187.3 (global route estimate)
+     - -1,364.9
+     - -522.8
+     - 1,635,518
+     - not run
+     - 114,130
+     - 18_top_congestion_and_clock_balance
+   * - top 16
+     - ``qm_top``
+     - clock tree; global route stopped after 47 extra iterations
+     - -399.7 (placed), -413.1 (tree)
+     - -18.8 (placed), -31.4 (tree)
+     - -60.6
+     - not reached
+     - not run
+     - 114,130
+     - 18_top_congestion_and_clock_balance
+   * - top 17
+     - ``qm_top``
+     - clock tree; global route stopped after 54 extra iterations
+     - -339.0 (placed), -424.8 (tree)
+     - -171.0 (placed), -285.5 (tree)
+     - -14.1
+     - not reached
+     - not run
+     - 114,130
+     - 18_top_congestion_and_clock_balance
+   * - slice 10
+     - ``qm_slice``
+     - GDS and ``signoff run`` (SIGNOFF FAIL), finished without its ECO
+     - -10.4 (sign-off)
+     - -0.017
+     - -22.2
+     - 10 congested edges
+     - 1,000 router markers, 53 DRC, 111 LVS shorts
+     - 20,289
+     - 18_top_congestion_and_clock_balance
 
 Records without a row: 01_first_synthesis (cell counts), 04_bench_and_models and
 05_verification_after_reset_change (testbench, mutants, coverage, Murphi models, BIST fault test),

@@ -11,69 +11,78 @@ times, with 50 SRAMs in all.
 ## Targets
 
 Figures are from the runs named in [runs/README.rst](runs/README.rst). Verification figures of the
-top come from `signoff run --only lock,design,bench,mutants,coverage` on 3b6ba1c, whose RTL and
-testbench are those of this commit, those of the slice (coverage, mutants, gate-level runs) from run
-15, and layout figures from the commit that adds the run record that states them. `.ci/run` passed
-in a fresh clone of 1e23d71 with an empty HOME (6 passed, 0 failed, 20 minutes). Nothing here is
-signed off.
+top come from `signoff run --only design,bench,mutants,coverage` on 3a23310, whose RTL is that of
+this commit (the bench has since gained the BIST power window, and its 17 runs pass), those of the
+slice from its `signoff run` on f9d0783 (slice 10, run record 18), and layout figures from the
+commit that adds the run record that states them. `.ci/run` passed in a fresh clone of 2ffabf7
+with an empty HOME (7 passed, 0 failed). Nothing here is signed off. The picture is slice 10 as
+routed.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice: -50.8 ps at SS in sign-off (slice 6), -13.7 ps in the flow's extraction before its ECO (slice 7); top: -491.7 ps after its tree at the placement estimate, hold -121.4 ps (top 15), not routed | runs 15, 16, 17 |
+| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice: -10.4 ps at SS in sign-off on 2 endpoints, hold -22.2 ps (slice 10); top: -424.8 ps after its tree at the placement estimate, hold -14.1 ps (top 17), not routed | run 18 |
 | Uncertainty | 28 ps setup, 8 ps hold | in every mode's SDC | run 06 |
 | Port budgets | core ports 330 ps, APB 5 ns of pclk | in the top's SDC | run 06 |
 | Throughput | 8 operations a cycle | 8,000 operations per 1,000 cycles (`+test=workload`) | 3b6ba1c |
 | Pop latency | at most 12 cycles | 10 cycles for a core and slice side by side or one apart, 11 for two or three apart, each checked against the interface (`+test=latency`) | 3b6ba1c |
 | Pointer update | seen by the next operation one cycle later | back-to-back operations at distances 1 to 4 pass; Murphi pipeline model finds no error | runs 04, 05 |
 | BIST march | stuck, transition, coupling and address faults | 165 of 165 injected faults detected on the three macro types | run 04 |
-| SLVT share | at most 32% of cells | slice 1.44% (`scripts/check_slvt` on slice 7 before its ECO) | run 16 |
-| Static IR drop | at most 3% per rail at 1.25 times peak power (0.6% of it in a slice) | slice: 0.38% (worst rail, 2.68 mV) at the functional workload's 76.5 mW with the SRAM figures, without the factor 1.25; top not measured | run 15 |
-| Peak power, both workloads | measured, larger one sizes the grid | slice 0 at the functional workload: 76.5 mW with the SRAM figures; BIST workload and top not measured | run 15 |
-| Slice utilization | 52% at the start | 54% placed, 55% after the tree (slice 8); 55.6% routed (slice 7) | runs 16, 17 |
+| SLVT share | at most 32% of cells | slice 3.50% (`scripts/check_slvt` on slice 10) | run 18 |
+| Static IR drop | at most 3% per rail at 1.25 times peak power (0.6% of it in a slice) | slice: 0.47% (3.30 mV) at the functional workload, 0.41% at the BIST workload, without the factor 1.25 (0.59% with it), estimates; top not measured | run 18 |
+| Peak power, both workloads | measured, larger one sizes the grid | slice: 76.2 mW functional, 71.4 mW memory BIST, so the functional workload sizes the slice's grid (SRAM figures of the specification, estimates); top not measured | run 18 |
+| Slice utilization | 52% at the start | 54% placed, 55% after the tree (slice 8); 56.3% routed (slice 10) | runs 17, 18 |
 | Outline | about 5:1, long edges facing the cores | 149.84 um by 761.67 um (5.08:1), not frozen | run 17 |
 | Channels between partitions | at most 12 um | 10 um | run 06 |
-| Cells | estimates 21,000 a slice and 18,000 at the top; planned sizes 42,000 a slice (a ceiling at twice the estimate) and 54,000 at the top (corrected from the first synthesis's count, which the 16-slot reorder buffers set) | slice 20,756 synthesized; top 55,392 synthesized with the register stages (752 stage registers) | run 17 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 26 of 30 (86.7%), 18 of 20 in control logic (90%); slice 28 of 30, 18 of 20 | 3b6ba1c, run 15 |
-| Coverage | 90% of lines and branches (from RTL freeze) | top 99.7% lines, 97.3% branches; slice 100% lines and branches | 3b6ba1c, run 15 |
+| Cells | estimates 21,000 a slice and 18,000 at the top; planned sizes 42,000 a slice (a ceiling at twice the estimate) and 54,000 at the top (corrected from the first synthesis's count, which the 16-slot reorder buffers set) | slice 20,744 synthesized; top 55,032 synthesized (top 17) | runs 17, 18 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 26 of 30 (86.7%), 18 of 20 in control logic (90%); slice 28 of 30, 19 of 20 | 3a23310, run 18 |
+| Coverage | 90% of lines and branches (from RTL freeze) | top 99.7% of lines, 97.3% of branches; slice 100% of both | 3a23310, run 18 |
 
 ## Status
 
-This is the fourth pass, a re-plan of the top for routing. The top's RTL has register stages in the
-channel rows on every flight longer than about two slice heights with logic at an end (response
-lanes to far ports, wake delivery, the status, control and configuration of slices 0 and 1), and
-one configuration bus for all slices. Pop latency is 10 or 11 cycles by pair. The pins of both
-levels are bit-sliced, so that bit b of every request bus and lane stands at one height in a port
-and in every slice, and the stages stand in boxes of the channel rows (run record 17). The top's
-clock gates now move up their regions' trees, which lowered the tree's target from 764 to 678 ps.
-The slice got a smaller-leaf tree, clock repair on the global route's wires and an ECO stage (run
-record 16). Neither level was routed and signed off in this pass. The RTL is not frozen, so the
-outline is not fixed.
+This is the fifth pass. Nothing is signed off, the top is not routed and the RTL is not frozen.
 
-Run and passed (commit named in each run record):
+What changed (run record 18, design review T12 to T18):
 
-- the top's bench (17 of 17), mutants and coverage on the staged RTL with the new reset and BIST
-  tests and the reset fix of review R7-1, the BIST fault test (168 of 168) and the four-state run
-  of the top's RTL, on 3b6ba1c; `.ci/run` in a fresh clone of 1e23d71
-- the top's early sign-off on its synthesized netlist, and the floorplan check on slices 8 and 9
-- the slice's `scripts/scan_shift`, `x_check`, `check_slvt` and `check_utilization` on slice 7
-  before its ECO
+- RTL: the core port's head slot select and filled flag are registers, proved equal to the head
+  slot's own by `tests/cases/port_head` (in `make ci`); the far wake stages load their entry through
+  a clock gate. Bench, mutants, coverage, the BIST fault test and the four-state run of the RTL pass
+  on this RTL.
+- Top clock tree: a port's delay buffers stand in the channel row above its slice and are measured
+  after legalization; every region of top 16 lies within 30 ps at SS and at FF (top 15: ports up
+  to 190 ps apart).
+- Flow: a tie cell for each load, a buffer on each input that `buffer_ports` skips, electrical
+  repair with held inputs free, setup repair without buffer removal at placement and tree; the
+  global route's incremental routes keep their congestion, so the slice's repair rounds finish; the
+  ECO recovers from DRT-1231; `make ECO=0` finishes a level from its detailed route.
+- The memory BIST workload has a power window in the bench and a configuration of its own for each
+  level (`make bist-power-LEVEL`).
 
-Failed or open, each with its figure in `signoff/pending` and run records 16 and 17:
+Run and passed:
 
-- the top is not routed: top 15 was placed and its tree built, but its global route did not finish
-  in this pass, so the routing gate (zero overflow, setup within 5%) is not judged; after the tree
-  the placement estimate reads -491.7 ps (slice 3's lane stage to port 0, now moved beside its
-  ports but not yet run) and hold -121.4 ps
-- the bit-sliced slice did not route globally without overflow: 33 edges over with the narrow
-  fields beside the state SRAMs (slice 8), 18 with them at the north end (slice 9)
-- slice 7 (pins grouped by core) routed with 98 markers and reached -13.7 ps in the flow's
-  extraction, but its ECO stage stopped on DRT-1231, so it has no GDS or sign-off run; the last
-  slice signed off is slice 6 (SIGNOFF OPEN, run record 15)
-- not run for the top: routing, GDS, `signoff run`, flat timing, clock-tree check, scan shift and
-  four-state runs on a final netlist, power and IR; the memory BIST workload at either level
+- bench 17 of 17 (8,000 operations per 1,000 cycles, worst pop latency 11), coverage and mutants
+  (26 of 30, 18 of 20 in control logic) of the top on 3a23310, the BIST fault test 168 of 168, the
+  four-state run of the top's RTL, and the head proof; `.ci/run` in a fresh clone of 2ffabf7 (7
+  passed, 0 failed)
+
+Failed or open, each with its figure in `signoff/pending` and run record 18:
+
+- the top does not route. Top 15's global route left 1,635,518 tracks of overflow, with the strips'
+  vertical layers full and the worst edges over the slices beside their side pins, where each pin
+  needs an M6 run to the edge (5.5 a um of height against 5.3 M6 tracks a um offered). Tops 16 and
+  17 were not routed to the end. Bit-slicing the pins did not meet the bound; the review names two
+  re-plans of both levels (T12). Gate 1 of the routing plan (zero overflow, setup within 5%) fails.
+- the top's timing: after the tree, -413.1 ps (top 16) and -424.8 ps (top 17); the worst class is a
+  slice's lane into the ports beside it, whose shared inverter stands towards the far lane stage
+  (T18)
+- the slice does not sign off: slice 10, the first bit-sliced slice routed, reached GDS and a full
+  `signoff run` (SIGNOFF FAIL) with setup -10.4 ps on 2 endpoints, hold -22.2 ps, 88 slew pins,
+  clock slew 175 ps at TT on 5 pins, 1,000 router markers, 53 DRC markers and 111 LVS shorts, all
+  at the ends of the state SRAM pairs' pin channels (T19); its ECO could not route the 1,025 nets it
+  repaired (T20), so it was finished from its detailed route (`make ECO=0`). Scan shift, the
+  four-state run, SLVT and utilization pass on it.
+- not run for the top: detailed route, GDS, `signoff run`, flat timing, clock-tree check, scan shift
+  and four-state runs on a final netlist, power and IR of either workload
 - RTL freeze and the outline follow once the top is routed
-
-No row of `signoff/pending` is a `tool:` row.
 
 ## Layout of the repository
 
