@@ -14,7 +14,7 @@ Figures are from the runs named in [runs/README.rst](runs/README.rst). Verificat
 top come from `signoff run --only design,bench,mutants,coverage` on 3a23310, whose RTL is that of
 this commit (the bench has since gained the BIST power window, and its 17 runs pass), those of the
 slice from its `signoff run` on f9d0783 (slice 10, run record 18), and layout figures from the
-commit that adds the run record that states them. `.ci/run` passed in a fresh clone of 2ffabf7
+commit that adds the run record that states them. `.ci/run` passed in a fresh clone of 385e0cd
 with an empty HOME (7 passed, 0 failed). Nothing here is signed off. The picture is slice 10 as
 routed.
 
@@ -61,8 +61,8 @@ Run and passed:
 
 - bench 17 of 17 (8,000 operations per 1,000 cycles, worst pop latency 11), coverage and mutants
   (26 of 30, 18 of 20 in control logic) of the top on 3a23310, the BIST fault test 168 of 168, the
-  four-state run of the top's RTL, and the head proof; `.ci/run` in a fresh clone of 2ffabf7 (7
-  passed, 0 failed)
+  four-state run of the top's RTL, and the head proof; `.ci/run` in fresh clones of 2ffabf7 and
+  385e0cd (7 passed, 0 failed each)
 
 Failed or open, each with its figure in `signoff/pending` and run record 18:
 
