@@ -208,8 +208,12 @@ before detailed routing, or the ECO must keep wires it does not need to move.
     passed       lock, design, placement, size, structure, grid, rtl, equiv, crossings,
                  parasitics, corners, bench, macros, coverage, power, exceptions, constrained,
                  sdc, ir, gatesim, mutants (28 of 30, and 19 of 20 in control logic)
-    record       fails: the bench's new BIST window figures and this slice's figures differ
+    record       failed: the bench's new BIST window figures and this slice's figures differed
                  from those recorded for slice 6
+
+A second full run with ``--record`` gave the same figures and wrote them to ``runs/signoff.csv``. Its
+only failure was the pending row that had been added for the record check, which is removed; every
+other check that did not pass stands on a pending row (SIGNOFF FAIL on that run for the row alone).
 
 The functional workload is the larger at the slice and sizes its grid. Both power figures rest on
 the SRAM power of the specification and the kit's typical-only SRAM views, so they and the drops
