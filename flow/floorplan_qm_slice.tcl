@@ -73,18 +73,20 @@ foreach inst [$block getInsts] {
 # SIDE PINS
 # At the top each core's bus comes down from M7 and turns on M6 onto these M4
 # pins. Packed into the middle of the band by the pin placer, the turns of a
-# whole side met within 15 um and overflowed M6 (top 14), so every side pin
-# has its own track, spread evenly over the band between the token rows'
-# keep-outs. In front of a token row a pin could reach the slice only through
-# the 4 um between the die edge and the SRAM's keep-out.
+# whole side met within 15 um and overflowed M6 (top 14). Spread over the 72
+# um between the token rows' keep-outs, 5.5 pins a um, they still overflowed
+# the M6 that global routing offers over a slice, about 5.3 tracks a um (top
+# 15). So every side pin has its own track, spread evenly over the whole edge,
+# 2.4 pins a um. A pin in front of a token row reaches the middle band through
+# the 6 um corridor between the edge and the SRAM, on M3 and M5.
 # The pins are bit-sliced: token bit b of the four request buses and of the
 # lane stand together, from bit 0 in the south, and the narrow fields follow
-# at the north end of the band. The top's core pins follow the same order, so
-# a bit crosses a port and every slice at one height, and a port's slots for
-# bit b need no vertical wiring of their own. In the middle of the band, the
-# narrow fields stood level with the state SRAMs, which block both horizontal
-# layers, and their nets to the allocator congested the rows above and below
-# state SRAM 1 (slice 8).
+# at the north end. The top's core pins follow the same order, so a bit
+# crosses a port and every slice at one height, and a port's slots for bit b
+# need no vertical wiring of their own. In the middle of the band, the narrow
+# fields stood level with the state SRAMs, which block both horizontal layers,
+# and their nets to the allocator congested the rows above and below state
+# SRAM 1 (slice 8).
 set port_names [lsort -dictionary [lmap bterm [$block getBTerms] { $bterm getName }]]
 proc bus_bits {bus} {
     return [lsearch -all -inline -regexp $::port_names "^${bus}(\\\[\\d+\\\])?\$"]
@@ -120,16 +122,9 @@ foreach side {west east} cores {{0 1 2 3} {4 5 6 7}} {
     set $side [concat [token_bits $side $cores 0 63] [control_pins $side $cores]]
 }
 
-set band_bottom 0
-set band_top $die_height
-foreach name $tokens {
-    set box [[$block findInst $name] getBBox]
-    if {[$box yMax] < $die_height * $dbu / 2} {
-        set band_bottom [expr {max($band_bottom, [$box yMax] / double($dbu) + $macro_halo)}]
-    } else {
-        set band_top [expr {min($band_top, [$box yMin] / double($dbu) - $macro_halo)}]
-    }
-}
+# The pins keep a micron from each corner.
+set band_bottom [expr {$core_margin + 1.0}]
+set band_top [expr {$die_height - $core_margin - 1.0}]
 set pin_layer [[ord::get_db_tech] findLayer $horizontal_pin_layer]
 lassign [[$block findTrackGrid $pin_layer] getGridPatternY 0] track_origin track_count track_step
 set first_track [expr {int(ceil(($band_bottom * $dbu - $track_origin) / double($track_step)))}]

@@ -24,8 +24,10 @@ set token_edge_gap 6.0
 set token_corridor 4.0
 
 # State SRAMs: two mirrored pairs in the middle band with the pipelines
-# between and beside them.
-set state_pair_channel 10.0
+# between and beside them. Each pair's pin channel is as wide as a token
+# pair's: at 10 um, the router's markers, the DRC markers and the LVS shorts
+# of slice 10 all stood where the channels open north and south.
+set state_pair_channel 14.0
 set state_middle_gap 12.0
 
 # PINS
