@@ -241,8 +241,9 @@ floorplan").
      - 0, a quarter period
      - 0, a quarter period
 
-The same budgets hold in every mode, at that mode's periods. Outside ``shift`` the scan outputs are
-bounded to the shift period of 10 ns instead, because the tester samples them in ``shift`` alone.
+The same budgets hold in every mode, at that mode's periods. Outside ``shift`` the scan outputs of
+the ``clk`` chains are bounded to the shift period of 10 ns instead, because the tester samples them
+in ``shift`` alone. ``scan_out[32]`` and ``scan_out[33]`` keep the budgets of ``pclk`` and ``tck``.
 ``tms`` and ``tdi`` are sampled on the rising edge of ``tck`` and ``tdo`` changes on the falling
 edge. The SDC drives every input with ``BUFx4_ASAP7_75t_R`` and loads every output with 4 fF, so
 the chip's drivers must be at least that strong and its loads no larger.
