@@ -540,14 +540,15 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
        bus track to the edge, while the router offers 5.3 M6 tracks a um over a slice (less than
        half of what the 64 nm pitch gives, for a reason not yet found).
      - high
-     - Open. The pins that the buses and lanes serve must leave the side edges' M6 turns: either
-       spread over the whole edge height with corridors inside the slice past the token rows (2.3
-       pins a um), or moved to the slices' north and south edges on M5, which passes over the token
-       SRAMs, so that a bus drops from M7 straight onto them in the channel rows and M7 over both
-       halves of a slice serves the buses. Either is a re-plan of both levels with a routing budget
-       per cut before it is built.
-     - global route of the top (run record "Top congestion, clock balance and the first routed
-       bit-sliced slice")
+     - The side pins span the whole edge (2.4 a um), and a pin in front of a token row reaches the
+       middle band through the corridor between the edge and the SRAM (slice 11). The first route of
+       top 18 halved the M6 overflow (4,741 against top 17's 8,293), but M6 was not the bulk: 577,548
+       of its 881,217 tracks of overflow are on M3 in the strips at the cuts through slices 1 and 2
+       (T6, open). Top 15's probe had read its worst edges over the slices after two extra
+       iterations had pushed wires there. The spread also took the lane class of T18 from 1,001
+       endpoints to 57.
+     - first global route of tops 17 and 18 (run record "Side pins over the whole edge, and what
+       the top's first route measures")
    * - T13
      - The top's delay buffers, stacked at each port's root in the middle of its region, were spread
        up to 45 um by legalization, and four ports ended 100 to 190 ps later than the balance had
@@ -598,18 +599,22 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
        branch stands between them: about 1 ns of repeaters on the near port's path, 1,001 endpoints
        at up to -240 ps after placement (top 17).
      - high
-     - Open. The near ports and the stage need branches of their own from the slice pin (or the
-       stage beside its slice, as before top 16, with its own cost), and the top needs timing-driven
-       placement at a run time it can afford.
-     - timing of the top after placement
+     - Open. With the core pins spread over the slice's height (top 18), a port's slots for a token
+       bit stand beside the lane's pin for that bit, and the class fell to 57 endpoints at -66 ps
+       after the tree. The near ports and the stage may still need branches of their own from the
+       slice pin.
+     - timing of the top after placement and after the tree
    * - T19
      - Slice 10's router markers (1,000 listed), DRC markers (53 judged) and LVS shorts (111) all lie
        where the state SRAM pairs' 10 um pin channels open north and south (x = 40 to 60 um, y = 50
        to 70 and 100 to 120 um); with the narrow fields at the north end of the side pins, their
        wiring meets the SRAMs' data pins there.
      - high
-     - Open. The state pairs' pin channels need the width of the token pairs' (14 um) or escape
-       room at both ends, judged by the slice's detailed route before the next top.
+     - Open. The state pairs' pin channels are 14 um wide, as the token pairs' (slice 11). The
+       detailed route left 294 markers against 1,006 and LVS 45 shorts against 111, at the same
+       places: the band between the state row and the token rows carries the pipelines' crossing
+       traffic, and its M2 reads 13 to 15 of 14 to 15 tracks at global route. The crossing traffic
+       needs room of its own there.
      - ``signoff run`` of the slice (checks ``routing``, ``drc``, ``lvs``)
    * - T20
      - The slice's ECO took 1,025 repaired nets' wires off and could not route them again in its
@@ -619,6 +624,21 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
        detailed routing, with margin from the routed slice, or the ECO must keep the wires it does
        not need to move.
      - the slice's ECO stage log
+   * - T21
+     - The slices' timing views carry no slew limit on their pins, so electrical repair left core 0's
+       bus valid bare into slice 3 (one inverter, 115 fF, 2.7 ns of slew, -459 ps after the tree of
+       top 18).
+     - high
+     - The flow's SDC holds every pin to the cell libraries' default of 320 ps.
+     - timing and slew of the top after placement, ``signoff run`` (check ``electrical``)
+   * - T22
+     - Outside ``shift`` the SDC bounded every scan output to the shift period, which also took the
+       tck chain's own output delay of 10 ns: ``scan_out[33]`` at -232 ps after the tree (top 18),
+       a miss that every sign-off mode but ``shift`` would have read.
+     - medium
+     - Only the clk chains' outputs take the bound; ``scan_out[32]`` and ``scan_out[33]`` keep their
+       clocks' budgets.
+     - timing of the top, ``signoff run`` (check ``slack``)
 
 
 Seventh review

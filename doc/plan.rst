@@ -769,7 +769,7 @@ Slice interior
   and the south row R180 and MX, so that address and control pins face the middle band. A pair has
   2 x 139 signal pins, and its channel gives 388 M3 and 291 M5 tracks for them. The two pairs of a
   row are 13 um apart.
-- The four state SRAMs sit in the middle band in two pairs (MY and R0) with 10 um pin channels and
+- The four state SRAMs sit in the middle band in two pairs (MY and R0) with 14 um pin channels and
   12 um between the pairs, centred in the slice, with the pipelines and the crossbar around them,
   since the S3 loop needs them close.
 - The input queues of cores 0 to 3 sit at the west edge and those of cores 4 to 7 at the east edge,
@@ -819,18 +819,20 @@ Pins
      - M5
      - 134
 
-The west and east pins of a slice are spread evenly over the middle band between the token rows'
-keep-outs (48.3 to 120.4 um, 1,501 M4 tracks for 397 pins, one every 3.8 tracks). In front of a
-token row a pin could reach the slice only through the 4 um between the edge and the SRAM's
-keep-out. Packed by the pin placer into about 15 um, the pins of top 14 made every M6 turn of a
-side's buses meet there, and M6 overflowed.
+The west and east pins of a slice are spread evenly over the whole edge, from 1 um above the
+south corner to 1 um below the north corner (3,457 M4 tracks for 397 pins, 2.4 pins a um). A pin in
+front of a token row reaches the middle band through the 6 um corridor between the edge and the
+SRAM, on M3 and M5, about 113 wires a corridor. Packed by the pin placer into about 15 um, the pins
+of top 14 made every M6 turn of a side's buses meet there, and M6 overflowed. Spread over the middle
+band alone (72 um, 5.5 pins a um), they still asked more of M6 than the global router offers over a
+slice (top 15, see Routing budget).
 
 The side pins and the top's core pins are bit-sliced. From south to north a slice edge carries, for
 each token bit ``b`` from 0 to 63, ``req_token`` bit ``b`` of its four cores and the lane's token bit
-``b``, and then, at the north end of the band above the state SRAMs, the narrow fields (each core's
+``b``, and then, at the north end of the edge, the narrow fields (each core's
 valid, op, channel, slot and credit return, and the lane's valid, core, slot and status). A core's
 161 pins follow the same order, token bits 0 to 63 (request and response of each bit together) and
-then the control pins, spread over the height of the slice's side pins and 20 um more at each end.
+then the control pins, spread over the slice's height less 2 um at each end.
 With the narrow fields in the middle of the band, level with state SRAMs 0 and 1, which block both
 horizontal layers, the slice's global route left 33 edges over around state SRAM 1 (slice 8, review
 R7-2); at the north end it left 18 (slice 9).
@@ -1225,8 +1227,16 @@ second bound that the cut count leaves out. Each of an edge's 397 side pins is r
 from its bus track to the edge at the pin's height, and in the 72 um band that is 5.5 runs per um of
 height at the edge, against 3 M6 tracks per 0.57 um gcell (5.3 per um) that the global router offered
 over a slice in that run. The budget therefore needs, at every slice edge,
-the M6 runs per um of height within 70% of that supply, which the present pins miss by half. The
-design review (T12) names the two re-plans that meet it.
+the M6 runs per um of height within 70% of that supply, which pins in the middle band miss by half.
+The side pins now span the whole edge (2.4 runs per um, within the bound).
+
+The first route of top 18, with the pins spread, shows that M6 was not the main bound (run record
+"Side pins over the whole edge, and what the top's first route measures"). Its M6 overflow fell to
+4,741 from top 17's 8,293, but 577,548 of its 881,217 tracks of overflow are on M3, in the strips at
+the cuts through slices 1 and 2, where the ports' own wiring meets the buses. The cut budget above
+counts the strip's M3 and M5 as free for the buses, less what the port uses, and the port uses more
+than the strip has. The next step is to take the port's vertical wiring off the strip's M3, either by
+moving part of each port into the channel rows or by keeping the buses off M3 in the strips.
 
 Cells
 ~~~~~

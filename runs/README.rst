@@ -299,6 +299,36 @@ a floorplan with the token rows 4 um off the north and south edges, in the same 
      - 1,000 router markers, 53 DRC, 111 LVS shorts
      - 20,289
      - 18_top_congestion_and_clock_balance
+   * - top 18
+     - ``qm_top``
+     - clock tree; first global route (probe)
+     - -226.6 (placed), -459.4 (tree)
+     - -0.58 (placed), -6.4 (tree)
+     - -28.0
+     - 881,217 (first route)
+     - not run
+     - 114,130
+     - 19_full_edge_pins
+   * - top 19
+     - ``qm_top``
+     - clock tree
+     - -17.6 (placed), -96.7 (tree)
+     - -0.047 (placed), -3.0 (tree)
+     - -132.7
+     - not routed
+     - not run
+     - 114,130
+     - 19_full_edge_pins
+   * - slice 11
+     - ``qm_slice``
+     - GDS and ``signoff run`` (SIGNOFF FAIL), finished without its ECO
+     - -295.9 (sign-off)
+     - -15.2
+     - -73.2
+     - 14 congested edges
+     - 294 router markers, 14 DRC, 45 LVS shorts
+     - 20,289
+     - 19_full_edge_pins
 
 Records without a row: 01_first_synthesis (cell counts), 04_bench_and_models and
 05_verification_after_reset_change (testbench, mutants, coverage, Murphi models, BIST fault test),

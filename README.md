@@ -12,15 +12,14 @@ times, with 50 SRAMs in all.
 
 Figures are from the runs named in [runs/README.rst](runs/README.rst). Verification figures of the
 top come from `signoff run --only design,bench,mutants,coverage` on 3a23310, whose RTL is that of
-this commit (the bench has since gained the BIST power window, and its 17 runs pass), those of the
-slice from its `signoff run` on f9d0783 (slice 10, run record 18), and layout figures from the
-commit that adds the run record that states them. `.ci/run` passed in a fresh clone of 385e0cd
-with an empty HOME (7 passed, 0 failed). Nothing here is signed off. The picture is slice 10 as
-routed.
+this commit, those of the slice from its `signoff run` on 350e724 (slice 11, run record 19), and
+layout figures from the commit that adds the run record that states them. `.ci/run` passed in a
+fresh clone of 350e724 with an empty HOME (7 passed, 0 failed). Nothing here is signed off. The
+picture is slice 11 as routed.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice: -10.4 ps at SS in sign-off on 2 endpoints, hold -22.2 ps (slice 10); top: -424.8 ps after its tree at the placement estimate, hold -14.1 ps (top 17), not routed | run 18 |
+| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice: -295.9 ps at SS in sign-off on 130 endpoints, hold -73.2 ps (slice 11; slice 10 had -10.4 and -22.2 ps); top: -17.6 ps after placement and -96.7 ps after its tree at the placement estimate, hold -132.7 ps (top 19), not routed | runs 18, 19 |
 | Uncertainty | 28 ps setup, 8 ps hold | in every mode's SDC | run 06 |
 | Port budgets | core ports 330 ps, APB 5 ns of pclk | in the top's SDC | run 06 |
 | Throughput | 8 operations a cycle | 8,000 operations per 1,000 cycles (`+test=workload`) | 3b6ba1c |
@@ -28,58 +27,52 @@ routed.
 | Pointer update | seen by the next operation one cycle later | back-to-back operations at distances 1 to 4 pass; Murphi pipeline model finds no error | runs 04, 05 |
 | BIST march | stuck, transition, coupling and address faults | 165 of 165 injected faults detected on the three macro types | run 04 |
 | SLVT share | at most 32% of cells | slice 3.50% (`scripts/check_slvt` on slice 10) | run 18 |
-| Static IR drop | at most 3% per rail at 1.25 times peak power (0.6% of it in a slice) | slice: 0.47% (3.30 mV) at the functional workload, 0.41% at the BIST workload, without the factor 1.25 (0.59% with it), estimates; top not measured | run 18 |
-| Peak power, both workloads | measured, larger one sizes the grid | slice: 76.2 mW functional, 71.4 mW memory BIST, so the functional workload sizes the slice's grid (SRAM figures of the specification, estimates); top not measured | run 18 |
+| Static IR drop | at most 3% per rail at 1.25 times peak power (0.6% of it in a slice) | slice: 0.40% (2.78 mV) at the functional workload (slice 11), 0.41% at the BIST workload (slice 10), without the factor 1.25, estimates; top not measured | runs 18, 19 |
+| Peak power, both workloads | measured, larger one sizes the grid | slice: 76.4 mW functional (slice 11), 71.4 mW memory BIST (slice 10), so the functional workload sizes the slice's grid (SRAM figures of the specification, estimates); top not measured | runs 18, 19 |
 | Slice utilization | 52% at the start | 54% placed, 55% after the tree (slice 8); 56.3% routed (slice 10) | runs 17, 18 |
 | Outline | about 5:1, long edges facing the cores | 149.84 um by 761.67 um (5.08:1), not frozen | run 17 |
 | Channels between partitions | at most 12 um | 10 um | run 06 |
 | Cells | estimates 21,000 a slice and 18,000 at the top; planned sizes 42,000 a slice (a ceiling at twice the estimate) and 54,000 at the top (corrected from the first synthesis's count, which the 16-slot reorder buffers set) | slice 20,744 synthesized; top 55,032 synthesized (top 17) | runs 17, 18 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 26 of 30 (86.7%), 18 of 20 in control logic (90%); slice 28 of 30, 19 of 20 | 3a23310, run 18 |
-| Coverage | 90% of lines and branches (from RTL freeze) | top 99.7% of lines, 97.3% of branches; slice 100% of both | 3a23310, run 18 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 26 of 30 (86.7%), 18 of 20 in control logic (90%); slice 28 of 30, 19 of 20 | 3a23310, run 19 |
+| Coverage | 90% of lines and branches (from RTL freeze) | top 99.7% of lines, 97.3% of branches; slice 100% of both | 3a23310, run 19 |
 
 ## Status
 
-This is the fifth pass. Nothing is signed off, the top is not routed and the RTL is not frozen.
+This is the sixth pass. Nothing is signed off, the top is not routed and the RTL is not frozen.
 
-What changed (run record 18, design review T12 to T18):
+What changed (run record 19, design review T12, T18, T19, T21 and T22):
 
-- RTL: the core port's head slot select and filled flag are registers, proved equal to the head
-  slot's own by `tests/cases/port_head` (in `make ci`); the far wake stages load their entry through
-  a clock gate. Bench, mutants, coverage, the BIST fault test and the four-state run of the RTL pass
-  on this RTL.
-- Top clock tree: a port's delay buffers stand in the channel row above its slice and are measured
-  after legalization; every region of top 16 lies within 30 ps at SS and at FF (top 15: ports up
-  to 190 ps apart).
-- Flow: a tie cell for each load, a buffer on each input that `buffer_ports` skips, electrical
-  repair with held inputs free, setup repair without buffer removal at placement and tree; the
-  global route's incremental routes keep their congestion, so the slice's repair rounds finish; the
-  ECO recovers from DRT-1231; `make ECO=0` finishes a level from its detailed route.
-- The memory BIST workload has a power window in the bench and a configuration of its own for each
-  level (`make bist-power-LEVEL`).
+- Slice: the 397 side pins of each edge span the whole edge (2.4 a um) instead of the 72 um
+  between the token rows, and the state SRAM pairs' pin channels are 14 um wide (10 before).
+- Top: with the core pins spread alike, a port's slots stand beside the slice pins they serve, and
+  top 19 met setup within 18 ps after placement (top 17: -339 ps, TNS -171 ns). The flow's SDC holds
+  every pin to 320 ps of slew (the slice views carry no limit, and a bus valid had run bare into
+  slice 3 at 2.7 ns), and outside `shift` only the clk chains' scan outputs are bounded to the shift
+  period (the tck chain's output had read -232 ps).
 
 Run and passed:
 
-- bench 17 of 17 (8,000 operations per 1,000 cycles, worst pop latency 11), coverage and mutants
-  (26 of 30, 18 of 20 in control logic) of the top on 3a23310, the BIST fault test 168 of 168, the
-  four-state run of the top's RTL, and the head proof; `.ci/run` in fresh clones of 2ffabf7 and
-  385e0cd (7 passed, 0 failed each)
+- slice 11 routed in detail to 294 router markers (slice 10: 1,006), GDS with 0 errors
+- `signoff run` of slice 11: 21 checks pass, among them equivalence, the gate-level simulation,
+  power (76.4 mW) and IR (0.40%), and mutants (28 of 30, 19 of 20); clock slew now passes
+- `.ci/run` in a fresh clone of 350e724 with an empty HOME (7 passed, 0 failed)
 
-Failed or open, each with its figure in `signoff/pending` and run record 18:
+Failed or open, each with its figure in `signoff/pending` and run record 19:
 
-- the top does not route. Top 15's global route left 1,635,518 tracks of overflow, with the strips'
-  vertical layers full and the worst edges over the slices beside their side pins, where each pin
-  needs an M6 run to the edge (5.5 a um of height against 5.3 M6 tracks a um offered). Tops 16 and
-  17 were not routed to the end. Bit-slicing the pins did not meet the bound; the review names two
-  re-plans of both levels (T12). Gate 1 of the routing plan (zero overflow, setup within 5%) fails.
-- the top's timing: after the tree, -413.1 ps (top 16) and -424.8 ps (top 17); the worst class is a
-  slice's lane into the ports beside it, whose shared inverter stands towards the far lane stage
-  (T18)
-- the slice does not sign off: slice 10, the first bit-sliced slice routed, reached GDS and a full
-  `signoff run` (SIGNOFF FAIL) with setup -10.4 ps on 2 endpoints, hold -22.2 ps, 88 slew pins,
-  clock slew 175 ps at TT on 5 pins, 1,000 router markers, 53 DRC markers and 111 LVS shorts, all
-  at the ends of the state SRAM pairs' pin channels (T19); its ECO could not route the 1,025 nets it
-  repaired (T20), so it was finished from its detailed route (`make ECO=0`). Scan shift, the
-  four-state run, SLVT and utilization pass on it.
+- the top does not route. The first global route of top 18 left 881,217 tracks of overflow (top 17:
+  894,311). Spreading the pins halved the M6 overflow, but two thirds of the total is on M3 in the
+  strips at the cuts through slices 1 and 2, on the ports' own logic and repeater nets (T6). The
+  next step is to take the ports' vertical wiring off the strips' M3. Gate 1 (zero overflow, setup
+  within 5%) fails.
+- the top's timing after the tree (top 19, placement estimate): -96.7 ps, TNS -3.0 ns; hold -132.7
+  ps on core inputs into the ports' gated registers, which hold repair could not fix without
+  breaking setup; 793 pins over 320 ps
+- the slice does not sign off. Slice 11 (SIGNOFF FAIL) routes better than slice 10 (294 router
+  markers, 14 DRC markers and 45 LVS shorts against 1,006, 53 and 111, still at the ends of state
+  SRAM 1, T19) but times worse: setup -295.9 ps on 130 endpoints, where the global route's last
+  round took one net round the state row, hold -73.2 ps, 103 slew pins, port skew 123.5 ps. It was
+  finished without its ECO, whose rework (keep the wires of cells that did not change) is not yet
+  in the flow.
 - not run for the top: detailed route, GDS, `signoff run`, flat timing, clock-tree check, scan shift
   and four-state runs on a final netlist, power and IR of either workload
 - RTL freeze and the outline follow once the top is routed
