@@ -66,6 +66,9 @@ are carried into the routed slice, since the level is finished without its ECO (
                  crossings, coverage, rtl, power (76.41 mW), macros, exceptions, constrained, sdc,
                  ir (0.40%, 2.78 mV), gatesim, mutants (28 of 30, 19 of 20)
 
+The project's scripts on slice 11 (881c03e): scan shift through all 16 chains (327 to 331 flops)
+PASS, the four-state run PASS, SLVT 1.46% of cells (limit 32%), utilization 57.3%.
+
 Routing and layout improved on slice 10 and timing fell back: the global route's last round left
 the S2 word's detour, the tree's port skew grew from 60.7 to 123.5 ps with the clock nets that the
 route's repair cut, and no ECO ran. Slice 10's figures stay recorded in ``signoff.csv``.
@@ -227,7 +230,6 @@ What was not run
 
 No level was signed off in this pass. The top was not routed globally to the end nor in detail,
 so none of its sign-off checks, power and IR runs, flat timing, clock-tree check, scan shift or
-four-state runs on a final netlist were run. The slice's own scripts (scan shift, four-state run,
-SLVT share, utilization) and its BIST power run were not run on slice 11. The ECO stage was not run
+four-state runs on a final netlist were run. The slice's BIST power run was not run on slice 11. The ECO stage was not run
 on slice 11. CI (``.ci/run`` in a fresh clone of 350e724, empty HOME) passed, 7 checks of 7, in 28
 minutes on a loaded machine.

@@ -26,10 +26,10 @@ picture is slice 11 as routed.
 | Pop latency | at most 12 cycles | 10 cycles for a core and slice side by side or one apart, 11 for two or three apart, each checked against the interface (`+test=latency`) | 3b6ba1c |
 | Pointer update | seen by the next operation one cycle later | back-to-back operations at distances 1 to 4 pass; Murphi pipeline model finds no error | runs 04, 05 |
 | BIST march | stuck, transition, coupling and address faults | 165 of 165 injected faults detected on the three macro types | run 04 |
-| SLVT share | at most 32% of cells | slice 3.50% (`scripts/check_slvt` on slice 10) | run 18 |
+| SLVT share | at most 32% of cells | slice 1.46% (`scripts/check_slvt` on slice 11) | run 19 |
 | Static IR drop | at most 3% per rail at 1.25 times peak power (0.6% of it in a slice) | slice: 0.40% (2.78 mV) at the functional workload (slice 11), 0.41% at the BIST workload (slice 10), without the factor 1.25, estimates; top not measured | runs 18, 19 |
 | Peak power, both workloads | measured, larger one sizes the grid | slice: 76.4 mW functional (slice 11), 71.4 mW memory BIST (slice 10), so the functional workload sizes the slice's grid (SRAM figures of the specification, estimates); top not measured | runs 18, 19 |
-| Slice utilization | 52% at the start | 54% placed, 55% after the tree (slice 8); 56.3% routed (slice 10) | runs 17, 18 |
+| Slice utilization | 52% at the start | 54% placed, 55% after the tree (slice 8); 57.3% routed (slice 11) | runs 17, 19 |
 | Outline | about 5:1, long edges facing the cores | 149.84 um by 761.67 um (5.08:1), not frozen | run 17 |
 | Channels between partitions | at most 12 um | 10 um | run 06 |
 | Cells | estimates 21,000 a slice and 18,000 at the top; planned sizes 42,000 a slice (a ceiling at twice the estimate) and 54,000 at the top (corrected from the first synthesis's count, which the 16-slot reorder buffers set) | slice 20,744 synthesized; top 55,032 synthesized (top 17) | runs 17, 18 |
@@ -54,7 +54,8 @@ Run and passed:
 
 - slice 11 routed in detail to 294 router markers (slice 10: 1,006), GDS with 0 errors
 - `signoff run` of slice 11: 21 checks pass, among them equivalence, the gate-level simulation,
-  power (76.4 mW) and IR (0.40%), and mutants (28 of 30, 19 of 20); clock slew now passes
+  power (76.4 mW) and IR (0.40%), and mutants (28 of 30, 19 of 20); clock slew now passes. Scan
+  shift through all 16 chains and the four-state run pass on it.
 - `.ci/run` in a fresh clone of 350e724 with an empty HOME (7 passed, 0 failed)
 
 Failed or open, each with its figure in `signoff/pending` and run record 19:
