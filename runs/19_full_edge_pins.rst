@@ -197,7 +197,8 @@ pitch):
     with slices, no straps  1,187,790  1,886,271  3,125,235
     no slices, no straps    4,159,050  3,106,161  3,125,235
 
-The slices take about 40% of M6 over their area although their abstract blocks only M1 to M5.
+The slices take away 39% of the die's M6, about 55% of the M6 over their area, although their
+abstract blocks only M1 to M5.
 Removing the master's M5 obstruction, its M5 pins and its supply pins in the probe, or disconnecting
 every slice pin, changed no figure, not even M5's, so the router either does not read the master as
 edited there or blocks a hardened block's area by a rule of its own. The cause was not found.
