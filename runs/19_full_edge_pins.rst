@@ -69,6 +69,10 @@ are carried into the routed slice, since the level is finished without its ECO (
 The project's scripts on slice 11 (881c03e): scan shift through all 16 chains (327 to 331 flops)
 PASS, the four-state run PASS, SLVT 1.46% of cells (limit 32%), utilization 57.3%.
 
+The memory BIST workload (``make bist-power-qm_slice``'s command, run directly on 2a50afd) gave
+71.25 mW and 0.39% (2.74 mV) against the functional 76.41 mW and 0.40%, so the functional workload
+still sizes the slice's grid (estimates, typical-only SRAM views).
+
 Routing and layout improved on slice 10 and timing fell back: the global route's last round left
 the S2 word's detour, the tree's port skew grew from 60.7 to 123.5 ps with the clock nets that the
 route's repair cut, and no ECO ran. Slice 10's figures stay recorded in ``signoff.csv``.
@@ -231,6 +235,6 @@ What was not run
 
 No level was signed off in this pass. The top was not routed globally to the end nor in detail,
 so none of its sign-off checks, power and IR runs, flat timing, clock-tree check, scan shift or
-four-state runs on a final netlist were run. The slice's BIST power run was not run on slice 11. The ECO stage was not run
+four-state runs on a final netlist were run. The ECO stage was not run
 on slice 11. CI (``.ci/run`` in a fresh clone of 350e724, empty HOME) passed, 7 checks of 7, in 28
 minutes on a loaded machine.

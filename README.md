@@ -27,8 +27,8 @@ picture is slice 11 as routed.
 | Pointer update | seen by the next operation one cycle later | back-to-back operations at distances 1 to 4 pass; Murphi pipeline model finds no error | runs 04, 05 |
 | BIST march | stuck, transition, coupling and address faults | 165 of 165 injected faults detected on the three macro types | run 04 |
 | SLVT share | at most 32% of cells | slice 1.46% (`scripts/check_slvt` on slice 11) | run 19 |
-| Static IR drop | at most 3% per rail at 1.25 times peak power (0.6% of it in a slice) | slice: 0.40% (2.78 mV) at the functional workload (slice 11), 0.41% at the BIST workload (slice 10), without the factor 1.25, estimates; top not measured | runs 18, 19 |
-| Peak power, both workloads | measured, larger one sizes the grid | slice: 76.4 mW functional (slice 11), 71.4 mW memory BIST (slice 10), so the functional workload sizes the slice's grid (SRAM figures of the specification, estimates); top not measured | runs 18, 19 |
+| Static IR drop | at most 3% per rail at 1.25 times peak power (0.6% of it in a slice) | slice: 0.40% (2.78 mV) at the functional workload, 0.39% at the BIST workload (slice 11), without the factor 1.25, estimates; top not measured | run 19 |
+| Peak power, both workloads | measured, larger one sizes the grid | slice: 76.4 mW functional, 71.2 mW memory BIST (slice 11), so the functional workload sizes the slice's grid (SRAM figures of the specification, estimates); top not measured | run 19 |
 | Slice utilization | 52% at the start | 54% placed, 55% after the tree (slice 8); 57.3% routed (slice 11) | runs 17, 19 |
 | Outline | about 5:1, long edges facing the cores | 149.84 um by 761.67 um (5.08:1), not frozen | run 17 |
 | Channels between partitions | at most 12 um | 10 um | run 06 |
