@@ -32,8 +32,53 @@ proc eco_summary {label} {
 }
 eco_summary routed
 
+# FOOTPRINTS
+# A cell's footprint is its size and metal. The threshold flavours of a cell
+# differ only in their implant layers, so a threshold swap neither moves the
+# cell nor takes its nets' wires off.
+proc footprint {master} {
+    set name [$master getName]
+    if {![dict exists $::master_footprints $name]} {
+        set shapes [list [$master getWidth] [$master getHeight]]
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    lappend shapes [list [$mterm getName] {*}[box_shape $box]]
+                }
+            }
+        }
+        foreach box [$master getObstructions] {
+            if {[$box isVia] || [[$box getTechLayer] getType] in {ROUTING CUT}} {
+                lappend shapes [list OBS {*}[box_shape $box]]
+            }
+        }
+        if {![dict exists $::footprint_ids $shapes]} {
+            dict set ::footprint_ids $shapes [dict size $::footprint_ids]
+        }
+        dict set ::master_footprints $name [dict get $::footprint_ids $shapes]
+    }
+    return [dict get $::master_footprints $name]
+}
+proc box_shape {box} {
+    set layer [expr {[$box isVia] ? [[$box getTechVia] getName] : [[$box getTechLayer] getName]}]
+    return [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set master_footprints {}
+set footprint_ids {}
+
+proc cell_place {inst} {
+    return [list [footprint [$inst getMaster]] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc cell_places {} {
+    set places {}
+    foreach inst [$::block getInsts] {
+        dict set places [$inst getName] [cell_place $inst]
+    }
+    return $places
+}
+
 # NET SIGNATURES
-# A net whose pins change, or whose cells move or change size, loses its
+# A net whose pins change, or whose cells move or change footprint, loses its
 # wires, so that the router draws it afresh.
 proc net_signatures {} {
     set signatures {}
@@ -42,12 +87,13 @@ proc net_signatures {} {
         set pins {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [cell_place $inst]"
         }
         dict set signatures [$net getName] [lsort $pins]
     }
     return $signatures
 }
+set cells_before [cell_places]
 set before [net_signatures]
 
 # REPAIR
@@ -62,20 +108,63 @@ repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use
 repair_clock_slew $eco_clock_slew_target clock_split_eco
 estimate_parasitics -placement
-detailed_placement
+
+# LEGALIZATION
+# Cells that the repair left in place with their footprint are locked while
+# the legalizer runs, so that only new, resized and moved cells go to a legal
+# site and the wires of their neighbours stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_place $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement -max_displacement $legalizer_displacement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 
-set rerouted 0
-dict for {name pins} [net_signatures] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+set cells_after [cell_places]
+set added 0
+set resized 0
+set moved 0
+dict for {name place} $cells_after {
+    if {![dict exists $cells_before $name]} {
+        incr added
+        continue
+    }
+    set place_before [dict get $cells_before $name]
+    if {[lindex $place_before 0] ne [lindex $place 0]} {
+        incr resized
+    }
+    if {[lrange $place_before 1 end] ne [lrange $place 1 end]} {
+        incr moved
+    }
+}
+set removed [llength [lmap name [dict keys $cells_before] { if {[dict exists $cells_after $name]} continue; set name }]]
+puts "eco cells: $added added, $removed removed, $resized resized, $moved existing cells moved, [llength $locked] locked"
+
+# WIRES
+set nets_after [net_signatures]
+set stripped 0
+set new_nets 0
+dict for {name pins} $nets_after {
+    if {![dict exists $before $name]} {
+        incr new_nets
+    } elseif {[dict get $before $name] eq $pins} {
+        continue
+    }
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr stripped
     }
-    incr rerouted
 }
-puts "eco nets to route again: $rerouted"
+puts "eco nets to route again: $stripped lose their wires, $new_nets are new, [dict size $nets_after] in all"
 global_route -end_incremental -congestion_report_file $reports/10_1_eco_congestion.rpt
 
 # DETAILED ROUTING
@@ -89,12 +178,14 @@ proc route_eco {attempt} {
     set route [list detailed_route -output_drc $::reports/10_1_eco_route_drc.rpt \
         -droute_end_iter $::eco_route_iterations -verbose 1]
     set failed [catch {tee -file $log $route} message]
-    if {!$failed} {
-        return {}
-    }
     set stream [open $log]
     set text [read $stream]
     close $stream
+    set markers [lmap {match count} [regexp -all -inline {Number of violations = (\d+)} $text] { set count }]
+    puts "eco routing, attempt $attempt: markers after each iteration: $markers"
+    if {!$failed} {
+        return {}
+    }
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
     set names [lmap {match pin} $pins { set pin }]
     if {[llength $names] == 0} {

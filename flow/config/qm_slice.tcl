@@ -101,6 +101,6 @@ set route_clock_slew_target 55
 # The ECO stage repairs the extracted, routed slice with a small margin and
 # holds every clock pin to the clock-path limit at SS, which covers it at TT.
 set eco_threads 8
-set eco_route_iterations 2
+set eco_route_iterations $route_iterations
 set eco_setup_margin 10
 set eco_clock_slew_target 60
