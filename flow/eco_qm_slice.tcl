@@ -1,5 +1,10 @@
 set clock_tree_built 1
-set previous_stage 10_detail_route
+# The repair session starts a session of its own (ECO_ROUTE_ATTEMPT) for each
+# routing attempt. Run again in one session after an error, the router routed
+# as if the database held no wires (slice 10: 7,254 markers at 30% of the
+# first iteration, against 1,734 before the error).
+set route_attempt [expr {[info exists ::env(ECO_ROUTE_ATTEMPT)] ? $::env(ECO_ROUTE_ATTEMPT) : 0}]
+set previous_stage [expr {$route_attempt ? "10_1_eco_repair" : "10_detail_route"}]
 source flow/load.tcl
 source flow/reports.tcl
 source flow/clock_slew.tcl
@@ -9,13 +14,6 @@ set block [ord::get_db_block]
 # The router's result depends on its thread count, so the stage pins it and
 # a rebuild gives the same database.
 set_thread_count $eco_threads
-
-# EXTRACTED PARASITICS
-# They come from the routing stage's own extraction, since extracting here
-# would drop the router's patches from the database.
-foreach corner $timing_corners {
-    read_spef -corner $corner $out/10_detail_route.spef
-}
 
 proc eco_summary {label} {
     set clock_worst 0.0
@@ -30,6 +28,32 @@ proc eco_summary {label} {
         $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
         [sta::max_slew_violation_count] $clock_worst $clock_misses $::eco_clock_slew_target]
 }
+
+# ROUTING SESSION
+if {$route_attempt} {
+    tee -file $reports/10_1_eco_route_$route_attempt.log [list detailed_route \
+        -output_drc $reports/10_1_eco_route_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1]
+    check_antennas -report_file $reports/10_1_eco_antennas.txt
+    write_db $out/10_1_eco.odb
+
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out/10_1_eco.spef
+    foreach corner $timing_corners {
+        read_spef -corner $corner $out/10_1_eco.spef
+    }
+    eco_summary repaired
+    write_stage_reports 10_1_eco
+    exit
+}
+
+# EXTRACTED PARASITICS
+# They come from the routing stage's own extraction, since extracting here
+# would drop the router's patches from the database.
+foreach corner $timing_corners {
+    read_spef -corner $corner $out/10_detail_route.spef
+}
+
 eco_summary routed
 
 # FOOTPRINTS
@@ -165,37 +189,38 @@ dict for {name pins} $nets_after {
     }
 }
 puts "eco nets to route again: $stripped lose their wires, $new_nets are new, [dict size $nets_after] in all"
-global_route -end_incremental -congestion_report_file $reports/10_1_eco_congestion.rpt
+
+# The global router writes every later report to the file that its first
+# report named, and keeps only a reference to the name, so the name is held
+# in a variable. Named by a passing string, the recovery's report went to a
+# file of garbled name in the working folder.
+set congestion_report $reports/10_1_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $congestion_report
 
 # DETAILED ROUTING
 # The router can stop with DRT-1231 on a pin that it finds no access point
-# for, on a net that the repair did not touch (slice 7: the SE pin of a
-# flop beside a moved one). The named pins' nets then lose their wires too,
-# and the routing starts again, at most three times. Any other error, or a
-# fourth stop, fails the stage.
-proc route_eco {attempt} {
-    set log $::reports/10_1_eco_route_$attempt.log
-    set route [list detailed_route -output_drc $::reports/10_1_eco_route_drc.rpt \
-        -droute_end_iter $::eco_route_iterations -verbose 1]
-    set failed [catch {tee -file $log $route} message]
-    set stream [open $log]
+# for, on a net that the repair did not touch (slices 7 and 10: the SE pin of
+# a queue flop; slice 10 stops so with its routed database unchanged). The
+# named pins' nets then lose their wires too, and the routing starts again,
+# at most three times. Any other error, or a fourth stop, fails the stage.
+for {set attempt 1} {1} {incr attempt} {
+    write_db $out/10_1_eco_repair.odb
+    file delete $reports/10_1_eco_route_$attempt.log
+    flush stdout
+    set failed [catch {exec env ECO_ROUTE_ATTEMPT=$attempt openroad -no_init -no_splash -threads $eco_threads -exit \
+        flow/eco_$design.tcl >@ stdout 2>@ stderr}]
+
+    set stream [open $reports/10_1_eco_route_$attempt.log]
     set text [read $stream]
     close $stream
     set markers [lmap {match count} [regexp -all -inline {Number of violations = (\d+)} $text] { set count }]
     puts "eco routing, attempt $attempt: markers after each iteration: $markers"
-    if {!$failed} {
-        return {}
+    if {!$failed} break
+
+    set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] { set pin }]
+    if {[llength $pins] == 0} {
+        error "eco routing failed in attempt $attempt"
     }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    set names [lmap {match pin} $pins { set pin }]
-    if {[llength $names] == 0} {
-        error "eco routing failed: $message"
-    }
-    return $names
-}
-for {set attempt 1} {1} {incr attempt} {
-    set pins [route_eco $attempt]
-    if {[llength $pins] == 0} break
     if {$attempt >= 3} {
         error "eco routing stopped with DRT-1231 three times, last on $pins"
     }
@@ -217,18 +242,5 @@ for {set attempt 1} {1} {incr attempt} {
         puts "eco routing: DRT-1231 on $name, net [$net getName] loses its wires (attempt $attempt)"
     }
     global_route -start_incremental
-    global_route -end_incremental -congestion_report_file $reports/10_1_eco_congestion_$attempt.rpt
+    global_route -end_incremental
 }
-check_antennas -report_file $reports/10_1_eco_antennas.txt
-
-write_db $out/10_1_eco.odb
-
-# REPORTS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/10_1_eco.spef
-foreach corner $timing_corners {
-    read_spef -corner $corner $out/10_1_eco.spef
-}
-eco_summary repaired
-write_stage_reports 10_1_eco
