@@ -121,17 +121,31 @@ set cells_before [cell_places]
 set before [net_signatures]
 
 # REPAIR
-# The clock nets are repaired last, since the timer's parasitics do not
-# follow those edits and the placement estimate stands in from then on.
 global_route -start_incremental
+
+# A clock net above the target gets the next larger driver ahead of the data
+# repair, so that setup and hold repair see the new arrivals. No clock net is
+# cut, since a cut puts a new stage into one branch of the routed tree: on
+# slice 10, three cuts made after the hold repair clocked the registers behind
+# them 49 ps later at FF (hold -96.3 ps and setup -105.5 ps once routed).
+set clock_drivers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set grown 0
+dict for {driver slew} [clock_net_slews] {
+    if {$slew <= $eco_clock_slew_target} continue
+    set inst [$driver getInst]
+    set size [lsearch $clock_drivers [[$inst getMaster] getName]]
+    if {$size < 0 || $size == [llength $clock_drivers] - 1} continue
+    $inst swapMaster [[ord::get_db] findMaster [lindex $clock_drivers [expr {$size + 1}]]]
+    incr grown
+}
+puts "eco clock nets above $eco_clock_slew_target ps: $grown drivers grown"
+
 set_dont_use $dont_use
 repair_design_free
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67*}]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use
-repair_clock_slew $eco_clock_slew_target clock_split_eco
-estimate_parasitics -placement
 
 # LEGALIZATION
 # Cells that the repair left in place with their footprint are locked while
