@@ -123,23 +123,10 @@ set before [net_signatures]
 # REPAIR
 global_route -start_incremental
 
-# A clock net above the target gets the next larger driver ahead of the data
-# repair, so that setup and hold repair see the new arrivals. No clock net is
-# cut, since a cut puts a new stage into one branch of the routed tree: on
-# slice 10, three cuts made after the hold repair clocked the registers behind
-# them 49 ps later at FF (hold -96.3 ps and setup -105.5 ps once routed).
-set clock_drivers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set grown 0
-dict for {driver slew} [clock_net_slews] {
-    if {$slew <= $eco_clock_slew_target} continue
-    set inst [$driver getInst]
-    set size [lsearch $clock_drivers [[$inst getMaster] getName]]
-    if {$size < 0 || $size == [llength $clock_drivers] - 1} continue
-    $inst swapMaster [[ord::get_db] findMaster [lindex $clock_drivers [expr {$size + 1}]]]
-    incr grown
-}
-puts "eco clock nets above $eco_clock_slew_target ps: $grown drivers grown"
-
+# The clock tree is left as routed. On slice 10, clock nets cut here added a
+# stage to their branches (hold -96.3 ps once routed), and a clock net whose
+# driver was only grown lost its wires and came back 40% longer, mostly on M3
+# (hold -62.3 ps).
 set_dont_use $dont_use
 repair_design_free
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
@@ -189,6 +176,7 @@ puts "eco cells: $added added, $removed removed, $resized resized, $moved existi
 # WIRES
 set nets_after [net_signatures]
 set stripped 0
+set clock_stripped 0
 set new_nets 0
 dict for {name pins} $nets_after {
     if {![dict exists $before $name]} {
@@ -196,13 +184,17 @@ dict for {name pins} $nets_after {
     } elseif {[dict get $before $name] eq $pins} {
         continue
     }
-    set wire [[$block findNet $name] getWire]
+    set net [$block findNet $name]
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr stripped
+        if {[$net getSigType] eq "CLOCK"} {
+            incr clock_stripped
+        }
     }
 }
-puts "eco nets to route again: $stripped lose their wires, $new_nets are new, [dict size $nets_after] in all"
+puts "eco nets to route again: $stripped lose their wires ($clock_stripped clock nets), $new_nets are new, [dict size $nets_after] in all"
 
 # The global router writes every later report to the file that its first
 # report named, and keeps only a reference to the name, so the name is held

@@ -98,9 +98,13 @@ set route_overflow_limit 60
 set route_clock_slew_target 55
 
 # ECO
-# The ECO stage repairs the extracted, routed slice with a small margin and
-# holds every clock pin to the clock-path limit at SS, which covers it at TT.
+# The ECO stage repairs setup and hold on the extracted, routed slice with a
+# small margin and leaves the clock tree as routed. Its summary counts the
+# clock nets above the clock-path limit at SS, which covers it at TT.
 set eco_threads 8
+# The router's first iteration works over the whole slice however few nets
+# lost their wires (11 to 13 minutes on slice 10), and the markers then fell
+# in every iteration up to the eighth, as in the routing stage.
 set eco_route_iterations $route_iterations
 set eco_setup_margin 10
 set eco_clock_slew_target 60
