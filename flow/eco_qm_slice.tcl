@@ -1,5 +1,10 @@
 set clock_tree_built 1
-set previous_stage 10_detail_route
+# The repair session starts a session of its own (ECO_ROUTE_ATTEMPT) for each
+# routing attempt. Run again in one session after an error, the router routed
+# as if the database held no wires (slice 10: 7,254 markers at 30% of the
+# first iteration, against 1,734 before the error).
+set route_attempt [expr {[info exists ::env(ECO_ROUTE_ATTEMPT)] ? $::env(ECO_ROUTE_ATTEMPT) : 0}]
+set previous_stage [expr {$route_attempt ? "10_1_eco_repair" : "10_detail_route"}]
 source flow/load.tcl
 source flow/reports.tcl
 source flow/clock_slew.tcl
@@ -9,13 +14,6 @@ set block [ord::get_db_block]
 # The router's result depends on its thread count, so the stage pins it and
 # a rebuild gives the same database.
 set_thread_count $eco_threads
-
-# EXTRACTED PARASITICS
-# They come from the routing stage's own extraction, since extracting here
-# would drop the router's patches from the database.
-foreach corner $timing_corners {
-    read_spef -corner $corner $out/10_detail_route.spef
-}
 
 proc eco_summary {label} {
     set clock_worst 0.0
@@ -30,10 +28,81 @@ proc eco_summary {label} {
         $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
         [sta::max_slew_violation_count] $clock_worst $clock_misses $::eco_clock_slew_target]
 }
+
+# ROUTING SESSION
+if {$route_attempt} {
+    tee -file $reports/10_1_eco_route_$route_attempt.log [list detailed_route \
+        -output_drc $reports/10_1_eco_route_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1]
+    check_antennas -report_file $reports/10_1_eco_antennas.txt
+    write_db $out/10_1_eco.odb
+
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out/10_1_eco.spef
+    foreach corner $timing_corners {
+        read_spef -corner $corner $out/10_1_eco.spef
+    }
+    eco_summary repaired
+    write_stage_reports 10_1_eco
+    exit
+}
+
+# EXTRACTED PARASITICS
+# They come from the routing stage's own extraction, since extracting here
+# would drop the router's patches from the database.
+foreach corner $timing_corners {
+    read_spef -corner $corner $out/10_detail_route.spef
+}
+
 eco_summary routed
 
+# FOOTPRINTS
+# A cell's footprint is its size and metal. The threshold flavours of a cell
+# differ only in their implant layers, so a threshold swap neither moves the
+# cell nor takes its nets' wires off.
+proc footprint {master} {
+    set name [$master getName]
+    if {![dict exists $::master_footprints $name]} {
+        set shapes [list [$master getWidth] [$master getHeight]]
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    lappend shapes [list [$mterm getName] {*}[box_shape $box]]
+                }
+            }
+        }
+        foreach box [$master getObstructions] {
+            if {[$box isVia] || [[$box getTechLayer] getType] in {ROUTING CUT}} {
+                lappend shapes [list OBS {*}[box_shape $box]]
+            }
+        }
+        if {![dict exists $::footprint_ids $shapes]} {
+            dict set ::footprint_ids $shapes [dict size $::footprint_ids]
+        }
+        dict set ::master_footprints $name [dict get $::footprint_ids $shapes]
+    }
+    return [dict get $::master_footprints $name]
+}
+proc box_shape {box} {
+    set layer [expr {[$box isVia] ? [[$box getTechVia] getName] : [[$box getTechLayer] getName]}]
+    return [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set master_footprints {}
+set footprint_ids {}
+
+proc cell_place {inst} {
+    return [list [footprint [$inst getMaster]] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc cell_places {} {
+    set places {}
+    foreach inst [$::block getInsts] {
+        dict set places [$inst getName] [cell_place $inst]
+    }
+    return $places
+}
+
 # NET SIGNATURES
-# A net whose pins change, or whose cells move or change size, loses its
+# A net whose pins change, or whose cells move or change footprint, loses its
 # wires, so that the router draws it afresh.
 proc net_signatures {} {
     set signatures {}
@@ -42,69 +111,122 @@ proc net_signatures {} {
         set pins {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [cell_place $inst]"
         }
         dict set signatures [$net getName] [lsort $pins]
     }
     return $signatures
 }
+set cells_before [cell_places]
 set before [net_signatures]
 
 # REPAIR
-# The clock nets are repaired last, since the timer's parasitics do not
-# follow those edits and the placement estimate stands in from then on.
 global_route -start_incremental
+
+# The clock tree is left as routed. On slice 10, clock nets cut here added a
+# stage to their branches (hold -96.3 ps once routed), and a clock net whose
+# driver was only grown lost its wires and came back 40% longer, mostly on M3
+# (hold -62.3 ps).
 set_dont_use $dont_use
 repair_design_free
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67*}]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use
-repair_clock_slew $eco_clock_slew_target clock_split_eco
-estimate_parasitics -placement
-detailed_placement
+
+# LEGALIZATION
+# Cells that the repair left in place with their footprint are locked while
+# the legalizer runs, so that only new, resized and moved cells go to a legal
+# site and the wires of their neighbours stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_place $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement -max_displacement $legalizer_displacement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 
-set rerouted 0
-dict for {name pins} [net_signatures] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set wire [[$block findNet $name] getWire]
+set cells_after [cell_places]
+set added 0
+set resized 0
+set moved 0
+dict for {name place} $cells_after {
+    if {![dict exists $cells_before $name]} {
+        incr added
+        continue
+    }
+    set place_before [dict get $cells_before $name]
+    if {[lindex $place_before 0] ne [lindex $place 0]} {
+        incr resized
+    }
+    if {[lrange $place_before 1 end] ne [lrange $place 1 end]} {
+        incr moved
+    }
+}
+set removed [llength [lmap name [dict keys $cells_before] { if {[dict exists $cells_after $name]} continue; set name }]]
+puts "eco cells: $added added, $removed removed, $resized resized, $moved existing cells moved, [llength $locked] locked"
+
+# WIRES
+set nets_after [net_signatures]
+set stripped 0
+set clock_stripped 0
+set new_nets 0
+dict for {name pins} $nets_after {
+    if {![dict exists $before $name]} {
+        incr new_nets
+    } elseif {[dict get $before $name] eq $pins} {
+        continue
+    }
+    set net [$block findNet $name]
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr stripped
+        if {[$net getSigType] eq "CLOCK"} {
+            incr clock_stripped
+        }
     }
-    incr rerouted
 }
-puts "eco nets to route again: $rerouted"
-global_route -end_incremental -congestion_report_file $reports/10_1_eco_congestion.rpt
+puts "eco nets to route again: $stripped lose their wires ($clock_stripped clock nets), $new_nets are new, [dict size $nets_after] in all"
+
+# The global router writes every later report to the file that its first
+# report named, and keeps only a reference to the name, so the name is held
+# in a variable. Named by a passing string, the recovery's report went to a
+# file of garbled name in the working folder.
+set congestion_report $reports/10_1_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $congestion_report
 
 # DETAILED ROUTING
 # The router can stop with DRT-1231 on a pin that it finds no access point
-# for, on a net that the repair did not touch (slice 7: the SE pin of a
-# flop beside a moved one). The named pins' nets then lose their wires too,
-# and the routing starts again, at most three times. Any other error, or a
-# fourth stop, fails the stage.
-proc route_eco {attempt} {
-    set log $::reports/10_1_eco_route_$attempt.log
-    set route [list detailed_route -output_drc $::reports/10_1_eco_route_drc.rpt \
-        -droute_end_iter $::eco_route_iterations -verbose 1]
-    set failed [catch {tee -file $log $route} message]
-    if {!$failed} {
-        return {}
-    }
-    set stream [open $log]
+# for, on a net that the repair did not touch (slices 7 and 10: the SE pin of
+# a queue flop; slice 10 stops so with its routed database unchanged). The
+# named pins' nets then lose their wires too, and the routing starts again,
+# at most three times. Any other error, or a fourth stop, fails the stage.
+for {set attempt 1} {1} {incr attempt} {
+    write_db $out/10_1_eco_repair.odb
+    file delete $reports/10_1_eco_route_$attempt.log
+    flush stdout
+    set failed [catch {exec env ECO_ROUTE_ATTEMPT=$attempt openroad -no_init -no_splash -threads $eco_threads -exit \
+        flow/eco_$design.tcl >@ stdout 2>@ stderr}]
+
+    set stream [open $reports/10_1_eco_route_$attempt.log]
     set text [read $stream]
     close $stream
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    set names [lmap {match pin} $pins { set pin }]
-    if {[llength $names] == 0} {
-        error "eco routing failed: $message"
+    set markers [lmap {match count} [regexp -all -inline {Number of violations = (\d+)} $text] { set count }]
+    puts "eco routing, attempt $attempt: markers after each iteration: $markers"
+    if {!$failed} break
+
+    set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] { set pin }]
+    if {[llength $pins] == 0} {
+        error "eco routing failed in attempt $attempt"
     }
-    return $names
-}
-for {set attempt 1} {1} {incr attempt} {
-    set pins [route_eco $attempt]
-    if {[llength $pins] == 0} break
     if {$attempt >= 3} {
         error "eco routing stopped with DRT-1231 three times, last on $pins"
     }
@@ -126,18 +248,5 @@ for {set attempt 1} {1} {incr attempt} {
         puts "eco routing: DRT-1231 on $name, net [$net getName] loses its wires (attempt $attempt)"
     }
     global_route -start_incremental
-    global_route -end_incremental -congestion_report_file $reports/10_1_eco_congestion_$attempt.rpt
+    global_route -end_incremental
 }
-check_antennas -report_file $reports/10_1_eco_antennas.txt
-
-write_db $out/10_1_eco.odb
-
-# REPORTS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/10_1_eco.spef
-foreach corner $timing_corners {
-    read_spef -corner $corner $out/10_1_eco.spef
-}
-eco_summary repaired
-write_stage_reports 10_1_eco
