@@ -72,9 +72,8 @@ build/%/10_detail_route.odb: build/%/9_global_route.odb flow/detail_route.tcl fl
 	$(call run_stage,$*,detail_route,10_detail_route)
 
 # A level with an ECO script repairs its routed database before the final stage.
-# ECO=0 finishes from the detailed route instead: slice 10's ECO, after 1,025
-# repaired nets lost their wires and one DRT-1231 restart, read 23,071 router
-# markers in its second iteration, against the routing stage's 1,006.
+# ECO=0 finishes from the detailed route instead, as slice 11 was finished
+# while the ECO stage was reworked.
 ECO ?= 1
 export ECO
 build/qm_slice/10_1_eco.odb: build/qm_slice/10_detail_route.odb flow/eco_qm_slice.tcl flow/clock_slew.tcl flow/reports.tcl flow/load.tcl constraints/qm_slice.sdc

@@ -620,9 +620,14 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
      - The slice's ECO took 1,025 repaired nets' wires off and could not route them again in its
        three iterations (23,071 markers in the second, against the routing stage's 1,006).
      - medium
-     - Open. Slice 10 finished from its detailed route (``make ECO=0``). The repairs belong before
-       detailed routing, with margin from the routed slice, or the ECO must keep the wires it does
-       not need to move.
+     - The ECO locks the cells that its repair leaves alone around legalization, keeps the wires of
+       every net whose pins, places and footprints are unchanged, routes with the routing stage's
+       iterations, and runs each routing attempt in a session of its own, since after DRT-1231 a
+       second attempt in the same session routed as if no wire were kept (26,825 markers). It no
+       longer repairs the clock tree, whose cuts and larger drivers made hold and setup worse. On
+       slice 10's routed database: 329 nets lose their wires and 282 are new, 650 markers after
+       nine iterations against the routing stage's 1,006, hold -13.6 to +4.3 ps, slew violations
+       93 to 26, setup -30.3 to -31.6 ps, 75 minutes. Not yet run on slice 11 nor to GDS.
      - the slice's ECO stage log
    * - T21
      - The slices' timing views carry no slew limit on their pins, so electrical repair left core 0's

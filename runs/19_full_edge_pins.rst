@@ -230,11 +230,35 @@ their setup slack does not allow. With every pin now held to 320 ps, the tree st
 names 793 pins over it, the worst the scan inputs of stage registers in the channel rows (1.33 ns),
 which the tree stage's electrical repair left; why was not read in this pass.
 
+ECO stage
+---------
+
+The ECO stage was reworked and run on a copy of slice 10's routed database (scripts of 6bf6245):
+the cells its repair leaves alone are locked around legalization, a net keeps its wires unless its
+pins, their cells' places or their footprints change (a threshold swap keeps them), the router gets
+the routing stage's iterations, and each routing attempt runs in an openroad session of its own.
+The slice's untouched routed database itself stops the router with DRT-1231 on one queue flop's SE
+pin, and a second attempt in the same session routed as if the database held no wires (26,825
+markers after its first iteration), which, more than the 1,025 nets stripped, explains slice 10's
+23,071. The stage's clock repair is gone: cutting clock nets clocked registers 49 ps later at FF,
+and growing their drivers rerouted a clock net from 116 to 161 um.
+
+.. code-block:: text
+
+    eco cells: 282 added, 0 removed, 8 resized, 6 existing cells moved, 27430 locked
+    eco nets to route again: 329 lose their wires (0 clock nets), 282 are new
+    markers after each iteration: 4,418 1,889 1,795 1,088 925 845 778 697 650
+    routed:   setup -30.3 ps, hold -13.6 ps, 93 slew violations, clock slew 178.4 ps at SS
+    repaired: setup -31.6 ps, hold +4.3 ps, 26 slew violations, clock slew 178.4 ps at SS
+
+Setup did not improve, and 632 of the 650 markers stand at the state SRAM pin channels' ends, as
+before. The stage took 75 minutes, most of it the router's first iteration over the whole slice.
+
 What was not run
 ----------------
 
 No level was signed off in this pass. The top was not routed globally to the end nor in detail,
 so none of its sign-off checks, power and IR runs, flat timing, clock-tree check, scan shift or
-four-state runs on a final netlist were run. The ECO stage was not run
-on slice 11. CI (``.ci/run`` in a fresh clone of 350e724, empty HOME) passed, 7 checks of 7, in 28
+four-state runs on a final netlist were run. The reworked ECO stage was not run on slice 11
+nor carried to GDS. CI (``.ci/run`` in a fresh clone of 350e724, empty HOME) passed, 7 checks of 7, in 28
 minutes on a loaded machine.

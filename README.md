@@ -50,6 +50,11 @@ What changed (run record 19, design review T12, T18, T19, T21 and T22):
   slice 3 at 2.7 ns), and outside `shift` only the clk chains' scan outputs are bounded to the shift
   period (the tck chain's output had read -232 ps).
 
+- ECO stage (T20): cells that the repair leaves alone stay in place and their nets keep their
+  wires, and each routing attempt runs in a session of its own. On slice 10's routed database it
+  finished for the first time: 650 router markers against 1,006, hold -13.6 to +4.3 ps, 93 slew
+  violations to 26, setup unchanged (-31.6 ps). It no longer repairs the clock tree.
+
 Run and passed:
 
 - slice 11 routed in detail to 294 router markers (slice 10: 1,006), GDS with 0 errors
@@ -72,8 +77,7 @@ Failed or open, each with its figure in `signoff/pending` and run record 19:
   markers, 14 DRC markers and 45 LVS shorts against 1,006, 53 and 111, still at the ends of state
   SRAM 1, T19) but times worse: setup -295.9 ps on 130 endpoints, where the global route's last
   round took one net round the state row, hold -73.2 ps, 103 slew pins, port skew 123.5 ps. It was
-  finished without its ECO, whose rework (keep the wires of cells that did not change) is not yet
-  in the flow.
+  finished without its ECO (`make ECO=0`). The reworked ECO stage was not run on it.
 - not run for the top: detailed route, GDS, `signoff run`, flat timing, clock-tree check, scan shift
   and four-state runs on a final netlist, power and IR of either workload
 - RTL freeze and the outline follow once the top is routed
