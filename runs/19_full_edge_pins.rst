@@ -260,5 +260,5 @@ What was not run
 No level was signed off in this pass. The top was not routed globally to the end nor in detail,
 so none of its sign-off checks, power and IR runs, flat timing, clock-tree check, scan shift or
 four-state runs on a final netlist were run. The reworked ECO stage was not run on slice 11
-nor carried to GDS. CI (``.ci/run`` in a fresh clone of 350e724, empty HOME) passed, 7 checks of 7, in 28
-minutes on a loaded machine.
+nor carried to GDS. CI (``.ci/run`` in fresh clones with an empty HOME) passed 7 checks of 7 on 350e724 (28 minutes on
+a loaded machine) and on 5b4506a, which holds the reworked ECO stage (23 minutes).

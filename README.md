@@ -14,7 +14,7 @@ Figures are from the runs named in [runs/README.rst](runs/README.rst). Verificat
 top come from `signoff run --only design,bench,mutants,coverage` on 3a23310, whose RTL is that of
 this commit, those of the slice from its `signoff run` on 350e724 (slice 11, run record 19), and
 layout figures from the commit that adds the run record that states them. `.ci/run` passed in a
-fresh clone of 350e724 with an empty HOME (7 passed, 0 failed). Nothing here is signed off. The
+fresh clone of 5b4506a with an empty HOME (7 passed, 0 failed). Nothing here is signed off. The
 picture is slice 11 as routed.
 
 | Target | Requirement | Measured | Run |
@@ -61,7 +61,7 @@ Run and passed:
 - `signoff run` of slice 11: 21 checks pass, among them equivalence, the gate-level simulation,
   power (76.4 mW) and IR (0.40%), and mutants (28 of 30, 19 of 20); clock slew now passes. Scan
   shift through all 16 chains and the four-state run pass on it.
-- `.ci/run` in a fresh clone of 350e724 with an empty HOME (7 passed, 0 failed)
+- `.ci/run` in fresh clones of 350e724 and 5b4506a with an empty HOME (7 passed, 0 failed each)
 
 Failed or open, each with its figure in `signoff/pending` and run record 19:
 
