@@ -61,6 +61,9 @@ foreach bterm [$block getBTerms] {
     $buffer setPlacementStatus PLACED
 }
 puts "input ports buffered after buffer_ports: $bare_inputs"
+if {[file exists flow/repeaters_$design.tcl]} {
+    source flow/repeaters_$design.tcl
+}
 global_connect
 estimate_parasitics -placement
 

@@ -31,9 +31,12 @@ set supply_pin_layer M9
 
 # PLACEMENT
 set tap_distance 25
-# The core ports need about 70% of the side strips, the former target, and
-# spilled into the north strip at that density.
-set placement_density 0.80
+# The ports' regions hold them beside their slices. At a target of 0.80 the
+# placer packed each port into about 120 um of its 169 um region at 70 to 80%
+# and left the rest nearly empty (top 19); at 0.68 a port fills its region at
+# 55 to 75%, and the first global route after placement fell from 63,768 to
+# 59,497 tracks of overflow, M3 from 14,279 to 9,401 (run record 20).
+set placement_density 0.68
 # Timing-driven placement repaired the top's 57,000 nets virtually at each of
 # its two passes and ran for over an hour. The regions of the ports and the
 # stages set where the top's logic stands, and repair follows placement.
@@ -63,3 +66,8 @@ set route_congestion_iterations 8
 set route_iterations 30
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# FLIGHT REPEATERS
+# The repeater that each long net gets in every channel row it crosses
+# (flow/repeaters_qm_top.tcl).
+set flight_repeater BUFx6f_ASAP7_75t_L

@@ -1,0 +1,242 @@
+# FLIGHT REPEATERS
+# A net whose pins span more than 0.9 slice heights (the request buses, the
+# response lanes, wake, configuration, scan and status nets between the north
+# strip and the slices) gets one repeater in each channel row that it crosses,
+# and none elsewhere. Between two channels its wire has no cell to reach and
+# can run over the slices on M7, where the top has most of its vertical
+# tracks. Left to electrical repair, which estimates every wire with the kit's
+# mean signal layer, these nets took 9,516 wire repeaters and 6,368 slew
+# buffers in the side strips (top 19), so that each bus wire came down into
+# the strip every 20 to 50 um: the nets that cross a cut through slice 1 in
+# the west strip rose from 665 after global placement to 1,788 after the
+# tree, against about 790 vertical tracks that the strip offers.
+#
+# Seen from its driver, a net's repeater in the farthest channel drives the
+# pins beyond it, and each nearer one drives the pins up to the next channel
+# and the next repeater. Each repeater of a channel and side gets an x of its
+# own across the side's half of the die, so that the trunks between channels
+# spread over the slice half's M7 tracks: with 14 repeaters on one x, the
+# trunks overflowed M7 along every column. The nets with the least slack get
+# the sites nearest the strip, where the detour to the slice's side pins and
+# to the ports is shortest.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set slice_height [expr {[[[ord::get_db] findMaster qm_slice] getHeight] / double($dbu)}]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set slice_bottom {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "qm_slice"} {
+        lappend slice_bottom [expr {[lindex [$inst getLocation] 1] / double($dbu)}]
+    }
+}
+set slice_bottom [lsort -real $slice_bottom]
+if {[llength $slice_bottom] != 4} {
+    error "flight repeaters: [llength $slice_bottom] slices found, 4 expected"
+}
+
+# Channel c lies between slice c and slice c+1; its rows are those clear of
+# the slices' keep-outs.
+set channels {}
+for {set c 0} {$c < 3} {incr c} {
+    set y1 [expr {[lindex $slice_bottom $c] + $slice_height + $macro_halo}]
+    set y2 [expr {[lindex $slice_bottom [expr {$c + 1}]] - $macro_halo}]
+    lappend channels [list $y1 $y2 [expr {($y1 + $y2) / 2}]]
+}
+
+proc flight_pin_position {object} {
+    if {[string match *dbITerm* $object]} {
+        lassign [$object getAvgXY] ok x y
+        if {!$ok} {
+            set box [[$object getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    } else {
+        set box [$object getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+
+# The name by which the timer knows a load.
+proc flight_pin_name {object} {
+    if {[string match *dbITerm* $object]} {
+        return "[[$object getInst] getName]/[[$object getMTerm] getName]"
+    }
+    return [$object getName]
+}
+
+# Nets of more than flight_max_loads loads (resets, scan enable, test mode)
+# are left to electrical repair, which builds their trees.
+set flight_max_loads 64
+set flight_min_span [expr {0.9 * $slice_height}]
+set flights {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+        continue
+    }
+    set drivers {}
+    set loads {}
+    set clocked 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            set clocked 1
+        }
+        if {[$iterm isOutputSignal]} {
+            lappend drivers $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            lappend drivers $bterm
+        } elseif {[$bterm getIoType] eq "OUTPUT"} {
+            lappend loads $bterm
+        }
+    }
+    if {$clocked || [llength $drivers] != 1 || [llength $loads] == 0 || [llength $loads] > $flight_max_loads} {
+        continue
+    }
+    set driver [lindex $drivers 0]
+    lassign [flight_pin_position $driver] driver_x driver_y
+    set positions {}
+    set x_sum $driver_x
+    set y_low $driver_y
+    set y_high $driver_y
+    foreach load $loads {
+        lassign [flight_pin_position $load] x y
+        lappend positions [list $load $x $y]
+        set x_sum [expr {$x_sum + $x}]
+        set y_low [expr {min($y_low, $y)}]
+        set y_high [expr {max($y_high, $y)}]
+    }
+    if {$y_high - $y_low < $flight_min_span} {
+        continue
+    }
+    set crossed {}
+    for {set c 0} {$c < 3} {incr c} {
+        set y_channel [lindex $channels $c 2]
+        if {$y_low < $y_channel && $y_high > $y_channel} {
+            lappend crossed $c
+        }
+    }
+    if {[llength $crossed] == 0} {
+        continue
+    }
+    set side [expr {$x_sum / ([llength $loads] + 1) < $die_width / 2 ? "west" : "east"}]
+    lappend flights [list $driver $driver_y $positions $crossed $side]
+}
+
+# Sites, ranked by the slack at each net's driver; rows cycle over the
+# channel.
+estimate_parasitics -placement
+set ranked {}
+foreach flight $flights {
+    set driver [lindex $flight 0]
+    if {[string match *dbITerm* $driver]} {
+        set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    } else {
+        set pin [get_ports [$driver getName]]
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF"} {
+        set slack 1e9
+    }
+    lappend ranked [linsert $flight end $slack]
+}
+set flights [lsort -real -index 5 $ranked]
+set sites [dict create]
+foreach flight $flights {
+    lassign $flight driver driver_y positions crossed side
+    foreach c $crossed {
+        dict incr sites "$c $side"
+    }
+}
+set lattice [dict create]
+dict for {key count} $sites {
+    lassign $key c side
+    lassign [lindex $channels $c] y1 y2
+    set rows [expr {max(1, int(($y2 - $y1) / $row_height) - 1)}]
+    set x_near [expr {$side eq "west" ? $edge_strip + $macro_halo + 1.0 : $die_width - $edge_strip - $macro_halo - 1.0}]
+    set x_far [expr {$side eq "west" ? $die_width / 2 - 1.0 : $die_width / 2 + 1.0}]
+    set points {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend points [list [expr {$x_near + ($index + 0.5) * ($x_far - $x_near) / $count}] \
+            [expr {$y1 + (($index % $rows) + 0.5) * $row_height}]]
+    }
+    dict set lattice $key $points
+    puts [format "flight repeaters: channel %d %s: %d on %d rows" $c $side $count $rows]
+}
+
+set flight_count 0
+set flight_nets 0
+foreach flight $flights {
+    lassign $flight driver driver_y positions crossed side
+    incr flight_nets
+    # Channels north of the driver, nearest first, and those south of it.
+    set north {}
+    set south {}
+    foreach c $crossed {
+        if {[lindex $channels $c 2] > $driver_y} {
+            lappend north $c
+        } else {
+            set south [linsert $south 0 $c]
+        }
+    }
+    foreach direction {north south} {
+        set chain [set $direction]
+        set sign [expr {$direction eq "north" ? 1 : -1}]
+        set next_input ""
+        set beyond [expr {$sign * 1e9}]
+        for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
+            set c [lindex $chain $i]
+            set y_channel [lindex $channels $c 2]
+            set pins {}
+            foreach position $positions {
+                lassign $position load x y
+                if {$sign * ($y - $y_channel) > 0 && $sign * ($beyond - $y) > 0} {
+                    lappend pins [flight_pin_name $load]
+                }
+            }
+            if {$next_input ne ""} {
+                lappend pins $next_input
+            }
+            set beyond $y_channel
+            if {[llength $pins] == 0} {
+                continue
+            }
+            # An inserted buffer can take over the net's name, where a port
+            # is among its loads, so the net is found from the driver.
+            set name [[$driver getNet] getName]
+            # Pins are matched by their names without the escapes, which the
+            # database and the timer write differently.
+            set on_net [dict create]
+            foreach pin [get_pins -of_objects [get_nets $name]] {
+                dict set on_net [string map {\\ {}} [get_full_name $pin]] $pin
+            }
+            set objects {}
+            foreach pin $pins {
+                set plain [string map {\\ {}} $pin]
+                if {[dict exists $on_net $plain]} {
+                    lappend objects [dict get $on_net $plain]
+                } elseif {[llength [set port [get_ports -quiet $plain]]] == 1} {
+                    lappend objects $port
+                } else {
+                    error "flight repeaters: load $pin of $name not found"
+                }
+            }
+            set points [dict get $lattice "$c $side"]
+            dict set lattice "$c $side" [lrange $points 1 end]
+            lassign [lindex $points 0] x y
+            incr flight_count
+            # insert_buffer appends a number to the names it is given.
+            set buffer [insert_buffer -buffer_cell $flight_repeater -net $name -load_pins $objects \
+                -location [list $x $y] -buffer_name flight_repeater_ -net_name flight_net_]
+            set next_input "[get_full_name $buffer]/A"
+        }
+    }
+}
+puts "flight repeaters: $flight_count on $flight_nets nets"
