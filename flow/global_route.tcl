@@ -9,6 +9,23 @@ set reports $out/reports
 # round the SRAMs, which block M2 to M4, and global routing never converged.
 set_global_routing_layer_adjustment $signal_layers 0.15
 
+# CLOCK RULES
+# Where edges stay congested, the router takes the non-default rule off about
+# 20 clock nets there and routes every net again, until none is left. The top
+# has 379 such nets from its tree, and a trial route of the top ran through
+# four such rounds of 15 minutes each before it was stopped (run record 20).
+# A level can route its clock nets with the default rule from the start.
+if {[info exists route_clock_rules] && !$route_clock_rules} {
+    set plain_clock_nets 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr plain_clock_nets
+        }
+    }
+    puts "clock nets routed with the default rule: $plain_clock_nets"
+}
+
 # The route is kept even where edges stay congested, so that they can be read
 # from the database. The stage fails at its end where more edges than the
 # level's route_overflow_limit are left.

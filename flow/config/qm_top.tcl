@@ -62,6 +62,8 @@ set clock_spine_x 7.45
 # had not cleared its overflow after 13, so the top stops after 8 and the
 # congestion report is read.
 set route_congestion_iterations 8
+# The clock nets lose their double spacing at global route (flow/global_route.tcl).
+set route_clock_rules 0
 # The router stops when it is clean or has made 30 iterations.
 set route_iterations 30
 set signal_layers M2-M7
