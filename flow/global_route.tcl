@@ -52,7 +52,11 @@ estimate_parasitics -global_routing
 # estimate where a leaf's registers lie on both sides of an SRAM.
 source flow/clock_slew.tcl
 set_dont_use $dont_use
-for {set round 1} {$round <= 3} {incr round} {
+# A level may set fewer rounds in route_repair_rounds.
+if {![info exists route_repair_rounds]} {
+    set route_repair_rounds 3
+}
+for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     set clock_repairs 0
     if {[info exists route_clock_slew_target]} {
         global_route -start_incremental

@@ -64,6 +64,10 @@ set clock_spine_x 7.45
 set route_congestion_iterations 8
 # The clock nets lose their double spacing at global route (flow/global_route.tcl).
 set route_clock_rules 0
+# The top's first repair round after global route had not finished its
+# setup repair after 20 minutes (top 20), on a scan enable that electrical
+# repair had chained through 60 buffers, so the route is read unrepaired.
+set route_repair_rounds 0
 # The router stops when it is clean or has made 30 iterations.
 set route_iterations 30
 set signal_layers M2-M7
