@@ -495,8 +495,13 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
      - The slices' side pins and the top's core pins are bit-sliced and spread evenly over the
        band between the token rows, so that bit b of a port, its bus and the lanes stand at one
        height, a port needs vertical wiring only for its controls, and the turns spread over the
-       whole band.
-     - global route of the top (run record "Bit-sliced pins and channel stages")
+       whole band. Open: top 18 still left 881,217 tracks of overflow at its first route. The
+       strips' tracks went to electrical repair's repeaters on the long nets (T23). With the
+       repeaters in the channel rows, top 20's global route left 69,493 after its extra
+       iterations, at the channel rows' ends and in the strips beside the middle of ports 1, 2, 5
+       and 6.
+     - global route of the top (run records "Bit-sliced pins and channel stages" and "Repeaters in
+       the channel rows, and the top's first routes after them")
    * - T7
      - No register stage on flights longer than two slice heights. The top's global route read
        -420 ps on 968 endpoints (wake delivery, lanes, drain status).
@@ -644,6 +649,18 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
      - Only the clk chains' outputs take the bound; ``scan_out[32]`` and ``scan_out[33]`` keep their
        clocks' budgets.
      - timing of the top, ``signoff run`` (check ``slack``)
+   * - T23
+     - Electrical repair estimates every wire with the kit's mean signal layer and put 9,516 wire
+       repeaters and 6,368 slew buffers on the top's long nets, all in the side strips, the only rows
+       beside the slices. The buses and lanes came down into the strips every 20 to 50 um: the nets
+       crossing a cut through slice 1 in the west strip rose from 665 after global placement to 1,788
+       after the tree (top 19), against about 790 free vertical tracks there.
+     - high
+     - Each net with pins spread over more than 0.9 slice heights gets one repeater in each channel
+       row that it crosses, before electrical repair, with an x of its own across the side's half and
+       the least slack nearest the strip. The ports are placed at a density of 0.68. The first global
+       route after placement fell from 423,369 to 59,497 tracks of overflow.
+     - first global route of the top (run record "Repeaters in the channel rows")
 
 
 Seventh review

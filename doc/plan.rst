@@ -1238,6 +1238,17 @@ counts the strip's M3 and M5 as free for the buses, less what the port uses, and
 than the strip has. The next step is to take the port's vertical wiring off the strip's M3, either by
 moving part of each port into the channel rows or by keeping the buses off M3 in the strips.
 
+A count of the nets at each cut then showed where the strips' tracks went. After global placement
+665 nets crossed the cut through slice 1 in the west strip alone, within its 790 free tracks; after
+the tree 1,788 did. Electrical repair, which estimates every wire with the kit's mean signal layer,
+had put a repeater every 20 to 50 um on each bus and lane, and the strips held all of them. The
+buses now take the plan's repeaters, one in each channel row that a net crosses, placed before
+electrical repair and spread across the side's half of the slices so that the wires between the
+channels can run over the slices on M7. The first global route after placement fell from 423,369 to
+59,497 tracks of overflow (run record "Repeaters in the channel rows, and the top's first routes
+after them"). What remains lies at the channel rows' ends beside the strips and along the slices'
+side edges beside slices 0 and 3, where the lanes and buses climb from their pins to the channel.
+
 Cells
 ~~~~~
 

@@ -329,6 +329,26 @@ a floorplan with the token rows 4 um off the north and south edges, in the same 
      - 294 router markers, 14 DRC, 45 LVS shorts
      - 20,289
      - 19_full_edge_pins
+   * - slice 11 with its ECO
+     - ``qm_slice``
+     - ECO, GDS and ``signoff run`` (SIGNOFF OPEN)
+     - -140.0 (sign-off)
+     - -3.9
+     - -34.7 (-64.9 at SS)
+     - 14 congested edges
+     - 176 router markers, 20 DRC, 23 LVS shorts
+     - 20,289
+     - 20_flight_repeaters
+   * - top 20
+     - ``qm_top``
+     - global route, without repair rounds
+     - -117.8 (tree)
+     - -13.2 (tree)
+     - -28.5
+     - 69,493
+     - not run
+     - 114,130
+     - 20_flight_repeaters
 
 Records without a row: 01_first_synthesis (cell counts), 04_bench_and_models and
 05_verification_after_reset_change (testbench, mutants, coverage, Murphi models, BIST fault test),

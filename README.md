@@ -12,14 +12,14 @@ times, with 50 SRAMs in all.
 
 Figures are from the runs named in [runs/README.rst](runs/README.rst). Verification figures of the
 top come from `signoff run --only design,bench,mutants,coverage` on 3a23310, whose RTL is that of
-this commit, those of the slice from its `signoff run` on 350e724 (slice 11, run record 19), and
-layout figures from the commit that adds the run record that states them. `.ci/run` passed in a
-fresh clone of 5b4506a with an empty HOME (7 passed, 0 failed). Nothing here is signed off. The
-picture is slice 11 as routed.
+this commit, those of the slice from its `signoff run` on d267ee3 (slice 11 with its ECO, run record
+20), and layout figures from the commit that adds the run record that states them. `.ci/run` passed
+in a fresh clone of 73a1102 with an empty HOME (7 passed, 0 failed). Nothing here is signed off.
+The picture is slice 11 as routed.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice: -295.9 ps at SS in sign-off on 130 endpoints, hold -73.2 ps (slice 11; slice 10 had -10.4 and -22.2 ps); top: -17.6 ps after placement and -96.7 ps after its tree at the placement estimate, hold -132.7 ps (top 19), not routed | runs 18, 19 |
+| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice: -140.0 ps at SS in sign-off on 67 endpoints, hold -64.9 ps (slice 11 with its ECO; slice 10 had -10.4 and -22.2 ps); top: -12.2 ps after placement and -117.8 ps after its tree at the placement estimate, hold -28.5 ps (top 20), not routed in detail | runs 19, 20 |
 | Uncertainty | 28 ps setup, 8 ps hold | in every mode's SDC | run 06 |
 | Port budgets | core ports 330 ps, APB 5 ns of pclk | in the top's SDC | run 06 |
 | Throughput | 8 operations a cycle | 8,000 operations per 1,000 cycles (`+test=workload`) | 3b6ba1c |
@@ -27,7 +27,7 @@ picture is slice 11 as routed.
 | Pointer update | seen by the next operation one cycle later | back-to-back operations at distances 1 to 4 pass; Murphi pipeline model finds no error | runs 04, 05 |
 | BIST march | stuck, transition, coupling and address faults | 165 of 165 injected faults detected on the three macro types | run 04 |
 | SLVT share | at most 32% of cells | slice 1.46% (`scripts/check_slvt` on slice 11) | run 19 |
-| Static IR drop | at most 3% per rail at 1.25 times peak power (0.6% of it in a slice) | slice: 0.40% (2.78 mV) at the functional workload, 0.39% at the BIST workload (slice 11), without the factor 1.25, estimates; top not measured | run 19 |
+| Static IR drop | at most 3% per rail at 1.25 times peak power (0.6% of it in a slice) | slice: 0.40% (2.78 mV) at the functional workload (slice 11, also with its ECO), 0.39% at the BIST workload (slice 11), without the factor 1.25, estimates; top not measured | runs 19, 20 |
 | Peak power, both workloads | measured, larger one sizes the grid | slice: 76.4 mW functional, 71.2 mW memory BIST (slice 11), so the functional workload sizes the slice's grid (SRAM figures of the specification, estimates); top not measured | run 19 |
 | Slice utilization | 52% at the start | 54% placed, 55% after the tree (slice 8); 57.3% routed (slice 11) | runs 17, 19 |
 | Outline | about 5:1, long edges facing the cores | 149.84 um by 761.67 um (5.08:1), not frozen | run 17 |
@@ -38,46 +38,44 @@ picture is slice 11 as routed.
 
 ## Status
 
-This is the sixth pass. Nothing is signed off, the top is not routed and the RTL is not frozen.
+This is the seventh pass. Nothing is signed off, the top is not routed in detail and the RTL is not
+frozen.
 
-What changed (run record 19, design review T12, T18, T19, T21 and T22):
+What changed (run record 20, design review T23):
 
-- Slice: the 397 side pins of each edge span the whole edge (2.4 a um) instead of the 72 um
-  between the token rows, and the state SRAM pairs' pin channels are 14 um wide (10 before).
-- Top: with the core pins spread alike, a port's slots stand beside the slice pins they serve, and
-  top 19 met setup within 18 ps after placement (top 17: -339 ps, TNS -171 ns). The flow's SDC holds
-  every pin to 320 ps of slew (the slice views carry no limit, and a bus valid had run bare into
-  slice 3 at 2.7 ns), and outside `shift` only the clk chains' scan outputs are bounded to the shift
-  period (the tck chain's output had read -232 ps).
-
-- ECO stage (T20): cells that the repair leaves alone stay in place and their nets keep their
-  wires, and each routing attempt runs in a session of its own. On slice 10's routed database it
-  finished for the first time: 650 router markers against 1,006, hold -13.6 to +4.3 ps, 93 slew
-  violations to 26, setup unchanged (-31.6 ps). It no longer repairs the clock tree.
+- Top: every net whose pins span more than 0.9 slice heights (buses, lanes, wake, configuration,
+  status and scan links) gets one repeater in each channel row it crosses, placed before electrical
+  repair across the side's half of the slices, the nets with the least slack nearest the strip.
+  Electrical repair had put about 16,000 buffers on those nets, all in the side strips, and the
+  nets crossing a cut through slice 1 in the west strip had risen from 665 after placement to 1,788
+  after the tree against about 790 free tracks. The ports are placed at a density of 0.68 (0.80
+  had packed each port into 120 of its 169 um). The first global route after placement fell from
+  423,369 to 59,497 tracks of overflow, and setup after placement is -8.6 ps.
+- Top: the global router dropped the clock nets' double spacing about 20 nets at a time and routed
+  everything again each time, which is why no top's global route had ended. The top's clock nets
+  now route with the default rule, and top 20's global route ended its eight extra iterations in
+  20 minutes.
+- Slice 11 was finished through the reworked ECO stage: setup -295.9 to -140.0 ps, hold -73.2 to
+  -64.9 ps, 176 router markers against 294, 23 LVS shorts against 45.
 
 Run and passed:
 
-- slice 11 routed in detail to 294 router markers (slice 10: 1,006), GDS with 0 errors
-- `signoff run` of slice 11: 21 checks pass, among them equivalence, the gate-level simulation,
-  power (76.4 mW) and IR (0.40%), and mutants (28 of 30, 19 of 20); clock slew now passes. Scan
-  shift through all 16 chains and the four-state run pass on it.
-- `.ci/run` in fresh clones of 350e724 and 5b4506a with an empty HOME (7 passed, 0 failed each)
+- `signoff run` of slice 11 with its ECO: 21 checks pass, among them equivalence, the gate-level
+  simulation, power (76.5 mW) and IR (0.40%), and mutants
+- `.ci/run` in a fresh clone of 73a1102 with an empty HOME (7 passed, 0 failed, 25 minutes)
 
-Failed or open, each with its figure in `signoff/pending` and run record 19:
+Failed or open, each with its figure in `signoff/pending` and run record 20:
 
-- the top does not route. The first global route of top 18 left 881,217 tracks of overflow (top 17:
-  894,311). Spreading the pins halved the M6 overflow, but two thirds of the total is on M3 in the
-  strips at the cuts through slices 1 and 2, on the ports' own logic and repeater nets (T6). The
-  next step is to take the ports' vertical wiring off the strips' M3. Gate 1 (zero overflow, setup
-  within 5%) fails.
-- the top's timing after the tree (top 19, placement estimate): -96.7 ps, TNS -3.0 ns; hold -132.7
-  ps on core inputs into the ports' gated registers, which hold repair could not fix without
-  breaking setup; 793 pins over 320 ps
-- the slice does not sign off. Slice 11 (SIGNOFF FAIL) routes better than slice 10 (294 router
-  markers, 14 DRC markers and 45 LVS shorts against 1,006, 53 and 111, still at the ends of state
-  SRAM 1, T19) but times worse: setup -295.9 ps on 130 endpoints, where the global route's last
-  round took one net round the state row, hold -73.2 ps, 103 slew pins, port skew 123.5 ps. It was
-  finished without its ECO (`make ECO=0`). The reworked ECO stage was not run on it.
+- gate 1 of the top fails. Top 20's global route left 69,493 tracks of overflow after its extra
+  iterations (M7 20,337, M6 16,055, M3 12,955, M5 12,282), at the channel rows' ends beside the
+  strips and in the strips level with the middle of ports 1, 2, 5 and 6, where the ports' own
+  select trees and clock trees run. A first route of the same database without extra iterations
+  read -109.6 ps at the route's estimate.
+- the top's timing after the tree (top 20, placement estimate): -117.8 ps, TNS -13.2 ns, the
+  request buses from port 3 to slice 0 and from port 0 to slice 3; hold -28.5 ps
+- the slice does not sign off (SIGNOFF OPEN): setup -140.0 ps on 67 endpoints (pipeline 1's S2
+  word, T19), hold -64.9 ps on the configuration inputs, 79 slew pins, port skew 123.8 ps, 176
+  router markers, 20 DRC markers and 23 LVS shorts at the ends of state SRAM 1 (T19)
 - not run for the top: detailed route, GDS, `signoff run`, flat timing, clock-tree check, scan shift
   and four-state runs on a final netlist, power and IR of either workload
 - RTL freeze and the outline follow once the top is routed
