@@ -23,12 +23,11 @@ set token_edge_gap 6.0
 # overflowed global routing across the SRAM between them.
 set token_corridor 4.0
 
-# State SRAMs: two mirrored pairs in the middle band with the pipelines
-# between and beside them. Each pair's pin channel is as wide as a token
+# State SRAMs: two mirrored pairs in the middle band, one at each end, with
+# the pipelines between them. Each pair's pin channel is as wide as a token
 # pair's: at 10 um, the router's markers, the DRC markers and the LVS shorts
 # of slice 10 all stood where the channels open north and south.
 set state_pair_channel 14.0
-set state_middle_gap 12.0
 
 # PINS
 set horizontal_pin_layer M4
