@@ -57,20 +57,17 @@ set south_y [on_row [expr {$core_margin + $token_corridor}]]
 place_pairs [lrange $tokens 0 3] $token_width $north_y MY R0 $token_edge_gap $token_gap $token_pair_channel
 place_pairs [lrange $tokens 4 7] $token_width $south_y R180 MX $token_edge_gap $token_gap $token_pair_channel
 
-# State banks 0 to 3 go west to east across the middle of the slice, one
-# pair at each end. Two state SRAMs and their channel are as wide as a token
-# SRAM and its pair channel, so pair 0 and 1 stands over token bank 0 and the
-# west token channel, and pair 2 and 3 over the east token channel and token
-# bank 3. No state SRAM then shares a column with token banks 1, 2, 5 or 6,
-# and the pipelines in the middle keep the whole band between the token rows
-# for their horizontal wiring (76 um). Centred, state SRAMs 1 and 2 stood in
-# those columns and left 50 um there, above and below them, which the
-# pipelines' crossing traffic overflowed (slice 11).
+# State banks 0 to 3 go west to east, one pair at each end of the middle
+# band, each pair flush with the inner edge of its side's token channel.
+# Centred, state SRAMs 1 and 2 shared columns with token banks 1, 2, 5 and 6,
+# which left 50 um of height there for the pipelines' crossing traffic, and
+# it overflowed (slice 11). Between the pairs the band keeps all of its 76 um.
 set states [masters_named fakeregfile_128x64]
 lassign [master_size fakeregfile_128x64] state_width state_height
-set state_pair_gap [expr {$die_width - 2 * $token_edge_gap - 4 * $state_width - 2 * $state_pair_channel}]
+set state_first_x [expr {$token_edge_gap + $token_width + $token_pair_channel - 2 * $state_width - $state_pair_channel}]
+set state_pair_gap [expr {$die_width - 2 * $state_first_x - 4 * $state_width - 2 * $state_pair_channel}]
 set state_y [on_row [expr {($die_height - $state_height) / 2}]]
-place_pairs $states $state_width $state_y MY R0 $token_edge_gap $state_pair_gap $state_pair_channel
+place_pairs $states $state_width $state_y MY R0 $state_first_x $state_pair_gap $state_pair_channel
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
