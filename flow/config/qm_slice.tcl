@@ -27,7 +27,7 @@ set token_corridor 4.0
 # the pipelines between them. Each pair's pin channel is as wide as a token
 # pair's: at 10 um, the router's markers, the DRC markers and the LVS shorts
 # of slice 10 all stood where the channels open north and south.
-set state_pair_channel 10.0
+set state_pair_channel 14.0
 
 # PINS
 set horizontal_pin_layer M4
