@@ -44,8 +44,9 @@ middle goes from 50 to 84 um. The columns of state SRAMs 0 and 3 are now the 50 
 slice's side inputs and queues cross, about 680 nets against 1,530.
 
 The outline, the side and north pins and the supply pins are unchanged. The pin boxes of the
-database after the grid, 1,192 of them, are identical to slice 11's, and ``scripts/check_floorplan``
-and the CI checks pass on slice 12's placement.
+database after the grid, 1,192 of them, are identical to slice 11's in slices 12 and 13.
+``scripts/check_floorplan`` passes on both placed slices, and the flow's CI checks on slice 12's
+stitched database.
 
 Results
 -------
