@@ -3,7 +3,8 @@ State SRAM pairs at the ends of the middle band
 
 This record covers slices 12 and 13, both built from slice 10's synthesis (the one slice 11 used)
 and run from the floorplan through global routing only. Timing is at SS for setup and FF for hold.
-Slice 12 ran on 3a7557a and slice 13 on 626859a.
+Slice 12 ran on 3a7557a and slice 13 on 626859a, whose state channels (10 um) are those of this
+record's commit.
 
 Cause
 -----
@@ -138,25 +139,27 @@ round 1, against slice 11's 550 at -49.3 ps). Setup of those inputs followed:
 
 Slice 13 tried 10 um state channels, which leave the queues 4 um more beside state SRAMs 0 and 3
 (x = 10.0 and 101.68 um). Its tree left the queues' clock nets as long as slice 12's (41 of 494
-over 40 um), and its repair rounds swung as slice 12's did:
+over 40 um), and its rounds swung, but it ended the stage with setup and hold met:
 
 .. code-block:: text
 
     slice 13: setup after placement +19.9 ps, after the tree +38.9 ps, hold +5.6 ps
     first global route: 0 overflow after 11 extra iterations, 430,220 um
-    clock nets above 55 ps: 29 drivers grown, 7 nets cut, 1 left
     [INFO RSZ-0046] Found 1568 endpoints with hold violations.
     [INFO RSZ-0032] Inserted 1058 hold buffers.
     repair round 1: setup 1.9 ps, 0 slew violations
     clock nets above 55 ps: 28 drivers grown, 2 nets cut, 1 left
     repair round 2: setup -148.3 ps, 10 slew violations
     clock nets above 55 ps: 3 drivers grown, 11 nets cut, 14 left
+    repair round 3: setup 17.3 ps, 2 slew violations
+    global route: 1 congested edges left (9_congestion.rpt)
+    worst slack min 6.01
 
-The channel width is therefore not what decides the queues' trees. The state channels stay at 14
-um, the plan's width, which took slice 10's markers at the channel ends to a third in slice 11. The
-next step is to keep the side queues' registers, clock gates and tree buffers on the edge side of
-state SRAMs 0 and 3, for example by a placement region for each queue group, and then to run the
-stage again.
+The state channels are therefore 10 um. One run of each width does not show how much of the
+difference is the width and how much the swing of the rounds, and 10 um channels in the middle had
+the router's markers at their ends in slice 10, so slice 13 must be routed in detail before the
+width is settled. The side queues' trees remain the weak point, and a placement region for each
+queue group, on the edge side of state SRAMs 0 and 3, is the next step if they miss again.
 
 What was not run
 ----------------
@@ -164,8 +167,6 @@ What was not run
 - Neither slice was routed in detail, so there are no router markers, DRC or LVS figures, no ECO
   and no ``signoff run``. Whether the markers at the ends of state SRAM 1 (review T19) are gone is
   therefore not known.
-- Slice 13 was stopped in its third repair round to stay within the session's time, so its end
-  figures (setup, hold, congested edges) were not read.
 - The top was not rebuilt. The slice's pins are unchanged, but its abstract and timing views were
   not written from either slice.
 - The M2 figures are the global router's usage per gcell as kept in the database, which includes

@@ -24,10 +24,11 @@ set token_edge_gap 6.0
 set token_corridor 4.0
 
 # State SRAMs: two mirrored pairs in the middle band, one at each end, with
-# the pipelines between them. Each pair's pin channel is as wide as a token
-# pair's: at 10 um, the router's markers, the DRC markers and the LVS shorts
-# of slice 10 all stood where the channels open north and south.
-set state_pair_channel 14.0
+# the pipelines between them. The 10 um channels leave the side queues 4 um
+# more beside state SRAMs 0 and 3 (slice 13 met setup at global route, slice
+# 12 with 14 um channels missed by 80.6 ps). Centred with 10 um channels in
+# slice 10, the router's markers stood where the channels opened.
+set state_pair_channel 10.0
 
 # PINS
 set horizontal_pin_layer M4
