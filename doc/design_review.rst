@@ -619,7 +619,12 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
        detailed route left 294 markers against 1,006 and LVS 45 shorts against 111, at the same
        places: the band between the state row and the token rows carries the pipelines' crossing
        traffic, and its M2 reads 13 to 15 of 14 to 15 tracks at global route. The crossing traffic
-       needs room of its own there.
+       needs room of its own there. The state pairs now stand one at each end of the middle band,
+       so that the band between them keeps its 76 um. Slice 13 met setup (+17.3 ps) and hold
+       (+6.0 ps) at the end of global route with one congested edge (slice 11: -253.7 ps, 14
+       edges); not yet routed in detail. The side queues' registers now stand on both sides of
+       state SRAMs 0 and 3, and 41 of their 494 clock nets have a sink over 40 um from the
+       driver.
      - ``signoff run`` of the slice (checks ``routing``, ``drc``, ``lvs``)
    * - T20
      - The slice's ECO took 1,025 repaired nets' wires off and could not route them again in its

@@ -769,9 +769,12 @@ Slice interior
   and the south row R180 and MX, so that address and control pins face the middle band. A pair has
   2 x 139 signal pins, and its channel gives 388 M3 and 291 M5 tracks for them. The two pairs of a
   row are 13 um apart.
-- The four state SRAMs sit in the middle band in two pairs (MY and R0) with 14 um pin channels and
-  12 um between the pairs, centred in the slice, with the pipelines and the crossbar around them,
-  since the S3 loop needs them close.
+- The four state SRAMs sit in the middle band in two pairs (MY and R0) with 10 um pin channels, one
+  pair at each end, each flush with the inner edge of its side's token pair channel. The pipelines
+  and the crossbar stand between the pairs, where the band keeps its full 76 um of height for the
+  pipelines' crossing traffic. Centred, state SRAMs 1 and 2 shared their columns with four token
+  banks and left 50 um there, which overflowed (run record "State SRAM pairs at the ends of the
+  middle band").
 - The input queues of cores 0 to 3 sit at the west edge and those of cores 4 to 7 at the east edge,
   beside their pins.
 - The wake FIFO, the configuration port and the BIST engine sit near the north edge pins.

@@ -339,6 +339,26 @@ a floorplan with the token rows 4 um off the north and south edges, in the same 
      - 176 router markers, 20 DRC, 23 LVS shorts
      - 20,289
      - 20_flight_repeaters
+   * - slice 12
+     - ``qm_slice``
+     - global route
+     - -80.6
+     - -0.68
+     - -21.0
+     - 9 congested edges
+     - not run
+     - 20,289
+     - 21_slice_state_band
+   * - slice 13
+     - ``qm_slice``
+     - global route
+     - +17.3
+     - 0
+     - +6.0
+     - 1 congested edge
+     - not run
+     - 20,289
+     - 21_slice_state_band
    * - top 20
      - ``qm_top``
      - global route, without repair rounds

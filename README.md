@@ -41,7 +41,7 @@ The picture is slice 11 as routed.
 This is the seventh pass. Nothing is signed off, the top is not routed in detail and the RTL is not
 frozen.
 
-What changed (run record 20, design review T23):
+What changed (run records 20 and 21, design review T23 and T19):
 
 - Top: every net whose pins span more than 0.9 slice heights (buses, lanes, wake, configuration,
   status and scan links) gets one repeater in each channel row it crosses, placed before electrical
@@ -57,6 +57,11 @@ What changed (run record 20, design review T23):
   20 minutes.
 - Slice 11 was finished through the reworked ECO stage: setup -295.9 to -140.0 ps, hold -73.2 to
   -64.9 ps, 176 router markers against 294, 23 LVS shorts against 45.
+- Slice: the state SRAM pairs stand one at each end of the middle band instead of in its middle
+  (T19), so that the pipelines' crossing traffic keeps the band's full height. Slice 13 met setup
+  (+17.3 ps) and hold (+6.0 ps) at the end of global route with one congested edge, against slice
+  11's -253.7 ps and 14 edges (run record 21). It is not yet routed in detail, and the top still
+  stands on slice 11.
 
 Run and passed:
 
@@ -64,7 +69,7 @@ Run and passed:
   simulation, power (76.5 mW) and IR (0.40%), and mutants
 - `.ci/run` in a fresh clone of 73a1102 with an empty HOME (7 passed, 0 failed, 25 minutes)
 
-Failed or open, each with its figure in `signoff/pending` and run record 20:
+Failed or open, each with its figure in `signoff/pending` and run records 20 and 21:
 
 - gate 1 of the top fails. Top 20's global route left 69,493 tracks of overflow after its extra
   iterations (M7 20,337, M6 16,055, M3 12,955, M5 12,282), at the channel rows' ends beside the
@@ -76,6 +81,9 @@ Failed or open, each with its figure in `signoff/pending` and run record 20:
 - the slice does not sign off (SIGNOFF OPEN): setup -140.0 ps on 67 endpoints (pipeline 1's S2
   word, T19), hold -64.9 ps on the configuration inputs, 79 slew pins, port skew 123.8 ps, 176
   router markers, 20 DRC markers and 23 LVS shorts at the ends of state SRAM 1 (T19)
+- slice 13 (the new floorplan) is not routed in detail nor signed off; its side queues' registers
+  stand on both sides of state SRAMs 0 and 3, and 41 of their 494 clock nets have a sink over 40 um
+  from the driver, which made slice 12's hold repair stack buffers on side inputs (-80.6 ps)
 - not run for the top: detailed route, GDS, `signoff run`, flat timing, clock-tree check, scan shift
   and four-state runs on a final netlist, power and IR of either workload
 - RTL freeze and the outline follow once the top is routed
