@@ -266,3 +266,37 @@ chained the top's scan enable through about 60 buffers in series (6.9 ns at the 
 estimate, within the flow's 10 ns bound on it there). Setup repair had not finished its first pass
 after 20 minutes, and the run was stopped. The top now reads its global route without repair
 rounds (aa1c2c7), so that the route can be carried into detailed routing as a first pass.
+
+The global route without repair rounds (aa1c2c7) gave the same route, 69,493 tracks of overflow
+after 25 minutes, and the stage stopped on its overflow limit after writing its database. At the
+route's estimate, before any repair:
+
+.. code-block:: text
+
+    worst slack max -1093.84   tns max -289704.62   worst slack min -107.13
+    scan enable to slice 0: arrival 9,769.5 ps against a 10 ns bound less the slice's 1,868.5 ps setup
+    without the scan enable: worst slack max -215.36, tns max -33826.87
+        g_lane_stage[4].valid SI              -215.4  (a scan link at 1.86 ns of slew)
+        u_slice3/req_chan[40]                 -164.1  (request buses to slice 3)
+        u_slice0/req_slot[13]                 -111.6  (request buses to slice 0)
+    2,193 pins over their slew or capacitance limit
+
+The scan enable is the top's worst path in the flow, which times it at its 10 ns bound: electrical
+repair built it as one chain through the die rather than a tree. Every sign-off mode holds it
+constant, so sign-off does not read this path, but the chain must become a tree.
+
+The top's detailed route was started from this database on ten threads (aa1c2c7).
+
+The picture ``qm_top_placed.png`` is top 20 at global route, drawn by ``flow/picture.tcl``; at its
+size it shows the slices and the wake SRAMs only.
+
+What was not run
+----------------
+
+No level was signed off. Top 20's detailed route was running when this record was written (its
+first iteration at 43,598 markers when 20% of the die was done, 17.6 GB); it, the top's GDS, its
+``signoff run``, flat timing, the clock-tree check, scan shift and the four-state run on a final
+netlist, and power and IR of either workload at the top were not run. No repair ran on top 20's
+global route. The top still stands on slice 11; slice 13's floorplan (run record 21) was not
+carried to detailed routing, views or the top. The top's clock balance between ports (review T8)
+and the core inputs' hold were not worked on in this pass. The scan enable's chain is not fixed.
