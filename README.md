@@ -84,8 +84,8 @@ Failed or open, each with its figure in `signoff/pending` and run records 20 and
 - slice 13 (the new floorplan) is not routed in detail nor signed off; its side queues' registers
   stand on both sides of state SRAMs 0 and 3, and 41 of their 494 clock nets have a sink over 40 um
   from the driver, which made slice 12's hold repair stack buffers on side inputs (-80.6 ps)
-- the top's scan enable: electrical repair chained it through about 60 buffers (9.8 ns at the
-  global route's estimate against its 10 ns bound in the flow); it needs a tree
+- the top's scan enable: electrical repair chained it through about 60 buffers (1.09 ns late at
+  slice 0 at the global route's estimate, against its 10 ns bound in the flow); it needs a tree
 - not run for the top: a finished detailed route (top 20's was running at the time of writing),
   GDS, `signoff run`, flat timing, clock-tree check, scan shift and four-state runs on a final
   netlist, power and IR of either workload
