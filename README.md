@@ -14,8 +14,8 @@ Figures are from the runs named in [runs/README.rst](runs/README.rst). Verificat
 top come from `signoff run --only design,bench,mutants,coverage` on 3a23310, whose RTL is that of
 this commit, those of the slice from its `signoff run` on d267ee3 (slice 11 with its ECO, run record
 20), and layout figures from the commit that adds the run record that states them. `.ci/run` passed
-in a fresh clone of 73a1102 with an empty HOME (7 passed, 0 failed). Nothing here is signed off.
-The picture is slice 11 as routed.
+in fresh clones of 73a1102 and 207df46 with an empty HOME (7 passed, 0 failed). Nothing here is
+signed off. The picture is slice 11 as routed, through its ECO.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -67,7 +67,8 @@ Run and passed:
 
 - `signoff run` of slice 11 with its ECO: 21 checks pass, among them equivalence, the gate-level
   simulation, power (76.5 mW) and IR (0.40%), and mutants
-- `.ci/run` in a fresh clone of 73a1102 with an empty HOME (7 passed, 0 failed, 25 minutes)
+- `.ci/run` in fresh clones of 73a1102 and 207df46 (after the slice's floorplan change) with an empty
+  HOME (7 passed, 0 failed, 25 minutes each)
 
 Failed or open, each with its figure in `signoff/pending` and run records 20 and 21:
 
