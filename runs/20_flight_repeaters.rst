@@ -293,8 +293,10 @@ size it shows the slices and the wake SRAMs only.
 What was not run
 ----------------
 
-No level was signed off. Top 20's detailed route was running when this record was written (its
-first iteration at 43,598 markers when 20% of the die was done, 17.6 GB); it, the top's GDS, its
+No level was signed off. Top 20's detailed route was running when this record was written. Its
+first iteration took 56 minutes on ten threads (26 GB at its peak) and left 291,383 markers, most
+of them on M2 to M4 (end-of-line keep-out 112,974, shorts 83,415), which is no small residue; its
+later iterations, the top's GDS, its
 ``signoff run``, flat timing, the clock-tree check, scan shift and the four-state run on a final
 netlist, and power and IR of either workload at the top were not run. No repair ran on top 20's
 global route. The top still stands on slice 11; slice 13's floorplan (run record 21) was not

@@ -87,9 +87,10 @@ Failed or open, each with its figure in `signoff/pending` and run records 20 and
   from the driver, which made slice 12's hold repair stack buffers on side inputs (-80.6 ps)
 - the top's scan enable: electrical repair chained it through about 60 buffers (1.09 ns late at
   slice 0 at the global route's estimate, against its 10 ns bound in the flow); it needs a tree
-- not run for the top: a finished detailed route (top 20's was running at the time of writing),
-  GDS, `signoff run`, flat timing, clock-tree check, scan shift and four-state runs on a final
-  netlist, power and IR of either workload
+- top 20's detailed route, started from the unrepaired global route, left 291,383 markers after its
+  first iteration (M2 to M4 mostly) and was still running at the time of writing
+- not run for the top: a finished detailed route, GDS, `signoff run`, flat timing, clock-tree
+  check, scan shift and four-state runs on a final netlist, power and IR of either workload
 - RTL freeze and the outline follow once the top is routed
 
 ## Layout of the repository
