@@ -68,15 +68,7 @@ proc flight_pin_name {object} {
     return [$object getName]
 }
 
-# Nets of more than flight_max_loads loads (resets, scan enable, test mode)
-# are left to electrical repair, which builds their trees.
-set flight_max_loads 64
-set flight_min_span [expr {0.9 * $slice_height}]
-set flights {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
-        continue
-    }
+proc net_terminals {net} {
     set drivers {}
     set loads {}
     set clocked 0
@@ -97,6 +89,98 @@ foreach net [$block getNets] {
             lappend loads $bterm
         }
     }
+    return [list $drivers $loads $clocked]
+}
+
+# The timer's objects for loads of a net, found by their names without the
+# escapes, which the database and the timer write differently.
+proc flight_load_objects {name pins} {
+    set on_net [dict create]
+    foreach pin [get_pins -of_objects [get_nets $name]] {
+        dict set on_net [string map {\\ {}} [get_full_name $pin]] $pin
+    }
+    set objects {}
+    foreach pin $pins {
+        set plain [string map {\\ {}} $pin]
+        if {[dict exists $on_net $plain]} {
+            lappend objects [dict get $on_net $plain]
+        } elseif {[llength [set port [get_ports -quiet $plain]]] == 1} {
+            lappend objects $port
+        } else {
+            error "flight repeaters: load $pin of $name not found"
+        }
+    }
+    return $objects
+}
+
+set flight_max_loads 64
+set flight_min_span [expr {0.9 * $slice_height}]
+
+# WIDE NETS
+# A net of more loads over the die's height (the scan enable, the test mode)
+# gets a buffer for its loads on each side level with each slice, channel
+# rows included, and one for those in the north strip, each at the middle of
+# its loads. Left to electrical repair, the scan enable became one chain of
+# about 60 buffers through the die (top 20). The net from the driver to these
+# buffers is then a flight like the others.
+set wide_nets 0
+set wide_buffers 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+        continue
+    }
+    lassign [net_terminals $net] drivers loads clocked
+    if {$clocked || [llength $drivers] != 1 || [llength $loads] <= $flight_max_loads} {
+        continue
+    }
+    set groups [dict create]
+    set y_low 1e9
+    set y_high -1e9
+    foreach load $loads {
+        lassign [flight_pin_position $load] x y
+        set y_low [expr {min($y_low, $y)}]
+        set y_high [expr {max($y_high, $y)}]
+        set band north
+        for {set index 0} {$index < 4} {incr index} {
+            if {$y < [lindex $slice_bottom $index] + $slice_height + $slice_channel / 2} {
+                set band $index
+                break
+            }
+        }
+        set side [expr {$x < $die_width / 2 ? "west" : "east"}]
+        dict lappend groups "$band $side" [list $load $x $y]
+    }
+    if {$y_high - $y_low < $flight_min_span} {
+        continue
+    }
+    set driver [lindex $drivers 0]
+    incr wide_nets
+    dict for {key members} $groups {
+        set x_sum 0.0
+        set y_sum 0.0
+        set pins {}
+        foreach member $members {
+            lassign $member load x y
+            set x_sum [expr {$x_sum + $x}]
+            set y_sum [expr {$y_sum + $y}]
+            lappend pins [flight_pin_name $load]
+        }
+        set name [[$driver getNet] getName]
+        set count [llength $members]
+        insert_buffer -buffer_cell $flight_repeater -net $name -load_pins [flight_load_objects $name $pins] \
+            -location [list [expr {$x_sum / $count}] [expr {$y_sum / $count}]] -buffer_name wide_buffer_ -net_name wide_net_
+        incr wide_buffers
+    }
+}
+puts "wide nets: $wide_buffers buffers on $wide_nets nets"
+
+# FLIGHTS
+set flights {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+        continue
+    }
+    lassign [net_terminals $net] drivers loads clocked
     if {$clocked || [llength $drivers] != 1 || [llength $loads] == 0 || [llength $loads] > $flight_max_loads} {
         continue
     }
@@ -211,23 +295,7 @@ foreach flight $flights {
             # An inserted buffer can take over the net's name, where a port
             # is among its loads, so the net is found from the driver.
             set name [[$driver getNet] getName]
-            # Pins are matched by their names without the escapes, which the
-            # database and the timer write differently.
-            set on_net [dict create]
-            foreach pin [get_pins -of_objects [get_nets $name]] {
-                dict set on_net [string map {\\ {}} [get_full_name $pin]] $pin
-            }
-            set objects {}
-            foreach pin $pins {
-                set plain [string map {\\ {}} $pin]
-                if {[dict exists $on_net $plain]} {
-                    lappend objects [dict get $on_net $plain]
-                } elseif {[llength [set port [get_ports -quiet $plain]]] == 1} {
-                    lappend objects $port
-                } else {
-                    error "flight repeaters: load $pin of $name not found"
-                }
-            }
+            set objects [flight_load_objects $name $pins]
             set points [dict get $lattice "$c $side"]
             dict set lattice "$c $side" [lrange $points 1 end]
             lassign [lindex $points 0] x y

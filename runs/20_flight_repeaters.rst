@@ -302,3 +302,14 @@ netlist, and power and IR of either workload at the top were not run. No repair 
 global route. The top still stands on slice 11; slice 13's floorplan (run record 21) was not
 carried to detailed routing, views or the top. The top's clock balance between ports (review T8)
 and the core inputs' hold were not worked on in this pass. The scan enable's chain is not fixed.
+
+Wide nets
+---------
+
+After the records above, the repeater stage also gives each net of more than 64 loads over the
+die's height a buffer for its loads on each side level with each slice and one for the north strip,
+before the flights are placed, so that the scan enable becomes a tree of flights and local trees
+instead of one chain. On a trial build from top 19's netlist (the placed slice 11's views, the
+scripts of this record's commit), 37 buffers went on 14 such nets, and at the placement estimate
+the scan enable reached slice 0 at 2.2 ns (top 20: 5.5 ns) and its latest load at 2.23 ns (top 20:
+6.71 ns); setup after placement was -6.9 ps. It was not carried past detailed placement.
