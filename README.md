@@ -86,7 +86,9 @@ Failed or open, each with its figure in `signoff/pending` and run records 20 and
   stand on both sides of state SRAMs 0 and 3, and 41 of their 494 clock nets have a sink over 40 um
   from the driver, which made slice 12's hold repair stack buffers on side inputs (-80.6 ps)
 - the top's scan enable: electrical repair chained it through about 60 buffers (1.09 ns late at
-  slice 0 at the global route's estimate, against its 10 ns bound in the flow); it needs a tree
+  slice 0 at the global route's estimate, against its 10 ns bound in the flow). The repeater
+  stage now gives such nets a buffer per side and slice band (0c360e7), tried through detailed
+  placement only: slice 0's scan enable at 2.2 ns against 5.5 ns
 - top 20's detailed route, started from the unrepaired global route, left 291,383 markers after its
   first iteration (M2 to M4 mostly) and was still running at the time of writing
 - not run for the top: a finished detailed route, GDS, `signoff run`, flat timing, clock-tree
