@@ -312,4 +312,32 @@ before the flights are placed, so that the scan enable becomes a tree of flights
 instead of one chain. On a trial build from top 19's netlist (the placed slice 11's views, the
 scripts of this record's commit), 37 buffers went on 14 such nets, and at the placement estimate
 the scan enable reached slice 0 at 2.2 ns (top 20: 5.5 ns) and its latest load at 2.23 ns (top 20:
-6.71 ns); setup after placement was -6.9 ps. It was not carried past detailed placement.
+6.71 ns); setup after placement was -6.9 ps.
+
+Top 21 is top 20's netlist and scan stitch placed again and given its tree on the scripts of
+0c360e7 (the wide nets' buffers included). A first route of its tree database without extra
+iterations compares it with top 20 on one measure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top 20
+     - Top 21
+   * - setup after placement
+     - -12.2 ps
+     - -11.3 ps
+   * - setup and hold after the tree
+     - -117.8, -28.5 ps
+     - -114.5, -37.5 ps
+   * - pins over their slew or capacitance limit after the tree
+     - 1,179
+     - 1,097
+   * - first route's overflow
+     - 170,467
+     - 164,134
+   * - setup and hold at the first route's estimate
+     - -109.6, -64.1 ps
+     - -77.7, -92.3 ps
+
+Top 21 was not routed further.
