@@ -145,6 +145,60 @@ for {set round 1} {$round <= 12} {incr round} {
         dict set port_of $inst $core
     }
 }
+# SHARED CELLS
+# A cell that ports of one side share, such as a lane bit's inverter that
+# feeds two ports' slots, joins the port beside the slice that it reads or
+# drives, or else the port with most of its neighbours. Left free, 538 slot
+# inputs missed by over 100 ps after placement, their lane inverters placed
+# at the far end of the die (top 22).
+set shared_fanout_limit 200
+set shared 0
+foreach inst [$block getInsts] {
+    if {[dict exists $port_of $inst] || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+        continue
+    }
+    set cores {}
+    set slices {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > $shared_fanout_limit} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {[[$neighbour getMaster] getName] eq "qm_slice"} {
+                lappend slices [lsearch -exact [lsort -real $slice_bottom] [expr {[lindex [$neighbour getLocation] 1] / double($dbu)}]]
+            } elseif {[dict exists $port_of $neighbour]} {
+                lappend cores [dict get $port_of $neighbour]
+            }
+        }
+    }
+    if {"north" in $cores} {
+        continue
+    }
+    set cores [lsearch -all -inline -regexp $cores {^\d$}]
+    if {[llength $cores] == 0} {
+        continue
+    }
+    set sides [lsort -unique [lmap core $cores { expr {$core / 4} }]]
+    if {[llength $sides] != 1} {
+        continue
+    }
+    set slices [lsort -unique $slices]
+    if {[llength $slices] == 1} {
+        set core [expr {[lindex $slices 0] + 4 * [lindex $sides 0]}]
+    } else {
+        set counts [dict create]
+        foreach core $cores {
+            dict incr counts $core
+        }
+        set core [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+    }
+    dict set port_of $inst $core
+    incr shared
+}
+puts "shared cells joined to a port: $shared"
+
 set members [dict create]
 dict for {inst core} $port_of {
     dict lappend members $core $inst
