@@ -148,7 +148,8 @@ foreach side {west east} x [list 0.042 [expr {$die_width - 0.042}]] {
 }
 
 # NORTH PINS
-# The north pins stand between the two north pairs and over their keep-outs.
+# The north pins stand between the two north pairs and over the inner SRAMs'
+# ends, since the 7 um between the pairs has fewer free tracks than pins.
 # Those that a strap would cross move once the grid exists.
 set north {}
 foreach bterm [$block getBTerms] {
@@ -157,7 +158,7 @@ foreach bterm [$block getBTerms] {
     }
     lappend north [$bterm getName]
 }
-set north_left [expr {$token_edge_gap + 2 * $token_width + $token_pair_channel}]
+set north_left [expr {$token_edge_gap + 2 * $token_width + $token_pair_channel - 6.0}]
 set north_right [expr {$die_width - $north_left}]
 set_io_pin_constraint -region top:$north_left-$north_right -pin_names [lsort -dictionary $north]
 place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -corner_avoidance 2

@@ -6,17 +6,19 @@ set clock_period 937.5
 set abc_delay_target 800
 
 # FLOORPLAN
-# Slice k sits at x 10 to 130 of the top, so the slice is exactly 120 um wide;
-# its height follows from the area at the starting utilization.
-set die_width 120.042
+# The slice is 110 um wide and its height follows from the area at the
+# starting utilization, so that the top's side strips are 19.9 um wide within
+# the 150 um of three bump columns. At 120 um the ports filled their 14.9 um
+# strips and overflowed them vertically (top 20).
+set die_width 110.042
 set core_margin 0.54
 set target_utilization 0.52
 set macro_halo 2.0
 
 # Token SRAMs: two mirrored pairs along the north edge and two along the south
 # edge, each pair sharing one pin channel.
-set token_pair_channel 14.0
-set token_edge_gap 6.0
+set token_pair_channel 13.0
+set token_edge_gap 5.0
 # A routing corridor between each token row and the die edge. The SRAMs block
 # M2 to M4, so without it the pin channels of a row were pockets that only
 # their open side could reach, and nets between two pockets of one row

@@ -8,13 +8,13 @@ set abc_delay_target 800
 
 # FLOORPLAN
 # The slices stand in a column between a strip on each long edge, with 10 um
-# channels between them and the 55 um north strip above. A core port needs
-# about 1,100 um2 of cells beside a 169 um slice, and its strip carries part
-# of the buses on M3, M5 and M7, so the strips take the die to just under
-# 150 um, the width of three bump columns.
-set edge_strip 14.9
+# channels between them and the 54 um north strip above. The strips take the
+# die to just under 150 um, the width of three bump columns, and the slices'
+# height then sets the aspect just under 5.5:1. A core port's own wiring
+# beside a 120 um slice overflowed 14.9 um strips vertically (top 20).
+set edge_strip 19.9
 set slice_channel 10.0
-set north_strip 55.0
+set north_strip 54.0
 set core_margin 0.54
 set target_utilization 0.52
 # A 2 um keep-out left the side strips 7.5 um wide, too narrow for the core
@@ -55,7 +55,7 @@ set scan_order_window 24
 set hold_margin 5
 # The spines of the tree run up the middle of each side strip, through the
 # channel rows.
-set clock_spine_x 7.45
+set clock_spine_x 9.95
 
 # ROUTING
 # The global router's extra iterations took 3.5 minutes each on top 15 and
