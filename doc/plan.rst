@@ -695,11 +695,17 @@ standard-cell area. At 21,000 cells and 0.13 to 0.145 um² a cell (a quarter of 
 stack of four slices, four 10 um channels and a 52 um north strip then fills the 700 um.
 
 The placement runs moved this first cut (run records "First placement of the slice", "Placement
-of the top after the reset change" and "Congestion of the top"). The measured slice area gives a
-height of 169.0 um at 52%. A core port takes about 1,100 um2 of cells beside a 169 um slice, and
-its strip also carries part of the buses, so the strips are 14.9 um and the die is 149.84 um by
-761.67 um (5.08:1), just under the 150 um of three bump columns. The outline may lie between 4.5:1
-and 5.5:1 until RTL freeze. The table below is the first cut.
+of the top after the reset change" and "Congestion of the top"). The measured slice area gave a
+height of 169.0 um at 52% and 120 um of width, with 14.9 um strips, a die of 149.84 um by
+761.67 um (5.08:1). At that width a core port filled its strip, and the top's global route
+overflowed the strips vertically (top 20, 45,574 of 69,493 tracks of overflow on M3, M5 and M7).
+
+The slice is now 110 um wide. Its token rows keep their four SRAMs each, with 5 um from the side
+edges, 13 um pin channels and 7.2 um between the pairs, and the measured area at 52% gives a height
+of 184.68 um. The strips are 19.9 um, so a port's region of 18.4 um by 184.7 um holds its 1,090 um2
+of cells at 32%, against 47% before. The north strip is 54 um, and the die is 149.84 um by
+823.5 um (5.50:1), within the 5.5:1 that the outline may reach until RTL freeze and under the
+150 um of three bump columns (run record "Narrower slices"). The table below is the first cut.
 
 .. list-table::
    :header-rows: 1
@@ -744,9 +750,12 @@ and 5.5:1 until RTL freeze. The table below is the first cut.
 Core ``k`` and core ``k + 4`` face slice ``k``. Each core port is held in a placement region, the
 strip beside the slice that its core faces, between its pins and the slice's pins. A port's registers
 are found by name, and the combinational cells join the port whose cells alone they share nets with,
-which takes in the lane decoders beside the slice pins. The north strip's logic grows alike from its
-own registers and stays outside the regions. A port then takes about 1,045 um² of its 2,260 um²
-region. The regions hold through global placement and are released before repair, whose repeaters
+which takes in the lane decoders beside the slice pins. A cell that several ports of one side
+share, such as a lane bit's inverter that feeds the slots of two ports, then joins the port beside
+the slice that it reads or drives, or else the port with most of its neighbours. Left free, such
+cells were placed as far as the far end of the die (top 22). The north strip's logic grows alike
+from its own registers and stays outside the regions. A port then takes about 1,090 um² of its
+3,400 um² region. The regions hold through global placement and are released before repair, whose repeaters
 then stand wherever their nets run, and legalization moves each cell only a little. The strip rows
 level with the channels stay outside every region, for bus repeaters and the clock tree's taps.
 The register stages on the long flights (see Pop latency) are held in boxes of the channel rows
@@ -756,22 +765,22 @@ their side's end of the row between slices 2 and 3, and the shared stages at the
 rows. A stage box takes only the stage's registers and clock gates, since the logic that reads a
 stage belongs to the port behind it. Synthesis keeps the stage registers apart from any register
 of the same function and names each after its own output, so that the floorplan finds them. The
-channels are 10 um wide, below the limit of 12 um. A channel carries about 1,240 repeaters per
-slice height (the buses of both sides), about 90 um² of its 1,200 um².
+channels are 10 um wide, below the limit of 12 um. A channel carries 1,350 to 1,820 flight repeaters
+(the buses of both sides), 20 to 30% of its 1,100 um² with the other cells there (top 23).
 
 Slice interior
 ~~~~~~~~~~~~~~
 
 - The eight token SRAMs form a row of four along the north edge and a row of four along the south
-  edge, 6 um from the side edges and 4 um from the north and south edges. The SRAMs block M2 to M4,
-  so the 4 um corridor is the only horizontal route between the pin channels of one row. In each row they stand in two pairs whose pins face a 14 um pin
+  edge, 5 um from the side edges and 4 um from the north and south edges. The SRAMs block M2 to M4,
+  so the 4 um corridor is the only horizontal route between the pin channels of one row. In each row they stand in two pairs whose pins face a 13 um pin
   channel, since the kit puts every pin on the west edge of a macro. The north row uses MY and R0,
   and the south row R180 and MX, so that address and control pins face the middle band. A pair has
-  2 x 139 signal pins, and its channel gives 388 M3 and 291 M5 tracks for them. The two pairs of a
-  row are 13 um apart.
+  2 x 139 signal pins, and its channel gives 361 M3 and 270 M5 tracks for them. The two pairs of a
+  row are 7.2 um apart.
 - The four state SRAMs sit in the middle band in two pairs (MY and R0) with 10 um pin channels, one
   pair at each end, each flush with the inner edge of its side's token pair channel. The pipelines
-  and the crossbar stand between the pairs, where the band keeps its full 76 um of height for the
+  and the crossbar stand between the pairs, where the band keeps its full 92 um of height for the
   pipelines' crossing traffic. Centred, state SRAMs 1 and 2 shared their columns with four token
   banks and left 50 um there, which overflowed (run record "State SRAM pairs at the ends of the
   middle band").
@@ -823,9 +832,9 @@ Pins
      - 134
 
 The west and east pins of a slice are spread evenly over the whole edge, from 1 um above the
-south corner to 1 um below the north corner (3,457 M4 tracks for 397 pins, 2.4 pins a um). A pin in
-front of a token row reaches the middle band through the 6 um corridor between the edge and the
-SRAM, on M3 and M5, about 113 wires a corridor. Packed by the pin placer into about 15 um, the pins
+south corner to 1 um below the north corner (3,784 M4 tracks for 397 pins, 2.2 pins a um). A pin in
+front of a token row reaches the middle band through the 5 um corridor between the edge and the
+SRAM, on M3 and M5, about 100 wires a corridor. Packed by the pin placer into about 15 um, the pins
 of top 14 made every M6 turn of a side's buses meet there, and M6 overflowed. Spread over the middle
 band alone (72 um, 5.5 pins a um), they still asked more of M6 than the global router offers over a
 slice (top 15, see Routing budget).
@@ -845,11 +854,12 @@ sit at that height, and only the port's controls (slot enables, lane selects, he
 along it. Placed by the pin placer, a port spread its slots over its whole strip, and its own nets
 took 430 to 500 vertical tracks at a cut (top 14).
 
-The north pins stand in the 13 um gap between the two
-north pairs and over the pairs' 2 um keep-outs, so that their nets reach the middle band without
-crossing a macro. The slice's M5 straps run to its north edge, so its pins are placed after the grid
-and keep 0.1 um clear of every strap. That leaves about 290 of the 358 M5 tracks over those 17.2 um
-for the 134 pins, two tracks apart. Packed onto adjacent tracks in the 13 um gap alone, the pins of
+The north pins stand over the 7.2 um gap between the two
+north pairs and 6 um into each pair's inner SRAM, whose 4 um corridor to the north edge takes their
+nets to the gap, so that they reach the middle band without crossing a macro. The slice's M5 straps
+run to its north edge, so its pins are placed after the grid and keep 0.1 um clear of every strap.
+That leaves about 350 of the 399 M5 tracks over those 19.2 um for the 134 pins, two tracks apart
+(30 pins moved off the straps in slice 14). Packed onto adjacent tracks in the 13 um gap alone, the pins of
 every edge took that spacing, and the slice's global route no longer converged (slice 6). The
 floorplan check fails on any pin that a strap of its layer crosses.
 
@@ -1143,26 +1153,26 @@ the pins with the same margin.
      - Tracks
      - Free
      - Derated
-   * - M7 over the 60.0 um slice half (straps 1.09 um every 16 um)
-     - 938
-     - 874
-     - 743
-   * - M7 in the 14.9 um strip (one strap pair)
-     - 233
-     - 216
-     - 184
+   * - M7 over the 55.0 um slice half (straps 1.09 um every 16 um)
+     - 859
+     - 801
+     - 681
+   * - M7 in the 19.9 um strip (two strap pairs)
+     - 311
+     - 277
+     - 235
    * - M5 in the strip (two straps of 0.12 um every 5.4 um)
-     - 310
-     - 296
-     - 252
+     - 414
+     - 395
+     - 336
    * - M3 in the strip
-     - 414
-     - 414
-     - 352
+     - 552
+     - 552
+     - 469
    * - total
-     - 1,895
-     - 1,800
-     - 1,531
+     - 2,136
+     - 2,025
+     - 1,721
 
 .. list-table:: Demand per side
    :header-rows: 1
@@ -1178,11 +1188,11 @@ the pins with the same margin.
    * - clock tree and top scan chains
      - about 40
 
-At every cut through a slice, 70% of the supply is 1,072 tracks. The busiest cut is the one through
-slice 3 below its side pins. With the stages it carries 332 bus and 292 lane wires, 114 nets to and
-from the north strip, about 40 of clock and scan, 42 of wake delivery to the three ports below and
-about 5 drain, open and reset lines, about 825 in all. That leaves about 245 tracks for port 3's own
-vertical wiring there.
+At every cut through a slice, 70% of the supply is 1,205 tracks (1,072 with 120 um slices). The
+busiest cut is the one through slice 3 below its side pins. With the stages it carries 332 bus and
+292 lane wires, 114 nets to and from the north strip, about 40 of clock and scan, 42 of wake
+delivery to the three ports below and about 5 drain, open and reset lines, about 825 in all. That
+leaves about 380 tracks (245 with 120 um slices) for port 3's own vertical wiring there.
 
 The global route of top 14, with every port held beside its slice, measured the cuts (run record
 "Global route of the top on the new floorplan"):
@@ -1251,6 +1261,14 @@ channels can run over the slices on M7. The first global route after placement f
 59,497 tracks of overflow (run record "Repeaters in the channel rows, and the top's first routes
 after them"). What remains lies at the channel rows' ends beside the strips and along the slices'
 side edges beside slices 0 and 3, where the lanes and buses climb from their pins to the channel.
+
+With 110 um slices and 19.9 um strips the strips' vertical overflow is nearly gone: the flow's
+global route of top 23 left 35,346 tracks of overflow, 4,824 of them on M3, M5 and M7 (top 20:
+45,574), and 26,312 of the 30,066 tracks of horizontal overflow in its congestion report lie
+within 10 um of a channel row and within 20 um of a strip. Most of the nets there run between a flight repeater in the channel and a buffer that
+electrical repair put in the strip, so each such wire went from the slice half into the strip and
+back. Nets from a repeater to further repeaters and slice pins only are therefore kept from repair
+(run record "Narrower slices").
 
 Cells
 ~~~~~
