@@ -724,3 +724,96 @@ cut. R7-1 was confirmed by a simulation of the RTL.
      - low
      - The section gives 11 or 12 cycles against 16 slots.
      - ``+test=workload`` (8,000 operations per 1,000 cycles)
+
+Eighth review
+-------------
+
+The changed floorplan (110 um slices, 19.9 um strips, a 54 um north strip, the die at 149.84 um by
+823.5 um), the shared port cells and the flight nets kept from repair were reviewed from the
+requirements and the plan alone, after top 23 had been routed globally. The review recomputed the
+slice height, the port regions, the pin counts and tracks, the cut budget, the bumps, the grid's
+reach to the slice centres, the pop latency and the flights' lengths on the new outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R8-1
+     - Four 10 um channel rows and a 54 um north strip over four 184.68 um slices need 832.7 um,
+       but the die is 823.5 um. The plan's region table was still the 140 um by 700 um first cut,
+       so the row above slice 3, where the clock tree puts slice 3's tap and the delay buffers of
+       ports 3 and 7, had no place in it.
+     - high
+     - The region table now gives the floorplan stage's coordinates. The north strip's 54 um
+       include the 10 um row above slice 3, as its 55 um did before, so its own logic has 44 um.
+     - floorplan stage of top 23 (run record "Narrower slices")
+   * - R8-2
+     - At 823.5 um by 149.84 um the outline is 5.50:1, at the plan's ceiling, against the
+       requirements' "about 5:1".
+     - medium
+     - The outline is not frozen. The plan allows 4.5:1 to 5.5:1 until RTL freeze, where the
+       outline and its ratio must be accepted with the limits.
+     - outline entry of the limits at RTL freeze (open)
+   * - R8-3
+     - The plan put ``clk`` at y = 353.6 um, inside slice 1 and port 1's pin band on the new
+       outline.
+     - medium
+     - The floorplan places the pin by query at the middle of the channel between slices 1 and 2
+       (384.9 um), and the plan now says so.
+     - floorplan stage of top 23
+   * - R8-4
+     - Rows of bumps at y = 0 to 800 um all lie over the die: 51 bumps, 26 VDD and 25 VSS, not 48.
+     - medium
+     - The bump table, the grid document and the top's IR sources now have the row at 800 um.
+     - bump table (generated), IR of the top (not run)
+   * - R8-5
+     - At a cut through slice 1, 624 bus and lane wires of a side meet 477 tracks of M7 over the
+       slice half at 70%, so at least 147 run in the strip, and each then turns twice at every
+       channel row it crosses: 294 horizontal runs at the row's end against 211 tracks of M4 and M6
+       at 70%.
+     - medium
+     - Open. Top 23 left its horizontal overflow at those ends. A budget for the channel ends, and
+       repeaters in the strip rows for wires that stay in the strip, are the next changes.
+     - global route of the top (top 24 and later)
+   * - R8-6
+     - Flights with logic at an end grow to about 395 um (slice 0's wake to its stage, port 0's
+       wake ready to its stage, the status and configuration stages to the north strip), over two
+       slice heights (369 um).
+     - medium
+     - Open. They are read in the top's timing after the tree and after global route.
+     - timing of top 24 after the tree and global route
+   * - R8-7
+     - Nets kept from repair have no slew repair; the longest, 189 um of M7 and up to 55 um of M6
+       from a BUFx6f repeater, has about 55 ps of wire delay.
+     - low
+     - The repeater cell is named in the top's settings (``flight_repeater``). The slew and
+       capacitance report of every stage covers these nets, and sign-off judges them.
+     - electrical report after global route
+   * - R8-8
+     - The token row read 110.08 um with a 7.2 um gap between the pairs.
+     - low
+     - The gap is 7.16 um, which the floorplan derives from the width, so the row is 110.04 um.
+     - floorplan stage of slice 14
+   * - R8-9
+     - A stage box "sized for half its registers' area" cannot hold them.
+     - low
+     - Wording. The box is twice its registers' area (``stage_density`` 0.5).
+     - global placement of top 23
+   * - R8-10
+     - The shared-cell rule does not cover a cell driven from a stage and breaks ties by order.
+     - low
+     - Open. Stage-driven shared cells stay free. A tie goes to the port found first, which is
+       repeatable.
+     - placement of the top
+   * - R8-11
+     - Several derived figures were stale: slice pitch, segment length and delay, spine length,
+       side pin density.
+     - low
+     - Updated in the plan (slice pitch 194.7 um, 195 um segments with about 24 ps of wire delay,
+       spine wires up to about 98 um, 2.2 side pins per um).
+     - plan text

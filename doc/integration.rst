@@ -28,22 +28,22 @@ Partitions and floorplan).
      - Present value
      - Source
    * - outline
-     - 149.842 um by 761.670 um (5.08:1)
-     - floorplan stage of ``qm_top``, top 14
+     - 149.842 um by 823.500 um (5.50:1)
+     - floorplan stage of ``qm_top``, top 23
    * - slice outline
-     - 120.042 um by 169.020 um, placed four times, unflipped
-     - floorplan stage of ``qm_slice``, slice 6
+     - 110.042 um by 184.680 um, placed four times, unflipped
+     - floorplan stage of ``qm_slice``, slice 14
    * - slices
-     - x = 14.93 to 134.97 um, from y = 0.58, 179.57, 358.61 and 537.60 um
+     - x = 19.92 to 129.96 um, from y = 0.58, 195.26, 389.90 and 584.59 um
      - floorplan stage of ``qm_top``
    * - side strips
-     - 14.9 um (``edge_strip``)
+     - 19.9 um (``edge_strip``)
      - ``flow/config/qm_top.tcl``
    * - channels between slices
      - 10 um (``slice_channel``)
      - ``flow/config/qm_top.tcl``
    * - north strip
-     - 55 um (``north_strip``)
+     - 54 um (``north_strip``)
      - ``flow/config/qm_top.tcl``
 
 The die follows from the slice abstract and these settings in ``flow/floorplan_qm_top.tcl``. Top 14
@@ -396,8 +396,8 @@ Bumps and power grid
 
 Supply enters only through the package bumps over the block, on a 50 um grid from the outline's
 lower-left corner. Bump (i, j) at (50i, 50j) um is VDD where i + j is even and VSS where it is odd.
-The present outline holds 48 bumps, 24 of each net, in the columns at x = 0, 50 and 100 um and the
-rows at y = 0 to 750 um. The west column and the south row lie on the outline, and the chip's bump
+The present outline holds 51 bumps, 26 VDD and 25 VSS, in the columns at x = 0, 50 and 100 um and
+the rows at y = 0 to 800 um. The west column and the south row lie on the outline, and the chip's bump
 plan must count them as the block's. Every bump, the straps of both levels and the IR budget are
 given in Jesi-QM bumps and power grid and the Jesi-QM bump table.
 

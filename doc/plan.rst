@@ -583,7 +583,7 @@ stack. The top's tree is built as a structure, and the tree builder only adds th
   each side strip at the same height, so that both strips start at one delay.
 - A spine in each strip runs north and south from that tap, with a tap in every channel row (below
   slice 1, between slices 1 and 2, between 2 and 3, and below the north strip) and a repeater level
-  with each slice's middle, so that no spine wire is longer than about 90 um. A 179 um wire of M7
+  with each slice's middle, so that no spine wire is longer than about 98 um. A 195 um wire of M7
   alone would give its far tap more than 60 ps of slew.
 - Each core port's region has a root buffer at its middle, beside the spine repeater that feeds it.
   Each channel row has a root at its middle, fed from the west tap of that row, for the reset
@@ -701,11 +701,13 @@ height of 169.0 um at 52% and 120 um of width, with 14.9 um strips, a die of 149
 overflowed the strips vertically (top 20, 45,574 of 69,493 tracks of overflow on M3, M5 and M7).
 
 The slice is now 110 um wide. Its token rows keep their four SRAMs each, with 5 um from the side
-edges, 13 um pin channels and 7.2 um between the pairs, and the measured area at 52% gives a height
+edges, 13 um pin channels and 7.16 um between the pairs, and the measured area at 52% gives a height
 of 184.68 um. The strips are 19.9 um, so a port's region of 18.4 um by 184.7 um holds its 1,090 um2
 of cells at 32%, against 47% before. The north strip is 54 um, and the die is 149.84 um by
 823.5 um (5.50:1), within the 5.5:1 that the outline may reach until RTL freeze and under the
-150 um of three bump columns (run record "Narrower slices"). The table below is the first cut.
+150 um of three bump columns (run record "Narrower slices"). The table below gives the present regions, as the floorplan stage of top 23 placed them. The 54 um
+of the north strip include the 10 um row above slice 3, which holds the clock tree's tap for slice 3
+and the north ends of the flights, so the strip's own logic has 44 um.
 
 .. list-table::
    :header-rows: 1
@@ -715,36 +717,36 @@ of cells at 32%, against 47% before. The north strip is 54 um, and the die is 14
      - y (um)
      - Contents
    * - west strip
-     - 0 to 10
-     - 0 to 700
+     - 0 to 19.90
+     - 0 to 769.26
      - core ports 0 to 3 with reorder buffers and wake outputs
    * - east strip
-     - 130 to 140
-     - 0 to 700
+     - 129.94 to 149.84
+     - 0 to 769.26
      - core ports 4 to 7
    * - slice 0
-     - 10 to 130
-     - 0 to 152
+     - 19.90 to 129.94
+     - 0.54 to 185.22
      - ``u_slice0``, R0
    * - slice 1
-     - 10 to 130
-     - 162 to 314
+     - 19.90 to 129.94
+     - 195.22 to 379.90
      - ``u_slice1``, R0
    * - slice 2
-     - 10 to 130
-     - 324 to 476
+     - 19.90 to 129.94
+     - 389.90 to 574.58
      - ``u_slice2``, R0
    * - slice 3
-     - 10 to 130
-     - 486 to 638
+     - 19.90 to 129.94
+     - 584.58 to 769.26
      - ``u_slice3``, R0
    * - channels
-     - 10 to 130
-     - 152 to 162, 314 to 324, 476 to 486, 638 to 648
-     - bus repeaters, clock branches, nets from the north strip to the slices' north edges
+     - 19.90 to 129.94
+     - 185.22 to 195.22, 379.90 to 389.90, 574.58 to 584.58
+     - flight repeaters, register stages, clock branches
    * - north strip
-     - 10 to 130
-     - 648 to 700
+     - 0 to 149.84
+     - 769.26 to 823.50
      - APB, TAP, test control, top BIST, wake queues and their SRAMs, reset synchronizers
 
 Core ``k`` and core ``k + 4`` face slice ``k``. Each core port is held in a placement region, the
@@ -759,7 +761,7 @@ from its own registers and stays outside the regions. A port then takes about 1,
 then stand wherever their nets run, and legalization moves each cell only a little. The strip rows
 level with the channels stay outside every region, for bus repeaters and the clock tree's taps.
 The register stages on the long flights (see Pop latency) are held in boxes of the channel rows
-through global placement, each sized for half its registers' area and clear of the slices' 1 um
+through global placement, each twice its registers' area and clear of the slices' 1 um
 keep-outs: a lane stage at its side's end of its row, the wake stages of ports 0, 1, 4 and 5 at
 their side's end of the row between slices 2 and 3, and the shared stages at the middle of their
 rows. A stage box takes only the stage's registers and clock gates, since the logic that reads a
@@ -777,7 +779,7 @@ Slice interior
   channel, since the kit puts every pin on the west edge of a macro. The north row uses MY and R0,
   and the south row R180 and MX, so that address and control pins face the middle band. A pair has
   2 x 139 signal pins, and its channel gives 361 M3 and 270 M5 tracks for them. The two pairs of a
-  row are 7.2 um apart.
+  row are 7.16 um apart.
 - The four state SRAMs sit in the middle band in two pairs (MY and R0) with 10 um pin channels, one
   pair at each end, each flush with the inner edge of its side's token pair channel. The pipelines
   and the crossbar stand between the pairs, where the band keeps its full 92 um of height for the
@@ -807,7 +809,7 @@ Pins
      - 161 per core
    * - ``qm_top``
      - ``clk``
-     - west, y = 353.6 um, the middle of the channel between slices 1 and 2
+     - west, y = 384.9 um, the middle of the channel between slices 1 and 2
      - M4
      - 1
    * - ``qm_top``
@@ -854,7 +856,7 @@ sit at that height, and only the port's controls (slot enables, lane selects, he
 along it. Placed by the pin placer, a port spread its slots over its whole strip, and its own nets
 took 430 to 500 vertical tracks at a cut (top 14).
 
-The north pins stand over the 7.2 um gap between the two
+The north pins stand over the 7.16 um gap between the two
 north pairs and 6 um into each pair's inner SRAM, whose 4 um corridor to the north edge takes their
 nets to the gap, so that they reach the middle band without crossing a macro. The slice's M5 straps
 run to its north edge, so its pins are placed after the grid and keep 0.1 um clear of every strap.
@@ -1007,7 +1009,7 @@ Latency counts from the edge that accepts the request to the first edge at which
 
 That is 10 cycles against the target of 12, with 2 in reserve. The bus flight (edge 0 to 1) and the
 lane flight (edge 8 to 9) each have a full cycle. From the kit's RC figures for M7 (12.5 ohm and
-0.147 fF per um), a 162 um segment between channel repeaters has 2.0 kohm and 24 fF, about 18 ps of
+0.147 fF per um), a 195 um segment between channel repeaters has 2.4 kohm and 29 fF, about 24 ps of
 wire delay. The longest flight, from core 3 beside slice 3 to slice 0, crosses four such segments,
 far below the roughly 0.7 ns that the cycle leaves after uncertainty, clock-to-output, setup and
 three gate levels at the receiver.
@@ -1017,7 +1019,7 @@ lanes from slices 0 and 3 to the ports at the other end, the wake delivery from 
 ports 0 and 4 and the drain status miss the cycle by up to 420 ps, because each carries more logic
 at its ends than the three gate levels counted here and its repeaters were spaced for slew. We
 therefore put a register stage in a channel row on every flight with logic at an end that is longer
-than about two slice heights. The slice pitch is about 179 um, so these are the lanes to ports two
+than about two slice heights. The slice pitch is 194.7 um, so these are the lanes to ports two
 and three slices away, the wake delivery to ports 0, 1, 4 and 5, the wakes of slices 0 and 1, and the
 status, control and configuration signals of slices 0 and 1 and of the ports beside them.
 
@@ -1241,7 +1243,7 @@ from its bus track to the edge at the pin's height, and in the 72 um band that i
 height at the edge, against 3 M6 tracks per 0.57 um gcell (5.3 per um) that the global router offered
 over a slice in that run. The budget therefore needs, at every slice edge,
 the M6 runs per um of height within 70% of that supply, which pins in the middle band miss by half.
-The side pins now span the whole edge (2.4 runs per um, within the bound).
+The side pins now span the whole edge (2.2 runs per um with 110 um slices, within the bound).
 
 The first route of top 18, with the pins spread, shows that M6 was not the main bound (run record
 "Side pins over the whole edge, and what the top's first route measures"). Its M6 overflow fell to

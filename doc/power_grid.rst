@@ -20,18 +20,18 @@ The bumps sit on a 50 um grid (``bump_pitch`` in the top's settings) whose origi
 lower-left corner. Bump (i, j) is at (50i, 50j) um. It is VDD where i + j is even and VSS where it
 is odd, so each column and each row alternates between the two nets.
 
-The present outline is 149.842 um by 761.670 um. It follows from the slice abstract (120.042 um by
-169.020 um), the 14.9 um side strips, the 10 um channels and the 55 um north strip, and the top's
+The present outline is 149.842 um by 823.500 um. It follows from the slice abstract (110.042 um by
+184.680 um), the 19.9 um side strips, the 10 um channels and the 54 um north strip, and the top's
 floorplan stage reports it as follows:
 
 .. code-block:: text
 
-    floorplan: slice 120.042 x 169.020 um, die 149.842 x 761.670 um
+    floorplan: slice 110.042 x 184.680 um, die 149.842 x 823.500 um
 
-Top 14 was placed on the same outline (run record "Global route of the top on the new floorplan").
-The outline gives three bump columns at x = 0, 50 and 100 um and sixteen rows at y = 0 to 750 um, 48 bumps in
-all, 24 VDD and 24 VSS. The east edge lies 49.8 um beyond the last column and the north edge
-11.7 um beyond the last row. The west column and the south row lie on the outline. They count as
+Top 23 was placed on the same outline (run record "Narrower slices"). The outline gives three bump
+columns at x = 0, 50 and 100 um and seventeen rows at y = 0 to 800 um, 51 bumps in all, 26 VDD and
+25 VSS. The east edge lies 49.8 um beyond the last column and the north edge 23.5 um beyond the
+last row. The west column and the south row lie on the outline. They count as
 the block's, and the chip's bump plan must count them the same way.
 
 Every bump with its position and net is listed in the Jesi-QM bump table, which
@@ -150,7 +150,7 @@ Slice supply pins
 ~~~~~~~~~~~~~~~~~
 
 The M5 straps are the slice's supply pins (``supply_pin_layer`` M5). They run from the south edge
-to the north edge, so each pin is 169.02 um long.
+to the north edge, so each pin is 184.68 um long.
 
 .. list-table::
    :header-rows: 1
@@ -178,8 +178,8 @@ crosses.
 Supply to the slice centres
 ---------------------------
 
-The short side spans only three bump columns. The slices stand between x = 14.93 and 134.97 um,
-with their centres at x = 74.95 um and y = 85.1, 264.1, 443.1 and 622.1 um, so no column passes
+The short side spans only three bump columns. The slices stand between x = 19.92 and 129.96 um,
+with their centres at x = 74.94 um and y = 92.9, 287.6, 482.2 and 676.9 um, so no column passes
 over a slice centre, and the current reaches the centres through the straps alone. A centre lies
 about 20 um from the M9 pair of the middle column and about 26 um from that of the east column.
 

@@ -104,6 +104,7 @@ sources.VDD = [
     ["M9", 54.64, 450.0], ["M9", 54.64, 550.0], ["M9", 54.64, 650.0], ["M9", 54.64, 750.0],
     ["M9", 104.64, 1.0], ["M9", 104.64, 100.0], ["M9", 104.64, 200.0], ["M9", 104.64, 300.0],
     ["M9", 104.64, 400.0], ["M9", 104.64, 500.0], ["M9", 104.64, 600.0], ["M9", 104.64, 700.0],
+    ["M9", 4.64, 800.0], ["M9", 104.64, 800.0],
 ]
 sources.VSS = [
     ["M9", 1.04, 50.0], ["M9", 1.04, 150.0], ["M9", 1.04, 250.0], ["M9", 1.04, 350.0],
@@ -112,6 +113,7 @@ sources.VSS = [
     ["M9", 51.04, 400.0], ["M9", 51.04, 500.0], ["M9", 51.04, 600.0], ["M9", 51.04, 700.0],
     ["M9", 101.04, 50.0], ["M9", 101.04, 150.0], ["M9", 101.04, 250.0], ["M9", 101.04, 350.0],
     ["M9", 101.04, 450.0], ["M9", 101.04, 550.0], ["M9", 101.04, 650.0], ["M9", 101.04, 750.0],
+    ["M9", 51.04, 800.0],
 ]
 
 [[mutants.keep]]
