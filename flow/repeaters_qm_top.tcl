@@ -308,34 +308,3 @@ foreach flight $flights {
     }
 }
 puts "flight repeaters: $flight_count on $flight_nets nets"
-
-# FLIGHT NETS KEPT
-# A net that a repeater drives to further repeaters, slice pins or die pins
-# only is left as placed by electrical and timing repair. Repair estimates it
-# on the kit's mean signal layer and put a buffer in the side strip on 391 of
-# the 560 nets that crossed the channel row between slices 2 and 1 at 5 um
-# from the strip, each taking the net from the slice half into the strip and
-# back, so that the channel rows' ends overflowed (top 23).
-set kept_flights 0
-foreach inst [$block getInsts] {
-    if {![string match flight_repeater_* [$inst getName]]} {
-        continue
-    }
-    set net [[$inst findITerm Y] getNet]
-    set plain 1
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set load [$iterm getInst]
-        if {![string match flight_repeater_* [$load getName]] && ![[$load getMaster] isBlock]} {
-            set plain 0
-            break
-        }
-    }
-    if {$plain} {
-        $net setDoNotTouch 1
-        incr kept_flights
-    }
-}
-puts "flight nets kept from repair: $kept_flights"
