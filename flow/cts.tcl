@@ -358,6 +358,20 @@ proc buffer_loads {net} {
     return $loads
 }
 
+proc buffer_nets {net} {
+    set nets {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend nets $output {*}[buffer_nets $output]
+            }
+        }
+    }
+    return $nets
+}
+
 proc scan_successor {net} {
     foreach iterm [buffer_loads $net] {
         if {[[$iterm getMTerm] getName] eq "SI"} {
@@ -367,20 +381,23 @@ proc scan_successor {net} {
     return ""
 }
 
-proc output_port_load {net} {
-    if {[llength [$net getBTerms]]} {
-        return [lindex [$net getBTerms] 0]
-    }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-            set port [output_port_load [[$inst findITerm Y] getNet]]
-            if {$port ne ""} {
-                return $iterm
-            }
+# The chain's end is the pin, nearest its register, from which only buffers
+# lead to the scan output. A buffer that repair shares between the scan output
+# and the logic stays with the last register: moved with the chain's end, it
+# took slice 13's idle flag off rsp_east_valid.
+proc scan_end {chain} {
+    set end [$::block findBTerm "scan_out\[$chain\]"]
+    set net [$end getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        if {$loads != 1 || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            break
         }
+        set end [$inst findITerm A]
+        set net [$end getNet]
     }
-    return ""
+    return [list $end $net]
 }
 
 proc clock_arrival {inst} {
@@ -406,8 +423,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         lappend flops $flop
         set net [[$flop findITerm QN] getNet]
     }
-    set end [output_port_load $net]
-    if {$end eq ""} {
+    lassign [scan_end $chain] end end_net
+    if {$end_net ne $net && [lsearch -exact [buffer_nets $net] $end_net] < 0} {
         error "scan chain $chain does not reach scan_out\[$chain\]"
     }
 
