@@ -729,8 +729,8 @@ Eighth review
 -------------
 
 The changed floorplan (110 um slices, 19.9 um strips, a 54 um north strip, the die at 149.84 um by
-823.5 um), the shared port cells and the flight nets kept from repair were reviewed from the
-requirements and the plan alone, after top 23 had been routed globally. The review recomputed the
+823.5 um), the shared port cells and the flight nets kept from repair (since taken back) were
+reviewed from the requirements and the plan alone, after top 23 had been routed globally. The review recomputed the
 slice height, the port regions, the pin counts and tracks, the cut budget, the bumps, the grid's
 reach to the slice centres, the pop latency and the flights' lengths on the new outline.
 
@@ -791,9 +791,9 @@ reach to the slice centres, the pop latency and the flights' lengths on the new 
      - Nets kept from repair have no slew repair; the longest, 189 um of M7 and up to 55 um of M6
        from a BUFx6f repeater, has about 55 ps of wire delay.
      - low
-     - The repeater cell is named in the top's settings (``flight_repeater``). The slew and
-       capacitance report of every stage covers these nets, and sign-off judges them.
-     - electrical report after global route
+     - Confirmed by top 24: its kept nets reached 949 ps of slew at the global route's estimate,
+       and the change was taken back. Flight nets are repaired as before.
+     - electrical report of top 24 after global route
    * - R8-8
      - The token row read 110.08 um with a 7.2 um gap between the pairs.
      - low

@@ -1267,10 +1267,16 @@ side edges beside slices 0 and 3, where the lanes and buses climb from their pin
 With 110 um slices and 19.9 um strips the strips' vertical overflow is nearly gone: the flow's
 global route of top 23 left 35,346 tracks of overflow, 4,824 of them on M3, M5 and M7 (top 20:
 45,574), and 26,312 of the 30,066 tracks of horizontal overflow in its congestion report lie
-within 10 um of a channel row and within 20 um of a strip. Most of the nets there run between a flight repeater in the channel and a buffer that
-electrical repair put in the strip, so each such wire went from the slice half into the strip and
-back. Nets from a repeater to further repeaters and slice pins only are therefore kept from repair
-(run record "Narrower slices").
+within 10 um of a channel row and within 20 um of a strip. Many of the nets there run between a
+flight repeater in the channel and a buffer that electrical repair put in the strip, so each such
+wire went from the slice half into the strip and back. Keeping the nets from a repeater to further
+repeaters and slice pins from repair cut the overflow to 29,681 tracks but left those nets at up to
+949 ps of slew from one BUFx6f, and setup at the route's estimate fell from -168.2 to -229.9 ps
+(top 24, run record "Narrower slices"), so the change was taken back. Every flight turns between
+the strip and the slice half at both of its ends, and a route between a pin in the strip and a
+repeater in a channel row turns in that row unless the router takes it over the slice on M6, which
+it leaves mostly free. The channel rows' ends therefore need a budget of their own for these turns
+(review R8-5).
 
 Cells
 ~~~~~

@@ -3,7 +3,8 @@ Runs
 
 Each row is a run that decided something, with its record. Timing is at SS for setup and FF for
 hold, with ideal clocks until a clock tree is built. Areas are die areas. Slice 3 and later stand on
-a floorplan with the token rows 4 um off the north and south edges, in the same outline.
+a floorplan with the token rows 4 um off the north and south edges, in the same outline, until
+slice 14, which is 110 um wide, and the tops on it (from top 22).
 
 .. list-table::
    :header-rows: 1
@@ -369,6 +370,56 @@ a floorplan with the token rows 4 um off the north and south edges, in the same 
      - not run
      - 114,130
      - 20_flight_repeaters
+   * - slice 13 with its ECO
+     - ``qm_slice``
+     - ECO, GDS and ``signoff run`` (SIGNOFF FAIL: equivalence)
+     - +0.75 (sign-off)
+     - 0
+     - +5.2
+     - 1 congested edge
+     - 22 router markers, 0 DRC, 3 LVS shorts
+     - 20,289
+     - 22_narrow_slices
+   * - slice 14
+     - ``qm_slice``
+     - global route (detailed route running)
+     - -12.0
+     - -0.02
+     - +6.0
+     - 1 congested edge
+     - not run
+     - 20,323
+     - 22_narrow_slices
+   * - top 22
+     - ``qm_top``
+     - detailed placement
+     - -363.8
+     - -174.4
+     - not read
+     - not routed
+     - not run
+     - 123,070
+     - 22_narrow_slices
+   * - top 23
+     - ``qm_top``
+     - global route, without repair rounds
+     - -80.9 (tree), -168.2 (route)
+     - -3.9 (tree), -17.3 (route)
+     - -28.2 (tree), -81.5 (route)
+     - 35,346
+     - not run
+     - 123,395
+     - 22_narrow_slices
+   * - top 24
+     - ``qm_top``
+     - global route, without repair rounds
+     - -86.2 (tree), -229.9 (route)
+     - -2.1 (tree), -21.2 (route)
+     - -111.9 (tree), -136.6 (route)
+     - 29,681
+     - not run
+     - 123,395
+     - 22_narrow_slices
 
 Records without a row: 01_first_synthesis (cell counts), 04_bench_and_models and
 05_verification_after_reset_change (testbench, mutants, coverage, Murphi models, BIST fault test),
