@@ -101,6 +101,22 @@ proc channel_stage_of {name} {
     return ""
 }
 
+# Instances on the signal nets of an instance, itself included, over nets
+# of at most the given number of pins.
+proc signal_neighbours {inst fanout_limit} {
+    set neighbours {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > $fanout_limit} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            lappend neighbours [$other getInst]
+        }
+    }
+    return $neighbours
+}
+
 set port_of [dict create]
 foreach inst [$block getInsts] {
     set name [plain_name $inst]
@@ -121,16 +137,9 @@ for {set round 1} {$round <= 12} {incr round} {
             continue
         }
         set ports {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > $port_fanout_limit} {
-                continue
-            }
-            foreach other [$net getITerms] {
-                set neighbour [$other getInst]
-                if {[dict exists $port_of $neighbour] && ![string match stage_* [dict get $port_of $neighbour]]} {
-                    lappend ports [dict get $port_of $neighbour]
-                }
+        foreach neighbour [signal_neighbours $inst $port_fanout_limit] {
+            if {[dict exists $port_of $neighbour] && ![string match stage_* [dict get $port_of $neighbour]]} {
+                lappend ports [dict get $port_of $neighbour]
             }
         }
         set ports [lsort -unique $ports]
@@ -159,18 +168,11 @@ foreach inst [$block getInsts] {
     }
     set cores {}
     set slices {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > $shared_fanout_limit} {
-            continue
-        }
-        foreach other [$net getITerms] {
-            set neighbour [$other getInst]
-            if {[[$neighbour getMaster] getName] eq "qm_slice"} {
-                lappend slices [lsearch -exact [lsort -real $slice_bottom] [expr {[lindex [$neighbour getLocation] 1] / double($dbu)}]]
-            } elseif {[dict exists $port_of $neighbour]} {
-                lappend cores [dict get $port_of $neighbour]
-            }
+    foreach neighbour [signal_neighbours $inst $shared_fanout_limit] {
+        if {[[$neighbour getMaster] getName] eq "qm_slice"} {
+            lappend slices [lsearch -exact [lsort -real $slice_bottom] [expr {[lindex [$neighbour getLocation] 1] / double($dbu)}]]
+        } elseif {[dict exists $port_of $neighbour]} {
+            lappend cores [dict get $port_of $neighbour]
         }
     }
     if {"north" in $cores} {
