@@ -127,8 +127,13 @@ Slice 14
      - 1
 
 Slice 14's worst path after global route is the wake-ready input into the wake FIFO (-12.0 ps, TNS
--20.5 ps), an input path against its port budget; the pipelines meet. Its detailed route was started
-on bc61dcb.
+-20.5 ps), an input path against its port budget; the pipelines meet. Its detailed route (bc61dcb,
+six threads, 121 minutes) left 7 markers:
+
+.. code-block:: text
+
+    markers after each iteration: 16735 5137 4667 434 103 59 41 41 7
+    slice 13:                     17504 6201 5351 720 270 120 70 33 33
 
 Top 22: shared cells left free
 ------------------------------
@@ -263,8 +268,8 @@ What was not run
 
 Slice 13's scan shift and four-state runs on its final netlist were not run, nor a second ECO for
 its 22 router markers, and its sign-off result is not a
-signed-off slice, since its function is wrong. Slice 14's detailed route was running when this record was written, so the tops stand on the
-views of its tree database. No top was routed in detail, and the top's global route still fails
+signed-off slice, since its function is wrong. Slice 14's ECO stage was running when this record was written, and its final stage, views and
+sign-off were not run, so the tops stand on the views of its tree database. No top was routed in detail, and the top's global route still fails
 gate 1. A trial that put the repeaters of nets crossing one channel, with all pins at the side, in
 the strip found only 128 such nets (the request buses reach all four slices), and was stopped. The
 plan's first-cut estimate of the M6 drop over a slice was not recomputed for the new outline.

@@ -382,12 +382,12 @@ slice 14, which is 110 um wide, and the tops on it (from top 22).
      - 22_narrow_slices
    * - slice 14
      - ``qm_slice``
-     - global route (detailed route running)
-     - -12.0
+     - detailed route (ECO running)
+     - -12.0 (route)
      - -0.02
      - +6.0
      - 1 congested edge
-     - not run
+     - 7 router markers
      - 20,323
      - 22_narrow_slices
    * - top 22

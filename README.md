@@ -75,9 +75,9 @@ Failed or open, each with its figure in `signoff/pending` and run record 22:
   horizontal part at the channel rows' ends beside the strips, where every flight turns between
   the strip and the slice half (review R8-5). Keeping the flights from repair (top 24) cut it to
   29,681 but cost 62 ps at the route's estimate and was taken back
-- slice 14 (110 um) is through global route (-12.0 ps, hold +6.0 ps, one congested edge); its
-  detailed route and ECO were running at the time of writing, and the tops stand on the views of its
-  tree database
+- slice 14 (110 um) is routed in detail with 7 router markers (slice 13: 33), after -12.0 ps and
+  hold +6.0 ps at global route; its ECO was running at the time of writing, its final stage, views
+  and sign-off were not run, and the tops stand on the views of its tree database
 - not run for the top: a detailed route, GDS, `signoff run`, flat timing, clock-tree check, scan
   shift and four-state runs on a final netlist, power and IR of either workload
 - the outline's 5.50:1 is at the ceiling that the plan allows until RTL freeze, against the
