@@ -63,6 +63,9 @@ The final stage, the GDS, the timing views (a session per corner) and ``signoff 
    * - power, IR drop
      - 76.46 mW, 0.40%
      - 76.08 mW, 0.36% (2.50 mV)
+   * - power, IR drop of the memory BIST workload (``--only power,ir``)
+     - 71.25 mW, 0.39% (slice 11)
+     - 71.19 mW, 0.35% (2.43 mV)
    * - equivalence with the synthesized netlist and the RTL
      - pass
      - fail, 1 of 5,292 registers (``idle``)

@@ -27,8 +27,8 @@ signed off. The picture is slice 13 as routed, through its ECO.
 | Pointer update | seen by the next operation one cycle later | back-to-back operations at distances 1 to 4 pass; Murphi pipeline model finds no error | runs 04, 05 |
 | BIST march | stuck, transition, coupling and address faults | 165 of 165 injected faults detected on the three macro types | run 04 |
 | SLVT share | at most 32% of cells | slice 1.46% (`scripts/check_slvt` on slice 11) | run 19 |
-| Static IR drop | at most 3% per rail at 1.25 times peak power (0.6% of it in a slice) | slice: 0.36% (2.50 mV) at the functional workload (slice 13 with its ECO), 0.39% at the BIST workload (slice 11), without the factor 1.25, estimates; top not measured | runs 19, 22 |
-| Peak power, both workloads | measured, larger one sizes the grid | slice: 76.4 mW functional, 71.2 mW memory BIST (slice 11; slice 13: 76.1 mW functional), so the functional workload sizes the slice's grid (SRAM figures of the specification, estimates); top not measured | runs 19, 22 |
+| Static IR drop | at most 3% per rail at 1.25 times peak power (0.6% of it in a slice) | slice: 0.36% (2.50 mV) at the functional workload and 0.35% (2.43 mV) at the BIST workload (slice 13 with its ECO), without the factor 1.25, estimates; top not measured | runs 19, 22 |
+| Peak power, both workloads | measured, larger one sizes the grid | slice: 76.1 mW functional, 71.2 mW memory BIST (slice 13 with its ECO), so the functional workload sizes the slice's grid (SRAM figures of the specification, estimates); top not measured | runs 19, 22 |
 | Slice utilization | 52% at the start | 54% placed, 55% after the tree (slice 8); 57.3% routed (slice 11) | runs 17, 19 |
 | Outline | about 5:1, long edges facing the cores | 149.84 um by 823.5 um (5.50:1) with 110 um slices, not frozen | run 22 |
 | Channels between partitions | at most 12 um | 10 um | run 06 |
