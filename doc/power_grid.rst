@@ -276,12 +276,18 @@ Power and IR figures
      - 0.6%
      - sign-off run of slice 6 (run record "Slice pins clear of the straps", README section
        Targets)
-   * - none
-     - memory BIST, slice
-     - not run
-     - not run
+   * - slice 13
+     - functional
+     - 76.1 mW
+     - 0.36% (2.50 mV), worst rail
      - 0.6%
-     - ``signoff/pending``, key ``power_bist_workload``
+     - sign-off run of slice 13 (run record "Narrower slices")
+   * - slice 13
+     - memory BIST, slice
+     - 71.2 mW
+     - 0.35% (2.43 mV), worst rail
+     - 0.6%
+     - ``signoff run --only power,ir`` of slice 13 (run record "Narrower slices")
    * - none
      - functional, top
      - not run
