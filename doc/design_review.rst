@@ -785,8 +785,11 @@ reach to the slice centres, the pop latency and the flights' lengths on the new 
        wake ready to its stage, the status and configuration stages to the north strip), over two
        slice heights (369 um).
      - medium
-     - Open. They are read in the top's timing after the tree and after global route.
-     - timing of top 24 after the tree and global route
+     - Read on top 23 at the unrepaired global route's estimate (a probe of the worst slack at each
+       stage's registers): the flights into the slice wake, wake, status, configuration and lane
+       stages meet by +40.9 to +263.6 ps. From the stages, the wake stages miss by 14.4 ps and the
+       lane stages by 67.5 ps, on their way to the ports, which global route's repair must take.
+     - global route of top 23 (run record "Narrower slices")
    * - R8-7
      - Nets kept from repair have no slew repair; the longest, 189 um of M7 and up to 55 um of M6
        from a BUFx6f repeater, has about 55 ps of wire delay.

@@ -223,6 +223,10 @@ buffer to a flight repeater: repair, estimating these nets with the kit's mean s
 them from the slice half into the strip and back. The worst paths at the unrepaired route's
 estimate are slice 2's lane into port 5 (-168.2 ps) and the request buses to slice 0 (-142.8 ps).
 
+A probe of the worst slack at the register stages' pins on the same estimate read the flights into
+the stages at +40.9 ps (status) to +263.6 ps (wake), and the paths from the stages at -14.4 ps
+(wake stages) and -67.5 ps (lane stages, to the far ports), for review R8-6.
+
 The picture ``qm_top_placed.png`` is top 23 at global route, and ``qm_slice_routed.png`` is slice 13
 as routed through its ECO, both drawn by ``flow/picture.tcl``.
 
