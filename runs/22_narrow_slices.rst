@@ -2,7 +2,7 @@ Narrower slices
 ===============
 
 This record covers slice 13 routed in detail and finished through its ECO, slice 14 (110 um wide)
-through global routing, and tops 22 to 24 on slice 14's views. Timing is at SS for setup and FF for
+through detailed routing, and tops 22 to 24 on slice 14's views. Timing is at SS for setup and FF for
 hold. Slice 13 ran on the scripts of 20e7f96 (its databases up to global routing on 02489f1, whose
 slice scripts are the same). Slice 14 ran on bc61dcb, top 22 on bc61dcb with a 52 um north strip
 and without the shared cells' rule, top 23 on bc61dcb and top 24 on d899cb0. The tops take slice
@@ -70,7 +70,7 @@ The final stage, the GDS, the timing views (a session per corner) and ``signoff 
      - pass
      - fail, 1 of 5,292 registers (``idle``)
 
-Setup and hold now pass in every mode; the ``slack`` and ``drc`` checks fail only because their
+Setup and hold now pass in every mode. The ``slack`` and ``drc`` checks fail only because their
 pending rows have nothing left to cover, and the rows are removed. Equivalence fails on ``idle``:
 its next state no longer reads ``rsp_east_valid``. The tree stage's scan ordering moves each
 chain's end to the chain's new last register. It took the first buffer on the old last register's
