@@ -138,6 +138,14 @@ six threads, 121 minutes) left 7 markers:
     markers after each iteration: 16735 5137 4667 434 103 59 41 41 7
     slice 13:                     17504 6201 5351 720 270 120 70 33 33
 
+Its ECO stage read the routed, extracted slice before repairing it (slice 13's figures in the
+section above):
+
+.. code-block:: text
+
+    eco routed: setup -4.0 ps, hold -11.1 ps, 85 slew violations, clock slew 126.6 ps at SS (9 nets above 60 ps)
+    eco cells: 236 added, 0 removed, 3 resized, 0 existing cells moved, 27804 locked
+
 Top 22: shared cells left free
 ------------------------------
 
