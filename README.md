@@ -14,7 +14,8 @@ Figures are from the runs named in [runs/README.rst](runs/README.rst). Verificat
 top come from `signoff run --only design,bench,mutants,coverage` on 3a23310, whose RTL is that of
 this commit (CI repeated bench, mutants and coverage on 6e81528), those of the slice from its `signoff run` on 20e7f96 (slice 13 with its ECO, run record
 22), and layout figures from the commit that adds the run record that states them. `.ci/run` passed
-in a fresh clone of 6e81528 with an empty HOME (7 passed, 0 failed). Nothing here is signed off. The picture is slice 13 as routed, through its ECO.
+in fresh clones of 6e81528 and 6afc622 with an empty HOME (7 passed, 0 failed). Nothing here is
+signed off. The picture is slice 13 as routed, through its ECO.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -62,8 +63,8 @@ Run and passed:
 
 - `signoff run` of slice 13 with its ECO: 19 checks pass, among them slack (the timing itself),
   DRC, the gate-level simulation, power (76.1 mW) and IR (0.36%), mutants and coverage
-- `.ci/run` in a fresh clone of 6e81528 with an empty HOME (7 passed, 0 failed, 22 minutes); the
-  commits after it change documents and `signoff/pending` only
+- `.ci/run` in fresh clones of 6e81528 and 6afc622 with an empty HOME (7 passed, 0 failed, 22 and
+  24 minutes); the commits after them change documents only
 
 Failed or open, each with its figure in `signoff/pending` and run record 22:
 
