@@ -1231,14 +1231,17 @@ module qm_tb;
 
   // Every poll that captures BUSY also checks that no req_ready rose since the march began. BUSY
   // reaches the TAP through a synchronizer, so it may still read 1 up to three tck cycles after
-  // the ports open.
-  task automatic wait_bist_idle(int limit_tck, longint march_start, output bit [3:0] flags);
+  // the ports open. No poll before done_from may capture DONE.
+  task automatic wait_bist_idle(int limit_tck, longint march_start, longint done_from, output bit [3:0] flags);
     int polls = 0;
     flags = 4'b0010;
     while (flags[1] && polls < limit_tck / 16) begin
       tap_mbist(1'b1, flags);
       if (flags[1] && ready_rise_cycle >= march_start && ready_rise_cycle + 130 < tap_capture_cycle)
         fail($sformatf("req_ready rose at cycle %0d, before BUSY was captured low", ready_rise_cycle));
+      if (flags[2] && tap_capture_cycle < done_from)
+        fail($sformatf("MBIST register captured DONE at cycle %0d, before the march could end at cycle %0d",
+                       tap_capture_cycle, done_from));
       polls++;
     end
     if (flags[1])
@@ -1393,7 +1396,9 @@ module qm_tb;
     bist_status_check(1);
     apb_wait_limit = 4000;
     start_background(0, state_address(c), 0);
-    wait_bist_idle(2400, start_cycle, flags);
+    // The march starts after the last response or wake of the drain and takes MARCH_CYCLES, so DONE
+    // cannot be set before then.
+    wait_bist_idle(2400, start_cycle, last_delivery + MARCH_CYCLES, flags);
     wait (background_done);
     apb_wait_limit = 1000;
     read_done = background_end_cycle;
@@ -1447,15 +1452,22 @@ module qm_tb;
     send(6, OP_POP, c, 0, 20);
     drain();
 
-    // RUN through 0 starts again
+    // RUN through 0 starts again, and an abort half way through the march leaves DONE at 0
     tap_mbist(1'b0, flags);
     start_bist(flags);
     idle(300);
     tap_mbist(1'b1, flags);
     if (flags[1] != 1'b1)
       fail("memory BIST did not start after RUN went through 0");
+    idle(MARCH_CYCLES / 2);
     tap_mbist(1'b0, flags);
+    if (flags[3:1] != 3'b001)
+      fail($sformatf("MBIST register reads %b half way through the march, expected BUSY without DONE", flags));
     wait_open(4000);
+    tap_mbist(1'b0, flags);
+    if (flags != 4'b0000)
+      fail($sformatf("MBIST register reads %b after an abort half way through the march, expected 0000", flags));
+    check_status(32'h1);
     model.reset();
     forget_channels();
     check_channel(c);
