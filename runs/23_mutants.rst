@@ -11,9 +11,9 @@ levels above their bars. We followed each of the nine from the logic it changes 
 - Seven change no output of ``qm_top`` under any legal input sequence. Two of them (top mutants 19
   and 96) do change a pin of the block they sit in, but another instance with the same timing, or
   a register that loads only valid entries, keeps the change from the ports.
-- One (top mutant 26, wake store 0's read arbiter) changes only the cycle at which a wake reaches
-  one of cores 0 to 3, which the interface leaves free. No check that the specification supports
-  can catch it.
+- One (top mutant 26, wake store 0's read arbiter) can change at most the cycle at which a wake
+  reaches one of cores 0 to 3, which the interface leaves free, so no check that the specification
+  supports can catch it. We did not settle whether it shows at the ports at all.
 
 The eight stay listed as survivors. The fault test of the memory BIST engines
 (``tests/cases/bist``, part of ``make ci``) catches slice mutants 12 and 100 at the engines' own
@@ -38,8 +38,8 @@ DONE means that the last memory BIST completed, and an abort at any point leaves
 
 Slice mutant 11 sets each slice engine's done whenever the state march is idle, so with all four
 slices mutated DONE rises once the state macros' march of 8,967 cycles and the top engine's of
-4,488 cycles have ended, and stays up after a late abort. In the mutation run all three checks
-fired::
+4,488 cycles have ended, and stays up after a late abort. In the slice's mutation run on 86c7533
+every one of the new checks fired::
 
     ERROR cycle 21940 time 20580000: MBIST register captured DONE at cycle 21684, before the march could end at cycle 30387
     ERROR cycle 49744 time 46660000: MBIST register reads 0111 half way through the march, expected BUSY without DONE
@@ -47,8 +47,9 @@ fired::
     ERROR cycle 50325 time 47205000: STATUS reads 00000005, expected 00000001 under mask ffffffff
     BENCH FAIL 26 errors
 
-The BIST run grows from 41,111 to 50,514 cycles and from 1.43 s to 1.76 s of simulation, under its
-watchdog of 60,000 cycles. The twelve runs take 17.8 s together.
+The BIST run grows from 41,111 to 50,514 cycles and from 1.43 s to 1.76 s of simulation (top run on
+955141a, slice run on 86c7533), under its watchdog of 60,000 cycles. In that slice run the twelve
+runs took 17.8 s together.
 
 How the others were judged
 --------------------------
@@ -60,7 +61,8 @@ every edge of its clock in all twelve runs, data outputs also while their valid 
 that sits in one instance was applied to that instance alone, and again to every instance of its
 module, to see that the comparison reacts.
 
-- From a zero start, none of the eight survivors changed any output in any cycle of any run.
+- From a zero start (the eight runs without a start option, and the four reset runs again with
+  ``+verilator+rand+reset+0``), none of the eight survivors changed any output in any cycle.
 - From an all-ones or a random start the two copies differ before the first reset (and, from a
   random start, in data registers without reset), by exactly the same counts with no mutant on.
 - A control mutant, test control ending the march without waiting for the slices, differed from
@@ -91,7 +93,7 @@ Top level
      - equivalent
    * - 26
      - ``u_wake_store0``: bit 0 of the read pointer toggles while no core reads
-     - not equivalent, free in the specification
+     - timing of wakes at most, free in the specification
    * - 92
      - ``u_slice3`` pipe 1: the S5 lane fields load in every cycle
      - equivalent
@@ -113,9 +115,11 @@ acknowledge.
 
 **19.** Slice 3's ``open`` drives its ``ready`` and enables its allocator and configuration port.
 Nothing reaches slice 3 during a sweep, since requests and channel accesses wait for test
-control's open level, which needs the ready of all four slices. Slice 2 leaves reset on the same
-edge and takes the same ``bist_run`` as slice 3, and a march's length does not depend on data, so
-slice 2's ``ready`` equals slice 3's own at every edge and hides the early rise. The mutant would
+control's open level, which needs the ready of all four slices. The mutant's ready is high
+whenever the original's is, and also during the sweep. Slice 2 leaves reset on the same edge and
+takes the same ``bist_run`` as slice 3, and a march's length does not depend on data, so slice 2's
+``ready`` equals slice 3's original ready at every edge, and the AND of the two is unchanged. The
+mutant would
 also let a rise of ``bist_run`` start slice 3's engine during a sweep, but ``bist_run`` rises only
 after the ports have been open.
 
@@ -129,12 +133,12 @@ status register and test control's landing register, four edges or more.
 **26.** The read arbiter picks another core first only when two of cores 0 to 3 request a read of
 the wake SRAM in the same cycle. Each core's queue keeps its order. A core requests at most once in
 six cycles (grant, read, four pops), so every request is still served within four cycles with or
-without the mutant. What changes is the cycle at which a wake reaches one of these cores. The
+without the mutant. At most the cycle at which a wake reaches one of these cores can change. The
 interface gives wakes no latency and no order between cores, so a test that catches this mutant
-would have to check the arbiter's order, which the specification does not state. None of the
-twelve runs has two cores of store 0 requesting a read in one cycle, which is why the comparison
-found no difference either. A run that holds the wakes of two cores and releases them together
-would show the difference at the ports; it was not written.
+would have to check the arbiter's order, which the specification does not state. The comparison
+found no difference in the twelve runs, nor in two scratch runs in which cores 0 and 1 each held
+twelve and then thirty wakes and took them from the same cycle. Whether a tie at the read port ever
+reaches the pins, past the ports' wake buffers, was not settled.
 
 **92.** ``token_core``, ``token_slot``, ``token_status`` and ``token_pop`` are read only by the lane
 register, which loads through its clock gate only while ``token_valid`` is high. ``token_valid`` is
@@ -178,8 +182,9 @@ the ports open. After a memory BIST, every token that a pop returns was written 
 channel's CONFIG write, so the token contents that the march leaves never reach a port.
 
 Both verdicts rest on the macro models returning the old word on a write cycle. The fault test's
-models return no data on a single-port write cycle, and there mutant 12 leaves the token compares
-unknown. The fault test, run on scratch copies of the RTL with each change (Icarus, 168 cases):
+models return no read data in a single-port write cycle, and with them mutant 12 makes 106 of the
+168 cases fail. The fault test, run on scratch copies of the RTL of 955141a with each change
+(Icarus, 168 cases):
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +259,7 @@ Open points
 
 - The top's draw over all modules stands at its bar (26 of 30). One more survivor from an edit
   elsewhere fails the check.
-- Top mutant 26 is the only survivor that a legal input sequence shows at the ports. It stays
-  because the specification leaves the order of wakes between cores free.
+- Top mutant 26 is the only survivor without an argument that it is equivalent. It stays because
+  the most it can change, the order of wakes between cores, is free in the specification.
 - The comparison of the two copies was a one-off run outside the repository and is not kept. The
   arguments above are not proofs by a tool.
