@@ -288,6 +288,18 @@ Power and IR figures
      - 0.35% (2.43 mV), worst rail
      - 0.6%
      - ``signoff run --only power,ir`` of slice 13 (run record "Narrower slices")
+   * - slice 14
+     - functional
+     - 75.7 mW
+     - 0.35% (2.46 mV), worst rail
+     - 0.6%
+     - sign-off run of slice 14 (run record "Slice 14 through sign-off, and the top's flight nets")
+   * - slice 14
+     - memory BIST, slice
+     - 71.1 mW
+     - 0.35% (2.46 mV), worst rail
+     - 0.6%
+     - ``signoff run --only power,ir`` of slice 14 (same run record)
    * - none
      - functional, top
      - not run
@@ -309,9 +321,9 @@ Open
 
 - No IR or power figure exists for the top, because the top is not routed. The top's share of
   1.8% is unmeasured.
-- The memory BIST workload has not been run for power or IR at either level, so the workload that
-  sizes the grid cannot be named yet. Its SRAM power (20 mW a slice and 2.4 mW at the top) is
-  larger than the functional workload's, while its logic activity is not known.
+- The memory BIST workload has been run at the slice only. On slices 13 and 14 it takes 4 to 5 mW
+  less than the functional workload, with the same or a lower worst drop, so the functional
+  workload sizes the slice's grid. At the top it has not been run.
 - The plan's first-cut estimate for M6 (2.7 mV) assumed straps 1 um wide every 10 um per net, fed
   60 um apart. The grid as built feeds M6 from M7 every 16 um with narrower straps. No analysis of
   the top has checked it.

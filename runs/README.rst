@@ -382,14 +382,14 @@ slice 14, which is 110 um wide, and the tops on it (from top 22).
      - 22_narrow_slices
    * - slice 14
      - ``qm_slice``
-     - detailed route (ECO running)
-     - -12.0 (route)
-     - -0.02
-     - +6.0
+     - GDS and sign-off, with its ECO
+     - -1.9
+     - -0.002
+     - -2.3 (SS)
      - 1 congested edge
-     - 7 router markers
+     - 12 router markers, 0 DRC, 1 LVS short
      - 20,323
-     - 22_narrow_slices
+     - 24_slice14_signoff_and_flight_nets
    * - top 22
      - ``qm_top``
      - detailed placement
