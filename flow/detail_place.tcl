@@ -73,6 +73,20 @@ estimate_parasitics -placement
 # rows there (top 15), so a level may let cells move further.
 set_dont_use $dont_use
 repair_design_free
+# The top's flight nets are repaired on their own, with the resistance and
+# capacitance of M6 and M7, which carry them.
+if {[info exists flight_nets]} {
+    foreach net $flight_nets {
+        $net setDoNotTouch 0
+    }
+    set_wire_rc -signal -layers {M6 M7}
+    estimate_parasitics -placement
+    repair_design_free
+    source $platform_dir/setRC.tcl
+    foreach net $flight_nets {
+        $net setDoNotTouch 1
+    }
+}
 detailed_placement -max_displacement $legalizer_displacement
 estimate_parasitics -placement
 

@@ -308,3 +308,25 @@ foreach flight $flights {
     }
 }
 puts "flight repeaters: $flight_count on $flight_nets nets"
+
+# FLIGHT NETS
+# Every net that a repeater drives or loads runs on M6 and M7 beside and over
+# the slices. Estimated on the kit's mean signal layer, repair put buffers on
+# them in the side strips, and 295 of the nets with a horizontal guide 5 um
+# from the west strip, in the channel row between slices 1 and 2, ran from a
+# repeater to such a buffer or back (top 24). These nets are held from repair
+# here, and the placement stage repairs them on their own layers.
+set flight_nets {}
+foreach inst [$block getInsts] {
+    if {![string match flight_repeater_* [$inst getName]]} {
+        continue
+    }
+    foreach iterm [list [$inst findITerm A] [$inst findITerm Y]] {
+        set net [$iterm getNet]
+        if {![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend flight_nets $net
+        }
+    }
+}
+puts "flight nets held from repair: [llength $flight_nets]"
