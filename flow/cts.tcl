@@ -466,11 +466,6 @@ while {$removed} {
         if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
         set output [[$inst findITerm Y] getNet]
         if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
-            foreach iterm [$inst getITerms] {
-                if {[$iterm getNet] ne "NULL"} {
-                    [$iterm getNet] setDoNotTouch 0
-                }
-            }
             odb::dbInst_destroy $inst
             if {$output ne "NULL"} {
                 odb::dbNet_destroy $output

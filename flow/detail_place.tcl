@@ -83,9 +83,6 @@ if {[info exists flight_nets]} {
     estimate_parasitics -placement
     repair_design_free
     source $platform_dir/setRC.tcl
-    foreach net $flight_nets {
-        $net setDoNotTouch 1
-    }
 }
 detailed_placement -max_displacement $legalizer_displacement
 estimate_parasitics -placement

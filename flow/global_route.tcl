@@ -52,13 +52,6 @@ estimate_parasitics -global_routing
 # estimate where a leaf's registers lie on both sides of an SRAM.
 source flow/clock_slew.tcl
 set_dont_use $dont_use
-# The top's flight nets, held from repair since placement, are repaired on
-# the route's own wires.
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
-        $net setDoNotTouch 0
-    }
-}
 # A level may set fewer rounds in route_repair_rounds.
 if {![info exists route_repair_rounds]} {
     set route_repair_rounds 3

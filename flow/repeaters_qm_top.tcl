@@ -314,8 +314,10 @@ puts "flight repeaters: $flight_count on $flight_nets nets"
 # the slices. Estimated on the kit's mean signal layer, repair put buffers on
 # them in the side strips, and 295 of the nets with a horizontal guide 5 um
 # from the west strip, in the channel row between slices 1 and 2, ran from a
-# repeater to such a buffer or back (top 24). These nets are held from repair
-# here, and the placement stage repairs them on their own layers.
+# repeater to such a buffer or back (top 24). These nets are held from the
+# first electrical repair here, and the placement stage then repairs them on
+# their own layers. Timing repair cannot hold them, since its pin swaps
+# disconnect pins of held nets (ODB-0372).
 set flight_nets {}
 foreach inst [$block getInsts] {
     if {![string match flight_repeater_* [$inst getName]]} {

@@ -67,7 +67,7 @@ set route_clock_rules 0
 # The top's first repair round after global route had not finished its
 # setup repair after 20 minutes (top 20), on a scan enable that electrical
 # repair had chained through 60 buffers. The scan enable is a tree of wide
-# net buffers now, and one round repairs the flight nets on their wires.
+# net buffers now, so one round repairs on the route's wires.
 set route_repair_rounds 1
 # The router stops when it is clean or has made 30 iterations.
 set route_iterations 30
