@@ -299,7 +299,8 @@ foreach flight $flights {
             # is among its loads, so the net is found from the driver.
             set name [[$driver getNet] getName]
             set objects [flight_load_objects $name $pins]
-            set row [expr {[dict incr row_index "$c $side"] % [dict get $channel_rows $c]}]
+            dict incr row_index "$c $side"
+            set row [expr {[dict get $row_index "$c $side"] % [dict get $channel_rows $c]}]
             set y [expr {[lindex $channels $c 0] + ($row + 0.5) * $row_height}]
             incr flight_count
             # insert_buffer appends a number to the names it is given.
