@@ -361,38 +361,42 @@ proc delay_place {name front} {
 set balance_tolerance 8.0
 set delay_step 16.0
 set padding [dict create]
-for {set pass 1} {$pass <= 5} {incr pass} {
-    set means [region_means]
-    set arrivals [slice_arrivals]
-    set target [tcl::mathfunc::max {*}[dict values $means] {*}[dict values $arrivals]]
-    set report [format "balance pass %d: target %.1f ps;" $pass $target]
-    set added 0
-    dict for {name mean} [dict merge $means $arrivals] {
-        append report [format " %s %.1f" $name $mean]
-        set lead [expr {$target - $mean}]
-        if {$lead <= $balance_tolerance} continue
-        set count [expr {max(1, int(round($lead / $delay_step)))}]
-        if {[dict exists $roots $name]} {
-            set front [driver_of [dict get $roots $name]]
-        } else {
-            set front [[[lindex [dict get $feeds $name] 0] getNet] getName]
-            set front [driver_of [$block findNet $front]]
+proc clock_balance {} {
+    global roots feeds block padding balance_tolerance delay_step legalizer_displacement
+    for {set pass 1} {$pass <= 5} {incr pass} {
+        set means [region_means]
+        set arrivals [slice_arrivals]
+        set target [tcl::mathfunc::max {*}[dict values $means] {*}[dict values $arrivals]]
+        set report [format "balance pass %d: target %.1f ps;" $pass $target]
+        set added 0
+        dict for {name mean} [dict merge $means $arrivals] {
+            append report [format " %s %.1f" $name $mean]
+            set lead [expr {$target - $mean}]
+            if {$lead <= $balance_tolerance} continue
+            set count [expr {max(1, int(round($lead / $delay_step)))}]
+            if {[dict exists $roots $name]} {
+                set front [driver_of [dict get $roots $name]]
+            } else {
+                set front [[[lindex [dict get $feeds $name] 0] getNet] getName]
+                set front [driver_of [$block findNet $front]]
+            }
+            lassign [delay_place $name $front] x y
+            for {set index 0} {$index < $count} {incr index} {
+                dict incr padding $name
+                set front [delay_in_front $front ${name}_[dict get $padding $name] $x $y]
+                incr added
+            }
         }
-        lassign [delay_place $name $front] x y
-        for {set index 0} {$index < $count} {incr index} {
-            dict incr padding $name
-            set front [delay_in_front $front ${name}_[dict get $padding $name] $x $y]
-            incr added
-        }
+        puts $report
+        if {$added == 0} break
+        # Each pass measures the buffers where legalization puts them, since the
+        # stage's later legalization would move them from where they were made.
+        detailed_placement -max_displacement $legalizer_displacement
+        global_connect
+        estimate_parasitics -placement
     }
-    puts $report
-    if {$added == 0} break
-    # Each pass measures the buffers where legalization puts them, since the
-    # stage's later legalization would move them from where they were made.
-    detailed_placement -max_displacement $legalizer_displacement
-    global_connect
-    estimate_parasitics -placement
 }
+clock_balance
 dict for {name count} $padding {
     puts "clock balance: $name takes $count delay buffers"
 }

@@ -239,6 +239,17 @@ for {set round 1} {$round <= 12} {incr round} {
 detailed_placement -max_displacement $legalizer_displacement
 estimate_parasitics -placement
 
+# A tree of the level's own design is balanced again, since the slew repair
+# adds a level under the nets it cuts and grows their drivers. After it, the
+# means of the top's port regions spread from 925 to 1,005 ps at SS, where
+# their balance had left them within 8 ps of each other (top 25).
+if {[llength [info procs clock_balance]]} {
+    clock_balance
+    dict for {name count} $padding {
+        puts "clock balance after the slew repair: $name has $count delay buffers"
+    }
+}
+
 # FREE REGISTERS TO THE GATED MEAN
 # The tree builder delays the registers that no clock gate drives until they
 # meet the latest gated register, which put them 52 ps after the gated mean
