@@ -360,9 +360,9 @@ proc delay_place {name front} {
 
 set balance_tolerance 8.0
 set delay_step 16.0
-set padding [dict create]
+set clock_padding [dict create]
 proc clock_balance {} {
-    global roots feeds block padding balance_tolerance delay_step legalizer_displacement
+    global roots feeds block clock_padding balance_tolerance delay_step legalizer_displacement
     for {set pass 1} {$pass <= 5} {incr pass} {
         set means [region_means]
         set arrivals [slice_arrivals]
@@ -382,8 +382,8 @@ proc clock_balance {} {
             }
             lassign [delay_place $name $front] x y
             for {set index 0} {$index < $count} {incr index} {
-                dict incr padding $name
-                set front [delay_in_front $front ${name}_[dict get $padding $name] $x $y]
+                dict incr clock_padding $name
+                set front [delay_in_front $front ${name}_[dict get $clock_padding $name] $x $y]
                 incr added
             }
         }
@@ -397,6 +397,6 @@ proc clock_balance {} {
     }
 }
 clock_balance
-dict for {name count} $padding {
+dict for {name count} $clock_padding {
     puts "clock balance: $name takes $count delay buffers"
 }

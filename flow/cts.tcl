@@ -245,7 +245,7 @@ estimate_parasitics -placement
 # their balance had left them within 8 ps of each other (top 25).
 if {[llength [info procs clock_balance]]} {
     clock_balance
-    dict for {name count} $padding {
+    dict for {name count} $clock_padding {
         puts "clock balance after the slew repair: $name has $count delay buffers"
     }
 }
