@@ -66,9 +66,10 @@ set route_congestion_iterations 8
 set route_clock_rules 0
 # The top's first repair round after global route had not finished its
 # setup repair after 20 minutes (top 20), on a scan enable that electrical
-# repair had chained through 60 buffers. The scan enable is a tree of wide
-# net buffers now, so one round repairs on the route's wires.
-set route_repair_rounds 1
+# repair had chained through 60 buffers. With the scan enable a tree of wide
+# net buffers, top 25's first round had not finished its electrical repair
+# after 45 minutes, so the route is still read unrepaired.
+set route_repair_rounds 0
 # The router stops when it is clean or has made 30 iterations.
 set route_iterations 30
 set signal_layers M2-M7
