@@ -232,36 +232,33 @@ foreach flight $flights {
     lappend ranked [linsert $flight end $slack]
 }
 set flights [lsort -real -index 5 $ranked]
-# A flight keeps one x in every channel that it crosses, so that its trunks
-# run straight over the slices and its turns to the side pins are made at
-# the pins' heights. With an x of its own in each channel, the turns were
-# made in the channel rows beside the strips (top 25).
-set side_count [dict create west 0 east 0]
+set sites [dict create]
 foreach flight $flights {
-    dict incr side_count [lindex $flight 4]
+    lassign $flight driver driver_y positions crossed side
+    foreach c $crossed {
+        dict incr sites "$c $side"
+    }
 }
-set side_index [dict create west 0 east 0]
-set row_index [dict create]
-set placed {}
-foreach flight $flights {
-    set side [lindex $flight 4]
-    set index [dict get $side_index $side]
-    dict incr side_index $side
+set lattice [dict create]
+dict for {key count} $sites {
+    lassign $key c side
+    lassign [lindex $channels $c] y1 y2
+    set rows [expr {max(1, int(($y2 - $y1) / $row_height) - 1)}]
     set x_near [expr {$side eq "west" ? $edge_strip + $macro_halo + 1.0 : $die_width - $edge_strip - $macro_halo - 1.0}]
     set x_far [expr {$side eq "west" ? $die_width / 2 - 1.0 : $die_width / 2 + 1.0}]
-    lappend placed [linsert $flight end [expr {$x_near + ($index + 0.5) * ($x_far - $x_near) / [dict get $side_count $side]}]]
-}
-set flights $placed
-puts "flight repeaters: [dict get $side_count west] nets on the west side, [dict get $side_count east] on the east"
-foreach c {0 1 2} {
-    lassign [lindex $channels $c] y1 y2
-    dict set channel_rows $c [expr {max(1, int(($y2 - $y1) / $row_height) - 1)}]
+    set points {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend points [list [expr {$x_near + ($index + 0.5) * ($x_far - $x_near) / $count}] \
+            [expr {$y1 + (($index % $rows) + 0.5) * $row_height}]]
+    }
+    dict set lattice $key $points
+    puts [format "flight repeaters: channel %d %s: %d on %d rows" $c $side $count $rows]
 }
 
 set flight_count 0
 set flight_nets 0
 foreach flight $flights {
-    lassign $flight driver driver_y positions crossed side slack flight_x
+    lassign $flight driver driver_y positions crossed side
     incr flight_nets
     # Channels north of the driver, nearest first, and those south of it.
     set north {}
@@ -299,13 +296,13 @@ foreach flight $flights {
             # is among its loads, so the net is found from the driver.
             set name [[$driver getNet] getName]
             set objects [flight_load_objects $name $pins]
-            dict incr row_index "$c $side"
-            set row [expr {[dict get $row_index "$c $side"] % [dict get $channel_rows $c]}]
-            set y [expr {[lindex $channels $c 0] + ($row + 0.5) * $row_height}]
+            set points [dict get $lattice "$c $side"]
+            dict set lattice "$c $side" [lrange $points 1 end]
+            lassign [lindex $points 0] x y
             incr flight_count
             # insert_buffer appends a number to the names it is given.
             set buffer [insert_buffer -buffer_cell $flight_repeater -net $name -load_pins $objects \
-                -location [list $flight_x $y] -buffer_name flight_repeater_ -net_name flight_net_]
+                -location [list $x $y] -buffer_name flight_repeater_ -net_name flight_net_]
             set next_input "[get_full_name $buffer]/A"
         }
     }
