@@ -325,11 +325,14 @@ proc slice_arrivals {} {
 
 # A delay buffer between a buffer's input and the net that drove it, placed
 # at x y (um).
-proc delay_in_front {buffer name x y} {
+proc delay_in_front {buffer name x y {master ""}} {
     global block db clock_delay_buffer
+    if {$master eq ""} {
+        set master $clock_delay_buffer
+    }
     set input [$buffer findITerm A]
     set driver_net [$input getNet]
-    set delay [odb::dbInst_create $block [$db findMaster $clock_delay_buffer] clock_delay_$name]
+    set delay [odb::dbInst_create $block [$db findMaster $master] clock_delay_$name]
     set net [odb::dbNet_create $block clock_net_delay_$name]
     $net setSigType CLOCK
     [$delay findITerm A] connect $driver_net
@@ -381,9 +384,24 @@ proc clock_balance {} {
                 set front [driver_of [$block findNet $front]]
             }
             lassign [delay_place $name $front] x y
+            # A port's chain stands in the channel row and its first buffer
+            # drives the wire back to the root at the slice's middle, so that
+            # buffer is a root buffer and the later ones join the chain ahead
+            # of it. A delay buffer drove that wire in top 26, which gave the
+            # root 220 ps of slew after global route.
+            set master ""
+            if {[regexp {^core_port} $name]} {
+                while {[string match clock_delay_* [[set up [driver_of [[$front findITerm A] getNet]]] getName]]} {
+                    set front $up
+                }
+                if {![string match clock_delay_* [$front getName]]} {
+                    set master $::clock_root_buffer
+                }
+            }
             for {set index 0} {$index < $count} {incr index} {
                 dict incr clock_padding $name
-                set front [delay_in_front $front ${name}_[dict get $clock_padding $name] $x $y]
+                set front [delay_in_front $front ${name}_[dict get $clock_padding $name] $x $y $master]
+                set master ""
                 incr added
             }
         }
