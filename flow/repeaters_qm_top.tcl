@@ -239,20 +239,32 @@ foreach flight $flights {
         dict incr sites "$c $side"
     }
 }
+# The first sites of a channel, for the nets with the least slack, stand in
+# the side strip's part of the row, so that those nets run up the strip and
+# never turn into the channel. Every other net turns between the strip and
+# its repeater over the slice half, and the router made those turns in the
+# channel rows, which overflowed there (tops 23 to 26).
 set lattice [dict create]
 dict for {key count} $sites {
     lassign $key c side
     lassign [lindex $channels $c] y1 y2
     set rows [expr {max(1, int(($y2 - $y1) / $row_height) - 1)}]
+    set in_strip [expr {int($flight_strip_share * $count)}]
+    set strip_near [expr {$side eq "west" ? $edge_strip - 1.0 : $die_width - $edge_strip + 1.0}]
+    set strip_far [expr {$side eq "west" ? 1.0 : $die_width - 1.0}]
     set x_near [expr {$side eq "west" ? $edge_strip + $macro_halo + 1.0 : $die_width - $edge_strip - $macro_halo - 1.0}]
     set x_far [expr {$side eq "west" ? $die_width / 2 - 1.0 : $die_width / 2 + 1.0}]
     set points {}
     for {set index 0} {$index < $count} {incr index} {
-        lappend points [list [expr {$x_near + ($index + 0.5) * ($x_far - $x_near) / $count}] \
-            [expr {$y1 + (($index % $rows) + 0.5) * $row_height}]]
+        if {$index < $in_strip} {
+            set x [expr {$strip_near + ($index + 0.5) * ($strip_far - $strip_near) / $in_strip}]
+        } else {
+            set x [expr {$x_near + ($index - $in_strip + 0.5) * ($x_far - $x_near) / ($count - $in_strip)}]
+        }
+        lappend points [list $x [expr {$y1 + (($index % $rows) + 0.5) * $row_height}]]
     }
     dict set lattice $key $points
-    puts [format "flight repeaters: channel %d %s: %d on %d rows" $c $side $count $rows]
+    puts [format "flight repeaters: channel %d %s: %d on %d rows, %d of them in the strip" $c $side $count $rows $in_strip]
 }
 
 set flight_count 0
