@@ -80,6 +80,7 @@ set clock_layers M4-M7
 # (flow/repeaters_qm_top.tcl).
 set flight_repeater BUFx6f_ASAP7_75t_L
 # The share of each channel's repeaters that stand in the side strips' part
-# of the row. Half of a side's 700 to 900 flights at a cut, with a port's own
-# wiring, take about 80% of a strip's 1,040 vertical tracks at global route.
+# of the row. With half of them there, the global route's overflow fell from
+# 30,689 to 4,888 tracks, most of what is left on the strips' vertical layers
+# beside slices 1 and 2 (top 28).
 set flight_strip_share 0.5
