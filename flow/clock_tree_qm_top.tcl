@@ -325,11 +325,14 @@ proc slice_arrivals {} {
 
 # A delay buffer between a buffer's input and the net that drove it, placed
 # at x y (um).
-proc delay_in_front {buffer name x y} {
+proc delay_in_front {buffer name x y {master ""}} {
     global block db clock_delay_buffer
+    if {$master eq ""} {
+        set master $clock_delay_buffer
+    }
     set input [$buffer findITerm A]
     set driver_net [$input getNet]
-    set delay [odb::dbInst_create $block [$db findMaster $clock_delay_buffer] clock_delay_$name]
+    set delay [odb::dbInst_create $block [$db findMaster $master] clock_delay_$name]
     set net [odb::dbNet_create $block clock_net_delay_$name]
     $net setSigType CLOCK
     [$delay findITerm A] connect $driver_net
@@ -360,39 +363,58 @@ proc delay_place {name front} {
 
 set balance_tolerance 8.0
 set delay_step 16.0
-set padding [dict create]
-for {set pass 1} {$pass <= 5} {incr pass} {
-    set means [region_means]
-    set arrivals [slice_arrivals]
-    set target [tcl::mathfunc::max {*}[dict values $means] {*}[dict values $arrivals]]
-    set report [format "balance pass %d: target %.1f ps;" $pass $target]
-    set added 0
-    dict for {name mean} [dict merge $means $arrivals] {
-        append report [format " %s %.1f" $name $mean]
-        set lead [expr {$target - $mean}]
-        if {$lead <= $balance_tolerance} continue
-        set count [expr {max(1, int(round($lead / $delay_step)))}]
-        if {[dict exists $roots $name]} {
-            set front [driver_of [dict get $roots $name]]
-        } else {
-            set front [[[lindex [dict get $feeds $name] 0] getNet] getName]
-            set front [driver_of [$block findNet $front]]
+set clock_padding [dict create]
+proc clock_balance {} {
+    global roots feeds block clock_padding balance_tolerance delay_step legalizer_displacement
+    for {set pass 1} {$pass <= 5} {incr pass} {
+        set means [region_means]
+        set arrivals [slice_arrivals]
+        set target [tcl::mathfunc::max {*}[dict values $means] {*}[dict values $arrivals]]
+        set report [format "balance pass %d: target %.1f ps;" $pass $target]
+        set added 0
+        dict for {name mean} [dict merge $means $arrivals] {
+            append report [format " %s %.1f" $name $mean]
+            set lead [expr {$target - $mean}]
+            if {$lead <= $balance_tolerance} continue
+            set count [expr {max(1, int(round($lead / $delay_step)))}]
+            if {[dict exists $roots $name]} {
+                set front [driver_of [dict get $roots $name]]
+            } else {
+                set front [[[lindex [dict get $feeds $name] 0] getNet] getName]
+                set front [driver_of [$block findNet $front]]
+            }
+            lassign [delay_place $name $front] x y
+            # A port's chain stands in the channel row and its first buffer
+            # drives the wire back to the root at the slice's middle, so that
+            # buffer is a root buffer and the later ones join the chain ahead
+            # of it. A delay buffer drove that wire in top 26, which gave the
+            # root 220 ps of slew after global route.
+            set master ""
+            if {[regexp {^core_port} $name]} {
+                while {[string match clock_delay_* [[set up [driver_of [[$front findITerm A] getNet]]] getName]]} {
+                    set front $up
+                }
+                if {![string match clock_delay_* [$front getName]]} {
+                    set master $::clock_root_buffer
+                }
+            }
+            for {set index 0} {$index < $count} {incr index} {
+                dict incr clock_padding $name
+                set front [delay_in_front $front ${name}_[dict get $clock_padding $name] $x $y $master]
+                set master ""
+                incr added
+            }
         }
-        lassign [delay_place $name $front] x y
-        for {set index 0} {$index < $count} {incr index} {
-            dict incr padding $name
-            set front [delay_in_front $front ${name}_[dict get $padding $name] $x $y]
-            incr added
-        }
+        puts $report
+        if {$added == 0} break
+        # Each pass measures the buffers where legalization puts them, since the
+        # stage's later legalization would move them from where they were made.
+        detailed_placement -max_displacement $legalizer_displacement
+        global_connect
+        estimate_parasitics -placement
     }
-    puts $report
-    if {$added == 0} break
-    # Each pass measures the buffers where legalization puts them, since the
-    # stage's later legalization would move them from where they were made.
-    detailed_placement -max_displacement $legalizer_displacement
-    global_connect
-    estimate_parasitics -placement
 }
-dict for {name count} $padding {
+clock_balance
+dict for {name count} $clock_padding {
     puts "clock balance: $name takes $count delay buffers"
 }

@@ -239,20 +239,32 @@ foreach flight $flights {
         dict incr sites "$c $side"
     }
 }
+# The first sites of a channel, for the nets with the least slack, stand in
+# the side strip's part of the row, so that those nets run up the strip and
+# never turn into the channel. Every other net turns between the strip and
+# its repeater over the slice half, and the router made those turns in the
+# channel rows, which overflowed there (tops 23 to 26).
 set lattice [dict create]
 dict for {key count} $sites {
     lassign $key c side
     lassign [lindex $channels $c] y1 y2
     set rows [expr {max(1, int(($y2 - $y1) / $row_height) - 1)}]
+    set in_strip [expr {int($flight_strip_share * $count)}]
+    set strip_near [expr {$side eq "west" ? $edge_strip - 1.0 : $die_width - $edge_strip + 1.0}]
+    set strip_far [expr {$side eq "west" ? 1.0 : $die_width - 1.0}]
     set x_near [expr {$side eq "west" ? $edge_strip + $macro_halo + 1.0 : $die_width - $edge_strip - $macro_halo - 1.0}]
     set x_far [expr {$side eq "west" ? $die_width / 2 - 1.0 : $die_width / 2 + 1.0}]
     set points {}
     for {set index 0} {$index < $count} {incr index} {
-        lappend points [list [expr {$x_near + ($index + 0.5) * ($x_far - $x_near) / $count}] \
-            [expr {$y1 + (($index % $rows) + 0.5) * $row_height}]]
+        if {$index < $in_strip} {
+            set x [expr {$strip_near + ($index + 0.5) * ($strip_far - $strip_near) / $in_strip}]
+        } else {
+            set x [expr {$x_near + ($index - $in_strip + 0.5) * ($x_far - $x_near) / ($count - $in_strip)}]
+        }
+        lappend points [list $x [expr {$y1 + (($index % $rows) + 0.5) * $row_height}]]
     }
     dict set lattice $key $points
-    puts [format "flight repeaters: channel %d %s: %d on %d rows" $c $side $count $rows]
+    puts [format "flight repeaters: channel %d %s: %d on %d rows, %d of them in the strip" $c $side $count $rows $in_strip]
 }
 
 set flight_count 0
@@ -308,3 +320,27 @@ foreach flight $flights {
     }
 }
 puts "flight repeaters: $flight_count on $flight_nets nets"
+
+# FLIGHT NETS
+# Every net that a repeater drives or loads runs on M6 and M7 beside and over
+# the slices. Estimated on the kit's mean signal layer, repair put buffers on
+# them in the side strips, and 295 of the nets with a horizontal guide 5 um
+# from the west strip, in the channel row between slices 1 and 2, ran from a
+# repeater to such a buffer or back (top 24). These nets are held from the
+# first electrical repair here, and the placement stage then repairs them on
+# their own layers. Timing repair cannot hold them, since its pin swaps
+# disconnect pins of held nets (ODB-0372).
+set flight_nets {}
+foreach inst [$block getInsts] {
+    if {![string match flight_repeater_* [$inst getName]]} {
+        continue
+    }
+    foreach iterm [list [$inst findITerm A] [$inst findITerm Y]] {
+        set net [$iterm getNet]
+        if {![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend flight_nets $net
+        }
+    }
+}
+puts "flight nets held from repair: [llength $flight_nets]"

@@ -66,7 +66,9 @@ set route_congestion_iterations 8
 set route_clock_rules 0
 # The top's first repair round after global route had not finished its
 # setup repair after 20 minutes (top 20), on a scan enable that electrical
-# repair had chained through 60 buffers, so the route is read unrepaired.
+# repair had chained through 60 buffers. With the scan enable a tree of wide
+# net buffers, top 25's first round had not finished its electrical repair
+# after 45 minutes, so the route is still read unrepaired.
 set route_repair_rounds 0
 # The router stops when it is clean or has made 30 iterations.
 set route_iterations 30
@@ -77,3 +79,8 @@ set clock_layers M4-M7
 # The repeater that each long net gets in every channel row it crosses
 # (flow/repeaters_qm_top.tcl).
 set flight_repeater BUFx6f_ASAP7_75t_L
+# The share of each channel's repeaters that stand in the side strips' part
+# of the row. With half of them there, the global route's overflow fell from
+# 30,689 to 4,888 tracks, most of what is left on the strips' vertical layers
+# beside slices 1 and 2 (top 28).
+set flight_strip_share 0.5
