@@ -517,8 +517,12 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
      - medium
      - Each clock gate moves up its region's tree to the net whose arrival, plus the gate and the
        tree behind it, comes nearest the region's ungated registers. The padding follows the slice's
-       insertion delay as its timing view states it.
-     - clock-tree stage log of the top (gates moved, balance passes)
+       insertion delay as its timing view states it. A region's gated and ungated registers now
+       agree within about 20 ps at SS (probe on top 25). The balance runs again after the clock
+       slew repair, and a root buffer drives each port's root from its delay chain (tops 26, 27).
+       Still open: the balance is measured at SS on the placement's estimate, and after top 28's
+       global route port 1's registers were clocked 174 ps after the reference register at FF.
+     - clock-tree stage log of the top (gates moved, balance passes); hold reports of tops 25 to 28
    * - T9
      - Slice 6's clock nets were renamed in the routed database by a one-off script.
      - medium
@@ -777,9 +781,13 @@ reach to the slice centres, the pop latency and the flights' lengths on the new 
        channel row it crosses: 294 horizontal runs at the row's end against 211 tracks of M4 and M6
        at 70%.
      - medium
-     - Open. Top 23 left its horizontal overflow at those ends. A budget for the channel ends, and
-       repeaters in the strip rows for wires that stay in the strip, are the next changes.
-     - global route of the top (top 24 and later)
+     - Half of each channel's repeaters, those of the nets with the least slack, stand in the
+       strips' part of the rows, so that those flights turn in no channel row, and the flight nets
+       are repaired on M6 and M7. The horizontal overflow fell from 26,492 to 934 tracks (top 28).
+       Still open: the 3,954 tracks of vertical overflow that this left in the strips beside slices
+       1 and 2.
+     - global routes of tops 25 to 28 (run record "Slice 14 through sign-off, and the top's flight
+       nets")
    * - R8-6
      - Flights with logic at an end grow to about 395 um (slice 0's wake to its stage, port 0's
        wake ready to its stage, the status and configuration stages to the north strip), over two

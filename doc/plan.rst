@@ -603,7 +603,11 @@ slow corner's timing view. The latest of the regions and slices sets the target,
 one takes as many delay buffers in front of its root or feed as its lead needs, a few at a time,
 until each is within 8 ps. A port's delay buffers stand beside the spine in the channel row above
 its slice, which the regions leave free, and every other root's or feed's beside it; each pass
-measures them after legalization. Stacked at a port's root, in the middle of its region, they were
+measures them after legalization. The first buffer of a port's chain drives the wire back to the
+root at the slice's middle, so it is a root buffer, and later delay buffers join the chain ahead of
+it. A delay buffer there gave the root 220 ps of slew after global route (top 26). The clock slew
+repair that follows the tree grows drivers and cuts nets, which moved the port regions' means apart
+by up to 80 ps at SS (top 25), so the balance runs once more after it. Stacked at a port's root, in the middle of its region, they were
 spread up to 45 um by legalization, and four ports ended 100 to 190 ps later than the balance had
 measured (top 15). The port budgets count from the registers' mean arrival, which this
 balance sets.
@@ -759,7 +763,8 @@ cells were placed as far as the far end of the die (top 22). The north strip's l
 from its own registers and stays outside the regions. A port then takes about 1,090 um² of its
 3,400 um² region. The regions hold through global placement and are released before repair, whose repeaters
 then stand wherever their nets run, and legalization moves each cell only a little. The strip rows
-level with the channels stay outside every region, for bus repeaters and the clock tree's taps.
+level with the channels stay outside every region, for the flight repeaters of the nets with the
+least slack (half of each channel's) and the clock tree's taps.
 The register stages on the long flights (see Pop latency) are held in boxes of the channel rows
 through global placement, each twice its registers' area and clear of the slices' 1 um
 keep-outs: a lane stage at its side's end of its row, the wake stages of ports 0, 1, 4 and 5 at
@@ -767,8 +772,8 @@ their side's end of the row between slices 2 and 3, and the shared stages at the
 rows. A stage box takes only the stage's registers and clock gates, since the logic that reads a
 stage belongs to the port behind it. Synthesis keeps the stage registers apart from any register
 of the same function and names each after its own output, so that the floorplan finds them. The
-channels are 10 um wide, below the limit of 12 um. A channel carries 1,350 to 1,820 flight repeaters
-(the buses of both sides), 20 to 30% of its 1,100 um² with the other cells there (top 23).
+channels are 10 um wide, below the limit of 12 um. A channel row carries 1,350 to 1,820 flight
+repeaters (the buses of both sides), half of them in the strips' part of the row since top 28.
 
 Slice interior
 ~~~~~~~~~~~~~~
@@ -1277,6 +1282,20 @@ the strip and the slice half at both of its ends, and a route between a pin in t
 repeater in a channel row turns in that row unless the router takes it over the slice on M6, which
 it leaves mostly free. The channel rows' ends therefore need a budget of their own for these turns
 (review R8-5).
+
+Two changes took those turns out of the channel rows (run record "Slice 14 through sign-off, and
+the top's flight nets"). Repair now estimates the flight nets on M6 and M7, which carry them, after
+the other nets on the kit's mean layer, so a repeater drives a strip buffer on one net instead of
+1,285 (top 25). That alone left 31,026 tracks, since about 470 of the nets at the row's end still
+joined a repeater in the channel to a port cell or a buffer in the strip, and the router, which
+sees three horizontal layers in a channel row and three vertical ones in a strip against one of
+each over a slice, routed them along the row and up the strip on M3. Half of each channel's
+repeaters, those of the nets with the least slack, now stand in the strips' part of the rows
+(332 to 457 a channel and side), so that those flights stay in the strip, and the other half
+spread over the slice half as before. The overflow fell to 4,888 tracks, 3,954 of them vertical in
+the strips beside slices 1 and 2, where the strip's flights meet the ports' own wiring (top 28). The
+strips' share of the flights is therefore the next budget to set, at the cuts through slices 1 and
+2.
 
 Cells
 ~~~~~

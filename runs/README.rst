@@ -420,6 +420,46 @@ slice 14, which is 110 um wide, and the tops on it (from top 22).
      - not run
      - 123,395
      - 22_narrow_slices
+   * - top 25
+     - ``qm_top``
+     - global route, its repair round stopped
+     - -4.7 (placement), -89.3 (tree)
+     - -3.9 (tree)
+     - -100.9 (tree)
+     - 31,026
+     - not run
+     - 123,395
+     - 24_slice14_signoff_and_flight_nets
+   * - top 26
+     - ``qm_top``
+     - global route, without repair rounds
+     - -92.4 (tree), -301.8 (route)
+     - -4.0 (tree), -61.9 (route)
+     - -115.7 (tree), -86.2 (route)
+     - 33,415
+     - not run
+     - 123,395
+     - 24_slice14_signoff_and_flight_nets
+   * - top 27
+     - ``qm_top``
+     - global route, without repair rounds
+     - -73.8 (tree), -384.9 (route)
+     - -3.0 (tree), -27.8 (route)
+     - -112.0 (tree), -115.1 (route)
+     - 30,689
+     - not run
+     - 123,395
+     - 24_slice14_signoff_and_flight_nets
+   * - top 28
+     - ``qm_top``
+     - global route, without repair rounds
+     - -62.6 (tree), -101.3 (route)
+     - -0.56 (tree), -8.4 (route)
+     - -17.9 (tree), -101.8 (route)
+     - 4,888
+     - not run
+     - 123,395
+     - 24_slice14_signoff_and_flight_nets
 
 Records without a row: 01_first_synthesis (cell counts), 04_bench_and_models and
 05_verification_after_reset_change (testbench, mutants, coverage, Murphi models, BIST fault test),
