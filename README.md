@@ -12,14 +12,13 @@ times, with 50 SRAMs in all.
 
 Figures are from the runs named in [runs/README.rst](runs/README.rst). Verification figures of the
 top come from `signoff run --only design,bench,mutants,coverage` on 3a23310, whose RTL is that of
-this commit (CI repeated bench, mutants and coverage on 6e81528), those of the slice from its `signoff run` on 20e7f96 (slice 13 with its ECO, run record
-22), and layout figures from the commit that adds the run record that states them. `.ci/run` passed
-in fresh clones of 6e81528 and 6afc622 with an empty HOME (7 passed, 0 failed). Nothing here is
-signed off. The picture is slice 13 as routed, through its ECO.
+this commit (CI repeated bench, mutants and coverage on 5e47aa4), those of the slice from its `signoff run` on 0487d8d (slice 14 with its ECO, run record
+24), and layout figures from the commit that adds the run record that states them. `.ci/run` passed in
+a fresh clone of 5e47aa4 with an empty HOME (7 passed, 0 failed). Nothing here is signed off. The picture is slice 14 as routed, through its ECO.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice: +0.75 ps setup and +5.2 ps hold in sign-off in every mode (slice 13 with its ECO, whose equivalence fails on one register); top: -0.1 ps after placement, -80.9 ps after its tree, -168.2 ps at the unrepaired global route's estimate, hold -28.2 ps after the tree (top 23, on slice 14's tree views), not routed in detail | run 22 |
+| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice: -1.9 ps setup and -2.3 ps hold at SS in sign-off, one input path each (slice 14 with its ECO); top: -1.8 ps after placement, -62.6 ps after its tree, -101.3 ps at the unrepaired global route's estimate, hold -17.9 ps after the tree (top 28, on slice 14's tree views), not routed in detail | run 24 |
 | Uncertainty | 28 ps setup, 8 ps hold | in every mode's SDC | run 06 |
 | Port budgets | core ports 330 ps, APB 5 ns of pclk | in the top's SDC | run 06 |
 | Throughput | 8 operations a cycle | 8,000 operations per 1,000 cycles (`+test=workload`) | 3b6ba1c |
@@ -27,57 +26,54 @@ signed off. The picture is slice 13 as routed, through its ECO.
 | Pointer update | seen by the next operation one cycle later | back-to-back operations at distances 1 to 4 pass; Murphi pipeline model finds no error | runs 04, 05 |
 | BIST march | stuck, transition, coupling and address faults | 165 of 165 injected faults detected on the three macro types | run 04 |
 | SLVT share | at most 32% of cells | slice 1.46% (`scripts/check_slvt` on slice 11) | run 19 |
-| Static IR drop | at most 3% per rail at 1.25 times peak power (0.6% of it in a slice) | slice: 0.36% (2.50 mV) at the functional workload and 0.35% (2.43 mV) at the BIST workload (slice 13 with its ECO), without the factor 1.25, estimates; top not measured | runs 19, 22 |
-| Peak power, both workloads | measured, larger one sizes the grid | slice: 76.1 mW functional, 71.2 mW memory BIST (slice 13 with its ECO), so the functional workload sizes the slice's grid (SRAM figures of the specification, estimates); top not measured | runs 19, 22 |
+| Static IR drop | at most 3% per rail at 1.25 times peak power (0.6% of it in a slice) | slice: 0.35% (2.46 mV) at both the functional and the BIST workload (slice 14 with its ECO), without the factor 1.25, estimates; top not measured | run 24 |
+| Peak power, both workloads | measured, larger one sizes the grid | slice: 75.7 mW functional, 71.1 mW memory BIST (slice 14 with its ECO), so the functional workload sizes the slice's grid (SRAM figures of the specification, estimates); top not measured | run 24 |
 | Slice utilization | 52% at the start | 54% placed, 55% after the tree (slice 8); 57.3% routed (slice 11) | runs 17, 19 |
 | Outline | about 5:1, long edges facing the cores | 149.84 um by 823.5 um (5.50:1) with 110 um slices, not frozen | run 22 |
 | Channels between partitions | at most 12 um | 10 um | run 06 |
 | Cells | estimates 21,000 a slice and 18,000 at the top; planned sizes 42,000 a slice (a ceiling at twice the estimate) and 54,000 at the top (corrected from the first synthesis's count, which the 16-slot reorder buffers set) | slice 20,744 synthesized; top 55,032 synthesized (top 17) | runs 17, 18 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 26 of 30 (86.7%), 18 of 20 in control logic (90%); slice 28 of 30, 19 of 20 | 3a23310, run 19 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 26 of 30 (86.7%), 18 of 20 in control logic (90%); slice 29 of 30, 19 of 20; the survivors and their reasons in run 23 | 86c7533, run 23 |
 | Coverage | 90% of lines and branches (from RTL freeze) | top 99.7% of lines, 97.3% of branches; slice 100% of both | 3a23310, run 19 |
 
 ## Status
 
-This is the eighth pass. Nothing is signed off, the top is not routed in detail and the RTL is not
+This is the ninth pass. Nothing is signed off, the top is not routed in detail and the RTL is not
 frozen.
 
-What changed (run record 22, design review R8):
+What changed (run records 23 and 24):
 
-- Floorplan: the slice is 110 um wide (184.68 um tall at 52%), the side strips are 19.9 um and the
-  die is 149.84 um by 823.5 um (5.50:1). At 120 um the ports had filled their 14.9 um strips, and
-  the top's global route overflowed them vertically. Top 23 on the new outline left 35,346 tracks of
-  overflow (top 20: 69,493), of which only 4,824 on the vertical layers (45,574), and read -80.9 ps
-  after its tree (top 20: -117.8 ps). A review of the changed plan found eleven faults, listed with
-  their fixes in the design review.
-- Top: cells shared by the ports of one side join the port beside the slice they read or drive.
-  Left free, a lane bit's inverter was placed at the far end of the die, and top 22 placed at
-  -363.8 ps.
-- Tree stage: the scan ordering moved a buffer that setup repair had shared between a chain's scan
-  output and the logic, which changed slice 13's function (equivalence failed on `idle`). The
-  chain's end is now the pin from which only buffers lead to the scan output.
-- Slice 13 (state SRAM pairs at the ends of the middle band) was routed, finished through its ECO
-  and signed off: setup +0.75 ps and hold +5.2 ps in every mode, 4 slew pins, 0 judged DRC markers,
-  3 LVS shorts, 22 router markers, port skew 77.8 ps, IR 0.36%.
+- Top flights: repair estimates the flight nets on M6 and M7, which carry them, and half of each
+  channel's repeaters, those of the nets with the least slack, stand in the side strips' part of
+  the row. The global route's overflow fell from 35,346 (top 23) to 4,888 tracks (top 28), and the
+  horizontal overflow at the channel rows' ends, which review R8-5 counted, is gone.
+- Top clock tree: the balance runs again after the clock slew repair, and a root buffer drives each
+  port's root from its delay chain in the channel row. After the tree, top 28 reads -62.6 ps
+  (TNS -0.56 ns) and hold -17.9 ps (top 23: -80.9 ps, TNS -3.9 ns, hold -28.2 ps).
+- Slice 14 (110 um) was finished through its ECO and signed off to SIGNOFF OPEN: equivalence and
+  the RTL comparison pass on the fixed scan order, and its figures replace slice 10's in
+  `runs/signoff.csv`.
+- Bench: two memory BIST checks (no DONE before the march can have ended, an abort late in the march
+  leaves DONE at 0) catch slice mutant 11. The eight other survivors are listed with their reasons.
 
 Run and passed:
 
-- `signoff run` of slice 13 with its ECO: 19 checks pass, among them slack (the timing itself),
-  DRC, the gate-level simulation, power (76.1 mW) and IR (0.36%), mutants and coverage
-- `.ci/run` in fresh clones of 6e81528 and 6afc622 with an empty HOME (7 passed, 0 failed, 22 and
-  24 minutes); the commits after them change documents only
+- `signoff run` of slice 14 with its ECO on 0487d8d, with `--record`: SIGNOFF OPEN, 22 checks pass,
+  among them equivalence, the RTL comparison, DRC, the gate-level simulation, power (75.7 mW), IR
+  (0.35%), mutants and coverage; its BIST workload (71.1 mW, 0.35%)
+- the project's scan shift (16 chains) and four-state run on slice 14's final netlist
+- `.ci/run` in a fresh clone of 5e47aa4 with an empty HOME (7 passed, 0 failed, 23 minutes); the
+  commits after it change documents only
 
-Failed or open, each with its figure in `signoff/pending` and run record 22:
+Failed or open, each with its figure in `signoff/pending` and run record 24:
 
-- slice 13 does not sign off (SIGNOFF FAIL): equivalence and the RTL comparison fail on `idle`
-  (fixed in the flow, not rerun); port skew 77.8 ps against 46.9 ps; 4 slew pins at SS; 22 router
-  markers and 3 LVS shorts at state SRAM 2's pins
-- gate 1 of the top fails: top 23's global route left 35,346 tracks of overflow, 26,312 of the
-  horizontal part at the channel rows' ends beside the strips, where every flight turns between
-  the strip and the slice half (review R8-5). Keeping the flights from repair (top 24) cut it to
-  29,681 but cost 62 ps at the route's estimate and was taken back
-- slice 14 (110 um) is routed in detail with 7 router markers (slice 13: 33), after -12.0 ps and
-  hold +6.0 ps at global route; its ECO was running at the time of writing, its final stage, views
-  and sign-off were not run, and the tops stand on the views of its tree database
+- slice 14 is not signed off: setup -1.9 ps and hold -2.3 ps at SS on one input path each, port
+  skew 56.9 ps against 46.9 ps on 26 registers, 3 slew pins up to 322.5 ps, 12 router markers and 1
+  LVS short at the state SRAMs' pins
+- gate 1 of the top fails: top 28's global route left 4,888 tracks of overflow, mostly vertical in
+  the strips beside slices 1 and 2, and read -101.3 ps unrepaired. No top has a repaired global
+  route (top 25's repair round was stopped after 45 minutes), and after the route port 1's clock
+  arrives 174 ps after the reference register at FF (hold -101.8 ps)
+- the tops stand on slice 14's tree views, not its final views
 - not run for the top: a detailed route, GDS, `signoff run`, flat timing, clock-tree check, scan
   shift and four-state runs on a final netlist, power and IR of either workload
 - the outline's 5.50:1 is at the ceiling that the plan allows until RTL freeze, against the
