@@ -2,7 +2,7 @@ Slice 14 through sign-off, and the top's flight nets
 ===================================================
 
 This record covers slice 14 (110 um wide) finished through its ECO, final stage, views and
-``signoff run``, and tops 25 to 28 on slice 14's tree views. Timing is at SS for setup and FF for
+``signoff run``, and tops 25 to 28 on slice 14's tree views and top 29 on its final views. Timing is at SS for setup and FF for
 hold. Slice 14's databases up to detailed routing come from bc61dcb and its ECO onward from the
 scripts of 6e81528, whose slice flow is that of 955141a. Its sign-off ran on 0487d8d. Tops 25 to 28
 start from top 23's databases up to scan stitching (bc61dcb). Those stages have not changed since,
@@ -226,11 +226,22 @@ and at SS only, and the routed clock nets of port 1 are slower than it measured.
 
 The picture ``qm_top_placed.png`` is now top 28 at global route.
 
+Top 29: top 28 on slice 14's final views
+----------------------------------------
+
+Top 29 ran on b6711d9, whose scripts differ from dc0e76c in one comment, with the views that slice
+14's final stage wrote, whose abstract is the same and whose insertion delay is 5 ps longer at SS (368.8 against
+364.6 ps at the slowest path). It read -0.7 ps after placement, -66.2 ps (TNS -0.38 ns) and hold
+-31.3 ps after the tree, 4,258 tracks of overflow at global route (M2 1, M4 72, M6 821 horizontal;
+M3 1,284, M5 1,103, M7 977 vertical), and -110.8 ps (TNS -11.6 ns) with hold -92.6 ps at the
+unrepaired estimate. The worst setup paths run from ``bus_valid[11]`` to port 2's credit counters
+and inside port 3, and the worst hold paths are again core inputs.
+
 What was not run
 ----------------
 
 No top was routed in detail, and gate 1 still fails (4,888 tracks of overflow, -101.3 ps). Slice
 14's second ECO for its markers, short, slews and input paths was not run, nor a rebuild of its tree
-for the port skew. The tops stand on slice 14's tree views, not on its final views. Top 25's repair
+for the port skew. Top 25's repair
 round after global route was stopped after 45 minutes in its electrical repair, so no top has a
 repaired global route. The clock balance was not checked at FF or on routed wires.

@@ -460,6 +460,16 @@ slice 14, which is 110 um wide, and the tops on it (from top 22).
      - not run
      - 123,395
      - 24_slice14_signoff_and_flight_nets
+   * - top 29
+     - ``qm_top``
+     - global route, without repair rounds
+     - -66.2 (tree), -110.8 (route)
+     - -0.38 (tree), -11.6 (route)
+     - -31.3 (tree), -92.6 (route)
+     - 4,258
+     - not run
+     - 123,395
+     - 24_slice14_signoff_and_flight_nets
 
 Records without a row: 01_first_synthesis (cell counts), 04_bench_and_models and
 05_verification_after_reset_change (testbench, mutants, coverage, Murphi models, BIST fault test),

@@ -18,7 +18,7 @@ a fresh clone of 5e47aa4 with an empty HOME (7 passed, 0 failed). Nothing here i
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice: -1.9 ps setup and -2.3 ps hold at SS in sign-off, one input path each (slice 14 with its ECO); top: -1.8 ps after placement, -62.6 ps after its tree, -101.3 ps at the unrepaired global route's estimate, hold -17.9 ps after the tree (top 28, on slice 14's tree views), not routed in detail | run 24 |
+| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice: -1.9 ps setup and -2.3 ps hold at SS in sign-off, one input path each (slice 14 with its ECO); top: -0.7 ps after placement, -66.2 ps after its tree, -110.8 ps at the unrepaired global route's estimate, hold -31.3 ps after the tree (top 29, on slice 14's final views; top 28 on its tree views -62.6 and -17.9 ps after the tree), not routed in detail | run 24 |
 | Uncertainty | 28 ps setup, 8 ps hold | in every mode's SDC | run 06 |
 | Port budgets | core ports 330 ps, APB 5 ns of pclk | in the top's SDC | run 06 |
 | Throughput | 8 operations a cycle | 8,000 operations per 1,000 cycles (`+test=workload`) | 3b6ba1c |
@@ -44,7 +44,7 @@ What changed (run records 23 and 24):
 
 - Top flights: repair estimates the flight nets on M6 and M7, which carry them, and half of each
   channel's repeaters, those of the nets with the least slack, stand in the side strips' part of
-  the row. The global route's overflow fell from 35,346 (top 23) to 4,888 tracks (top 28), and the
+  the row. The global route's overflow fell from 35,346 (top 23) to 4,888 tracks (top 28; 4,258 for top 29 on slice 14's final views), and the
   horizontal overflow at the channel rows' ends, which review R8-5 counted, is gone.
 - Top clock tree: the balance runs again after the clock slew repair, and a root buffer drives each
   port's root from its delay chain in the channel row. After the tree, top 28 reads -62.6 ps
@@ -69,11 +69,10 @@ Failed or open, each with its figure in `signoff/pending` and run record 24:
 - slice 14 is not signed off: setup -1.9 ps and hold -2.3 ps at SS on one input path each, port
   skew 56.9 ps against 46.9 ps on 26 registers, 3 slew pins up to 322.5 ps, 12 router markers and 1
   LVS short at the state SRAMs' pins
-- gate 1 of the top fails: top 28's global route left 4,888 tracks of overflow, mostly vertical in
-  the strips beside slices 1 and 2, and read -101.3 ps unrepaired. No top has a repaired global
+- gate 1 of the top fails: top 29's global route (on slice 14's final views) left 4,258 tracks of
+  overflow, mostly vertical in the strips beside slices 1 and 2, and read -110.8 ps unrepaired. No top has a repaired global
   route (top 25's repair round was stopped after 45 minutes), and after the route port 1's clock
   arrives 174 ps after the reference register at FF (hold -101.8 ps)
-- the tops stand on slice 14's tree views, not its final views
 - not run for the top: a detailed route, GDS, `signoff run`, flat timing, clock-tree check, scan
   shift and four-state runs on a final netlist, power and IR of either workload
 - the outline's 5.50:1 is at the ceiling that the plan allows until RTL freeze, against the
