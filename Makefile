@@ -114,6 +114,15 @@ build/qm_top/views/qm_top_%.lib: build/qm_top/11_final.odb flow/views.tcl flow/l
 
 build/qm_top/views/qm_top.lef: build/qm_top/views/qm_top_TT.lib
 
+# The constraints of each mode for the hand-off, from the routed level.
+build/qm_slice/views/qm_slice_%.sdc: build/qm_slice/11_final.odb flow/mode_sdc.tcl flow/load.tcl constraints/qm_slice.sdc
+	mkdir -p build/qm_slice/views
+	DESIGN=qm_slice MODE=$* CORNERS=SS $(OPENROAD) flow/mode_sdc.tcl > build/qm_slice/logs/sdc_$*.log 2>&1 || { tail -20 build/qm_slice/logs/sdc_$*.log; exit 1; }
+
+build/qm_top/views/qm_top_%.sdc: build/qm_top/11_final.odb build/qm_slice/views/qm_slice_SS.lib flow/mode_sdc.tcl flow/load.tcl constraints/qm_top.sdc
+	mkdir -p build/qm_top/views
+	DESIGN=qm_top MODE=$* CORNERS=SS $(OPENROAD) flow/mode_sdc.tcl > build/qm_top/logs/sdc_$*.log 2>&1 || { tail -20 build/qm_top/logs/sdc_$*.log; exit 1; }
+
 # TARGETS BY LEVEL AND STAGE
 define level_targets
 $(1): $(1)-final build/$(1)/11_final.gds
@@ -220,14 +229,14 @@ signoff:
 # HAND-OFF VIEWS
 # GDS, abstract, timing views, netlist, parasitics and constraints of each
 # level, gathered from the routed databases.
-views: $(foreach level,$(LEVELS),build/$(level)/11_final.gds build/$(level)/views/$(level).lef $(foreach corner,SS TT FF,build/$(level)/views/$(level)_$(corner).lib))
+views: $(foreach level,$(LEVELS),build/$(level)/11_final.gds build/$(level)/views/$(level).lef $(foreach corner,SS TT FF,build/$(level)/views/$(level)_$(corner).lib) $(foreach mode,func shift bist,build/$(level)/views/$(level)_$(mode).sdc))
 	mkdir -p build/views
 	for level in $(LEVELS); do \
 	    cp build/$$level/11_final.gds build/views/$$level.gds; \
 	    cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib build/views/; \
 	    cp build/$$level/11_final.v build/views/$$level.v; \
 	    cp build/$$level/11_final.spef build/views/$$level.spef; \
-	    cp constraints/$$level.sdc build/views/; \
+	    cp build/$$level/views/$${level}_func.sdc build/$$level/views/$${level}_shift.sdc build/$$level/views/$${level}_bist.sdc build/views/; \
 	done
 
 clean:

@@ -81,12 +81,14 @@ Views
      - ``qm_top.spef``
      - extracted parasitics of the routed block
    * - SDC
-     - ``qm_top.sdc``
-     - the block's constraints, with the mode chosen by the Tcl variable ``timing_mode``
-       (``func``, ``shift`` or ``bist``)
+     - ``qm_top_func.sdc``, ``qm_top_shift.sdc``, ``qm_top_bist.sdc``
+     - the block's constraints in each mode, written from the routed block with the clocks
+       propagated and each port budget's reference register resolved
 
-The SDC sources ``/opt/signoff/sdc.tcl`` of the sign-off installation, which provides
-``at_mean_arrival`` for the port budgets. A chip flow that reads the SDC elsewhere needs that file.
+The project's own ``constraints/qm_top.sdc`` takes the mode from the Tcl variable ``timing_mode``
+and sources ``/opt/signoff/sdc.tcl`` of the sign-off installation for ``at_mean_arrival``, which
+picks the register nearest the mean clock arrival as the port budgets' reference. The written
+files need neither. They were written only for slice 14 so far, since the top is not routed.
 The kit's SRAM models are abstract and typical only, so SRAM timing and power in every view are
 estimates.
 

@@ -28,7 +28,10 @@ foreach corner $timing_corners {
 read_db $out/$previous_stage.odb
 
 # CONSTRAINTS
-set timing_mode flow
+# A session that writes one mode's constraints names that mode first.
+if {![info exists timing_mode]} {
+    set timing_mode flow
+}
 read_sdc constraints/$design.sdc
 if {[info exists clock_tree_built] && $clock_tree_built} {
     set_propagated_clock [all_clocks]
