@@ -12,9 +12,9 @@ times, with 50 SRAMs in all.
 
 Figures are from the runs named in [runs/README.rst](runs/README.rst). Verification figures of the
 top come from `signoff run --only design,bench,mutants,coverage` on 3a23310, whose RTL is that of
-this commit (CI repeated bench, mutants and coverage on 5e47aa4), those of the slice from its `signoff run` on 0487d8d (slice 14 with its ECO, run record
+this commit (CI repeated bench, mutants and coverage on 311c9fd), those of the slice from its `signoff run` on 0487d8d (slice 14 with its ECO, run record
 24), and layout figures from the commit that adds the run record that states them. `.ci/run` passed in
-a fresh clone of 5e47aa4 with an empty HOME (7 passed, 0 failed). Nothing here is signed off. The picture is slice 14 as routed, through its ECO.
+fresh clones of 5e47aa4 and 311c9fd with an empty HOME (7 passed, 0 failed). Nothing here is signed off. The picture is slice 14 as routed, through its ECO.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -61,8 +61,8 @@ Run and passed:
   among them equivalence, the RTL comparison, DRC, the gate-level simulation, power (75.7 mW), IR
   (0.35%), mutants and coverage; its BIST workload (71.1 mW, 0.35%)
 - the project's scan shift (16 chains) and four-state run on slice 14's final netlist
-- `.ci/run` in a fresh clone of 5e47aa4 with an empty HOME (7 passed, 0 failed, 23 minutes); the
-  commits after it change documents only
+- `.ci/run` in fresh clones of 5e47aa4 and 311c9fd with an empty HOME (7 passed, 0 failed, 23 and
+  16 minutes); the commits after them change documents only
 
 Failed or open, each with its figure in `signoff/pending` and run record 24:
 
