@@ -364,19 +364,98 @@ proc delay_place {name front} {
 set balance_tolerance 8.0
 set delay_step 16.0
 set clock_padding [dict create]
+
+# The delay buffer nearest the spine on a region's or feed's chain, or "" if
+# it has none.
+proc chain_front {name} {
+    global roots feeds block
+    if {[dict exists $roots $name]} {
+        set inst [driver_of [dict get $roots $name]]
+    } else {
+        set inst [driver_of [[lindex [dict get $feeds $name] 0] getNet]]
+    }
+    set front ""
+    while {1} {
+        set up [driver_of [[$inst findITerm A] getNet]]
+        if {![string match clock_delay_* [$up getName]]} {
+            break
+        }
+        set front $up
+        set inst $up
+    }
+    return $front
+}
+
+# Takes the delay buffer nearest the spine off a chain: its loads move to
+# the net that drove it.
+proc chain_remove_front {name} {
+    global clock_padding
+    set front [chain_front $name]
+    if {$front eq ""} {
+        return 0
+    }
+    set driver_net [[$front findITerm A] getNet]
+    set net [[$front findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $front} {
+            $iterm disconnect
+            $iterm connect $driver_net
+        }
+    }
+    odb::dbInst_destroy $front
+    odb::dbNet_destroy $net
+    dict incr clock_padding $name -1
+    return 1
+}
+
+# Each region and feed is brought to the latest of those that carry no delay
+# buffer. A chain's delay per buffer is measured from the pass before, since
+# a port's first buffers also move its feed to the channel row and back
+# (about 130 ps of wire in top 29). Before this, the balance only added
+# buffers and took the latest mean of every pass as its target, so that one
+# pass's overshoot raised every region: top 29's target climbed from
+# 698.5 ps (slice 3, unpadded) to 849.1, and after the slew repair to
+# 938.1, with 22 to 34 delay buffers on each region and 8 to 17 on each
+# slice, all in the paths that OCV does not share between regions.
 proc clock_balance {} {
     global roots feeds block clock_padding balance_tolerance delay_step legalizer_displacement
-    for {set pass 1} {$pass <= 5} {incr pass} {
-        set means [region_means]
-        set arrivals [slice_arrivals]
-        set target [tcl::mathfunc::max {*}[dict values $means] {*}[dict values $arrivals]]
+    set previous [dict create]
+    set step [dict create]
+    for {set pass 1} {$pass <= 6} {incr pass} {
+        set means [dict merge [region_means] [slice_arrivals]]
+        set target 0.0
+        dict for {name mean} $means {
+            set count [expr {[dict exists $clock_padding $name] ? [dict get $clock_padding $name] : 0}]
+            if {$count == 0} {
+                set target [expr {max($target, $mean)}]
+            }
+            if {[dict exists $previous $name]} {
+                lassign [dict get $previous $name] old_mean old_count
+                if {$count != $old_count && abs($mean - $old_mean) > 1.0} {
+                    set measured [expr {($mean - $old_mean) / ($count - $old_count)}]
+                    if {$measured > 4.0} {
+                        dict set step $name $measured
+                    }
+                }
+            }
+            dict set previous $name [list $mean $count]
+        }
         set report [format "balance pass %d: target %.1f ps;" $pass $target]
-        set added 0
-        dict for {name mean} [dict merge $means $arrivals] {
-            append report [format " %s %.1f" $name $mean]
+        set changed 0
+        dict for {name mean} $means {
+            set count [expr {[dict exists $clock_padding $name] ? [dict get $clock_padding $name] : 0}]
+            append report [format " %s %.1f/%d" $name $mean $count]
+            set per [expr {[dict exists $step $name] ? [dict get $step $name] : $delay_step}]
             set lead [expr {$target - $mean}]
+            if {$lead < -$balance_tolerance && $count > 0} {
+                set remove [expr {min($count, max(1, int(round(-$lead / $per))))}]
+                for {set index 0} {$index < $remove} {incr index} {
+                    incr changed [chain_remove_front $name]
+                }
+                continue
+            }
             if {$lead <= $balance_tolerance} continue
-            set count [expr {max(1, int(round($lead / $delay_step)))}]
+            set add [expr {max(1, int(round($lead / $per)))}]
             if {[dict exists $roots $name]} {
                 set front [driver_of [dict get $roots $name]]
             } else {
@@ -398,15 +477,17 @@ proc clock_balance {} {
                     set master $::clock_root_buffer
                 }
             }
-            for {set index 0} {$index < $count} {incr index} {
+            for {set index 0} {$index < $add} {incr index} {
                 dict incr clock_padding $name
-                set front [delay_in_front $front ${name}_[dict get $clock_padding $name] $x $y $master]
+                # Names stay unique after removals.
+                set serial [incr ::clock_delay_serial]
+                set front [delay_in_front $front ${name}_$serial $x $y $master]
                 set master ""
-                incr added
+                incr changed
             }
         }
         puts $report
-        if {$added == 0} break
+        if {$changed == 0} break
         # Each pass measures the buffers where legalization puts them, since the
         # stage's later legalization would move them from where they were made.
         detailed_placement -max_displacement $legalizer_displacement
@@ -414,6 +495,7 @@ proc clock_balance {} {
         estimate_parasitics -placement
     }
 }
+set clock_delay_serial 0
 clock_balance
 dict for {name count} $clock_padding {
     puts "clock balance: $name takes $count delay buffers"

@@ -241,7 +241,9 @@ foreach flight $flights {
 }
 # The first sites of a channel, for the nets with the least slack, stand in
 # the side strip's part of the row, so that those nets run up the strip and
-# never turn into the channel. Every other net turns between the strip and
+# never turn into the channel. No more than flight_strip_limit of a
+# channel's sites stand there, since the strips beside slices 1 and 2 also
+# carry their ports' own vertical wiring. Every other net turns between the strip and
 # its repeater over the slice half, and the router made those turns in the
 # channel rows, which overflowed there (tops 23 to 26).
 set lattice [dict create]
@@ -249,7 +251,7 @@ dict for {key count} $sites {
     lassign $key c side
     lassign [lindex $channels $c] y1 y2
     set rows [expr {max(1, int(($y2 - $y1) / $row_height) - 1)}]
-    set in_strip [expr {int($flight_strip_share * $count)}]
+    set in_strip [expr {min(int($flight_strip_share * $count), $flight_strip_limit)}]
     set strip_near [expr {$side eq "west" ? $edge_strip - 1.0 : $die_width - $edge_strip + 1.0}]
     set strip_far [expr {$side eq "west" ? 1.0 : $die_width - 1.0}]
     set x_near [expr {$side eq "west" ? $edge_strip + $macro_halo + 1.0 : $die_width - $edge_strip - $macro_halo - 1.0}]

@@ -84,3 +84,11 @@ set flight_repeater BUFx6f_ASAP7_75t_L
 # 30,689 to 4,888 tracks, most of what is left on the strips' vertical layers
 # beside slices 1 and 2 (top 28).
 set flight_strip_share 0.5
+# At most this many of a channel side's repeaters stand in the strip. In top
+# 29, 451 and 385 did so in the channel rows above and below slice 2, and the
+# west strip's cut through slice 2 carried 1,058 nets on M3, M5 and M7: 265
+# flights, 673 of port 2's own (its cells, 336 of its repair buffers' nets
+# and its clock) and 16 of the slice's, against about 1,000 tracks after the
+# router's derating. The cut through slice 3, with 65 flights, carried 803.
+# With 300 a side, those flights fall by about 80.
+set flight_strip_limit 300
