@@ -66,10 +66,12 @@ set route_congestion_iterations 8
 set route_clock_rules 0
 # The top's first repair round after global route had not finished its
 # setup repair after 20 minutes (top 20), on a scan enable that electrical
-# repair had chained through 60 buffers. With the scan enable a tree of wide
-# net buffers, top 25's first round had not finished its electrical repair
-# after 45 minutes, so the route is still read unrepaired.
-set route_repair_rounds 0
+# repair had chained through 60 buffers, and top 25's had not finished its
+# electrical repair after 45 minutes, with 31,026 tracks of overflow. On top
+# 29's route (4,258), electrical repair took 4 minutes (7,609 slew
+# violations to 1, 574 again once rerouted) and setup repair 7.5 minutes
+# (-90.9 ps to -24.7 ps on the rerouted wires).
+set route_repair_rounds 2
 # The router stops when it is clean or has made 30 iterations.
 set route_iterations 30
 set signal_layers M2-M7
