@@ -365,8 +365,7 @@ set balance_tolerance 8.0
 set delay_step 16.0
 set clock_padding [dict create]
 
-# The delay buffer nearest the spine on a region's or feed's chain, or "" if
-# it has none.
+# Delay buffer nearest the spine, or ""
 proc chain_front {name} {
     global roots feeds block
     if {[dict exists $roots $name]} {
@@ -386,8 +385,7 @@ proc chain_front {name} {
     return $front
 }
 
-# Takes the delay buffer nearest the spine off a chain: its loads move to
-# the net that drove it.
+# Remove the front delay buffer
 proc chain_remove_front {name} {
     global clock_padding
     set front [chain_front $name]
@@ -408,15 +406,12 @@ proc chain_remove_front {name} {
     return 1
 }
 
-# Each region and feed is brought to the latest of those that carry no delay
-# buffer. A chain's delay per buffer is measured from the pass before, since
-# a port's first buffers also move its feed to the channel row and back
-# (about 130 ps of wire in top 29). Before this, the balance only added
-# buffers and took the latest mean of every pass as its target, so that one
-# pass's overshoot raised every region: top 29's target climbed from
-# 698.5 ps (slice 3, unpadded) to 849.1, and after the slew repair to
-# 938.1, with 22 to 34 delay buffers on each region and 8 to 17 on each
-# slice, all in the paths that OCV does not share between regions.
+# Every region and feed is brought to the latest one that has no delay
+# buffer, so that no pass raises the target. The delay of one buffer on a
+# chain is measured from the pass before, because a port's first buffers also
+# move its feed to the channel row and back. A chain that overshoots loses
+# buffers from its front. In top 29, which only added buffers, the target
+# rose from 698.5 ps to 938.1 ps.
 proc clock_balance {} {
     global roots feeds block clock_padding balance_tolerance delay_step legalizer_displacement
     set previous [dict create]
@@ -479,7 +474,6 @@ proc clock_balance {} {
             }
             for {set index 0} {$index < $add} {incr index} {
                 dict incr clock_padding $name
-                # Names stay unique after removals.
                 set serial [incr ::clock_delay_serial]
                 set front [delay_in_front $front ${name}_$serial $x $y $master]
                 set master ""
