@@ -62,10 +62,10 @@ build/%/6_scan_stitch.odb: build/%/5_global_place.odb flow/scan_stitch.tcl
 build/%/7_detail_place.odb: build/%/6_scan_stitch.odb flow/detail_place.tcl flow/load.tcl constraints/%.sdc
 	$(call run_stage,$*,detail_place,7_detail_place)
 
-build/%/8_cts.odb: build/%/7_detail_place.odb flow/cts.tcl flow/clock_slew.tcl $$(wildcard flow/clock_tree_$$*.tcl flow/ports_$$*.tcl) flow/reports.tcl flow/load.tcl constraints/%.sdc
+build/%/8_cts.odb: build/%/7_detail_place.odb flow/cts.tcl flow/clock_slew.tcl $$(wildcard flow/clock_tree_$$*.tcl flow/clock_balance_$$*.tcl flow/ports_$$*.tcl) flow/reports.tcl flow/load.tcl constraints/%.sdc
 	$(call run_stage,$*,cts,8_cts)
 
-build/%/9_global_route.odb: build/%/8_cts.odb flow/global_route.tcl flow/clock_slew.tcl flow/reports.tcl flow/load.tcl constraints/%.sdc
+build/%/9_global_route.odb: build/%/8_cts.odb flow/global_route.tcl flow/clock_slew.tcl $$(wildcard flow/clock_balance_$$*.tcl) flow/reports.tcl flow/load.tcl constraints/%.sdc
 	$(call run_stage,$*,global_route,9_global_route)
 
 build/%/10_detail_route.odb: build/%/9_global_route.odb flow/detail_route.tcl flow/load.tcl constraints/%.sdc

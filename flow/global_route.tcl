@@ -40,6 +40,32 @@ global_route -congestion_iterations $route_congestion_iterations -verbose -allow
     -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 
+# CLOCK BALANCE ON THE ROUTE
+# A level whose tree is its own balances it again on the routed clock wires.
+# Top 29's region means spread from 1,053 to 1,183 ps at SS once routed, where
+# the tree stage had left them within 10 ps on its estimate.
+if {[file exists flow/clock_balance_$design.tcl]} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    source flow/clock_balance_$design.tcl
+    clock_balance_restore
+    proc clock_balance_measure {} {
+        detailed_placement -max_displacement $::legalizer_displacement
+        global_connect
+        global_route -end_incremental -allow_congestion
+        estimate_parasitics -global_routing
+        global_route -start_incremental
+    }
+    global_route -start_incremental
+    clock_balance
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    dict for {name count} $clock_padding {
+        puts "clock balance on the route: $name has $count delay buffers"
+    }
+}
+
 # ELECTRICAL AND TIMING REPAIR
 # Every incremental route keeps the congestion that the first one left; without
 # -allow_congestion the incremental router went on trying to clear a few edges
