@@ -8,6 +8,11 @@ set reports $out/reports
 # the usual quarter, the slice's horizontal wires did not find their way
 # round the SRAMs, which block M2 to M4, and global routing never converged.
 set_global_routing_layer_adjustment $signal_layers 0.15
+if {[info exists route_layer_adjustments]} {
+    dict for {layer adjustment} $route_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
 
 # CLOCK RULES
 # Where edges stay congested, the router takes the non-default rule off about

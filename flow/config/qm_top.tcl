@@ -72,6 +72,11 @@ set route_clock_rules 0
 # violations to 1, 574 again once rerouted) and setup repair 7.5 minutes
 # (-90.9 ps to -24.7 ps on the rerouted wires).
 set route_repair_rounds 2
+# M5 to M7 hold back a twentieth of their tracks. They carry the flights and
+# the turns onto the slices' side pins, and no standard cell pin lies on them. With
+# about a sixth held back, top 31's strips beside the ports' cells overflowed on M5
+# and M7 by 3 to 5% (2,898 tracks) and M6 at the slices' side pins by 765.
+set route_layer_adjustments {M5 0.05 M6 0.05 M7 0.05}
 # The router stops when it is clean or has made 30 iterations.
 set route_iterations 30
 set signal_layers M2-M7
