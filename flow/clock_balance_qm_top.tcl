@@ -88,22 +88,20 @@ proc slice_arrivals {} {
 
 # A delay buffer between a buffer's input and the net that drove it, placed
 # at x y (um).
+# The resizer makes and removes the delay buffers, since edits made through
+# the database alone left the route stage's parasitics inconsistent
+# (EST-0104 in the next repair).
 proc delay_in_front {buffer name x y {master ""}} {
-    global block db clock_delay_buffer
+    global block clock_delay_buffer
     if {$master eq ""} {
         set master $clock_delay_buffer
     }
-    set input [$buffer findITerm A]
-    set driver_net [$input getNet]
-    set delay [odb::dbInst_create $block [$db findMaster $master] clock_delay_$name]
-    set net [odb::dbNet_create $block clock_net_delay_$name]
-    $net setSigType CLOCK
-    [$delay findITerm A] connect $driver_net
-    [$delay findITerm Y] connect $net
-    $input disconnect
-    $input connect $net
-    $delay setLocation [um_to_dbu $x] [um_to_dbu $y]
-    $delay setPlacementStatus PLACED
+    set driver_net [[$buffer findITerm A] getNet]
+    set inserted [insert_buffer -buffer_cell $master -net [$driver_net getName] \
+        -load_pins [get_pins [$buffer getName]/A] -location [list $x $y] \
+        -buffer_name clock_delay_${name}_ -net_name clock_net_delay_${name}_]
+    set delay [$block findInst [get_full_name $inserted]]
+    [[$delay findITerm Y] getNet] setSigType CLOCK
     return $delay
 }
 
@@ -154,16 +152,15 @@ proc chain_remove_front {name} {
     if {$front eq ""} {
         return 0
     }
-    set driver_net [[$front findITerm A] getNet]
-    set net [[$front findITerm Y] getNet]
-    foreach iterm [$net getITerms] {
-        if {[$iterm getInst] ne $front} {
-            $iterm disconnect
-            $iterm connect $driver_net
-        }
+    set front_name [$front getName]
+    set cells [get_cells $front_name]
+    if {[llength $cells] != 1} {
+        error "clock balance: $front_name not found by the timer"
     }
-    odb::dbInst_destroy $front
-    odb::dbNet_destroy $net
+    remove_buffers $cells
+    if {[$::block findInst $front_name] ne "NULL"} {
+        error "clock balance: $front_name was not removed"
+    }
     dict incr clock_padding $name -1
     return 1
 }
@@ -176,6 +173,9 @@ proc chain_remove_front {name} {
 # rose from 698.5 ps to 938.1 ps.
 proc clock_balance {} {
     global roots feeds block clock_padding balance_tolerance delay_step legalizer_displacement
+    # The resizer places a buffer through the legalizer, which a session
+    # must have run once (insert_buffer stopped on a division by zero).
+    detailed_placement -max_displacement $legalizer_displacement
     set previous [dict create]
     set step [dict create]
     for {set pass 1} {$pass <= 6} {incr pass} {
@@ -241,8 +241,7 @@ proc clock_balance {} {
             }
             for {set index 0} {$index < $add} {incr index} {
                 dict incr clock_padding $name
-                set serial [incr ::clock_delay_serial]
-                set front [delay_in_front $front ${name}_$serial $x $y $master]
+                set front [delay_in_front $front $name $x $y $master]
                 set master ""
                 incr changed
             }
@@ -262,13 +261,12 @@ proc clock_balance_measure {} {
 }
 
 set clock_padding [dict create]
-set clock_delay_serial 0
 
 # TREE FROM THE DATABASE
 # A later stage finds the regions' roots, the slices' feeds and the chains
 # of delay buffers by the names that the tree stage gave them.
 proc clock_balance_restore {} {
-    global block roots root_of_net feeds clock_padding clock_delay_serial blocks
+    global block roots root_of_net feeds clock_padding blocks
     set roots [dict create]
     set root_of_net [dict create]
     foreach net [$block getNets] {
@@ -292,10 +290,5 @@ proc clock_balance_restore {} {
             incr count
         }
         dict set clock_padding $name $count
-    }
-    foreach inst [$block getInsts] {
-        if {[regexp {_([0-9]+)$} [$inst getName] -> serial] && [string match clock_delay_* [$inst getName]]} {
-            set clock_delay_serial [expr {max($clock_delay_serial, $serial)}]
-        }
     }
 }

@@ -59,9 +59,9 @@ set clock_spine_x 9.95
 
 # ROUTING
 # The global router's extra iterations took 3.5 minutes each on top 15 and
-# had not cleared its overflow after 13, so the top stops after 8 and the
-# congestion report is read.
-set route_congestion_iterations 8
+# had not cleared its overflow after 13, when it was 35,000 tracks or more.
+# Top 32's first route left 485 after eight.
+set route_congestion_iterations 30
 # The clock nets lose their double spacing at global route (flow/global_route.tcl).
 set route_clock_rules 0
 # The top's first repair round after global route had not finished its
