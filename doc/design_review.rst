@@ -520,9 +520,15 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
        insertion delay as its timing view states it. A region's gated and ungated registers now
        agree within about 20 ps at SS (probe on top 25). The balance runs again after the clock
        slew repair, and a root buffer drives each port's root from its delay chain (tops 26, 27).
-       Still open: the balance is measured at SS on the placement's estimate, and after top 28's
-       global route port 1's registers were clocked 174 ps after the reference register at FF.
-     - clock-tree stage log of the top (gates moved, balance passes); hold reports of tops 25 to 28
+       The balance now brings every region to the latest one without delay buffers and takes
+       buffers off a chain that overshoots, so the tree's target fell from 938.1 to 705.8 ps (tops
+       29 and 31), and it runs again on the routed clock wires at global route, which left top
+       33's regions and slices within 791.6 to 805.4 ps at SS. Still open: the balance is made at
+       SS only, hold after the tree is -81.1 ps at FF (core inputs of port 7, top 33), and 3,061
+       endpoints missed hold at the route.
+     - clock-tree stage log of the top (gates moved, balance passes); hold reports of tops 25 to
+       28; route stage logs of tops 32 and 33 (run record "The top's global route without
+       overflow")
    * - T9
      - Slice 6's clock nets were renamed in the routed database by a one-off script.
      - medium
@@ -784,10 +790,13 @@ reach to the slice centres, the pop latency and the flights' lengths on the new 
      - Half of each channel's repeaters, those of the nets with the least slack, stand in the
        strips' part of the rows, so that those flights turn in no channel row, and the flight nets
        are repaired on M6 and M7. The horizontal overflow fell from 26,492 to 934 tracks (top 28).
-       Still open: the 3,954 tracks of vertical overflow that this left in the strips beside slices
-       1 and 2.
+       The vertical overflow that this left in the strips beside the cells of ports 1 and 2 came
+       from the ports' own wiring (600 to 650 nets at a cut) and the flights passing there. With
+       at most 300 repeaters in a channel side's strip part and 5% of M5 to M7 held back for the
+       detailed router, the first global route left no overflow (top 32) and 10 tracks (top 33).
+       Still open: the detailed route.
      - global routes of tops 25 to 28 (run record "Slice 14 through sign-off, and the top's flight
-       nets")
+       nets") and 31 to 33 (run record "The top's global route without overflow")
    * - R8-6
      - Flights with logic at an end grow to about 395 um (slice 0's wake to its stage, port 0's
        wake ready to its stage, the status and configuration stages to the north strip), over two

@@ -599,9 +599,13 @@ stack. The top's tree is built as a structure, and the tree builder only adds th
 Trunk, spine and roots stand in the channel rows or at the regions' middles, so no branch buffer
 stands across a slice from its leaves. The top's registers and the slices' registers must then meet
 at one mean arrival: for a slice that is its pin's arrival plus its insertion delay, read from the
-slow corner's timing view. The latest of the regions and slices sets the target, and every other
-one takes as many delay buffers in front of its root or feed as its lead needs, a few at a time,
-until each is within 8 ps. A port's delay buffers stand beside the spine in the channel row above
+slow corner's timing view. The latest of the regions and slices that carry no delay buffer sets
+the target, and every other one takes as many delay buffers in front of its root or feed as its
+lead needs, until each is within 8 ps. Each pass measures a chain's delay per buffer from the pass
+before, and a chain that overshoots loses buffers from its front, so that no pass raises the
+target (it rose from 698.5 to 938.1 ps in top 29, and stays at 705.8 ps in top 31). The global
+route stage balances the tree again on the routed clock wires, which left the region means of top
+29 spread from 1,053 to 1,183 ps, and top 33's within 791.6 to 805.4 ps. A port's delay buffers stand beside the spine in the channel row above
 its slice, which the regions leave free, and every other root's or feed's beside it; each pass
 measures them after legalization. The first buffer of a port's chain drives the wire back to the
 root at the slice's middle, so it is a root buffer, and later delay buffers join the chain ahead of
@@ -773,7 +777,11 @@ rows. A stage box takes only the stage's registers and clock gates, since the lo
 stage belongs to the port behind it. Synthesis keeps the stage registers apart from any register
 of the same function and names each after its own output, so that the floorplan finds them. The
 channels are 10 um wide, below the limit of 12 um. A channel row carries 1,350 to 1,820 flight
-repeaters (the buses of both sides), half of them in the strips' part of the row since top 28.
+repeaters (the buses of both sides). Half of a side's repeaters stand in the strip's part of the
+row, and at most 300, since a port's own wiring takes 600 to 650 of the about 1,000 vertical tracks
+that cross the strip level with its cells (top 29). The global router holds back 15% of M2 to M4
+for the detailed router and 5% of M5 to M7, which carry only long wires and the turns onto the
+slices' side pins. With both, the top's first global route left no overflow (top 32).
 
 Slice interior
 ~~~~~~~~~~~~~~
@@ -1296,6 +1304,14 @@ spread over the slice half as before. The overflow fell to 4,888 tracks, 3,954 o
 the strips beside slices 1 and 2, where the strip's flights meet the ports' own wiring (top 28). The
 strips' share of the flights is therefore the next budget to set, at the cuts through slices 1 and
 2.
+
+That budget was read from the nets at each cut through the west strip of top 29 (run record "The
+top's global route without overflow"). Level with a port's cells, its own wiring takes 600 to 650 of
+the about 1,000 vertical tracks that the router offers after its derating, and the flights there
+were 245 and 265, against 65 beside slice 3. At most 300 repeaters of a channel side now stand in
+the strip (top 31: 3,880 tracks). M5 to M7 in the strips carry no standard cell pin, so the router
+holds back 5% of their tracks instead of 15%, and the first global route then left no overflow
+(top 32) and 10 tracks (top 33). The detailed route decides whether 5% is enough.
 
 Cells
 ~~~~~

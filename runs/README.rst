@@ -470,6 +470,36 @@ slice 14, which is 110 um wide, and the tops on it (from top 22).
      - not run
      - 123,395
      - 24_slice14_signoff_and_flight_nets
+   * - top 31
+     - ``qm_top``
+     - global route, stopped in its first hold repair
+     - -30.5 (tree), -107.3 (route), +0.2 (first setup repair)
+     - -0.27 (tree)
+     - -80.6 (tree), -65.5 (route)
+     - 3,880
+     - not run
+     - 123,395
+     - 26_top_route_without_overflow
+   * - top 32
+     - ``qm_top``
+     - global route, stopped in its first hold repair
+     - -317.6 (route), -200.9 (first setup repair)
+     - not read
+     - -107.6 (route)
+     - 0
+     - not run
+     - 123,395
+     - 26_top_route_without_overflow
+   * - top 33
+     - ``qm_top``
+     - global route, in its first hold repair
+     - -31.0 (tree), -150.0 (route), -23.3 (first setup repair)
+     - -0.08 (tree), -0.04 (first setup repair)
+     - -81.1 (tree), -113.7 (route)
+     - 10
+     - not run
+     - 123,395
+     - 26_top_route_without_overflow
 
 Records without a row: 01_first_synthesis (cell counts), 04_bench_and_models and
 05_verification_after_reset_change (testbench, mutants, coverage, Murphi models, BIST fault test),
