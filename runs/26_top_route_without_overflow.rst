@@ -176,7 +176,10 @@ Results
      - 4,889 (-107.6 ps)
      - 3,061 (-113.7 ps)
 
-The core inputs into port 7 and the scan links between regions are the worst hold endpoints. Top
+The core inputs into port 7 and the scan links between regions are the worst hold endpoints. The
+port budgets count from the register nearest the mean arrival, a register of port 0 clocked at
+395.1 ps at FF after top 33's tree, while ``second_entry[3]`` of port 7, behind the port's gate for
+its second entry, is clocked at 463.4 ps, so the input path misses hold by 51.9 ps. Top
 30 had made 30 of its 40 extra iterations after 80 minutes (1.5 to 2.5 minutes each) and was
 stopped to free its cores, without a result. Top 31 was stopped after 20 minutes in its first hold
 repair, and top 32 in its, to free cores for top 33, so neither wrote a route database.
