@@ -8,6 +8,11 @@ set reports $out/reports
 # the usual quarter, the slice's horizontal wires did not find their way
 # round the SRAMs, which block M2 to M4, and global routing never converged.
 set_global_routing_layer_adjustment $signal_layers 0.15
+if {[info exists route_layer_adjustments]} {
+    dict for {layer adjustment} $route_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
 
 # CLOCK RULES
 # Where edges stay congested, the router takes the non-default rule off about
@@ -39,6 +44,32 @@ pin_access
 global_route -congestion_iterations $route_congestion_iterations -verbose -allow_congestion \
     -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
+
+# CLOCK BALANCE ON THE ROUTE
+# A level whose tree is its own balances it again on the routed clock wires.
+# Top 29's region means spread from 1,053 to 1,183 ps at SS once routed, where
+# the tree stage had left them within 10 ps on its estimate.
+if {[file exists flow/clock_balance_$design.tcl]} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    source flow/clock_balance_$design.tcl
+    clock_balance_restore
+    proc clock_balance_measure {} {
+        detailed_placement -max_displacement $::legalizer_displacement
+        global_connect
+        global_route -end_incremental -allow_congestion
+        estimate_parasitics -global_routing
+        global_route -start_incremental
+    }
+    global_route -start_incremental
+    clock_balance
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    dict for {name count} $clock_padding {
+        puts "clock balance on the route: $name has $count delay buffers"
+    }
+}
 
 # ELECTRICAL AND TIMING REPAIR
 # Every incremental route keeps the congestion that the first one left; without

@@ -59,17 +59,24 @@ set clock_spine_x 9.95
 
 # ROUTING
 # The global router's extra iterations took 3.5 minutes each on top 15 and
-# had not cleared its overflow after 13, so the top stops after 8 and the
-# congestion report is read.
-set route_congestion_iterations 8
+# had not cleared its overflow after 13, when it was 35,000 tracks or more.
+# Top 32's first route left 485 after eight.
+set route_congestion_iterations 30
 # The clock nets lose their double spacing at global route (flow/global_route.tcl).
 set route_clock_rules 0
 # The top's first repair round after global route had not finished its
 # setup repair after 20 minutes (top 20), on a scan enable that electrical
-# repair had chained through 60 buffers. With the scan enable a tree of wide
-# net buffers, top 25's first round had not finished its electrical repair
-# after 45 minutes, so the route is still read unrepaired.
-set route_repair_rounds 0
+# repair had chained through 60 buffers, and top 25's had not finished its
+# electrical repair after 45 minutes, with 31,026 tracks of overflow. On top
+# 29's route (4,258), electrical repair took 4 minutes (7,609 slew
+# violations to 1, 574 again once rerouted) and setup repair 7.5 minutes
+# (-90.9 ps to -24.7 ps on the rerouted wires).
+set route_repair_rounds 2
+# M5 to M7 hold back a twentieth of their tracks. They carry the flights and
+# the turns onto the slices' side pins, and no standard cell pin lies on them. With
+# about a sixth held back, top 31's strips beside the ports' cells overflowed on M5
+# and M7 by 3 to 5% (2,898 tracks) and M6 at the slices' side pins by 765.
+set route_layer_adjustments {M5 0.05 M6 0.05 M7 0.05}
 # The router stops when it is clean or has made 30 iterations.
 set route_iterations 30
 set signal_layers M2-M7
@@ -84,3 +91,11 @@ set flight_repeater BUFx6f_ASAP7_75t_L
 # 30,689 to 4,888 tracks, most of what is left on the strips' vertical layers
 # beside slices 1 and 2 (top 28).
 set flight_strip_share 0.5
+# At most this many of a channel side's repeaters stand in the strip. In top
+# 29, 451 and 385 did so in the channel rows above and below slice 2, and the
+# west strip's cut through slice 2 carried 1,058 nets on M3, M5 and M7: 265
+# flights, 673 of port 2's own (its cells, 336 of its repair buffers' nets
+# and its clock) and 16 of the slice's, against about 1,000 tracks after the
+# router's derating. The cut through slice 3, with 65 flights, carried 803.
+# With 300 a side, those flights fall by about 80.
+set flight_strip_limit 300
