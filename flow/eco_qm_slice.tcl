@@ -123,15 +123,148 @@ set before [net_signatures]
 # REPAIR
 global_route -start_incremental
 
-# The clock tree is left as routed. On slice 10, clock nets cut here added a
-# stage to their branches (hold -96.3 ps once routed), and a clock net whose
-# driver was only grown lost its wires and came back 40% longer, mostly on M3
-# (hold -62.3 ps).
+# The repair leaves the clock tree as routed. On slice 10, clock nets cut
+# here added a stage to their branches (hold -96.3 ps once routed), and a
+# clock net whose driver was only grown lost its wires and came back 40%
+# longer, mostly on M3 (hold -62.3 ps). Only the port delay buffers below cut
+# a few leaf nets, and the hold repair that follows sees them.
 set_dont_use $dont_use
-repair_design_free
+
+# ELECTRICAL REPAIR
+# The repair aims below the slew limit by a margin, because the new routes
+# move the slew at far pins by a few picoseconds. Slice 14 left three scan
+# pins at 320.8 to 322.5 ps against 320. The inputs that the flow holds
+# constant are freed here as in repair_design_free.
+set held {}
+foreach port [all_inputs] {
+    set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+    if {$value eq "0" || $value eq "1"} {
+        lappend held $port $value
+    }
+}
+foreach {port value} $held {
+    unset_case_analysis $port
+}
+repair_design -slew_margin $eco_slew_margin
+foreach {port value} $held {
+    set_case_analysis $value $port
+}
+
+# SLEW BUFFERS
+# repair_design judges a net by its driver, so a load at the far end of a
+# long wire can stay over the limit (slice 14: three scan pins at 320.8 to
+# 322.5 ps, with or without a margin). Such loads, and those within the
+# margin of the limit, get a buffer beside their driver, one for each net.
+# The limit is lowered by the margin while they are collected.
+set_max_transition [expr {$slew_limit * (1 - $eco_slew_margin / 100.0)}] [current_design]
+tee -quiet -variable slew_report {report_check_types -max_slew -violators}
+set_max_transition $slew_limit [current_design]
+set slew_loads {}
+set slew_nets {}
+foreach line [split $slew_report \n] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line match name]} continue
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+    if {$driver eq "" || [sta::is_clock $pin]} continue
+    dict set slew_nets [get_full_name $net] [list $net $driver]
+    dict lappend slew_loads [get_full_name $net] $pin
+}
+set index 0
+dict for {net_name pins} $slew_loads {
+    lassign [dict get $slew_nets $net_name] net driver
+    lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] driver_x driver_y
+    set microns [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $eco_slew_buffer -net $net -load_pins $pins \
+        -location [list [expr {double($driver_x) / $microns}] [expr {double($driver_y) / $microns}]] \
+        -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+    incr index
+}
+puts "eco slew: [tcl::mathop::+ 0 {*}[lmap {net pins} $slew_loads { llength $pins }]] loads within $eco_slew_margin% of the limit get a buffer on $index nets"
+
+# PORT CLOCK DELAYS
+# Registers on port paths whose clock comes early against the mean of all
+# registers get a delay buffer ahead of their clock pins, one for each leaf
+# net, so that the port skew stays within 5% of the period at SS. Slice 14
+# had 26 such registers on seven leaves, 10.1 ps under the bound at most, and
+# one of them (u_wake_fifo.occupied[0]) missed setup from wake_ready by 1.9
+# ps for it. A register whose own paths have less setup slack than the
+# buffer costs keeps its clock. The latencies and their mean are those of the
+# port budgets, from the helper that the SDC sources.
+set clock_pins {}
+foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $end endpoint_clock_pin]
+    if {$pin ne "" && [get_property [get_property $end endpoint] name] ni {SE SI}} {
+        dict set clock_pins [get_full_name $pin] $pin
+    }
+}
+foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set start [get_property $end startpoint]
+    if {[$start is_top_level_port]} continue
+    foreach pin [get_pins -of_objects [$start instance] -filter "is_clock==1"] {
+        dict set clock_pins [get_full_name $pin] $pin
+    }
+}
+set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+set mean [mean_clock_arrival clk SS]
+set earliest_allowed [expr {$mean - 0.05 * $clock_period + $eco_port_skew_guard}]
+set early_loads {}
+set leaf_nets {}
+set kept 0
+set registers 0
+dict for {name clock_pin} $clock_pins {
+    if {![dict exists $latencies $clock_pin]} continue
+    incr registers
+    if {[sta::time_sta_ui [dict get $latencies $clock_pin SS]] >= $earliest_allowed} continue
+    set output_slack [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects [$clock_pin instance] -filter "direction==output"] { get_property $pin slack_max }]]
+    if {$output_slack < $eco_port_delay_setup} {
+        incr kept
+        continue
+    }
+    set net [get_nets -of_objects $clock_pin]
+    dict set leaf_nets [get_full_name $net] $net
+    dict lappend early_loads [get_full_name $net] $clock_pin
+}
+puts [format "eco port registers: %d, mean clock arrival %.1f ps at SS, %d early ones get a delay buffer on %d leaf nets, %d keep their clock" \
+    $registers $mean [tcl::mathop::+ 0 {*}[lmap {net pins} $early_loads { llength $pins }]] [dict size $early_loads] $kept]
+set index 0
+dict for {net_name pins} $early_loads {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+    }
+    set microns [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $clock_delay_buffer -net [dict get $leaf_nets $net_name] -load_pins $pins \
+        -location [list [expr {$x / [llength $pins] / $microns}] [expr {$y / [llength $pins] / $microns}]] \
+        -buffer_name eco_port_clock_$index -net_name eco_port_clock_net_$index
+    incr index
+}
+
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67*}]
 repair_timing -hold -hold_margin $hold_margin
+
+# HOLD DELAY CELLS
+# repair_timing cannot mend an endpoint at the end of a long wire (slice 14:
+# config_data[20] from cfg_wdata[20], left at -2.8 ps). It times the split
+# net without wires and so sees its buffer make the path faster. Each
+# endpoint still under the margin gets a delay cell beside its pin, where
+# setup has room for one.
+set delayed 0
+foreach end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $end endpoint]
+    if {[$pin is_top_level_port] || [get_property $pin slack_max] < $eco_hold_delay_setup} continue
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] pin_x pin_y
+    set microns [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $eco_hold_delay_cell -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+        -location [list [expr {double($pin_x) / $microns}] [expr {double($pin_y) / $microns}]] \
+        -buffer_name eco_hold_delay_$delayed -net_name eco_hold_delay_net_$delayed
+    incr delayed
+}
+puts "eco hold: $delayed endpoints under the margin get a delay cell"
 set_dont_use $dont_use
 
 # LEGALIZATION
@@ -195,6 +328,43 @@ dict for {name pins} $nets_after {
     }
 }
 puts "eco nets to route again: $stripped lose their wires ($clock_stripped clock nets), $new_nets are new, [dict size $nets_after] in all"
+
+# ROUTING MARKERS
+# The routing stage leaves its last markers at the state SRAMs' pins, and the
+# ECO's router, which patches the old wires there, stopped at the same places
+# (slice 14: 7 markers before the ECO, 12 after). The signal nets of each
+# marker, and those whose route guides pass within a micron of it, lose their
+# wires so that the router draws the area afresh. Clock nets keep theirs.
+set microns [$block getDbUnitsPerMicron]
+set windows {}
+set stream [open $reports/10_route_drc.rpt]
+foreach line [split [read $stream] \n] {
+    if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line match x1 y1 x2 y2]} {
+        lappend windows [lmap value [list [expr {$x1 - 1}] [expr {$y1 - 1}] [expr {$x2 + 1}] [expr {$y2 + 1}]] { expr {round($value * $microns)} }]
+    }
+}
+close $stream
+set marker_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    set near 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        foreach window $windows {
+            lassign $window x1 y1 x2 y2
+            if {[$box xMin] <= $x2 && [$box xMax] >= $x1 && [$box yMin] <= $y2 && [$box yMax] >= $y1} {
+                set near 1
+                break
+            }
+        }
+        if {$near} break
+    }
+    if {$near} {
+        odb::dbWire_destroy [$net getWire]
+        incr marker_nets
+    }
+}
+puts "eco routing markers: [llength $windows] from the routing stage, $marker_nets nets near them lose their wires"
 
 # The global router writes every later report to the file that its first
 # report named, and keeps only a reference to the name, so the name is held

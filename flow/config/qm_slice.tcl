@@ -101,12 +101,26 @@ set route_clock_slew_target 55
 
 # ECO
 # The ECO stage repairs setup and hold on the extracted, routed slice with a
-# small margin and leaves the clock tree as routed. Its summary counts the
-# clock nets above the clock-path limit at SS, which covers it at TT.
-set eco_threads 8
+# small margin and leaves the clock tree as routed, apart from delay buffers
+# ahead of early port registers. Its summary counts the clock nets above the
+# clock-path limit at SS, which covers it at TT.
+set eco_threads 4
 # The router's first iteration works over the whole slice however few nets
 # lost their wires (11 to 13 minutes on slice 10), and the markers then fell
 # in every iteration up to the eighth, as in the routing stage.
 set eco_route_iterations $route_iterations
 set eco_setup_margin 10
 set eco_clock_slew_target 60
+# The Liberty's slew limit, and the margin below it in percent that the
+# ECO's electrical repair aims for.
+set slew_limit 320
+set eco_slew_margin 5
+set eco_slew_buffer BUFx4_ASAP7_75t_L
+# Port registers are held 5 ps inside the port-skew bound, and one whose own
+# paths have under 50 ps of setup slack at SS keeps its clock.
+set eco_port_skew_guard 5
+set eco_port_delay_setup 50
+# A hold endpoint that repair_timing leaves gets one delay cell if its setup
+# slack is at least 100 ps, several times the cell's delay at SS.
+set eco_hold_delay_cell HB1xp67_ASAP7_75t_R
+set eco_hold_delay_setup 100
