@@ -470,6 +470,16 @@ slice 14, which is 110 um wide, and the tops on it (from top 22).
      - not run
      - 123,395
      - 24_slice14_signoff_and_flight_nets
+   * - slice 14 with its second ECO
+     - ``qm_slice``
+     - GDS and sign-off, with a second ECO (SIGNOFF OPEN: routing, LVS)
+     - +5.2
+     - 0
+     - +0.2 (FF)
+     - 1 congested edge
+     - 22 router markers, 0 DRC, 6 LVS shorts
+     - 20,323
+     - 25_slice14_second_eco
 
 Records without a row: 01_first_synthesis (cell counts), 04_bench_and_models and
 05_verification_after_reset_change (testbench, mutants, coverage, Murphi models, BIST fault test),
