@@ -4,9 +4,11 @@ Slice 14's second ECO
 Slice 14 (``qm_slice``, 110 um wide) had signed off to OPEN with five small misses after its first
 ECO (run record 24). This run repeats the ECO stage on the same routed database
 (``10_detail_route.odb`` and its SPEF, from bc61dcb) with a rewritten stage, then the final stage,
-the GDS, the three timing views and ``signoff run``. The ECO, final stage, GDS and views ran on
-afa9929, and sign-off on 31000a0, which differs from afa9929 only in ``signoff/pending``. Timing is
-at SS for setup and at every corner for hold.
+the GDS, the three timing views and ``signoff run``. The ECO, final stage, GDS, views and the first
+full sign-off ran on afa9929. The later runs differ from it only in ``signoff/pending`` and the
+documents: the check of the changed rows ran on 31000a0, the BIST workload, scan shift and
+four-state run on 7be6c3b, and the full run with ``--record`` on 55d62bd. Timing is at SS for setup
+and at every corner for hold.
 
 Causes
 ------
@@ -66,7 +68,10 @@ did for the first ECO. Sign-off then gave:
     SIGNOFF FAIL qm_slice (not signed off): 23 passed; failed: slack, clocks, electrical; open: routing, lvs
 
 Slack, clocks and electrical failed only because their pending rows had nothing left under them.
-Those rows are removed, and the routing and LVS rows carry the new figures.
+Those rows are removed, and the routing and LVS rows carry the new figures. A run of those five
+checks alone then passed slack, clocks and electrical and left routing and LVS open. The BIST
+workload (71.08 mW, 0.35% drop), the scan shift (16 chains of 327 to 331 flops, 790 cycles) and
+the four-state run pass on the final database.
 
 Results
 -------
@@ -101,23 +106,23 @@ Results
    * - cell area
      - 4,333.8 um2
      - 4,336.3 um2
-   * - power, functional workload
-     - 75.71 mW
-     - 75.72 mW
+   * - power, functional and BIST workload
+     - 75.71, 71.06 mW
+     - 75.72, 71.08 mW
    * - static IR drop (VDD, VSS)
      - 0.35%
      - 0.35%, 0.31%
 
 The worst setup path is now ``wake_ready`` to ``u_wake_fifo.read_select[1]``. The worst hold path
 at FF (+0.2 ps) runs from ``rsp_east_status[0]`` into ``g_queue[7].u_queue.credit``, one of the
-delayed registers. The ECO times a cut leaf net without wires, so it saw that register's clock
-earlier than it is and did not repair the path to its 6 ps margin.
+delayed registers. The ECO times a cut leaf net without wires, so it most likely saw that
+register's clock earlier than it is and left the path short of its 6 ps margin.
 
 The routing got worse. 16 of the 22 markers lie on the nets of the wire buffers that the ECO's
 electrical repair puts west of state SRAM 2 for its write data (``net8158`` to ``net8173``). Those
 nets run round the SRAM's south-west corner (10 markers at x = 74.6 to 75.7 um, y = 74.2 to 75.5 um)
-and along its west edge to the pins on its east edge. Both ECOs added such buffers on 18 of the
-SRAM's nets, and the first ECO had 3 of them among its markers. The rip-up near the routing stage's
+and along its west edge to the pins on its east edge. After either ECO, 18 wire buffers drive
+the SRAM's pins, and the first ECO had 3 of their nets among its markers. The rip-up near the routing stage's
 markers did not clear those places either, since the markers at state SRAMs 0 and 1 came back on
 other nets. We did not separate how much of the change comes from the rip-up and how much from the
 extra nets (268 lose their wires against 242). The LVS shorts are 6 of these markers.
@@ -131,6 +136,5 @@ What was not run
 
 No third ECO was run, so the SRAM 2 buffers and the markers stay open. A next round should keep
 the electrical repair's buffers for the state SRAMs' pins on the pin side of the SRAM, and should
-drop the rip-up near old markers, which did not help. The hold margin of 6 ps is
-not met at ``g_queue[7].u_queue.credit`` (+0.2 ps at FF), so the flat timing of the hierarchy may
+drop the rip-up near old markers, which did not help. The hold margin of 6 ps is not met at ``g_queue[7].u_queue.credit`` (+0.2 ps at FF), so the flat timing of the hierarchy may
 read a miss there. The top was not rebuilt on these views.

@@ -12,13 +12,13 @@ times, with 50 SRAMs in all.
 
 Figures are from the runs named in [runs/README.rst](runs/README.rst). Verification figures of the
 top come from `signoff run --only design,bench,mutants,coverage` on 3a23310, whose RTL is that of
-this commit (CI repeated bench, mutants and coverage on 311c9fd), those of the slice from its `signoff run` on 0487d8d (slice 14 with its ECO, run record
-24), and layout figures from the commit that adds the run record that states them. `.ci/run` passed in
-fresh clones of 5e47aa4 and 311c9fd with an empty HOME (7 passed, 0 failed). Nothing here is signed off. The picture is slice 14 as routed, through its ECO.
+this commit (CI repeated bench, mutants and coverage on 311c9fd), those of the slice from its `signoff run` on 55d62bd (slice 14 with its second ECO, run
+record 25), and layout figures from the commit that adds the run record that states them. `.ci/run` passed in
+fresh clones of 5e47aa4 and 311c9fd with an empty HOME (7 passed, 0 failed). Nothing here is signed off. The picture is slice 14 as routed, through its first ECO.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice: -1.9 ps setup and -2.3 ps hold at SS in sign-off, one input path each (slice 14 with its ECO); top: -0.7 ps after placement, -66.2 ps after its tree, -110.8 ps at the unrepaired global route's estimate, hold -31.3 ps after the tree (top 29, on slice 14's final views; top 28 on its tree views -62.6 and -17.9 ps after the tree), not routed in detail | run 24 |
+| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice: +5.2 ps setup at SS and +0.2 ps hold at FF in sign-off (slice 14 with its second ECO); top: -0.7 ps after placement, -66.2 ps after its tree, -110.8 ps at the unrepaired global route's estimate, hold -31.3 ps after the tree (top 29, on slice 14's final views; top 28 on its tree views -62.6 and -17.9 ps after the tree), not routed in detail | runs 24, 25 |
 | Uncertainty | 28 ps setup, 8 ps hold | in every mode's SDC | run 06 |
 | Port budgets | core ports 330 ps, APB 5 ns of pclk | in the top's SDC | run 06 |
 | Throughput | 8 operations a cycle | 8,000 operations per 1,000 cycles (`+test=workload`) | 3b6ba1c |
@@ -26,8 +26,8 @@ fresh clones of 5e47aa4 and 311c9fd with an empty HOME (7 passed, 0 failed). Not
 | Pointer update | seen by the next operation one cycle later | back-to-back operations at distances 1 to 4 pass; Murphi pipeline model finds no error | runs 04, 05 |
 | BIST march | stuck, transition, coupling and address faults | 165 of 165 injected faults detected on the three macro types | run 04 |
 | SLVT share | at most 32% of cells | slice 1.46% (`scripts/check_slvt` on slice 11) | run 19 |
-| Static IR drop | at most 3% per rail at 1.25 times peak power (0.6% of it in a slice) | slice: 0.35% (2.46 mV) at both the functional and the BIST workload (slice 14 with its ECO), without the factor 1.25, estimates; top not measured | run 24 |
-| Peak power, both workloads | measured, larger one sizes the grid | slice: 75.7 mW functional, 71.1 mW memory BIST (slice 14 with its ECO), so the functional workload sizes the slice's grid (SRAM figures of the specification, estimates); top not measured | run 24 |
+| Static IR drop | at most 3% per rail at 1.25 times peak power (0.6% of it in a slice) | slice: 0.35% (2.46 mV) at both the functional and the BIST workload (slice 14 with its second ECO), without the factor 1.25, estimates; top not measured | run 25 |
+| Peak power, both workloads | measured, larger one sizes the grid | slice: 75.7 mW functional, 71.1 mW memory BIST (slice 14 with its second ECO), so the functional workload sizes the slice's grid (SRAM figures of the specification, estimates); top not measured | run 25 |
 | Slice utilization | 52% at the start | 54% placed, 55% after the tree (slice 8); 57.3% routed (slice 11) | runs 17, 19 |
 | Outline | about 5:1, long edges facing the cores | 149.84 um by 823.5 um (5.50:1) with 110 um slices, not frozen | run 22 |
 | Channels between partitions | at most 12 um | 10 um | run 06 |
@@ -40,7 +40,7 @@ fresh clones of 5e47aa4 and 311c9fd with an empty HOME (7 passed, 0 failed). Not
 This is the ninth pass. Nothing is signed off, the top is not routed in detail and the RTL is not
 frozen.
 
-What changed (run records 23 and 24):
+What changed (run records 23 to 25):
 
 - Top flights: repair estimates the flight nets on M6 and M7, which carry them, and half of each
   channel's repeaters, those of the nets with the least slack, stand in the side strips' part of
@@ -52,23 +52,27 @@ What changed (run records 23 and 24):
 - Slice 14 (110 um) was finished through its ECO and signed off to SIGNOFF OPEN: equivalence and
   the RTL comparison pass on the fixed scan order, and its figures replace slice 10's in
   `runs/signoff.csv`.
+- Slice 14's second ECO buffers far loads near the slew limit, delays the clock of early port
+  registers, puts a delay cell on hold endpoints that the hold repair leaves, and lets the routing
+  stage's marker areas be routed afresh. Setup, hold, slew and port skew now pass in sign-off, and
+  the router markers rose from 12 to 22.
 - Bench: two memory BIST checks (no DONE before the march can have ended, an abort late in the march
   leaves DONE at 0) catch slice mutant 11. The eight other survivors are listed with their reasons.
 
 Run and passed:
 
-- `signoff run` of slice 14 with its ECO on 0487d8d, with `--record`: SIGNOFF OPEN, 22 checks pass,
-  among them equivalence, the RTL comparison, DRC, the gate-level simulation, power (75.7 mW), IR
-  (0.35%), mutants and coverage; its BIST workload (71.1 mW, 0.35%)
-- the project's scan shift (16 chains) and four-state run on slice 14's final netlist
+- `signoff run` of slice 14 with its second ECO on 55d62bd, with `--record`: SIGNOFF OPEN, 25
+  checks pass, among them slack, clocks, electrical, equivalence, DRC, the gate-level simulation,
+  power (75.7 mW), IR (0.35%), mutants and coverage; its BIST workload (71.1 mW, 0.35%)
+- the project's scan shift (16 chains) and four-state run on that final netlist
 - `.ci/run` in fresh clones of 5e47aa4 and 311c9fd with an empty HOME (7 passed, 0 failed, 23 and
   16 minutes); the commits after them change documents only
 
-Failed or open, each with its figure in `signoff/pending` and run record 24:
+Failed or open, each with its figure in `signoff/pending` and run records 24 and 25:
 
-- slice 14 is not signed off: setup -1.9 ps and hold -2.3 ps at SS on one input path each, port
-  skew 56.9 ps against 46.9 ps on 26 registers, 3 slew pins up to 322.5 ps, 12 router markers and 1
-  LVS short at the state SRAMs' pins
+- slice 14 is not signed off: 22 router markers and 6 LVS shorts at the state SRAMs' pins, 16 of
+  the markers on the nets of the ECO's wire buffers for state SRAM 2's write data. Hold at FF is
+  +0.2 ps at one delayed port register, under the slice's 6 ps margin for flat timing
 - gate 1 of the top fails: top 29's global route (on slice 14's final views) left 4,258 tracks of
   overflow, mostly vertical in the strips beside slices 1 and 2, and read -110.8 ps unrepaired. No top has a repaired global
   route (top 25's repair round was stopped after 45 minutes), and after the route port 1's clock
