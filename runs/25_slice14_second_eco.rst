@@ -71,7 +71,13 @@ Slack, clocks and electrical failed only because their pending rows had nothing 
 Those rows are removed, and the routing and LVS rows carry the new figures. A run of those five
 checks alone then passed slack, clocks and electrical and left routing and LVS open. The BIST
 workload (71.08 mW, 0.35% drop), the scan shift (16 chains of 327 to 331 flops, 790 cycles) and
-the four-state run pass on the final database.
+the four-state run pass on the final database. The full run with ``--record`` gave:
+
+.. code-block:: text
+
+    SIGNOFF OPEN qm_slice (not signed off): 25 passed; open: routing, lvs
+
+Its figures replace the first ECO's in ``runs/signoff.csv``.
 
 Results
 -------
@@ -129,7 +135,8 @@ extra nets (268 lose their wires against 242). The LVS shorts are 6 of these mar
 
 Stage times at 4 threads: the ECO's repair took 3 minutes, its first routing session 8 minutes
 until ``DRT-1231``, and its second 80 minutes (77 of them in detailed routing). The final stage
-took 50 s, the GDS 5 s, each view about 20 s, and ``signoff run`` 30 minutes at ``-j 4``.
+took 50 s, the GDS 5 s and each view about 20 s. At ``-j 4`` the full ``signoff run`` took 30
+minutes (31 with ``--record``), the five checks alone 13 and the BIST workload 6.
 
 What was not run
 ----------------
