@@ -18,7 +18,7 @@ fresh clones of 5e47aa4 and 311c9fd with an empty HOME (7 passed, 0 failed). Not
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice: +5.2 ps setup at SS and +0.2 ps hold at FF in sign-off (slice 14 with its second ECO); top: -0.7 ps after placement, -66.2 ps after its tree, -110.8 ps at the unrepaired global route's estimate, hold -31.3 ps after the tree (top 29, on slice 14's final views; top 28 on its tree views -62.6 and -17.9 ps after the tree), not routed in detail | runs 24, 25 |
+| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice: +5.2 ps setup at SS and +0.2 ps hold at FF in sign-off (slice 14 with its second ECO); top: -0.4 ps after placement (top 31), -31.0 ps after its tree and hold -81.1 ps, -150.0 ps at the global route before repair and -23.3 ps after its first setup repair (top 33, on slice 14's final views), not routed in detail | runs 25, 26 |
 | Uncertainty | 28 ps setup, 8 ps hold | in every mode's SDC | run 06 |
 | Port budgets | core ports 330 ps, APB 5 ns of pclk | in the top's SDC | run 06 |
 | Throughput | 8 operations a cycle | 8,000 operations per 1,000 cycles (`+test=workload`) | 3b6ba1c |
@@ -37,27 +37,26 @@ fresh clones of 5e47aa4 and 311c9fd with an empty HOME (7 passed, 0 failed). Not
 
 ## Status
 
-This is the ninth pass. Nothing is signed off, the top is not routed in detail and the RTL is not
+This is the tenth pass. Nothing is signed off, the top is not routed in detail and the RTL is not
 frozen.
 
-What changed (run records 23 to 25):
+What changed (run records 25 and 26):
 
-- Top flights: repair estimates the flight nets on M6 and M7, which carry them, and half of each
-  channel's repeaters, those of the nets with the least slack, stand in the side strips' part of
-  the row. The global route's overflow fell from 35,346 (top 23) to 4,888 tracks (top 28; 4,258 for top 29 on slice 14's final views), and the
-  horizontal overflow at the channel rows' ends, which review R8-5 counted, is gone.
-- Top clock tree: the balance runs again after the clock slew repair, and a root buffer drives each
-  port's root from its delay chain in the channel row. After the tree, top 28 reads -62.6 ps
-  (TNS -0.56 ns) and hold -17.9 ps (top 23: -80.9 ps, TNS -3.9 ns, hold -28.2 ps).
-- Slice 14 (110 um) was finished through its ECO and signed off to SIGNOFF OPEN: equivalence and
-  the RTL comparison pass on the fixed scan order, and its figures replace slice 10's in
-  `runs/signoff.csv`.
+- Top route: at most 300 of a channel side's flight repeaters stand in the strip, and the global
+  router holds back 5% of M5 to M7 for the detailed router (15% of M2 to M4) and makes 30 extra
+  iterations. The top's first global route now leaves no overflow (top 32) or 10 tracks (top 33),
+  against 4,258 for top 29.
+- Top clock tree: the balance brings every region to the latest one without delay buffers and takes
+  buffers off a chain that overshoots, so the tree's target fell from 938.1 ps (top 29) to 705.8 ps
+  (tops 31 and 33). The global route stage balances the tree again on its routed clock wires (top
+  33: every region within 791.6 to 805.4 ps at SS), with the resizer making and removing the
+  buffers.
+- Top repair: two repair rounds run on the route's wires. Top 33's first setup repair took the route
+  from -150.0 to -23.3 ps (3 endpoints).
 - Slice 14's second ECO buffers far loads near the slew limit, delays the clock of early port
   registers, puts a delay cell on hold endpoints that the hold repair leaves, and lets the routing
   stage's marker areas be routed afresh. Setup, hold, slew and port skew now pass in sign-off, and
   the router markers rose from 12 to 22.
-- Bench: two memory BIST checks (no DONE before the march can have ended, an abort late in the march
-  leaves DONE at 0) catch slice mutant 11. The eight other survivors are listed with their reasons.
 
 Run and passed:
 
@@ -65,18 +64,18 @@ Run and passed:
   checks pass, among them slack, clocks, electrical, equivalence, DRC, the gate-level simulation,
   power (75.7 mW), IR (0.35%), mutants and coverage; its BIST workload (71.1 mW, 0.35%)
 - the project's scan shift (16 chains) and four-state run on that final netlist
-- `.ci/run` in fresh clones of 5e47aa4 and 311c9fd with an empty HOME (7 passed, 0 failed, 23 and
-  16 minutes); the commits after them change documents only
+- `.ci/run` in a fresh clone of b90a398 with an empty HOME (see the commit that states its result)
 
-Failed or open, each with its figure in `signoff/pending` and run records 24 and 25:
+Failed or open, each with its figure in `signoff/pending` and run records 25 and 26:
 
 - slice 14 is not signed off: 22 router markers and 6 LVS shorts at the state SRAMs' pins, 16 of
   the markers on the nets of the ECO's wire buffers for state SRAM 2's write data. Hold at FF is
   +0.2 ps at one delayed port register, under the slice's 6 ps margin for flat timing
-- gate 1 of the top fails: top 29's global route (on slice 14's final views) left 4,258 tracks of
-  overflow, mostly vertical in the strips beside slices 1 and 2, and read -110.8 ps unrepaired. No top has a repaired global
-  route (top 25's repair round was stopped after 45 minutes), and after the route port 1's clock
-  arrives 174 ps after the reference register at FF (hold -101.8 ps)
+- gate 1 of the top is not yet measured on a finished route stage: top 33's first route left 10
+  tracks and its first setup repair reached -23.3 ps, but its stage was still in the first hold
+  repair (3,061 endpoints, -113.7 ps) at the end of the pass, and tops 31 and 32 were stopped there
+- gate 2 fails: hold after the tree is -81.1 ps at FF (top 33), on core inputs into registers behind
+  port 7's clock gates, clocked 68 ps after the port budgets' reference register
 - not run for the top: a detailed route, GDS, `signoff run`, flat timing, clock-tree check, scan
   shift and four-state runs on a final netlist, power and IR of either workload
 - the outline's 5.50:1 is at the ceiling that the plan allows until RTL freeze, against the
