@@ -14,7 +14,7 @@ Figures are from the runs named in [runs/README.rst](runs/README.rst). Verificat
 top come from `signoff run --only design,bench,mutants,coverage` on 3a23310, whose RTL is that of
 this commit (CI repeated bench, mutants and coverage on 311c9fd), those of the slice from its `signoff run` on 55d62bd (slice 14 with its second ECO, run
 record 25), and layout figures from the commit that adds the run record that states them. `.ci/run` passed in
-fresh clones of 5e47aa4 and 311c9fd with an empty HOME (7 passed, 0 failed). Nothing here is signed off. The picture is slice 14 as routed, through its first ECO.
+fresh clones of 5e47aa4 and 311c9fd with an empty HOME (7 passed, 0 failed). Nothing here is signed off. The picture is slice 14 as routed, through its second ECO.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
