@@ -133,22 +133,8 @@ set_dont_use $dont_use
 # ELECTRICAL REPAIR
 # The repair aims below the slew limit by a margin, because the new routes
 # move the slew at far pins by a few picoseconds. Slice 14 left three scan
-# pins at 320.8 to 322.5 ps against 320. The inputs that the flow holds
-# constant are freed here as in repair_design_free.
-set held {}
-foreach port [all_inputs] {
-    set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
-    if {$value eq "0" || $value eq "1"} {
-        lappend held $port $value
-    }
-}
-foreach {port value} $held {
-    unset_case_analysis $port
-}
-repair_design -slew_margin $eco_slew_margin
-foreach {port value} $held {
-    set_case_analysis $value $port
-}
+# pins at 320.8 to 322.5 ps against 320.
+repair_design_free -slew_margin $eco_slew_margin
 
 # SLEW BUFFERS
 # repair_design judges a net by its driver, so a load at the far end of a

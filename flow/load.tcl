@@ -46,7 +46,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # test_mode ran bare to all four slices with 2.3 ns of slew, which the
 # sign-off modes that toggle it would read. Electrical repair sees those
 # inputs free; timing repair keeps them held.
-proc repair_design_free {} {
+proc repair_design_free {args} {
     set held {}
     foreach port [all_inputs] {
         set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
@@ -57,7 +57,7 @@ proc repair_design_free {} {
     foreach {port value} $held {
         unset_case_analysis $port
     }
-    repair_design
+    repair_design {*}$args
     foreach {port value} $held {
         set_case_analysis $value $port
     }
