@@ -188,8 +188,21 @@ Not run or open
 ---------------
 
 - No top has finished its route stage with both repair rounds; the hold repair on the route's wires
-  takes longer than 20 minutes at 3,000 to 5,000 endpoints. Top 33's stage was still in its first
-  hold repair when this record was written.
+  takes longer than 45 minutes at 3,000 to 5,000 endpoints. Top 33's stage was still in its first
+  hold repair when this record was written. A stack of that session (gdb, about 45 minutes in)
+  shows why: each hold buffer that ``repair_timing`` makes updates the parasitics through the
+  global router's dirty-net reroute, a full FastRoute run whose overflow count walks every edge of
+  the top's grid.
+
+  .. code-block:: text
+
+      grt::FastRouteCore::check2DEdgesUsage()
+      grt::FastRouteCore::getOverflow2D(int*)
+      grt::FastRouteCore::run()
+      grt::GlobalRouter::findRouting(...)
+      grt::GlobalRouter::updateDirtyRoutes(bool)
+      est::EstimateParasitics::updateParasitics()
+      rsz::RepairHold::makeHoldDelay(...)
 - Gate 1 asks for no overflow and WNS no worse than -47 ps at SS on the route. Top 33's first route
   left 10 tracks and its setup repair reached -23.3 ps before the round's reroute; the figures after
   the reroute and the second round are not measured.
