@@ -101,9 +101,13 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     }
     repair_design_free
     repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
-    unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67*}]
-    repair_timing -hold -hold_margin $hold_margin
-    set_dont_use $dont_use
+    # A level may leave hold to a later stage (route_hold_repair 0), since
+    # every hold buffer reroutes the dirty nets through a full router run.
+    if {![info exists route_hold_repair] || $route_hold_repair} {
+        unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67*}]
+        repair_timing -hold -hold_margin $hold_margin
+        set_dont_use $dont_use
+    }
     global_route -start_incremental
     detailed_placement -max_displacement $legalizer_displacement
     # The router writes the congestion of each incremental route to the file
