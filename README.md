@@ -51,8 +51,11 @@ What changed (run records 25 and 26):
   (tops 31 and 33). The global route stage balances the tree again on its routed clock wires (top
   33: every region within 791.6 to 805.4 ps at SS), with the resizer making and removing the
   buffers.
-- Top repair: two repair rounds run on the route's wires. Top 33's first setup repair took the route
-  from -150.0 to -23.3 ps (3 endpoints).
+- Top repair: two repair rounds of electrical and setup repair run on the route's wires. Top 33's
+  first setup repair took the route from -150.0 to -23.3 ps (3 endpoints). Its hold repair there had
+  not ended after 45 minutes, since every hold buffer reroutes the dirty nets through a full router
+  run, so the top leaves hold unrepaired on the route (`route_hold_repair 0`) until it has a repair
+  stage after detailed routing.
 - Slice 14's second ECO buffers far loads near the slew limit, delays the clock of early port
   registers, puts a delay cell on hold endpoints that the hold repair leaves, and lets the routing
   stage's marker areas be routed afresh. Setup, hold, slew and port skew now pass in sign-off, and
