@@ -6,7 +6,7 @@ setup and FF for hold. Top 30 took top 29's tree database and ran its global rou
 40 extra router iterations. Top 31 took top 29's databases up to scan stitching and ran its
 placement and tree on 798c2a1 and its route on 58a7af7. Top 32 took top 31's tree and ran its route
 on a0e2461, after a first attempt on c91ccf4. Top 33 took top 31's placement, whose stage has not
-changed since, and ran its tree and route on a0e2461. The probes named below read the databases
+changed since, and ran its tree and route on a0e2461. Top 34 took top 33's tree. The probes named below read the databases
 and are not part of the flow.
 
 Repair on the route's wires
@@ -183,6 +183,14 @@ its second entry, is clocked at 463.4 ps, so the input path misses hold by 51.9 
 30 had made 30 of its 40 extra iterations after 80 minutes (1.5 to 2.5 minutes each) and was
 stopped to free its cores, without a result. Top 31 was stopped after 20 minutes in its first hold
 repair, and top 32 in its, to free cores for top 33, so neither wrote a route database.
+
+Top 34: no hold repair on the route
+-----------------------------------
+
+Top 34 takes top 33's tree and runs the route stage of 96a1bcb, which leaves hold unrepaired on the
+route's wires (``route_hold_repair 0``), with eight threads where top 33 had six. Its route stage
+was still in its first route's extra iterations when this record was written, so it has no figure
+here.
 
 Not run or open
 ---------------
