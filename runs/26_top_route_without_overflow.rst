@@ -188,9 +188,10 @@ Top 34: no hold repair on the route
 -----------------------------------
 
 Top 34 takes top 33's tree and runs the route stage of 96a1bcb, which leaves hold unrepaired on the
-route's wires (``route_hold_repair 0``), with eight threads where top 33 had six. Its route stage
-was still in its first route's extra iterations when this record was written, so it has no figure
-here.
+route's wires (``route_hold_repair 0``), with eight threads where top 33 had six. Its first route
+and its balance on the route gave exactly top 33's figures (10 tracks of overflow, M5 1 and M6 9;
+balance targets 794.3, 795.1 and 795.6 ps). Its repair rounds were still running when this record
+was written.
 
 Not run or open
 ---------------

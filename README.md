@@ -14,7 +14,7 @@ Figures are from the runs named in [runs/README.rst](runs/README.rst). Verificat
 top come from `signoff run --only design,bench,mutants,coverage` on 3a23310, whose RTL is that of
 this commit (CI repeated bench, mutants and coverage on 311c9fd), those of the slice from its `signoff run` on 55d62bd (slice 14 with its second ECO, run
 record 25), and layout figures from the commit that adds the run record that states them. `.ci/run` passed in
-fresh clones of b90a398 and 06a8c01 with an empty HOME (7 passed, 0 failed, 19 and 20 minutes). Nothing here is signed off. The picture is slice 14 as routed, through its second ECO.
+fresh clones of b90a398, 06a8c01 and 47309c5 with an empty HOME (7 passed, 0 failed, 17 to 20 minutes). Nothing here is signed off. The picture is slice 14 as routed, through its second ECO.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -67,8 +67,8 @@ Run and passed:
   checks pass, among them slack, clocks, electrical, equivalence, DRC, the gate-level simulation,
   power (75.7 mW), IR (0.35%), mutants and coverage; its BIST workload (71.1 mW, 0.35%)
 - the project's scan shift (16 chains) and four-state run on that final netlist
-- `.ci/run` in fresh clones of b90a398 and 06a8c01 with an empty HOME (7 passed, 0 failed, 19 and
-  20 minutes)
+- `.ci/run` in fresh clones of b90a398, 06a8c01 and 47309c5 (the last code commit's flow) with an
+  empty HOME (7 passed, 0 failed, 19, 20 and 17 minutes)
 
 Failed or open, each with its figure in `signoff/pending` and run records 25 and 26:
 
