@@ -190,8 +190,17 @@ Top 34: no hold repair on the route
 Top 34 takes top 33's tree and runs the route stage of 96a1bcb, which leaves hold unrepaired on the
 route's wires (``route_hold_repair 0``), with eight threads where top 33 had six. Its first route
 and its balance on the route gave exactly top 33's figures (10 tracks of overflow, M5 1 and M6 9;
-balance targets 794.3, 795.1 and 795.6 ps). Its repair rounds were still running when this record
-was written.
+balance targets 794.3, 795.1 and 795.6 ps). Its first repair round repaired as top 33's did (-23.3
+ps before the reroute), but the round's incremental reroute took that back:
+
+.. code-block:: text
+
+    repair round 1: setup -277.9 ps, 595 slew violations
+    Total          9470313       3672558           38.78%             1 /  1 / 10
+
+The paths behind -277.9 ps were not read. Top 32's route balance showed the same kind of jump,
+where an incremental route took shared clock nets again. The second round was still running when
+this record was written, and the stage has written no database.
 
 Not run or open
 ---------------
