@@ -75,9 +75,10 @@ Failed or open, each with its figure in `signoff/pending` and run records 25 and
 - slice 14 is not signed off: 22 router markers and 6 LVS shorts at the state SRAMs' pins, 16 of
   the markers on the nets of the ECO's wire buffers for state SRAM 2's write data. Hold at FF is
   +0.2 ps at one delayed port register, under the slice's 6 ps margin for flat timing
-- gate 1 of the top is not yet measured on a finished route stage: top 33's first route left 10
-  tracks and its first setup repair reached -23.3 ps, but its stage was still in the first hold
-  repair (3,061 endpoints, -113.7 ps) at the end of the pass, and tops 31 and 32 were stopped there
+- gate 1 of the top is not met on a finished route stage: top 33's first route left 10 tracks and
+  its first setup repair reached -23.3 ps, but the round's reroute took that back to -277.9 ps with
+  595 slew violations (top 34, the same route without hold repair), for reasons not yet read, and no
+  route stage has written its database
 - gate 2 fails: hold after the tree is -81.1 ps at FF (top 33), on core inputs into registers behind
   port 7's clock gates, clocked 68 ps after the port budgets' reference register
 - not run for the top: a detailed route, GDS, `signoff run`, flat timing, clock-tree check, scan
