@@ -175,6 +175,11 @@ Results
      - 3,972 (-65.5 ps)
      - 4,889 (-107.6 ps)
      - 3,061 (-113.7 ps)
+   * - after the second round (setup, hold, overflow)
+     - not run
+     - stopped
+     - stopped
+     - -127.5 ps, -1.4 ps, 4 edges
 
 The core inputs into port 7 and the scan links between regions are the worst hold endpoints. The
 port budgets count from the register nearest the mean arrival, a register of port 0 clocked at
@@ -202,12 +207,29 @@ The paths behind -277.9 ps were not read. Top 32's route balance showed the same
 where an incremental route took shared clock nets again. The second round was still running when
 this record was written, and the stage has written no database.
 
+Top 33's finished route
+-----------------------
+
+Top 33's route stage did finish, at 20:16 after it began at 17:58, and wrote its database. Its
+first hold repair inserted 3 buffers, its second 167, and hold at FF ended at -1.4 ps (TNS -2 ps).
+Each round's reroute took back most of the setup repair, and the stage failed its own overflow
+check at its end:
+
+.. code-block:: text
+
+    repair round 1: setup -80.1 ps, 498 slew violations
+    repair round 2: setup -127.5 ps, 239 slew violations
+    global route: 4 congested edges left (9_congestion.rpt)
+
+So the hold repair on the route is slow but ends, and the route stage leaves hold nearly met. The
+switch that top 34 tried (``route_hold_repair 0``) was set before this was seen and is taken back
+for the top. Gate 1 fails on top 33's finished route: 4 congested edges and -127.5 ps (TNS -6.3 ns).
+
 Not run or open
 ---------------
 
-- No top has finished its route stage with both repair rounds; the hold repair on the route's wires
-  takes longer than 45 minutes at 3,000 to 5,000 endpoints. Top 33's stage was still in its first
-  hold repair when this record was written. A stack of that session (gdb, about 45 minutes in)
+- The hold repair on the route's wires takes most of the stage's two hours at 3,000 endpoints. A
+  stack of top 33's session (gdb, about 45 minutes in)
   shows why: each hold buffer that ``repair_timing`` makes updates the parasitics through the
   global router's dirty-net reroute, a full FastRoute run whose overflow count walks every edge of
   the top's grid.
@@ -221,8 +243,8 @@ Not run or open
       grt::GlobalRouter::updateDirtyRoutes(bool)
       est::EstimateParasitics::updateParasitics()
       rsz::RepairHold::makeHoldDelay(...)
-- Gate 1 asks for no overflow and WNS no worse than -47 ps at SS on the route. Top 33's first route
-  left 10 tracks and its setup repair reached -23.3 ps before the round's reroute; the figures after
-  the reroute and the second round are not measured.
+- Gate 1 asks for no overflow and WNS no worse than -47 ps at SS on the route. Top 33's finished
+  route left 4 congested edges and -127.5 ps; each repair round's reroute undoes most of its setup
+  repair, for reasons not yet read.
 - Hold at FF after the tree is -81.1 ps (top 33): gate 2 fails.
 - No detailed route, GDS or sign-off of the top.

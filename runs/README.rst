@@ -502,11 +502,11 @@ slice 14, which is 110 um wide, and the tops on it (from top 22).
      - 26_top_route_without_overflow
    * - top 33
      - ``qm_top``
-     - global route, in its first hold repair
-     - -31.0 (tree), -150.0 (route), -23.3 (first setup repair)
-     - -0.08 (tree), -0.04 (first setup repair)
-     - -81.1 (tree), -113.7 (route)
-     - 10
+     - global route with two repair rounds
+     - -31.0 (tree), -127.5 (route)
+     - -0.08 (tree), -6.3 (route)
+     - -81.1 (tree), -1.4 (route)
+     - 4 edges
      - not run
      - 123,395
      - 26_top_route_without_overflow

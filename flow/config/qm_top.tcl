@@ -72,11 +72,9 @@ set route_clock_rules 0
 # violations to 1, 574 again once rerouted) and setup repair 7.5 minutes
 # (-90.9 ps to -24.7 ps on the rerouted wires).
 set route_repair_rounds 2
-# Hold is not repaired on the route's wires. Top 33's first hold repair there
-# (3,061 endpoints) had not ended after 45 minutes, because each hold buffer
-# reroutes the dirty nets through a full router run that walks every edge of
-# the grid. The top has no later repair stage yet, so its hold misses stand.
-set route_hold_repair 0
+# Hold is repaired on the route's wires, although each hold buffer reroutes
+# the dirty nets through a full router run: top 33's route stage took about
+# two hours and left hold at -1.4 ps.
 # M5 to M7 hold back a twentieth of their tracks. They carry the flights and
 # the turns onto the slices' side pins, and no standard cell pin lies on them. With
 # about a sixth held back, top 31's strips beside the ports' cells overflowed on M5

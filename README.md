@@ -18,7 +18,7 @@ fresh clones of b90a398, 06a8c01 and 47309c5 with an empty HOME (7 passed, 0 fai
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice: +5.2 ps setup at SS and +0.2 ps hold at FF in sign-off (slice 14 with its second ECO); top: -0.4 ps after placement (top 31), -31.0 ps after its tree and hold -81.1 ps, -150.0 ps at the global route before repair and -23.3 ps after its first setup repair (top 33, on slice 14's final views), not routed in detail | runs 25, 26 |
+| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice: +5.2 ps setup at SS and +0.2 ps hold at FF in sign-off (slice 14 with its second ECO); top: -0.4 ps after placement (top 31), -31.0 ps after its tree and hold -81.1 ps, -150.0 ps at the global route before repair and -127.5 ps with hold -1.4 ps after its two repair rounds (top 33, on slice 14's final views), not routed in detail | runs 25, 26 |
 | Uncertainty | 28 ps setup, 8 ps hold | in every mode's SDC | run 06 |
 | Port budgets | core ports 330 ps, APB 5 ns of pclk | in the top's SDC | run 06 |
 | Throughput | 8 operations a cycle | 8,000 operations per 1,000 cycles (`+test=workload`) | 3b6ba1c |
@@ -52,10 +52,9 @@ What changed (run records 25 and 26):
   33: every region within 791.6 to 805.4 ps at SS), with the resizer making and removing the
   buffers.
 - Top repair: two repair rounds of electrical and setup repair run on the route's wires. Top 33's
-  first setup repair took the route from -150.0 to -23.3 ps (3 endpoints). Its hold repair there had
-  not ended after 45 minutes, since every hold buffer reroutes the dirty nets through a full router
-  run, so the top leaves hold unrepaired on the route (`route_hold_repair 0`) until it has a repair
-  stage after detailed routing.
+  first setup repair took the route from -150.0 to -23.3 ps (3 endpoints), and after both rounds
+  and their reroutes it read -127.5 ps with hold at -1.4 ps. Each hold buffer reroutes the dirty nets
+  through a full router run, so the stage takes about two hours.
 - Slice 14's second ECO buffers far loads near the slew limit, delays the clock of early port
   registers, puts a delay cell on hold endpoints that the hold repair leaves, and lets the routing
   stage's marker areas be routed afresh. Setup, hold, slew and port skew now pass in sign-off, and
@@ -75,10 +74,9 @@ Failed or open, each with its figure in `signoff/pending` and run records 25 and
 - slice 14 is not signed off: 22 router markers and 6 LVS shorts at the state SRAMs' pins, 16 of
   the markers on the nets of the ECO's wire buffers for state SRAM 2's write data. Hold at FF is
   +0.2 ps at one delayed port register, under the slice's 6 ps margin for flat timing
-- gate 1 of the top is not met on a finished route stage: top 33's first route left 10 tracks and
-  its first setup repair reached -23.3 ps, but the round's reroute took that back to -277.9 ps with
-  595 slew violations (top 34, the same route without hold repair), for reasons not yet read, and no
-  route stage has written its database
+- gate 1 of the top fails: top 33's finished route left 4 congested edges and -127.5 ps (TNS -6.3
+  ns), since each repair round's reroute takes back most of its setup repair, for reasons not yet
+  read (top 34, without hold repair: -277.9 ps after the first reroute)
 - gate 2 fails: hold after the tree is -81.1 ps at FF (top 33), on core inputs into registers behind
   port 7's clock gates, clocked 68 ps after the port budgets' reference register
 - not run for the top: a detailed route, GDS, `signoff run`, flat timing, clock-tree check, scan
