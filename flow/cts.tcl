@@ -495,8 +495,13 @@ repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer,v
 # Hold repair may use the two smaller delay cells of the kit, which the rest
 # of the flow bars with the other weak cells. The larger ones took 130 ps at
 # SS for a hold fix of 20 ps at FF and broke setup on the input ports.
+# A level may keep some setup slack clear of hold buffers (tree_hold_setup_margin)
+# for the wires that the route will add.
+if {![info exists tree_hold_setup_margin]} {
+    set tree_hold_setup_margin 0
+}
 unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67*}]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $tree_hold_setup_margin
 set_dont_use $dont_use
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer,vt_swap"
 if {$padding} {

@@ -87,6 +87,9 @@ set_dont_use $dont_use
 if {![info exists route_repair_rounds]} {
     set route_repair_rounds 3
 }
+if {![info exists route_hold_setup_margin]} {
+    set route_hold_setup_margin 0
+}
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     set clock_repairs 0
     if {[info exists route_clock_slew_target]} {
@@ -105,7 +108,7 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     # every hold buffer reroutes the dirty nets through a full router run.
     if {![info exists route_hold_repair] || $route_hold_repair} {
         unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67*}]
-        repair_timing -hold -hold_margin $hold_margin
+        repair_timing -hold -hold_margin $hold_margin -setup_margin $route_hold_setup_margin
         set_dont_use $dont_use
     }
     global_route -start_incremental

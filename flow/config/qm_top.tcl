@@ -53,6 +53,14 @@ set scan_order_window 24
 
 # CLOCK TREE
 set hold_margin 5
+# Hold buffers leave setup slack at SS for the route. Top 33's core-input paths
+# all had positive setup after the tree, yet 458 of them missed by up to 163 ps
+# after the route stage: its first route read -150 ps before any repair
+# (-30.8 ps after the tree), and each repair round's hold buffers took setup
+# slack to zero on nets that its reroute and legalization then lengthened
+# (-23.3 ps to -80.1 ps in the first round). Run record 28.
+set tree_hold_setup_margin 100
+set route_hold_setup_margin 40
 # The spines of the tree run up the middle of each side strip, through the
 # channel rows.
 set clock_spine_x 9.95
