@@ -130,6 +130,48 @@ global_route -start_incremental
 # a few leaf nets, and the hold repair that follows sees them.
 set_dont_use $dont_use
 
+# Pins within the margin of the slew limit, with their net and driver. The
+# limit is lowered by the margin while they are collected.
+proc slew_violations {} {
+    set_max_transition [expr {$::slew_limit * (1 - $::eco_slew_margin / 100.0)}] [current_design]
+    tee -quiet -variable report {report_check_types -max_slew -violators}
+    set_max_transition $::slew_limit [current_design]
+    set violations {}
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line match name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || [sta::is_clock $pin]} continue
+        set net [get_nets -of_objects $pin]
+        set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+        if {$driver eq ""} continue
+        lappend violations [list $pin $net $driver]
+    }
+    return $violations
+}
+
+# THRESHOLD SWAPS
+# A weak driver on a long net near the slew limit gets its SLVT flavour, which
+# has the same footprint, so that its net keeps its wires. Buffered by
+# repair_design instead, the write data of state SRAM 2 (AO21x1 and AO32x1
+# drivers west of the SRAM, 304 to 325 ps) got BUFx3 buffers on the far side
+# of the SRAM from its pins. The ECO's global route knows nothing of the nets
+# that keep their wires, so the new nets took the shortest way round the
+# SRAM, along its edges, and left 16 router markers there (slice 14's second
+# ECO). Registers keep their flavour, since a swap would move their clock
+# arrival and setup and hold times.
+set swapped {}
+foreach violation [slew_violations] {
+    set inst [[lindex $violation 2] instance]
+    set name [get_full_name $inst]
+    if {[dict exists $swapped $name] || [[[sta::sta_to_db_inst $inst] getMaster] isSequential]} continue
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [get_property $inst ref_name] match base]} continue
+    set faster [lindex [get_lib_cells -quiet */${base}SL] 0]
+    if {$faster eq ""} continue
+    replace_cell $inst $faster
+    dict set swapped $name 1
+}
+puts "eco threshold swaps: [dict size $swapped] drivers near the slew limit"
+
 # ELECTRICAL REPAIR
 # The repair aims below the slew limit by a margin, because the new routes
 # move the slew at far pins by a few picoseconds. Slice 14 left three scan
@@ -141,18 +183,10 @@ repair_design_free -slew_margin $eco_slew_margin
 # long wire can stay over the limit (slice 14: three scan pins at 320.8 to
 # 322.5 ps, with or without a margin). Such loads, and those within the
 # margin of the limit, get a buffer beside their driver, one for each net.
-# The limit is lowered by the margin while they are collected.
-set_max_transition [expr {$slew_limit * (1 - $eco_slew_margin / 100.0)}] [current_design]
-tee -quiet -variable slew_report {report_check_types -max_slew -violators}
-set_max_transition $slew_limit [current_design]
 set slew_loads {}
 set slew_nets {}
-foreach line [split $slew_report \n] {
-    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line match name]} continue
-    set pin [get_pins $name]
-    set net [get_nets -of_objects $pin]
-    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
-    if {$driver eq "" || [sta::is_clock $pin]} continue
+foreach violation [slew_violations] {
+    lassign $violation pin net driver
     dict set slew_nets [get_full_name $net] [list $net $driver]
     dict lappend slew_loads [get_full_name $net] $pin
 }
@@ -196,6 +230,7 @@ set mean [mean_clock_arrival clk SS]
 set earliest_allowed [expr {$mean - 0.05 * $clock_period + $eco_port_skew_guard}]
 set early_loads {}
 set leaf_nets {}
+set delayed_registers {}
 set kept 0
 set registers 0
 dict for {name clock_pin} $clock_pins {
@@ -210,6 +245,7 @@ dict for {name clock_pin} $clock_pins {
     set net [get_nets -of_objects $clock_pin]
     dict set leaf_nets [get_full_name $net] $net
     dict lappend early_loads [get_full_name $net] $clock_pin
+    dict set delayed_registers [get_full_name [$clock_pin instance]] 1
 }
 puts [format "eco port registers: %d, mean clock arrival %.1f ps at SS, %d early ones get a delay buffer on %d leaf nets, %d keep their clock" \
     $registers $mean [tcl::mathop::+ 0 {*}[lmap {net pins} $early_loads { llength $pins }]] [dict size $early_loads] $kept]
@@ -239,10 +275,29 @@ repair_timing -hold -hold_margin $hold_margin
 # net without wires and so sees its buffer make the path faster. Each
 # endpoint still under the margin gets a delay cell beside its pin, where
 # setup has room for one.
-set delayed 0
-foreach end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
-    set pin [get_property $end endpoint]
+# The leaf nets behind the port delay buffers are timed without wires too,
+# so those registers' clocks come later once routed than the repair sees. A
+# register behind one gets a delay cell up to a guard above the margin. In
+# slice 14's second ECO those registers read up to 7 ps less hold at FF once
+# routed, and g_queue[7].u_queue.credit ended at +0.2 ps.
+# The path ends are read before any other query, which frees them.
+set hold_ends {}
+foreach end [find_timing_paths -path_delay min -slack_max [expr {$hold_margin + $eco_port_clock_hold_guard}] -group_path_count 1000 -endpoint_path_count 1] {
+    lappend hold_ends [get_property $end endpoint] [get_property $end slack]
+}
+set hold_pins {}
+foreach {pin slack} $hold_ends {
     if {[$pin is_top_level_port] || [get_property $pin slack_max] < $eco_hold_delay_setup} continue
+    set hold_target $hold_margin
+    if {[dict exists $delayed_registers [get_full_name [$pin instance]]]} {
+        set hold_target [expr {$hold_margin + $eco_port_clock_hold_guard}]
+    }
+    if {$slack < $hold_target} {
+        lappend hold_pins $pin
+    }
+}
+set delayed 0
+foreach pin $hold_pins {
     lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] pin_x pin_y
     set microns [$block getDbUnitsPerMicron]
     insert_buffer -buffer_cell $eco_hold_delay_cell -net [get_nets -of_objects $pin] -load_pins [list $pin] \
@@ -314,43 +369,6 @@ dict for {name pins} $nets_after {
     }
 }
 puts "eco nets to route again: $stripped lose their wires ($clock_stripped clock nets), $new_nets are new, [dict size $nets_after] in all"
-
-# ROUTING MARKERS
-# The routing stage leaves its last markers at the state SRAMs' pins, and the
-# ECO's router, which patches the old wires there, stopped at the same places
-# (slice 14: 7 markers before the ECO, 12 after). The signal nets of each
-# marker, and those whose route guides pass within a micron of it, lose their
-# wires so that the router draws the area afresh. Clock nets keep theirs.
-set microns [$block getDbUnitsPerMicron]
-set windows {}
-set stream [open $reports/10_route_drc.rpt]
-foreach line [split [read $stream] \n] {
-    if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line match x1 y1 x2 y2]} {
-        lappend windows [lmap value [list [expr {$x1 - 1}] [expr {$y1 - 1}] [expr {$x2 + 1}] [expr {$y2 + 1}]] { expr {round($value * $microns)} }]
-    }
-}
-close $stream
-set marker_nets 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-    set near 0
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        foreach window $windows {
-            lassign $window x1 y1 x2 y2
-            if {[$box xMin] <= $x2 && [$box xMax] >= $x1 && [$box yMin] <= $y2 && [$box yMax] >= $y1} {
-                set near 1
-                break
-            }
-        }
-        if {$near} break
-    }
-    if {$near} {
-        odb::dbWire_destroy [$net getWire]
-        incr marker_nets
-    }
-}
-puts "eco routing markers: [llength $windows] from the routing stage, $marker_nets nets near them lose their wires"
 
 # The global router writes every later report to the file that its first
 # report named, and keeps only a reference to the name, so the name is held

@@ -124,3 +124,6 @@ set eco_port_delay_setup 50
 # slack is at least 100 ps, several times the cell's delay at SS.
 set eco_hold_delay_cell HB1xp67_ASAP7_75t_R
 set eco_hold_delay_setup 100
+# Registers behind a port delay buffer are held 8 ps above the hold margin,
+# since their leaf nets are timed without wires until routed.
+set eco_port_clock_hold_guard 8
