@@ -510,6 +510,16 @@ slice 14, which is 110 um wide, and the tops on it (from top 22).
      - not run
      - 123,395
      - 26_top_route_without_overflow
+   * - slice 14 with its third ECO
+     - ``qm_slice``
+     - GDS and sign-off, with a third ECO (SIGNOFF OPEN: routing, LVS)
+     - +5.4
+     - 0
+     - +2.8 (FF)
+     - 1 congested edge
+     - 4 router markers, 0 DRC, 1 LVS short
+     - 20,323
+     - 27_slice14_third_eco
 
 Records without a row: 01_first_synthesis (cell counts), 04_bench_and_models and
 05_verification_after_reset_change (testbench, mutants, coverage, Murphi models, BIST fault test),
