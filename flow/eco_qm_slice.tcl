@@ -150,15 +150,11 @@ proc slew_violations {} {
 }
 
 # THRESHOLD SWAPS
-# A weak driver on a long net near the slew limit gets its SLVT flavour, which
-# has the same footprint, so that its net keeps its wires. Buffered by
-# repair_design instead, the write data of state SRAM 2 (AO21x1 and AO32x1
-# drivers west of the SRAM, 304 to 325 ps) got BUFx3 buffers on the far side
-# of the SRAM from its pins. The ECO's global route knows nothing of the nets
-# that keep their wires, so the new nets took the shortest way round the
-# SRAM, along its edges, and left 16 router markers there (slice 14's second
-# ECO). Registers keep their flavour, since a swap would move their clock
-# arrival and setup and hold times.
+# A weak driver near the slew limit gets its SLVT flavour, which keeps its
+# footprint and so its nets' wires. Buffered instead, the write data of state
+# SRAM 2 took new routes along the SRAM's edges, since the ECO's global route
+# sees none of the nets that keep their wires (slice 14's second ECO: 16
+# markers there). Registers keep their flavour.
 set swapped {}
 foreach violation [slew_violations] {
     set inst [[lindex $violation 2] instance]
@@ -276,10 +272,8 @@ repair_timing -hold -hold_margin $hold_margin
 # endpoint still under the margin gets a delay cell beside its pin, where
 # setup has room for one.
 # The leaf nets behind the port delay buffers are timed without wires too,
-# so those registers' clocks come later once routed than the repair sees. A
-# register behind one gets a delay cell up to a guard above the margin. In
-# slice 14's second ECO those registers read up to 7 ps less hold at FF once
-# routed, and g_queue[7].u_queue.credit ended at +0.2 ps.
+# and their registers read up to 7 ps less hold once routed (slice 14's
+# second ECO). Those registers get a delay cell up to a guard above the margin.
 # The path ends are read before any other query, which frees them.
 set hold_ends {}
 foreach end [find_timing_paths -path_delay min -slack_max [expr {$hold_margin + $eco_port_clock_hold_guard}] -group_path_count 1000 -endpoint_path_count 1] {
