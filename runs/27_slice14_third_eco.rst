@@ -141,8 +141,9 @@ already left markers at the same SRAM edges, and the ECO did not touch them:
 
 The hold at ``g_queue[7].u_queue.credit`` now meets the margin, and the worst hold path at FF is
 ``rsp_east_token[32]`` into the SI pin of ``g_pipe[1].u_pipe.s1_core[0]`` (+2.8 ps), through the
-slew buffer ``eco_slew_2``. That is a load of a net that the ECO cuts and times without wires, as
-at the delayed registers. The next four endpoints in sign-off's FF report read 5.6 to 5.9 ps, as
+slew buffer ``eco_slew_2``. That endpoint is a load of a net that the ECO cuts and times without
+wires, as at the delayed registers, which most likely left the hold repair reading it above the
+margin. We did not read the ECO's own figure for it. The next four endpoints in sign-off's FF report read 5.6 to 5.9 ps, as
 they did after the second ECO (5.5 to 5.7 ps).
 
 Stage times at 4 threads: the ECO's repair took about 3 minutes, its first routing session 9 minutes
