@@ -95,14 +95,74 @@ Fixes
 -----
 
 - Flow (89652e7): hold repair keeps setup slack at SS clear of its buffers, 100 ps after the tree
-  (``tree_hold_setup_margin``) and 40 ps on the route (``route_hold_setup_margin``). Hold that
-  cannot be met within that is left to the route stage's rounds and the routed database, where the
-  wires are known.
+  (``tree_hold_setup_margin``) and 40 ps on the route (``route_hold_setup_margin``). Top 36 below
+  shows that this alone changes little.
 - RTL: the core port's pin terms only select between values that registers have computed, and no
   clock-gate enable depends on a pin (see the design review).
 
+Top 36: hold repair with setup margins
+--------------------------------------
+
+Top 36 took top 33's placement and ran its tree and route stages on 89652e7 at four threads. The
+margins changed little:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top 33
+     - Top 36
+   * - Hold buffers after the tree
+     - 3,897
+     - 3,908
+   * - Hold after the tree's repair (ps, TNS ns)
+     - -82.0, -0.16
+     - -84.8, -0.27
+   * - First route overflow (tracks)
+     - 10
+     - 3
+   * - Round 1, setup after its setup repair (ps)
+     - -23.3
+     - -14.6
+   * - Round 1, hold after its hold repair (ps, TNS ns)
+     - -113.1, -0.14
+     - -115.5, -0.19
+   * - Round 1, legalization's largest move (um)
+     - 44.3
+     - 47.4
+   * - Round 1, after reroute (ps, slew violations)
+     - -80.1, 498
+     - -85.6, 463
+
+After the tree, the input paths had setup to spare on the placement estimate, so a margin of 100 ps
+kept no hold buffer off them. On the route, the round lost 71 ps between its repair and its reroute
+with a margin of 40 ps, as top 33's did with none, so the hold buffers that the round adds are not
+what its reroute takes back. Round 2's electrical repair left a slice input at -401.0 ps
+(``u_slice3/req_token[277]``) before its setup repair took it to -1.7 ps. What each round loses is
+then in its legalization, which moved cells up to 47 um, or in the reroute of the nets that the
+repair changed. That split was not measured.
+
+Top 35: a first detailed route
+------------------------------
+
+Top 35 routed top 33's global route in detail on e8ae359 with six threads. The first iteration left
+119,698 violations, mostly on M2 and M3 (eolKeepOut 22,428 and 10,937, shorts 8,342 and 8,760),
+and the second was at 70% with 67,473 when it was stopped to free memory. The router needed 26.8
+GB. A first attempt had been ended by the kernel's out-of-memory killer when other runs took the
+rest of the machine's 47 GB.
+
+.. code-block:: text
+
+    [INFO DRT-0199]   Number of violations = 119698.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Short                0   8342    778   8760    145   1868    206   4229     52    508     36    601
+    eolKeepOut           0  22428      0  10937      0   6681      0   2660      0    219      0     54
+
 Not run
 -------
+
+Top 36's second repair round was still running when this record was written. No marker map of top
+35's route was read, since the router writes its report only at its end.
 
 The probes read one corner at a time; the loss table compares each endpoint's slack in the tree
 stage's database (placement estimate) with that in the route stage's (global-route estimate). The

@@ -510,6 +510,16 @@ slice 14, which is 110 um wide, and the tops on it (from top 22).
      - not run
      - 123,395
      - 26_top_route_without_overflow
+   * - top 35
+     - ``qm_top``
+     - detailed route, stopped in its second iteration
+     - not read
+     - not read
+     - not read
+     - 4 edges (top 33's route)
+     - 119,698 after the first iteration, 67,473 at 70% of the second
+     - 123,395
+     - 28_top_core_input_paths
    * - slice 14 with its third ECO
      - ``qm_slice``
      - GDS and sign-off, with a third ECO (SIGNOFF OPEN: routing, LVS)

@@ -58,7 +58,9 @@ set hold_margin 5
 # after the route stage: its first route read -150 ps before any repair
 # (-30.8 ps after the tree), and each repair round's hold buffers took setup
 # slack to zero on nets that its reroute and legalization then lengthened
-# (-23.3 ps to -80.1 ps in the first round). Run record 28.
+# (-23.3 ps to -80.1 ps in the first round). Top 36 ran with these margins and
+# lost as much in its first round (-14.6 ps to -85.6 ps), so the loss lies in
+# the round's legalization or reroute (run record 28).
 set tree_hold_setup_margin 100
 set route_hold_setup_margin 40
 # The spines of the tree run up the middle of each side strip, through the
