@@ -62,6 +62,15 @@ module qm_core_port #(
 
   genvar i;
   genvar s;
+  genvar p;
+
+  // The core's pins arrive 330 ps into the cycle. A register that a pin reaches takes one of
+  // several outcomes computed from registers alone, one for each value of the pin terms, and the
+  // pins select among them in the last gate levels. The outcomes and the few one-gate pin terms
+  // carry keep and include the resets, because the mapper otherwise folds a pin back into the
+  // logic behind them. The selects are AND-OR terms, since a multiplexer whose other input holds
+  // the register becomes a flop enable that synthesis builds from the pin. No clock gate's enable
+  // depends on a pin.
 
   // REQUEST BUFFER
   // Entry fields {slot, token, chan, op}
@@ -81,37 +90,35 @@ module qm_core_port #(
   reg          rsp_valid_q;
   reg  [65:0]  rsp_data_q;           // {status, token}
 
-  wire         accept = req_valid & ready_q;
   wire         leave = |bus_valid_q;
-  wire         deliver = rsp_valid_q & rsp_ready;
   wire [80:0]  pin_entry = {tail_slot, req_token, req_chan, req_op};
+  wire [3:0]   accept_select = 4'd1 << req_chan[1:0];
 
-  wire         head_from_pin = accept & ((buffer_count == 2'd0) | leave);
+  // Where a request at the pins would go
+  wire         head_open = ready_q & ((buffer_count == 2'd0) | leave);
+  wire         second_open = ready_q & (buffer_count == 2'd1) & !leave;
   wire         head_from_second = leave & (buffer_count == 2'd2);
-  wire         second_from_pin = accept & (buffer_count == 2'd1) & !leave;
-  wire         head_load = head_from_pin | head_from_second;
-
-  // The pin terms only select between precomputed values, to keep them within two gate levels.
-  wire [1:0]   buffer_count_next = (accept & !leave) ? buffer_count + 2'd1 : (!accept & leave) ? buffer_count - 2'd1 : buffer_count;
-  wire [4:0]   slots_used_next = (accept & !deliver) ? slots_used + 5'd1 : (!accept & deliver) ? slots_used - 5'd1 : slots_used;
-  wire         buffer_room = accept ? !((buffer_count == 2'd1) & !leave) : !((buffer_count == 2'd2) & !leave);
-  wire         slot_room = accept ? !((slots_used == 5'd15) & !deliver) : !((slots_used == 5'd16) & !deliver);
-
   wire         head_stays = !leave & (buffer_count != 2'd0);
 
+  (* keep *) wire [1:0] count_if_idle = !rst_n ? 2'd0 : leave ? buffer_count - 2'd1 : buffer_count;
+  (* keep *) wire [1:0] count_if_valid = !rst_n ? 2'd0 : !ready_q ? count_if_idle : leave ? buffer_count : buffer_count + 2'd1;
+
+  // The head and second entries load whenever a request would go there, and take the pins even
+  // while req_valid is low. The buffer then holds nothing from that entry on, so the value is never
+  // sent or moved up, and the slices' input registers load only with a bus valid.
   wire         head_clk;
   wire         second_clk;
 
   qm_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_load),
+    .enable      (head_open | head_from_second),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
   qm_clock_gate u_second_gate (
     .clk         (clk),
-    .enable      (second_from_pin),
+    .enable      (second_open),
     .test_enable (scan_en),
     .gated_clk   (second_clk)
   );
@@ -124,58 +131,77 @@ module qm_core_port #(
     second_entry <= pin_entry;
   end
 
+  always @(posedge clk) begin
+    buffer_count <= ({2{req_valid}} & count_if_valid) | ({2{!req_valid}} & count_if_idle);
+  end
+
   // SLICE CREDITS
+  // Each counter's next value for a request to this slice, a request to another one and none
   reg  [3:0]   credit_return_q;
   reg  [3:0]   credit_count [0:3];
-  wire [3:0]   credit_available;
-  wire [3:0]   send_next;
 
   generate
     for (s = 0; s < 4; s = s + 1) begin : g_credit
       localparam [1:0] SLICE = s;
 
-      wire pin_send;
-      wire held_send;
+      wire       available = (credit_count[s] != 4'd0) | credit_return_q[s];
+      wire       held = head_from_second ? (second_entry[3:2] == SLICE) : (head_stays & (head_entry[3:2] == SLICE));
+      wire [3:0] kept = credit_count[s] + {3'd0, credit_return_q[s]};
+      wire [3:0] spent = kept - 4'd1;
+      wire       send_if_idle = held & available;
+      wire       send_if_here = head_open ? available : send_if_idle;
+      wire       send_if_elsewhere = !head_open & send_if_idle;
 
-      assign credit_available[s] = (credit_count[s] != 4'd0) | credit_return_q[s];
-      assign pin_send = (req_chan[1:0] == SLICE) & credit_available[s];
-      assign held_send = (head_from_second ? (second_entry[3:2] == SLICE) : (head_stays & (head_entry[3:2] == SLICE))) & credit_available[s];
-      assign send_next[s] = head_from_pin ? pin_send : held_send;
+      (* keep *) wire       request_here = req_valid & (req_chan[1:0] == SLICE);
+      (* keep *) wire       request_elsewhere = req_valid & (req_chan[1:0] != SLICE);
+      (* keep *) wire       bus_if_idle = rst_n & send_if_idle;
+      (* keep *) wire       bus_if_here = rst_n & send_if_here;
+      (* keep *) wire       bus_if_elsewhere = rst_n & send_if_elsewhere;
+      (* keep *) wire [3:0] credits_if_idle = !rst_n ? CREDITS : send_if_idle ? spent : kept;
+      (* keep *) wire [3:0] credits_if_here = !rst_n ? CREDITS : send_if_here ? spent : kept;
+      (* keep *) wire [3:0] credits_if_elsewhere = !rst_n ? CREDITS : send_if_elsewhere ? spent : kept;
 
       always @(posedge clk) begin
-        if (!rst_n)
-          credit_count[s] <= CREDITS;
-        else
-          credit_count[s] <= credit_count[s] + {3'd0, credit_return_q[s]} - {3'd0, send_next[s]};
+        bus_valid_q[s] <= (request_here & bus_if_here) | (request_elsewhere & bus_if_elsewhere) | (!req_valid & bus_if_idle);
+        credit_count[s] <= ({4{request_here}} & credits_if_here) | ({4{request_elsewhere}} & credits_if_elsewhere)
+                           | ({4{!req_valid}} & credits_if_idle);
       end
     end
   endgenerate
 
-  // BUFFER CONTROL
   always @(posedge clk) begin
-    if (!rst_n) begin
-      buffer_count <= 2'd0;
-      bus_valid_q <= 4'd0;
+    if (!rst_n)
       credit_return_q <= 4'd0;
-    end else begin
-      buffer_count <= buffer_count_next;
-      bus_valid_q <= send_next;
+    else
       credit_return_q <= credit_return;
-    end
   end
+
+  // SLOT COUNT AND READY
+  // Outcomes for each pair of req_valid and rsp_ready, indexed by {req_valid, rsp_ready}
+  (* keep *) wire [19:0] used_case;
+  (* keep *) wire [3:0]  ready_case;
+
+  generate
+    for (p = 0; p < 4; p = p + 1) begin : g_pin_case
+      wire accept = (p / 2 == 1) & ready_q;
+      wire deliver = (p % 2 == 1) & rsp_valid_q;
+      wire buffer_room = accept ? !((buffer_count == 2'd1) & !leave) : !((buffer_count == 2'd2) & !leave);
+      wire slot_room = accept ? !((slots_used == 5'd15) & !deliver) : !((slots_used == 5'd16) & !deliver);
+      wire [4:0] change = (accept & !deliver) ? 5'd1 : (!accept & deliver) ? 5'd31 : 5'd0;
+
+      assign used_case[5*p +: 5] = rst_n ? slots_used + change : 5'd0;
+      assign ready_case[p] = rst_early_n & rst_n & open & buffer_room & slot_room;
+    end
+  endgenerate
 
   // HANDSHAKE FLOPS
   // These reset on the early reset alone, one edge before the logic behind them. At release the
   // logic is still in reset for that edge and holds all three low. Ready also waits for the logic
   // reset, because after a two-cycle synchronized reset the status stage still holds the open level
   // at that edge.
-  wire         handshake_reset = !rst_early_n;
-
   always @(posedge clk) begin
-    if (handshake_reset)
-      ready_q <= 1'b0;
-    else
-      ready_q <= rst_n & open & buffer_room & slot_room;
+    ready_q <= (req_valid & rsp_ready & ready_case[3]) | (req_valid & !rsp_ready & ready_case[2])
+               | (!req_valid & rsp_ready & ready_case[1]) | (!req_valid & !rsp_ready & ready_case[0]);
   end
 
   assign req_ready = ready_q;
@@ -233,21 +259,20 @@ module qm_core_port #(
   endgenerate
 
   // HEAD AND BYPASS
-  // The head slot's lane select and filled flag are registers of their own, loaded with the values
-  // of the slot that will be the head at the next edge. The output multiplexer's selects then leave
-  // a register and not a 16:1 multiplexer: read as one combinational term, they set the longest path
-  // of every port (top 16, 81 endpoints from a slot to the output register, -400 ps after
-  // placement). The invariants head_select == slot_select[head] and head_filled == filled[head]
-  // are asserted below under FORMAL and proved by tests/cases/port_head.
+  // The head slot's lane select and filled flag are held apart from the slots, loaded with the
+  // values of the slot that will be the head at the next edge. The output multiplexer's selects
+  // then leave a register and not a 16:1 multiplexer: read as one combinational term, they set the
+  // longest path of every port (top 16, 81 endpoints from a slot to the output register, -400 ps
+  // after placement). The invariants head_select == slot_select[head] and head_filled ==
+  // filled[head] are asserted below under FORMAL and proved by tests/cases/port_head.
   reg  [65:0]  head_data;
-  reg  [3:0]   head_select;            // slot_select of the head slot
+  wire [3:0]   head_select;            // slot_select of the head slot
   reg          head_filled;            // filled of the head slot
   reg  [3:0]   next_select;            // slot_select of the slot after the head
   reg          next_filled;            // filled of the slot after the head
   reg          next_written;           // a lane writes the slot after the head at this edge
   wire [3:0]   head_hit;
   integer      n;
-  integer      slot;
 
   always @* begin
     head_data = 66'd0;
@@ -269,74 +294,101 @@ module qm_core_port #(
   endgenerate
 
   wire         head_bypass = |(head_hit & head_select);
-  wire         out_free = !rsp_valid_q | rsp_ready;
-  wire         out_load = out_free & (head_filled | head_bypass);
   wire [65:0]  bypass_data = ({66{head_select[0]}} & lane_data[65:0]) | ({66{head_select[1]}} & lane_data[131:66]) | ({66{head_select[2]}} & lane_data[197:132]) | ({66{head_select[3]}} & lane_data[263:198]);
-  wire [65:0]  out_data = head_filled ? head_data : bypass_data;
-  wire         out_clk;
+
+  (* keep *) wire        head_ready = head_filled | head_bypass;   // the head's response is in its slot or on a lane
+  (* keep *) wire [65:0] out_data = head_filled ? head_data : bypass_data;
+
+  // The output register takes the head when it is free and the head is ready. Its gate opens when
+  // the head is ready, and rsp_ready decides through out_free at D.
+  (* keep *) wire        out_free = !rsp_valid_q | rsp_ready;
+  wire                   out_clk;
 
   qm_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_load),
+    .enable      (head_ready),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   always @(posedge out_clk) begin
-    rsp_data_q <= out_data;
+    rsp_data_q <= ({66{out_free}} & out_data) | ({66{!out_free}} & rsp_data_q);
   end
+
+  // A held response keeps valid high, and a free output register takes the head when it is ready.
+  (* keep *) wire        valid_if_free = rst_early_n & head_ready;
+
+  always @(posedge clk) begin
+    rsp_valid_q <= (out_free & valid_if_free) | (!out_free & rst_early_n);
+  end
+
+  assign rsp_valid = rsp_valid_q;
+  assign rsp_token = rsp_data_q[63:0];
+  assign rsp_status = rsp_data_q[65:64];
 
   // SLOT BOOKKEEPING
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      tail_slot <= 4'd0;
-      head_slot <= 4'd0;
-      head_onehot <= 16'd1;
-      slots_used <= 5'd0;
-      filled <= 16'd0;
-      slot_select <= 64'd0;
-    end else begin
-      slots_used <= slots_used_next;
-
-      if (accept)
-        tail_slot <= tail_slot + 4'd1;
-
-      for (slot = 0; slot < SLOTS; slot = slot + 1) begin
-        if (accept & (tail_slot == slot[3:0]))
-          slot_select[4*slot +: 4] <= 4'd1 << req_chan[1:0];
-      end
-
-      if (out_load) begin
-        head_slot <= head_slot + 4'd1;
-        head_onehot <= {head_onehot[14:0], head_onehot[15]};
-      end
-
-      filled <= (filled | slot_write) & ~(head_onehot & {16{out_load}});
-    end
-  end
-
-  // The select and filled flag of the head at the next edge. A request accepted now writes the
-  // select of the tail slot, which is the head's or the next slot's only when that slot is free, and
-  // a lane that writes the head slot now is the bypass.
-  wire [3:0]   accept_select = 4'd1 << req_chan[1:0];
-  wire         accept_head = accept & (tail_slot == head_slot);
-  wire         accept_next = accept & (tail_slot == head_slot + 4'd1);
-  wire [3:0]   stay_select = accept_head ? accept_select : head_select;
-  wire [3:0]   advance_select = accept_next ? accept_select : next_select;
+  // A request accepted now writes the select of the tail slot.
+  (* keep *) wire [15:0] tail_open = {15'd0, rst_n & ready_q} << tail_slot;
+  (* keep *) wire [15:0] slot_take = {16{req_valid}} & tail_open;
+  (* keep *) wire [15:0] slot_hold = {16{rst_n}} & ~slot_take;
+  (* keep *) wire [3:0]  tail_if_idle = rst_n ? tail_slot : 4'd0;
+  (* keep *) wire [3:0]  tail_if_valid = !rst_n ? 4'd0 : ready_q ? tail_slot + 4'd1 : tail_slot;
+  (* keep *) wire [3:0]  head_slot_if_busy = rst_n ? head_slot : 4'd0;
+  (* keep *) wire [3:0]  head_slot_if_free = !rst_n ? 4'd0 : head_ready ? head_slot + 4'd1 : head_slot;
+  (* keep *) wire [15:0] onehot_if_busy = rst_n ? head_onehot : 16'd1;
+  (* keep *) wire [15:0] onehot_if_free = !rst_n ? 16'd1 : head_ready ? {head_onehot[14:0], head_onehot[15]} : head_onehot;
+  (* keep *) wire [15:0] filled_if_busy = {16{rst_n}} & (filled | slot_write);
+  (* keep *) wire [15:0] filled_if_free = filled_if_busy & ~(head_onehot & {16{head_ready}});
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      head_select <= 4'd0;
-      head_filled <= 1'b0;
-    end else begin
-      head_select <= out_load ? advance_select : stay_select;
-      head_filled <= out_load ? (next_filled | next_written) : (head_filled | head_bypass);
-    end
+    slots_used <= ({5{req_valid & rsp_ready}} & used_case[19:15]) | ({5{req_valid & !rsp_ready}} & used_case[14:10])
+                  | ({5{!req_valid & rsp_ready}} & used_case[9:5]) | ({5{!req_valid & !rsp_ready}} & used_case[4:0]);
+    tail_slot <= ({4{req_valid}} & tail_if_valid) | ({4{!req_valid}} & tail_if_idle);
+    head_slot <= ({4{out_free}} & head_slot_if_free) | ({4{!out_free}} & head_slot_if_busy);
+    head_onehot <= ({16{out_free}} & onehot_if_free) | ({16{!out_free}} & onehot_if_busy);
+    filled <= ({16{out_free}} & filled_if_free) | ({16{!out_free}} & filled_if_busy);
   end
+
+  generate
+    for (i = 0; i < SLOTS; i = i + 1) begin : g_slot_select
+      always @(posedge clk) begin
+        slot_select[4*i +: 4] <= ({4{slot_take[i]}} & accept_select) | ({4{slot_hold[i]}} & slot_select[4*i +: 4]);
+      end
+    end
+  endgenerate
+
+  // HEAD SELECT AND FILLED FLAG
+  // The select of the head at the next edge is that of a request accepted now when the request
+  // takes the head slot, or the next slot while the head moves on. Such a select leaves a register
+  // of its own, accepted_select, which loads the decoded pins at every edge, and head_from_accept
+  // picks it over the select held for the other cases. This keeps req_chan within one gate of a
+  // register and puts the choice after the registers, ahead of the lane logic that reads it.
+  reg          head_from_accept;
+  reg  [3:0]   accepted_select;
+  reg  [3:0]   held_select;
+
+  wire         next_is_tail = ready_q & (tail_slot == head_slot + 4'd1);
+  wire         head_is_tail = ready_q & (tail_slot == head_slot);
+
+  (* keep *) wire       take_if_free = req_valid & rst_n & (head_ready ? next_is_tail : head_is_tail);
+  (* keep *) wire       take_if_busy = req_valid & rst_n & head_is_tail;
+  (* keep *) wire [3:0] select_if_free = {4{rst_n}} & (head_ready ? next_select : head_select);
+  (* keep *) wire [3:0] select_if_busy = {4{rst_n}} & head_select;
+  (* keep *) wire       filled_head_if_free = rst_n & head_ready & (next_filled | next_written);
+  (* keep *) wire       filled_head_if_busy = rst_n & head_ready;
+
+  always @(posedge clk) begin
+    head_from_accept <= (out_free & take_if_free) | (!out_free & take_if_busy);
+    accepted_select <= accept_select;
+    held_select <= ({4{out_free}} & select_if_free) | ({4{!out_free}} & select_if_busy);
+    head_filled <= (out_free & filled_head_if_free) | (!out_free & filled_head_if_busy);
+  end
+
+  assign head_select = head_from_accept ? accepted_select : held_select;
 
 `ifdef FORMAL
-  // The registered head select and filled flag equal the head slot's own from the first edge on,
-  // which is a reset edge.
+  // The head select and filled flag equal the head slot's own from the first edge on, which is a
+  // reset edge.
   reg          formal_past;
   initial formal_past = 1'b0;
   always @(posedge clk)
@@ -351,19 +403,6 @@ module qm_core_port #(
     end
   end
 `endif
-
-  always @(posedge clk) begin
-    if (handshake_reset)
-      rsp_valid_q <= 1'b0;
-    else if (out_load)
-      rsp_valid_q <= 1'b1;
-    else if (rsp_ready)
-      rsp_valid_q <= 1'b0;
-  end
-
-  assign rsp_valid = rsp_valid_q;
-  assign rsp_token = rsp_data_q[63:0];
-  assign rsp_status = rsp_data_q[65:64];
 
   // WAKE OUTPUT
   // An entry from the store lands in a register of its own before the buffer, so that no
@@ -387,17 +426,10 @@ module qm_core_port #(
   reg  [2:0]   behind_count;
 
   wire         wake_take = WAKE_STAGED ? queue_valid : queue_valid & queue_ready_q;
-  wire         wake_free = !wake_valid_q | wake_ready;
   wire [2:0]   takes_in_flight = WAKE_STAGED ? {2'b0, ready_history[0]} + {2'b0, ready_history[1]} : 3'd0;
   wire [3:0]   wake_held = {3'b0, wake_valid_q} + {1'b0, behind_count} + {3'b0, land_valid}
                            + {3'b0, queue_ready_q} + {1'b0, takes_in_flight};
   wire         wake_room = wake_held < WAKE_DEPTH;
-
-  // Landing entry straight to the output when nothing waits
-  wire         land_to_out = land_valid & wake_free & (behind_count == 3'd0);
-  wire         behind_pop = wake_free & (behind_count != 3'd0);
-  wire         behind_push = land_valid & !land_to_out;
-  wire [2:0]   behind_slot = behind_count - {2'b0, behind_pop};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -405,13 +437,11 @@ module qm_core_port #(
       queue_ready_q <= 1'b0;
       queue_ready_copy <= 1'b0;
       ready_history <= 2'd0;
-      behind_count <= 3'd0;
     end else begin
       land_valid <= wake_take;
       queue_ready_q <= wake_room;
       queue_ready_copy <= wake_room;
       ready_history <= {ready_history[0], queue_ready_q};
-      behind_count <= behind_count + {2'b0, behind_push} - {2'b0, behind_pop};
     end
   end
 
@@ -419,16 +449,23 @@ module qm_core_port #(
     land_entry <= queue_entry;
   end
 
-  always @(posedge clk) begin
-    if (handshake_reset)
-      wake_valid_q <= 1'b0;
-    else if (wake_free)
-      wake_valid_q <= behind_pop | land_valid;
-  end
+  // Outcomes for a free and a busy output register. A free one takes the oldest entry behind it,
+  // or the landing entry straight when nothing waits.
+  (* keep *) wire wake_free = !wake_valid_q | wake_ready;
+
+  wire         behind_pop = behind_count != 3'd0;
+  wire         behind_push = land_valid & behind_pop;
+  wire [2:0]   slot_if_free = behind_count - {2'b0, behind_pop};
+
+  (* keep *) wire [2:0]  behind_count_if_free = !rst_n ? 3'd0 : behind_count - {2'b0, behind_pop} + {2'b0, behind_push};
+  (* keep *) wire [2:0]  behind_count_if_busy = !rst_n ? 3'd0 : behind_count + {2'b0, land_valid};
+  (* keep *) wire        wake_valid_if_free = rst_early_n & (behind_pop | land_valid);
+  (* keep *) wire [11:0] wake_entry_if_free = behind_pop ? behind[0] : land_entry;
 
   always @(posedge clk) begin
-    if (wake_free)
-      wake_entry_q <= behind_pop ? behind[0] : land_entry;
+    behind_count <= ({3{wake_free}} & behind_count_if_free) | ({3{!wake_free}} & behind_count_if_busy);
+    wake_valid_q <= (wake_free & wake_valid_if_free) | (!wake_free & rst_early_n);
+    wake_entry_q <= ({12{wake_free}} & wake_entry_if_free) | ({12{!wake_free}} & wake_entry_q);
   end
 
   // Buffer shift and push
@@ -444,11 +481,11 @@ module qm_core_port #(
         assign shifted = behind[i];
       end
 
+      (* keep *) wire [11:0] entry_if_free = (behind_push & (slot_if_free == POSITION)) ? land_entry : shifted;
+      (* keep *) wire [11:0] entry_if_busy = (land_valid & (behind_count == POSITION)) ? land_entry : behind[i];
+
       always @(posedge clk) begin
-        if (behind_push & (behind_slot == POSITION))
-          behind[i] <= land_entry;
-        else
-          behind[i] <= shifted;
+        behind[i] <= ({12{wake_free}} & entry_if_free) | ({12{!wake_free}} & entry_if_busy);
       end
     end
   endgenerate
