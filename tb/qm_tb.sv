@@ -2317,7 +2317,15 @@ module qm_tb;
       int c_other = channel_of(3, 3, 35);
       longint start;
       setup_channel(c_other, 6, 7, 7);
-      rsp_hold[3] = 1;
+
+      // Held responses stall no request while fewer than 16 are open, so with none open every port
+      // keeps taking requests.
+      rsp_hold = 8'hFF;
+      expect_open = 1;
+      idle(8);
+      expect_open = 0;
+      rsp_hold = 8'h08;
+
       for (int i = 0; i < 40; i++)
         send(3, OP_PUSH, c_credit[1], random64());
       idle(50);
