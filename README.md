@@ -108,7 +108,7 @@ project's sign-off, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: lock, design, bench, mutants and coverage, the slice through global placement with its checks, the early sign-off of both levels, the floorplan check, the BIST fault test and the core port's head proof |
+| `make ci` | the test command, run by `.ci/run`: lock, design, bench, mutants and coverage, the slice through global placement with its checks, the early sign-off of both levels, the floorplan check, the BIST fault test, the core port's head proof and the depth of the core pins' paths in the top's netlist |
 | `make qm_slice`, `make qm_top` | synthesis to GDS, a database per stage under `build/LEVEL/` |
 | `make signoff` | every level to GDS, `signoff run` on each level, then the project's own scripts: scan shift simulation, four-state simulation, SLVT share, utilization, flat timing and clock tree |
 | `make views` | the hand-off views of both levels in `build/views/`: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC |
