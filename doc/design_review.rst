@@ -676,6 +676,30 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
        the least slack nearest the strip. The ports are placed at a density of 0.68. The first global
        route after placement fell from 423,369 to 59,497 tracks of overflow.
      - first global route of the top (run record "Repeaters in the channel rows")
+   * - T24
+     - A core input arrives 330 ps after the clock of the port budgets' reference register, which at
+       the top comes about 115 ps after a port register's, so a path from a core pin has about 450
+       ps at SS for its logic, its fanout buffers and its hold padding. The core port put its pin
+       terms ahead of its arithmetic: the credit counters added and subtracted after
+       ``send_next``, ``out_load`` from ``rsp_ready`` fed the output register's clock gate and the
+       head rotation, the head select took ``req_chan`` through ``accept_select``, and the wake
+       buffer's push select came after ``wake_free``. At the end of top 33's route nine of the ten
+       worst paths of ``clk`` start at core pins (``req_chan`` to ``head_select`` of port 0 at
+       -127.5 ps, ``rsp_ready`` to ``head_select`` of port 3 at -100.4 ps), through up to twelve
+       cells in the synthesized netlist.
+     - high
+     - Every register that a core pin reaches takes one of several outcomes computed from registers
+       alone, and the pins select among them in the last gate levels (the plan's Core port section,
+       Pin paths). No clock gate's enable depends on a pin any more. The head select is a
+       multiplexer of three registers. In the synthesized top the deepest path from a core pin to a
+       register fell from 12 cells to 4, not counting inverters and buffers, and no clock-gate
+       enable is reached from a pin (24 before). Still open: top 33's ``req_chan`` to
+       ``second_entry`` (-106.1 ps) has no logic but three hold buffers of 527 ps at SS, and no top
+       has been placed on this RTL.
+     - ``scripts/check_pin_depth`` (in ``make ci``), ``signoff run`` (checks bench, mutants,
+       coverage), ``+test=conflict`` (every port takes requests while its core holds its responses
+       with none open), ``tests/cases/port_head``, equivalence of the old and new port (run record
+       "Core port pin paths"), timing of the top after placement (not run)
 
 
 Seventh review

@@ -241,10 +241,11 @@ Each of the eight core ports is one module.
   lane for this side carries valid with this core and slot.
 - There is one credit counter per slice, starting at ``INPUT_QUEUE_DEPTH``.
 - The response flops are loaded straight from the lane when the response is for the head slot and the
-  output register is free or being taken, and otherwise from the head slot. The head slot's lane
-  select and filled flag are registers of their own, loaded at each edge with those of the slot that
-  will then be the head, so that the output multiplexers' selects leave a register and not a 16:1
-  multiplexer. That they always equal the head slot's own is proved by ``tests/cases/port_head``.
+  output register is free or being taken, and otherwise from the head slot. The head slot's filled
+  flag is a register of its own, and its lane select is a multiplexer of three registers (see Pin
+  paths below), all loaded at each edge for the slot that will then be the head. The output
+  multiplexers' selects therefore come from registers and not from a 16:1 multiplexer. That they
+  always equal the head slot's own is proved by ``tests/cases/port_head``.
 - The wake flops are fed from the core's wake queue. Wakes are released as they arrive and are not
   ordered against responses.
 - The drain status is a single register, ``empty_q``, high when nothing is buffered, no slot is in
@@ -257,6 +258,87 @@ a lane, because the response goes into a slot that was reserved at acceptance. A
 of the slice it faces and of the slices next to it directly, and those of slices two and three away
 from a register copy in a channel row, one edge later (see Pop latency). The port itself does not
 know which lanes are staged.
+
+Pin paths
+^^^^^^^^^
+
+The core's inputs arrive 330 ps after the clock at the port budgets' reference register. At the top
+that register's clock comes late (about 864 ps at SS with the late derate) and a port register's
+early (about 750 ps with the early derate), so a path from a core pin has about 450 ps at SS. That
+time holds its logic, the buffers of its fanout and its hold padding. With an input delay of 0, hold
+at FF needs about 40 to 60 ps on every such path, which costs about twice that at SS. A clock gate is
+clocked about 130 ps ahead of the registers behind it and needs about 67 ps of setup at SS, so a
+gate enable that depends on a core pin misses by about 115 ps. The port therefore keeps two rules
+at ``req_valid``, ``req_op``, ``req_chan``, ``req_token``, ``rsp_ready`` and ``wake_ready``:
+
+- A path from one of these pins passes at most about two gate levels before a register, besides the
+  buffers of its fanout.
+- No clock gate's enable depends on one of them.
+
+``scripts/check_pin_depth``, part of ``make ci``, holds the synthesized top to these rules. It
+allows four cells besides inverters and buffers from each of these pins to a register, since the
+mapper builds a three-way AND-OR or a slice match of ``req_chan`` from two cells, and it fails on
+any clock-gate enable that the pins reach.
+
+Every register that a pin reaches takes one of several outcomes computed from registers alone, one
+for each value of the pin terms, and the pins select among them in the last levels. A pin term is
+the pin itself or one gate of it, such as ``out_free`` (``!rsp_valid | rsp_ready``). The outcome
+wires and the pin terms carry the keep attribute, and the resets are part of the outcomes, because
+the mapper otherwise folds a pin back into the arithmetic behind it. The selects are written as
+AND-OR terms, because Yosys turns a multiplexer whose other input holds the register into a flop
+enable, which it builds from the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin terms
+     - Registers
+     - Outcomes
+   * - ``req_valid`` and the slice match of ``req_chan[1:0]``
+     - ``credit_count``, ``bus_valid_q``
+     - a request to this slice, to another slice, no request
+   * - ``req_valid``, ``rsp_ready``
+     - ``slots_used``, ``ready_q``
+     - each of the four pairs
+   * - ``req_valid``
+     - ``buffer_count``, ``tail_slot``
+     - a request, no request
+   * - ``req_valid`` with the registered tail slot, ``req_chan[1:0]``
+     - ``slot_select``
+     - the tail slot loads the decoded channel, every other slot holds
+   * - ``req_op``, ``req_chan``, ``req_token``
+     - ``head_entry``, ``second_entry``
+     - the pins at D, behind gates that open on registers (below)
+   * - ``out_free``
+     - ``head_slot``, ``head_onehot``, ``filled``, ``head_filled``, ``held_select``,
+       ``head_from_accept``, ``rsp_valid_q``, ``rsp_data_q``
+     - a free and a busy output register
+   * - ``req_chan[1:0]``
+     - ``accepted_select``
+     - the decoded channel at every edge
+   * - ``wake_free`` (``!wake_valid | wake_ready``)
+     - ``wake_valid_q``, ``wake_entry_q``, ``behind``, ``behind_count``
+     - a free and a busy wake output register
+
+The clock gates open on the register part of their old enables:
+
+- The head entry's gate opens whenever a request at the pins would go to the head (``ready_q`` and
+  an empty buffer or a leaving head) or the second entry moves up, and the second entry's whenever a
+  request would go there. The entries then take the pins even while ``req_valid`` is low. The buffer
+  holds nothing from that entry on, so the value is never sent or moved up, and no bus valid is
+  raised while it stands. The slices' input registers load only with a bus valid, so the bus fields
+  are free while all four are low.
+- The output register's gate opens whenever the head's response is in its slot or on a lane, and
+  ``out_free`` selects at D between that response and the register's own value.
+
+The lane select of the head at the next edge is that of a request accepted now when the request
+takes the head slot, or takes the next slot while the head moves on. It therefore depends on
+``req_valid``, ``req_chan`` and ``rsp_ready`` at once, and its choice is made after the registers:
+``accepted_select`` loads the decoded channel at every edge, ``head_from_accept`` records whether
+that request's select is the head's, and ``held_select`` holds the select in every other case. The
+head select is ``head_from_accept ? accepted_select : held_select``. Its multiplexer stands ahead of
+the lane compare and the bypass multiplexer, whose other inputs come from the lanes and arrive
+later.
 
 Wake path
 ~~~~~~~~~
