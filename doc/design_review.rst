@@ -683,10 +683,11 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
        terms ahead of its arithmetic: the credit counters added and subtracted after
        ``send_next``, ``out_load`` from ``rsp_ready`` fed the output register's clock gate and the
        head rotation, the head select took ``req_chan`` through ``accept_select``, and the wake
-       buffer's push select came after ``wake_free``. At the end of top 33's route nine of the ten
-       worst paths of ``clk`` start at core pins (``req_chan`` to ``head_select`` of port 0 at
-       -127.5 ps, ``rsp_ready`` to ``head_select`` of port 3 at -100.4 ps), through up to twelve
-       cells in the synthesized netlist.
+       buffer's push select came after ``wake_free``. 458 of the 495 endpoints that top 33's route
+       stage missed start at a core input, and 88 of them miss even without hold buffers (run
+       record "Core-input paths at the top"). The worst are ``req_chan`` to ``head_select`` of port
+       0 at -127.5 ps and ``rsp_ready`` to ``head_select`` of port 3 at -100.4 ps, through up to
+       twelve cells in the synthesized netlist.
      - high
      - Every register that a core pin reaches takes one of several outcomes computed from registers
        alone, and the pins select among them in the last gate levels (the plan's Core port section,

@@ -524,7 +524,7 @@ slice 14, which is 110 um wide, and the tops on it (from top 22).
 Records without a row: 01_first_synthesis (cell counts), 04_bench_and_models and
 05_verification_after_reset_change (testbench, mutants, coverage, Murphi models, BIST fault test),
 13_top_congestion (the congestion of top 13 by group and cut), 23_mutants (the surviving mutants of
-both levels and the BIST DONE checks), 27_core_port_pin_paths (the core port's pin paths in the
+both levels and the BIST DONE checks), 29_core_port_pin_paths (the core port's pin paths in the
 synthesized top, and the verification of the changed port).
 
 ``signoff.csv`` holds the main figures of the last full ``signoff run`` of each level and is written

@@ -11,7 +11,11 @@ been placed on the new port yet.
 Cause
 -----
 
-Nine of the ten worst setup paths of ``clk`` in top 33's route report start at core pins:
+Run record "Core-input paths at the top" found that 458 of the 495 endpoints that top 33's route
+stage missed start at a core input. 391 of them carry hold buffers placed for other registers on
+shared nets, for which the flow now keeps setup slack, and 88 miss even without them, in the port's
+logic behind the pin. Nine of the ten worst setup paths of ``clk`` in the route report start at core
+pins:
 
 .. code-block:: text
 
@@ -32,9 +36,8 @@ The wake buffer chose its push position from ``behind_count - behind_pop`` after
 head and second entries' clock gates took ``req_valid`` through ``accept``, and a gate is clocked
 about 130 ps ahead of its registers.
 
-The path to ``second_entry[3]`` has no logic. It is an input buffer and three hold buffers
-(HB2xp67, 198.6, 185.1 and 143.2 ps at SS) on a net that they share with four loads, so it is the
-hold repair and not the port that sets it, and this change leaves it as it is.
+The path to ``second_entry[3]`` has no logic. It is an input buffer and three hold buffers on a net
+that they share with other loads, which that record covers and this change leaves as it is.
 
 Change
 ------
