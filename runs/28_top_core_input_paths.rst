@@ -133,6 +133,15 @@ margins changed little:
    * - Round 1, after reroute (ps, slew violations)
      - -80.1, 498
      - -85.6, 463
+   * - Round 2, after reroute (ps, TNS ns, slew violations)
+     - -127.5, -6.3, 239
+     - -128.3, -1.5, 261
+   * - Hold at the end (ps)
+     - -1.4
+     - -114.1
+   * - Congested edges at the end
+     - 4
+     - 1
 
 After the tree, the input paths had setup to spare on the placement estimate, so a margin of 100 ps
 kept no hold buffer off them. On the route, the round lost 71 ps between its repair and its reroute
@@ -140,7 +149,9 @@ with a margin of 40 ps, as top 33's did with none, so the hold buffers that the 
 what its reroute takes back. Round 2's electrical repair left a slice input at -401.0 ps
 (``u_slice3/req_token[277]``) before its setup repair took it to -1.7 ps. What each round loses is
 then in its legalization, which moved cells up to 47 um, or in the reroute of the nets that the
-repair changed. That split was not measured.
+repair changed. That split was not measured. The margin on the route cost hold: port 3's
+``second_entry[2]`` kept -114.1 ps, since its setup slack was under the margin, where top 33's
+second round had mended every endpoint to -1.4 ps.
 
 Top 35: a first detailed route
 ------------------------------
@@ -161,8 +172,7 @@ rest of the machine's 47 GB.
 Not run
 -------
 
-Top 36's second repair round was still running when this record was written. No marker map of top
-35's route was read, since the router writes its report only at its end.
+No marker map of top 35's route was read, since the router writes its report only at its end.
 
 The probes read one corner at a time; the loss table compares each endpoint's slack in the tree
 stage's database (placement estimate) with that in the route stage's (global-route estimate). The

@@ -520,6 +520,16 @@ slice 14, which is 110 um wide, and the tops on it (from top 22).
      - 119,698 after the first iteration, 67,473 at 70% of the second
      - 123,395
      - 28_top_core_input_paths
+   * - top 36
+     - ``qm_top``
+     - global route with two repair rounds
+     - -31.0 (tree), -128.3 (route)
+     - -0.08 (tree), -1.5 (route)
+     - -83.9 (tree), -114.1 (route)
+     - 1 edge
+     - not run
+     - 123,395
+     - 28_top_core_input_paths
    * - slice 14 with its third ECO
      - ``qm_slice``
      - GDS and sign-off, with a third ECO (SIGNOFF OPEN: routing, LVS)

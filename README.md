@@ -11,18 +11,21 @@ times, with 50 SRAMs in all.
 ## Targets
 
 Figures are from the runs named in [runs/README.rst](runs/README.rst). Verification figures of the
-top come from `signoff run --only design,bench,mutants,coverage` on 3a23310, whose RTL is that of
-this commit (CI repeated bench, mutants and coverage on 311c9fd), those of the slice from its `signoff run` on c5ea6a4 (slice 14 with its third ECO, run
-record 27), and layout figures from the commit that adds the run record that states them. `.ci/run` passed in
-fresh clones of b90a398, 06a8c01 and 47309c5 with an empty HOME (7 passed, 0 failed, 17 to 20 minutes). Nothing here is signed off. The picture is slice 14 as routed, through its third ECO.
+top come from `signoff run --only lock,design,bench,mutants,coverage` on 04a5f45, whose RTL is that
+of this commit (run record 29), those of the slice from its `signoff run` on c5ea6a4 (slice 14 with
+its third ECO, run record 27), and layout figures from the commit that adds the run record that
+states them. No top has been placed on the present RTL: the top's layout figures come from tops 31
+to 36, whose core ports are those of e8ae359. `.ci/run` passed in a fresh clone of 9729b55 with an
+empty HOME (see Status). Nothing here is signed off. The picture is slice 14 as routed, through its
+third ECO.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice: +5.4 ps setup at SS and +2.8 ps hold at FF in sign-off (slice 14 with its third ECO); top: -0.4 ps after placement (top 31), -31.0 ps after its tree and hold -81.1 ps, -150.0 ps at the global route before repair and -127.5 ps with hold -1.4 ps after its two repair rounds (top 33, on slice 14's final views), not routed in detail | runs 26, 27 |
+| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice: +5.4 ps setup at SS and +2.8 ps hold at FF in sign-off (slice 14 with its third ECO); top, with the core ports of e8ae359: -0.4 ps after placement (top 31), -31.0 ps after its tree and hold -81.1 ps, -150.0 ps at the global route before repair and -127.5 ps with hold -1.4 ps after its two repair rounds (top 33), -85.6 ps after the first round of top 36; not routed in detail. The core pins' paths in the synthesized top now take at most 4 cells and 151 to 202 ps buffered, against 12 cells and up to 495.7 ps | runs 26 to 29 |
 | Uncertainty | 28 ps setup, 8 ps hold | in every mode's SDC | run 06 |
 | Port budgets | core ports 330 ps, APB 5 ns of pclk | in the top's SDC | run 06 |
-| Throughput | 8 operations a cycle | 8,000 operations per 1,000 cycles (`+test=workload`) | 3b6ba1c |
-| Pop latency | at most 12 cycles | 10 cycles for a core and slice side by side or one apart, 11 for two or three apart, each checked against the interface (`+test=latency`) | 3b6ba1c |
+| Throughput | 8 operations a cycle | 8,000 operations per 1,000 cycles (`+test=workload`) | 04a5f45, run 29 |
+| Pop latency | at most 12 cycles | 10 cycles for a core and slice side by side or one apart, 11 for two or three apart, each checked against the interface (`+test=latency`) | 3b6ba1c; worst 11 again on 04a5f45, run 29 |
 | Pointer update | seen by the next operation one cycle later | back-to-back operations at distances 1 to 4 pass; Murphi pipeline model finds no error | runs 04, 05 |
 | BIST march | stuck, transition, coupling and address faults | 165 of 165 injected faults detected on the three macro types | run 04 |
 | SLVT share | at most 32% of cells | slice 1.46% (`scripts/check_slvt` on slice 11) | run 19 |
@@ -31,34 +34,26 @@ fresh clones of b90a398, 06a8c01 and 47309c5 with an empty HOME (7 passed, 0 fai
 | Slice utilization | 52% at the start | 54% placed, 55% after the tree (slice 8); 57.3% routed (slice 11) | runs 17, 19 |
 | Outline | about 5:1, long edges facing the cores | 149.84 um by 823.5 um (5.50:1) with 110 um slices, not frozen | run 22 |
 | Channels between partitions | at most 12 um | 10 um | run 06 |
-| Cells | estimates 21,000 a slice and 18,000 at the top; planned sizes 42,000 a slice (a ceiling at twice the estimate) and 54,000 at the top (corrected from the first synthesis's count, which the 16-slot reorder buffers set) | slice 20,744 synthesized; top 55,032 synthesized (top 17) | runs 17, 18 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 26 of 30 (86.7%), 18 of 20 in control logic (90%); slice 29 of 30, 19 of 20; the survivors and their reasons in run 23 | 86c7533, run 23 |
-| Coverage | 90% of lines and branches (from RTL freeze) | top 99.7% of lines, 97.3% of branches; slice 100% of both | 3a23310, run 19 |
+| Cells | estimates 21,000 a slice and 18,000 at the top; planned sizes 42,000 a slice (a ceiling at twice the estimate) and 54,000 at the top (corrected from the first synthesis's count, which the 16-slot reorder buffers set) | slice 20,744 synthesized; top 60,261 synthesized with the changed core ports (55,032 before) | runs 17, 18, 29 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 26 of 30 (86.7%), 18 of 20 in control logic (90%); slice 29 of 30, 19 of 20; the survivors and their reasons in run 23 | 04a5f45, runs 23 and 29 |
+| Coverage | 90% of lines and branches (from RTL freeze) | top 99.67% of lines, 97.4% of branches; slice 100% of both | 04a5f45, runs 19 and 29 |
 
 ## Status
 
-This is the tenth pass. Nothing is signed off, the top is not routed in detail and the RTL is not
+This is the eleventh pass. Nothing is signed off, the top is not routed in detail and the RTL is not
 frozen.
 
-What changed (run records 25 to 27):
+What changed (run records 27 to 29):
 
-- Top route: at most 300 of a channel side's flight repeaters stand in the strip, and the global
-  router holds back 5% of M5 to M7 for the detailed router (15% of M2 to M4) and makes 30 extra
-  iterations. The top's first global route now leaves no overflow (top 32) or 10 tracks (top 33),
-  against 4,258 for top 29.
-- Top clock tree: the balance brings every region to the latest one without delay buffers and takes
-  buffers off a chain that overshoots, so the tree's target fell from 938.1 ps (top 29) to 705.8 ps
-  (tops 31 and 33). The global route stage balances the tree again on its routed clock wires (top
-  33: every region within 791.6 to 805.4 ps at SS), with the resizer making and removing the
-  buffers.
-- Top repair: two repair rounds of electrical and setup repair run on the route's wires. Top 33's
-  first setup repair took the route from -150.0 to -23.3 ps (3 endpoints), and after both rounds
-  and their reroutes it read -127.5 ps with hold at -1.4 ps. Each hold buffer reroutes the dirty nets
-  through a full router run, so the stage takes about two hours.
-- Slice 14's second ECO buffers far loads near the slew limit, delays the clock of early port
-  registers, puts a delay cell on hold endpoints that the hold repair leaves, and lets the routing
-  stage's marker areas be routed afresh. Setup, hold, slew and port skew now pass in sign-off, and
-  the router markers rose from 12 to 22.
+- Core port: its pins only select among outcomes that registers have computed, and no clock gate's
+  enable depends on a pin. Top 33's route stage had missed setup at 495 endpoints, 458 of them on
+  paths from core inputs, which have about 450 ps at SS from pin to flop once the reference
+  register's late clock and the 5% derates are counted. The pin paths of the synthesized top fell
+  from up to 12 cells (495.7 ps buffered) to at most 4 (202.0 ps), for 5% more cell area, and
+  `scripts/check_pin_depth` now holds them in CI. Protocol, latency and throughput are unchanged.
+- Top flow: hold repair keeps setup slack clear of its buffers, 100 ps after the tree and 40 ps on
+  the route. Top 36 ran with it and lost as much in its first round's legalization and reroute
+  (-14.6 ps to -85.6 ps) as top 33 had without it, so that loss is not the hold buffers'.
 - Slice 14's third ECO gives weak drivers near the slew limit their SLVT flavour, which keeps their
   wires, before the electrical repair, so that no repair buffer lands on the far side of a state
   SRAM from its pins. Registers behind a port delay buffer get a delay cell up to 8 ps above the
@@ -71,22 +66,30 @@ Run and passed:
   checks pass, among them slack, clocks, electrical, equivalence, DRC, the gate-level simulation,
   power (75.7 mW), IR (0.35%), mutants and coverage; its BIST workload (71.1 mW, 0.35%)
 - the project's scan shift (16 chains) and four-state run on that final netlist
-- `.ci/run` in fresh clones of b90a398, 06a8c01 and 47309c5 (the last code commit's flow) with an
-  empty HOME (7 passed, 0 failed, 19, 20 and 17 minutes)
+- `signoff run signoff/qm_top.toml --only lock,design,bench,mutants,coverage` on the changed core
+  port (b0e969b and 04a5f45), the core port's head proof and the BIST fault test
+- `.ci/run` in a fresh clone of 9729b55 with an empty HOME: see below
 
-Failed or open, each with its figure in `signoff/pending` and run records 26 and 27:
+Failed or open, each with its figure in `signoff/pending` and run records 26 to 29:
 
 - slice 14 is not signed off: 4 router markers and 1 LVS short (VSS to `net3677`) at the edges of
   state SRAMs 0 and 1, on nets where the routing stage had left its own markers. Hold at FF is
   +2.8 ps at a slew buffer's load and 5.6 to 5.9 ps at four more endpoints, under the slice's 6 ps
   margin for flat timing
-- gate 1 of the top fails: top 33's finished route left 4 congested edges and -127.5 ps (TNS -6.3
-  ns), since each repair round's reroute takes back most of its setup repair, for reasons not yet
-  read (top 34, without hold repair: -277.9 ps after the first reroute)
-- gate 2 fails: hold after the tree is -81.1 ps at FF (top 33), on core inputs into registers behind
-  port 7's clock gates, clocked 68 ps after the port budgets' reference register
-- not run for the top: a detailed route, GDS, `signoff run`, flat timing, clock-tree check, scan
-  shift and four-state runs on a final netlist, power and IR of either workload
+- gate 1 of the top fails on the old core ports: top 33's route stage left 4 congested edges and
+  -127.5 ps, and top 36's -128.3 ps with hold at -114.1 ps and 1 congested edge. Each round's legalization (cells moved up to 47 um)
+  or reroute takes back its setup repair; which of the two was not measured. No top has been placed
+  on the changed core port
+- gate 2 fails: hold after the tree is -81.1 ps at FF (top 33) and -83.9 ps (top 36), on core
+  inputs into the buffer entries
+- top 35, the first detailed route of the top (top 33's global route): 119,698 violations after the
+  router's first iteration, mostly on M2 and M3, and 67,473 at 70% of its second, when it was
+  stopped to free memory. The router needed 26.8 GB, and a first attempt was ended by the kernel's
+  out-of-memory killer
+- the old and new core ports are proved equal on the wake side only; the request and response
+  side rests on a bounded check, 40 million cycles of random comparison and the bench
+- not run for the top: GDS, `signoff run`, flat timing, clock-tree check, scan shift and four-state
+  runs on a final netlist, power and IR of either workload
 - the outline's 5.50:1 is at the ceiling that the plan allows until RTL freeze, against the
   specification's "about 5:1"; RTL freeze and the outline follow once the top is routed
 
