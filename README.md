@@ -16,7 +16,7 @@ of this commit (run record 29), those of the slice from its `signoff run` on c5e
 its third ECO, run record 27), and layout figures from the commit that adds the run record that
 states them. No top has been placed on the present RTL: the top's layout figures come from tops 31
 to 36, whose core ports are those of e8ae359. `.ci/run` passed in a fresh clone of 9729b55 with an
-empty HOME (see Status). Nothing here is signed off. The picture is slice 14 as routed, through its
+empty HOME (8 passed, 0 failed, 23 minutes). Nothing here is signed off. The picture is slice 14 as routed, through its
 third ECO.
 
 | Target | Requirement | Measured | Run |
@@ -68,7 +68,8 @@ Run and passed:
 - the project's scan shift (16 chains) and four-state run on that final netlist
 - `signoff run signoff/qm_top.toml --only lock,design,bench,mutants,coverage` on the changed core
   port (b0e969b and 04a5f45), the core port's head proof and the BIST fault test
-- `.ci/run` in a fresh clone of 9729b55 with an empty HOME: see below
+- `.ci/run` in a fresh clone of 9729b55 (the merge of the changed core port) with an empty HOME:
+  8 passed, 0 failed, 23 minutes
 
 Failed or open, each with its figure in `signoff/pending` and run records 26 to 29:
 
