@@ -149,7 +149,14 @@ with a margin of 40 ps, as top 33's did with none, so the hold buffers that the 
 what its reroute takes back. Round 2's electrical repair left a slice input at -401.0 ps
 (``u_slice3/req_token[277]``) before its setup repair took it to -1.7 ps. What each round loses is
 then in its legalization, which moved cells up to 47 um, or in the reroute of the nets that the
-repair changed. That split was not measured. The margin on the route cost hold: port 3's
+repair changed. A probe on top 36's finished route ran a setup repair alone and then the round's
+legalization and reroute. The repair took -128.3 ps to -52.9 ps, legalization moved 43 cells, none
+by more than 5 um, and the reroute left -53.7 ps. Setup repair's own edits are therefore not what a
+round loses, which leaves the electrical repair's buffers (1,178 in top 33's first round) and the
+hold buffers, and the legalization that makes room for them. A second probe with the electrical and
+hold repair ahead of the setup repair stopped in the router (GRT-0228, an edge usage of 65,523
+against a limit of 3,300) after the electrical repair had taken setup from -128.3 ps to -94.2 ps.
+The margin on the route cost hold: port 3's
 ``second_entry[2]`` kept -114.1 ps, since its setup slack was under the margin, where top 33's
 second round had mended every endpoint to -1.4 ps.
 
