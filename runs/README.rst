@@ -530,6 +530,16 @@ slice 14, which is 110 um wide, and the tops on it (from top 22).
      - not run
      - 123,395
      - 28_top_core_input_paths
+   * - top 37
+     - ``qm_top``
+     - clock tree (route stage running)
+     - -59.4 (placed), -87.3 (tree)
+     - -2.07 (placed), -4.02 (tree)
+     - -12.6 (tree)
+     - not routed
+     - not run
+     - 123,395
+     - 30_top_on_the_changed_core_port
    * - slice 14 with its third ECO
      - ``qm_slice``
      - GDS and sign-off, with a third ECO (SIGNOFF OPEN: routing, LVS)

@@ -1,0 +1,65 @@
+The top on the changed core port
+================================
+
+Top 37 is the first top on the core port of run record 29. It was built from synthesis on 9da594c,
+on the views of slice 14 with its third ECO, with six threads, through placement and the tree. Its
+route stage was still running when this record was written. Timing is at SS for setup and FF for
+hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top 33 (core port of e8ae359)
+     - Top 37
+   * - Cells synthesized
+     - 55,032
+     - 60,261
+   * - Setup after placement (ps, TNS ns)
+     - -0.4, top 31
+     - -59.4, -2.07
+   * - Setup after the tree (ps, TNS ns)
+     - -31.0, -0.08
+     - -87.3, -4.02
+   * - Hold after the tree (ps, TNS ns)
+     - -81.1
+     - -12.6, -0.08
+   * - Hold buffers after the tree
+     - 3,897
+     - 3,173
+   * - Design area after placement (um2)
+     - 95,314
+     - 95,785
+
+Hold after the tree improved by 68 ps. The buffer entries, which take the request pins directly,
+were top 33's worst hold endpoints, and their clock gates now open on registers alone.
+
+Setup got worse on other paths. The 40 worst after the tree all run from a slice's east response
+lane into a port's slot data or output register, and the worst after placement shows why:
+
+.. code-block:: text
+
+    u_slice3/rsp_east_token[36]            y = 584.6 um (slice 3)
+    flight_repeater_1676 ... 1674          y = 577 to 188 um
+    _055148_ (INVx8)                       x = 137.5, y = 185.2 um (beside port 4)
+    flight_repeater_1673 ... 1671          y = 187 to 577 um
+    core7_rsp_token[36]                    y = 650 um (port 7)
+                                   -59.4   slack (VIOLATED)
+
+Synthesis now feeds port 4 the lane bit itself (``east_token[228]``) and the other east ports an
+inverted copy from one shared inverter, which the placer set beside port 4, where the bit's only
+other load is. Port 7, level with slice 3, then takes the bit from slice 3 down to port 4 and the
+inverted copy back up, about 800 ps of flight.
+
+Next
+----
+
+- Keep each core port's logic its own in synthesis, so that no gate serves two ports (the slice's
+  lanes enter every east or west port), and run the top again from synthesis.
+- Read top 37's route stage once it ends.
+
+Not run
+-------
+
+Top 37's global route and repair rounds (still running), a detailed route, and any check of the
+changed port on a routed top.

@@ -43,7 +43,7 @@ third ECO.
 This is the eleventh pass. Nothing is signed off, the top is not routed in detail and the RTL is not
 frozen.
 
-What changed (run records 27 to 29):
+What changed (run records 27 to 30):
 
 - Core port: its pins only select among outcomes that registers have computed, and no clock gate's
   enable depends on a pin. Top 33's route stage had missed setup at 495 endpoints, 458 of them on
@@ -79,8 +79,13 @@ Failed or open, each with its figure in `signoff/pending` and run records 26 to 
   margin for flat timing
 - gate 1 of the top fails on the old core ports: top 33's route stage left 4 congested edges and
   -127.5 ps, and top 36's -128.3 ps with hold at -114.1 ps and 1 congested edge. Each round's legalization (cells moved up to 47 um)
-  or reroute takes back its setup repair; which of the two was not measured. No top has been placed
-  on the changed core port
+  or reroute takes back its setup repair; a probe showed that setup repair alone keeps its gain, so
+  the electrical and hold buffers and their legalization remain suspect
+- top 37, the first top on the changed core port, is at -59.4 ps after placement and -87.3 ps after
+  its tree (top 31: -0.4 ps placed), with hold after the tree at -12.6 ps (top 33: -81.1 ps). Its
+  worst paths run from the slices' east lanes, whose inverted copy synthesis now shares between the
+  east ports, so one flight runs from slice 3 to port 4 and back up to port 7 (run record 30). Its
+  route stage was still running at this commit
 - gate 2 fails: hold after the tree is -81.1 ps at FF (top 33) and -83.9 ps (top 36), on core
   inputs into the buffer entries
 - top 35, the first detailed route of the top (top 33's global route): 119,698 violations after the
