@@ -2,8 +2,7 @@ The top on the changed core port
 ================================
 
 Top 37 is the first top on the core port of run record 29. It was built from synthesis on 9da594c,
-on the views of slice 14 with its third ECO, with six threads, through placement and the tree. Its
-route stage was still running when this record was written. Timing is at SS for setup and FF for
+on the views of slice 14 with its third ECO, with six threads, through placement and the tree. Timing is at SS for setup and FF for
 hold.
 
 .. list-table::
@@ -51,15 +50,37 @@ inverted copy from one shared inverter, which the placer set beside port 4, wher
 other load is. Port 7, level with slice 3, then takes the bit from slice 3 down to port 4 and the
 inverted copy back up, about 800 ps of flight.
 
-Next
-----
+Each core port mapped on its own
+--------------------------------
 
-- Keep each core port's logic its own in synthesis, so that no gate serves two ports (the slice's
-  lanes enter every east or west port), and run the top again from synthesis.
-- Read top 37's route stage once it ends.
+Top 38 (d95c9d1) reads the RTL with its hierarchy kept and maps each core port on its own
+(``synth_separate``), so that no gate serves two ports. The rest of the design is flattened before
+mapping as before, and the ports after it. Registers that drive a port's outputs now take the
+port's own names (``g_port[7].u_port.rsp_token[36]`` for ``core7_rsp_token[36]``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top 37 (flat mapping)
+     - Top 38 (ports mapped alone)
+   * - Cells synthesized
+     - 60,261
+     - 61,063
+   * - Cell area synthesized (um2)
+     - 10,086.3
+     - 9,889.7
+   * - Setup after placement (ps, TNS ns)
+     - -59.4, -2.07
+     - +0.7, 0
+   * - Hold after placement (ps)
+     - -8.1
+     - -10.5
+
+Top 37's route stage was stopped in its first route's extra iterations to free the machine, since
+top 38 supersedes it.
 
 Not run
 -------
 
-Top 37's global route and repair rounds (still running), a detailed route, and any check of the
-changed port on a routed top.
+A detailed route, and any check of the changed port on a routed top.

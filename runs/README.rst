@@ -532,10 +532,20 @@ slice 14, which is 110 um wide, and the tops on it (from top 22).
      - 28_top_core_input_paths
    * - top 37
      - ``qm_top``
-     - clock tree (route stage running)
+     - clock tree (route stage stopped)
      - -59.4 (placed), -87.3 (tree)
      - -2.07 (placed), -4.02 (tree)
      - -12.6 (tree)
+     - not routed
+     - not run
+     - 123,395
+     - 30_top_on_the_changed_core_port
+   * - top 38
+     - ``qm_top``
+     - detailed placement
+     - +0.7
+     - 0
+     - -10.5
      - not routed
      - not run
      - 123,395

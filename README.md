@@ -81,11 +81,12 @@ Failed or open, each with its figure in `signoff/pending` and run records 26 to 
   -127.5 ps, and top 36's -128.3 ps with hold at -114.1 ps and 1 congested edge. Each round's legalization (cells moved up to 47 um)
   or reroute takes back its setup repair; a probe showed that setup repair alone keeps its gain, so
   the electrical and hold buffers and their legalization remain suspect
-- top 37, the first top on the changed core port, is at -59.4 ps after placement and -87.3 ps after
+- top 37, the first top on the changed core port, was at -59.4 ps after placement and -87.3 ps after
   its tree (top 31: -0.4 ps placed), with hold after the tree at -12.6 ps (top 33: -81.1 ps). Its
-  worst paths run from the slices' east lanes, whose inverted copy synthesis now shares between the
-  east ports, so one flight runs from slice 3 to port 4 and back up to port 7 (run record 30). Its
-  route stage was still running at this commit
+  worst paths ran from the slices' east lanes, whose inverted copy flat synthesis shared between the
+  east ports, so one flight ran from slice 3 to port 4 and back up to port 7. Top 38 maps each core
+  port on its own and is at +0.7 ps after placement (run record 30); its tree and route are not
+  read yet
 - gate 2 fails: hold after the tree is -81.1 ps at FF (top 33) and -83.9 ps (top 36), on core
   inputs into the buffer entries
 - top 35, the first detailed route of the top (top 33's global route): 119,698 violations after the
