@@ -50,6 +50,12 @@ if {$route_attempt} {
 # EXTRACTED PARASITICS
 # They come from the routing stage's own extraction, since extracting here
 # would drop the router's patches from the database.
+# Placement estimates go under them, so that a net that the repair cuts is
+# estimated again on both sides of its new cell. Without them the driver kept
+# the extracted wire of the whole net and the buffer drove none (slice 14's
+# third ECO: a slew buffer's scan load read +32.4 ps of hold here and +2.8 ps
+# once routed).
+estimate_parasitics -placement
 foreach corner $timing_corners {
     read_spef -corner $corner $out/10_detail_route.spef
 }
@@ -121,8 +127,6 @@ set cells_before [cell_places]
 set before [net_signatures]
 
 # REPAIR
-global_route -start_incremental
-
 # The repair leaves the clock tree as routed. On slice 10, clock nets cut
 # here added a stage to their branches (hold -96.3 ps once routed), and a
 # clock net whose driver was only grown lost its wires and came back 40%
@@ -263,7 +267,8 @@ dict for {net_name pins} $early_loads {
 
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67*}]
-repair_timing -hold -hold_margin $hold_margin
+set eco_hold_target [expr {$hold_margin + $eco_hold_guard}]
+repair_timing -hold -hold_margin $eco_hold_target
 
 # HOLD DELAY CELLS
 # repair_timing cannot mend an endpoint at the end of a long wire (slice 14:
@@ -276,15 +281,15 @@ repair_timing -hold -hold_margin $hold_margin
 # second ECO). Those registers get a delay cell up to a guard above the margin.
 # The path ends are read before any other query, which frees them.
 set hold_ends {}
-foreach end [find_timing_paths -path_delay min -slack_max [expr {$hold_margin + $eco_port_clock_hold_guard}] -group_path_count 1000 -endpoint_path_count 1] {
+foreach end [find_timing_paths -path_delay min -slack_max [expr {$eco_hold_target + $eco_port_clock_hold_guard}] -group_path_count 1000 -endpoint_path_count 1] {
     lappend hold_ends [get_property $end endpoint] [get_property $end slack]
 }
 set hold_pins {}
 foreach {pin slack} $hold_ends {
     if {[$pin is_top_level_port] || [get_property $pin slack_max] < $eco_hold_delay_setup} continue
-    set hold_target $hold_margin
+    set hold_target $eco_hold_target
     if {[dict exists $delayed_registers [get_full_name [$pin instance]]]} {
-        set hold_target [expr {$hold_margin + $eco_port_clock_hold_guard}]
+        set hold_target [expr {$eco_hold_target + $eco_port_clock_hold_guard}]
     }
     if {$slack < $hold_target} {
         lappend hold_pins $pin
@@ -364,12 +369,42 @@ dict for {name pins} $nets_after {
 }
 puts "eco nets to route again: $stripped lose their wires ($clock_stripped clock nets), $new_nets are new, [dict size $nets_after] in all"
 
+# ROUTING MARKERS
+# The routing stage leaves a few markers where its guides run through the
+# gcells that a state SRAM's edge cuts, and the ECO's router kept them on the
+# same guides (slice 14's third ECO: 4 markers at state SRAMs 0 and 1). The
+# signal nets named in them lose their wires, so that the global route below
+# gives them new guides.
+set marker_nets {}
+set stream [open $reports/10_route_drc.rpt]
+foreach line [split [read $stream] \n] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        dict set marker_nets $name 1
+    }
+}
+close $stream
+puts "eco routing markers: [dict size $marker_nets] signal nets in the routing stage's markers lose their wires"
+
+# GLOBAL ROUTE
+# A fresh session's global router leaves out every net that has wires, so a
+# full route here routes exactly the nets without them. The incremental route
+# gave new guides only to the nets that the repair itself connected, and left
+# the marker nets on their old ones.
+# Each SRAM is widened by one gcell for this route, since the other nets'
+# wires are not seen as demand and the new guides took the gcells along the
+# SRAMs' edges.
 # The global router writes every later report to the file that its first
 # report named, and keeps only a reference to the name, so the name is held
 # in a variable. Named by a passing string, the recovery's report went to a
 # file of garbled name in the working folder.
+set_macro_extension $eco_macro_extension
 set congestion_report $reports/10_1_eco_congestion.rpt
-global_route -end_incremental -congestion_report_file $congestion_report
+global_route -allow_congestion -congestion_report_file $congestion_report
 
 # DETAILED ROUTING
 # The router can stop with DRT-1231 on a pin that it finds no access point

@@ -127,3 +127,9 @@ set eco_hold_delay_setup 100
 # Registers behind a port delay buffer are held 8 ps above the hold margin,
 # since their leaf nets are timed without wires until routed.
 set eco_port_clock_hold_guard 8
+# The ECO reads hold up to 0.5 ps above sign-off on paths that it leaves
+# alone (slice 14's third ECO: 6.0 to 6.1 ps against 5.6 to 5.9), so its hold
+# repair aims 1 ps above the margin.
+set eco_hold_guard 1
+# The ECO's global route widens each SRAM by this many gcells.
+set eco_macro_extension 1
