@@ -50,12 +50,6 @@ if {$route_attempt} {
 # EXTRACTED PARASITICS
 # They come from the routing stage's own extraction, since extracting here
 # would drop the router's patches from the database.
-# Placement estimates go under them, so that a net that the repair cuts is
-# estimated again on both sides of its new cell. Without them the driver kept
-# the extracted wire of the whole net and the buffer drove none (slice 14's
-# third ECO: a slew buffer's scan load read +32.4 ps of hold here and +2.8 ps
-# once routed).
-estimate_parasitics -placement
 foreach corner $timing_corners {
     read_spef -corner $corner $out/10_detail_route.spef
 }
@@ -264,6 +258,22 @@ dict for {net_name pins} $early_loads {
         -buffer_name eco_port_clock_$index -net_name eco_port_clock_net_$index
     incr index
 }
+
+# CUT NETS
+# A net that the buffers above cut keeps the extracted wire of the whole net
+# on its driver's side, and the buffer's side has none (slice 14's third ECO:
+# a slew buffer's scan load read +32.4 ps of hold here and +2.8 ps once
+# routed). Both sides get placement estimates before the timing repair.
+set estimated 0
+dict for {name pins} [net_signatures] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [get_nets -quiet $name]
+    if {$net eq ""} continue
+    est::estimate_parasitic_net $net
+    incr estimated
+}
+sta::delays_invalid
+puts "eco cut nets: $estimated get placement estimates"
 
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67*}]
