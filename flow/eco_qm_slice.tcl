@@ -403,11 +403,13 @@ puts "eco routing markers: [dict size $marker_nets] signal nets in the routing s
 # GLOBAL ROUTE
 # A fresh session's global router leaves out every net that has wires, so a
 # full route here routes exactly the nets without them. The incremental route
-# gave new guides only to the nets that the repair itself connected, and left
-# the marker nets on their old ones.
+# left the marker nets, and 69 of the third ECO's 284 cut nets, on their old
+# guides.
 # Each SRAM is widened by one gcell for this route, since the other nets'
 # wires are not seen as demand and the new guides took the gcells along the
-# SRAMs' edges.
+# SRAMs' edges. The token SRAMs are widened too: in slice 14's fourth ECO a
+# 55-load net below token SRAM 1 came out 44 um longer and missed the slew
+# limit.
 # The global router writes every later report to the file that its first
 # report named, and keeps only a reference to the name, so the name is held
 # in a variable. Named by a passing string, the recovery's report went to a
