@@ -520,6 +520,16 @@ slice 14, which is 110 um wide, and the tops on it (from top 22).
      - 4 router markers, 0 DRC, 1 LVS short
      - 20,323
      - 27_slice14_third_eco
+   * - slice 14 with its fourth ECO
+     - ``qm_slice``
+     - GDS and sign-off, with a fourth ECO (SIGNOFF FAIL: slack, electrical; open: routing)
+     - -15.0
+     - -0.036
+     - +5.6 (FF)
+     - 1 congested edge
+     - 1 router marker, 0 DRC, 0 LVS shorts
+     - 20,323
+     - 29_slice14_fourth_eco
 
 Records without a row: 01_first_synthesis (cell counts), 04_bench_and_models and
 05_verification_after_reset_change (testbench, mutants, coverage, Murphi models, BIST fault test),

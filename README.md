@@ -12,13 +12,13 @@ times, with 50 SRAMs in all.
 
 Figures are from the runs named in [runs/README.rst](runs/README.rst). Verification figures of the
 top come from `signoff run --only design,bench,mutants,coverage` on 3a23310, whose RTL is that of
-this commit (CI repeated bench, mutants and coverage on 311c9fd), those of the slice from its `signoff run` on c5ea6a4 (slice 14 with its third ECO, run
-record 27), and layout figures from the commit that adds the run record that states them. `.ci/run` passed in
-fresh clones of b90a398, 06a8c01 and 47309c5 with an empty HOME (7 passed, 0 failed, 17 to 20 minutes). Nothing here is signed off. The picture is slice 14 as routed, through its third ECO.
+this commit (CI repeated bench, mutants and coverage on 311c9fd), those of the slice from its `signoff run` on f2b0b1f (slice 14 with its fourth ECO, run
+record 29), and layout figures from the commit that adds the run record that states them. `.ci/run` passed in
+fresh clones of b90a398, 06a8c01 and 47309c5 with an empty HOME (7 passed, 0 failed, 17 to 20 minutes). Nothing here is signed off. The picture is slice 14 as routed, through its fourth ECO.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice: +5.4 ps setup at SS and +2.8 ps hold at FF in sign-off (slice 14 with its third ECO); top: -0.4 ps after placement (top 31), -31.0 ps after its tree and hold -81.1 ps, -150.0 ps at the global route before repair and -127.5 ps with hold -1.4 ps after its two repair rounds (top 33, on slice 14's final views), not routed in detail | runs 26, 27 |
+| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice: -15.0 ps setup at SS and +5.6 ps hold at FF in sign-off (slice 14 with its fourth ECO; its third ECO met setup by +5.4 ps with hold at +2.8 ps); top: -0.4 ps after placement (top 31), -31.0 ps after its tree and hold -81.1 ps, -150.0 ps at the global route before repair and -127.5 ps with hold -1.4 ps after its two repair rounds (top 33, on slice 14's final views), not routed in detail | runs 26, 27, 29 |
 | Uncertainty | 28 ps setup, 8 ps hold | in every mode's SDC | run 06 |
 | Port budgets | core ports 330 ps, APB 5 ns of pclk | in the top's SDC | run 06 |
 | Throughput | 8 operations a cycle | 8,000 operations per 1,000 cycles (`+test=workload`) | 3b6ba1c |
@@ -26,8 +26,8 @@ fresh clones of b90a398, 06a8c01 and 47309c5 with an empty HOME (7 passed, 0 fai
 | Pointer update | seen by the next operation one cycle later | back-to-back operations at distances 1 to 4 pass; Murphi pipeline model finds no error | runs 04, 05 |
 | BIST march | stuck, transition, coupling and address faults | 165 of 165 injected faults detected on the three macro types | run 04 |
 | SLVT share | at most 32% of cells | slice 1.46% (`scripts/check_slvt` on slice 11) | run 19 |
-| Static IR drop | at most 3% per rail at 1.25 times peak power (0.6% of it in a slice) | slice: 0.35% (2.46 mV) at both the functional and the BIST workload (slice 14 with its third ECO), without the factor 1.25, estimates; top not measured | run 27 |
-| Peak power, both workloads | measured, larger one sizes the grid | slice: 75.7 mW functional, 71.1 mW memory BIST (slice 14 with its third ECO), so the functional workload sizes the slice's grid (SRAM figures of the specification, estimates); top not measured | run 27 |
+| Static IR drop | at most 3% per rail at 1.25 times peak power (0.6% of it in a slice) | slice: 0.35% (2.46 mV) at both the functional and the BIST workload (slice 14 with its fourth ECO), without the factor 1.25, estimates; top not measured | run 29 |
+| Peak power, both workloads | measured, larger one sizes the grid | slice: 75.7 mW functional, 71.1 mW memory BIST (slice 14 with its fourth ECO), so the functional workload sizes the slice's grid (SRAM figures of the specification, estimates); top not measured | run 29 |
 | Slice utilization | 52% at the start | 54% placed, 55% after the tree (slice 8); 57.3% routed (slice 11) | runs 17, 19 |
 | Outline | about 5:1, long edges facing the cores | 149.84 um by 823.5 um (5.50:1) with 110 um slices, not frozen | run 22 |
 | Channels between partitions | at most 12 um | 10 um | run 06 |
@@ -40,7 +40,7 @@ fresh clones of b90a398, 06a8c01 and 47309c5 with an empty HOME (7 passed, 0 fai
 This is the tenth pass. Nothing is signed off, the top is not routed in detail and the RTL is not
 frozen.
 
-What changed (run records 25 to 27):
+What changed (run records 25 to 29):
 
 - Top route: at most 300 of a channel side's flight repeaters stand in the strip, and the global
   router holds back 5% of M5 to M7 for the detailed router (15% of M2 to M4) and makes 30 extra
@@ -64,22 +64,28 @@ What changed (run records 25 to 27):
   SRAM from its pins. Registers behind a port delay buffer get a delay cell up to 8 ps above the
   hold margin, and the rip-up near the routing stage's markers is gone. The router markers fell
   from 22 to 4 and the LVS shorts from 6 to 1, all on nets where the routing stage had left its own.
+- Slice 14's fourth ECO takes the wires off the nets in the routing stage's markers and routes every
+  net without wires by a full global route with each SRAM widened by a gcell, times the nets that
+  its buffers cut on placement estimates, and aims its hold repair 1 ps above the margin. The four
+  markers at state SRAMs 0 and 1 and the LVS short are gone and one endpoint is left under the hold
+  margin, but a 55-load net that the route took 44 um longer fails setup by 15.0 ps and the slew
+  limit at 21 pins.
 
 Run and passed:
 
-- `signoff run` of slice 14 with its third ECO on c5ea6a4, with `--record`: SIGNOFF OPEN, 25
-  checks pass, among them slack, clocks, electrical, equivalence, DRC, the gate-level simulation,
-  power (75.7 mW), IR (0.35%), mutants and coverage; its BIST workload (71.1 mW, 0.35%)
+- `signoff run` of slice 14 with its fourth ECO on f2b0b1f, with `--record`: SIGNOFF FAIL, 24
+  checks pass, among them LVS, clocks, equivalence, DRC, the gate-level simulation, power
+  (75.7 mW), IR (0.35%), mutants and coverage; its BIST workload (71.1 mW, 0.35%)
 - the project's scan shift (16 chains) and four-state run on that final netlist
 - `.ci/run` in fresh clones of b90a398, 06a8c01 and 47309c5 (the last code commit's flow) with an
   empty HOME (7 passed, 0 failed, 19, 20 and 17 minutes)
 
-Failed or open, each with its figure in `signoff/pending` and run records 26 and 27:
+Failed or open, each with its figure in `signoff/pending` and run records 26 and 29:
 
-- slice 14 is not signed off: 4 router markers and 1 LVS short (VSS to `net3677`) at the edges of
-  state SRAMs 0 and 1, on nets where the routing stage had left its own markers. Hold at FF is
-  +2.8 ps at a slew buffer's load and 5.6 to 5.9 ps at four more endpoints, under the slice's 6 ps
-  margin for flat timing
+- slice 14 is not signed off: after its fourth ECO, setup misses by 15.0 ps at SS and 21 pins
+  exceed the slew limit, all on `net3367`, and 1 router marker is left at state SRAM 2's pin edge.
+  Hold at FF is +5.6 ps at one endpoint, under the slice's 6 ps margin for flat timing. The third
+  ECO's database (run record 27, SIGNOFF OPEN with 4 markers and 1 LVS short) stays the best one
 - gate 1 of the top fails: top 33's finished route left 4 congested edges and -127.5 ps (TNS -6.3
   ns), since each repair round's reroute takes back most of its setup repair, for reasons not yet
   read (top 34, without hold repair: -277.9 ps after the first reroute)
