@@ -12,16 +12,16 @@ times, with 50 SRAMs in all.
 
 Figures are from the runs named in [runs/README.rst](runs/README.rst). Verification figures of the
 top come from `signoff run --only lock,design,bench,mutants,coverage` on 04a5f45, whose RTL is that
-of this commit (run record 29), those of the slice from its `signoff run` on c5ea6a4 (slice 14 with
-its third ECO, run record 27), and layout figures from the commit that adds the run record that
+of this commit (run record 29), those of the slice from its `signoff run` on f2b0b1f (slice 14 with
+its fourth ECO, run record 31), and layout figures from the commit that adds the run record that
 states them. No top has been placed on the present RTL: the top's layout figures come from tops 31
 to 36, whose core ports are those of e8ae359. `.ci/run` passed in a fresh clone of 9729b55 with an
 empty HOME (8 passed, 0 failed, 23 minutes). Nothing here is signed off. The picture is slice 14 as routed, through its
-third ECO.
+fourth ECO.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice: +5.4 ps setup at SS and +2.8 ps hold at FF in sign-off (slice 14 with its third ECO); top, with the core ports of e8ae359: -0.4 ps after placement (top 31), -31.0 ps after its tree and hold -81.1 ps, -150.0 ps at the global route before repair and -127.5 ps with hold -1.4 ps after its two repair rounds (top 33), -85.6 ps after the first round of top 36; not routed in detail. The core pins' paths in the synthesized top now take at most 4 cells and 151 to 202 ps buffered, against 12 cells and up to 495.7 ps | runs 26 to 29 |
+| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice: -15.0 ps setup at SS and +5.6 ps hold at FF in sign-off (slice 14 with its fourth ECO; its third ECO met setup by +5.4 ps with hold at +2.8 ps); top, with the core ports of e8ae359: -0.4 ps after placement (top 31), -31.0 ps after its tree and hold -81.1 ps, -150.0 ps at the global route before repair and -127.5 ps with hold -1.4 ps after its two repair rounds (top 33), -85.6 ps after the first round of top 36; not routed in detail. The core pins' paths in the synthesized top now take at most 4 cells and 151 to 202 ps buffered, against 12 cells and up to 495.7 ps | runs 26 to 31 |
 | Uncertainty | 28 ps setup, 8 ps hold | in every mode's SDC | run 06 |
 | Port budgets | core ports 330 ps, APB 5 ns of pclk | in the top's SDC | run 06 |
 | Throughput | 8 operations a cycle | 8,000 operations per 1,000 cycles (`+test=workload`) | 04a5f45, run 29 |
@@ -43,7 +43,7 @@ third ECO.
 This is the eleventh pass. Nothing is signed off, the top is not routed in detail and the RTL is not
 frozen.
 
-What changed (run records 27 to 30):
+What changed (run records 27 to 31):
 
 - Core port: its pins only select among outcomes that registers have computed, and no clock gate's
   enable depends on a pin. Top 33's route stage had missed setup at 495 endpoints, 458 of them on
@@ -59,24 +59,33 @@ What changed (run records 27 to 30):
   SRAM from its pins. Registers behind a port delay buffer get a delay cell up to 8 ps above the
   hold margin, and the rip-up near the routing stage's markers is gone. The router markers fell
   from 22 to 4 and the LVS shorts from 6 to 1, all on nets where the routing stage had left its own.
+- Slice 14's fourth ECO takes the wires off the nets in the routing stage's markers and routes every
+  net without wires by a full global route with each SRAM widened by a gcell, times the nets that
+  its buffers cut on placement estimates, and aims its hold repair 1 ps above the margin. The four
+  markers at state SRAMs 0 and 1 and the LVS short are gone and one endpoint is left under the hold
+  margin, but a 55-load net that the route took 44 um longer fails setup by 15.0 ps and the slew
+  limit at 21 pins.
 
 Run and passed:
 
 - `signoff run` of slice 14 with its third ECO on c5ea6a4, with `--record`: SIGNOFF OPEN, 25
   checks pass, among them slack, clocks, electrical, equivalence, DRC, the gate-level simulation,
   power (75.7 mW), IR (0.35%), mutants and coverage; its BIST workload (71.1 mW, 0.35%)
-- the project's scan shift (16 chains) and four-state run on that final netlist
+- `signoff run` of slice 14 with its fourth ECO on f2b0b1f, with `--record`: SIGNOFF FAIL, 24
+  checks pass, among them LVS, clocks, equivalence, DRC, the gate-level simulation, power
+  (75.7 mW), IR (0.35%), mutants and coverage; its BIST workload (71.1 mW, 0.35%)
+- the project's scan shift (16 chains) and four-state run on both final netlists
 - `signoff run signoff/qm_top.toml --only lock,design,bench,mutants,coverage` on the changed core
   port (b0e969b and 04a5f45), the core port's head proof and the BIST fault test
 - `.ci/run` in a fresh clone of 9729b55 (the merge of the changed core port) with an empty HOME:
   8 passed, 0 failed, 23 minutes
 
-Failed or open, each with its figure in `signoff/pending` and run records 26 to 29:
+Failed or open, each with its figure in `signoff/pending` and run records 26 to 31:
 
-- slice 14 is not signed off: 4 router markers and 1 LVS short (VSS to `net3677`) at the edges of
-  state SRAMs 0 and 1, on nets where the routing stage had left its own markers. Hold at FF is
-  +2.8 ps at a slew buffer's load and 5.6 to 5.9 ps at four more endpoints, under the slice's 6 ps
-  margin for flat timing
+- slice 14 is not signed off: after its fourth ECO, setup misses by 15.0 ps at SS and 21 pins
+  exceed the slew limit, all on `net3367`, and 1 router marker is left at state SRAM 2's pin edge.
+  Hold at FF is +5.6 ps at one endpoint, under the slice's 6 ps margin for flat timing. The third
+  ECO's database (run record 27, SIGNOFF OPEN with 4 markers and 1 LVS short) stays the best one
 - gate 1 of the top fails on the old core ports: top 33's route stage left 4 congested edges and
   -127.5 ps, and top 36's -128.3 ps with hold at -114.1 ps and 1 congested edge. Each round's legalization (cells moved up to 47 um)
   or reroute takes back its setup repair; a probe showed that setup repair alone keeps its gain, so
