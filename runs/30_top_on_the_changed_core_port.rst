@@ -76,6 +76,17 @@ port's own names (``g_port[7].u_port.rsp_token[36]`` for ``core7_rsp_token[36]``
    * - Hold after placement (ps)
      - -8.1
      - -10.5
+   * - Setup after the tree (ps, TNS ns)
+     - -87.3, -4.02
+     - -58.0, -0.18
+   * - Hold after the tree (ps, TNS ns)
+     - -12.6, -0.08
+     - -17.7, -0.13
+
+Top 38's worst paths after the tree are flights again, as top 33's were (-31.0 ps at
+``u_slice3/req_valid[4]``): port 4's request bus to slice 3 (-58.0 ps from ``bus_valid[3]``) and
+port 4's drain status to ``status_stage_quiet`` through an AND4 whose input flight has 406.7 ps of
+slew at the register. Hold after the tree is -17.7 ps against top 33's -81.1 ps.
 
 Top 37's route stage was stopped in its first route's extra iterations to free the machine, since
 top 38 supersedes it.

@@ -542,10 +542,10 @@ slice 14, which is 110 um wide, and the tops on it (from top 22).
      - 30_top_on_the_changed_core_port
    * - top 38
      - ``qm_top``
-     - detailed placement
-     - +0.7
-     - 0
-     - -10.5
+     - clock tree
+     - +0.7 (placed), -58.0 (tree)
+     - 0 (placed), -0.18 (tree)
+     - -10.5 (placed), -17.7 (tree)
      - not routed
      - not run
      - 123,395
