@@ -53,8 +53,8 @@ inverted copy back up, about 800 ps of flight.
 Each core port mapped on its own
 --------------------------------
 
-Top 38 (d95c9d1) reads the RTL with its hierarchy kept and maps each core port on its own
-(``synth_separate``), so that no gate serves two ports. The rest of the design is flattened before
+Top 38 (d95c9d1, on a branch of its own) reads the RTL with its hierarchy kept and maps each core
+port on its own (``synth_separate``), so that no gate serves two ports. The rest of the design is flattened before
 mapping as before, and the ports after it. Registers that drive a port's outputs now take the
 port's own names (``g_port[7].u_port.rsp_token[36]`` for ``core7_rsp_token[36]``).
 
@@ -91,7 +91,17 @@ slew at the register. Hold after the tree is -17.7 ps against top 33's -81.1 ps.
 Top 37's route stage was stopped in its first route's extra iterations to free the machine, since
 top 38 supersedes it.
 
+``.ci/run`` in a fresh clone of d95c9d1 gave 7 passed and 1 failed: the pin-depth check found one
+pin path one cell over its limit, so the change stays off the main line until the port's mapping
+keeps it within four cells.
+
+.. code-block:: text
+
+    FAIL core1_req_valid passes 5 cells before a register, over 4
+    check_pin_depth: 1 failures
+
 Not run
 -------
 
-A detailed route, and any check of the changed port on a routed top.
+Top 38's global route (started, not read), a detailed route, and any check of the changed port on a
+routed top.

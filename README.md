@@ -93,8 +93,9 @@ Failed or open, each with its figure in `signoff/pending` and run records 26 to 
 - top 37, the first top on the changed core port, was at -59.4 ps after placement and -87.3 ps after
   its tree (top 31: -0.4 ps placed), with hold after the tree at -12.6 ps (top 33: -81.1 ps). Its
   worst paths ran from the slices' east lanes, whose inverted copy flat synthesis shared between the
-  east ports, so one flight ran from slice 3 to port 4 and back up to port 7. Top 38 maps each core
-  port on its own and is at +0.7 ps after placement and -58.0 ps after its tree (TNS -0.18 ns, on
+  east ports, so one flight ran from slice 3 to port 4 and back up to port 7. Top 38 (branch
+  d95c9d1, not merged: its CI run failed the pin-depth check on `core1_req_valid`, 5 cells against
+  4) maps each core port on its own and is at +0.7 ps after placement and -58.0 ps after its tree (TNS -0.18 ns, on
   flights to slice 3 and the drain status), with hold after the tree at -17.7 ps (run record 30).
   Its route stage has not run
 - gate 2 fails: hold after the tree is -81.1 ps at FF (top 33) and -83.9 ps (top 36) on the old
