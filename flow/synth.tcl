@@ -23,7 +23,11 @@ if {[info exists blocks]} {
         set sources [lsearch -all -inline -not -glob $sources */$block.v]
     }
 }
-read_slang --top $design -I rtl {*}$sources flow/qm_clock_gate.v
+set slang_options {}
+if {[info exists synth_separate]} {
+    lappend slang_options --keep-hierarchy
+}
+read_slang {*}$slang_options --top $design -I rtl {*}$sources flow/qm_clock_gate.v
 hierarchy -check -top $design
 
 # Registers that copy another on purpose would be merged into one flop, so every register named
@@ -37,6 +41,15 @@ setattr -set keep 1 w:*copy* w:*rst_n_logic w:*queue_ready_q %u %u %ci1 t:\$dff 
 setattr -set keep 1 w:*_stage*
 
 # GENERIC SYNTHESIS
+# A level may keep some modules apart through mapping (synth_separate), so
+# that no gate serves two of their instances. Flat, the mapper shared one
+# inverted copy of each slice lane between the east core ports, and the
+# lane's flight ran from slice 3 down to port 4 and back up to port 7.
+if {[info exists synth_separate]} {
+    foreach module $synth_separate {
+        setattr -mod -set keep_hierarchy 1 $module
+    }
+}
 synth -top $design -flatten -noabc -run :fine
 synth -top $design -flatten -noabc -run fine:check
 opt_clean -purge
@@ -56,6 +69,11 @@ abc -D $abc_delay_target {*}[concat {*}[lmap file $slow_libraries { list -libert
 setundef -zero
 splitnets
 opt_clean -purge
+if {[info exists synth_separate]} {
+    setattr -mod -unset keep_hierarchy
+    flatten
+    opt_clean -purge
+}
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 opt_clean -purge

@@ -5,6 +5,8 @@ set blocks {qm_slice}
 set rtl_top rtl/qm_top.v
 set clock_period 937.5
 set abc_delay_target 800
+# Each core port is mapped on its own (run record 30).
+set synth_separate {qm_core_port$*}
 
 # FLOORPLAN
 # The slices stand in a column between a strip on each long edge, with 10 um
