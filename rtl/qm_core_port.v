@@ -370,8 +370,11 @@ module qm_core_port #(
   wire         next_is_tail = ready_q & (tail_slot == head_slot + 4'd1);
   wire         head_is_tail = ready_q & (tail_slot == head_slot);
 
-  (* keep *) wire       take_if_free = req_valid & rst_n & (head_ready ? next_is_tail : head_is_tail);
-  (* keep *) wire       take_if_busy = req_valid & rst_n & head_is_tail;
+  // The register part of each take is kept apart, so that req_valid meets it at the last gate
+  (* keep *) wire       tail_if_free = rst_n & (head_ready ? next_is_tail : head_is_tail);
+  (* keep *) wire       tail_if_busy = rst_n & head_is_tail;
+  (* keep *) wire       take_if_free = req_valid & tail_if_free;
+  (* keep *) wire       take_if_busy = req_valid & tail_if_busy;
   (* keep *) wire [3:0] select_if_free = {4{rst_n}} & (head_ready ? next_select : head_select);
   (* keep *) wire [3:0] select_if_busy = {4{rst_n}} & head_select;
   (* keep *) wire       filled_head_if_free = rst_n & head_ready & (next_filled | next_written);
