@@ -53,8 +53,8 @@ inverted copy back up, about 800 ps of flight.
 Each core port mapped on its own
 --------------------------------
 
-Top 38 (d95c9d1, on a branch of its own) reads the RTL with its hierarchy kept and maps each core
-port on its own (``synth_separate``), so that no gate serves two ports. The rest of the design is flattened before
+Top 38 (d95c9d1) reads the RTL with its hierarchy kept and maps each core port on its own
+(``synth_separate``), so that no gate serves two ports. The rest of the design is flattened before
 mapping as before, and the ports after it. Registers that drive a port's outputs now take the
 port's own names (``g_port[7].u_port.rsp_token[36]`` for ``core7_rsp_token[36]``).
 
@@ -92,13 +92,20 @@ Top 37's route stage was stopped in its first route's extra iterations to free t
 top 38 supersedes it.
 
 ``.ci/run`` in a fresh clone of d95c9d1 gave 7 passed and 1 failed: the pin-depth check found one
-pin path one cell over its limit, so the change stays off the main line until the port's mapping
-keeps it within four cells.
+pin path one cell over its limit.
 
 .. code-block:: text
 
     FAIL core1_req_valid passes 5 cells before a register, over 4
     check_pin_depth: 1 failures
+
+Mapped on its own, port 1 had put ``req_valid`` at the leaves of the AND tree that compares the
+tail slot with the head (``req_valid & rst_n & head_is_tail``), since the mapper sees every input
+of the module arrive at once. 690368b keeps the register part of each head take as a wire of its
+own, so that ``req_valid`` meets it at the last gate. The synthesized top then has 61,044 cells
+(9,887.2 um2), the check passes, and ``.ci/run`` in a fresh clone of 690368b gave 8 passed and 0
+failed. Top 38's databases come from d95c9d1's netlist, which differs from it in port 1's head take
+only.
 
 Not run
 -------

@@ -11,12 +11,12 @@ times, with 50 SRAMs in all.
 ## Targets
 
 Figures are from the runs named in [runs/README.rst](runs/README.rst). Verification figures of the
-top come from `signoff run --only lock,design,bench,mutants,coverage` on 04a5f45, whose RTL is that
-of this commit (run record 29), those of the slice from its `signoff run` on f2b0b1f (slice 14 with
+top come from `signoff run --only lock,design,bench,mutants,coverage` on 04a5f45 (run record 29),
+repeated by CI on 690368b, whose RTL is that of this commit, with the same figures, those of the slice from its `signoff run` on f2b0b1f (slice 14 with
 its fourth ECO, run record 31), and layout figures from the commit that adds the run record that
-states them. No top has been placed on the present RTL: the top's layout figures come from tops 31
-to 36, whose core ports are those of e8ae359. `.ci/run` passed in a fresh clone of 9729b55 with an
-empty HOME (8 passed, 0 failed, 23 minutes). Nothing here is signed off. The picture is slice 14 as routed, through its
+states them. Tops 31 to 36 have the core ports of e8ae359, and tops 37 and 38 the changed ones
+(top 38's netlist differs from this commit's in one gate group of port 1). `.ci/run` passed in fresh clones of 9729b55, 19f450c
+and 690368b with an empty HOME (8 passed, 0 failed, 21 to 23 minutes). Nothing here is signed off. The picture is slice 14 as routed, through its
 fourth ECO.
 
 | Target | Requirement | Measured | Run |
@@ -34,7 +34,7 @@ fourth ECO.
 | Slice utilization | 52% at the start | 54% placed, 55% after the tree (slice 8); 57.3% routed (slice 11) | runs 17, 19 |
 | Outline | about 5:1, long edges facing the cores | 149.84 um by 823.5 um (5.50:1) with 110 um slices, not frozen | run 22 |
 | Channels between partitions | at most 12 um | 10 um | run 06 |
-| Cells | estimates 21,000 a slice and 18,000 at the top; planned sizes 42,000 a slice (a ceiling at twice the estimate) and 54,000 at the top (corrected from the first synthesis's count, which the 16-slot reorder buffers set) | slice 20,744 synthesized; top 60,261 synthesized with the changed core ports (55,032 before) | runs 17, 18, 29 |
+| Cells | estimates 21,000 a slice and 18,000 at the top; planned sizes 42,000 a slice (a ceiling at twice the estimate) and 54,000 at the top (corrected from the first synthesis's count, which the 16-slot reorder buffers set) | slice 20,744 synthesized; top 61,044 synthesized with the changed core ports, each mapped on its own (60,261 mapped flat, 55,032 before the change) | runs 17, 18, 29, 30 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top 26 of 30 (86.7%), 18 of 20 in control logic (90%); slice 29 of 30, 19 of 20; the survivors and their reasons in run 23 | 04a5f45, runs 23 and 29 |
 | Coverage | 90% of lines and branches (from RTL freeze) | top 99.67% of lines, 97.4% of branches; slice 100% of both | 04a5f45, runs 19 and 29 |
 
@@ -77,8 +77,10 @@ Run and passed:
 - the project's scan shift (16 chains) and four-state run on both final netlists
 - `signoff run signoff/qm_top.toml --only lock,design,bench,mutants,coverage` on the changed core
   port (b0e969b and 04a5f45), the core port's head proof and the BIST fault test
-- `.ci/run` in a fresh clone of 9729b55 (the merge of the changed core port) with an empty HOME:
-  8 passed, 0 failed, 23 minutes
+- `.ci/run` in fresh clones with an empty HOME: 9729b55 (the merge of the changed core port) and
+  19f450c, 8 passed, 0 failed, 23 and 21 minutes; 690368b (each core port mapped on its own, merged
+  here), 8 passed, 0 failed, 21 minutes, after d95c9d1 had failed the pin-depth check by one cell
+  (run record 30)
 
 Failed or open, each with its figure in `signoff/pending` and run records 26 to 31:
 
@@ -93,9 +95,8 @@ Failed or open, each with its figure in `signoff/pending` and run records 26 to 
 - top 37, the first top on the changed core port, was at -59.4 ps after placement and -87.3 ps after
   its tree (top 31: -0.4 ps placed), with hold after the tree at -12.6 ps (top 33: -81.1 ps). Its
   worst paths ran from the slices' east lanes, whose inverted copy flat synthesis shared between the
-  east ports, so one flight ran from slice 3 to port 4 and back up to port 7. Top 38 (branch
-  d95c9d1, not merged: its CI run failed the pin-depth check on `core1_req_valid`, 5 cells against
-  4) maps each core port on its own and is at +0.7 ps after placement and -58.0 ps after its tree (TNS -0.18 ns, on
+  east ports, so one flight ran from slice 3 to port 4 and back up to port 7. Top 38 maps each core
+  port on its own (synthesis reads the RTL with its hierarchy kept) and is at +0.7 ps after placement and -58.0 ps after its tree (TNS -0.18 ns, on
   flights to slice 3 and the drain status), with hold after the tree at -17.7 ps (run record 30).
   Its route stage has not run
 - gate 2 fails: hold after the tree is -81.1 ps at FF (top 33) and -83.9 ps (top 36) on the old
