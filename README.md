@@ -51,6 +51,9 @@ What changed (run records 27 to 31):
   register's late clock and the 5% derates are counted. The pin paths of the synthesized top fell
   from up to 12 cells (495.7 ps buffered) to at most 4 (202.0 ps), for 5% more cell area, and
   `scripts/check_pin_depth` now holds them in CI. Protocol, latency and throughput are unchanged.
+- Synthesis maps each core port on its own, from the RTL read with its hierarchy kept. Mapped flat,
+  the changed ports shared an inverted copy of each slice lane between the east ports, and top 37
+  read -59.4 ps after placement on the flights that this made; top 38 reads +0.7 ps.
 - Top flow: hold repair keeps setup slack clear of its buffers, 100 ps after the tree and 40 ps on
   the route. Top 36 ran with it and lost as much in its first round's legalization and reroute
   (-14.6 ps to -85.6 ps) as top 33 had without it, so that loss is not the hold buffers'.
