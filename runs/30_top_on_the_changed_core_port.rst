@@ -107,8 +107,13 @@ own, so that ``req_valid`` meets it at the last gate. The synthesized top then h
 failed. Top 38's databases come from d95c9d1's netlist, which differs from it in port 1's head take
 only.
 
+Top 38's route stage (on d95c9d1, eight threads) found no overflow on any layer in its first global
+route, with 2,203,257 um of wire against top 33's 2,350,433 um and 10 tracks of overflow. Its
+electrical repair reports many nets with one pin (RSZ-0104), such as
+``g_port[3].u_port.head_slot_if_busy[3]``: bits of the port's kept outcome wires that nothing reads.
+
 Not run
 -------
 
-Top 38's global route (started, not read), a detailed route, and any check of the changed port on a
-routed top.
+Top 38's repair rounds on the route (still running when this record was written), a detailed route,
+and any check of the changed port on a routed top.

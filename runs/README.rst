@@ -542,11 +542,11 @@ slice 14, which is 110 um wide, and the tops on it (from top 22).
      - 30_top_on_the_changed_core_port
    * - top 38
      - ``qm_top``
-     - clock tree
+     - first global route (repair rounds running)
      - +0.7 (placed), -58.0 (tree)
      - 0 (placed), -0.18 (tree)
      - -10.5 (placed), -17.7 (tree)
-     - not routed
+     - 0 (first route)
      - not run
      - 123,395
      - 30_top_on_the_changed_core_port

@@ -100,8 +100,9 @@ Failed or open, each with its figure in `signoff/pending` and run records 26 to 
   worst paths ran from the slices' east lanes, whose inverted copy flat synthesis shared between the
   east ports, so one flight ran from slice 3 to port 4 and back up to port 7. Top 38 maps each core
   port on its own (synthesis reads the RTL with its hierarchy kept) and is at +0.7 ps after placement and -58.0 ps after its tree (TNS -0.18 ns, on
-  flights to slice 3 and the drain status), with hold after the tree at -17.7 ps (run record 30).
-  Its route stage has not run
+  flights to slice 3 and the drain status), with hold after the tree at -17.7 ps, and its first
+  global route leaves no overflow (run record 30). Its repair rounds on the route were still running
+  at this commit
 - gate 2 fails: hold after the tree is -81.1 ps at FF (top 33) and -83.9 ps (top 36) on the old
   core port, on core inputs into the buffer entries, and -17.7 ps on the changed one (top 38)
 - top 35, the first detailed route of the top (top 33's global route): 119,698 violations after the
