@@ -488,6 +488,33 @@ while {$removed} {
 puts "scan order by clock arrival: $reordered registers in $scan_chains chains"
 estimate_parasitics -placement
 
+# ELECTRICAL REPAIR
+# The new scan links and the cells that the tree moved are repaired before
+# timing. Top 38 left 272 scan inputs over the slew limit here (up to 1.4 ns),
+# and its worst path after the tree ran through an AND4 input at 407 ps, which
+# setup repair does not mend. Its route's first electrical repair had not
+# finished when the run ended. Flight nets keep the placement stage's repair on
+# their own layers, so they are held.
+set held_flights {}
+foreach inst [$block getInsts] {
+    if {![string match flight_repeater_* [$inst getName]]} {
+        continue
+    }
+    foreach iterm [list [$inst findITerm A] [$inst findITerm Y]] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held_flights $net
+        }
+    }
+}
+repair_design_free
+foreach net $held_flights {
+    $net setDoNotTouch 0
+}
+detailed_placement -max_displacement $legalizer_displacement
+estimate_parasitics -placement
+
 # SETUP AND HOLD REPAIR
 # The hold margin covers the few picoseconds that the flat timing of the
 # hierarchy reads worse than the block alone.

@@ -102,7 +102,7 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
         global_route -end_incremental -allow_congestion
         estimate_parasitics -global_routing
     }
-    repair_design_free
+    repair_design_free -verbose
     repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
     # A level may leave hold to a later stage (route_hold_repair 0), since
     # every hold buffer reroutes the dirty nets through a full router run.
