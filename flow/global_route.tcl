@@ -40,6 +40,7 @@ if {![info exists route_congestion_iterations]} {
     set route_congestion_iterations 30
 }
 set congestion_report $reports/9_congestion.rpt
+file delete -force $congestion_report
 pin_access
 global_route -congestion_iterations $route_congestion_iterations -verbose -allow_congestion \
     -congestion_report_file $congestion_report
@@ -134,9 +135,14 @@ write_stage_reports 9
 write_db $out/9_global_route.odb
 
 # CONGESTION LEFT
-set stream [open $congestion_report]
-set congested [regexp -all {violation type} [read $stream]]
-close $stream
+# The router writes its report only when a route leaves congestion. Top 39's
+# routes left none and wrote no file.
+set congested 0
+if {[file exists $congestion_report]} {
+    set stream [open $congestion_report]
+    set congested [regexp -all {violation type} [read $stream]]
+    close $stream
+}
 puts "global route: $congested congested edges left ([file tail $congestion_report])"
 if {$congested > $route_overflow_limit} {
     error "global route left $congested congested edges, more than $route_overflow_limit"
