@@ -29,8 +29,40 @@ proc eco_summary {label} {
         [sta::max_slew_violation_count] $clock_worst $clock_misses $::eco_clock_slew_target]
 }
 
+# ROUTING MARKERS
+# The routing stage leaves a few markers where its guides run through the
+# gcells that a state SRAM's edge cuts, and the ECO's router kept them on the
+# same guides (slice 14's third ECO: 4 markers at state SRAMs 0 and 1). The
+# signal nets named in them lose their wires and get new guides of their own.
+proc marker_nets {} {
+    set nets {}
+    set stream [open $::reports/10_route_drc.rpt]
+    foreach line [split [read $stream] \n] {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$::block findNet $name]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+            dict set nets $name $net
+        }
+    }
+    close $stream
+    return $nets
+}
+
 # ROUTING SESSION
+# The marker nets get their guides here, with each SRAM widened by a gcell.
+# A later global route in one session routes again every net that an earlier
+# one was given, so they cannot share the repair session's route, which
+# widens nothing. In slice 14's fourth ECO one widened route took every
+# changed net, and a slew buffer's net met state SRAM 2's pin edge, where the
+# third ECO's plain route of that net had been clean.
 if {$route_attempt} {
+    dict for {name net} [marker_nets] {
+        grt::add_net_to_route $net
+    }
+    set_macro_extension $eco_macro_extension
+    set congestion_report $reports/10_1_eco_marker_congestion.rpt
+    global_route -allow_congestion -congestion_report_file $congestion_report
+
     tee -file $reports/10_1_eco_route_$route_attempt.log [list detailed_route \
         -output_drc $reports/10_1_eco_route_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1]
     check_antennas -report_file $reports/10_1_eco_antennas.txt
@@ -224,7 +256,6 @@ set mean [mean_clock_arrival clk SS]
 set earliest_allowed [expr {$mean - 0.05 * $clock_period + $eco_port_skew_guard}]
 set early_loads {}
 set leaf_nets {}
-set delayed_registers {}
 set kept 0
 set registers 0
 dict for {name clock_pin} $clock_pins {
@@ -239,10 +270,15 @@ dict for {name clock_pin} $clock_pins {
     set net [get_nets -of_objects $clock_pin]
     dict set leaf_nets [get_full_name $net] $net
     dict lappend early_loads [get_full_name $net] $clock_pin
-    dict set delayed_registers [get_full_name [$clock_pin instance]] 1
 }
 puts [format "eco port registers: %d, mean clock arrival %.1f ps at SS, %d early ones get a delay buffer on %d leaf nets, %d keep their clock" \
     $registers $mean [tcl::mathop::+ 0 {*}[lmap {net pins} $early_loads { llength $pins }]] [dict size $early_loads] $kept]
+set leaf_registers {}
+dict for {net_name net} $leaf_nets {
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+        dict set leaf_registers [get_full_name [$pin instance]] 1
+    }
+}
 set index 0
 dict for {net_name pins} $early_loads {
     set x 0.0
@@ -286,19 +322,21 @@ repair_timing -hold -hold_margin $eco_hold_target
 # net without wires and so sees its buffer make the path faster. Each
 # endpoint still under the margin gets a delay cell beside its pin, where
 # setup has room for one.
-# The leaf nets behind the port delay buffers are timed without wires too,
-# and their registers read up to 7 ps less hold once routed (slice 14's
-# second ECO). Those registers get a delay cell up to a guard above the margin.
+# The leaf nets that the port delay buffers cut are timed without wires too,
+# and their registers read up to 7 ps less hold once routed, on both sides
+# of the buffer (slice 14's second ECO behind it, its fourth ahead of it:
+# g_queue[7].u_queue.g_entry[0].data[0] read 7.9 ps here and 5.6 ps in
+# sign-off). Those registers get a delay cell up to a guard above the margin.
 # The path ends are read before any other query, which frees them.
 set hold_ends {}
-foreach end [find_timing_paths -path_delay min -slack_max [expr {$eco_hold_target + $eco_port_clock_hold_guard}] -group_path_count 1000 -endpoint_path_count 1] {
+foreach end [find_timing_paths -path_delay min -slack_max [expr {$eco_hold_target + $eco_port_clock_hold_guard}] -group_path_count 100000 -endpoint_path_count 1] {
     lappend hold_ends [get_property $end endpoint] [get_property $end slack]
 }
 set hold_pins {}
 foreach {pin slack} $hold_ends {
     if {[$pin is_top_level_port] || [get_property $pin slack_max] < $eco_hold_delay_setup} continue
     set hold_target $eco_hold_target
-    if {[dict exists $delayed_registers [get_full_name [$pin instance]]]} {
+    if {[dict exists $leaf_registers [get_full_name [$pin instance]]]} {
         set hold_target [expr {$eco_hold_target + $eco_port_clock_hold_guard}]
     }
     if {$slack < $hold_target} {
@@ -357,17 +395,32 @@ set removed [llength [lmap name [dict keys $cells_before] { if {[dict exists $ce
 puts "eco cells: $added added, $removed removed, $resized resized, $moved existing cells moved, [llength $locked] locked"
 
 # WIRES
+# A net whose cells were only resized in place keeps the routing stage's
+# guides, and the router draws it again along them. Routed afresh, net3367
+# (55 loads, on a buffer that the setup repair grew) went from 161 to 205 um
+# in slice 14's fourth ECO and missed the slew limit at 21 pins.
+proc pins_in_place {pins} {
+    return [lmap pin $pins { lreplace $pin 1 1 }]
+}
 set nets_after [net_signatures]
+set route_nets {}
 set stripped 0
 set clock_stripped 0
 set new_nets 0
+set kept_guides 0
 dict for {name pins} $nets_after {
+    set net [$block findNet $name]
     if {![dict exists $before $name]} {
         incr new_nets
-    } elseif {[dict get $before $name] eq $pins} {
+        lappend route_nets $net
         continue
     }
-    set net [$block findNet $name]
+    if {[dict get $before $name] eq $pins} continue
+    if {[pins_in_place [dict get $before $name]] eq [pins_in_place $pins]} {
+        incr kept_guides
+    } else {
+        lappend route_nets $net
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -377,46 +430,30 @@ dict for {name pins} $nets_after {
         }
     }
 }
-puts "eco nets to route again: $stripped lose their wires ($clock_stripped clock nets), $new_nets are new, [dict size $nets_after] in all"
+puts "eco nets to route again: $stripped lose their wires ($clock_stripped clock nets, $kept_guides keep their guides), $new_nets are new, [dict size $nets_after] in all"
 
-# ROUTING MARKERS
-# The routing stage leaves a few markers where its guides run through the
-# gcells that a state SRAM's edge cuts, and the ECO's router kept them on the
-# same guides (slice 14's third ECO: 4 markers at state SRAMs 0 and 1). The
-# signal nets named in them lose their wires, so that the global route below
-# gives them new guides.
-set marker_nets {}
-set stream [open $reports/10_route_drc.rpt]
-foreach line [split [read $stream] \n] {
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        dict set marker_nets $name 1
+set marker_nets [marker_nets]
+dict for {name net} $marker_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
-close $stream
 puts "eco routing markers: [dict size $marker_nets] signal nets in the routing stage's markers lose their wires"
 
 # GLOBAL ROUTE
-# A fresh session's global router leaves out every net that has wires, so a
-# full route here routes exactly the nets without them. The incremental route
-# left the marker nets, and 69 of the third ECO's 284 cut nets, on their old
-# guides.
-# Each SRAM is widened by one gcell for this route, since the other nets'
-# wires are not seen as demand and the new guides took the gcells along the
-# SRAMs' edges. The token SRAMs are widened too: in slice 14's fourth ECO a
-# 55-load net below token SRAM 1 came out 44 um longer and missed the slew
-# limit.
+# A fresh session's global router sees no demand from nets that have wires,
+# and a full route there routes every net without them, so the nets to route
+# are named: the new ones and those whose pins or cells moved.
 # The global router writes every later report to the file that its first
 # report named, and keeps only a reference to the name, so the name is held
 # in a variable. Named by a passing string, the recovery's report went to a
 # file of garbled name in the working folder.
-set_macro_extension $eco_macro_extension
+foreach net $route_nets {
+    grt::add_net_to_route $net
+}
 set congestion_report $reports/10_1_eco_congestion.rpt
 global_route -allow_congestion -congestion_report_file $congestion_report
+puts "eco global route: [llength $route_nets] nets"
 
 # DETAILED ROUTING
 # The router can stop with DRT-1231 on a pin that it finds no access point

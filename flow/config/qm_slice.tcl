@@ -124,12 +124,13 @@ set eco_port_delay_setup 50
 # slack is at least 100 ps, several times the cell's delay at SS.
 set eco_hold_delay_cell HB1xp67_ASAP7_75t_R
 set eco_hold_delay_setup 100
-# Registers behind a port delay buffer are held 8 ps above the hold margin,
-# since their leaf nets are timed without wires until routed.
+# Registers on a leaf net that a port delay buffer cuts are held 8 ps above
+# the hold margin, since the leaf net is timed without wires until routed.
 set eco_port_clock_hold_guard 8
 # The ECO reads hold up to 0.5 ps above sign-off on paths that it leaves
 # alone (slice 14's third ECO: 6.0 to 6.1 ps against 5.6 to 5.9), so its hold
 # repair aims 1 ps above the margin.
 set eco_hold_guard 1
-# The ECO's global route widens each SRAM by this many gcells.
+# The global route of the routing stage's marker nets widens each SRAM by
+# this many gcells.
 set eco_macro_extension 1
