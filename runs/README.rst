@@ -570,6 +570,16 @@ slice 14, which is 110 um wide, and the tops on it (from top 22).
      - 1 router marker, 0 DRC, 0 LVS shorts
      - 20,323
      - 31_slice14_fourth_eco
+   * - slice 14 with its fifth ECO
+     - ``qm_slice``
+     - GDS and sign-off, with a fifth ECO (SIGNOFF PASS)
+     - +5.6
+     - 0
+     - +6.5 (FF)
+     - 1 congested edge
+     - 0 router markers, 0 DRC, 0 LVS shorts
+     - 20,323
+     - 32_slice14_fifth_eco
 
 Records without a row: 01_first_synthesis (cell counts), 04_bench_and_models and
 05_verification_after_reset_change (testbench, mutants, coverage, Murphi models, BIST fault test),
