@@ -12,16 +12,16 @@ times, with 50 SRAMs in all.
 
 Figures are from the runs named in [runs/README.rst](runs/README.rst). Verification figures of the
 top come from `signoff run --only lock,design,bench,mutants,coverage` on 04a5f45 (run record 29),
-repeated by CI on 690368b, whose RTL is that of this commit, with the same figures, those of the slice from its `signoff run` on f2b0b1f (slice 14 with
-its fourth ECO, run record 31), and layout figures from the commit that adds the run record that
+repeated by CI on 690368b, whose RTL is that of this commit, with the same figures, those of the slice from its `signoff run` on 9cf9577 (slice 14 with
+its fifth ECO, run record 32), and layout figures from the commit that adds the run record that
 states them. Tops 31 to 36 have the core ports of e8ae359, and tops 37 and 38 the changed ones
 (top 38's netlist differs from this commit's in one gate group of port 1). `.ci/run` passed in fresh clones of 9729b55, 19f450c
-and 690368b with an empty HOME (8 passed, 0 failed, 21 to 23 minutes). Nothing here is signed off. The picture is slice 14 as routed, through its
-fourth ECO.
+and 690368b with an empty HOME (8 passed, 0 failed, 21 to 23 minutes). The slice passes `signoff run`, but the design is not signed off. The picture is slice 14 as routed, through its
+fifth ECO.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice: -15.0 ps setup at SS and +5.6 ps hold at FF in sign-off (slice 14 with its fourth ECO; its third ECO met setup by +5.4 ps with hold at +2.8 ps); top, with the core ports of e8ae359: -0.4 ps after placement (top 31), -31.0 ps after its tree and hold -81.1 ps, -150.0 ps at the global route before repair and -127.5 ps with hold -1.4 ps after its two repair rounds (top 33), -85.6 ps after the first round of top 36; not routed in detail. The core pins' paths in the synthesized top now take at most 4 cells and 151 to 202 ps buffered, against 12 cells and up to 495.7 ps | runs 26 to 31 |
+| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice: +5.6 ps setup at SS and +6.5 ps hold at FF in sign-off (slice 14 with its fifth ECO; its fourth ECO missed setup by 15.0 ps); top, with the core ports of e8ae359: -0.4 ps after placement (top 31), -31.0 ps after its tree and hold -81.1 ps, -150.0 ps at the global route before repair and -127.5 ps with hold -1.4 ps after its two repair rounds (top 33), -85.6 ps after the first round of top 36; not routed in detail. The core pins' paths in the synthesized top now take at most 4 cells and 151 to 202 ps buffered, against 12 cells and up to 495.7 ps | runs 26 to 32 |
 | Uncertainty | 28 ps setup, 8 ps hold | in every mode's SDC | run 06 |
 | Port budgets | core ports 330 ps, APB 5 ns of pclk | in the top's SDC | run 06 |
 | Throughput | 8 operations a cycle | 8,000 operations per 1,000 cycles (`+test=workload`) | 04a5f45, run 29 |
@@ -29,8 +29,8 @@ fourth ECO.
 | Pointer update | seen by the next operation one cycle later | back-to-back operations at distances 1 to 4 pass; Murphi pipeline model finds no error | runs 04, 05 |
 | BIST march | stuck, transition, coupling and address faults | 165 of 165 injected faults detected on the three macro types | run 04 |
 | SLVT share | at most 32% of cells | slice 1.46% (`scripts/check_slvt` on slice 11) | run 19 |
-| Static IR drop | at most 3% per rail at 1.25 times peak power (0.6% of it in a slice) | slice: 0.35% (2.46 mV) at both the functional and the BIST workload (slice 14 with its third ECO), without the factor 1.25, estimates; top not measured | run 27 |
-| Peak power, both workloads | measured, larger one sizes the grid | slice: 75.7 mW functional, 71.1 mW memory BIST (slice 14 with its third ECO), so the functional workload sizes the slice's grid (SRAM figures of the specification, estimates); top not measured | run 27 |
+| Static IR drop | at most 3% per rail at 1.25 times peak power (0.6% of it in a slice) | slice: 0.35% (2.46 mV) at both the functional and the BIST workload (slice 14 with its fifth ECO), without the factor 1.25, estimates; top not measured | run 32 |
+| Peak power, both workloads | measured, larger one sizes the grid | slice: 75.7 mW functional, 71.1 mW memory BIST (slice 14 with its fifth ECO), so the functional workload sizes the slice's grid (SRAM figures of the specification, estimates); top not measured | run 32 |
 | Slice utilization | 52% at the start | 54% placed, 55% after the tree (slice 8); 57.3% routed (slice 11) | runs 17, 19 |
 | Outline | about 5:1, long edges facing the cores | 149.84 um by 823.5 um (5.50:1) with 110 um slices, not frozen | run 22 |
 | Channels between partitions | at most 12 um | 10 um | run 06 |
@@ -40,10 +40,10 @@ fourth ECO.
 
 ## Status
 
-This is the eleventh pass. Nothing is signed off, the top is not routed in detail and the RTL is not
-frozen.
+This is the eleventh pass. The slice passes its sign-off, but the design is not signed off: the top
+is not routed in detail and the RTL is not frozen.
 
-What changed (run records 27 to 31):
+What changed (run records 27 to 32):
 
 - Core port: its pins only select among outcomes that registers have computed, and no clock gate's
   enable depends on a pin. Top 33's route stage had missed setup at 495 endpoints, 458 of them on
@@ -68,6 +68,11 @@ What changed (run records 27 to 31):
   markers at state SRAMs 0 and 1 and the LVS short are gone and one endpoint is left under the hold
   margin, but a 55-load net that the route took 44 um longer fails setup by 15.0 ps and the slew
   limit at 21 pins.
+- Slice 14's fifth ECO routes the marker nets alone with the SRAMs widened, in each routing session,
+  and names the nets for the repair session's route, which widens nothing. A net whose cells were
+  only resized in place keeps the routing stage's guides, so `net3367` stays at 160 um, and every
+  register on a leaf net that a port delay buffer cuts keeps the 8 ps hold guard. Sign-off passes,
+  with no router marker, no LVS short, no slew pin over the limit and hold at FF at least 6.5 ps.
 
 Run and passed:
 
@@ -77,7 +82,12 @@ Run and passed:
 - `signoff run` of slice 14 with its fourth ECO on f2b0b1f, with `--record`: SIGNOFF FAIL, 24
   checks pass, among them LVS, clocks, equivalence, DRC, the gate-level simulation, power
   (75.7 mW), IR (0.35%), mutants and coverage; its BIST workload (71.1 mW, 0.35%)
-- the project's scan shift (16 chains) and four-state run on both final netlists
+- `signoff run` of slice 14 with its fifth ECO, with `--record`, on dc8f140 (SIGNOFF FAIL only on
+  the fourth ECO's pending rows for slack, electrical and routing, under which nothing failed) and
+  on 9cf9577 with those rows removed: SIGNOFF PASS, 27 checks pass; its BIST workload
+  (71.1 mW, 0.35%)
+- the project's scan shift (16 chains) and four-state run on the final netlists of the third to
+  fifth ECOs
 - `signoff run signoff/qm_top.toml --only lock,design,bench,mutants,coverage` on the changed core
   port (b0e969b and 04a5f45), the core port's head proof and the BIST fault test
 - `.ci/run` in fresh clones with an empty HOME: 9729b55 (the merge of the changed core port) and
@@ -85,12 +95,8 @@ Run and passed:
   here), 8 passed, 0 failed, 21 minutes, after d95c9d1 had failed the pin-depth check by one cell
   (run record 30)
 
-Failed or open, each with its figure in `signoff/pending` and run records 26 to 31:
+Failed or open, each with its figure in `signoff/pending` and run records 26 to 32:
 
-- slice 14 is not signed off: after its fourth ECO, setup misses by 15.0 ps at SS and 21 pins
-  exceed the slew limit, all on `net3367`, and 1 router marker is left at state SRAM 2's pin edge.
-  Hold at FF is +5.6 ps at one endpoint, under the slice's 6 ps margin for flat timing. The third
-  ECO's database (run record 27, SIGNOFF OPEN with 4 markers and 1 LVS short) stays the best one
 - gate 1 of the top fails on the old core ports: top 33's route stage left 4 congested edges and
   -127.5 ps, and top 36's -128.3 ps with hold at -114.1 ps and 1 congested edge. Each round's legalization (cells moved up to 47 um)
   or reroute takes back its setup repair; a probe showed that setup repair alone keeps its gain, so
