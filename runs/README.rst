@@ -542,7 +542,7 @@ slice 14, which is 110 um wide, and the tops on it (from top 22).
      - 30_top_on_the_changed_core_port
    * - top 38
      - ``qm_top``
-     - first global route (repair rounds running)
+     - first global route (the run ended with the session in its first repair round)
      - +0.7 (placed), -58.0 (tree)
      - 0 (placed), -0.18 (tree)
      - -10.5 (placed), -17.7 (tree)
@@ -550,6 +550,16 @@ slice 14, which is 110 um wide, and the tops on it (from top 22).
      - not run
      - 123,395
      - 30_top_on_the_changed_core_port
+   * - top 39
+     - ``qm_top``
+     - global route with two repair rounds
+     - -3.5 (placed), -54.2 (tree), -62.0 (route)
+     - -0.01 (placed), -0.14 (tree), -0.55 (route)
+     - -19.2 (tree), -14.0 (route)
+     - 0
+     - not run
+     - 123,395
+     - 33_top39_route
    * - slice 14 with its third ECO
      - ``qm_slice``
      - GDS and sign-off, with a third ECO (SIGNOFF OPEN: routing, LVS)

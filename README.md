@@ -21,7 +21,7 @@ fifth ECO.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice: +5.6 ps setup at SS and +6.5 ps hold at FF in sign-off (slice 14 with its fifth ECO; its fourth ECO missed setup by 15.0 ps); top, with the core ports of e8ae359: -0.4 ps after placement (top 31), -31.0 ps after its tree and hold -81.1 ps, -150.0 ps at the global route before repair and -127.5 ps with hold -1.4 ps after its two repair rounds (top 33), -85.6 ps after the first round of top 36; not routed in detail. The core pins' paths in the synthesized top now take at most 4 cells and 151 to 202 ps buffered, against 12 cells and up to 495.7 ps | runs 26 to 32 |
+| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice: +5.6 ps setup at SS and +6.5 ps hold at FF in sign-off (slice 14 with its fifth ECO; its fourth ECO missed setup by 15.0 ps); top, with the core ports of e8ae359: -0.4 ps after placement (top 31), -31.0 ps after its tree and hold -81.1 ps, -150.0 ps at the global route before repair and -127.5 ps with hold -1.4 ps after its two repair rounds (top 33), -85.6 ps after the first round of top 36; top 39, on the changed core port: -3.5 ps placed, -54.2 ps after its tree with hold -19.2 ps, -62.0 ps with hold -14.0 ps after its route stage, no overflow; not routed in detail. The core pins' paths in the synthesized top now take at most 4 cells and 151 to 202 ps buffered, against 12 cells and up to 495.7 ps | runs 26 to 33 |
 | Uncertainty | 28 ps setup, 8 ps hold | in every mode's SDC | run 06 |
 | Port budgets | core ports 330 ps, APB 5 ns of pclk | in the top's SDC | run 06 |
 | Throughput | 8 operations a cycle | 8,000 operations per 1,000 cycles (`+test=workload`) | 04a5f45, run 29 |
@@ -40,10 +40,10 @@ fifth ECO.
 
 ## Status
 
-This is the eleventh pass. The slice passes its sign-off, but the design is not signed off: the top
+This is the twelfth pass. The slice passes its sign-off, but the design is not signed off: the top
 is not routed in detail and the RTL is not frozen.
 
-What changed (run records 27 to 32):
+What changed (run records 27 to 33):
 
 - Core port: its pins only select among outcomes that registers have computed, and no clock gate's
   enable depends on a pin. Top 33's route stage had missed setup at 495 endpoints, 458 of them on
@@ -68,6 +68,14 @@ What changed (run records 27 to 32):
   markers at state SRAMs 0 and 1 and the LVS short are gone and one endpoint is left under the hold
   margin, but a 55-load net that the route took 44 um longer fails setup by 15.0 ps and the slew
   limit at 21 pins.
+- The tree stage repairs slew and capacitance after it orders the scan chains again, with the flight
+  nets held as placement left them. Top 38's tree had left 272 scan inputs up to 1.4 ns and its
+  worst path through a 407 ps slew; top 39's tree stage buffered 235 nets.
+- Top 39 (run record 33), the first top on the changed core port whose route stage ran to its end:
+  no overflow, -62.0 ps (TNS -0.55 ns) and hold -14.0 ps after two repair rounds. Each round's
+  setup repair reaches zero, and its reroute makes nets longer than the repair assumed (1,118 pins
+  over the slew limit after round 1, -129.6 ps). The worst paths end at clock-gate enables, whose
+  gates are clocked well ahead of their registers.
 - Slice 14's fifth ECO routes the marker nets alone with the SRAMs widened, in each routing session,
   and names the nets for the repair session's route, which widens nothing. A net whose cells were
   only resized in place keeps the routing stage's guides, so `net3367` stays at 160 um, and every
@@ -95,22 +103,15 @@ Run and passed:
   here), 8 passed, 0 failed, 21 minutes, after d95c9d1 had failed the pin-depth check by one cell
   (run record 30)
 
-Failed or open, each with its figure in `signoff/pending` and run records 26 to 32:
+Failed or open, each with its figure in `signoff/pending` and run records 26 to 33:
 
-- gate 1 of the top fails on the old core ports: top 33's route stage left 4 congested edges and
-  -127.5 ps, and top 36's -128.3 ps with hold at -114.1 ps and 1 congested edge. Each round's legalization (cells moved up to 47 um)
-  or reroute takes back its setup repair; a probe showed that setup repair alone keeps its gain, so
-  the electrical and hold buffers and their legalization remain suspect
-- top 37, the first top on the changed core port, was at -59.4 ps after placement and -87.3 ps after
-  its tree (top 31: -0.4 ps placed), with hold after the tree at -12.6 ps (top 33: -81.1 ps). Its
-  worst paths ran from the slices' east lanes, whose inverted copy flat synthesis shared between the
-  east ports, so one flight ran from slice 3 to port 4 and back up to port 7. Top 38 maps each core
-  port on its own (synthesis reads the RTL with its hierarchy kept) and is at +0.7 ps after placement and -58.0 ps after its tree (TNS -0.18 ns, on
-  flights to slice 3 and the drain status), with hold after the tree at -17.7 ps, and its first
-  global route leaves no overflow (run record 30). Its repair rounds on the route were still running
-  at this commit
-- gate 2 fails: hold after the tree is -81.1 ps at FF (top 33) and -83.9 ps (top 36) on the old
-  core port, on core inputs into the buffer entries, and -17.7 ps on the changed one (top 38)
+- gate 1 of the top fails on its slack: top 39 leaves no overflow but -62.0 ps at the global route
+  against -47 ps, on slice lanes into the core ports' clock-gate enables (run record 33). On the old
+  core ports top 33 had left -127.5 ps and 4 congested edges
+- gate 2 fails: after top 39's tree, setup is -54.2 ps (port 4's request bus to slice 3) and hold at
+  FF -19.2 ps on core inputs of the ports clocked latest (top 33: -31.0 and -81.1 ps on the old port)
+- top 39's detailed route was running when this was written; its figures and the detailed-route
+  gate are in run record 33 once it ends
 - top 35, the first detailed route of the top (top 33's global route): 119,698 violations after the
   router's first iteration, mostly on M2 and M3, and 67,473 at 70% of its second, when it was
   stopped to free memory. The router needed 26.8 GB, and a first attempt was ended by the kernel's
