@@ -79,6 +79,15 @@ assumed, which then miss slew. Round 2 ended at -62.0 ps with 222 slew pins left
 reroute is the stage's last. The hold repair of each round took most of the time (about 50
 minutes in round 1, for 2,707 endpoints with GR parasitics) and mended hold mainly by resizing.
 
+The stage's last reroute leaves 222 pins over the slew limit, and the worst of them, up to 802 ps,
+are on flight nets that also feed logic. ``flight_net_4767`` runs from a BUFx6f flight repeater
+at (55, 384) um to the next repeater and to 17 AO222 and AO21 gates of a core port at x = 2 to 6 um,
+y = 283 to 294 um, with 45.9 fF of wire. The placement stage holds every net of a flight repeater
+from its first electrical repair and repairs them on the resistance of M6 and M7, which such a
+branch to the port's gates does not use. A fresh global route of the stage's database in a probe
+session read -166.2 ps and 947 slew pins, against the stage's own -62.0 ps and 222, so the timing
+at this stage also depends on the router's choices for these nets.
+
 The worst paths after the stage end at clock gates:
 
 .. code-block:: text
@@ -92,8 +101,9 @@ Port 6's output gate takes its clock at the port's region buffer (607 ps after t
 ahead of the registers behind it, and its setup time at SS is 75.3 ps. The path from slice 1's
 east lane spends 346 ps in a flight repeater, two wire buffers and an XNOR at the end of a long
 wire, and 258 ps in the slot compare and the enable's buffers. A gate clocked nearer its registers'
-arrival would give the enable that difference back, and the tree's finding T8 (gated subtrees not
-balanced with their siblings) still stands. The worst hold endpoints are slot data of port 6 fed from slice 2 (-14.0
+arrival would give the enable that difference back. Of the 166 clock gates, 116 drive two levels
+of clock buffers and 50 drive three (the head and second-entry gates of each port, 81 or 82
+registers each). The worst hold endpoints are slot data of port 6 fed from slice 2 (-14.0
 ps).
 
 What failed or was not run
