@@ -113,3 +113,5 @@ What failed or was not run
   tree) are missed.
 - The stage's last reroute leaves 222 pins over the slew limit for the detailed route.
 - No signoff run on top 39 at this stage.
+
+The picture ``qm_top_placed.png`` is top 39 after its route stage, drawn by ``flow/picture.tcl``.
