@@ -701,6 +701,23 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
        coverage), ``+test=conflict`` (every port takes requests while its core holds its responses
        with none open), ``tests/cases/port_head``, equivalence of the old and new port (run record
        "Core port pin paths"), timing of the top after placement (not run)
+   * - T25
+     - A flight net that also feeds logic was held from the first electrical repair and repaired on
+       the resistance of M6 and M7. Its branch to the logic runs on the lower layers, so after the
+       route a BUFx6f flight repeater drove 17 gates of a core port 100 um away with up to 802 ps
+       of slew, and the route stage ended with 222 pins over the limit (top 39).
+     - medium
+     - Placement and the tree stage hold only the nets between flight repeaters and block pins, and
+       repair the others with the rest. Open: measured after placement and the tree only (top 40).
+     - route stage of top 39 (run record "Top 39: the changed core port through global route")
+   * - T26
+     - A clock gate is clocked at its region's tree, ahead of the registers behind it, by its own
+       delay and its two or three buffer levels. At SS port 6's output gate took its clock 607 ps
+       after the edge, and its enable from slice 1's east lane missed setup by 62.0 ps, the worst
+       path of top 39's route. Slot gates fed from the lane stages follow at -58.0 ps.
+     - high
+     - Open.
+     - route stage of top 39 (run record "Top 39: the changed core port through global route")
 
 
 Seventh review
