@@ -496,16 +496,10 @@ estimate_parasitics -placement
 # finished when the run ended. Flight nets keep the placement stage's repair on
 # their own layers, so they are held.
 set held_flights {}
-foreach inst [$block getInsts] {
-    if {![string match flight_repeater_* [$inst getName]]} {
-        continue
-    }
-    foreach iterm [list [$inst findITerm A] [$inst findITerm Y]] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isDoNotTouch]} {
-            $net setDoNotTouch 1
-            lappend held_flights $net
-        }
+foreach net [flight_nets] {
+    if {![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_flights $net
     }
 }
 repair_design_free

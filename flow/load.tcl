@@ -62,3 +62,32 @@ proc repair_design_free {args} {
         set_case_analysis $value $port
     }
 }
+
+# FLIGHT NETS
+# Nets between flight repeaters and block pins alone, which run on M6 and M7.
+# A flight net that also feeds logic is not among them, since its branch to
+# that logic runs on the lower layers: held as a flight, such a net in top 39
+# (a BUFx6f to 17 port gates 100 um away) reached 800 ps of slew once routed.
+proc flight_nets {} {
+    set nets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match flight_repeater_* [$inst getName]]} {
+            continue
+        }
+        foreach iterm [list [$inst findITerm A] [$inst findITerm Y]] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [dict exists $nets $net]} {
+                continue
+            }
+            set logic_loads 0
+            foreach load [$net getITerms] {
+                set load_inst [$load getInst]
+                if {![$load isOutputSignal] && ![string match flight_repeater_* [$load_inst getName]] && ![[$load_inst getMaster] isBlock]} {
+                    incr logic_loads
+                }
+            }
+            dict set nets $net [expr {$logic_loads == 0}]
+        }
+    }
+    return [dict keys [dict filter $nets value 1]]
+}

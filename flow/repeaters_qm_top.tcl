@@ -333,16 +333,10 @@ puts "flight repeaters: $flight_count on $flight_nets nets"
 # their own layers. Timing repair cannot hold them, since its pin swaps
 # disconnect pins of held nets (ODB-0372).
 set flight_nets {}
-foreach inst [$block getInsts] {
-    if {![string match flight_repeater_* [$inst getName]]} {
-        continue
-    }
-    foreach iterm [list [$inst findITerm A] [$inst findITerm Y]] {
-        set net [$iterm getNet]
-        if {![$net isDoNotTouch]} {
-            $net setDoNotTouch 1
-            lappend flight_nets $net
-        }
+foreach net [flight_nets] {
+    if {![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend flight_nets $net
     }
 }
 puts "flight nets held from repair: [llength $flight_nets]"
