@@ -708,7 +708,7 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
        of slew, and the route stage ended with 222 pins over the limit (top 39).
      - medium
      - Placement and the tree stage hold only the nets between flight repeaters and block pins, and
-       repair the others with the rest. Open: measured after placement and the tree only (top 40).
+       repair the others with the rest. Top 40 ran with it: -2.2 ps after placement, -56.4 ps with hold +0.8 ps after the tree. Open: its route.
      - route stage of top 39 (run record "Top 39: the changed core port through global route")
    * - T26
      - A clock gate is clocked at its region's tree, ahead of the registers behind it, by its own
