@@ -560,6 +560,16 @@ slice 14, which is 110 um wide, and the tops on it (from top 22).
      - not run
      - 123,395
      - 33_top39_route
+   * - top 40
+     - ``qm_top``
+     - clock tree (route stage running)
+     - -2.2 (placed), -56.4 (tree)
+     - -0.002 (placed), -0.15 (tree)
+     - +0.8 (tree)
+     - not read
+     - not run
+     - 123,395
+     - 34_top40_flight_nets
    * - slice 14 with its third ECO
      - ``qm_slice``
      - GDS and sign-off, with a third ECO (SIGNOFF OPEN: routing, LVS)
