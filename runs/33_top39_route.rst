@@ -106,6 +106,41 @@ of clock buffers and 50 drive three (the head and second-entry gates of each por
 registers each). The worst hold endpoints are slot data of port 6 fed from slice 2 (-14.0
 ps).
 
+Detailed route
+--------------
+
+The detailed route started at 07:54 on the route stage's database, alone with ten threads (a
+27.7 GB peak) beside top 40's placement and route at four. Markers after each iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - Markers
+     - 110,759
+     - 44,286
+     - 38,915
+     - 9,425
+     - 4,505
+     - 2,818
+   * - Minutes
+     - 35.8
+     - 40.5
+     - 28.2
+     - 21.0
+     - 14.6
+     - 10.1
+
+After iteration 0 most markers were on M2 and M3: eolKeepOut 26,595 and 9,726, shorts 8,593 and
+7,225. Top 35, on top 33's route with 4 congested edges, had 119,698 after its first iteration and
+67,473 at 70% of its second.
+
 What failed or was not run
 --------------------------
 

@@ -15,8 +15,8 @@ top come from `signoff run --only lock,design,bench,mutants,coverage` on 04a5f45
 repeated by CI on 690368b, whose RTL is that of this commit, with the same figures, those of the slice from its `signoff run` on 9cf9577 (slice 14 with
 its fifth ECO, run record 32), and layout figures from the commit that adds the run record that
 states them. Tops 31 to 36 have the core ports of e8ae359, and tops 37 and 38 the changed ones
-(top 38's netlist differs from this commit's in one gate group of port 1). `.ci/run` passed in fresh clones of 9729b55, 19f450c
-and 690368b with an empty HOME (8 passed, 0 failed, 21 to 23 minutes). The slice passes `signoff run`, but the design is not signed off. The picture is slice 14 as routed, through its
+(top 38's netlist differs from this commit's in one gate group of port 1). `.ci/run` passed in fresh clones of 9729b55, 19f450c,
+690368b, a32d9c1 and bbfd522 with an empty HOME (8 passed, 0 failed, 20 to 23 minutes). The slice passes `signoff run`, but the design is not signed off. The picture is slice 14 as routed, through its
 fifth ECO.
 
 | Target | Requirement | Measured | Run |
@@ -76,6 +76,10 @@ What changed (run records 27 to 33):
   setup repair reaches zero, and its reroute makes nets longer than the repair assumed (1,118 pins
   over the slew limit after round 1, -129.6 ps). The worst paths end at clock-gate enables, whose
   gates are clocked well ahead of their registers.
+- Placement and the tree stage hold only the flight nets between repeaters and block pins from the
+  first electrical repair. A flight net that also feeds logic is repaired with the rest, since its
+  branch to the logic runs on the lower layers: top 39's route ended with such nets at up to
+  802 ps of slew (run records 33 and 34).
 - Slice 14's fifth ECO routes the marker nets alone with the SRAMs widened, in each routing session,
   and names the nets for the repair session's route, which widens nothing. A net whose cells were
   only resized in place keeps the routing stage's guides, so `net3367` stays at 160 um, and every
@@ -102,6 +106,8 @@ Run and passed:
   19f450c, 8 passed, 0 failed, 23 and 21 minutes; 690368b (each core port mapped on its own, merged
   here), 8 passed, 0 failed, 21 minutes, after d95c9d1 had failed the pin-depth check by one cell
   (run record 30)
+- `.ci/run` in fresh clones with an empty HOME on a32d9c1 and bbfd522: 8 passed, 0 failed, 23 and
+  20 minutes
 
 Failed or open, each with its figure in `signoff/pending` and run records 26 to 33:
 
@@ -110,8 +116,11 @@ Failed or open, each with its figure in `signoff/pending` and run records 26 to 
   core ports top 33 had left -127.5 ps and 4 congested edges
 - gate 2 fails: after top 39's tree, setup is -54.2 ps (port 4's request bus to slice 3) and hold at
   FF -19.2 ps on core inputs of the ports clocked latest (top 33: -31.0 and -81.1 ps on the old port)
-- top 39's detailed route was running when this was written; its figures and the detailed-route
-  gate are in run record 33 once it ends
+- the top is not routed in detail: top 39's detailed route left 110,759 markers after its first
+  iteration and 2,818 after its sixth, and was still running at this commit (run record 33)
+- top 40 (run record 34) repairs the flight nets that feed logic with the rest of the design: -2.2
+  ps after placement, -56.4 ps with hold met at FF after its tree, no overflow after its first
+  global route; its repair rounds were running at this commit
 - top 35, the first detailed route of the top (top 33's global route): 119,698 violations after the
   router's first iteration, mostly on M2 and M3, and 67,473 at 70% of its second, when it was
   stopped to free memory. The router needed 26.8 GB, and a first attempt was ended by the kernel's
