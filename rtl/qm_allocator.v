@@ -166,16 +166,24 @@ module qm_allocator (
   assign config_taken = enable & config_pending;
 
   // POINTERS
+  // A side's pointer moves only when it grants its own round-robin pick, so a head that the other
+  // side's bank excluded stays the pick and wins the next cycle in which its side chooses first.
+  // The sides swap only in cycles open to core operations, so configuration accesses and stalls
+  // cannot keep one side second.
+  wire west_moves = enable & |west_grant & (west_grant == west_free);
+  wire east_moves = enable & |east_grant & (east_grant == east_free);
+
   always @(posedge clk) begin
     if (!rst_n) begin
       west_last <= 2'd3;
       east_last <= 2'd3;
       west_first <= 1'b1;
     end else begin
-      west_first <= !west_first;
-      if (enable & |west_grant)
+      if (enable & !config_pending)
+        west_first <= !west_first;
+      if (west_moves)
         west_last <= encode(west_grant);
-      if (enable & |east_grant)
+      if (east_moves)
         east_last <= encode(east_grant);
     end
   end

@@ -157,8 +157,12 @@ module qm_tap (
   assign bist_run = run;
 
   // TEST DATA OUT, FALLING EDGE
-  always @(negedge tck) begin
-    if (state == SHIFT_IR)
+  // Cleared asynchronously on trst_n like the controller, so tdo is 0 from trst_n falling until
+  // the first falling edge of tck in Shift-IR or Shift-DR, whether or not tck runs in between.
+  always @(negedge tck or negedge trst_n) begin
+    if (!trst_n)
+      tdo_q <= 1'b0;
+    else if (state == SHIFT_IR)
       tdo_q <= ir_shift[0];
     else if (state == SHIFT_DR)
       tdo_q <= dr_shift[0];
@@ -166,7 +170,6 @@ module qm_tap (
       tdo_q <= 1'b0;
   end
 
-  // The falling-edge flop has no reset, so trst_n holds tdo low until its first load.
-  assign tdo = tdo_q & trst_n;
+  assign tdo = tdo_q;
 
 endmodule

@@ -62,8 +62,8 @@ reason = "outside resets, sampled by the two plain stages of qm_reset_sync on cl
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-to = ["tap_run", "u_tap.ir", "u_tap.ir_shift", "u_tap.state"]
-reason = "IEEE 1149.1 clears the TAP asynchronously, and tms is held at 1 while trst_n rises, so the controller stays in Test-Logic-Reset whichever tck edge sees the release"
+to = ["tap_run", "u_tap.ir", "u_tap.ir_shift", "u_tap.state", "u_tap.tdo_q"]
+reason = "IEEE 1149.1 clears the TAP asynchronously, and tms is held at 1 while trst_n rises, so the controller stays in Test-Logic-Reset whichever tck edge sees the release, and the tdo flop loads 0 at the next falling edge"
 
 [[crossing]]
 scheme = "synchroniser"
