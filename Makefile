@@ -245,6 +245,12 @@ views: $(foreach level,$(LEVELS),build/$(level)/11_final.gds build/$(level)/view
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))
 
+# MURPHI MODELS
+# The message and pipeline models, and the variants with earlier rules that
+# must each give their counterexample (outside CI, Debian's rumur).
+model:
+	$(MAKE) -C model/murphi all
+
 # PICTURES
 # Layout pictures of each level for runs/, from the routed database.
 QT_ENV := QT_QPA_PLATFORM=offscreen

@@ -124,12 +124,11 @@ if {$timing_mode eq "flow"} {
     set_max_delay 10000 -from [get_ports scan_en]
 }
 
-# The slices' timing views carry no slew limit on their pins, so electrical
-# repair left a bus valid bare into slice 3 at 2.7 ns (top 18). The flow
-# holds every pin to the cell libraries' default of 320 ps.
-if {$timing_mode eq "flow"} {
-    set_max_transition 320 [current_design]
-}
+# SLEW LIMIT
+# The slices' timing views carry no slew limit on their pins. Every mode holds
+# every pin, slice pins included, to the cell libraries' default of 320 ps, so
+# that repair and the electrical check both see a slice input.
+set_max_transition 320 [current_design]
 
 # Chains 0 to 31 and 34 to 97 shift on clk, chain 32 on pclk and chain 33 on
 # tck.

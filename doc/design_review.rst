@@ -654,7 +654,9 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
        bus valid bare into slice 3 (one inverter, 115 fF, 2.7 ns of slew, -459 ps after the tree of
        top 18).
      - high
-     - The flow's SDC holds every pin to the cell libraries' default of 320 ps.
+     - The top's SDC holds every pin, slice pins included, to the cell libraries' default of
+       320 ps in every mode, the sign-off modes among them, so a slice input above it fails the
+       electrical check.
      - timing and slew of the top after placement, ``signoff run`` (check ``electrical``)
    * - T22
      - Outside ``shift`` the SDC bounded every scan output to the shift period, which also took the
