@@ -23,7 +23,8 @@ Clocks and resets
    * - ``rst_n``
      - Reset of the ``clk`` domain, active low, asynchronous to ``clk``.
    * - ``pclk``
-     - APB clock, 100 MHz, asynchronous to ``clk``.
+     - APB clock, 100 MHz, asynchronous to ``clk``. It may stop while no APB access is in progress.
+       The core ports never need it.
    * - ``preset_n``
      - Reset of the APB logic, active low, asynchronous to ``pclk``.
    * - ``tck``
@@ -117,12 +118,13 @@ An operation from core ``k`` on channel ``c`` is decided by the first rule that 
 ERROR changes nothing. The response token is the popped token for a pop or try-pop that returns OK,
 and 0 otherwise. Every accepted request gets exactly one response.
 
-Operations on one channel take effect one at a time, in a single order. Each sees the state that
-all operations before it in that order left, including an operation accepted on the previous cycle
-(a pointer update is seen by the next operation on that channel one cycle later). Requests of one
-core to channels of one slice take effect in the order that core issued them. Requests to
-different slices, and requests of different cores, take effect in a free order, and responses still
-return in request order. For example, core 0 can push to a channel of slice 1 and then try-pop a
+An operation takes effect at one edge between the edge that accepts it and the first edge at which
+its response is offered. Operations on one channel take effect one at a time, in a single order.
+Each sees the state that all operations before it in that order left, including an operation
+accepted on the previous cycle (a pointer update is seen by the next operation on that channel one
+cycle later). Requests of one core to channels of one slice take effect in the order that core
+issued them. Requests to different slices, and requests of different cores, take effect in a free
+order, and responses still return in request order. For example, core 0 can push to a channel of slice 1 and then try-pop a
 channel of slice 2, and the try-pop can take effect first. For example, when core 1 pushes and core 2 pops an empty channel in the same cycle, either
 the push comes first (push OK, pop OK with that token, no wake) or the pop does (pop BLOCKED with
 ``WC`` set, then push OK and a wake to core 2). A testbench must accept both.
@@ -198,10 +200,10 @@ Responses return to each core in the order of its requests. A core can hold ``rs
 as long as it likes. It then stalls its own responses and, once its 16 outstanding requests are
 used up, its own requests, and no other core's traffic.
 
-A core must take wakes without waiting for any response or request of its own. A core that holds
-``wake_ready`` low stalls the channel pipelines of every slice once its wake queue and the slices'
-wake queues fill. A core that holds ``rsp_ready`` low also delays a memory BIST, which waits for
-every response to be delivered.
+A core must take wakes without waiting for any response or request of its own. Once its wake queue
+is full, a core that holds ``wake_ready`` low can stop every slice that has a wake for it (see
+Wakes). A core that holds ``rsp_ready`` low also delays a memory BIST, which waits for every
+response to be delivered.
 
 Wakes
 -----
@@ -213,9 +215,11 @@ that is blocked on that channel and side. The resumed threads retry their operat
 that loses the race blocks again and sets the bit again, so no thread is left sleeping with a token
 or a free slot in its channel.
 
-Each core has a wake queue of 64 entries at the top level, and each slice a wake queue of 16
-entries shared by all cores. A core that holds ``wake_ready`` low fills its own queue first, and
-only then the slices' queues, which stop the slices' pipelines.
+Each core has a wake queue of 64 entries at the top level. Each slice has a wake queue of 16 entries
+shared by all cores, and stops issuing while more than six wakes wait in it, because the operations
+in flight can still add ten. A core that holds ``wake_ready`` low fills its own queue first. A slice
+whose queue then holds seven waiting wakes stops alone, and the other slices keep running until their
+own queues hold seven.
 
 Wakes are released as they arrive at the core port and are not ordered against responses. A wake
 can therefore reach the core before the BLOCKED response of the operation that set the waiter bit.
@@ -239,13 +243,19 @@ Throughput and latency
        in step.
    * - Pop latency
      - 10 or 11 cycles, at most 12
-     - From the edge that accepts the request to the first edge at which the core samples
-       ``rsp_valid`` high with the token, with no other traffic and ``rsp_ready`` high. It is 11
-       cycles when the channel's slice ``s`` is two or more slices from the one that core ``k`` faces
-       (``|s - k mod 4| >= 2``), and 10 cycles otherwise.
+     - For a pop or try-pop that returns a token, from the edge that accepts the request to the first
+       edge at which the core samples ``rsp_valid`` high with the token, with no other traffic and
+       ``rsp_ready`` high. It is 11 cycles when the channel's slice ``s`` is two or more slices from
+       the one that core ``k`` faces (``|s - k mod 4| >= 2``), and 10 cycles otherwise.
    * - Outstanding requests
      - 16 per core
      - ``req_ready`` stays low while a core has 16 requests without a delivered response.
+   * - Wait at the head of a slice input queue
+     - at most 8 open cycles
+     - A request at the head of its core's input queue in a slice issues within eight cycles in which
+       that slice is open to core operations, whatever the other cores issue. A cycle is open when
+       it has no configuration access, no token-bank hold and no stop by the slice's wake queue.
+       The proof ``tests/cases/allocator_bound`` covers this bound for the allocator.
 
 Each slice keeps its tokens in eight single-port banks. The token of pointer ``P`` (``T`` for a
 push, ``H`` for a pop) of channel ``c`` is at address ``B | ((P ^ s) & (2^L - 1))`` of its slice,
@@ -312,9 +322,10 @@ CONFIG or STATE access waits while the ports are closed, that is after a reset o
 until the state sweep ends, and during a memory BIST until the sweep after it ends. An access with an
 error answers in its first access cycle.
 
-A channel access takes effect at one point in the order of that channel's operations. A CONFIG
-write to a channel in use therefore splits its operations in two: those before it see the old
-configuration and ring, those after it see the new configuration and an empty ring. Tokens still in
+A channel access takes effect between its setup phase and the edge at which ``apb_pready``
+completes it, at one point in the order of that channel's operations. A CONFIG write to a channel in
+use therefore splits its operations in two. Those before it see the old configuration and ring, and
+those after it see the new configuration and an empty ring. Tokens still in
 the old ring are lost and blocked cores are not woken. Software reconfigures a channel only when its
 cores no longer use it. STATE and CONFIG reads return the state after every operation ahead of them.
 
@@ -354,8 +365,9 @@ reads DONE and FAIL after that.
 Setting RUN starts a memory BIST of all 50 SRAMs at once:
 
 #. The core ports close and channel accesses from APB wait. RUN passes a two-stage synchronizer on
-   ``clk``, and every ``req_ready`` is low from the sixth rising edge of ``clk`` after RUN rises (the
-   fifth when the first stage resolves at once). A request can still be taken at the edges before.
+   ``clk``. The fifth rising edge of ``clk`` after RUN rises drives ``req_ready`` low at ports 2, 3,
+   6 and 7, and the sixth at ports 0, 1, 4 and 5 (one edge earlier each when the first stage
+   resolves at once). That edge is the last at which the port can take a request.
 #. Operations in flight finish, and their responses and wakes are delivered. The BIST waits for
    this, so the cores must keep taking responses and wakes.
 #. Every SRAM runs March C- with seven data backgrounds, which takes 17,920 cycles. STATUS and the
@@ -366,14 +378,17 @@ Setting RUN starts a memory BIST of all 50 SRAMs at once:
 #. The ports open again. DONE and FAIL hold the result until the next start or the next reset of
    ``clk``.
 
-Clearing RUN at any point after the start, during the wait of step 2 too, aborts the BIST: the
-sweep of step 4 and step 5 follow, and DONE stays 0. A start is taken when RUN rises, and only once
-RUN has been seen at 0 after ``rst_n`` and after the previous start. A RUN bit left at 1 from before
-a reset of ``clk`` therefore starts nothing, and RUN held at 1 gives exactly one BIST. A memory BIST
-therefore loses every channel's configuration and tokens, like a reset.
+Clearing RUN before the march ends, during the wait of step 2 too, aborts the BIST. The sweep of
+step 4 and step 5 follow, and DONE stays 0. When RUN is cleared after the march ends, DONE and FAIL
+stand. Once RUN has fallen after a start, it must stay 0 until BUSY falls. A memory BIST loses every
+channel's configuration and tokens, like a reset.
 
-RUN at 1 for two ``clk`` periods or more is always taken as a start. Only ``trst_n`` can end RUN
-sooner, and such a short pulse may be missed. A start that is taken closes the ports and waits as
+A start is taken when RUN rises, and only once RUN has been seen at 0 after ``rst_n`` and after the
+previous start. A RUN bit left at 1 from before a reset of ``clk`` therefore starts nothing, and RUN
+held at 1 gives exactly one BIST. A RUN that rises while the ports are closed after ``rst_n`` starts
+the BIST when they open if it is still 1 then, and a pulse that ends sooner is missed. Outside that
+sweep, RUN at 1 for two ``clk`` periods or more is always taken as a start. Only ``trst_n`` can end
+RUN sooner, and such a short pulse may be missed. A start that is taken closes the ports and waits as
 in steps 1 and 2 even when RUN has fallen meanwhile, and then aborts, so the channels are swept.
 
 Resets
@@ -403,18 +418,19 @@ of their clocks. ``trst_n`` acts directly on the TAP, as IEEE 1149.1 requires, s
 held at 1 while ``trst_n`` rises.
 
 ``rst_n`` passes a two-stage synchronizer on ``clk``, so ``clk`` must run while ``rst_n`` is low.
-From the fifth rising edge of ``clk`` after ``rst_n`` falls (the fourth when the first stage resolves
-at once), ``req_ready``, ``rsp_valid`` and ``wake_valid`` of every core are low. The logic behind
-the ports enters reset one edge later, so no port takes a transfer while that logic is in reset. A
-transfer in the edges before is taken and then lost like every request in flight. After release, every ``req_ready`` stays low until the sweep
-of the channel state ends (about 136 cycles), and the first request can be taken in the cycle after
-``req_ready`` rises. This also holds for a reset of the minimum length whose two edges both resolve
-late in the synchronizer, which leaves the synchronized reset low for two cycles. Requests,
-responses and wakes that were in flight are lost, and the cores must
-discard what they were waiting for. A channel access from APB that is in progress when ``rst_n``
-falls ends normally, at the latest after the sweep. Its CONFIG write either takes effect after the
-sweep or took effect before the reset and is erased by the sweep, and a read returns either the
-state before the reset or the swept state. Software treats a reset of ``clk`` as the loss of every
+The fifth rising edge of ``clk`` after ``rst_n`` falls (the fourth when the first stage resolves at
+once) drives ``req_ready``, ``rsp_valid`` and ``wake_valid`` of every core low, and is the last edge
+that can take a transfer. The logic behind the ports enters reset one edge later, so no port takes a
+transfer while that logic is in reset. A request taken up to that edge is lost like every request in
+flight. After release, ``req_ready`` stays low until the sweep of the channel state ends. The 136th
+rising edge of ``clk`` after ``rst_n`` rises drives it high at ports 2, 3, 6 and 7, and the 137th at
+ports 0, 1, 4 and 5 (one edge later each when the first stage resolves late). The first request can
+be taken at the next edge. This also holds for a reset of the minimum length whose two edges both
+resolve late in the synchronizer, which leaves the synchronized reset low for two cycles. Requests,
+responses and wakes that were in flight are lost, and the cores must discard what they were waiting
+for. A channel access from APB that is in progress when ``rst_n`` falls ends normally, at the latest
+after the sweep. Its CONFIG write either takes effect after the sweep or took effect before the reset
+and is erased by the sweep, and a read returns either the state before the reset or the swept state. Software treats a reset of ``clk`` as the loss of every
 channel's configuration.
 
 ``preset_n`` passes a two-stage synchronizer on ``pclk``, so ``pclk`` must run while it is low.
