@@ -181,14 +181,24 @@ their order.
 Allocator
 ~~~~~~~~~
 
-- A pending configuration operation takes pipe 0. The west heads wait for that cycle.
-- Otherwise pipe 0 takes one west head and pipe 1 one east head, round robin over the four cores of
-  each side.
-- The two operations must be in different state banks. The side that chooses first alternates each
-  cycle, and the other side chooses among its heads in the other three banks.
-- Nothing issues during a conflict hold, the sweep or a memory BIST, or while the wake FIFO has fewer
-  free entries than the operations that could still write a wake. These are the operations in S0 to
-  S3 and the two about to issue, at most ten.
+- A pending configuration operation takes pipe 0, and pipe 1 takes an east head in one of the other
+  three state banks. The west heads wait for that cycle.
+- Otherwise pipe 0 takes one west head and pipe 1 one east head. Each side keeps a round-robin
+  pointer to one of its four cores, and its pick is the first head after that core.
+- The two operations must be in different state banks. The side that chooses first grants its pick.
+  The other side grants its own pick when that lies in another bank, and otherwise the next head in
+  round-robin order that does.
+- A side's pointer moves to the granted core only when the side grants its own pick. A pick passed
+  over because the other pipe took its bank therefore stays the pick, and it issues at the latest in
+  the next cycle in which its side chooses first.
+- Nothing issues during a conflict hold, the sweep or a memory BIST, or while more than six wakes
+  wait in the wake FIFO, whatever is in flight. Up to ten operations can still write a wake after an
+  issue (two in each of S0 to S3 and the two being issued), and they fit in the other ten entries.
+- The side that chooses first alternates only in cycles open to core operations, in which issue is
+  not stopped and no configuration operation is pending.
+
+A head therefore issues within eight open cycles, at most two for each of the three cores ahead of
+it and two for its own turn, whatever the other side issues.
 
 One issue per side matches the single response lane per side, so a lane receives at most one
 response a cycle and needs no back-pressure.
@@ -364,8 +374,9 @@ reads divide the same way. A four-entry write buffer and a four-entry read buffe
 the SRAM, with a bypass from one to the other while the core's part of the SRAM is empty. Each core's
 queue is first in, first out.
 
-A core that stops taking wakes fills its queue, then the slice wake FIFOs, and then the allocators
-stop. This cannot deadlock because the core takes wakes without waiting for any response.
+A core that stops taking wakes fills its queue. A slice that then holds seven wakes in its FIFO
+stops its allocator, and the other slices run on until their own FIFOs hold seven. This cannot
+deadlock because the core takes wakes without waiting for any response.
 
 The queues of cores 0 and 4 are about 650 um from their ports, so no combinational path may cross
 between store and port twice in one cycle, and no register may take data from both the store and
