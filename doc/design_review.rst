@@ -242,7 +242,7 @@ and the interface alone, with no part in the plan. The findings and what became 
    * - R3-9
      - ``trst_n`` clears RUN while the start waits for the drain, and the march runs in full anyway.
      - low
-     - RUN at 0 at any point after a start, the drain included, aborts the BIST.
+     - RUN at 0 from a start until the march ends, the drain included, aborts the BIST.
      - ``+test=bist`` (RUN cleared during the drain), ``+test=reset_tap``.
    * - R3-10
      - With RUN held at 1 nothing disarms the start, so one BIST follows another.

@@ -296,8 +296,9 @@ Resets.
 Obligations of the cores
 ------------------------
 
-- A core takes wakes without waiting for any of its responses or requests. A core that holds
-  ``wake_ready`` low stalls the pipelines of every slice once the wake queues fill.
+- A core takes wakes without waiting for any of its responses or requests. Once its wake queue is
+  full, a core that holds ``wake_ready`` low can stop each slice that has a wake for it (Jesi-QM
+  interface, section Wakes).
 - A core remembers a wake that arrives before the BLOCKED response of the operation it answers, and
   retries that operation when the BLOCKED response arrives. Wakes are not ordered against responses.
 - A wake resumes every thread of the core that is blocked on the channel and side that it names.
@@ -361,8 +362,9 @@ from the chip's test access.
 
 The march takes about 17,920 ``clk`` cycles, 16.8 us. The core ports close during the test and open
 again after the channel state has been cleared, so a memory BIST loses every channel's configuration
-and tokens, like a reset. Clearing RUN while BUSY aborts the test. After ``rst_n`` a start is taken
-only once RUN has been seen at 0, so a RUN left at 1 from before the reset must be cleared first.
+and tokens, like a reset. Clearing RUN before the march ends aborts the test, and RUN must then stay
+0 until BUSY falls. After ``rst_n`` a start is taken only once RUN has been seen at 0, so a RUN left
+at 1 from before the reset must be cleared first.
 
 The fault test of the march found 165 of 165 injected faults in the three macro types (run record
 "Testbench and protocol models"). The power of the BIST workload has not been measured at either
