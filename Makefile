@@ -5,7 +5,7 @@ YOSYS := yosys
 SIGNOFF_JOBS := 6
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 LEVELS := qm_slice qm_top
-ci_checks := ci-signoff-slice ci-signoff-top ci-flow ci-early-slice ci-early-top ci-bist ci-port-head ci-pin-depth
+ci_checks := ci-signoff-slice ci-signoff-top ci-flow ci-early-slice ci-early-top ci-bist ci-port-head ci-allocator-bound ci-pin-depth
 STAGES := floorplan:2 tapcell:3 pdn:4 global_place:5 scan_stitch:6 detail_place:7 cts:8 global_route:9 detail_route:10 final:11
 
 .PHONY: all ci ci-flow $(ci_checks) clean $(foreach level,$(LEVELS),$(level) $(level)-synth $(level)-eco $(level)-early $(level)-check $(level)-views $(foreach stage,$(STAGES),$(level)-$(word 1,$(subst :, ,$(stage)))))
@@ -162,6 +162,9 @@ ci-bist:
 
 ci-port-head:
 	tests/cases/port_head/run.sh
+
+ci-allocator-bound:
+	tests/cases/allocator_bound/run.sh
 
 ci-pin-depth: build/qm_top/1_synth.v
 	scripts/check_pin_depth build/qm_top/1_synth.v
