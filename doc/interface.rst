@@ -255,7 +255,8 @@ Throughput and latency
      - A request at the head of its core's input queue in a slice issues within eight cycles in which
        that slice is open to core operations, whatever the other cores issue. A cycle is open when
        it has no configuration access, no token-bank hold and no stop by the slice's wake queue.
-       The proof ``tests/cases/allocator_bound`` covers this bound for the allocator.
+       The bound is proved on the allocator alone (``tests/cases/allocator_bound``), and it is
+       tight.
 
 Each slice keeps its tokens in eight single-port banks. The token of pointer ``P`` (``T`` for a
 push, ``H`` for a pop) of channel ``c`` is at address ``B | ((P ^ s) & (2^L - 1))`` of its slice,
