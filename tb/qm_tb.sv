@@ -264,11 +264,15 @@ module qm_tb;
     end
   end
 
-  // tck runs while tck_enable is set and rests low otherwise.
+  // tck runs while tck_enable is set and rests low otherwise. After trst_n, tdo may first leave 0 at
+  // a falling edge of tck in Shift-IR or Shift-DR, so the hold on tdo ends just before that edge.
   bit tck_enable = 1;
+  bit tdo_held_low = 0;
   initial begin
     forever begin
       #(tck_half);
+      if (tck && tap_shifting())
+        tdo_held_low = 0;
       tck = tck_enable ? ~tck : 1'b0;
     end
   end
@@ -281,6 +285,27 @@ module qm_tb;
     if (!trst_n && tdo !== 1'b0)
       fail($sformatf("tdo is %b while trst_n is low", tdo));
   end
+
+  // TDO HOLD AFTER TRST_N
+  realtime trst_rise_time = 0;
+  longint trst_rise_edge = 0;
+
+  always @(negedge trst_n) begin
+    tdo_held_low = 1;
+    #(0.1);
+    if (tdo !== 1'b0)
+      fail($sformatf("tdo is %b just after trst_n fell", tdo));
+  end
+
+  always @(posedge trst_n) begin
+    trst_rise_time = $realtime;
+    trst_rise_edge = tck_edges;
+  end
+
+  always @(tdo)
+    if (tdo_held_low && tdo !== 1'b0)
+      fail($sformatf("tdo went to %b after trst_n fell and before any falling edge of tck in Shift-IR or Shift-DR (trst_n %b, %0.1f ns and %0d tck edges since it last rose)",
+                     tdo, trst_n, $realtime - trst_rise_time, tck_edges - trst_rise_edge));
 
   // CORE AGENTS
   typedef struct {
@@ -918,6 +943,10 @@ module qm_tb;
       tap_state = tap_next(tap_state, mode);
   endtask
 
+  function automatic bit tap_shifting();
+    return tap_state == TAP_SHIFT_DR || tap_state == TAP_SHIFT_IR;
+  endfunction
+
   task automatic tap_step(bit mode);
     bit ignored;
     tap_cycle(mode, 1'b0, ignored);
@@ -1056,12 +1085,25 @@ module qm_tb;
     tap_state = TAP_RESET;
   endtask
 
-  task automatic release_trst_n();
+  task automatic release_trst_n(bit restart = 1);
     if (tdo !== 1'b0)
       fail($sformatf("tdo is %b while trst_n is low", tdo));
     trst_n = 1'b1;
     tap_state = TAP_RESET;
     tap_known = 1;
+    tck_enable = restart;
+  endtask
+
+  // Expects tck at rest. tck stays stopped for three periods after trst_n rises.
+  task automatic trst_n_with_tck_stopped(int periods);
+    tms = 1'b1;
+    trst_n = 1'b0;
+    trst_running = 0;
+    trst_assert_time = $realtime;
+    tap_state = TAP_RESET;
+    #(2 * tck_half * periods + 0.05);
+    release_trst_n(0);
+    #(6 * tck_half);
     tck_enable = 1;
   endtask
 
@@ -2113,6 +2155,113 @@ module qm_tb;
         check_channel(own_channel[k][s]);
   endtask
 
+  // ALLOCATOR PROGRESS
+  // Each busy core offers a try-pop in every cycle to its own empty ring of one token in the slice,
+  // on row 40 + k. Every try-pop is BLOCKED, so no token bank or wake queue holds the slice, and a
+  // core's responses may be no further apart than the cycles its request can wait at the head of its
+  // queue. Each channel access takes the slice for one cycle, and accesses are further apart than
+  // that wait, so with APB traffic the bound is one cycle longer.
+  localparam int HEAD_WAIT_LIMIT = 8;
+
+  task automatic hammer_slice(int slice, int cores [$], int banks [$], int requests, bit with_access,
+                              output int largest);
+    int channels [$];
+    int worst [8];
+    longint last [8];
+    bit answered [8];
+    int limit = with_access ? HEAD_WAIT_LIMIT + 1 : HEAD_WAIT_LIMIT;
+    int waited = 0;
+    bit hammering = 1;
+    string label = $sformatf("slice %0d, cores", slice);
+
+    foreach (cores[i]) begin
+      int c = channel_of(slice, banks[i], 40 + cores[i]);
+      write_config(c, config_value(1, 0, allocate(slice, 0), cores[i], cores[i]));
+      channels.push_back(c);
+      label = {label, $sformatf(" %0d (bank %0d)", cores[i], banks[i])};
+    end
+    set_traffic(100, 100, 100);
+    foreach (cores[i])
+      for (int j = 0; j < requests; j++)
+        send(cores[i], OP_TRY_POP, channels[i], 0);
+
+    fork
+      begin
+        while (!agents_idle() && waited < 20000) begin
+          @(tick);
+          waited++;
+          foreach (cores[i]) begin
+            int k = cores[i];
+            if (rsp_cycle_last[k] == cycle - 1) begin
+              if (answered[k] && rsp_cycle_last[k] - last[k] > worst[k])
+                worst[k] = int'(rsp_cycle_last[k] - last[k]);
+              answered[k] = 1;
+              last[k] = rsp_cycle_last[k];
+            end
+          end
+        end
+        hammering = 0;
+      end
+
+      // CONFIG writes to a spare channel of each bank and reads of the busy channels
+      if (with_access)
+        for (int round = 0; hammering; round++) begin
+          int bank = round % 4;
+          int spare = channel_of(slice, bank, 48);
+          write_config(spare, config_value(round & 1, 0, 2047 - bank, 0, 4));
+          if (hammering)
+            check_channel(channels[round % channels.size()]);
+        end
+    join
+
+    if (waited >= 20000)
+      fail($sformatf("%s: requests still open after %0d cycles", label, waited));
+    largest = 0;
+    foreach (cores[i]) begin
+      int k = cores[i];
+      if (worst[k] > limit)
+        fail($sformatf("core %0d: %0d cycles between two responses, allowed %0d (%s)", k, worst[k], limit, label));
+      if (worst[k] > largest)
+        largest = worst[k];
+    end
+    if (with_access)
+      label = {label, ", with APB accesses"};
+    $display("conflict: %s: largest response gap %0d cycles", label, largest);
+    drain();
+    foreach (channels[i]) begin
+      check_channel(channels[i]);
+      write_config(channels[i], 0);
+    end
+    if (with_access)
+      for (int bank = 0; bank < 4; bank++)
+        write_config(channel_of(slice, bank, 48), 0);
+  endtask
+
+  task automatic allocator_progress();
+    int largest;
+    int cores [$];
+    int banks [$];
+
+    // Core 4 shares bank 1 with the only west core, and core 5 the mirror of that
+    hammer_slice(2, '{1, 4, 5, 7}, '{1, 1, 3, 2}, 120, 0, largest);
+    hammer_slice(1, '{5, 0, 1, 3}, '{1, 1, 3, 2}, 120, 0, largest);
+    hammer_slice(2, '{1, 4, 5, 7}, '{1, 1, 3, 2}, 150, 1, largest);
+
+    // Random banks with four and five busy cores
+    for (int trial = 0; trial < 6; trial++) begin
+      cores.delete();
+      banks.delete();
+      while (cores.size() < (trial < 3 ? 4 : 5)) begin
+        int k = random_below(8);
+        if (!(k inside {cores})) begin
+          cores.push_back(k);
+          banks.push_back(random_below(4));
+        end
+      end
+      hammer_slice(random_below(4), cores, banks, 96, 0, largest);
+    end
+  endtask
+
   // TOKEN-BANK CONFLICTS
   task automatic test_conflict();
     int west [4];
@@ -2345,6 +2494,8 @@ module qm_tb;
       check_channel(c_other);
       check_channel(c_credit[1]);
     end
+
+    allocator_progress();
   endtask
 
   // RANDOM STRESS
@@ -2876,6 +3027,19 @@ module qm_tb;
       check_channel(stress_channels[i]);
     check_status(32'h1);
 
+    // trst_n with tck stopped just after bit 0 of IDCODE reached tdo
+    tap_to_idle();
+    tap_step(1'b1);
+    tap_step(1'b0);
+    tap_step(1'b0);
+    @(negedge tck);
+    tck_enable = 0;
+    #(tck_half);
+    if (tdo !== 1'b1)
+      fail($sformatf("tdo is %b after the first falling edge of tck in Shift-DR, expected bit 0 of IDCODE", tdo));
+    trst_n_with_tck_stopped(3);
+    tap_check_idcode();
+
     // trst_n during a memory BIST aborts it
     setup_channel(c, 3, 0, 0);
     tap_select_mbist();
@@ -3058,11 +3222,7 @@ module qm_tb;
   task automatic power_up_trst_n();
     bit [3:0] captured;
     bit [31:0] out;
-    trst_running = 0;
-    trst_n = 1'b0;
-    trst_assert_time = $realtime;
-    tap_state = TAP_RESET;
-    release_resets();
+    trst_n_with_tck_stopped(2);
     tap_check_idcode();
     tap_shift_ir(4'b1111, captured);
     if (captured != 4'b0001)
