@@ -343,9 +343,8 @@ three clocks at 100 MHz.
 
 The flow stitches the chains after placement. In the RTL the top's ``scan_out`` bits 33:0 are tied
 to 0, so scan patterns must be made from the block's netlist and never from its RTL. The TAP
-controller, its instruction register and the RUN bit are on no chain, because they need an
-asynchronous reset, which the kit offers only on flops without scan. The ``tdo`` flop is on no chain
-either.
+controller, its instruction register, the RUN bit and the ``tdo`` flop are on no chain, because they
+need an asynchronous reset, which the kit offers only on flops without scan.
 
 Memory BIST
 -----------

@@ -411,7 +411,8 @@ Resets
      - The APB slave and the ``pclk`` side of its crossing.
    * - ``trst_n``
      - 2 ``tck`` cycles, with ``tck`` running or stopped
-     - The TAP controller (to Test-Logic-Reset), the instruction register (to IDCODE) and RUN.
+     - The TAP controller (to Test-Logic-Reset), the instruction register (to IDCODE), RUN and
+       ``tdo`` (to 0).
 
 The resets may be asserted in any order and at any time, and may overlap. ``rst_n`` and
 ``preset_n`` are released synchronously inside the block, so their release need not meet any timing
@@ -446,7 +447,8 @@ after ``preset_n`` rises waits until the ``clk`` side has finished the abandoned
 proceeds normally. The ``clk`` side takes its own copy of the address and
 data, so the abandoned access never writes a channel that it did not address.
 
-``trst_n`` low resets the TAP and drives ``tdo`` to 0. A memory BIST that is running is aborted, since RUN is cleared, and
+``trst_n`` low resets the TAP and clears ``tdo`` to 0, which stays 0 until the first falling edge of
+``tck`` in Shift-IR or Shift-DR. A memory BIST that is running is aborted, since RUN is cleared, and
 ends with the sweep. ``rst_n`` alone does not reset the TAP, and ``trst_n`` alone changes no
 channel, port or APB state outside the abort.
 
@@ -472,7 +474,7 @@ Scan and test
        ``tck`` chain, and bits 34 + 16s to 49 + 16s the chains of slice ``s``. No chain is longer than
        512 flops or mixes clocks.
 
-The TAP controller, the instruction register and RUN use flops with an asynchronous reset, which
-the kit has only without scan, so they are on no chain. The ``tdo`` flop changes on the falling edge
-of ``tck`` and is on no chain either. The reset synchronizers are plain flops and are on the chains.
+The TAP controller, the instruction register, RUN and the ``tdo`` flop use flops with an asynchronous
+reset, which the kit has only without scan, so they are on no chain. The ``tdo`` flop changes on the
+falling edge of ``tck``. The reset synchronizers are plain flops and are on the chains.
 In scan shift every clock runs at 100 MHz.

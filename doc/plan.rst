@@ -495,9 +495,10 @@ TAP
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. IDCODE (4'b0001, value 0x0514_D001)
 is selected in Test-Logic-Reset, MBIST is 4'b1000 and any other code selects BYPASS. The MBIST data
 register captures ``{fail, done, busy, run}`` and takes RUN from bit 0 at Update-DR. The controller
-state, the instruction register and RUN use the kit's asynchronous-reset flop
+state, the instruction register, RUN and the ``tdo`` flop use the kit's asynchronous-reset flop
 (``DFFASRHQNx1_ASAP7_75t_R``), cleared by ``trst_n``, because the standard requires the reset to
-work with ``tck`` stopped. ``tdo`` changes on the falling edge of ``tck``.
+work with ``tck`` stopped. ``tdo`` changes on the falling edge of ``tck``, so ``tdo`` stays 0 from
+``trst_n`` until the first falling edge in Shift-IR or Shift-DR.
 
 Reset synchronizers
 ~~~~~~~~~~~~~~~~~~~
@@ -782,6 +783,9 @@ The following flops have an asynchronous reset and stay off the chains:
    * - RUN
      - 1
      - as above, so that no start survives a TAP reset
+   * - ``tdo`` (falling edge of ``tck``)
+     - 1
+     - as above, so that ``tdo`` is 0 after ``trst_n`` with ``tck`` stopped
 
 Partitions and floorplan
 ------------------------
