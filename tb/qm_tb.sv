@@ -2237,6 +2237,42 @@ module qm_tb;
         write_config(channel_of(slice, bank, 48), 0);
   endtask
 
+  // A side's round-robin pointer moves only when the side grants its own pick, so idle cycles
+  // leave it where the last grant put it. After core 3 (7) issues alone, cores 0 and 1 (4 and 5)
+  // offer in the same cycle, and the pick after core 3 (7) is core 0 (4), which must issue first.
+  task automatic pointer_after_idle(int slice, int side);
+    int base = 4 * side;
+    int c [3];
+    int lag [2];
+    for (int i = 0; i < 3; i++) begin
+      int k = base + (i == 2 ? 3 : i);
+      c[i] = channel_of(slice, i, 40 + k);
+      write_config(c[i], config_value(1, 0, allocate(slice, 0), k, k));
+    end
+    set_traffic(100, 100, 100);
+    send(base + 3, OP_TRY_POP, c[2], 0);
+    drain();
+    idle(6);
+    send(base, OP_TRY_POP, c[0], 0);
+    send(base + 1, OP_TRY_POP, c[1], 0);
+    drain();
+    if (accept_cycle[base] != accept_cycle[base + 1])
+      fail($sformatf("slice %0d: cores %0d and %0d offered together but were accepted at cycles %0d and %0d",
+                     slice, base, base + 1, accept_cycle[base], accept_cycle[base + 1]));
+    // Cycles beyond the core's uncontended latency to the slice
+    for (int i = 0; i < 2; i++)
+      lag[i] = int'(rsp_cycle_last[base + i] - accept_cycle[base + i]) - pop_latency(base + i, slice);
+    if (lag[0] >= lag[1])
+      fail($sformatf("slice %0d: after core %0d issued alone and the side idled, core %0d waited %0d cycles and core %0d %0d; the pick after core %0d is core %0d",
+                     slice, base + 3, base, lag[0], base + 1, lag[1], base + 3, base));
+    $display("conflict: slice %0d, pick after idle cycles: core %0d waited %0d cycles, core %0d %0d", slice, base, lag[0],
+             base + 1, lag[1]);
+    foreach (c[i]) begin
+      check_channel(c[i]);
+      write_config(c[i], 0);
+    end
+  endtask
+
   task automatic allocator_progress();
     int largest;
     int cores [$];
@@ -2246,6 +2282,9 @@ module qm_tb;
     hammer_slice(2, '{1, 4, 5, 7}, '{1, 1, 3, 2}, 120, 0, largest);
     hammer_slice(1, '{5, 0, 1, 3}, '{1, 1, 3, 2}, 120, 0, largest);
     hammer_slice(2, '{1, 4, 5, 7}, '{1, 1, 3, 2}, 150, 1, largest);
+    for (int slice = 0; slice < 4; slice++)
+      for (int side = 0; side < 2; side++)
+        pointer_after_idle(slice, side);
 
     // Random banks with four and five busy cores
     for (int trial = 0; trial < 6; trial++) begin
