@@ -209,10 +209,15 @@ repair_design_free -slew_margin $eco_slew_margin
 # long wire can stay over the limit (slice 14: three scan pins at 320.8 to
 # 322.5 ps, with or without a margin). Such loads, and those within the
 # margin of the limit, get a buffer beside their driver, one for each net.
+# Only input pins move: a driver's own output pin can also lie within the
+# margin, and given to insert_buffer as a load it moves the driver behind the
+# buffer (slice 15: three buffers with nothing at their input, the drivers
+# shorted to their outputs).
 set slew_loads {}
 set slew_nets {}
 foreach violation [slew_violations] {
     lassign $violation pin net driver
+    if {[get_property $pin direction] ne "input"} continue
     dict set slew_nets [get_full_name $net] [list $net $driver]
     dict lappend slew_loads [get_full_name $net] $pin
 }
@@ -225,6 +230,20 @@ dict for {net_name pins} $slew_loads {
         -location [list [expr {double($driver_x) / $microns}] [expr {double($driver_y) / $microns}]] \
         -buffer_name eco_slew_$index -net_name eco_slew_net_$index
     incr index
+}
+# Every slew buffer has one driver at its input, or the stage stops here.
+foreach inst [$block getInsts] {
+    if {![string match eco_slew_* [$inst getName]]} continue
+    set input_net [[$inst findITerm A] getNet]
+    set drivers [llength [$input_net getBTerms]]
+    foreach iterm [$input_net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            incr drivers
+        }
+    }
+    if {$drivers != 1} {
+        error "eco slew: [$inst getName] has $drivers drivers at its input"
+    }
 }
 puts "eco slew: [tcl::mathop::+ 0 {*}[lmap {net pins} $slew_loads { llength $pins }]] loads within $eco_slew_margin% of the limit get a buffer on $index nets"
 
