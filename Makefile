@@ -71,15 +71,19 @@ build/%/9_global_route.odb: build/%/8_cts.odb flow/global_route.tcl flow/clock_s
 build/%/10_detail_route.odb: build/%/9_global_route.odb flow/detail_route.tcl flow/load.tcl constraints/%.sdc
 	$(call run_stage,$*,detail_route,10_detail_route)
 
-# A level with an ECO script repairs its routed database before the final stage.
-# ECO=0 finishes from the detailed route instead, as slice 11 was finished
-# while the ECO stage was reworked.
+# A level with an ECO script repairs its routed database before the final stage,
+# in ECO rounds, each on the database of the round before. ECO=0 finishes from
+# the detailed route instead, as slice 11 was finished while the ECO stage was
+# reworked.
 ECO ?= 1
 export ECO
 build/qm_slice/10_1_eco.odb: build/qm_slice/10_detail_route.odb flow/eco_qm_slice.tcl flow/clock_slew.tcl flow/reports.tcl flow/load.tcl constraints/qm_slice.sdc
-	$(call run_stage,qm_slice,eco_qm_slice,10_1_eco)
+	ECO_ROUND=1 $(call run_stage,qm_slice,eco_qm_slice,10_1_eco)
 
-build/qm_slice/11_final.odb: $(if $(filter 0,$(ECO)),build/qm_slice/10_detail_route.odb,build/qm_slice/10_1_eco.odb)
+build/qm_slice/10_2_eco.odb: build/qm_slice/10_1_eco.odb flow/eco_qm_slice.tcl flow/clock_slew.tcl flow/reports.tcl flow/load.tcl constraints/qm_slice.sdc
+	ECO_ROUND=2 $(call run_stage,qm_slice,eco_qm_slice,10_2_eco)
+
+build/qm_slice/11_final.odb: $(if $(filter 0,$(ECO)),build/qm_slice/10_detail_route.odb,build/qm_slice/10_$(ECO)_eco.odb)
 
 build/%/11_final.odb: build/%/10_detail_route.odb flow/final.tcl flow/reports.tcl flow/load.tcl constraints/%.sdc
 	$(call run_stage,$*,final,11_final)

@@ -4,7 +4,13 @@ set clock_tree_built 1
 # as if the database held no wires (slice 10: 7,254 markers at 30% of the
 # first iteration, against 1,734 before the error).
 set route_attempt [expr {[info exists ::env(ECO_ROUTE_ATTEMPT)] ? $::env(ECO_ROUTE_ATTEMPT) : 0}]
-set previous_stage [expr {$route_attempt ? "10_1_eco_repair" : "10_detail_route"}]
+# Round N (ECO_ROUND, from 1) repairs the database of round N - 1, the first
+# round that of the detailed route, with its parasitics and its router markers.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_stage 10_${eco_round}_eco
+set eco_input [expr {$eco_round == 1 ? "10_detail_route" : "10_[expr {$eco_round - 1}]_eco"}]
+set eco_markers [expr {$eco_round == 1 ? "10_route_drc.rpt" : "${eco_input}_route_drc.rpt"}]
+set previous_stage [expr {$route_attempt ? "${eco_stage}_repair" : $eco_input}]
 source flow/load.tcl
 source flow/reports.tcl
 source flow/clock_slew.tcl
@@ -36,7 +42,7 @@ proc eco_summary {label} {
 # signal nets named in them lose their wires and get new guides of their own.
 proc marker_nets {} {
     set nets {}
-    set stream [open $::reports/10_route_drc.rpt]
+    set stream [open $::reports/$::eco_markers]
     foreach line [split [read $stream] \n] {
         foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
             set net [$::block findNet $name]
@@ -60,22 +66,22 @@ if {$route_attempt} {
         grt::add_net_to_route $net
     }
     set_macro_extension $eco_macro_extension
-    set congestion_report $reports/10_1_eco_marker_congestion.rpt
+    set congestion_report $reports/${eco_stage}_marker_congestion.rpt
     global_route -allow_congestion -congestion_report_file $congestion_report
 
-    tee -file $reports/10_1_eco_route_$route_attempt.log [list detailed_route \
-        -output_drc $reports/10_1_eco_route_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1]
-    check_antennas -report_file $reports/10_1_eco_antennas.txt
-    write_db $out/10_1_eco.odb
+    tee -file $reports/${eco_stage}_route_$route_attempt.log [list detailed_route \
+        -output_drc $reports/${eco_stage}_route_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1]
+    check_antennas -report_file $reports/${eco_stage}_antennas.txt
+    write_db $out/$eco_stage.odb
 
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $out/10_1_eco.spef
+    write_spef $out/$eco_stage.spef
     foreach corner $timing_corners {
-        read_spef -corner $corner $out/10_1_eco.spef
+        read_spef -corner $corner $out/$eco_stage.spef
     }
     eco_summary repaired
-    write_stage_reports 10_1_eco
+    write_stage_reports $eco_stage
     exit
 }
 
@@ -83,7 +89,7 @@ if {$route_attempt} {
 # They come from the routing stage's own extraction, since extracting here
 # would drop the router's patches from the database.
 foreach corner $timing_corners {
-    read_spef -corner $corner $out/10_detail_route.spef
+    read_spef -corner $corner $out/$eco_input.spef
 }
 
 eco_summary routed
@@ -470,7 +476,7 @@ puts "eco routing markers: [dict size $marker_nets] signal nets in the routing s
 foreach net $route_nets {
     grt::add_net_to_route $net
 }
-set congestion_report $reports/10_1_eco_congestion.rpt
+set congestion_report $reports/${eco_stage}_congestion.rpt
 global_route -allow_congestion -congestion_report_file $congestion_report
 puts "eco global route: [llength $route_nets] nets"
 
@@ -481,13 +487,13 @@ puts "eco global route: [llength $route_nets] nets"
 # named pins' nets then lose their wires too, and the routing starts again,
 # at most three times. Any other error, or a fourth stop, fails the stage.
 for {set attempt 1} {1} {incr attempt} {
-    write_db $out/10_1_eco_repair.odb
-    file delete $reports/10_1_eco_route_$attempt.log
+    write_db $out/${eco_stage}_repair.odb
+    file delete $reports/${eco_stage}_route_$attempt.log
     flush stdout
     set failed [catch {exec env ECO_ROUTE_ATTEMPT=$attempt openroad -no_init -no_splash -threads $eco_threads -exit \
         flow/eco_$design.tcl >@ stdout 2>@ stderr}]
 
-    set stream [open $reports/10_1_eco_route_$attempt.log]
+    set stream [open $reports/${eco_stage}_route_$attempt.log]
     set text [read $stream]
     close $stream
     set markers [lmap {match count} [regexp -all -inline {Number of violations = (\d+)} $text] { set count }]
