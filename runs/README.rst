@@ -600,6 +600,46 @@ slice 14, which is 110 um wide, and the tops on it (from top 22).
      - 0 router markers, 0 DRC, 0 LVS shorts
      - 20,323
      - 32_slice14_fifth_eco
+   * - top 41
+     - ``qm_top``
+     - route stage, first repair round (on slice 15's global-route views)
+     - -154.6 after the tree; -369.4 after the first setup repair at global route
+     - -2.55; -15.9
+     - -21.9 after the tree
+     - 0 after the first global route
+     - not run
+     - 123,557
+     - 35_slice15_and_top41
+   * - top 42
+     - ``qm_top``
+     - tree only, from top 41's placement (on slice 15's routed views)
+     - -158.5
+     - -2.64
+     - -11.5
+     - not routed
+     - not run
+     - 123,557
+     - 35_slice15_and_top41
+   * - slice 15 with one ECO round
+     - ``qm_slice``
+     - GDS and sign-off (SIGNOFF FAIL: slack, clocks, record)
+     - -175.4
+     - -0.355
+     - +3.3 (FF)
+     - 0 congested edges
+     - 0 router violations, 0 DRC, 0 LVS shorts
+     - 20,352
+     - 35_slice15_and_top41
+   * - slice 15 with two ECO rounds
+     - ``qm_slice``
+     - GDS and sign-off (SIGNOFF FAIL: slack, clocks)
+     - -50.4
+     - -0.202
+     - +6.6 (FF)
+     - 0 congested edges
+     - 0 router violations, 0 DRC, 0 LVS shorts
+     - 20,352
+     - 35_slice15_and_top41
 
 Records without a row: 01_first_synthesis (cell counts), 04_bench_and_models and
 05_verification_after_reset_change (testbench, mutants, coverage, Murphi models, BIST fault test),

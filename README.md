@@ -10,125 +10,84 @@ times, with 50 SRAMs in all.
 
 ## Targets
 
-Figures are from the runs named in [runs/README.rst](runs/README.rst). Verification figures of the
-top come from `signoff run --only lock,design,bench,mutants,coverage` on 04a5f45 (run record 29),
-repeated by CI on 690368b, whose RTL is that of this commit, with the same figures, those of the slice from its `signoff run` on 9cf9577 (slice 14 with
-its fifth ECO, run record 32), and layout figures from the commit that adds the run record that
-states them. Tops 31 to 36 have the core ports of e8ae359, and tops 37 and 38 the changed ones
-(top 38's netlist differs from this commit's in one gate group of port 1). `.ci/run` passed in fresh clones of 9729b55, 19f450c,
-690368b, a32d9c1 and bbfd522 with an empty HOME (8 passed, 0 failed, 20 to 23 minutes). The slice passes `signoff run`, but the design is not signed off. The picture is slice 14 as routed, through its
-fifth ECO.
+Figures are from the runs named in [runs/README.rst](runs/README.rst), all on the RTL of 356cf40
+(the allocator's pointers move only on a side's own pick; `tdo` clears on `trst_n`) and the top's
+SDC of dd7f3cc (320 ps of slew on every pin in every mode), as run record 35 states. Verification
+figures of the top are from `.ci/run` on 8523463 in a fresh clone with an empty HOME (9 passed, 0
+failed, 20 minutes), those of the slice from its `signoff run` on 1c03d21 (slice 15 with two ECO rounds), and layout figures
+from slice 15 and tops 41 and 42. The design is not signed off: the slice fails its sign-off
+(setup at SS and the port registers' clock skew) and the top is not routed in detail. The picture is slice 15 as routed, after
+its second ECO round.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice: +5.6 ps setup at SS and +6.5 ps hold at FF in sign-off (slice 14 with its fifth ECO; its fourth ECO missed setup by 15.0 ps); top, with the core ports of e8ae359: -0.4 ps after placement (top 31), -31.0 ps after its tree and hold -81.1 ps, -150.0 ps at the global route before repair and -127.5 ps with hold -1.4 ps after its two repair rounds (top 33), -85.6 ps after the first round of top 36; top 39, on the changed core port: -3.5 ps placed, -54.2 ps after its tree with hold -19.2 ps, -62.0 ps with hold -14.0 ps after its route stage, no overflow; not routed in detail. The core pins' paths in the synthesized top now take at most 4 cells and 151 to 202 ps buffered, against 12 cells and up to 495.7 ps | runs 26 to 33 |
-| Uncertainty | 28 ps setup, 8 ps hold | in every mode's SDC | run 06 |
-| Port budgets | core ports 330 ps, APB 5 ns of pclk | in the top's SDC | run 06 |
-| Throughput | 8 operations a cycle | 8,000 operations per 1,000 cycles (`+test=workload`) | 04a5f45, run 29 |
-| Pop latency | at most 12 cycles | 10 cycles for a core and slice side by side or one apart, 11 for two or three apart, each checked against the interface (`+test=latency`) | 3b6ba1c; worst 11 again on 04a5f45, run 29 |
-| Pointer update | seen by the next operation one cycle later | back-to-back operations at distances 1 to 4 pass; Murphi pipeline model finds no error | runs 04, 05 |
-| BIST march | stuck, transition, coupling and address faults | 165 of 165 injected faults detected on the three macro types | run 04 |
-| SLVT share | at most 32% of cells | slice 1.46% (`scripts/check_slvt` on slice 11) | run 19 |
-| Static IR drop | at most 3% per rail at 1.25 times peak power (0.6% of it in a slice) | slice: 0.35% (2.46 mV) at both the functional and the BIST workload (slice 14 with its fifth ECO), without the factor 1.25, estimates; top not measured | run 32 |
-| Peak power, both workloads | measured, larger one sizes the grid | slice: 75.7 mW functional, 71.1 mW memory BIST (slice 14 with its fifth ECO), so the functional workload sizes the slice's grid (SRAM figures of the specification, estimates); top not measured | run 32 |
-| Slice utilization | 52% at the start | 54% placed, 55% after the tree (slice 8); 57.3% routed (slice 11) | runs 17, 19 |
-| Outline | about 5:1, long edges facing the cores | 149.84 um by 823.5 um (5.50:1) with 110 um slices, not frozen | run 22 |
+| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice 15: -50.4 ps setup at SS on 23 endpoints (+60.5 ps at TT) and +6.6 ps hold at FF in sign-off after two ECO rounds, -175.4 ps after the first round alone; top 41: -0.2 ps after placement, -154.6 ps (TNS -2.55 ns) with hold -21.9 ps after its tree, on the slice's global-route views; top 42, its tree on the routed slice's views: -158.5 ps with hold -11.5 ps; no overflow after top 41's first global route, -369.4 ps after that route's first setup repair; not routed in detail | run 35 |
+| Uncertainty | 28 ps setup, 8 ps hold | in every mode's SDC; the sdc check passes at both levels (early sign-off in CI on 8523463) | run 35 |
+| Port budgets | core ports 330 ps, APB 5 ns of pclk | in the top's SDC; the slice's port registers miss the port skew limit (74.3 ps at SS against 46.9 ps, 10 of 963, slice 15) | run 35 |
+| Throughput | 8 operations a cycle | 8,000 operations per 1,000 cycles (`+test=workload`) | 8523463, run 35 |
+| Pop latency | at most 12 cycles | 10 cycles for a core and slice side by side or one apart, 11 for two or three apart (`+test=latency`); worst 11 | 8523463, run 35 |
+| Pointer update | seen by the next operation one cycle later | Murphi pipeline model: no error (3,187,856 states) | 5af76cb, run 35 |
+| BIST march | stuck, transition, coupling and address faults | 168 of 168 injected faults detected on the three macro types | 5af76cb, run 35 |
+| SLVT share | at most 32% of cells | slice 15: 1.08% (`scripts/check_slvt`) | run 35 |
+| Static IR drop | at most 3% per rail at 1.25 times peak power (0.6% of it in a slice) | slice 15: 0.32% (2.27 mV) at the functional and 0.32% (2.24 mV) at the BIST workload at the functional workload, without the factor 1.25, estimates; top not measured | run 35 |
+| Peak power, both workloads | measured, larger one sizes the grid | slice 15: 75.94 mW functional, 71.10 mW memory BIST, so the functional workload sizes the slice's grid (SRAM figures of the specification, estimates); top not measured | run 35 |
+| Slice utilization | 52% at the start | 54% placed, 56% after the tree, 57% after global and detailed route (slice 15) | run 35 |
+| Outline | about 5:1, long edges facing the cores | 149.84 um by 824.58 um (5.50:1) with 110 um slices, not frozen | runs 22, 35 |
 | Channels between partitions | at most 12 um | 10 um | run 06 |
-| Cells | estimates 21,000 a slice and 18,000 at the top; planned sizes 42,000 a slice (a ceiling at twice the estimate) and 54,000 at the top (corrected from the first synthesis's count, which the 16-slot reorder buffers set) | slice 20,744 synthesized; top 61,044 synthesized with the changed core ports, each mapped on its own (60,261 mapped flat, 55,032 before the change) | runs 17, 18, 29, 30 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 26 of 30 (86.7%), 18 of 20 in control logic (90%); slice 29 of 30, 19 of 20; the survivors and their reasons in run 23 | 04a5f45, runs 23 and 29 |
-| Coverage | 90% of lines and branches (from RTL freeze) | top 99.67% of lines, 97.4% of branches; slice 100% of both | 04a5f45, runs 19 and 29 |
+| Cells | estimates 21,000 a slice and 18,000 at the top; planned sizes 42,000 a slice (a ceiling at twice the estimate) and 54,000 at the top (corrected from the first synthesis's count, which the 16-slot reorder buffers set) | slice 20,883 synthesized (slice 15); top 60,985 synthesized (top 41) | run 35 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 26 of 30 (86.7%), 18 of 20 in control logic (90%); slice 29 of 30, 19 of 20; the survivors and their reasons in runs 23, 29 and 35 | 8523463, run 35 |
+| Coverage | 90% of lines and branches (from RTL freeze) | top 99.67% of lines, 97.4% of branches; slice 100% of both | 8523463, run 35 |
 
 ## Status
 
-This is the twelfth pass. The slice passes its sign-off, but the design is not signed off: the top
-is not routed in detail and the RTL is not frozen.
+This is the thirteenth pass. Neither the slice nor the top is signed off, and the RTL is not
+frozen.
 
-What changed (run records 27 to 33):
+What changed (run record 35):
 
-- Core port: its pins only select among outcomes that registers have computed, and no clock gate's
-  enable depends on a pin. Top 33's route stage had missed setup at 495 endpoints, 458 of them on
-  paths from core inputs, which have about 450 ps at SS from pin to flop once the reference
-  register's late clock and the 5% derates are counted. The pin paths of the synthesized top fell
-  from up to 12 cells (495.7 ps buffered) to at most 4 (202.0 ps), for 5% more cell area, and
-  `scripts/check_pin_depth` now holds them in CI. Protocol, latency and throughput are unchanged.
-- Synthesis maps each core port on its own, from the RTL read with its hierarchy kept. Mapped flat,
-  the changed ports shared an inverted copy of each slice lane between the east ports, and top 37
-  read -59.4 ps after placement on the flights that this made; top 38 reads +0.7 ps.
-- Top flow: hold repair keeps setup slack clear of its buffers, 100 ps after the tree and 40 ps on
-  the route. Top 36 ran with it and lost as much in its first round's legalization and reroute
-  (-14.6 ps to -85.6 ps) as top 33 had without it, so that loss is not the hold buffers'.
-- Slice 14's third ECO gives weak drivers near the slew limit their SLVT flavour, which keeps their
-  wires, before the electrical repair, so that no repair buffer lands on the far side of a state
-  SRAM from its pins. Registers behind a port delay buffer get a delay cell up to 8 ps above the
-  hold margin, and the rip-up near the routing stage's markers is gone. The router markers fell
-  from 22 to 4 and the LVS shorts from 6 to 1, all on nets where the routing stage had left its own.
-- Slice 14's fourth ECO takes the wires off the nets in the routing stage's markers and routes every
-  net without wires by a full global route with each SRAM widened by a gcell, times the nets that
-  its buffers cut on placement estimates, and aims its hold repair 1 ps above the margin. The four
-  markers at state SRAMs 0 and 1 and the LVS short are gone and one endpoint is left under the hold
-  margin, but a 55-load net that the route took 44 um longer fails setup by 15.0 ps and the slew
-  limit at 21 pins.
-- The tree stage repairs slew and capacitance after it orders the scan chains again, with the flight
-  nets held as placement left them. Top 38's tree had left 272 scan inputs up to 1.4 ns and its
-  worst path through a 407 ps slew; top 39's tree stage buffered 235 nets.
-- Top 39 (run record 33), the first top on the changed core port whose route stage ran to its end:
-  no overflow, -62.0 ps (TNS -0.55 ns) and hold -14.0 ps after two repair rounds. Each round's
-  setup repair reaches zero, and its reroute makes nets longer than the repair assumed (1,118 pins
-  over the slew limit after round 1, -129.6 ps). The worst paths end at clock-gate enables, whose
-  gates are clocked well ahead of their registers.
-- Placement and the tree stage hold only the flight nets between repeaters and block pins from the
-  first electrical repair. A flight net that also feeds logic is repaired with the rest, since its
-  branch to the logic runs on the lower layers: top 39's route ended with such nets at up to
-  802 ps of slew (run records 33 and 34).
-- Slice 14's fifth ECO routes the marker nets alone with the SRAMs widened, in each routing session,
-  and names the nets for the repair session's route, which widens nothing. A net whose cells were
-  only resized in place keeps the routing stage's guides, so `net3367` stays at 160 um, and every
-  register on a leaf net that a port delay buffer cuts keeps the 8 ps hold guard. Sign-off passes,
-  with no router marker, no LVS short, no slew pin over the limit and hold at FF at least 6.5 ps.
+- Allocator: a side's round-robin pointer moves only when the side grants its own pick, and the
+  side that chooses first alternates only in cycles open to core operations. A head of a slice
+  input queue issues within eight open cycles, whatever the other cores issue; the bound is proved
+  on the allocator alone (`tests/cases/allocator_bound`, in CI) and is tight. Before, a core that
+  shared a state bank with the other side's only busy core could wait as long as three other cores
+  kept issuing to its slice.
+- TAP: the `tdo` flop clears on `trst_n`, so `tdo` is 0 from `trst_n` until the first falling
+  edge of `tck` in Shift-IR or Shift-DR, with `tck` stopped too.
+- The top's SDC holds every pin, slice pins included, to 320 ps of slew in every mode, so that the
+  electrical check of `signoff run` judges a slice input. `tests/cases/slice_pin_slew/run.sh` puts
+  a bad load on a slice input of a top database and sees that check fail on the slice pin in every
+  mode and corner; with the SDC of 03ab1ae only the driving repeater failed.
+- `make model` runs the Murphi models again.
+- Bench: +test=conflict checks that no core's responses lie more than 8 cycles apart (9 with
+  channel accesses) when four or five cores try-pop one slice in every cycle, and that a side's
+  pointer keeps its place over idle cycles; +test=reset_tap checks `tdo` after `trst_n` with `tck`
+  stopped. These fail on 03ab1ae's RTL and pass now.
+- Interface, plan and integration notes: the slice's wake queue stops its slice alone above six
+  waiting wakes; the exact edges at which ports close and open after `rst_n` and RUN; when
+  operations and channel accesses take effect; the head-of-queue bound; the rules for RUN and
+  `pclk`; `tdo` and `trst_n`.
+- Slice ECO: slew buffers take only input pins (a driver's own output pin, passed as a load, had
+  put the driver behind its buffer and stopped slice 15's first ECO run), and `make ECO=N` runs N
+  rounds, each on the routed, extracted result of the round before. The slice's ECO is a stage of
+  the flow (`flow/eco_qm_slice.tcl`); no script of an earlier ECO lies outside it.
 
 Run and passed:
 
-- `signoff run` of slice 14 with its third ECO on c5ea6a4, with `--record`: SIGNOFF OPEN, 25
-  checks pass, among them slack, clocks, electrical, equivalence, DRC, the gate-level simulation,
-  power (75.7 mW), IR (0.35%), mutants and coverage; its BIST workload (71.1 mW, 0.35%)
-- `signoff run` of slice 14 with its fourth ECO on f2b0b1f, with `--record`: SIGNOFF FAIL, 24
-  checks pass, among them LVS, clocks, equivalence, DRC, the gate-level simulation, power
-  (75.7 mW), IR (0.35%), mutants and coverage; its BIST workload (71.1 mW, 0.35%)
-- `signoff run` of slice 14 with its fifth ECO, with `--record`, on dc8f140 (SIGNOFF FAIL only on
-  the fourth ECO's pending rows for slack, electrical and routing, under which nothing failed) and
-  on 9cf9577 with those rows removed: SIGNOFF PASS, 27 checks pass; its BIST workload
-  (71.1 mW, 0.35%)
-- the project's scan shift (16 chains) and four-state run on the final netlists of the third to
-  fifth ECOs
-- `signoff run signoff/qm_top.toml --only lock,design,bench,mutants,coverage` on the changed core
-  port (b0e969b and 04a5f45), the core port's head proof and the BIST fault test
-- `.ci/run` in fresh clones with an empty HOME: 9729b55 (the merge of the changed core port) and
-  19f450c, 8 passed, 0 failed, 23 and 21 minutes; 690368b (each core port mapped on its own, merged
-  here), 8 passed, 0 failed, 21 minutes, after d95c9d1 had failed the pin-depth check by one cell
-  (run record 30)
-- `.ci/run` in fresh clones with an empty HOME on a32d9c1 and bbfd522: 8 passed, 0 failed, 23 and
-  20 minutes
+- `.ci/run` in a fresh clone of 8523463 with an empty HOME: 9 passed, 0 failed, 20 minutes (bench
+  17 of 17 items, mutants, coverage, the slice through global placement with its checks, the early
+  sign-off of both levels, the BIST fault test, both proofs, the pin-depth check)
+- `signoff run signoff/qm_top.toml --only design,bench,coverage,mutants` on cdfbd6c; the BIST fault
+  test, the core port's head proof, the allocator bound proof and `make model` on 5af76cb
+- `signoff run` of slice 15 after each ECO round: 25 checks pass, among them routing (no router violation), DRC, LVS, equivalence, electrical, the gate-level simulation, power, IR, mutants and coverage; the BIST workload's power and IR, the project's scan shift (16 chains), four-state run, SLVT share and utilization on the second round's final database
 
-Failed or open, each with its figure in `signoff/pending` and run records 26 to 33:
+Failed or open, each with its figure in `signoff/pending` and run record 35:
 
-- gate 1 of the top fails on its slack: top 39 leaves no overflow but -62.0 ps at the global route
-  against -47 ps, on slice lanes into the core ports' clock-gate enables (run record 33). On the old
-  core ports top 33 had left -127.5 ps and 4 congested edges
-- gate 2 fails: after top 39's tree, setup is -54.2 ps (port 4's request bus to slice 3) and hold at
-  FF -19.2 ps on core inputs of the ports clocked latest (top 33: -31.0 and -81.1 ps on the old port)
-- the top is not routed in detail: top 39's detailed route left 110,759 markers after its first
-  iteration and 2,818 after its sixth, and was still running at this commit (run record 33)
-- top 40 (run record 34) repairs the flight nets that feed logic with the rest of the design: -2.2
-  ps after placement, -56.4 ps with hold met at FF after its tree, no overflow after its first
-  global route; its repair rounds were running at this commit
-- top 35, the first detailed route of the top (top 33's global route): 119,698 violations after the
-  router's first iteration, mostly on M2 and M3, and 67,473 at 70% of its second, when it was
-  stopped to free memory. The router needed 26.8 GB, and a first attempt was ended by the kernel's
-  out-of-memory killer
-- the old and new core ports are proved equal on the wake side only; the request and response
-  side rests on a bounded check, 40 million cycles of random comparison and the bench
-- not run for the top: GDS, `signoff run`, flat timing, clock-tree check, scan shift and four-state
-  runs on a final netlist, power and IR of either workload
+- the slice fails `signoff run` on setup at SS (-50.4 ps on 23 port paths into the input queues after two ECO rounds) and on the clock skew of its port registers (74.3 ps against 46.9 ps, the configuration registers, whose gated branch the route stage's clock-slew cut made one level deeper)
+- the top's tree misses setup by 154.6 ps (top 41) and 158.5 ps (top 42, on the routed slice's
+  views) on the request buses from ports 0 and 4 to slice 3 and from port 3 to slice 0, against
+  -56.4 ps for top 40 on the old netlist and views; the difference is not traced. Top 41's route stage left no overflow after its first global route (2,254,337 um) and -369.4 ps after that round's setup repair; it was still running at this commit
+- the top is not routed in detail: no GDS, `signoff run`, flat timing, clock-tree check, scan shift,
+  four-state run, power or IR of the top
 - the outline's 5.50:1 is at the ceiling that the plan allows until RTL freeze, against the
   specification's "about 5:1"; RTL freeze and the outline follow once the top is routed
 
@@ -139,7 +98,7 @@ Failed or open, each with its figure in `signoff/pending` and run records 26 to 
 | `rtl/` | Verilog RTL, one module per file |
 | `model/` | reference model of the channel semantics, own models of the kit SRAMs, Murphi models |
 | `tb/` | self-checking top-level testbench, twelve runs |
-| `tests/cases/` | test inputs written here: the fault-injection test of the memory BIST, the proof of the core port's registered head select |
+| `tests/cases/` | test inputs written here: the fault-injection test of the memory BIST, the proofs of the core port's registered head select and of the allocator's bound, and the slice-pin slew case of the top's electrical check |
 | `constraints/` | SDC of each level, modes `func`, `shift` and `bist` |
 | `flow/` | Yosys, OpenROAD and KLayout scripts, one per stage, with their settings |
 | `designs/`, `signoff/` | design descriptions and sign-off configuration of each level, locked limits, pending misses |
@@ -156,12 +115,13 @@ project's sign-off, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: lock, design, bench, mutants and coverage, the slice through global placement with its checks, the early sign-off of both levels, the floorplan check, the BIST fault test, the core port's head proof and the depth of the core pins' paths in the top's netlist |
-| `make qm_slice`, `make qm_top` | synthesis to GDS, a database per stage under `build/LEVEL/` |
+| `make ci` | the test command, run by `.ci/run`: lock, design, bench, mutants and coverage, the slice through global placement with its checks, the early sign-off of both levels, the floorplan check, the BIST fault test, the core port's head proof, the allocator's bound proof and the depth of the core pins' paths in the top's netlist |
+| `make qm_slice`, `make qm_top` | synthesis to GDS, a database per stage under `build/LEVEL/`; the slice's ECO runs two rounds (`ECO=N` sets another number, 0 none) |
 | `make signoff` | every level to GDS, `signoff run` on each level, then the project's own scripts: scan shift simulation, four-state simulation, SLVT share, utilization, flat timing and clock tree |
 | `make views` | the hand-off views of both levels in `build/views/`: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC |
 | `make qm_slice-early`, `make qm_top-early` | `signoff run --early` on the placed database |
 | `make model` | the Murphi models (outside CI, about three minutes) |
+| `tests/cases/slice_pin_slew/run.sh [TOP.odb]` | a bad load on a slice input of a top database, and the electrical check of `signoff run` failing on it (outside CI: it needs a top database) |
 
 Timing views of the slice come from its routed database; `VIEW_STAGE=7_detail_place` takes them
 from the placed one instead, as CI does. `build/` is where every result goes. It may be a link to a
