@@ -73,6 +73,8 @@ What changed (run record 35):
 
 Run and passed:
 
+- `.ci/run` in a fresh clone with an empty HOME of d1dc594 (the slice's ECO in two rounds): 9
+  passed, 0 failed, 19 minutes
 - `.ci/run` in a fresh clone of 8523463 with an empty HOME: 9 passed, 0 failed, 20 minutes (bench
   17 of 17 items, mutants, coverage, the slice through global placement with its checks, the early
   sign-off of both levels, the BIST fault test, both proofs, the pin-depth check)
