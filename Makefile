@@ -112,6 +112,12 @@ build/qm_slice/views/qm_slice_%.lib: build/qm_slice/$(VIEW_STAGE).odb flow/views
 
 build/qm_slice/views/qm_slice.lef: build/qm_slice/views/qm_slice_TT.lib
 
+# The view script writes each corner's mean clock arrival of the slice's
+# registers beside its view; the top's tree balances against the SS one.
+build/qm_slice/views/qm_slice_%.arrival: build/qm_slice/views/qm_slice_%.lib ;
+
+build/qm_top/8_cts.odb build/qm_top/9_global_route.odb: build/qm_slice/views/qm_slice_SS.arrival
+
 build/qm_top/views/qm_top_%.lib: build/qm_top/11_final.odb flow/views.tcl flow/load.tcl constraints/qm_top.sdc
 	mkdir -p build/qm_top/views
 	DESIGN=qm_top CORNERS=$* VIEW_STAGE=11_final $(OPENROAD) flow/views.tcl > build/qm_top/logs/views_$*.log 2>&1 || { tail -20 build/qm_top/logs/views_$*.log; exit 1; }

@@ -26,13 +26,18 @@ proc driver_of {net} {
     error "[$net getName] has no driver"
 }
 
-proc block_clock_insertion {file} {
-    set text [read [set channel [open $file]]]
-    close $channel
-    if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> insertion]} {
-        error "$file states no max_clock_tree_path"
+# The mean clock arrival of a block's registers at SS (ps), which the view
+# script writes beside the block's timing view. The block's port budgets
+# count from it, so the top's registers meet it.
+proc block_clock_arrival {master_name} {
+    set file build/$master_name/views/${master_name}_SS.arrival
+    set stream [open $file]
+    set lines [lmap line [split [read $stream] \n] { if {$line eq "" || [string match #* $line]} continue; set line }]
+    close $stream
+    if {[llength $lines] != 1 || ![string is double -strict [lindex $lines 0]] || [lindex $lines 0] <= 0} {
+        error "$file states no mean clock arrival"
     }
-    return $insertion
+    return [lindex $lines 0]
 }
 
 # The root above a register, through the buffers and gates of its tree.
@@ -76,12 +81,16 @@ proc region_means {} {
     return $means
 }
 
+# A slice's registers arrive at its clock pin's arrival plus their mean
+# behind the pin. The pin's arrival is taken at SS midway between early and
+# late, as the regions' registers are, and not derated late alone.
 proc slice_arrivals {} {
     set arrivals [dict create]
     dict for {name feed} $::feeds {
-        lassign $feed iterm insertion
+        lassign $feed iterm behind
         set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        dict set arrivals $name [expr {[get_property $pin arrival_max_rise] + $insertion}]
+        set at_pin [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk SS]
+        dict set arrivals $name [expr {$at_pin * 1e12 + $behind}]
     }
     return $arrivals
 }
@@ -280,7 +289,7 @@ proc clock_balance_restore {} {
         set master_name [[$inst getMaster] getName]
         if {$master_name ni $blocks} continue
         set name [string map {\\ {} . _ [ _ ] _} [$inst getName]]
-        dict set feeds $name [list [$inst findITerm clk] [block_clock_insertion build/$master_name/views/${master_name}_SS.lib]]
+        dict set feeds $name [list [$inst findITerm clk] [block_clock_arrival $master_name]]
     }
     set clock_padding [dict create]
     foreach name [concat [dict keys $roots] [dict keys $feeds]] {

@@ -228,7 +228,7 @@ foreach entry $block_clock_pins {
     set net [clock_buffer $name $clock_root_buffer [lindex [dict get $taps west] $slice] $pin_x [expr {$pin_y + 2}]]
     $iterm connect $net
     set master_name [[$inst getMaster] getName]
-    dict set feeds $name [list $iterm [block_clock_insertion build/$master_name/views/${master_name}_SS.lib]]
+    dict set feeds $name [list $iterm [block_clock_arrival $master_name]]
 }
 global_connect
 estimate_parasitics -placement

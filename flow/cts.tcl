@@ -5,10 +5,6 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# CLOCK WIRES
-# The platform estimates every wire at M2/M3 resistance. The tree is routed
-# on the upper clock layers, whose resistance is less than half of that.
-set_wire_rc -clock -layer [lindex [split $clock_layers -] end]
 
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a tree of their own, clocked well
@@ -167,7 +163,10 @@ set_placement_padding -global -left 0 -right 0
 
 # TIMING AFTER THE TREE
 # The port budgets count from the registers' mean clock arrival, so the
-# constraints are read again now that the tree gives each register its own.
+# constraints are read again now that the tree gives each register its own,
+# on the tree's estimated wires (see the loading script).
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set clock_tree_built 1
 read_sdc constraints/$design.sdc
 set_propagated_clock [all_clocks]

@@ -11,6 +11,9 @@ set eco_stage 10_${eco_round}_eco
 set eco_input [expr {$eco_round == 1 ? "10_detail_route" : "10_[expr {$eco_round - 1}]_eco"}]
 set eco_markers [expr {$eco_round == 1 ? "10_route_drc.rpt" : "${eco_input}_route_drc.rpt"}]
 set previous_stage [expr {$route_attempt ? "${eco_stage}_repair" : $eco_input}]
+# The extracted parasitics come from the routing stage's own extraction,
+# since extracting here would drop the router's patches from the database.
+set load_spef build/$::env(DESIGN)/$eco_input.spef
 source flow/load.tcl
 source flow/reports.tcl
 source flow/clock_slew.tcl
@@ -83,13 +86,6 @@ if {$route_attempt} {
     eco_summary repaired
     write_stage_reports $eco_stage
     exit
-}
-
-# EXTRACTED PARASITICS
-# They come from the routing stage's own extraction, since extracting here
-# would drop the router's patches from the database.
-foreach corner $timing_corners {
-    read_spef -corner $corner $out/$eco_input.spef
 }
 
 eco_summary routed

@@ -5,6 +5,7 @@ set clock_tree_built 1
 set eco_rounds [expr {[info exists ::env(ECO)] ? $::env(ECO) : 2}]
 set eco [expr {[file exists flow/eco_$::env(DESIGN).tcl] && $eco_rounds > 0}]
 set previous_stage [expr {$eco ? "10_${eco_rounds}_eco" : "10_detail_route"}]
+set load_spef build/$::env(DESIGN)/$previous_stage.spef
 source flow/load.tcl
 set reports $out/reports
 

@@ -32,12 +32,36 @@ read_db $out/$previous_stage.odb
 if {![info exists timing_mode]} {
     set timing_mode flow
 }
+# The port budgets count from the register whose clock arrives nearest the
+# mean (at_mean_arrival in the SDC), which the SDC picks once, as it is read.
+# After the tree, the constraints are therefore read first as before the
+# tree, and again once the stage's parasitics are in: the extracted ones of
+# load_spef where the stage names a file, placement estimates otherwise.
+# Picked on the tree without its wires, slice 15's final stage took a
+# register 30 ps earlier than the mean at SS and 28 ps at FF, read the port
+# paths 33 ps better at SS than sign-off did, and its hold repair put up to
+# four delay cells on request and configuration inputs.
+set tree_built [expr {[info exists clock_tree_built] && $clock_tree_built}]
+set clock_tree_built 0
 read_sdc constraints/$design.sdc
-if {[info exists clock_tree_built] && $clock_tree_built} {
+source $platform_dir/setRC.tcl
+# The platform estimates every wire at M2/M3 resistance. The tree is routed
+# on the upper clock layers, whose resistance is less than half of that.
+set_wire_rc -clock -layer [lindex [split $clock_layers -] end]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+if {$tree_built} {
+    set_propagated_clock [all_clocks]
+    if {[info exists load_spef]} {
+        foreach corner $timing_corners {
+            read_spef -corner $corner $load_spef
+        }
+    } else {
+        estimate_parasitics -placement
+    }
+    set clock_tree_built 1
+    read_sdc constraints/$design.sdc
     set_propagated_clock [all_clocks]
 }
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
 
 
 # ELECTRICAL REPAIR
