@@ -516,8 +516,8 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
        Hold after the tree was -67.7 ps.
      - medium
      - Each clock gate moves up its region's tree to the net whose arrival, plus the gate and the
-       tree behind it, comes nearest the region's ungated registers. The padding follows the slice's
-       insertion delay as its timing view states it. A region's gated and ungated registers now
+       tree behind it, comes nearest the region's ungated registers. The padding follows the mean clock
+       arrival of the slice's registers, which the view script writes beside its timing view. A region's gated and ungated registers now
        agree within about 20 ps at SS (probe on top 25). The balance runs again after the clock
        slew repair, and a root buffer drives each port's root from its delay chain (tops 26, 27).
        The balance now brings every region to the latest one without delay buffers and takes

@@ -87,8 +87,9 @@ Views
 
 The project's own ``constraints/qm_top.sdc`` takes the mode from the Tcl variable ``timing_mode``
 and sources ``/opt/signoff/sdc.tcl`` of the sign-off installation for ``at_mean_arrival``, which
-picks the register nearest the mean clock arrival as the port budgets' reference. The written
-files need neither. They were written only for slice 14 so far, since the top is not routed.
+picks the register nearest the mean clock arrival as the port budgets' reference, once, as the
+SDC is read; the flow reads it after the routed block's extracted parasitics, so that the pick is
+the one that sign-off makes. The written files need neither. They were written only for slice 14 so far, since the top is not routed.
 The kit's SRAM models are abstract and typical only, so SRAM timing and power in every view are
 estimates.
 

@@ -692,8 +692,10 @@ stack. The top's tree is built as a structure, and the tree builder only adds th
 
 Trunk, spine and roots stand in the channel rows or at the regions' middles, so no branch buffer
 stands across a slice from its leaves. The top's registers and the slices' registers must then meet
-at one mean arrival: for a slice that is its pin's arrival plus its insertion delay, read from the
-slow corner's timing view. The latest of the regions and slices that carry no delay buffer sets
+at one mean arrival: for a slice that is its pin's arrival plus the mean clock arrival of its
+registers behind the pin, which the view script writes beside the slow corner's timing view
+(``qm_slice_SS.arrival``), since the slice's port budgets count from that mean. The pin's arrival
+is taken midway between early and late, as the regions' registers are. The latest of the regions and slices that carry no delay buffer sets
 the target, and every other one takes as many delay buffers in front of its root or feed as its
 lead needs, until each is within 8 ps. Each pass measures a chain's delay per buffer from the pass
 before, and a chain that overshoots loses buffers from its front, so that no pass raises the

@@ -316,6 +316,54 @@ dict for {net_name pins} $early_loads {
     incr index
 }
 
+# LATE PORT REGISTERS
+# A port register whose clock comes later than the mean by more than 5% of
+# the period, less the guard, moves one level up its tree where its leaf
+# buffer is one that the route stage's clock slew repair added: the clock
+# pin then hangs on the net that feeds that buffer. In slice 15 such a cut
+# (clock_split_route3_10, behind the configuration gate) left ten
+# configuration registers up to 74.3 ps after the mean at SS in sign-off. A
+# register whose own input paths have less setup slack than the buffer's
+# delay and the ECO's setup margin keeps its clock, and so does one behind
+# any other buffer; both are counted.
+set latest_allowed [expr {$mean + 0.05 * $clock_period - $eco_port_skew_guard}]
+set raised 0
+set late_kept 0
+dict for {name clock_pin} $clock_pins {
+    if {![dict exists $latencies $clock_pin]} continue
+    if {[sta::time_sta_ui [dict get $latencies $clock_pin SS]] <= $latest_allowed} continue
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    set leaf [$iterm getNet]
+    set leaf_driver ""
+    foreach load [$leaf getITerms] {
+        if {[$load isOutputSignal]} {
+            set leaf_driver [$load getInst]
+        }
+    }
+    set input_slack [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects [$clock_pin instance] -filter "direction==input"] {
+        set slack [expr {[sta::is_clock $pin] ? 1e9 : [get_property $pin slack_max]}]
+        expr {[string is double -strict $slack] ? $slack : 1e9}
+    }]]
+    set latency [sta::time_sta_ui [dict get $latencies $clock_pin SS]]
+    set saved 0.0
+    if {$leaf_driver ne "" && [string match clock_split_route* [$leaf_driver getName]]} {
+        set feed_pin [sta::find_pin "[$leaf_driver getName]/A"]
+        set saved [expr {$latency - [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$feed_pin vertices] 0] rise 1] clk SS]]}]
+    }
+    if {$saved <= 0.0 || $input_slack < $saved + $eco_setup_margin} {
+        puts [format "eco late port register %s kept at %.1f ps (leaf %s, %.1f ps behind its feed, input setup slack %.1f ps)" $name \
+            $latency [expr {$leaf_driver eq "" ? "none" : [$leaf_driver getName]}] $saved $input_slack]
+        incr late_kept
+        continue
+    }
+    set feed [[$leaf_driver findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $feed
+    incr raised
+}
+puts [format "eco late port registers: %d later than %.1f ps at SS move above their route-stage clock buffer, %d keep their clock" \
+    $raised $latest_allowed $late_kept]
+
 # CUT NETS
 # A net that the buffers above cut keeps the extracted wire of the whole net
 # on its driver's side, and the buffer's side has none (slice 14's third ECO:
