@@ -507,6 +507,7 @@ foreach net $held_flights {
 }
 detailed_placement -max_displacement $legalizer_displacement
 estimate_parasitics -placement
+read_constraints_again
 
 # SETUP AND HOLD REPAIR
 # The hold margin covers the few picoseconds that the flat timing of the

@@ -16,6 +16,7 @@ check_antennas -report_file $reports/10_antennas.txt
 
 # REPORTS
 estimate_parasitics -global_routing
+read_constraints_again
 tee -quiet -file $reports/10_area.txt {report_design_area}
 tee -quiet -file $reports/10_setup.txt {report_worst_slack -max}
 tee -quiet -append -file $reports/10_setup.txt {report_tns -max}

@@ -318,38 +318,146 @@ dict for {net_name pins} $early_loads {
 
 # LATE PORT REGISTERS
 # A port register whose clock comes later than the mean by more than 5% of
-# the period, less the guard, moves one level up its tree where its leaf
-# buffer is one that the route stage's clock slew repair added: the clock
-# pin then hangs on the net that feeds that buffer. In slice 15 such a cut
-# (clock_split_route3_10, behind the configuration gate) left ten
-# configuration registers up to 74.3 ps after the mean at SS in sign-off. A
-# register whose own input paths have less setup slack than the buffer's
-# delay and the ECO's setup margin keeps its clock, and so does one behind
-# any other buffer; both are counted.
+# the period, less the guard, is brought earlier in two ways. In slice 15 the
+# configuration registers behind u_control.u_config_gate were up to 74.3 ps
+# after the mean at SS in sign-off, behind two delay buffers that the tree
+# builder had put above the gate's leaf and a cut of the route stage's clock
+# slew repair (clock_split_route3_10) below it.
+# First, a delay buffer of the tree builder (delaybuf_*) above the register
+# comes out, nearest first, while every port register below it stays within
+# the bound on the early side and every register below it keeps setup slack
+# for the buffer's delay and the ECO's margin at its inputs. Then a register
+# still late whose leaf buffer is a route-stage cut hangs its clock pin on
+# the net that feeds that buffer, where its inputs have the slack for it.
+# Registers left late are counted and named.
+proc clock_drivers_above {iterm} {
+    set drivers {}
+    set net [$iterm getNet]
+    for {set step 0} {$step < 40 && $net ne "NULL"} {incr step} {
+        set driver ""
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} {
+                set driver [$load getInst]
+            }
+        }
+        if {$driver eq ""} break
+        lappend drivers $driver
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $drivers
+}
+proc arrival_ss {pin_name} {
+    set pin [sta::find_pin $pin_name]
+    return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk SS]]
+}
+proc input_setup_slack {clock_pin} {
+    return [tcl::mathfunc::min 1e9 {*}[lmap pin [get_pins -of_objects [$clock_pin instance] -filter "direction==input"] {
+        if {[sta::is_clock $pin]} continue
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack]} continue
+        set slack
+    }]]
+}
 set latest_allowed [expr {$mean + 0.05 * $clock_period - $eco_port_skew_guard}]
-set raised 0
-set late_kept 0
+set port_pins [dict create]
 dict for {name clock_pin} $clock_pins {
-    if {![dict exists $latencies $clock_pin]} continue
-    if {[sta::time_sta_ui [dict get $latencies $clock_pin SS]] <= $latest_allowed} continue
-    set iterm [sta::sta_to_db_pin $clock_pin]
-    set leaf [$iterm getNet]
-    set leaf_driver ""
-    foreach load [$leaf getITerms] {
-        if {[$load isOutputSignal]} {
-            set leaf_driver [$load getInst]
+    dict set port_pins [get_full_name $clock_pin] 1
+}
+# Registers below each delay buffer, and the delay buffers above each register.
+set below_delay [dict create]
+set above_register [dict create]
+dict for {clock_pin corners} $latencies {
+    set name [get_full_name $clock_pin]
+    set buffers [lmap inst [clock_drivers_above [sta::sta_to_db_pin $clock_pin]] {
+        if {![string match delaybuf_* [$inst getName]]} continue
+        $inst getName
+    }]
+    dict set above_register $name $buffers
+    foreach buffer $buffers {
+        dict lappend below_delay $buffer $clock_pin
+    }
+}
+proc earlier_by {name} {
+    set total 0.0
+    foreach buffer [dict get $::above_register $name] {
+        if {[dict exists $::removed_delays $buffer]} {
+            set total [expr {$total + [dict get $::removed_delays $buffer]}]
         }
     }
-    set input_slack [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects [$clock_pin instance] -filter "direction==input"] {
-        set slack [expr {[sta::is_clock $pin] ? 1e9 : [get_property $pin slack_max]}]
-        expr {[string is double -strict $slack] ? $slack : 1e9}
-    }]]
-    set latency [sta::time_sta_ui [dict get $latencies $clock_pin SS]]
+    return $total
+}
+set removed_delays [dict create]
+set kept_delays [dict create]
+set late_names {}
+dict for {name clock_pin} $clock_pins {
+    if {![dict exists $latencies $clock_pin]} continue
+    if {[sta::time_sta_ui [dict get $latencies $clock_pin SS]] > $latest_allowed} {
+        lappend late_names $name
+    }
+}
+foreach name $late_names {
+    set clock_pin [dict get $clock_pins $name]
+    set latency [expr {[sta::time_sta_ui [dict get $latencies $clock_pin SS]] - [earlier_by $name]}]
+    foreach buffer [dict get $above_register $name] {
+        if {$latency <= $latest_allowed} break
+        if {[dict exists $removed_delays $buffer]} continue
+        set delay [expr {[arrival_ss $buffer/Y] - [arrival_ss $buffer/A]}]
+        set fits 1
+        foreach pin [dict get $below_delay $buffer] {
+            set pin_name [get_full_name $pin]
+            set shift [expr {$delay + [earlier_by $pin_name]}]
+            if {[dict exists $port_pins $pin_name] && [sta::time_sta_ui [dict get $latencies $pin SS]] - $shift < $earliest_allowed} {
+                set fits "port register $pin_name would come early"
+                break
+            }
+            if {[input_setup_slack $pin] < $shift + $eco_setup_margin} {
+                set fits [format "register %s has %.1f ps of setup slack" $pin_name [input_setup_slack $pin]]
+                break
+            }
+        }
+        if {$fits ne "1"} {
+            if {![dict exists $kept_delays $buffer]} {
+                puts [format "eco late port registers: %s (%.1f ps) stays: %s" $buffer $delay $fits]
+                dict set kept_delays $buffer 1
+            }
+            continue
+        }
+        dict set removed_delays $buffer $delay
+        set latency [expr {$latency - $delay}]
+    }
+}
+dict for {buffer delay} $removed_delays {
+    set inst [$block findInst $buffer]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    puts [format "eco late port registers: %s (%.1f ps) comes out, above %d registers" $buffer $delay [llength [dict get $below_delay $buffer]]]
+}
+set raised 0
+set late_kept 0
+foreach name $late_names {
+    set clock_pin [dict get $clock_pins $name]
+    set latency [expr {[sta::time_sta_ui [dict get $latencies $clock_pin SS]] - [earlier_by $name]}]
+    if {$latency <= $latest_allowed} continue
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    set leaf_driver [lindex [clock_drivers_above $iterm] 0]
     set saved 0.0
     if {$leaf_driver ne "" && [string match clock_split_route* [$leaf_driver getName]]} {
-        set feed_pin [sta::find_pin "[$leaf_driver getName]/A"]
-        set saved [expr {$latency - [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$feed_pin vertices] 0] rise 1] clk SS]]}]
+        set saved [expr {[arrival_ss [$leaf_driver getName]/Y] - [arrival_ss [$leaf_driver getName]/A]}]
     }
+    set input_slack [expr {[input_setup_slack $clock_pin] - [earlier_by $name]}]
     if {$saved <= 0.0 || $input_slack < $saved + $eco_setup_margin} {
         puts [format "eco late port register %s kept at %.1f ps (leaf %s, %.1f ps behind its feed, input setup slack %.1f ps)" $name \
             $latency [expr {$leaf_driver eq "" ? "none" : [$leaf_driver getName]}] $saved $input_slack]
@@ -361,8 +469,8 @@ dict for {name clock_pin} $clock_pins {
     $iterm connect $feed
     incr raised
 }
-puts [format "eco late port registers: %d later than %.1f ps at SS move above their route-stage clock buffer, %d keep their clock" \
-    $raised $latest_allowed $late_kept]
+puts [format "eco late port registers: %d later than %.1f ps at SS, %d delay buffers out, %d move above their route-stage clock buffer, %d stay late" \
+    [llength $late_names] $latest_allowed [dict size $removed_delays] $raised $late_kept]
 
 # CUT NETS
 # A net that the buffers above cut keeps the extracted wire of the whole net

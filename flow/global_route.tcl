@@ -45,6 +45,7 @@ pin_access
 global_route -congestion_iterations $route_congestion_iterations -verbose -allow_congestion \
     -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
+read_constraints_again
 
 # CLOCK BALANCE ON THE ROUTE
 # A level whose tree is its own balances it again on the routed clock wires.
@@ -67,6 +68,7 @@ if {[file exists flow/clock_balance_$design.tcl]} {
     clock_balance
     global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
+    read_constraints_again
     dict for {name count} $clock_padding {
         puts "clock balance on the route: $name has $count delay buffers"
     }
@@ -102,6 +104,7 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
         detailed_placement -max_displacement $legalizer_displacement
         global_route -end_incremental -allow_congestion
         estimate_parasitics -global_routing
+        read_constraints_again
     }
     repair_design_free -verbose
     repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
@@ -118,6 +121,7 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     # that the first route named.
     global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
+    read_constraints_again
 
     set setup_slack [sta::worst_slack_cmd max]
     set slew_violations [sta::max_slew_violation_count]

@@ -63,6 +63,18 @@ if {$tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# A stage whose tree or wires change reads the constraints again on the
+# parasitics that the timer holds then, so that the pick follows. Slice 16's
+# route stage, picked on placement estimates, timed its port paths from a
+# configuration register 72 ps after the mean at the global route's wires
+# (-71.3 ps on wake_ready).
+proc read_constraints_again {} {
+    uplevel #0 {
+        read_sdc constraints/$design.sdc
+        set_propagated_clock [all_clocks]
+    }
+}
+
 
 # ELECTRICAL REPAIR
 # The flow's constraints hold some inputs constant, such as test_mode and the
