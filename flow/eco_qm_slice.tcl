@@ -323,10 +323,15 @@ dict for {net_name pins} $early_loads {
 # after the mean at SS in sign-off, behind two delay buffers that the tree
 # builder had put above the gate's leaf and a cut of the route stage's clock
 # slew repair (clock_split_route3_10) below it.
-# First, a delay buffer of the tree builder (delaybuf_*) above the register
+# First, a delay buffer of the tree builder (delaybuf_*) or a buffer of the
+# route stage's clock slew cuts (clock_split_route*) above the register
 # comes out, nearest first, while every port register below it stays within
 # the bound on the early side and every register below it keeps setup slack
-# for the buffer's delay and the ECO's margin at its inputs. Then a register
+# for the buffer's delay and the ECO's margin at its inputs. The cuts' loads
+# go back to the net that they were cut from. In slice 16 two cuts stood
+# above the gates of the lane registers of pipe 1 and of an entry of queue 7
+# (clock_split_route2_15 and clock_split_route3_25, 88 ps), and 82 port
+# registers were up to 76 ps after the mean once routed. Then a register
 # still late whose leaf buffer is a route-stage cut hangs its clock pin on
 # the net that feeds that buffer, where its inputs have the slack for it.
 # Registers left late are counted and named.
@@ -374,7 +379,7 @@ set above_register [dict create]
 dict for {clock_pin corners} $latencies {
     set name [get_full_name $clock_pin]
     set buffers [lmap inst [clock_drivers_above [sta::sta_to_db_pin $clock_pin]] {
-        if {![string match delaybuf_* [$inst getName]]} continue
+        if {![string match delaybuf_* [$inst getName]] && ![string match clock_split_route* [$inst getName]]} continue
         $inst getName
     }]
     dict set above_register $name $buffers
@@ -443,7 +448,8 @@ dict for {buffer delay} $removed_delays {
     }
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
-    puts [format "eco late port registers: %s (%.1f ps) comes out, above %d registers" $buffer $delay [llength [dict get $below_delay $buffer]]]
+    puts [format "eco late port registers: %s (%.1f ps) comes out, above %d registers, its loads back on %s" $buffer $delay \
+        [llength [dict get $below_delay $buffer]] [$input getName]]
 }
 set raised 0
 set late_kept 0
