@@ -77,11 +77,17 @@ build/%/10_detail_route.odb: build/%/9_global_route.odb flow/detail_route.tcl fl
 # reworked.
 ECO ?= 2
 export ECO
-build/qm_slice/10_1_eco.odb: build/qm_slice/10_detail_route.odb flow/eco_qm_slice.tcl flow/clock_slew.tcl flow/reports.tcl flow/load.tcl constraints/qm_slice.sdc
+eco_inputs = flow/eco_qm_slice.tcl flow/clock_slew.tcl flow/reports.tcl flow/load.tcl constraints/qm_slice.sdc
+build/qm_slice/10_1_eco.odb: build/qm_slice/10_detail_route.odb $(eco_inputs)
 	ECO_ROUND=1 $(call run_stage,qm_slice,eco_qm_slice,10_1_eco)
 
-build/qm_slice/10_2_eco.odb: build/qm_slice/10_1_eco.odb flow/eco_qm_slice.tcl flow/clock_slew.tcl flow/reports.tcl flow/load.tcl constraints/qm_slice.sdc
-	ECO_ROUND=2 $(call run_stage,qm_slice,eco_qm_slice,10_2_eco)
+define eco_round
+build/qm_slice/10_$(1)_eco.odb: build/qm_slice/10_$(2)_eco.odb $$(eco_inputs)
+	ECO_ROUND=$(1) $$(call run_stage,qm_slice,eco_qm_slice,10_$(1)_eco)
+endef
+$(eval $(call eco_round,2,1))
+$(eval $(call eco_round,3,2))
+$(eval $(call eco_round,4,3))
 
 build/qm_slice/11_final.odb: $(if $(filter 0,$(ECO)),build/qm_slice/10_detail_route.odb,build/qm_slice/10_$(ECO)_eco.odb)
 

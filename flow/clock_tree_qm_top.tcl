@@ -115,17 +115,25 @@ foreach clock {pclk tck} {
 }
 # The trees behind the clock gates are built from each gate's output. The
 # tree builder finds no net whose name holds escaped brackets, so each gated
-# net takes a plain name first.
+# net takes a plain name first. A gate with no more than
+# clock_gate_direct_sinks registers drives them itself, with no tree: the
+# tree builder put a root and a leaf level behind the smallest gates.
 set gated_count 0
+set direct_gates 0
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         set gated [[$inst findITerm GCLK] getNet]
         if {$gated ne "NULL"} {
             $gated rename clock_gated_[incr gated_count]
-            lappend leaf_nets [$gated getName]
+            if {[info exists clock_gate_direct_sinks] && [llength [$gated getITerms]] - 1 <= $clock_gate_direct_sinks} {
+                incr direct_gates
+            } else {
+                lappend leaf_nets [$gated getName]
+            }
         }
     }
 }
+puts "clock gates: $gated_count, $direct_gates of them drive their registers without a tree"
 clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_enable \
     -root_buf $clock_root_buffer -buf_list $clock_buffers
 set_propagated_clock [all_clocks]

@@ -62,22 +62,22 @@ proc tree_nets {net} {
 # A level with a tree of its own design builds it in a script of its own;
 # the slice's tree is the tree builder's.
 set_dont_use $dont_use
+# Synthesis gives every clock gate the kit's weakest RVT gate. A level that
+# names clock_gate_master gives them a stronger LVT one, which drives its own
+# subtree faster and needs less enable setup (44 against 57 ps at SS).
+if {[info exists clock_gate_master]} {
+    set swapped 0
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            $inst swapMaster [$db findMaster $clock_gate_master]
+            incr swapped
+        }
+    }
+    puts "clock gates as $clock_gate_master: $swapped"
+}
 if {[file exists flow/clock_tree_$design.tcl]} {
     source flow/clock_tree_$design.tcl
 } else {
-    # Synthesis gives every clock gate the kit's weakest RVT gate. A level
-    # that names clock_gate_master gives them a stronger LVT one, which drives
-    # its own subtree faster.
-    if {[info exists clock_gate_master]} {
-        set swapped 0
-        foreach inst [$block getInsts] {
-            if {[string match ICG* [[$inst getMaster] getName]]} {
-                $inst swapMaster [$db findMaster $clock_gate_master]
-                incr swapped
-            }
-        }
-        puts "clock gates as $clock_gate_master: $swapped"
-    }
     clock_tree_synthesis -sink_clustering_enable \
         -sink_clustering_size $clock_leaf_sinks -sink_clustering_max_diameter $clock_leaf_diameter \
         -macro_clustering_size $clock_gate_group -macro_clustering_max_diameter $clock_gate_group_diameter \

@@ -74,6 +74,27 @@ if {[file exists flow/clock_balance_$design.tcl]} {
     }
 }
 
+# FIRST ROUTE
+# The first route, balanced, is kept before any repair, so that its paths
+# and guides can be read while the repair rounds run. The log states the
+# guide length of the flight nets by layer, which the placement and tree
+# stages estimate on M6 and M7, and the worst setup path on the route's wires.
+proc guide_length_by_layer {nets} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set lengths [dict create]
+    foreach net $nets {
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            dict incr lengths [[$guide getLayer] getName] [expr {max([$box dx], [$box dy])}]
+        }
+    }
+    return [lmap {layer length} [lsort -stride 2 -index 0 $lengths] { format "%s %.0f um" $layer [expr {$length / double($dbu)}] }]
+}
+set first_flights [flight_nets]
+puts "first route: [llength $first_flights] flight nets, guides by layer: [join [guide_length_by_layer $first_flights] {, }]"
+report_checks -path_delay max -format full_clock_expanded -fields {cap slew fanout} -digits 1
+write_db $out/9_0_first_route.odb
+
 # ELECTRICAL AND TIMING REPAIR
 # Every incremental route keeps the congestion that the first one left; without
 # -allow_congestion the incremental router went on trying to clear a few edges

@@ -56,6 +56,13 @@ module qm_core_port #(
 );
 
   localparam SLOTS = 16;
+  // The 66-bit slot and output registers are clocked through three gates of 22 bits each, all on
+  // the same enable, so that each gate can drive its registers without a tree of its own and is
+  // clocked only its own delay ahead of them. One gate for all 66, with a tree behind it, was
+  // clocked 124 ps ahead of its region's registers at SS, and the enable, decoded from the lanes,
+  // missed its setup by 119.9 ps (top 43).
+  localparam GATE_GROUPS = 3;
+  localparam GATE_BITS = 22;
   localparam [31:0] LANE_INDEX = CORE % 4;
   localparam [1:0] LANE_CORE = LANE_INDEX[1:0];   // position of this core on its side
   localparam [3:0] CREDITS = INPUT_QUEUE_DEPTH;
@@ -88,7 +95,7 @@ module qm_core_port #(
   reg  [63:0]  slot_select;          // one-hot slice, 4 bits per slot
 
   reg          rsp_valid_q;
-  reg  [65:0]  rsp_data_q;           // {status, token}
+  wire [65:0]  rsp_data_q;           // {status, token}
 
   wire         leave = |bus_valid_q;
   wire [80:0]  pin_entry = {tail_slot, req_token, req_chan, req_op};
@@ -234,8 +241,8 @@ module qm_core_port #(
 
       wire [3:0]  select = slot_select[4*i +: 4];
       wire [3:0]  hit;
-      wire        slot_clk;
-      reg  [65:0] data;
+      wire [65:0] next_data = ({66{select[0]}} & lane_data[65:0]) | ({66{select[1]}} & lane_data[131:66]) | ({66{select[2]}} & lane_data[197:132]) | ({66{select[3]}} & lane_data[263:198]);
+      wire [65:0] data;
 
       for (s = 0; s < 4; s = s + 1) begin : g_hit
         assign hit[s] = lane_mine[s] & (lane_slot[4*s +: 4] == INDEX);
@@ -243,15 +250,22 @@ module qm_core_port #(
 
       assign slot_write[i] = |(hit & select);
 
-      qm_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (slot_write[i]),
-        .test_enable (scan_en),
-        .gated_clk   (slot_clk)
-      );
+      for (p = 0; p < GATE_GROUPS; p = p + 1) begin : g_group
+        wire                 slot_clk;
+        reg  [GATE_BITS-1:0] part;
 
-      always @(posedge slot_clk) begin
-        data <= ({66{select[0]}} & lane_data[65:0]) | ({66{select[1]}} & lane_data[131:66]) | ({66{select[2]}} & lane_data[197:132]) | ({66{select[3]}} & lane_data[263:198]);
+        qm_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (slot_write[i]),
+          .test_enable (scan_en),
+          .gated_clk   (slot_clk)
+        );
+
+        always @(posedge slot_clk) begin
+          part <= next_data[GATE_BITS*p +: GATE_BITS];
+        end
+
+        assign data[GATE_BITS*p +: GATE_BITS] = part;
       end
 
       assign slot_flat[66*i +: 66] = data;
@@ -302,18 +316,27 @@ module qm_core_port #(
   // The output register takes the head when it is free and the head is ready. Its gate opens when
   // the head is ready, and rsp_ready decides through out_free at D.
   (* keep *) wire        out_free = !rsp_valid_q | rsp_ready;
-  wire                   out_clk;
+  wire [65:0]            out_next = ({66{out_free}} & out_data) | ({66{!out_free}} & rsp_data_q);
 
-  qm_clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (head_ready),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
+  generate
+    for (p = 0; p < GATE_GROUPS; p = p + 1) begin : g_out_group
+      wire                 out_clk;
+      reg  [GATE_BITS-1:0] part;
 
-  always @(posedge out_clk) begin
-    rsp_data_q <= ({66{out_free}} & out_data) | ({66{!out_free}} & rsp_data_q);
-  end
+      qm_clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (head_ready),
+        .test_enable (scan_en),
+        .gated_clk   (out_clk)
+      );
+
+      always @(posedge out_clk) begin
+        part <= out_next[GATE_BITS*p +: GATE_BITS];
+      end
+
+      assign rsp_data_q[GATE_BITS*p +: GATE_BITS] = part;
+    end
+  endgenerate
 
   // A held response keeps valid high, and a free output register takes the head when it is ready.
   (* keep *) wire        valid_if_free = rst_early_n & head_ready;

@@ -68,6 +68,13 @@ set route_hold_setup_margin 40
 # The spines of the tree run up the middle of each side strip, through the
 # channel rows.
 set clock_spine_x 9.95
+# Each clock gate is an LVT gate of drive 4, and one with up to 24 registers
+# drives them itself. The slot and output registers of a core port sit behind
+# gates of 22. With the synthesized RVT gate of drive 1 and a tree behind each,
+# port 7's output gate was clocked 124 ps ahead of its region's registers and
+# needed 57.5 ps of enable setup at SS (top 43).
+set clock_gate_master ICGx4_ASAP7_75t_L
+set clock_gate_direct_sinks 24
 
 # ROUTING
 # The global router's extra iterations took 3.5 minutes each on top 15 and
