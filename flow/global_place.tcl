@@ -12,7 +12,10 @@ if {[llength [[ord::get_db_block] getGroups]]} {
     set keep_buffers {-keep_resize_below_overflow 0}
 }
 set timing_args [expr {$placement_timing_driven ? [list -timing_driven {*}$keep_buffers] : {}}]
-global_placement -density $placement_density {*}$timing_args -routability_driven -pad_left 1 -pad_right 1
+# A level may damp the placer's steps (placement_max_phi_coef, the placer's
+# default 1.05).
+set phi_args [expr {[info exists placement_max_phi_coef] ? [list -max_phi_coef $placement_max_phi_coef] : {}}]
+global_placement -density $placement_density {*}$timing_args {*}$phi_args -routability_driven -pad_left 1 -pad_right 1
 
 # Timing-driven placement adds buffers, which need their supplies.
 global_connect

@@ -43,6 +43,13 @@ set placement_density 0.68
 # its two passes and ran for over an hour. The regions of the ports and the
 # stages set where the top's logic stands, and repair follows placement.
 set placement_timing_driven 0
+# With the placer's default step, the netlist of 3bda6c7 diverged twice: once
+# in the routability stage (GPL-0305, an invalid step length), and once, with
+# routability checked from an overflow of 0.2, at an overflow of 0.16 (GPL-0307,
+# which advises a smaller max_phi_coef). At 1.03 every region converged, and
+# the placer's last HPWL figure was 1.146e6 against top 41's 1.621e6 (probes,
+# run record 36).
+set placement_max_phi_coef 1.03
 set legalizer_displacement {500 400}
 
 # SCAN
