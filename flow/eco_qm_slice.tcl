@@ -494,10 +494,13 @@ dict for {name pins} [net_signatures] {
 sta::delays_invalid
 puts "eco cut nets: $estimated get placement estimates"
 
-# Setup repair swaps no pins: slice 16's third round crashed in its first
-# pin swap (a segmentation fault in the global router's dirty-net callback,
-# reached from dbITerm::disconnect).
-repair_timing -setup -setup_margin $eco_setup_margin -sequence "unbuffer,sizeup,buffer,vt_swap"
+# Setup repair neither swaps pins nor buffers. On the extracted parasitics the
+# repair asks the global router, which has routed nothing in this session,
+# for the pins of the nets it touches: slice 16's third round crashed in its
+# first pin swap (a segmentation fault in GlobalRouter::addDirtyNet, from
+# dbITerm::disconnect) and, without swaps, in its first rebuffer
+# (GlobalRouter::getPinGridPositions, from makeBufferedNetGroute).
+repair_timing -setup -setup_margin $eco_setup_margin -sequence "unbuffer,sizeup,vt_swap"
 unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67*}]
 set eco_hold_target [expr {$hold_margin + $eco_hold_guard}]
 repair_timing -hold -hold_margin $eco_hold_target
