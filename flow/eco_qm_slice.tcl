@@ -494,13 +494,19 @@ dict for {name pins} [net_signatures] {
 sta::delays_invalid
 puts "eco cut nets: $estimated get placement estimates"
 
-# Setup repair neither swaps pins nor buffers. On the extracted parasitics the
-# repair asks the global router, which has routed nothing in this session,
-# for the pins of the nets it touches: slice 16's third round crashed in its
+# Setup repair runs inside a global router session and neither swaps pins nor
+# buffers. On the extracted parasitics the repair asks the global router for
+# the nets it touches. With no session, slice 16's third round crashed in its
 # first pin swap (a segmentation fault in GlobalRouter::addDirtyNet, from
-# dbITerm::disconnect) and, without swaps, in its first rebuffer
-# (GlobalRouter::getPinGridPositions, from makeBufferedNetGroute).
+# dbITerm::disconnect), without swaps in its first rebuffer
+# (GlobalRouter::getPinGridPositions), and without buffering in its first
+# resize (addDirtyNet, from dbInst::swapMaster). Within a session, a probe on
+# the same database resized without a crash, and its rebuffer stopped with
+# RSZ-0074 (a tree built from global routes that reach one pin of several).
+pin_access
+global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "unbuffer,sizeup,vt_swap"
+global_route -end_incremental -allow_congestion
 unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67*}]
 set eco_hold_target [expr {$hold_margin + $eco_hold_guard}]
 repair_timing -hold -hold_margin $eco_hold_target
