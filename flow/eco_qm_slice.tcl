@@ -493,6 +493,11 @@ dict for {name pins} [net_signatures] {
 }
 sta::delays_invalid
 puts "eco cut nets: $estimated get placement estimates"
+# The clock edits above move the mean clock arrival, so the port budgets'
+# reference register is picked again. Slice 16's third round repaired to
+# +10.4 ps on the pick made as loaded, before a route-stage clock buffer above
+# 395 registers came out; the final stage, picking afresh, read -8.7 ps.
+read_constraints_again
 
 # Setup repair runs inside a global router session and neither swaps pins nor
 # buffers. On the extracted parasitics the repair asks the global router for
@@ -503,9 +508,12 @@ puts "eco cut nets: $estimated get placement estimates"
 # resize (addDirtyNet, from dbInst::swapMaster). Within a session, a probe on
 # the same database resized without a crash, and its rebuffer stopped with
 # RSZ-0074 (a tree built from global routes that reach one pin of several).
+# Gate cloning stands in for buffering: on the third round's database a probe
+# cloned the OA21 that drives 25 loads from wake_ready and read +16.1 ps,
+# where sizing alone had left -8.7 ps once routed.
 pin_access
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin -sequence "unbuffer,sizeup,vt_swap"
+repair_timing -setup -setup_margin $eco_setup_margin -sequence "unbuffer,sizeup,clone,vt_swap"
 global_route -end_incremental -allow_congestion
 unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67*}]
 set eco_hold_target [expr {$hold_margin + $eco_hold_guard}]
