@@ -265,8 +265,11 @@ foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -gr
         dict set clock_pins [get_full_name $pin] $pin
     }
 }
-foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    set start [get_property $end startpoint]
+# Every register in the fan-in of an output is one, not only the startpoint of
+# each output's worst path: taken from the worst paths, slice 16's third round
+# counted 962 port registers where sign-off counted 963, and left
+# g_queue[2].u_queue.g_entry[3].data[1] 65.5 ps after the mean at SS.
+foreach start [all_fanin -to [all_outputs] -startpoints_only -flat] {
     if {[$start is_top_level_port]} continue
     foreach pin [get_pins -of_objects [$start instance] -filter "is_clock==1"] {
         dict set clock_pins [get_full_name $pin] $pin
