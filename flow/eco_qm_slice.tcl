@@ -258,18 +258,19 @@ puts "eco slew: [tcl::mathop::+ 0 {*}[lmap {net pins} $slew_loads { llength $pin
 # ps for it. A register whose own paths have less setup slack than the
 # buffer costs keeps its clock. The latencies and their mean are those of the
 # port budgets, from the helper that the SDC sources.
+# The first register of each scan chain, whose SI pin a scan input drives, is
+# one too; with SI left out as well as SE, slice 16's third round counted 962
+# port registers where sign-off counted 963, and left the first register of a
+# chain, g_queue[2].u_queue.g_entry[3].data[1], 65.5 ps after the mean at SS.
 set clock_pins {}
 foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
     set pin [get_property $end endpoint_clock_pin]
-    if {$pin ne "" && [get_property [get_property $end endpoint] name] ni {SE SI}} {
+    if {$pin ne "" && [get_property [get_property $end endpoint] name] ne "SE"} {
         dict set clock_pins [get_full_name $pin] $pin
     }
 }
-# Every register in the fan-in of an output is one, not only the startpoint of
-# each output's worst path: taken from the worst paths, slice 16's third round
-# counted 962 port registers where sign-off counted 963, and left
-# g_queue[2].u_queue.g_entry[3].data[1] 65.5 ps after the mean at SS.
-foreach start [all_fanin -to [all_outputs] -startpoints_only -flat] {
+foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set start [get_property $end startpoint]
     if {[$start is_top_level_port]} continue
     foreach pin [get_pins -of_objects [$start instance] -filter "is_clock==1"] {
         dict set clock_pins [get_full_name $pin] $pin
