@@ -640,6 +640,56 @@ slice 14, which is 110 um wide, and the tops on it (from top 22).
      - 0 router violations, 0 DRC, 0 LVS shorts
      - 20,352
      - 35_slice15_and_top41
+   * - slice 16 with two ECO rounds
+     - ``qm_slice``
+     - GDS and sign-off (SIGNOFF FAIL: slack; clocks open)
+     - -12.5
+     - -0.099
+     - -0.5 (FF)
+     - 0 congested edges
+     - 0 router violations, 0 DRC, 0 LVS shorts
+     - 20,352
+     - 36_slice16_and_tops43_44
+   * - slice 16 with three ECO rounds
+     - ``qm_slice``
+     - GDS and sign-off (SIGNOFF OPEN: slack, clocks)
+     - -8.7
+     - -0.027
+     - +4.8 (FF)
+     - 0 congested edges
+     - 0 router violations, 0 DRC, 0 LVS shorts
+     - 20,352
+     - 36_slice16_and_tops43_44
+   * - slice 16 with four ECO rounds
+     - ``qm_slice``
+     - GDS and sign-off (setup and hold met; clocks open: port skew at SS, 4 registers)
+     - +7.5
+     - 0
+     - +6.0 (FF)
+     - 0 congested edges
+     - 0 router violations, 0 DRC, 0 LVS shorts
+     - 20,352
+     - 36_slice16_and_tops43_44
+   * - top 43
+     - ``qm_top``
+     - tree, and the route stage's first round (stopped), from top 41's placement on slice 15's final views
+     - -119.9
+     - -1.89
+     - -20.0
+     - no overflow at the first global route
+     - not run
+     - 123,557
+     - 36_slice16_and_tops43_44
+   * - top 44
+     - ``qm_top``
+     - route stage's first round (stopped in hold repair), on slice 16's views after two ECO rounds
+     - -20.9 after the tree; -132.0 at the first route; -745.8 after the first setup repair
+     - -0.138 after the tree
+     - +2.7 after the tree
+     - no overflow at the first global route (2,055,770 um)
+     - not run
+     - 123,557
+     - 36_slice16_and_tops43_44
 
 Records without a row: 01_first_synthesis (cell counts), 04_bench_and_models and
 05_verification_after_reset_change (testbench, mutants, coverage, Murphi models, BIST fault test),

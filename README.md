@@ -10,86 +10,80 @@ times, with 50 SRAMs in all.
 
 ## Targets
 
-Figures are from the runs named in [runs/README.rst](runs/README.rst), all on the RTL of 356cf40
-(the allocator's pointers move only on a side's own pick; `tdo` clears on `trst_n`) and the top's
-SDC of dd7f3cc (320 ps of slew on every pin in every mode), as run record 35 states. Verification
-figures of the top are from `.ci/run` on 8523463 in a fresh clone with an empty HOME (9 passed, 0
-failed, 20 minutes), those of the slice from its `signoff run` on 1c03d21 (slice 15 with two ECO rounds), and layout figures
-from slice 15 and tops 41 and 42. The design is not signed off: the slice fails its sign-off
-(setup at SS and the port registers' clock skew) and the top is not routed in detail. The picture is slice 15 as routed, after
-its second ECO round.
+Figures are from the runs named in [runs/README.rst](runs/README.rst). The slice's are from slice
+16 after four ECO rounds and its `signoff run` on 3a9d5e8 (run record 36), on the RTL of 356cf40
+(the allocator's pointers move only on a side's own pick; `tdo` clears on `trst_n`). The top's are
+from top 44 on 3bc2a3d, whose core ports clock their reorder slots and output register through
+gates of 22 bits (3bda6c7). Verification figures are from `.ci/run` on 3a9d5e8 in a fresh clone with
+an empty HOME (9 passed, 0 failed, 24 minutes). The design is not signed off: the slice meets setup
+and hold in sign-off but four port registers miss the port skew limit at SS, and the top is not
+routed in detail. The picture is slice 16 as routed, after its fourth ECO round.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice 15: -50.4 ps setup at SS on 23 endpoints (+60.5 ps at TT) and +6.6 ps hold at FF in sign-off after two ECO rounds, -175.4 ps after the first round alone; top 41: -0.2 ps after placement, -154.6 ps (TNS -2.55 ns) with hold -21.9 ps after its tree, on the slice's global-route views; top 42, its tree on the routed slice's views: -158.5 ps with hold -11.5 ps; no overflow after top 41's first global route, -369.4 ps after that route's first setup repair; not routed in detail | run 35 |
+| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice 16: +7.5 ps setup at SS and +6.0 ps hold at FF in sign-off after four ECO rounds (-12.5 ps after two, -8.7 ps after three); top 44: -3.1 ps after placement, -20.9 ps (TNS -0.138 ns) with hold +2.7 ps after its tree, on slice 16's views after two rounds; -132.0 ps at its first global route (no overflow), -745.8 ps after that route stage's first setup repair; not routed in detail | run 36 |
 | Uncertainty | 28 ps setup, 8 ps hold | in every mode's SDC; the sdc check passes at both levels (early sign-off in CI on 8523463) | run 35 |
-| Port budgets | core ports 330 ps, APB 5 ns of pclk | in the top's SDC; the slice's port registers miss the port skew limit (74.3 ps at SS against 46.9 ps, 10 of 963, slice 15) | run 35 |
+| Port budgets | core ports 330 ps, APB 5 ns of pclk | in the top's SDC; 4 of the slice's 963 port registers miss the port skew limit at SS (53.3 ps against 46.9 ps, slice 16); TT passes | run 36 |
 | Throughput | 8 operations a cycle | 8,000 operations per 1,000 cycles (`+test=workload`) | 8523463, run 35 |
 | Pop latency | at most 12 cycles | 10 cycles for a core and slice side by side or one apart, 11 for two or three apart (`+test=latency`); worst 11 | 8523463, run 35 |
 | Pointer update | seen by the next operation one cycle later | Murphi pipeline model: no error (3,187,856 states) | 5af76cb, run 35 |
 | BIST march | stuck, transition, coupling and address faults | 168 of 168 injected faults detected on the three macro types | 5af76cb, run 35 |
-| SLVT share | at most 32% of cells | slice 15: 1.08% (`scripts/check_slvt`) | run 35 |
-| Static IR drop | at most 3% per rail at 1.25 times peak power (0.6% of it in a slice) | slice 15: 0.32% (2.27 mV) at the functional and 0.32% (2.24 mV) at the BIST workload at the functional workload, without the factor 1.25, estimates; top not measured | run 35 |
-| Peak power, both workloads | measured, larger one sizes the grid | slice 15: 75.94 mW functional, 71.10 mW memory BIST, so the functional workload sizes the slice's grid (SRAM figures of the specification, estimates); top not measured | run 35 |
-| Slice utilization | 52% at the start | 54% placed, 56% after the tree, 57% after global and detailed route (slice 15) | run 35 |
+| SLVT share | at most 32% of cells | slice 16: 1.30% (`scripts/check_slvt`) | run 36 |
+| Static IR drop | at most 3% per rail at 1.25 times peak power (0.6% of it in a slice) | slice 16: 0.32% (2.25 mV) at the functional and 0.32% (2.24 mV) at the BIST workload, without the factor 1.25, estimates; top not measured | run 36 |
+| Peak power, both workloads | measured, larger one sizes the grid | slice 16: 75.93 mW functional, 71.12 mW memory BIST, so the functional workload sizes the slice's grid (SRAM figures of the specification, estimates); top not measured | run 36 |
+| Slice utilization | 52% at the start | 54% placed, 56% after the tree, 57% after global and detailed route (slice 16), 56.8% final (`scripts/check_utilization`) | run 36 |
 | Outline | about 5:1, long edges facing the cores | 149.84 um by 824.58 um (5.50:1) with 110 um slices, not frozen | runs 22, 35 |
 | Channels between partitions | at most 12 um | 10 um | run 06 |
-| Cells | estimates 21,000 a slice and 18,000 at the top; planned sizes 42,000 a slice (a ceiling at twice the estimate) and 54,000 at the top (corrected from the first synthesis's count, which the 16-slot reorder buffers set) | slice 20,883 synthesized (slice 15); top 60,985 synthesized (top 41) | run 35 |
+| Cells | estimates 21,000 a slice and 18,000 at the top; planned sizes 42,000 a slice (a ceiling at twice the estimate) and 54,000 at the top (corrected from the first synthesis's count, which the 16-slot reorder buffers set) | slice 20,871 synthesized (sign-off's count, slice 16); top 61,301 synthesized (top 44) | run 36 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top 26 of 30 (86.7%), 18 of 20 in control logic (90%); slice 29 of 30, 19 of 20; the survivors and their reasons in runs 23, 29 and 35 | 8523463, run 35 |
 | Coverage | 90% of lines and branches (from RTL freeze) | top 99.67% of lines, 97.4% of branches; slice 100% of both | 8523463, run 35 |
 
 ## Status
 
-This is the thirteenth pass. Neither the slice nor the top is signed off, and the RTL is not
+This is the fourteenth pass. Neither the slice nor the top is signed off, and the RTL is not
 frozen.
 
-What changed (run record 35):
+What changed (run record 36):
 
-- Allocator: a side's round-robin pointer moves only when the side grants its own pick, and the
-  side that chooses first alternates only in cycles open to core operations. A head of a slice
-  input queue issues within eight open cycles, whatever the other cores issue; the bound is proved
-  on the allocator alone (`tests/cases/allocator_bound`, in CI) and is tight. Before, a core that
-  shared a state bank with the other side's only busy core could wait as long as three other cores
-  kept issuing to its slice.
-- TAP: the `tdo` flop clears on `trst_n`, so `tdo` is 0 from `trst_n` until the first falling
-  edge of `tck` in Shift-IR or Shift-DR, with `tck` stopped too.
-- The top's SDC holds every pin, slice pins included, to 320 ps of slew in every mode, so that the
-  electrical check of `signoff run` judges a slice input. `tests/cases/slice_pin_slew/run.sh` puts
-  a bad load on a slice input of a top database and sees that check fail on the slice pin in every
-  mode and corner; with the SDC of 03ab1ae only the driving repeater failed.
-- `make model` runs the Murphi models again.
-- Bench: +test=conflict checks that no core's responses lie more than 8 cycles apart (9 with
-  channel accesses) when four or five cores try-pop one slice in every cycle, and that a side's
-  pointer keeps its place over idle cycles; +test=reset_tap checks `tdo` after `trst_n` with `tck`
-  stopped. These fail on 03ab1ae's RTL and pass now.
-- Interface, plan and integration notes: the slice's wake queue stops its slice alone above six
-  waiting wakes; the exact edges at which ports close and open after `rst_n` and RUN; when
-  operations and channel accesses take effect; the head-of-queue bound; the rules for RUN and
-  `pclk`; `tdo` and `trst_n`.
-- Slice ECO: slew buffers take only input pins (a driver's own output pin, passed as a load, had
-  put the driver behind its buffer and stopped slice 15's first ECO run), and `make ECO=N` runs N
-  rounds, each on the routed, extracted result of the round before. The slice's ECO is a stage of
-  the flow (`flow/eco_qm_slice.tcl`); no script of an earlier ECO lies outside it.
+- Port budgets: the SDC's reference register (`at_mean_arrival`) is picked on the stage's
+  parasitics, and picked again wherever a stage changes its tree or wires, the slice's ECO included.
+  Picked without wires, slice 15's flow read its port paths 30 ps better at SS than sign-off.
+- The top balances its regions against each slice's mean clock arrival, which the view script writes
+  beside the views (`qm_slice_CORNER.arrival`), not against the slice's latest register.
+- Core port: each reorder slot and the output register are clocked through three gates of 22 bits
+  on the same enable. At the top every clock gate is an LVT gate of drive 4, and one with at most 24
+  registers drives them without a tree. Top 44's tree missed by 20.9 ps, against 119.9 ps for top 43.
+- The top's placer takes a damped step (`max_phi_coef` 1.03); the default diverged on the new
+  netlist.
+- Slice ECO: up to four rounds (`make ECO=4`); setup repair runs in a global router session, sizes
+  and clones gates but neither buffers nor swaps pins (each crashed in OpenROAD without a session);
+  route-stage clock buffers above late port registers come out; the first register of each scan
+  chain counts as a port register, as in sign-off.
+- The route stage keeps its first route (`9_0_first_route.odb`) and logs the flight nets' guide
+  length by layer.
 
 Run and passed:
 
-- `.ci/run` in a fresh clone with an empty HOME of d1dc594 (the slice's ECO in two rounds): 9
-  passed, 0 failed, 19 minutes
-- `.ci/run` in a fresh clone of 8523463 with an empty HOME: 9 passed, 0 failed, 20 minutes (bench
-  17 of 17 items, mutants, coverage, the slice through global placement with its checks, the early
-  sign-off of both levels, the BIST fault test, both proofs, the pin-depth check)
-- `signoff run signoff/qm_top.toml --only design,bench,coverage,mutants` on cdfbd6c; the BIST fault
-  test, the core port's head proof, the allocator bound proof and `make model` on 5af76cb
-- `signoff run` of slice 15 after each ECO round: 25 checks pass, among them routing (no router violation), DRC, LVS, equivalence, electrical, the gate-level simulation, power, IR, mutants and coverage; the BIST workload's power and IR, the project's scan shift (16 chains), four-state run, SLVT share and utilization on the second round's final database
+- `.ci/run` in a fresh clone of 3a9d5e8 with an empty HOME: 9 passed, 0 failed, 24 minutes
+- `signoff run` of slice 16 after four ECO rounds: 25 checks pass, among them slack (setup and hold
+  in every mode and corner), routing, DRC, LVS, equivalence, electrical, the gate-level simulation,
+  power, IR, mutants and coverage; the BIST workload's power and IR, the project's scan shift (16
+  chains), four-state run, SLVT share and utilization on the same database
+- the top's bench (17 of 17) and the core port's head proof on the split gates
 
-Failed or open, each with its figure in `signoff/pending` and run record 35:
+Failed or open, each with its figure in `signoff/pending` and run record 36:
 
-- the slice fails `signoff run` on setup at SS (-50.4 ps on 23 port paths into the input queues after two ECO rounds) and on the clock skew of its port registers (74.3 ps against 46.9 ps, the configuration registers, whose gated branch the route stage's clock-slew cut made one level deeper)
-- the top's tree misses setup by 154.6 ps (top 41) and 158.5 ps (top 42, on the routed slice's
-  views) on the request buses from ports 0 and 4 to slice 3 and from port 3 to slice 0, against
-  -56.4 ps for top 40 on the old netlist and views; the difference is not traced. Top 41's route stage left no overflow after its first global route (2,254,337 um) and -369.4 ps after that round's setup repair; it was still running at this commit
+- the slice's port skew at SS: 4 of 963 port registers, entry registers of input queue 2 behind
+  their gate's tree, 53.3 ps from the mean against 46.9 ps; the ECO has no move for them
+- the top's route stage reads its request buses 800 ps worse after its first electrical repair
+  than on the balanced first route (-919.7 against +96.7 ps on `u_slice2/req_valid[4]`); a third of
+  the flight nets' guide length runs below M6; its first hold repair did not finish within 55
+  minutes
 - the top is not routed in detail: no GDS, `signoff run`, flat timing, clock-tree check, scan shift,
-  four-state run, power or IR of the top
+  four-state run, power or IR of the top; top 44 ran on slice 16's views after two ECO rounds, which
+  were not written again after the third and fourth
+- the slice's ECO cannot buffer or swap pins (OpenROAD crashes in the global router's callbacks
+  without a router session, and its rebuffer stops with RSZ-0074 within one)
 - the outline's 5.50:1 is at the ceiling that the plan allows until RTL freeze, against the
   specification's "about 5:1"; RTL freeze and the outline follow once the top is routed
 
