@@ -55,7 +55,7 @@ What changed (run record 36):
   registers drives them without a tree. Top 44's tree missed by 20.9 ps, against 119.9 ps for top 43.
 - The top's placer takes a damped step (`max_phi_coef` 1.03); the default diverged on the new
   netlist.
-- Slice ECO: up to four rounds (`make ECO=4`); setup repair runs in a global router session, sizes
+- Slice ECO: four rounds by default (`ECO=N` sets another number); setup repair runs in a global router session, sizes
   and clones gates but neither buffers nor swaps pins (each crashed in OpenROAD without a session);
   route-stage clock buffers above late port registers come out; the first register of each scan
   chain counts as a port register, as in sign-off.
@@ -112,7 +112,7 @@ project's sign-off, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW
 | command | what it does |
 |---|---|
 | `make ci` | the test command, run by `.ci/run`: lock, design, bench, mutants and coverage, the slice through global placement with its checks, the early sign-off of both levels, the floorplan check, the BIST fault test, the core port's head proof, the allocator's bound proof and the depth of the core pins' paths in the top's netlist |
-| `make qm_slice`, `make qm_top` | synthesis to GDS, a database per stage under `build/LEVEL/`; the slice's ECO runs two rounds (`ECO=N` sets another number, 0 none) |
+| `make qm_slice`, `make qm_top` | synthesis to GDS, a database per stage under `build/LEVEL/`; the slice's ECO runs four rounds (`ECO=N` sets another number, 0 none) |
 | `make signoff` | every level to GDS, `signoff run` on each level, then the project's own scripts: scan shift simulation, four-state simulation, SLVT share, utilization, flat timing and clock tree |
 | `make views` | the hand-off views of both levels in `build/views/`: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC |
 | `make qm_slice-early`, `make qm_top-early` | `signoff run --early` on the placed database |
