@@ -41,9 +41,13 @@ if {![info exists route_congestion_iterations]} {
 }
 set congestion_report $reports/9_congestion.rpt
 file delete -force $congestion_report
+# A level may give the first route options of its own (route_options).
+if {![info exists route_options]} {
+    set route_options {}
+}
 pin_access
 global_route -congestion_iterations $route_congestion_iterations -verbose -allow_congestion \
-    -congestion_report_file $congestion_report
+    -congestion_report_file $congestion_report {*}$route_options
 estimate_parasitics -global_routing
 read_constraints_again
 
@@ -127,7 +131,21 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
         estimate_parasitics -global_routing
         read_constraints_again
     }
-    repair_design_free -verbose
+    # A level that sets route_electrical_session repairs slew and capacitance
+    # in a router session of its own, and its new buffers are legalized and
+    # routed before timing repair reads the wires.
+    if {[info exists route_electrical_session] && $route_electrical_session} {
+        global_route -start_incremental
+        repair_design_free -verbose
+        detailed_placement -max_displacement $legalizer_displacement
+        global_route -end_incremental -allow_congestion
+        estimate_parasitics -global_routing
+        read_constraints_again
+        puts [format "repair round %d: electrical repair routed, setup %.1f ps, %d slew violations" $round \
+            [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::max_slew_violation_count]]
+    } else {
+        repair_design_free -verbose
+    }
     repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
     # A level may leave hold to a later stage (route_hold_repair 0), since
     # every hold buffer reroutes the dirty nets through a full router run.

@@ -98,6 +98,17 @@ set route_clock_rules 0
 # violations to 1, 574 again once rerouted) and setup repair 7.5 minutes
 # (-90.9 ps to -24.7 ps on the rerouted wires).
 set route_repair_rounds 2
+# Top 44's first route read -132.0 ps; its electrical repair then put 388
+# buffers on 276 nets (204 of them lanes that a slice pin drives to 19
+# loads, 66 flight nets), and setup repair, on those buffers unlegalized, some
+# of them on the slices, and their nets routed from there, started from
+# -919.7 ps on slice 2's req_valid[4] (+71.6 ps on the first route). The
+# electrical repair here runs in a router session of its own, legalized and
+# routed before setup repair. A third of the flights' guide length ran below
+# M6 on that route, and their wires up to 464 ps of slew; the first route
+# takes the router's resistance-aware layer assignment.
+set route_electrical_session 1
+set route_options {-resistance_aware}
 # Hold is repaired on the route's wires, although each hold buffer reroutes
 # the dirty nets through a full router run: top 33's route stage took about
 # two hours and left hold at -1.4 ps.
