@@ -336,8 +336,9 @@ dict for {net_name pins} $early_loads {
 # above the gates of the lane registers of pipe 1 and of an entry of queue 7
 # (clock_split_route2_15 and clock_split_route3_25, 88 ps), and 82 port
 # registers were up to 76 ps after the mean once routed. Then a register
-# still late whose leaf buffer is a route-stage cut hangs its clock pin on
-# the net that feeds that buffer, where its inputs have the slack for it.
+# still late, against the mean that the removals leave, whose leaf buffer is
+# a route-stage cut or a buffer of its gate's tree hangs its clock pin on the
+# net that feeds that buffer, where its inputs have the slack for it.
 # Registers left late are counted and named.
 proc clock_drivers_above {iterm} {
     set drivers {}
@@ -455,20 +456,42 @@ dict for {buffer delay} $removed_delays {
     puts [format "eco late port registers: %s (%.1f ps) comes out, above %d registers, its loads back on %s" $buffer $delay \
         [llength [dict get $below_delay $buffer]] [$input getName]]
 }
+# The delay buffers that come out bring the mean earlier, and the bound with
+# it: in slice 16's fifth round two cuts above 869 registers came out, the mean
+# fell from 306.9 to 304.1 ps in sign-off, and config_chan[5], kept at 351.5
+# ps against the bound taken before, was 47.4 ps after the new mean (46.9
+# allowed). The bound for the move below is taken from the mean that the
+# removals leave.
+lassign [::clock_arrival::measure clk] mean_clock mean_pins mean_corners
+set mean_shift 0.0
+dict for {pin corners} $mean_pins {
+    set pin_name [get_full_name $pin]
+    if {[dict exists $above_register $pin_name]} {
+        set mean_shift [expr {$mean_shift + [earlier_by $pin_name]}]
+    }
+}
+set mean_after [expr {$mean - $mean_shift / max(1, [dict size $mean_pins])}]
+set latest_after [expr {$mean_after + 0.05 * $clock_period - $eco_port_skew_guard}]
+set earliest_after [expr {$mean_after - 0.05 * $clock_period + $eco_port_skew_guard}]
+# A register still late hangs its clock pin on the net that feeds its leaf
+# buffer, a route-stage cut or a buffer of the gate's tree, where its inputs
+# have the slack for it and it does not come early.
 set raised 0
 set late_kept 0
-foreach name $late_names {
-    set clock_pin [dict get $clock_pins $name]
+set still_late 0
+dict for {name clock_pin} $clock_pins {
+    if {![dict exists $latencies $clock_pin]} continue
     set latency [expr {[sta::time_sta_ui [dict get $latencies $clock_pin SS]] - [earlier_by $name]}]
-    if {$latency <= $latest_allowed} continue
+    if {$latency <= $latest_after} continue
+    incr still_late
     set iterm [sta::sta_to_db_pin $clock_pin]
     set leaf_driver [lindex [clock_drivers_above $iterm] 0]
     set saved 0.0
-    if {$leaf_driver ne "" && [string match clock_split_route* [$leaf_driver getName]]} {
+    if {$leaf_driver ne "" && [$leaf_driver findITerm A] ne "NULL" && [string match BUF* [[$leaf_driver getMaster] getName]]} {
         set saved [expr {[arrival_ss [$leaf_driver getName]/Y] - [arrival_ss [$leaf_driver getName]/A]}]
     }
     set input_slack [expr {[input_setup_slack $clock_pin] - [earlier_by $name]}]
-    if {$saved <= 0.0 || $input_slack < $saved + $eco_setup_margin} {
+    if {$saved <= 0.0 || $input_slack < $saved + $eco_setup_margin || $latency - $saved < $earliest_after} {
         puts [format "eco late port register %s kept at %.1f ps (leaf %s, %.1f ps behind its feed, input setup slack %.1f ps)" $name \
             $latency [expr {$leaf_driver eq "" ? "none" : [$leaf_driver getName]}] $saved $input_slack]
         incr late_kept
@@ -477,10 +500,11 @@ foreach name $late_names {
     set feed [[$leaf_driver findITerm A] getNet]
     $iterm disconnect
     $iterm connect $feed
+    puts [format "eco late port register %s at %.1f ps moves above %s (%.1f ps) onto %s" $name $latency [$leaf_driver getName] $saved [$feed getName]]
     incr raised
 }
-puts [format "eco late port registers: %d later than %.1f ps at SS, %d delay buffers out, %d move above their route-stage clock buffer, %d stay late" \
-    [llength $late_names] $latest_allowed [dict size $removed_delays] $raised $late_kept]
+puts [format "eco late port registers: %d later than %.1f ps at SS, %d delay buffers out; mean then %.1f ps, %d later than %.1f ps, %d move above their leaf buffer, %d stay late" \
+    [llength $late_names] $latest_allowed [dict size $removed_delays] $mean_after $still_late $latest_after $raised $late_kept]
 
 # CUT NETS
 # A net that the buffers above cut keeps the extracted wire of the whole net
