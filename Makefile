@@ -75,7 +75,7 @@ build/%/10_detail_route.odb: build/%/9_global_route.odb flow/detail_route.tcl fl
 # in ECO rounds, each on the database of the round before. ECO=0 finishes from
 # the detailed route instead, as slice 11 was finished while the ECO stage was
 # reworked.
-ECO ?= 6
+ECO ?= 7
 export ECO
 eco_inputs = flow/eco_qm_slice.tcl flow/clock_slew.tcl flow/reports.tcl flow/load.tcl constraints/qm_slice.sdc
 build/qm_slice/10_1_eco.odb: build/qm_slice/10_detail_route.odb $(eco_inputs)
@@ -90,6 +90,7 @@ $(eval $(call eco_round,3,2))
 $(eval $(call eco_round,4,3))
 $(eval $(call eco_round,5,4))
 $(eval $(call eco_round,6,5))
+$(eval $(call eco_round,7,6))
 
 build/qm_slice/11_final.odb: $(if $(filter 0,$(ECO)),build/qm_slice/10_detail_route.odb,build/qm_slice/10_$(ECO)_eco.odb)
 

@@ -2,7 +2,7 @@ set clock_tree_built 1
 # A level with an ECO script finishes from the database of the ECO's last
 # round: ECO rounds (make ECO=N, 0 for none, which finishes from the detailed
 # route).
-set eco_rounds [expr {[info exists ::env(ECO)] ? $::env(ECO) : 6}]
+set eco_rounds [expr {[info exists ::env(ECO)] ? $::env(ECO) : 7}]
 set eco [expr {[file exists flow/eco_$::env(DESIGN).tcl] && $eco_rounds > 0}]
 set previous_stage [expr {$eco ? "10_${eco_rounds}_eco" : "10_detail_route"}]
 set load_spef build/$::env(DESIGN)/$previous_stage.spef
