@@ -690,6 +690,36 @@ slice 14, which is 110 um wide, and the tops on it (from top 22).
      - not run
      - 123,557
      - 36_slice16_and_tops43_44
+   * - slice 16 with five ECO rounds
+     - ``qm_slice``
+     - GDS and sign-off (setup and hold met; clocks open: port skew at SS, 1 register, 0.5 ps over)
+     - +14.8
+     - 0
+     - +4.6 (FF)
+     - 0 congested edges
+     - 0 router violations, 0 DRC, 0 LVS shorts
+     - 20,352
+     - 37_slice16_rounds5_6_and_top45
+   * - slice 16 with six ECO rounds
+     - ``qm_slice``
+     - GDS and sign-off (SIGNOFF FAIL: hold at FF on 3 endpoints; clock slew at TT on 2 pins; port skew met)
+     - +17.2
+     - 0
+     - -1.5 (FF)
+     - 0 congested edges
+     - 1 router marker (a clock net against VSS on M2), 0 DRC, 0 LVS shorts
+     - 20,352
+     - 37_slice16_rounds5_6_and_top45
+   * - top 45
+     - ``qm_top``
+     - route stage, on slice 16's views after four ECO rounds
+     - -3.1 after placement; -12.7 after the tree; -34.8 at the first route; -12.7 at the route stage's end
+     - -0.058 after the tree; -0.046 at the route stage's end
+     - +5.0 at the route stage's end
+     - no overflow (2,032,921 um at the first route); 129 pins over the slew limit at the end
+     - not run
+     - 123,557
+     - 37_slice16_rounds5_6_and_top45
 
 Records without a row: 01_first_synthesis (cell counts), 04_bench_and_models and
 05_verification_after_reset_change (testbench, mutants, coverage, Murphi models, BIST fault test),

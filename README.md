@@ -11,19 +11,20 @@ times, with 50 SRAMs in all.
 ## Targets
 
 Figures are from the runs named in [runs/README.rst](runs/README.rst). The slice's are from slice
-16 after four ECO rounds and its `signoff run` on 3a9d5e8 (run record 36), on the RTL of 356cf40
-(the allocator's pointers move only on a side's own pick; `tdo` clears on `trst_n`). The top's are
-from top 44 on 3bc2a3d, whose core ports clock their reorder slots and output register through
-gates of 22 bits (3bda6c7). Verification figures are from `.ci/run` on 3a9d5e8 in a fresh clone with
-an empty HOME (9 passed, 0 failed, 24 minutes). The design is not signed off: the slice meets setup
-and hold in sign-off but four port registers miss the port skew limit at SS, and the top is not
-routed in detail. The picture is slice 16 as routed, after its fourth ECO round.
+16 after four to six ECO rounds and their `signoff run`s on 3a9d5e8, 823ce91 and 0011f89 (run records
+36 and 37), on the RTL of 356cf40 (the allocator's pointers move only on a side's own pick; `tdo`
+clears on `trst_n`). The top's are from top 45, whose route stage ran on f84bf5f (run record 37).
+Verification figures are from `.ci/run` on 5f049f7 in a fresh clone with an empty HOME (9 passed, 0
+failed, 21 minutes). The design is not signed off: after five ECO rounds the slice missed only the
+port skew limit, on one register by 0.5 ps; after six it meets port skew and misses hold by 1.5 ps at
+FF and the clock slew limit on two pins at TT; the seventh round is the flow's default. The top is
+not routed in detail. The picture is slice 16 as routed, after its fourth ECO round.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice 16: +7.5 ps setup at SS and +6.0 ps hold at FF in sign-off after four ECO rounds (-12.5 ps after two, -8.7 ps after three); top 44: -3.1 ps after placement, -20.9 ps (TNS -0.138 ns) with hold +2.7 ps after its tree, on slice 16's views after two rounds; -132.0 ps at its first global route (no overflow), -745.8 ps after that route stage's first setup repair; not routed in detail | run 36 |
+| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice 16 in sign-off: +7.5 ps setup at SS and +6.0 ps hold at FF after four ECO rounds, +14.8 and +4.6 ps after five, +17.2 and -1.5 ps (3 endpoints) after six; top 45: -3.1 ps after placement, -12.7 ps (TNS -0.058 ns) with hold +4.4 ps after its tree, -34.8 ps at its first global route (no overflow), -12.7 ps (TNS -0.046 ns) with hold +5.0 ps at its route stage's end, on slice 16's views after four rounds; not routed in detail | runs 36, 37 |
 | Uncertainty | 28 ps setup, 8 ps hold | in every mode's SDC; the sdc check passes at both levels (early sign-off in CI on 8523463) | run 35 |
-| Port budgets | core ports 330 ps, APB 5 ns of pclk | in the top's SDC; 4 of the slice's 963 port registers miss the port skew limit at SS (53.3 ps against 46.9 ps, slice 16); TT passes | run 36 |
+| Port budgets | core ports 330 ps, APB 5 ns of pclk | in the top's SDC; the slice's port skew at SS: 4 of 963 port registers over the limit after four ECO rounds (53.3 ps against 46.9 ps), 1 after five (47.4 ps), none after six | runs 36, 37 |
 | Throughput | 8 operations a cycle | 8,000 operations per 1,000 cycles (`+test=workload`) | 8523463, run 35 |
 | Pop latency | at most 12 cycles | 10 cycles for a core and slice side by side or one apart, 11 for two or three apart (`+test=latency`); worst 11 | 8523463, run 35 |
 | Pointer update | seen by the next operation one cycle later | Murphi pipeline model: no error (3,187,856 states) | 5af76cb, run 35 |
@@ -34,56 +35,50 @@ routed in detail. The picture is slice 16 as routed, after its fourth ECO round.
 | Slice utilization | 52% at the start | 54% placed, 56% after the tree, 57% after global and detailed route (slice 16), 56.8% final (`scripts/check_utilization`) | run 36 |
 | Outline | about 5:1, long edges facing the cores | 149.84 um by 824.58 um (5.50:1) with 110 um slices, not frozen | runs 22, 35 |
 | Channels between partitions | at most 12 um | 10 um | run 06 |
-| Cells | estimates 21,000 a slice and 18,000 at the top; planned sizes 42,000 a slice (a ceiling at twice the estimate) and 54,000 at the top (corrected from the first synthesis's count, which the 16-slot reorder buffers set) | slice 20,871 synthesized (sign-off's count, slice 16); top 61,301 synthesized (top 44) | run 36 |
+| Cells | estimates 21,000 a slice and 18,000 at the top; planned sizes 42,000 a slice (a ceiling at twice the estimate) and 54,000 at the top (corrected from the first synthesis's count, which the 16-slot reorder buffers set) | slice 20,871 synthesized (sign-off's count, slice 16); top 61,301 synthesized (tops 44 and 45) | runs 36, 37 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top 26 of 30 (86.7%), 18 of 20 in control logic (90%); slice 29 of 30, 19 of 20; the survivors and their reasons in runs 23, 29 and 35 | 8523463, run 35 |
 | Coverage | 90% of lines and branches (from RTL freeze) | top 99.67% of lines, 97.4% of branches; slice 100% of both | 8523463, run 35 |
 
 ## Status
 
-This is the fourteenth pass. Neither the slice nor the top is signed off, and the RTL is not
+This is the fifteenth pass. Neither the slice nor the top is signed off, and the RTL is not
 frozen.
 
-What changed (run record 36):
+What changed (run record 37):
 
-- Port budgets: the SDC's reference register (`at_mean_arrival`) is picked on the stage's
-  parasitics, and picked again wherever a stage changes its tree or wires, the slice's ECO included.
-  Picked without wires, slice 15's flow read its port paths 30 ps better at SS than sign-off.
-- The top balances its regions against each slice's mean clock arrival, which the view script writes
-  beside the views (`qm_slice_CORNER.arrival`), not against the slice's latest register.
-- Core port: each reorder slot and the output register are clocked through three gates of 22 bits
-  on the same enable. At the top every clock gate is an LVT gate of drive 4, and one with at most 24
-  registers drives them without a tree. Top 44's tree missed by 20.9 ps, against 119.9 ps for top 43.
-- The top's placer takes a damped step (`max_phi_coef` 1.03); the default diverged on the new
-  netlist.
-- Slice ECO: four rounds by default (`ECO=N` sets another number); setup repair runs in a global router session, sizes
-  and clones gates but neither buffers nor swaps pins (each crashed in OpenROAD without a session);
-  route-stage clock buffers above late port registers come out; the first register of each scan
-  chain counts as a port register, as in sign-off.
-- The route stage keeps its first route (`9_0_first_route.odb`) and logs the flight nets' guide
-  length by layer.
+- Slice ECO: after taking delay buffers out above late port registers it takes the mean clock
+  arrival that the removals leave, and a register still late may hang its clock pin on the net that
+  feeds its leaf buffer, a buffer of its gate's tree as well as a route-stage cut. Seven rounds by
+  default (`ECO=N` sets another number).
+- Top route stage: each round's electrical repair runs in a router session of its own and is
+  legalized and routed before setup repair reads it, and the first route takes the router's
+  resistance-aware layer assignment. Top 44 read -919.7 ps after its first electrical repair and
+  -745.8 ps after setup repair; top 45 ended its route stage at -12.7 ps.
 
 Run and passed:
 
-- `.ci/run` in a fresh clone of 3a9d5e8 with an empty HOME: 9 passed, 0 failed, 24 minutes
-- `signoff run` of slice 16 after four ECO rounds: 25 checks pass, among them slack (setup and hold
-  in every mode and corner), routing, DRC, LVS, equivalence, electrical, the gate-level simulation,
-  power, IR, mutants and coverage; the BIST workload's power and IR, the project's scan shift (16
-  chains), four-state run, SLVT share and utilization on the same database
-- the top's bench (17 of 17) and the core port's head proof on the split gates
+- `.ci/run` in a fresh clone of 5f049f7 with an empty HOME: 9 passed, 0 failed, 21 minutes
+- `signoff run` of slice 16 after five ECO rounds: 26 checks pass, among them slack (+14.8 ps setup,
+  +4.6 ps hold), routing, DRC, LVS, equivalence, electrical, the gate-level simulation, power, IR,
+  mutants and coverage; only clocks is open
+- `signoff run` of slice 16 after six ECO rounds: 26 checks pass, port skew among the clock items
+- top 45 through its route stage: no congested edge, -12.7 ps, hold +5.0 ps
 
-Failed or open, each with its figure in `signoff/pending` and run record 36:
+Failed or open, each with its figure in `signoff/pending` and run record 37:
 
-- the slice's port skew at SS: 4 of 963 port registers, entry registers of input queue 2 behind
-  their gate's tree, 53.3 ps from the mean against 46.9 ps; the ECO has no move for them
-- the top's route stage reads its request buses 800 ps worse after its first electrical repair
-  than on the balanced first route (-919.7 against +96.7 ps on `u_slice2/req_valid[4]`); a third of
-  the flight nets' guide length runs below M6; its first hold repair did not finish within 55
-  minutes
+- the slice after six ECO rounds: hold -1.5 ps at FF on 3 endpoints, and clock slew 64.3 ps against
+  60 ps at TT on the two registers that the round moved above their leaf buffers (the move does not
+  check the slew it leaves); after five rounds port skew missed by 0.5 ps on one register. The
+  seventh round repairs hold; its sign-off had not run when this status was written
+- the top's route stage leaves 129 pins over the slew limit, up to 831.8 ps, mostly the response
+  lanes that a slice pin drives both to flight repeaters in the channels on either side of the
+  slice and to the ports' logic; each round's reroute undoes part of its repair
 - the top is not routed in detail: no GDS, `signoff run`, flat timing, clock-tree check, scan shift,
-  four-state run, power or IR of the top; top 44 ran on slice 16's views after two ECO rounds, which
-  were not written again after the third and fourth
-- the slice's ECO cannot buffer or swap pins (OpenROAD crashes in the global router's callbacks
-  without a router session, and its rebuffer stops with RSZ-0074 within one)
+  four-state run, power or IR of the top; top 45 ran on the views of slice 16's fourth round, and
+  the views of the later rounds were not written
+- the slice's ECO reroutes only the signal nets named in markers; it cannot buffer or swap pins
+  (OpenROAD crashes in the global router's callbacks without a router session, and its rebuffer
+  stops with RSZ-0074 within one)
 - the outline's 5.50:1 is at the ceiling that the plan allows until RTL freeze, against the
   specification's "about 5:1"; RTL freeze and the outline follow once the top is routed
 
@@ -112,7 +107,7 @@ project's sign-off, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW
 | command | what it does |
 |---|---|
 | `make ci` | the test command, run by `.ci/run`: lock, design, bench, mutants and coverage, the slice through global placement with its checks, the early sign-off of both levels, the floorplan check, the BIST fault test, the core port's head proof, the allocator's bound proof and the depth of the core pins' paths in the top's netlist |
-| `make qm_slice`, `make qm_top` | synthesis to GDS, a database per stage under `build/LEVEL/`; the slice's ECO runs four rounds (`ECO=N` sets another number, 0 none) |
+| `make qm_slice`, `make qm_top` | synthesis to GDS, a database per stage under `build/LEVEL/`; the slice's ECO runs seven rounds (`ECO=N` sets another number, 0 none) |
 | `make signoff` | every level to GDS, `signoff run` on each level, then the project's own scripts: scan shift simulation, four-state simulation, SLVT share, utilization, flat timing and clock tree |
 | `make views` | the hand-off views of both levels in `build/views/`: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC |
 | `make qm_slice-early`, `make qm_top-early` | `signoff run --early` on the placed database |
