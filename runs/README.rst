@@ -699,7 +699,7 @@ slice 14, which is 110 um wide, and the tops on it (from top 22).
      - 0 congested edges
      - 0 router violations, 0 DRC, 0 LVS shorts
      - 20,352
-     - 37_slice16_rounds5_6_and_top45
+     - 37_slice16_rounds5_to_7_and_top45
    * - slice 16 with six ECO rounds
      - ``qm_slice``
      - GDS and sign-off (SIGNOFF FAIL: hold at FF on 3 endpoints; clock slew at TT on 2 pins; port skew met)
@@ -707,9 +707,19 @@ slice 14, which is 110 um wide, and the tops on it (from top 22).
      - 0
      - -1.5 (FF)
      - 0 congested edges
-     - 1 router marker (a clock net against VSS on M2), 0 DRC, 0 LVS shorts
+     - 1 router marker (a clock net against VSS on M2); sign-off's routing, DRC and LVS pass
      - 20,352
-     - 37_slice16_rounds5_6_and_top45
+     - 37_slice16_rounds5_to_7_and_top45
+   * - slice 16 with seven ECO rounds
+     - ``qm_slice``
+     - GDS and sign-off (setup, hold and port skew met; clocks open: clock slew at TT on 2 pins)
+     - +17.2
+     - 0
+     - +6.9 (FF)
+     - 0 congested edges
+     - 1 router marker (a clock net against VSS on M2); sign-off's routing, DRC and LVS pass
+     - 20,352
+     - 37_slice16_rounds5_to_7_and_top45
    * - top 45
      - ``qm_top``
      - route stage, on slice 16's views after four ECO rounds
@@ -719,7 +729,7 @@ slice 14, which is 110 um wide, and the tops on it (from top 22).
      - no overflow (2,032,921 um at the first route); 129 pins over the slew limit at the end
      - not run
      - 123,557
-     - 37_slice16_rounds5_6_and_top45
+     - 37_slice16_rounds5_to_7_and_top45
 
 Records without a row: 01_first_synthesis (cell counts), 04_bench_and_models and
 05_verification_after_reset_change (testbench, mutants, coverage, Murphi models, BIST fault test),

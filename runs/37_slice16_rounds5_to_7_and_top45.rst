@@ -75,7 +75,33 @@ Slice 16, seventh round
 A seventh round (5f049f7: ``ECO ?= 7``) repairs the sixth round's hold on its extracted wires. It
 read the mean at 298.0 ps at SS (the sixth round's estimate had said 293.6 ps), found no port
 register late or early, and added 16 hold cells.
-Its detailed route was still running when this record was first committed (the section is completed when it ends).
+Route markers after each iteration 289 109 108 1 1 1: the clock-net marker of the sixth round
+stayed. The round's repair and route ran to their end and wrote ``10_7_eco.odb`` and its
+parasitics; the stage then stopped with an error at the last line of its script, because the
+script had been edited on disk while the stage ran (a change to the late-register move, tried in
+a probe and withdrawn; OpenROAD reads a script as it runs it). The database and parasitics come
+from the committed script of 5f049f7 as run; the final stage and GDS ran on them with the
+Makefile's command lines. The final stage read +16.9 ps at SS and +6.9 ps of hold at FF.
+
+``signoff run signoff/qm_slice.toml --record`` on it (5f049f7): SIGNOFF FAIL, 25 checks passed,
+among them routing, DRC, LVS, equivalence, electrical, the gate-level simulation, power (75.90 mW),
+IR, mutants and coverage. Setup +17.2 ps, hold +6.9 ps; slack failed only on the pending row for
+hold, which had nothing left under it and is removed. Open:
+
+.. code-block:: text
+
+    OPEN  clocks  slew/func/TT, slew/shift/TT, slew/bist/TT: 64.6 ps against 60 ps,
+                  g_queue[2].u_queue.g_entry[2].data[67]/CLK; 2 of 5292 pins
+
+Port skew passes. The two pins are the registers that the sixth round moved up. A probe on the
+sixth round's database ran a further move, taken from the ECO script into a read-only session,
+that would put such a register back below the nearest leaf buffer of its net: both registers read
+68.6 and 67.2 ps of clock slew at SS, 323.4 and 322.8 ps of clock arrival, and 28.7 and 29.4 ps
+below a leaf buffer, so either would be about 54 ps after the mean (298.0 ps) against 46.9 ps. The
+move was not kept. What would serve is a shorter clock wire to them (a larger driver of the net
+that feeds them, or the registers placed nearer it), which the ECO does not do.
+With the row removed, ``signoff run --only slack,clocks`` on the same database (its own output
+folder) passed slack and left clocks open on the same two pins.
 
 
 Views
@@ -83,8 +109,8 @@ Views
 
 ``flow/views.tcl`` wrote each corner's view in a session of its own from the fourth round's final
 database (mean clock arrival 278.42 ps at SS, 216.35 at TT, 181.29 at FF), and again from the fifth
-round's (275.67, 214.57, 180.10).
-The views of the sixth and seventh rounds were not written.
+round's (275.67, 214.57, 180.10), and from the seventh round's (269.57, 211.40, 178.43). The top has
+not run on the seventh round's views.
 
 Top 45
 ------
@@ -167,11 +193,16 @@ Not run
   would have to be laid out again on the final ones.
 - The slice's route stage was not rebuilt (run record 36).
 - The ECO reroutes only signal nets named in markers; the sixth round's marker on a clock net
-  stayed through its last three router iterations.
+  stayed through both rounds' last router iterations. Sign-off's routing and DRC checks pass on the
+  seventh round's database.
+- The BIST workload's power and IR, ``scripts/scan_shift``, ``scripts/x_check``,
+  ``scripts/check_slvt`` and ``scripts/check_utilization`` were not run again after the fourth
+  round (run record 36).
 
 Verification and pictures
 -------------------------
 
+- ``runs/qm_slice_routed.png`` is the seventh round's final database.
 - ``.ci/run`` in a fresh clone of 5f049f7 with an empty HOME: 9 passed, 0 failed, 1,253 s.
 - ``flow/picture.tcl`` drew top 45's route-stage database 200 pixels wide; the image is byte for
   byte the one already in ``runs/qm_top_placed.png`` (the slices and strips, no cell visible at that

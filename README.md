@@ -11,27 +11,27 @@ times, with 50 SRAMs in all.
 ## Targets
 
 Figures are from the runs named in [runs/README.rst](runs/README.rst). The slice's are from slice
-16 after four to six ECO rounds and their `signoff run`s on 3a9d5e8, 823ce91 and 0011f89 (run records
-36 and 37), on the RTL of 356cf40 (the allocator's pointers move only on a side's own pick; `tdo`
+16 after four to seven ECO rounds and their `signoff run`s on 3a9d5e8, 823ce91, 0011f89 and 5f049f7
+(run records 36 and 37), on the RTL of 356cf40 (the allocator's pointers move only on a side's own pick; `tdo`
 clears on `trst_n`). The top's are from top 45, whose route stage ran on f84bf5f (run record 37).
 Verification figures are from `.ci/run` on 5f049f7 in a fresh clone with an empty HOME (9 passed, 0
-failed, 21 minutes). The design is not signed off: after five ECO rounds the slice missed only the
-port skew limit, on one register by 0.5 ps; after six it meets port skew and misses hold by 1.5 ps at
-FF and the clock slew limit on two pins at TT; the seventh round is the flow's default. The top is
-not routed in detail. The picture is slice 16 as routed, after its fourth ECO round.
+failed, 21 minutes). The design is not signed off: after seven ECO rounds, the flow's default, the
+slice meets setup, hold and port skew and misses only the clock slew limit at TT, on two pins (64.6
+ps against 60 ps). The top is not routed in detail. The picture is slice 16 as routed, after its
+seventh ECO round.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice 16 in sign-off: +7.5 ps setup at SS and +6.0 ps hold at FF after four ECO rounds, +14.8 and +4.6 ps after five, +17.2 and -1.5 ps (3 endpoints) after six; top 45: -3.1 ps after placement, -12.7 ps (TNS -0.058 ns) with hold +4.4 ps after its tree, -34.8 ps at its first global route (no overflow), -12.7 ps (TNS -0.046 ns) with hold +5.0 ps at its route stage's end, on slice 16's views after four rounds; not routed in detail | runs 36, 37 |
+| Clock | 1,066.67 MHz (0.9375 ns) at SS, 0.63 V, 100 C | slice 16 in sign-off: +7.5 ps setup at SS and +6.0 ps hold at FF after four ECO rounds, +14.8 and +4.6 ps after five, +17.2 and -1.5 ps (3 endpoints) after six, +17.2 and +6.9 ps after seven; top 45: -3.1 ps after placement, -12.7 ps (TNS -0.058 ns) with hold +4.4 ps after its tree, -34.8 ps at its first global route (no overflow), -12.7 ps (TNS -0.046 ns) with hold +5.0 ps at its route stage's end, on slice 16's views after four rounds; not routed in detail | runs 36, 37 |
 | Uncertainty | 28 ps setup, 8 ps hold | in every mode's SDC; the sdc check passes at both levels (early sign-off in CI on 8523463) | run 35 |
-| Port budgets | core ports 330 ps, APB 5 ns of pclk | in the top's SDC; the slice's port skew at SS: 4 of 963 port registers over the limit after four ECO rounds (53.3 ps against 46.9 ps), 1 after five (47.4 ps), none after six | runs 36, 37 |
+| Port budgets | core ports 330 ps, APB 5 ns of pclk | in the top's SDC; the slice's port skew at SS: 4 of 963 port registers over the limit after four ECO rounds (53.3 ps against 46.9 ps), 1 after five (47.4 ps), none after six or seven | runs 36, 37 |
 | Throughput | 8 operations a cycle | 8,000 operations per 1,000 cycles (`+test=workload`) | 8523463, run 35 |
 | Pop latency | at most 12 cycles | 10 cycles for a core and slice side by side or one apart, 11 for two or three apart (`+test=latency`); worst 11 | 8523463, run 35 |
 | Pointer update | seen by the next operation one cycle later | Murphi pipeline model: no error (3,187,856 states) | 5af76cb, run 35 |
 | BIST march | stuck, transition, coupling and address faults | 168 of 168 injected faults detected on the three macro types | 5af76cb, run 35 |
-| SLVT share | at most 32% of cells | slice 16: 1.30% (`scripts/check_slvt`) | run 36 |
-| Static IR drop | at most 3% per rail at 1.25 times peak power (0.6% of it in a slice) | slice 16: 0.32% (2.25 mV) at the functional and 0.32% (2.24 mV) at the BIST workload, without the factor 1.25, estimates; top not measured | run 36 |
-| Peak power, both workloads | measured, larger one sizes the grid | slice 16: 75.93 mW functional, 71.12 mW memory BIST, so the functional workload sizes the slice's grid (SRAM figures of the specification, estimates); top not measured | run 36 |
+| SLVT share | at most 32% of cells | slice 16 after four ECO rounds: 1.30% (`scripts/check_slvt`) | run 36 |
+| Static IR drop | at most 3% per rail at 1.25 times peak power (0.6% of it in a slice) | slice 16 after four ECO rounds: 0.32% (2.25 mV) at the functional and 0.32% (2.24 mV) at the BIST workload, without the factor 1.25, estimates; top not measured | run 36 |
+| Peak power, both workloads | measured, larger one sizes the grid | slice 16 after four ECO rounds: 75.93 mW functional, 71.12 mW memory BIST, so the functional workload sizes the slice's grid (SRAM figures of the specification, estimates); 75.90 mW functional after seven; top not measured | runs 36, 37 |
 | Slice utilization | 52% at the start | 54% placed, 56% after the tree, 57% after global and detailed route (slice 16), 56.8% final (`scripts/check_utilization`) | run 36 |
 | Outline | about 5:1, long edges facing the cores | 149.84 um by 824.58 um (5.50:1) with 110 um slices, not frozen | runs 22, 35 |
 | Channels between partitions | at most 12 um | 10 um | run 06 |
@@ -49,7 +49,7 @@ What changed (run record 37):
 - Slice ECO: after taking delay buffers out above late port registers it takes the mean clock
   arrival that the removals leave, and a register still late may hang its clock pin on the net that
   feeds its leaf buffer, a buffer of its gate's tree as well as a route-stage cut. Seven rounds by
-  default (`ECO=N` sets another number).
+  default (`ECO=N` sets another number). The slice's views are written again from the seventh round.
 - Top route stage: each round's electrical repair runs in a router session of its own and is
   legalized and routed before setup repair reads it, and the first route takes the router's
   resistance-aware layer assignment. Top 44 read -919.7 ps after its first electrical repair and
@@ -62,20 +62,26 @@ Run and passed:
   +4.6 ps hold), routing, DRC, LVS, equivalence, electrical, the gate-level simulation, power, IR,
   mutants and coverage; only clocks is open
 - `signoff run` of slice 16 after six ECO rounds: 26 checks pass, port skew among the clock items
+- `signoff run` of slice 16 after seven ECO rounds: 25 checks pass, among them routing, DRC, LVS,
+  equivalence, electrical, the gate-level simulation, power (75.90 mW), IR, mutants and coverage;
+  setup +17.2 ps and hold +6.9 ps in every mode and corner, port skew met; slack failed only on a
+  pending row left with nothing under it, which is removed; clocks is open on clock slew
 - top 45 through its route stage: no congested edge, -12.7 ps, hold +5.0 ps
 
 Failed or open, each with its figure in `signoff/pending` and run record 37:
 
-- the slice after six ECO rounds: hold -1.5 ps at FF on 3 endpoints, and clock slew 64.3 ps against
-  60 ps at TT on the two registers that the round moved above their leaf buffers (the move does not
-  check the slew it leaves); after five rounds port skew missed by 0.5 ps on one register. The
-  seventh round repairs hold; its sign-off had not run when this status was written
+- the slice's clock slew at TT: 64.6 ps against 60 ps on the two entry registers that the sixth ECO
+  round moved above their leaf buffers (the move does not check the slew it leaves); below a leaf
+  buffer they would miss port skew by about 7 ps, and the ECO has no move that shortens their clock
+  wire
+- the BIST workload's power and IR, the scan shift, four-state run, SLVT share and utilization of
+  the slice ran on its fourth round's database (run record 36), not again on the seventh's
 - the top's route stage leaves 129 pins over the slew limit, up to 831.8 ps, mostly the response
   lanes that a slice pin drives both to flight repeaters in the channels on either side of the
   slice and to the ports' logic; each round's reroute undoes part of its repair
 - the top is not routed in detail: no GDS, `signoff run`, flat timing, clock-tree check, scan shift,
   four-state run, power or IR of the top; top 45 ran on the views of slice 16's fourth round, and
-  the views of the later rounds were not written
+  has not run on the seventh round's
 - the slice's ECO reroutes only the signal nets named in markers; it cannot buffer or swap pins
   (OpenROAD crashes in the global router's callbacks without a router session, and its rebuffer
   stops with RSZ-0074 within one)
