@@ -1,5 +1,5 @@
 SHELL := /bin/bash
-THREADS := 6
+THREADS := 12
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS := yosys
 SIGNOFF_JOBS := 6

@@ -1,8 +1,7 @@
 set clock_tree_built 1
 # The repair session starts a session of its own (ECO_ROUTE_ATTEMPT) for each
-# routing attempt. Run again in one session after an error, the router routed
-# as if the database held no wires (slice 10: 7,254 markers at 30% of the
-# first iteration, against 1,734 before the error).
+# routing attempt, because the router run again in one session after an error
+# routes as if the database held no wires.
 set route_attempt [expr {[info exists ::env(ECO_ROUTE_ATTEMPT)] ? $::env(ECO_ROUTE_ATTEMPT) : 0}]
 # Round N (ECO_ROUND, from 1) repairs the database of round N - 1, the first
 # round that of the detailed route, with its parasitics and its router markers.
@@ -39,10 +38,10 @@ proc eco_summary {label} {
 }
 
 # ROUTING MARKERS
-# The routing stage leaves a few markers where its guides run through the
-# gcells that a state SRAM's edge cuts, and the ECO's router kept them on the
-# same guides (slice 14's third ECO: 4 markers at state SRAMs 0 and 1). The
-# signal nets named in them lose their wires and get new guides of their own.
+# The routing stage can leave markers where its guides run through the gcells
+# that a state SRAM's edge cuts, and the router keeps them on the same guides.
+# The signal nets named in them lose their wires and get new guides of their
+# own.
 proc marker_nets {} {
     set nets {}
     set stream [open $::reports/$::eco_markers]
@@ -61,9 +60,8 @@ proc marker_nets {} {
 # The marker nets get their guides here, with each SRAM widened by a gcell.
 # A later global route in one session routes again every net that an earlier
 # one was given, so they cannot share the repair session's route, which
-# widens nothing. In slice 14's fourth ECO one widened route took every
-# changed net, and a slew buffer's net met state SRAM 2's pin edge, where the
-# third ECO's plain route of that net had been clean.
+# widens nothing and must not, since a widened route of every changed net
+# runs slew buffers' nets into the state SRAMs' pin edges.
 if {$route_attempt} {
     dict for {name net} [marker_nets] {
         grt::add_net_to_route $net
@@ -155,11 +153,10 @@ set cells_before [cell_places]
 set before [net_signatures]
 
 # REPAIR
-# The repair leaves the clock tree as routed. On slice 10, clock nets cut
-# here added a stage to their branches (hold -96.3 ps once routed), and a
-# clock net whose driver was only grown lost its wires and came back 40%
-# longer, mostly on M3 (hold -62.3 ps). Only the port delay buffers below cut
-# a few leaf nets, and the hold repair that follows sees them.
+# The timing repair leaves the clock tree as routed, since a clock net that
+# loses its wires comes back longer and moves the hold of its whole branch.
+# Only the clock edits below change clock nets, and each is held to the clock
+# slew target.
 set_dont_use $dont_use
 
 # Pins within the margin of the slew limit, with their net and driver. The
@@ -183,10 +180,9 @@ proc slew_violations {} {
 
 # THRESHOLD SWAPS
 # A weak driver near the slew limit gets its SLVT flavour, which keeps its
-# footprint and so its nets' wires. Buffered instead, the write data of state
-# SRAM 2 took new routes along the SRAM's edges, since the ECO's global route
-# sees none of the nets that keep their wires (slice 14's second ECO: 16
-# markers there). Registers keep their flavour.
+# footprint and so its nets' wires. A buffer there would take a new route that
+# the ECO's global route plans without the nets that keep their wires, which
+# leaves markers along the state SRAMs' edges. Registers keep their flavour.
 set swapped {}
 foreach violation [slew_violations] {
     set inst [[lindex $violation 2] instance]
@@ -202,19 +198,15 @@ puts "eco threshold swaps: [dict size $swapped] drivers near the slew limit"
 
 # ELECTRICAL REPAIR
 # The repair aims below the slew limit by a margin, because the new routes
-# move the slew at far pins by a few picoseconds. Slice 14 left three scan
-# pins at 320.8 to 322.5 ps against 320.
+# move the slew at far pins by a few picoseconds.
 repair_design_free -slew_margin $eco_slew_margin
 
 # SLEW BUFFERS
 # repair_design judges a net by its driver, so a load at the far end of a
-# long wire can stay over the limit (slice 14: three scan pins at 320.8 to
-# 322.5 ps, with or without a margin). Such loads, and those within the
-# margin of the limit, get a buffer beside their driver, one for each net.
-# Only input pins move: a driver's own output pin can also lie within the
-# margin, and given to insert_buffer as a load it moves the driver behind the
-# buffer (slice 15: three buffers with nothing at their input, the drivers
-# shorted to their outputs).
+# long wire can stay over the limit. Such loads, and those within the margin
+# of the limit, get a buffer beside their driver, one for each net. Only
+# input pins move, because a driver's output pin given to insert_buffer as a
+# load puts the driver behind the buffer and shorts it to its output.
 set slew_loads {}
 set slew_nets {}
 foreach violation [slew_violations] {
@@ -249,19 +241,118 @@ foreach inst [$block getInsts] {
 }
 puts "eco slew: [tcl::mathop::+ 0 {*}[lmap {net pins} $slew_loads { llength $pins }]] loads within $eco_slew_margin% of the limit get a buffer on $index nets"
 
+# CLOCK SLEW OF THE CLOCK EDITS
+# Every clock edit below that puts register clock pins on a net is checked
+# against the ECO's clock slew target at SS. A net that has wires is timed on
+# placement estimates before and after the edit, and its slew is taken as the
+# extracted slew plus the change in the estimate, because the estimate alone
+# reads a routed clock net low. A net over the target gets the next larger
+# clock buffer as driver while the driver's own input net stays under the
+# target, and an edit that still leaves the net over is undone.
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_slew_base [dict create]
+set clock_slew_undone 0
+set clock_drivers_grown 0
+
+proc net_clock_slew {net} {
+    sta::worst_slack_cmd max
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq "NULL"} continue
+        foreach vertex [$pin vertices] {
+            foreach edge {rise fall} {
+                set worst [expr {max($worst, [sta::time_sta_ui [$vertex slew $edge max]])}]
+            }
+        }
+    }
+    return $worst
+}
+
+proc estimate_clock_net {net} {
+    foreach iterm [$net getITerms] {
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne "NULL"} {
+            est::estimate_parasitic_net [get_nets -of_objects $pin]
+            sta::delays_invalid
+            return
+        }
+    }
+}
+
+proc clock_slew_before {net} {
+    if {[dict exists $::clock_slew_base [$net getName]]} return
+    set extracted [net_clock_slew $net]
+    estimate_clock_net $net
+    dict set ::clock_slew_base [$net getName] [list $extracted [net_clock_slew $net]]
+}
+
+proc clock_slew_after {net} {
+    estimate_clock_net $net
+    set slew [net_clock_slew $net]
+    if {![dict exists $::clock_slew_base [$net getName]]} {
+        return $slew
+    }
+    lassign [dict get $::clock_slew_base [$net getName]] extracted estimated
+    return [expr {$extracted + $slew - $estimated}]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Returns 1 when the net fits, with its driver grown as far as needed, and 0
+# with the driver as it was.
+proc fit_clock_slew {net label} {
+    set slew [clock_slew_after $net]
+    set driver [net_driver $net]
+    set original [expr {$driver eq "" ? "" : [$driver getMaster]}]
+    while {$slew > $::eco_clock_slew_target} {
+        set size [expr {$driver eq "" ? -1 : [lsearch $::clock_sizes [[$driver getMaster] getName]]}]
+        set input [expr {$driver eq "" ? "NULL" : [[$driver findITerm A] getNet]}]
+        if {$size < 0 || $size == [llength $::clock_sizes] - 1 || $input eq "NULL"} break
+        clock_slew_before $input
+        set master [$driver getMaster]
+        $driver swapMaster [[ord::get_db] findMaster [lindex $::clock_sizes [expr {$size + 1}]]]
+        set input_slew [clock_slew_after $input]
+        if {$input_slew > $::eco_clock_slew_target} {
+            $driver swapMaster $master
+            clock_slew_after $input
+            puts [format "eco clock slew: %s not grown, its input net %s would reach %.1f ps" [$driver getName] [$input getName] $input_slew]
+            break
+        }
+        set slew [clock_slew_after $net]
+    }
+    if {$slew <= $::eco_clock_slew_target} {
+        if {$driver ne "" && [$driver getMaster] ne $original} {
+            puts [format "eco clock slew: %s grows from %s to %s for %s (%.1f ps on %s)" [$driver getName] [$original getName] \
+                [[$driver getMaster] getName] $label $slew [$net getName]]
+            incr ::clock_drivers_grown
+        }
+        return 1
+    }
+    if {$driver ne "" && [$driver getMaster] ne $original} {
+        $driver swapMaster $original
+        clock_slew_after [[$driver findITerm A] getNet]
+    }
+    puts [format "eco clock slew: %s undone, %.1f ps on %s against %.0f ps" $label $slew [$net getName] $::eco_clock_slew_target]
+    incr ::clock_slew_undone
+    return 0
+}
+
 # PORT CLOCK DELAYS
 # Registers on port paths whose clock comes early against the mean of all
 # registers get a delay buffer ahead of their clock pins, one for each leaf
-# net, so that the port skew stays within 5% of the period at SS. Slice 14
-# had 26 such registers on seven leaves, 10.1 ps under the bound at most, and
-# one of them (u_wake_fifo.occupied[0]) missed setup from wake_ready by 1.9
-# ps for it. A register whose own paths have less setup slack than the
-# buffer costs keeps its clock. The latencies and their mean are those of the
-# port budgets, from the helper that the SDC sources.
-# The first register of each scan chain, whose SI pin a scan input drives, is
-# one too; with SI left out as well as SE, slice 16's third round counted 962
-# port registers where sign-off counted 963, and left the first register of a
-# chain, g_queue[2].u_queue.g_entry[3].data[1], 65.5 ps after the mean at SS.
+# net, so that the port skew stays within 5% of the period at SS. A register
+# whose own paths have less setup slack than the buffer costs keeps its
+# clock. The latencies and their mean are those of the port budgets, from the
+# helper that the SDC sources. The first register of each scan chain, whose
+# SI pin a scan input drives, counts as a port register too, as in sign-off.
 set clock_pins {}
 foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
     set pin [get_property $end endpoint_clock_pin]
@@ -317,29 +408,35 @@ dict for {net_name pins} $early_loads {
     insert_buffer -buffer_cell $clock_delay_buffer -net [dict get $leaf_nets $net_name] -load_pins $pins \
         -location [list [expr {$x / [llength $pins] / $microns}] [expr {$y / [llength $pins] / $microns}]] \
         -buffer_name eco_port_clock_$index -net_name eco_port_clock_net_$index
+    set output [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    set buffer [net_driver $output]
+    if {![fit_clock_slew $output "delay buffer [$buffer getName]"]} {
+        set input [[$buffer findITerm A] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $buffer} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        estimate_clock_net $input
+    }
     incr index
 }
 
 # LATE PORT REGISTERS
 # A port register whose clock comes later than the mean by more than 5% of
-# the period, less the guard, is brought earlier in two ways. In slice 15 the
-# configuration registers behind u_control.u_config_gate were up to 74.3 ps
-# after the mean at SS in sign-off, behind two delay buffers that the tree
-# builder had put above the gate's leaf and a cut of the route stage's clock
-# slew repair (clock_split_route3_10) below it.
-# First, a delay buffer of the tree builder (delaybuf_*) or a buffer of the
-# route stage's clock slew cuts (clock_split_route*) above the register
-# comes out, nearest first, while every port register below it stays within
-# the bound on the early side and every register below it keeps setup slack
-# for the buffer's delay and the ECO's margin at its inputs. The cuts' loads
-# go back to the net that they were cut from. In slice 16 two cuts stood
-# above the gates of the lane registers of pipe 1 and of an entry of queue 7
-# (clock_split_route2_15 and clock_split_route3_25, 88 ps), and 82 port
-# registers were up to 76 ps after the mean once routed. Then a register
-# still late, against the mean that the removals leave, whose leaf buffer is
-# a route-stage cut or a buffer of its gate's tree hangs its clock pin on the
-# net that feeds that buffer, where its inputs have the slack for it.
-# Registers left late are counted and named.
+# the period, less the guard, is brought earlier in two ways. First, a delay
+# buffer of the tree builder (delaybuf_*) or a cut of the route stage's clock
+# slew repair (clock_split_route*) above the register comes out, nearest
+# first, while every port register below it stays within the bound on the
+# early side and every register below it keeps setup slack for the buffer's
+# delay and the ECO's margin at its inputs. A cut's loads go back to the net
+# that it was cut from. Then a register still late, against the mean that the
+# removals leave, hangs its clock pin on the net that feeds its leaf buffer,
+# where its inputs have the slack for it. Registers left late are counted and
+# named.
 proc clock_drivers_above {iterm} {
     set drivers {}
     set net [$iterm getNet]
@@ -445,11 +542,23 @@ dict for {buffer delay} $removed_delays {
     set inst [$block findInst $buffer]
     set input [[$inst findITerm A] getNet]
     set output [[$inst findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] ne $inst} {
+    clock_slew_before $input
+    set loads [lmap iterm [$output getITerms] { if {[$iterm getInst] eq $inst} continue; set iterm }]
+    [$inst findITerm A] disconnect
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    if {![fit_clock_slew $input "removal of $buffer"]} {
+        foreach iterm $loads {
             $iterm disconnect
-            $iterm connect $input
+            $iterm connect $output
         }
+        [$inst findITerm A] connect $input
+        estimate_clock_net $input
+        estimate_clock_net $output
+        dict unset removed_delays $buffer
+        continue
     }
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
@@ -457,10 +566,7 @@ dict for {buffer delay} $removed_delays {
         [llength [dict get $below_delay $buffer]] [$input getName]]
 }
 # The delay buffers that come out bring the mean earlier, and the bound with
-# it: in slice 16's fifth round two cuts above 869 registers came out, the mean
-# fell from 306.9 to 304.1 ps in sign-off, and config_chan[5], kept at 351.5
-# ps against the bound taken before, was 47.4 ps after the new mean (46.9
-# allowed). The bound for the move below is taken from the mean that the
+# it, so the bound for the move below is taken from the mean that the
 # removals leave.
 lassign [::clock_arrival::measure clk] mean_clock mean_pins mean_corners
 set mean_shift 0.0
@@ -498,19 +604,30 @@ dict for {name clock_pin} $clock_pins {
         continue
     }
     set feed [[$leaf_driver findITerm A] getNet]
+    set leaf_net [$iterm getNet]
+    clock_slew_before $feed
     $iterm disconnect
     $iterm connect $feed
+    if {![fit_clock_slew $feed "move of $name"]} {
+        $iterm disconnect
+        $iterm connect $leaf_net
+        estimate_clock_net $leaf_net
+        estimate_clock_net $feed
+        incr late_kept
+        continue
+    }
     puts [format "eco late port register %s at %.1f ps moves above %s (%.1f ps) onto %s" $name $latency [$leaf_driver getName] $saved [$feed getName]]
     incr raised
 }
 puts [format "eco late port registers: %d later than %.1f ps at SS, %d delay buffers out; mean then %.1f ps, %d later than %.1f ps, %d move above their leaf buffer, %d stay late" \
     [llength $late_names] $latest_allowed [dict size $removed_delays] $mean_after $still_late $latest_after $raised $late_kept]
+puts [format "eco clock slew: %d clock drivers grown, %d clock edits undone, against %.0f ps at SS" $clock_drivers_grown $clock_slew_undone $eco_clock_slew_target]
 
 # CUT NETS
 # A net that the buffers above cut keeps the extracted wire of the whole net
-# on its driver's side, and the buffer's side has none (slice 14's third ECO:
-# a slew buffer's scan load read +32.4 ps of hold here and +2.8 ps once
-# routed). Both sides get placement estimates before the timing repair.
+# on its driver's side, and the buffer's side has none, which reads hold far
+# too high on the buffer's loads. Both sides get placement estimates before
+# the timing repair.
 set estimated 0
 dict for {name pins} [net_signatures] {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
@@ -522,23 +639,15 @@ dict for {name pins} [net_signatures] {
 sta::delays_invalid
 puts "eco cut nets: $estimated get placement estimates"
 # The clock edits above move the mean clock arrival, so the port budgets'
-# reference register is picked again. Slice 16's third round repaired to
-# +10.4 ps on the pick made as loaded, before a route-stage clock buffer above
-# 395 registers came out; the final stage, picking afresh, read -8.7 ps.
+# reference register is picked again.
 read_constraints_again
 
 # Setup repair runs inside a global router session and neither swaps pins nor
-# buffers. On the extracted parasitics the repair asks the global router for
-# the nets it touches. With no session, slice 16's third round crashed in its
-# first pin swap (a segmentation fault in GlobalRouter::addDirtyNet, from
-# dbITerm::disconnect), without swaps in its first rebuffer
-# (GlobalRouter::getPinGridPositions), and without buffering in its first
-# resize (addDirtyNet, from dbInst::swapMaster). Within a session, a probe on
-# the same database resized without a crash, and its rebuffer stopped with
-# RSZ-0074 (a tree built from global routes that reach one pin of several).
-# Gate cloning stands in for buffering: on the third round's database a probe
-# cloned the OA21 that drives 25 loads from wake_ready and read +16.1 ps,
-# where sizing alone had left -8.7 ps once routed.
+# buffers. On extracted parasitics the repair asks the global router for the
+# nets it touches, and without a session OpenROAD crashes in
+# GlobalRouter::addDirtyNet on the first pin swap or resize. Within a session
+# its rebuffer stops with RSZ-0074 (a tree built from global routes that reach
+# one pin of several), so gate cloning stands in for buffering.
 pin_access
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "unbuffer,sizeup,clone,vt_swap"
@@ -548,17 +657,14 @@ set eco_hold_target [expr {$hold_margin + $eco_hold_guard}]
 repair_timing -hold -hold_margin $eco_hold_target
 
 # HOLD DELAY CELLS
-# repair_timing cannot mend an endpoint at the end of a long wire (slice 14:
-# config_data[20] from cfg_wdata[20], left at -2.8 ps). It times the split
-# net without wires and so sees its buffer make the path faster. Each
-# endpoint still under the margin gets a delay cell beside its pin, where
-# setup has room for one.
+# repair_timing cannot mend an endpoint at the end of a long wire, because it
+# times the split net without wires and so sees its buffer make the path
+# faster. Each endpoint still under the margin gets a delay cell beside its
+# pin, where setup has room for one.
 # The leaf nets that the port delay buffers cut are timed without wires too,
-# and their registers read up to 7 ps less hold once routed, on both sides
-# of the buffer (slice 14's second ECO behind it, its fourth ahead of it:
-# g_queue[7].u_queue.g_entry[0].data[0] read 7.9 ps here and 5.6 ps in
-# sign-off). Those registers get a delay cell up to a guard above the margin.
-# The path ends are read before any other query, which frees them.
+# and their registers read up to 7 ps less hold once routed, on either side
+# of the buffer. Those registers get a delay cell up to a guard above the
+# margin. The path ends are read before any other query, which frees them.
 set hold_ends {}
 foreach end [find_timing_paths -path_delay min -slack_max [expr {$eco_hold_target + $eco_port_clock_hold_guard}] -group_path_count 100000 -endpoint_path_count 1] {
     lappend hold_ends [get_property $end endpoint] [get_property $end slack]
@@ -627,9 +733,8 @@ puts "eco cells: $added added, $removed removed, $resized resized, $moved existi
 
 # WIRES
 # A net whose cells were only resized in place keeps the routing stage's
-# guides, and the router draws it again along them. Routed afresh, net3367
-# (55 loads, on a buffer that the setup repair grew) went from 161 to 205 um
-# in slice 14's fourth ECO and missed the slew limit at 21 pins.
+# guides, and the router draws it again along them, because a high-fanout
+# net routed afresh can come back a quarter longer and miss the slew limit.
 proc pins_in_place {pins} {
     return [lmap pin $pins { lreplace $pin 1 1 }]
 }
@@ -676,9 +781,8 @@ puts "eco routing markers: [dict size $marker_nets] signal nets in the routing s
 # and a full route there routes every net without them, so the nets to route
 # are named: the new ones and those whose pins or cells moved.
 # The global router writes every later report to the file that its first
-# report named, and keeps only a reference to the name, so the name is held
-# in a variable. Named by a passing string, the recovery's report went to a
-# file of garbled name in the working folder.
+# report named and keeps only a reference to the name, so the name is held in
+# a variable.
 foreach net $route_nets {
     grt::add_net_to_route $net
 }
@@ -688,10 +792,10 @@ puts "eco global route: [llength $route_nets] nets"
 
 # DETAILED ROUTING
 # The router can stop with DRT-1231 on a pin that it finds no access point
-# for, on a net that the repair did not touch (slices 7 and 10: the SE pin of
-# a queue flop; slice 10 stops so with its routed database unchanged). The
-# named pins' nets then lose their wires too, and the routing starts again,
-# at most three times. Any other error, or a fourth stop, fails the stage.
+# for, on a net that the repair did not touch (such as the SE pin of a queue
+# flop). The named pins' nets then lose their wires too, and the routing
+# starts again, at most three times. Any other error, or a fourth stop, fails
+# the stage.
 for {set attempt 1} {1} {incr attempt} {
     write_db $out/${eco_stage}_repair.odb
     file delete $reports/${eco_stage}_route_$attempt.log

@@ -101,10 +101,11 @@ set route_clock_slew_target 55
 
 # ECO
 # The ECO stage repairs setup and hold on the extracted, routed slice with a
-# small margin and leaves the clock tree as routed, apart from delay buffers
-# ahead of early port registers. Its summary counts the clock nets above the
-# clock-path limit at SS, which covers it at TT.
-set eco_threads 4
+# small margin and leaves the clock tree as routed, apart from its clock edits
+# at port registers. Each net that those edits change is held to the clock
+# slew target at SS, which covers the limit at TT, and the summary counts the
+# clock nets above it.
+set eco_threads 12
 # The router's first iteration works over the whole slice however few nets
 # lost their wires (11 to 13 minutes on slice 10), and the markers then fell
 # in every iteration up to the eighth, as in the routing stage.
