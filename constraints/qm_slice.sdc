@@ -104,8 +104,8 @@ set_output_delay {*}$outside -max $output_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # The tester samples the scan outputs in shift alone, so the other modes
-# bound them to the shift period. Timed at the core period, they put the
-# chains' last flops beside the north edge.
+# bound them to the shift period. Timed at the core period, they would pull
+# the chains' last flops to the north edge.
 if {$timing_mode ne "shift"} {
     set_max_delay 10000 -to [get_ports scan_out*]
 }

@@ -156,10 +156,10 @@ set_output_delay {*}$tap_outside -max [expr {$tap_period / 4}] [get_ports {scan_
 set_output_delay {*}$tap_outside -min 0 [get_ports {scan_out[33]}]
 
 # The tester samples the scan outputs in shift alone, so the other modes
-# bound the clk chains to the shift period. Timed at the core period, the
-# chains of slice 0 missed it from the north edge by 136 ps (top 11). The pclk
-# and tck chains keep their own clocks' budgets: the bound also took the tck
-# chain's 10 ns output delay and left it -232 ps (top 18).
+# bound the clk chains to the shift period. At the core period the chains of
+# the far slices cannot reach the north edge. The pclk and tck chains keep
+# their own clocks' budgets, because on the tck chain the bound would also
+# take in its 10 ns output delay.
 if {$timing_mode ne "shift"} {
     set_max_delay 10000 -to $core_scan_outputs
 }

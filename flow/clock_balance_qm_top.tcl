@@ -97,9 +97,9 @@ proc slice_arrivals {} {
 
 # A delay buffer between a buffer's input and the net that drove it, placed
 # at x y (um).
-# The resizer makes and removes the delay buffers, since edits made through
-# the database alone left the route stage's parasitics inconsistent
-# (EST-0104 in the next repair).
+# The resizer makes and removes the delay buffers, because edits made
+# through the database alone leave the parasitics inconsistent for the next
+# repair (EST-0104).
 proc delay_in_front {buffer name x y {master ""}} {
     global block clock_delay_buffer
     if {$master eq ""} {
@@ -114,14 +114,13 @@ proc delay_in_front {buffer name x y {master ""}} {
     return $delay
 }
 
-# Where a region's or feed's delay buffers stand. A port's root stands level
-# with its slice's middle, where the port's cells fill the strip; its delay
-# buffers were stacked there in top 15, and legalization spread them up to
-# 45 um along the strip, which made the ports behind slices 1 and 2 up to
-# 190 ps later than the balance had measured. They stand instead beside the
-# spine in the channel row above the slice, which the regions leave free.
-# Every other root and feed stands in a channel row or the north strip, so
-# its delay buffers stand beside it.
+# Where a region's or feed's delay buffers stand. A port's delay buffers
+# stand beside the spine in the channel row above its slice, which the
+# regions leave free. At the port's root, level with the slice's middle, the
+# port's cells fill the strip, and legalization would spread the buffers
+# along it and make the port far later than the balance measured. Every
+# other root and feed stands in a channel row or the north strip, so its
+# delay buffers stand beside it.
 proc delay_place {name front} {
     if {[regexp {^core_port([0-9])$} $name -> core]} {
         set side [expr {$core < 4 ? "west" : "east"}]
@@ -178,12 +177,12 @@ proc chain_remove_front {name} {
 # buffer, so that no pass raises the target. The delay of one buffer on a
 # chain is measured from the pass before, because a port's first buffers also
 # move its feed to the channel row and back. A chain that overshoots loses
-# buffers from its front. In top 29, which only added buffers, the target
-# rose from 698.5 ps to 938.1 ps.
+# buffers from its front, because a balance that only adds buffers keeps
+# raising the target.
 proc clock_balance {} {
     global roots feeds block clock_padding balance_tolerance delay_step legalizer_displacement
     # The resizer places a buffer through the legalizer, which a session
-    # must have run once (insert_buffer stopped on a division by zero).
+    # must have run once (insert_buffer otherwise stops on a division by zero).
     detailed_placement -max_displacement $legalizer_displacement
     set previous [dict create]
     set step [dict create]
@@ -237,8 +236,7 @@ proc clock_balance {} {
             # A port's chain stands in the channel row and its first buffer
             # drives the wire back to the root at the slice's middle, so that
             # buffer is a root buffer and the later ones join the chain ahead
-            # of it. A delay buffer drove that wire in top 26, which gave the
-            # root 220 ps of slew after global route.
+            # of it, because a delay buffer is too weak for that wire.
             set master ""
             if {[regexp {^core_port} $name]} {
                 while {[string match clock_delay_* [[set up [driver_of [[$front findITerm A] getNet]]] getName]]} {

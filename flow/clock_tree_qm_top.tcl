@@ -116,8 +116,8 @@ foreach clock {pclk tck} {
 # The trees behind the clock gates are built from each gate's output. The
 # tree builder finds no net whose name holds escaped brackets, so each gated
 # net takes a plain name first. A gate with no more than
-# clock_gate_direct_sinks registers drives them itself, with no tree: the
-# tree builder put a root and a leaf level behind the smallest gates.
+# clock_gate_direct_sinks registers drives them itself, with no tree, because
+# the tree builder puts a root and a leaf level behind even the smallest gates.
 set gated_count 0
 set direct_gates 0
 foreach inst [$block getInsts] {
@@ -141,10 +141,10 @@ estimate_parasitics -placement
 
 # GATED SUBTREES
 # A clock gate is a sink of its region's tree, and the tree behind it adds
-# its own levels, so the registers behind the gates of top 14 were clocked up
-# to 260 ps after their region's other registers. Each gate moves up its
-# region's tree to the net whose arrival, plus the gate and its own tree,
-# comes nearest the mean of the region's ungated registers.
+# its own levels, which would clock its registers well after the region's
+# other registers. Each gate moves up its region's tree to the net whose
+# arrival, plus the gate and its own tree, comes nearest the mean of the
+# region's ungated registers.
 proc clock_pin_arrival {inst pin} {
     return [get_property [sta::find_pin "[$inst getName]/$pin"] arrival_max_rise]
 }

@@ -24,9 +24,9 @@ puts "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
 
 # BLOCK CLOCK PINS
 # A hardened block brings its own tree, whose insertion delay its timing view
-# states. The tree builder, given those pins, clocked the top's registers
-# more than 5 ns late to balance them. The pins are taken off the net here
-# and fed later from the point of the top's tree whose arrival, plus the
+# states. Given those pins, the tree builder would clock the top's registers
+# several nanoseconds late to balance them, so the pins are taken off the net
+# here and fed later from the point of the top's tree whose arrival, plus the
 # block's insertion, meets the top's registers.
 set block_clock_pins {}
 if {[info exists blocks]} {
@@ -64,7 +64,8 @@ proc tree_nets {net} {
 set_dont_use $dont_use
 # Synthesis gives every clock gate the kit's weakest RVT gate. A level that
 # names clock_gate_master gives them a stronger LVT one, which drives its own
-# subtree faster and needs less enable setup (44 against 57 ps at SS).
+# subtree faster and needs less enable setup (44 against 57 ps at SS, run
+# record 36).
 if {[info exists clock_gate_master]} {
     set swapped 0
     foreach inst [$block getInsts] {
@@ -88,7 +89,7 @@ if {[file exists flow/clock_tree_$design.tcl]} {
 # Each SRAM gets a leaf buffer of its own beside its clock pins, driven from
 # the net above the nearest register leaf, so that it sits at the registers'
 # depth of the tree. Hung on a register leaf directly, the SRAM's pin load
-# (that of about fifty flops) delayed the leaf's registers too.
+# (that of about fifty flops) would delay the leaf's registers too.
 proc register_leaf_buffers {net} {
     set buffers {}
     foreach current [tree_nets $net] {
@@ -153,7 +154,7 @@ global_connect
 
 # A site of padding each side leaves room for the repair that follows. The
 # top's strips, full of ports, repeaters and the tree's delay buffers, cannot
-# take it (top 14), so a level with hardened blocks goes without.
+# take it, so a level with hardened blocks goes without.
 set padding [expr {![info exists blocks]}]
 if {$padding} {
     set_placement_padding -global -left 1 -right 1
@@ -175,13 +176,13 @@ estimate_parasitics -placement
 # CLOCK SLEW
 # Every pin of the tree is held to clock_slew_target at SS, which leaves room
 # for the routed wires under the sign-off bar of clock_slew_limit at
-# clock_slew_corner. The tree builder left upper nets of slice 6 spanning up
-# to 160 um from one buffer (277 ps), whatever slew limit it was given. A
-# driver that misses the target takes the next larger buffer. A net whose
-# driver is already the largest, or that misses by half as much again, is cut
-# in two halves along its longer side, each driven by a buffer of its own at
-# its middle, with the old driver midway between them, so that every sink of
-# the net gains the same level.
+# clock_slew_corner. The tree builder can leave an upper net spanning well
+# over 100 um from one buffer, whatever slew limit it is given, so the slew
+# is repaired here. A driver that misses the target takes the next larger
+# buffer. A net whose driver is already the largest, or that misses by half
+# as much again, is cut in two halves along its longer side, each driven by a
+# buffer of its own at its middle, with the old driver midway between them,
+# so that every sink of the net gains the same level.
 source flow/clock_slew.tcl
 
 proc clock_slew_misses {} {
@@ -239,9 +240,8 @@ detailed_placement -max_displacement $legalizer_displacement
 estimate_parasitics -placement
 
 # A tree of the level's own design is balanced again, since the slew repair
-# adds a level under the nets it cuts and grows their drivers. After it, the
-# means of the top's port regions spread from 925 to 1,005 ps at SS, where
-# their balance had left them within 8 ps of each other (top 25).
+# adds a level under the nets it cuts and grows their drivers, which spreads
+# the means of the top's port regions by tens of picoseconds.
 if {[llength [info procs clock_balance]]} {
     clock_balance
     dict for {name count} $clock_padding {
@@ -251,8 +251,8 @@ if {[llength [info procs clock_balance]]} {
 
 # FREE REGISTERS TO THE GATED MEAN
 # The tree builder delays the registers that no clock gate drives until they
-# meet the latest gated register, which put them 52 ps after the gated mean
-# and made the whole tree later. A level that sets clock_balance_to_mean
+# meet the latest gated register, well after the gated mean, which makes the
+# whole tree later. A level that sets clock_balance_to_mean
 # takes out the delay buffers that feed free registers alone, one at a time,
 # until the free mean is no later than the gated mean.
 proc clock_driver {net} {
@@ -347,10 +347,9 @@ tee -quiet -file $reports/8_clock_tree.txt {report_clock_skew}
 report_cts -out_file $reports/8_cts.txt
 
 # SCAN ORDER BY CLOCK ARRIVAL
-# Stitched by location alone, two of every three scan links ran from a
-# register to one clocked later, and each needed a hold buffer. Each chain
-# keeps its registers but now visits them from the latest clock arrival to the
-# earliest.
+# Each chain keeps its registers but visits them from the latest clock
+# arrival to the earliest. Stitched by location alone, most scan links would
+# run from a register to one clocked later, and each would need a hold buffer.
 proc buffer_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -393,8 +392,8 @@ proc scan_successor {net} {
 
 # The chain's end is the pin, nearest its register, from which only buffers
 # lead to the scan output. A buffer that repair shares between the scan output
-# and the logic stays with the last register: moved with the chain's end, it
-# took slice 13's idle flag off rsp_east_valid.
+# and the logic stays with the last register, because moved with the
+# chain's end it would cut the logic off from that register.
 proc scan_end {chain} {
     set end [$::block findBTerm "scan_out\[$chain\]"]
     set net [$end getNet]
@@ -489,11 +488,9 @@ estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
 # The new scan links and the cells that the tree moved are repaired before
-# timing. Top 38 left 272 scan inputs over the slew limit here (up to 1.4 ns),
-# and its worst path after the tree ran through an AND4 input at 407 ps, which
-# setup repair does not mend. Its route's first electrical repair had not
-# finished when the run ended. Flight nets keep the placement stage's repair on
-# their own layers, so they are held.
+# timing, because setup repair does not mend a slew violation and the route's
+# electrical repair would be left with too many. Flight nets keep the
+# placement stage's repair on their own layers, so they are held.
 set held_flights {}
 foreach net [flight_nets] {
     if {![$net isDoNotTouch]} {
@@ -514,8 +511,9 @@ read_constraints_again
 # hierarchy reads worse than the block alone.
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer,vt_swap"
 # Hold repair may use the two smaller delay cells of the kit, which the rest
-# of the flow bars with the other weak cells. The larger ones took 130 ps at
-# SS for a hold fix of 20 ps at FF and broke setup on the input ports.
+# of the flow bars with the other weak cells. The larger ones cost about
+# 130 ps at SS for a hold fix of 20 ps at FF and break setup on the input
+# ports (run record 9).
 # A level may keep some setup slack clear of hold buffers (tree_hold_setup_margin)
 # for the wires that the route will add.
 if {![info exists tree_hold_setup_margin]} {

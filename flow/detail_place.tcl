@@ -4,9 +4,9 @@ set reports $out/reports
 
 # REGIONS
 # The regions hold each core port beside its slice through global placement.
-# With repair's repeaters inside them the legalizer failed to place a port's
-# registers (top 14), so they are released here, and legalization moves each
-# cell only a little from where global placement put it.
+# With repair's repeaters inside them the legalizer cannot place a port's
+# registers, so they are released here, and legalization moves each cell
+# only a little from where global placement put it.
 set block [ord::get_db_block]
 foreach group [$block getGroups] {
     foreach inst [$group getInsts] {
@@ -19,18 +19,18 @@ foreach region [$block getRegions] {
 }
 
 # TIE CELLS
-# Synthesis gives each level one tie cell of each kind, which drove 256 SRAM
-# pins across the slice and the TAP's 14 reset and set pins at the top
-# (1.0 ns of slew there). Each load gets a tie cell of its own beside it.
+# Each load gets a tie cell of its own beside it. Synthesis gives each level
+# one tie cell of each kind, which would drive 256 SRAM pins across the slice
+# and the TAP's 14 reset and set pins at the top.
 foreach {cell port} [concat $tie_high $tie_low] {
     repair_tie_fanout -separation 1 [lindex [get_lib_pins */$cell/$port] 0]
 }
 
 # PORT BUFFERS
 # buffer_ports leaves out the inputs under case analysis, such as test_mode
-# and the scan inputs, whose nets ran bare to all four slices (2.4 ns of slew
-# on test_mode, top 17). Each of those gets a buffer at its pin here, so that
-# electrical repair below buffers its net.
+# and the scan inputs, whose nets would run bare to all four slices. Each of
+# those gets a buffer at its pin here, so that electrical repair below
+# buffers its net.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -69,8 +69,8 @@ estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
 # The top's repeaters crowd the strips beside slices 1 and 2, which every bus
-# passes, and the legalizer found no room for 105 cells within its usual 100
-# rows there (top 15), so a level may let cells move further.
+# passes, and the legalizer can find no room for some cells within its usual
+# 100 rows there, so a level may let cells move further.
 set_dont_use $dont_use
 repair_design_free
 # The top's flight nets are repaired on their own, with the resistance and
@@ -89,11 +89,9 @@ estimate_parasitics -placement
 
 # SETUP REPAIR
 # The clocks are still ideal, so only setup is repaired here; hold waits for
-# the tree. Repair takes out no buffers: after top 16's repair had done so, a
-# bus valid drove slice 3's pin bare, with 2.5 ns of slew, and electrical
-# repair run once more after it buffered the long lane nets for slew alone,
-# which left a port beside slice 0 at the far end of its own slice's lane
-# (top 17 run so: TNS -186 ns after placement, top 16 -18.8 ns).
+# the tree. Repair takes out no buffers, because a bus valid would then drive
+# a slice pin bare, and an electrical repair run after it buffers the long
+# lane nets for slew alone and leaves setup far worse.
 repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,buffer,vt_swap"
 detailed_placement -max_displacement $legalizer_displacement
 optimize_mirroring

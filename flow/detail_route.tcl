@@ -6,7 +6,7 @@ set reports $out/reports
 # DETAILED ROUTING
 # The routing layers are those that set_routing_layers gave on loading.
 # Every third iteration writes its markers, so that a route stopped before its
-# end still shows where they lie (top 39 had 38,915 after its third).
+# end still shows where they lie.
 detailed_route -output_drc $reports/10_route_drc.rpt -drc_report_iter_step 3 -droute_end_iter $route_iterations -verbose 1
 
 # ANTENNAS

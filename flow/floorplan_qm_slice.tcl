@@ -59,9 +59,9 @@ place_pairs [lrange $tokens 4 7] $token_width $south_y R180 MX $token_edge_gap $
 
 # State banks 0 to 3 go west to east, one pair at each end of the middle
 # band, each pair flush with the inner edge of its side's token channel.
-# Centred, state SRAMs 1 and 2 shared columns with token banks 1, 2, 5 and 6,
-# which left 50 um of height there for the pipelines' crossing traffic, and
-# it overflowed (slice 11). Between the pairs the band keeps all of its 76 um.
+# Between the pairs the band keeps all of its 76 um for the pipelines'
+# crossing traffic. Centred, state SRAMs 1 and 2 would share columns with
+# token banks 1, 2, 5 and 6 and leave that traffic 50 um, which overflows.
 set states [masters_named fakeregfile_128x64]
 lassign [master_size fakeregfile_128x64] state_width state_height
 set state_first_x [expr {$token_edge_gap + $token_width + $token_pair_channel - 2 * $state_width - $state_pair_channel}]
@@ -77,21 +77,18 @@ foreach inst [$block getInsts] {
 
 # SIDE PINS
 # At the top each core's bus comes down from M7 and turns on M6 onto these M4
-# pins. Packed into the middle of the band by the pin placer, the turns of a
-# whole side met within 15 um and overflowed M6 (top 14). Spread over the 72
-# um between the token rows' keep-outs, 5.5 pins a um, they still overflowed
-# the M6 that global routing offers over a slice, about 5.3 tracks a um (top
-# 15). So every side pin has its own track, spread evenly over the whole edge,
-# 2.4 pins a um. A pin in front of a token row reaches the middle band through
-# the 6 um corridor between the edge and the SRAM, on M3 and M5.
+# pins. Every side pin has its own track, spread evenly over the whole edge at
+# 2.4 pins a um, because global routing offers about 5.3 tracks a um of M6
+# over a slice and the turns of a denser band overflow it. A pin in front of
+# a token row reaches the middle band through the 6 um corridor between the
+# edge and the SRAM, on M3 and M5.
 # The pins are bit-sliced: token bit b of the four request buses and of the
 # lane stand together, from bit 0 in the south, and the narrow fields follow
 # at the north end. The top's core pins follow the same order, so a bit
 # crosses a port and every slice at one height, and a port's slots for bit b
-# need no vertical wiring of their own. In the middle of the band, the narrow
-# fields stood level with the state SRAMs, which block both horizontal layers,
-# and their nets to the allocator congested the rows above and below state
-# SRAM 1 (slice 8).
+# need no vertical wiring of their own. The narrow fields stay clear of the
+# state SRAMs, which block both horizontal layers, so that their nets to the
+# allocator do not congest the rows above and below those SRAMs.
 set port_names [lsort -dictionary [lmap bterm [$block getBTerms] { $bterm getName }]]
 proc bus_bits {bus} {
     return [lsearch -all -inline -regexp $::port_names "^${bus}(\\\[\\d+\\\])?\$"]

@@ -58,8 +58,8 @@ foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] { $bterm getName
 # the south, request and response of each bit together, and the control pins
 # at the north end, so that bit b of a request, of its bus and of a response
 # lane stands at one height in the port and in every slice. Left to place_pins, a port's
-# slots and selects spread over its whole strip, and its own nets took 430 to
-# 500 vertical tracks at a cut (top 14).
+# slots and selects would spread over its whole strip and fill its vertical
+# tracks with the port's own nets.
 proc core_pin_order {core} {
     set control {}
     foreach field {req_valid req_ready req_op req_chan rsp_valid rsp_ready rsp_status wake_valid wake_ready wake_chan wake_side} {

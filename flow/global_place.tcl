@@ -4,9 +4,10 @@ if {[file exists flow/regions_$design.tcl]} {
     source flow/regions_$design.tcl
 }
 
-# Buffers that timing-driven placement keeps belong to no region, and with
-# the core ports held in regions they were pushed to and fro until the wire
-# length of top 14 grew fivefold. A level with regions only estimates them.
+# A level with regions has timing-driven placement only estimate its
+# buffers. A buffer that it keeps belongs to no region, and with the core
+# ports held in regions such buffers are pushed to and fro while the wire
+# length grows several times over.
 set keep_buffers {}
 if {[llength [[ord::get_db_block] getGroups]]} {
     set keep_buffers {-keep_resize_below_overflow 0}

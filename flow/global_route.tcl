@@ -5,8 +5,8 @@ set reports $out/reports
 
 # ROUTING RESOURCES
 # A sixth of every layer's tracks is held back for the detailed router. With
-# the usual quarter, the slice's horizontal wires did not find their way
-# round the SRAMs, which block M2 to M4, and global routing never converged.
+# the usual quarter, the slice's horizontal wires cannot find their way
+# round the SRAMs, which block M2 to M4, and global routing does not converge.
 set_global_routing_layer_adjustment $signal_layers 0.15
 if {[info exists route_layer_adjustments]} {
     dict for {layer adjustment} $route_layer_adjustments {
@@ -16,10 +16,10 @@ if {[info exists route_layer_adjustments]} {
 
 # CLOCK RULES
 # Where edges stay congested, the router takes the non-default rule off about
-# 20 clock nets there and routes every net again, until none is left. The top
-# has 379 such nets from its tree, and a trial route of the top ran through
-# four such rounds of 15 minutes each before it was stopped (run record 20).
-# A level can route its clock nets with the default rule from the start.
+# 20 clock nets there and routes every net again, until none is left. The
+# top's tree has 379 such nets and each of these rounds takes about 15
+# minutes there (run record 20), so a level can route its clock nets with the
+# default rule from the start.
 if {[info exists route_clock_rules] && !$route_clock_rules} {
     set plain_clock_nets 0
     foreach net [[ord::get_db_block] getNets] {
@@ -52,9 +52,8 @@ estimate_parasitics -global_routing
 read_constraints_again
 
 # CLOCK BALANCE ON THE ROUTE
-# A level whose tree is its own balances it again on the routed clock wires.
-# Top 29's region means spread from 1,053 to 1,183 ps at SS once routed, where
-# the tree stage had left them within 10 ps on its estimate.
+# A level whose tree is its own balances it again on the routed clock wires,
+# which spread the regions' means far wider than the tree stage's estimate.
 if {[file exists flow/clock_balance_$design.tcl]} {
     set db [ord::get_db]
     set block [ord::get_db_block]
@@ -100,9 +99,9 @@ report_checks -path_delay max -format full_clock_expanded -fields {cap slew fano
 write_db $out/9_0_first_route.odb
 
 # ELECTRICAL AND TIMING REPAIR
-# Every incremental route keeps the congestion that the first one left; without
-# -allow_congestion the incremental router went on trying to clear a few edges
-# each one track over and did not return within 45 minutes (slice 9).
+# Every incremental route keeps the congestion that the first one left, since
+# without -allow_congestion the incremental router keeps trying to clear a few
+# edges each one track over and does not return.
 # Each repair moves cells, so the changed nets are routed again, and a net
 # routed again round the SRAMs can break slew or setup anew. The rounds stop
 # once a route leaves neither.
@@ -178,8 +177,7 @@ write_stage_reports 9
 write_db $out/9_global_route.odb
 
 # CONGESTION LEFT
-# The router writes its report only when a route leaves congestion. Top 39's
-# routes left none and wrote no file.
+# The router writes its report only when a route leaves congestion.
 set congested 0
 if {[file exists $congestion_report]} {
     set stream [open $congestion_report]

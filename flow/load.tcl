@@ -37,10 +37,9 @@ if {![info exists timing_mode]} {
 # After the tree, the constraints are therefore read first as before the
 # tree, and again once the stage's parasitics are in: the extracted ones of
 # load_spef where the stage names a file, placement estimates otherwise.
-# Picked on the tree without its wires, slice 15's final stage took a
-# register 30 ps earlier than the mean at SS and 28 ps at FF, read the port
-# paths 33 ps better at SS than sign-off did, and its hold repair put up to
-# four delay cells on request and configuration inputs.
+# Picked on the tree without its wires, the register can lie tens of
+# picoseconds from the mean, so the port paths read better than in sign-off
+# and hold repair puts delay cells on request and configuration inputs.
 set tree_built [expr {[info exists clock_tree_built] && $clock_tree_built}]
 set clock_tree_built 0
 read_sdc constraints/$design.sdc
@@ -64,10 +63,7 @@ if {$tree_built} {
 }
 
 # A stage whose tree or wires change reads the constraints again on the
-# parasitics that the timer holds then, so that the pick follows. Slice 16's
-# route stage, picked on placement estimates, timed its port paths from a
-# configuration register 72 ps after the mean at the global route's wires
-# (-71.3 ps on wake_ready).
+# parasitics that the timer holds then, so that the pick follows.
 proc read_constraints_again {} {
     uplevel #0 {
         read_sdc constraints/$design.sdc
@@ -78,10 +74,9 @@ proc read_constraints_again {} {
 
 # ELECTRICAL REPAIR
 # The flow's constraints hold some inputs constant, such as test_mode and the
-# top's scan inputs, and repair_design leaves a constant net alone: top 17's
-# test_mode ran bare to all four slices with 2.3 ns of slew, which the
-# sign-off modes that toggle it would read. Electrical repair sees those
-# inputs free; timing repair keeps them held.
+# top's scan inputs, and repair_design leaves a constant net alone, although
+# the sign-off modes that toggle it read its slew. Electrical repair sees
+# those inputs free, and timing repair keeps them held.
 proc repair_design_free {args} {
     set held {}
     foreach port [all_inputs] {
@@ -102,8 +97,8 @@ proc repair_design_free {args} {
 # FLIGHT NETS
 # Nets between flight repeaters and block pins alone, which run on M6 and M7.
 # A flight net that also feeds logic is not among them, since its branch to
-# that logic runs on the lower layers: held as a flight, such a net in top 39
-# (a BUFx6f to 17 port gates 100 um away) reached 800 ps of slew once routed.
+# that logic runs on the lower layers and, repaired as a flight, reaches
+# several hundred picoseconds of slew once routed.
 proc flight_nets {} {
     set nets [dict create]
     foreach inst [[ord::get_db_block] getInsts] {

@@ -1,6 +1,6 @@
 # PINS CLEAR OF THE STRAPS
-# The M5 straps run to the north edge, where the floorplan placed the north
-# pins before the grid existed, and a strap over a pin shorts it (slice 5).
+# The M5 straps run to the north edge, where the floorplan places the north
+# pins before the grid exists, and a strap over a pin shorts it.
 # Each pin that a strap crosses moves to the nearest free M5 track, at least
 # a track from any other pin and strap_clearance from every strap.
 set strap_clearance 0.1

@@ -1,9 +1,9 @@
 # REGISTER REGIONS
 # The clk reset synchronizer feeds the handshake flops and the reset copies of
-# every core port, from the south end of the die to the north. Left to the
-# placer, it stood beside the reset pin in the north strip, and its output
-# missed the cycle at the ports of slice 0. It is held in a region beside the
-# clock trunk at mid-height.
+# every core port, from the south end of the die to the north. It is held in
+# a region beside the clock trunk at mid-height, because beside the reset pin
+# in the north strip, where the placer would put it, its output misses the
+# cycle at the ports of slice 0.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set slice_height [expr {[[[ord::get_db] findMaster qm_slice] getHeight] / double($dbu)}]
@@ -64,26 +64,26 @@ hold_in_region reset_synchronizer $x $y [expr {$x + $region_size}] [expr {$y + $
 
 # CORE PORTS
 # Each port stands in the side strip beside the slice that its core faces,
-# between its pins and the slice's pins. Left free, ports 2 and 6 were placed
-# in the north strip and ports 0 and 1 beside each other's slice (top 13), so
-# their own nets crossed the slices on M6 and M7 beside the buses. The strip
-# rows level with the channels stay free for bus repeaters and clock taps.
+# between its pins and the slice's pins. Left free, a port can be placed in
+# the north strip or beside another port's slice, and its own nets then cross
+# the slices on M6 and M7 beside the buses. The strip rows level with the
+# channels stay free for bus repeaters and clock taps.
 #
 # Registers carry the names of their port, its pins or its request bus. The
 # combinational cells that synthesis named afresh join the port whose cells
 # alone they share nets with, in rounds from the registers outwards. A cell
 # beside a slice pin joins too, since the lane decoders of a port sit between
-# the slice's pins and the port. Left outside, they crowded the channels and
-# global placement diverged (top 14). The logic of the north strip grows from
+# the slice's pins and the port. Left outside, they crowd the channels and
+# global placement diverges. The logic of the north strip grows from
 # its own registers alike, so that none of it is drawn into a port.
 source flow/ports_qm_top.tcl
 # Register stages on the long flights stand in the channel rows, each where
 # the flight with logic at its end is the shorter one. Channel c is the row
 # above slice c. A lane stage stands at its side's end of the row beside the
-# ports it serves, since the port's slot and head logic follows it: standing
-# between slices 1 and 2, slice 3's lane stage left 180 to 350 um and nine
-# logic levels to port 0 (-492 ps at the tree, top 15). A wake stage of a
-# port stands at its side's end, and the shared stages at the middle.
+# ports it serves, since the port's slot and head logic follows it, and a
+# stage in the middle of the row leaves hundreds of microns and nine logic
+# levels to the port within the cycle. A wake stage of a port stands at its
+# side's end, and the shared stages at the middle.
 proc channel_stage_of {name} {
     if {[regexp {^g_lane_stage\[(\d)\]\.} $name -> lane]} {
         set channel [dict get {0 2 1 2 2 0 3 0} [expr {$lane % 4}]]
@@ -157,9 +157,8 @@ for {set round 1} {$round <= 12} {incr round} {
 # SHARED CELLS
 # A cell that ports of one side share, such as a lane bit's inverter that
 # feeds two ports' slots, joins the port beside the slice that it reads or
-# drives, or else the port with most of its neighbours. Left free, 538 slot
-# inputs missed by over 100 ps after placement, their lane inverters placed
-# at the far end of the die (top 22).
+# drives, or else the port with most of its neighbours. Left free, such a
+# cell can be placed at the far end of the die from the slots that it feeds.
 set shared_fanout_limit 200
 set shared 0
 foreach inst [$block getInsts] {

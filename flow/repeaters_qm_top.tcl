@@ -5,18 +5,16 @@
 # and none elsewhere. Between two channels its wire has no cell to reach and
 # can run over the slices on M7, where the top has most of its vertical
 # tracks. Left to electrical repair, which estimates every wire with the kit's
-# mean signal layer, these nets took 9,516 wire repeaters and 6,368 slew
-# buffers in the side strips (top 19), so that each bus wire came down into
-# the strip every 20 to 50 um: the nets that cross a cut through slice 1 in
-# the west strip rose from 665 after global placement to 1,788 after the
-# tree, against about 790 vertical tracks that the strip offers.
+# mean signal layer, these nets would take thousands of buffers in the side
+# strips, and each bus wire would come down into the strip every 20 to 50 um,
+# more than twice the nets that the strip's vertical tracks can carry.
 #
 # Seen from its driver, a net's repeater in the farthest channel drives the
 # pins beyond it, and each nearer one drives the pins up to the next channel
 # and the next repeater. Each repeater of a channel and side gets an x of its
 # own across the side's half of the die, so that the trunks between channels
-# spread over the slice half's M7 tracks: with 14 repeaters on one x, the
-# trunks overflowed M7 along every column. The nets with the least slack get
+# spread over the slice half's M7 tracks, since repeaters that share an x
+# overflow M7 along their column. The nets with the least slack get
 # the sites nearest the strip, where the detour to the slice's side pins and
 # to the ports is shortest.
 set block [ord::get_db_block]
@@ -120,8 +118,8 @@ set flight_min_span [expr {0.9 * $slice_height}]
 # A net of more loads over the die's height (the scan enable, the test mode)
 # gets a buffer for its loads on each side level with each slice, channel
 # rows included, and one for those in the north strip, each at the middle of
-# its loads. Left to electrical repair, the scan enable became one chain of
-# about 60 buffers through the die (top 20). The net from the driver to these
+# its loads. Left to electrical repair, the scan enable would become one
+# chain of about 60 buffers through the die. The net from the driver to these
 # buffers is then a flight like the others.
 set wide_nets 0
 set wide_buffers 0
@@ -244,8 +242,8 @@ foreach flight $flights {
 # never turn into the channel. No more than flight_strip_limit of a
 # channel's sites stand there, since the strips beside slices 1 and 2 also
 # carry their ports' own vertical wiring. Every other net turns between the strip and
-# its repeater over the slice half, and the router made those turns in the
-# channel rows, which overflowed there (tops 23 to 26).
+# its repeater over the slice half, and the router makes those turns in the
+# channel rows, where they congest the row.
 set lattice [dict create]
 dict for {key count} $sites {
     lassign $key c side
@@ -325,10 +323,9 @@ puts "flight repeaters: $flight_count on $flight_nets nets"
 
 # FLIGHT NETS
 # Every net that a repeater drives or loads runs on M6 and M7 beside and over
-# the slices. Estimated on the kit's mean signal layer, repair put buffers on
-# them in the side strips, and 295 of the nets with a horizontal guide 5 um
-# from the west strip, in the channel row between slices 1 and 2, ran from a
-# repeater to such a buffer or back (top 24). These nets are held from the
+# the slices. Estimated on the kit's mean signal layer, repair would put
+# buffers on them in the side strips, and the nets would run from a repeater
+# down into the strip and back. These nets are held from the
 # first electrical repair here, and the placement stage then repairs them on
 # their own layers. Timing repair cannot hold them, since its pin swaps
 # disconnect pins of held nets (ODB-0372).

@@ -31,8 +31,8 @@ read_slang {*}$slang_options --top $design -I rtl {*}$sources flow/qm_clock_gate
 hierarchy -check -top $design
 
 # Registers that copy another on purpose would be merged into one flop, so every register named
-# as a copy is kept, and so is its original. Kept alone, a copy absorbed its original, and one
-# flop again served both ends of the die.
+# as a copy is kept, and so is its original. Kept alone, a copy would absorb its original and
+# leave one flop serving both ends of the die.
 setattr -set keep 1 w:*copy* w:*rst_n_logic w:*queue_ready_q %u %u %ci1 t:\$dff %i
 
 # The register stages on the long flights are found by name when they are placed in the channel
@@ -42,9 +42,9 @@ setattr -set keep 1 w:*_stage*
 
 # GENERIC SYNTHESIS
 # A level may keep some modules apart through mapping (synth_separate), so
-# that no gate serves two of their instances. Flat, the mapper shared one
-# inverted copy of each slice lane between the east core ports, and the
-# lane's flight ran from slice 3 down to port 4 and back up to port 7.
+# that no gate serves two of their instances. Flat, the mapper can share one
+# inverted copy of a slice lane between ports at opposite ends of the die,
+# and the lane's flight then runs down to one port and back up to the other.
 if {[info exists synth_separate]} {
     foreach module $synth_separate {
         setattr -mod -set keep_hierarchy 1 $module

@@ -58,9 +58,9 @@ module qm_core_port #(
   localparam SLOTS = 16;
   // The 66-bit slot and output registers are clocked through three gates of 22 bits each, all on
   // the same enable, so that each gate can drive its registers without a tree of its own and is
-  // clocked only its own delay ahead of them. One gate for all 66, with a tree behind it, was
-  // clocked 124 ps ahead of its region's registers at SS, and the enable, decoded from the lanes,
-  // missed its setup by 119.9 ps (top 43).
+  // clocked only its own delay ahead of them. One gate for all 66 needs a tree behind it, which
+  // clocks the gate over 100 ps ahead of its registers at SS, and the enable, decoded from the
+  // lanes, then misses its setup (run record 36).
   localparam GATE_GROUPS = 3;
   localparam GATE_BITS = 22;
   localparam [31:0] LANE_INDEX = CORE % 4;
@@ -275,10 +275,10 @@ module qm_core_port #(
   // HEAD AND BYPASS
   // The head slot's lane select and filled flag are held apart from the slots, loaded with the
   // values of the slot that will be the head at the next edge. The output multiplexer's selects
-  // then leave a register and not a 16:1 multiplexer: read as one combinational term, they set the
-  // longest path of every port (top 16, 81 endpoints from a slot to the output register, -400 ps
-  // after placement). The invariants head_select == slot_select[head] and head_filled ==
-  // filled[head] are asserted below under FORMAL and proved by tests/cases/port_head.
+  // then leave a register and not a 16:1 multiplexer, since read as one combinational term they
+  // would set the longest path of every port. The invariants head_select == slot_select[head]
+  // and head_filled == filled[head] are asserted below under FORMAL and proved by
+  // tests/cases/port_head.
   reg  [65:0]  head_data;
   wire [3:0]   head_select;            // slot_select of the head slot
   reg          head_filled;            // filled of the head slot

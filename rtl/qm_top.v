@@ -511,9 +511,8 @@ module qm_top (
         end
 
         // The entry loads through a clock gate of its own, so that the store's entry reaches the
-        // register directly. As a register with a load enable, its multiplexers stood between
-        // the stage and the store, and the take signal went out to them and back (top 16,
-        // -274 ps after placement).
+        // register directly. As a register with a load enable, its multiplexers would stand
+        // between the stage and the store, and the take signal would go out to them and back.
         qm_clock_gate u_entry_gate (
           .clk         (clk),
           .enable      (take),

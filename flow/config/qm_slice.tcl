@@ -8,8 +8,8 @@ set abc_delay_target 800
 # FLOORPLAN
 # The slice is 110 um wide and its height follows from the area at the
 # starting utilization, so that the top's side strips are 19.9 um wide within
-# the 150 um of three bump columns. At 120 um the ports filled their 14.9 um
-# strips and overflowed them vertically (top 20).
+# the 150 um of three bump columns. A 120 um slice leaves 14.9 um strips,
+# which the ports fill and overflow vertically (run record 22).
 set die_width 110.042
 set core_margin 0.54
 set target_utilization 0.52
@@ -20,16 +20,16 @@ set macro_halo 2.0
 set token_pair_channel 13.0
 set token_edge_gap 5.0
 # A routing corridor between each token row and the die edge. The SRAMs block
-# M2 to M4, so without it the pin channels of a row were pockets that only
-# their open side could reach, and nets between two pockets of one row
-# overflowed global routing across the SRAM between them.
+# M2 to M4, so without it the pin channels of a row are pockets that only
+# their open side can reach, and nets between two pockets of one row
+# overflow global routing across the SRAM between them.
 set token_corridor 4.0
 
 # State SRAMs: two mirrored pairs in the middle band, one at each end, with
 # the pipelines between them. The 10 um channels leave the side queues 4 um
-# more beside state SRAMs 0 and 3 (slice 13 met setup at global route, slice
-# 12 with 14 um channels missed by 80.6 ps). Centred with 10 um channels in
-# slice 10, the router's markers stood where the channels opened.
+# more beside state SRAMs 0 and 3 than 14 um channels do, which their setup
+# paths need (run record 21). Centred pairs put the router's markers where
+# the channels open.
 set state_pair_channel 10.0
 
 # PINS
@@ -37,8 +37,8 @@ set horizontal_pin_layer M4
 set vertical_pin_layer M5
 
 # POWER GRID
-# Straps 2.7 um apart: at 5.4 um, a row between two state SRAMs was reached
-# by one strap only and dropped 0.85% at its far end (slice 4).
+# Straps stand 2.7 um apart, because at 5.4 um a row between two state SRAMs
+# is reached by one strap only and drops 0.85% at its far end (run record 11).
 set strap_layer M5
 set strap_width 0.12
 set strap_spacing 0.072
@@ -59,15 +59,15 @@ set scan_order_window 24
 
 # CLOCK TREE
 # Leaves of at most 12 sinks within 25 um. With the tree builder's default
-# leaves, the routed leaf nets of the input queues reached 95 ps of slew at TT
-# where the estimate had read 55 ps at SS (slice 6).
+# leaves, the routed leaf nets of the input queues reach 95 ps of slew at TT
+# where the estimate reads 55 ps at SS (run record 15).
 set clock_leaf_sinks 12
 set clock_leaf_diameter 25
 
 # The 56 clock gates are grouped by twelve within 50 um, and each is an LVT
 # gate of drive 4. With the tree builder's groups of four and the
-# synthesized RVT gates, they were reached at 142 to 262 ps and their
-# registers at 274 to 374 ps at SS.
+# synthesized RVT gates, the gates are reached at 142 to 262 ps and their
+# registers at 274 to 374 ps at SS (run record 16).
 set clock_gate_master ICGx4_ASAP7_75t_L
 set clock_gate_group 12
 set clock_gate_group_diameter 50
@@ -78,20 +78,20 @@ set clock_balance_to_mean 1
 set hold_margin 6
 
 # TIMING REPAIR
-# The S3 loop met at global route and missed by 45.5 ps once extracted
-# (slice 5), so the tree and routing stages repair setup with a margin.
+# The tree and routing stages repair setup with a margin, because the S3
+# loop reads about 45 ps worse once extracted than at global route (run
+# record 12).
 set setup_margin 40
 
 # ROUTING
-# The router stops after eight iterations. From the eighth on, each took six
-# minutes on a few tiles alone and removed few markers (98, 77, 54, 54 in
-# iterations 8 to 11 of slice 7), which the ECO stage's routing takes up.
+# The router stops after eight iterations, and the ECO stage's routing takes
+# up the markers left. From the eighth on, each iteration takes about six
+# minutes on a few tiles alone and removes few markers (run record 16).
 set route_iterations 8
 set signal_layers M2-M5
 set clock_layers M4-M5
 # A few edges left congested by the global router, each over by a track, are
-# cleared by the detailed router (slice 8: 33 over state SRAM 1 and below the
-# north pins).
+# cleared by the detailed router (run record 17).
 set route_overflow_limit 60
 
 # Clock nets are repaired again on the global route's wires, to the tree's
@@ -106,8 +106,8 @@ set route_clock_slew_target 55
 # clock-path limit at SS, which covers it at TT.
 set eco_threads 4
 # The router's first iteration works over the whole slice however few nets
-# lost their wires (11 to 13 minutes on slice 10), and the markers then fell
-# in every iteration up to the eighth, as in the routing stage.
+# lose their wires, and the markers then fall in every iteration up to the
+# eighth, as in the routing stage.
 set eco_route_iterations $route_iterations
 set eco_setup_margin 10
 set eco_clock_slew_target 60
@@ -128,8 +128,7 @@ set eco_hold_delay_setup 100
 # the hold margin, since the leaf net is timed without wires until routed.
 set eco_port_clock_hold_guard 8
 # The ECO reads hold up to 0.5 ps above sign-off on paths that it leaves
-# alone (slice 14's third ECO: 6.0 to 6.1 ps against 5.6 to 5.9), so its hold
-# repair aims 1 ps above the margin.
+# alone (run record 27), so its hold repair aims 1 ps above the margin.
 set eco_hold_guard 1
 # The global route of the routing stage's marker nets widens each SRAM by
 # this many gcells.
