@@ -90,7 +90,7 @@ First review
        cleared by ``trst_n``, and stay off the scan chains with the reason written down. The ``clk``
        side takes a start only when armed, and ``rst_n`` clears the arming.
      - ``+test=reset_tap``, ``+test=bist`` (RUN left at 1 across ``rst_n``), and the scan shift
-       simulation of every chain, which is not written yet.
+       simulation of every chain (``scripts/scan_shift``).
    * - DR-8
      - A cut through slice 3 needs about 636 bus wires and 185 north-strip nets per side, against
        656 M7 tracks over a slice half once straps take 30%, and about 490 after the router's usual
@@ -101,11 +101,9 @@ First review
        M8 to M6 connection made mainly in the channels and strips. The plan's count is 878 wires
        against 1,207 tracks per side (73%), to be confirmed at global route before the outline is
        frozen.
-     - Global-route fill and overflow of the top's M7 over the slices (run record "Global route of
-       the top"). Top 13 (run record "Second pass") did not converge, with 382,113 overflow after five
-       extra iterations, M7 at 78% and M6 at 58% of derated capacity and most of the overflow over
-       the slices. Top 14 (run record "Global route of the top on the new floorplan") brought it
-       down to 16,409. The risk is confirmed and the fix is open.
+     - Global-route fill and overflow of the top's M7 over the slices (run records "Global route of
+       the top" and "The top's global route without overflow"). The top's global route leaves no
+       overflow, and its detailed route is not run yet.
    * - DR-9
      - A pop blocks on an empty channel and sets the consumer waiter bit. A push on the next cycle
        wakes the consumer. The wake reaches the core while the pop's BLOCKED response still waits
@@ -194,11 +192,10 @@ and the interface alone, with no part in the plan. The findings and what became 
      - Each reorder slot selects one of four lanes, which puts the top above 36,000 cells, against
        the estimate of 18,000.
      - high
-     - None in the architecture. The slots keep one lane select each, stored one-hot. The trial
-       synthesis counted 49,734 cells at the top and the first full synthesis 52,209, and the
-       planned size is corrected with the count, as the plan foresees. Pools of four slots per
-       slice would remove the select, at the price of four outstanding requests per core and slice,
-       and stay the next step if the side strips do not place.
+     - None in the architecture. The slots keep one lane select each, stored one-hot, and the
+       planned size of the top is corrected with the first synthesis's count of 52,209 cells (run
+       record "First synthesis of both levels"). Pools of four slots per slice would remove the
+       select, at the price of four outstanding requests per core and slice.
      - Synthesis and placement of ``qm_top``.
    * - R3-4
      - The count of wires per cut leaves out the M7 straps in the side strips and the strips' own M5
@@ -308,9 +305,9 @@ interface alone. The findings and what became of them:
        register of the chain's region. For a slice chain of about 330 registers this is about 24 um a
        link against 1.5 um, some 125 mm of wire for a slice.
      - medium
-     - Confirmed. The slice's global-route wire length rose from 425,279 um to 494,317 um between
-       the two trees. The top orders runs of 24 neighbouring registers only. Slice 5 orders runs of
-       24 too, and its global-route wire length fell to 437,895 um.
+     - Confirmed. Whole chains ordered by arrival take the slice's global-route wire length from
+       425,279 um to 494,317 um. Both levels order runs of 24 neighbouring registers only, which
+       leaves the slice at 437,895 um.
      - slice 3, slice 5 and top 10 (run records "Slice clock tree and global route", "First full
        pass" and "Second pass")
 
@@ -349,14 +346,14 @@ control units under both resets, and the bench at three seeds. It found no funct
        landing register and the buffer.
      - ``+test=blocking``, ``+test=conflict`` (a buffer of five entries fails both), ``+test=bist``
    * - R5-3
-     - The run ``reset_apb`` checked STATE while its own push and pop still waited behind core 1's
-       traffic, and the earlier RTL failed it at other seeds too.
+     - The run ``reset_apb`` checks STATE while its own push and pop still wait behind core 1's
+       traffic, so it fails at some seeds.
      - low
-     - The run now waits until core 1 has offered all it holds and the channel has no request open.
+     - The run waits until core 1 has offered all it holds and the channel has no request open.
      - ``+test=reset_apb``
    * - R5-4
      - With one more edge in the wake path, the sweep for a wake that overtakes its BLOCKED response
-       reached none at some seeds.
+       reaches none at some seeds.
      - low
      - The sweep runs a second pass with ``rsp_ready`` high in a tenth of the cycles (6 to 14
        overtaking wakes at seeds 1 to 6).
@@ -364,9 +361,9 @@ control units under both resets, and the bench at three seeds. It found no funct
    * - R5-5
      - The landing register of the configuration read keeps 20 bits that every slice ties to 0.
      - low
-     - The bits were first kept, since synthesis of the top cannot see into the slice. The early
-       sign-off run of the top then counted the 20 flops as unconstrained endpoints, so only bits
-       26:0 of each slice land now.
+     - Only bits 26:0 of each slice land. Synthesis of the top cannot see into the slice, so kept
+       bits would leave 20 flops that the early sign-off of the top counts as unconstrained
+       endpoints.
      - ``signoff run --early`` of ``qm_top`` (constrained endpoints)
 
 
@@ -439,9 +436,9 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
    * - R6-7
      - "134 pins one track apart" fits the 225 free M5 tracks only on adjacent tracks.
      - low
-     - The north pins now also use the 2 um keep-outs beside the gap, which leaves about 290 free
-       tracks, and stand two tracks apart. On adjacent tracks the side pins were packed as tightly,
-       and the slice's global route did not converge.
+     - The north pins also use the 2 um keep-outs beside the gap, which leaves about 290 free
+       tracks, and stand two tracks apart, because pins packed onto adjacent tracks keep the
+       slice's global route from converging.
      - ``scripts/check_floorplan`` (pins under straps)
    * - R6-8
      - The reset copies in the channels went to the nearest root, a port root 157 um away, whose tree
@@ -470,22 +467,21 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
        placed before the grid.
      - medium
      - After the grid, each north pin that a strap crosses moves to the nearest free track, and the
-       floorplan check fails on a pin under a strap of its layer. On slice 5 it failed with 16 such
-       pins. Slice 6 passes it, and its DRC and LVS are clean.
-     - ``scripts/check_floorplan``, ``signoff run`` of slice 6 (run record "Slice pins clear of the
-       straps")
+       floorplan check fails on a pin under a strap of its layer.
+     - ``scripts/check_floorplan``, ``signoff run`` of slice 6, with clean DRC and LVS (run record
+       "Slice pins clear of the straps")
    * - T4
      - Slice 5 had 79.3 ps of clock slew at TT on 7 pins.
      - medium
      - The tree is built to 55 ps at SS, with drivers grown and long nets cut, and
-       ``scripts/check_clock_tree`` judges every pin of the tree at TT in every mode. On slice 5 it
-       failed with 22 pins over, the worst 129.9 ps. Still open, because the routed slice 6 has 27
-       clock pins at up to 95.4 ps at TT, and the tree met its target on placement estimates only.
+       ``scripts/check_clock_tree`` judges every pin of the tree at TT in every mode. The tree meets
+       its target on placement estimates only, so the routed slice is repaired again (T10).
      - ``scripts/check_clock_tree``, ``signoff run`` of slice 6 (check ``clocks``)
    * - T5
      - The memory BIST workload has not been run for power and IR at either level.
      - medium
-     - Open until the top is routed. Both workloads are then run on both levels.
+     - Both workloads are run on the slice (run record "Slice 16, the port budgets' reference
+       register, and tops 43 and 44"). At the top they wait until it is routed.
      - listed in ``signoff/pending``
    * - T6
      - The top did not route at 14.9 um strips. Each port's own vertical wiring (430 to 500 tracks)
@@ -495,13 +491,11 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
      - The slices' side pins and the top's core pins are bit-sliced and spread evenly over the
        band between the token rows, so that bit b of a port, its bus and the lanes stand at one
        height, a port needs vertical wiring only for its controls, and the turns spread over the
-       whole band. Open: top 18 still left 881,217 tracks of overflow at its first route. The
-       strips' tracks went to electrical repair's repeaters on the long nets (T23). With the
-       repeaters in the channel rows, top 20's global route left 69,493 after its extra
-       iterations, at the channel rows' ends and in the strips beside the middle of ports 1, 2, 5
-       and 6.
-     - global route of the top (run records "Bit-sliced pins and channel stages" and "Repeaters in
-       the channel rows, and the top's first routes after them")
+       whole band. The strips' tracks are kept from electrical repair's repeaters on the long nets
+       (T23) and from the flights (R8-5), and the top's global route leaves no overflow.
+     - global route of the top (run records "Bit-sliced pins and channel stages", "Repeaters in
+       the channel rows, and the top's first routes after them" and "The top's global route
+       without overflow")
    * - T7
      - No register stage on flights longer than two slice heights. The top's global route read
        -420 ps on 968 endpoints (wake delivery, lanes, drain status).
@@ -517,18 +511,14 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
      - medium
      - Each clock gate moves up its region's tree to the net whose arrival, plus the gate and the
        tree behind it, comes nearest the region's ungated registers. The padding follows the mean clock
-       arrival of the slice's registers, which the view script writes beside its timing view. A region's gated and ungated registers now
-       agree within about 20 ps at SS (probe on top 25). The balance runs again after the clock
-       slew repair, and a root buffer drives each port's root from its delay chain (tops 26, 27).
-       The balance now brings every region to the latest one without delay buffers and takes
-       buffers off a chain that overshoots, so the tree's target fell from 938.1 to 705.8 ps (tops
-       29 and 31), and it runs again on the routed clock wires at global route, which left top
-       33's regions and slices within 791.6 to 805.4 ps at SS. Still open: the balance is made at
-       SS only, hold after the tree is -81.1 ps at FF (core inputs of port 7, top 33), and 3,061
-       endpoints missed hold at the route.
-     - clock-tree stage log of the top (gates moved, balance passes); hold reports of tops 25 to
-       28; route stage logs of tops 32 and 33 (run record "The top's global route without
-       overflow")
+       arrival of the slice's registers, which the view script writes beside its timing view. The
+       balance brings every region to the latest one without delay buffers and takes buffers off a
+       chain that overshoots. It runs again after the clock slew repair and on the routed clock
+       wires at global route, and a root buffer drives each port's root from its delay chain. The
+       balance is made at SS only.
+     - clock-tree stage log of the top (gates moved, balance passes), hold after the tree and the
+       route stage of top 45 (run record "Slice 16's fifth to seventh ECO rounds, and top 45's
+       route stage")
    * - T9
      - Slice 6's clock nets were renamed in the routed database by a one-off script.
      - medium
@@ -538,7 +528,8 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
      - Slice clock slew reached 95.4 ps at TT on 27 pins against 60 ps, since the tree met 55 ps on
        placement estimates only.
      - medium
-     - The slice's tree is judged and repaired on routed parasitics (see the slice's run record).
+     - The slice's clock nets are repaired again on the global route's wires
+       (``route_clock_slew_target``) and judged on routed parasitics.
      - ``scripts/check_clock_tree``, ``signoff run`` of the slice (check ``clocks``)
    * - T11
      - Slice S3 loop at -50.8 ps (151 endpoints) while SLVT was 0.72% of cells, and two router
@@ -556,12 +547,8 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
        half of what the 64 nm pitch gives, for a reason not yet found).
      - high
      - The side pins span the whole edge (2.4 a um), and a pin in front of a token row reaches the
-       middle band through the corridor between the edge and the SRAM (slice 11). The first route of
-       top 18 halved the M6 overflow (4,741 against top 17's 8,293), but M6 was not the bulk: 577,548
-       of its 881,217 tracks of overflow are on M3 in the strips at the cuts through slices 1 and 2
-       (T6, open). Top 15's probe had read its worst edges over the slices after two extra
-       iterations had pushed wires there. The spread also took the lane class of T18 from 1,001
-       endpoints to 57.
+       middle band through the corridor between the edge and the SRAM. The spread halves the M6
+       overflow of the first route, and the rest of that overflow lies on M3 in the strips (T6).
      - first global route of tops 17 and 18 (run record "Side pins over the whole edge, and what
        the top's first route measures")
    * - T13
@@ -570,17 +557,16 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
        measured (top 15). Hold repair took 4,310 buffers.
      - high
      - A port's delay buffers stand beside the spine in the channel row above its slice, and each
-       balance pass measures them after legalization. Top 16: every region within 30 ps at SS and
-       at FF.
-     - clock arrivals by region after the tree (same run record)
+       balance pass measures them after legalization.
+     - clock arrivals by region after the tree, every region within 30 ps at SS and at FF on top 16
+       (run record "Top congestion, clock balance and the first routed bit-sliced slice")
    * - T14
      - The port's output multiplexers took their selects from a 16:1 multiplexer of the slot
        selects and flags: 81 endpoints at -399.7 ps after placement (top 16).
      - high
      - The head slot's lane select and filled flag are registers loaded with the next head's. Their
        equality with the head slot's own is proved by k-induction (``tests/cases/port_head``, which
-       also fails on a copy whose next-slot select reads the head slot's). Bench 17 of 17, mutants 26
-       of 30 and 18 of 20 in control logic, BIST fault test 168 of 168.
+       also fails on a copy whose next-slot select reads the head slot's).
      - ``tests/cases/port_head`` (in ``make ci``), ``+test=latency``, ``+test=workload``
    * - T15
      - A far wake stage's entry register had a load enable, whose multiplexers the placer stood
@@ -597,8 +583,9 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
      - medium
      - A tie cell for each load, a buffer on each input that ``buffer_ports`` leaves out,
        electrical repair with the flow's held inputs free, and no buffer removal in the setup repair
-       of placement and tree. Top 17 after placement: no pin above 357 ps.
-     - ``signoff run`` (check ``electrical``)
+       of placement and tree.
+     - ``signoff run`` (check ``electrical``), top 17 after placement with no pin above 357 ps (run
+       record "Top congestion, clock balance and the first routed bit-sliced slice")
    * - T17
      - The slice's global-route repair rounds did not return: the incremental routes after clock
        repair ran without ``-allow_congestion`` and went on trying to clear edges each one track
@@ -606,18 +593,20 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
        writes.
      - medium
      - Every incremental route keeps the first route's congestion, and the check reads the report
-       that the incremental routes rewrite. Slice 10 finished its three rounds at -12.9 ps.
-     - global route of slice 10
+       that the incremental routes rewrite.
+     - global route of slice 10, which finishes its three rounds (run record "Top congestion, clock
+       balance and the first routed bit-sliced slice")
    * - T18
      - The lane of slice 0 (and of slice 3) feeds the ports beside it and its stage 400 um away, and
        the inverter that synthesis shares between the near ports' slot multiplexers and the far
        branch stands between them: about 1 ns of repeaters on the near port's path, 1,001 endpoints
        at up to -240 ps after placement (top 17).
      - high
-     - Open. With the core pins spread over the slice's height (top 18), a port's slots for a token
-       bit stand beside the lane's pin for that bit, and the class fell to 57 endpoints at -66 ps
-       after the tree. The near ports and the stage may still need branches of their own from the
-       slice pin.
+     - Open. The core pins are spread over the slice's height, so a port's slots for a token bit
+       stand beside the lane's pin for that bit (57 endpoints at -66 ps after the tree of top 18),
+       and each core port is mapped on its own, so that no gate serves two ports (run record "The
+       top on the changed core port"). The near ports and the stage may still need branches of
+       their own from the slice pin.
      - timing of the top after placement and after the tree
    * - T19
      - Slice 10's router markers (1,000 listed), DRC markers (53 judged) and LVS shorts (111) all lie
@@ -625,30 +614,23 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
        to 70 and 100 to 120 um); with the narrow fields at the north end of the side pins, their
        wiring meets the SRAMs' data pins there.
      - high
-     - Open. The state pairs' pin channels are 14 um wide, as the token pairs' (slice 11). The
-       detailed route left 294 markers against 1,006 and LVS 45 shorts against 111, at the same
-       places: the band between the state row and the token rows carries the pipelines' crossing
-       traffic, and its M2 reads 13 to 15 of 14 to 15 tracks at global route. The crossing traffic
-       needs room of its own there. The state pairs now stand one at each end of the middle band,
-       so that the band between them keeps its 76 um. Slice 13 met setup (+17.3 ps) and hold
-       (+6.0 ps) at the end of global route with one congested edge (slice 11: -253.7 ps, 14
-       edges); not yet routed in detail. The side queues' registers now stand on both sides of
-       state SRAMs 0 and 3, and 41 of their 494 clock nets have a sink over 40 um from the
-       driver.
-     - ``signoff run`` of the slice (checks ``routing``, ``drc``, ``lvs``)
+     - The band between the state row and the token rows carries the pipelines' crossing
+       traffic, which needs room of its own there, so the state pairs stand one at each end of the
+       middle band and the band between them keeps its 76 um. The side queues' registers stand on
+       both sides of state SRAMs 0 and 3.
+     - ``signoff run`` of the slice (checks ``routing``, ``drc``, ``lvs``), which slice 16 passes
+       (run record "Slice 16's fifth to seventh ECO rounds, and top 45's route stage")
    * - T20
      - The slice's ECO took 1,025 repaired nets' wires off and could not route them again in its
        three iterations (23,071 markers in the second, against the routing stage's 1,006).
      - medium
      - The ECO locks the cells that its repair leaves alone around legalization, keeps the wires of
        every net whose pins, places and footprints are unchanged, routes with the routing stage's
-       iterations, and runs each routing attempt in a session of its own, since after DRT-1231 a
-       second attempt in the same session routed as if no wire were kept (26,825 markers). It no
-       longer repairs the clock tree, whose cuts and larger drivers made hold and setup worse. On
-       slice 10's routed database: 329 nets lose their wires and 282 are new, 650 markers after
-       nine iterations against the routing stage's 1,006, hold -13.6 to +4.3 ps, slew violations
-       93 to 26, setup -30.3 to -31.6 ps, 75 minutes. Not yet run on slice 11 nor to GDS.
-     - the slice's ECO stage log
+       iterations, and runs each routing attempt in a session of its own, because after DRT-1231 a
+       second attempt in the same session routes as if no wire were kept. It leaves the clock tree
+       as routed, apart from delay buffers ahead of early port registers, since cuts and larger
+       drivers in the tree make hold and setup worse.
+     - the slice's ECO stage log, ``signoff run`` of the slice (check ``routing``)
    * - T21
      - The slices' timing views carry no slew limit on their pins, so electrical repair left core 0's
        bus valid bare into slice 3 (one inverter, 115 fF, 2.7 ns of slew, -459 ps after the tree of
@@ -675,9 +657,9 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
      - high
      - Each net with pins spread over more than 0.9 slice heights gets one repeater in each channel
        row that it crosses, before electrical repair, with an x of its own across the side's half and
-       the least slack nearest the strip. The ports are placed at a density of 0.68. The first global
-       route after placement fell from 423,369 to 59,497 tracks of overflow.
-     - first global route of the top (run record "Repeaters in the channel rows")
+       the least slack nearest the strip. The ports are placed at a density of 0.68.
+     - first global route of the top (run record "Repeaters in the channel rows, and the top's
+       first routes after them")
    * - T24
      - A core input arrives 330 ps after the clock of the port budgets' reference register, which at
        the top comes about 115 ps after a port register's, so a path from a core pin has about 450
@@ -693,16 +675,14 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
      - high
      - Every register that a core pin reaches takes one of several outcomes computed from registers
        alone, and the pins select among them in the last gate levels (the plan's Core port section,
-       Pin paths). No clock gate's enable depends on a pin any more. The head select is a
-       multiplexer of three registers. In the synthesized top the deepest path from a core pin to a
-       register fell from 12 cells to 4, not counting inverters and buffers, and no clock-gate
-       enable is reached from a pin (24 before). Still open: top 33's ``req_chan`` to
-       ``second_entry`` (-106.1 ps) has no logic but three hold buffers of 527 ps at SS, and no top
-       has been placed on this RTL.
+       Pin paths). No clock gate's enable depends on a pin. The head select is a multiplexer of
+       three registers. In the synthesized top the deepest path from a core pin to a register is 4
+       cells, not counting inverters and buffers.
      - ``scripts/check_pin_depth`` (in ``make ci``), ``signoff run`` (checks bench, mutants,
        coverage), ``+test=conflict`` (every port takes requests while its core holds its responses
        with none open), ``tests/cases/port_head``, equivalence of the old and new port (run record
-       "Core port pin paths"), timing of the top after placement (not run)
+       "Core port pin paths"), timing of the top after placement (top 45, run record "Slice 16's
+       fifth to seventh ECO rounds, and top 45's route stage")
    * - T25
      - A flight net that also feeds logic was held from the first electrical repair and repaired on
        the resistance of M6 and M7. Its branch to the logic runs on the lower layers, so after the
@@ -710,15 +690,21 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
        of slew, and the route stage ended with 222 pins over the limit (top 39).
      - medium
      - Placement and the tree stage hold only the nets between flight repeaters and block pins, and
-       repair the others with the rest. Top 40 ran with it: -2.2 ps after placement, -56.4 ps with hold +0.8 ps after the tree. Open: its route.
-     - route stage of top 39 (run record "Top 39: the changed core port through global route")
+       repair the others with the rest. Open: the route stage of top 45 still leaves 129 pins over
+       the limit, mostly response lanes that a slice pin drives both to flight repeaters and to a
+       port's logic.
+     - route stages of top 39 (run record "Top 39: the changed core port through global route")
+       and top 45 (run record "Slice 16's fifth to seventh ECO rounds, and top 45's route stage")
    * - T26
      - A clock gate is clocked at its region's tree, ahead of the registers behind it, by its own
        delay and its two or three buffer levels. At SS port 6's output gate took its clock 607 ps
        after the edge, and its enable from slice 1's east lane missed setup by 62.0 ps, the worst
        path of top 39's route. Slot gates fed from the lane stages follow at -58.0 ps.
      - high
-     - Open.
+     - Each clock gate is an LVT gate of drive 4, and a gate with up to 24 registers drives them
+       itself, with no tree. The slot and output registers of a core port sit behind three gates of
+       22 registers on one enable (run record "Slice 16, the port budgets' reference register, and
+       tops 43 and 44").
      - route stage of top 39 (run record "Top 39: the changed core port through global route")
 
 
@@ -752,9 +738,8 @@ cut. R7-1 was confirmed by a simulation of the RTL.
      - The ``req_ready`` flop's next value also needs the port's logic reset copy released, so at
        the first edge after the handshake copy releases it stays low, and by the next edge the
        status stage holds the cleared level.
-     - ``+test=reset_clk`` (a two-cycle ``rst_n`` while every core holds a request). On the RTL
-       before the fix it failed with ``req_ready`` high on ports 0, 1, 4 and 5 and four requests
-       taken five cycles after the reset.
+     - ``+test=reset_clk`` (a two-cycle ``rst_n`` while every core holds a request), which fails on
+       the RTL without the fix.
    * - R7-2
      - The bit-sliced side pins put the slice's narrow fields (each core's valid, op, channel, slot
        and credit, and the lane's control) at y = 77 to 91 um, level with the state SRAMs (y = 67.7
@@ -762,10 +747,10 @@ cut. R7-1 was confirmed by a simulation of the RTL.
        beyond the SRAMs, and slice 8's global route left 33 horizontal edges over, above and below
        state SRAM 1.
      - medium
-     - The narrow fields move to the north end of the band, above the state SRAMs, and the top's
-       core control pins follow. Slice 9's global route left 18 edges over (4 congested, none beside
-       the state SRAMs), against slice 8's 33. Open until the slice routes without overflow.
-     - global route of slices 8 and 9 (run record "Bit-sliced pins and channel stages")
+     - The narrow fields stand at the north end of the band, above the state SRAMs, and the top's
+       core control pins follow.
+     - global route of slices 8 and 9, with 33 edges over on slice 8 and 18 on slice 9, none beside
+       the state SRAMs (run record "Bit-sliced pins and channel stages")
    * - R7-3
      - The routing budget counted up to 200 north nets per side and left 160 tracks for port 3's
        own wiring, figures from before the stages.
@@ -833,12 +818,10 @@ reach to the slice centres, the pop latency and the flights' lengths on the new 
      - medium
      - Half of each channel's repeaters, those of the nets with the least slack, stand in the
        strips' part of the rows, so that those flights turn in no channel row, and the flight nets
-       are repaired on M6 and M7. The horizontal overflow fell from 26,492 to 934 tracks (top 28).
-       The vertical overflow that this left in the strips beside the cells of ports 1 and 2 came
-       from the ports' own wiring (600 to 650 nets at a cut) and the flights passing there. With
-       at most 300 repeaters in a channel side's strip part and 5% of M5 to M7 held back for the
-       detailed router, the first global route left no overflow (top 32) and 10 tracks (top 33).
-       Still open: the detailed route.
+       are repaired on M6 and M7. The strips beside the cells of ports 1 and 2 also carry the
+       ports' own wiring (600 to 650 nets at a cut), so at most 300 repeaters stand in a channel
+       side's strip part, and 5% of M5 to M7 is held back for the detailed router. The top's global
+       route leaves no overflow. Open: the detailed route.
      - global routes of tops 25 to 28 (run record "Slice 14 through sign-off, and the top's flight
        nets") and 31 to 33 (run record "The top's global route without overflow")
    * - R8-6
@@ -846,17 +829,17 @@ reach to the slice centres, the pop latency and the flights' lengths on the new 
        wake ready to its stage, the status and configuration stages to the north strip), over two
        slice heights (369 um).
      - medium
-     - Read on top 23 at the unrepaired global route's estimate (a probe of the worst slack at each
-       stage's registers): the flights into the slice wake, wake, status, configuration and lane
-       stages meet by +40.9 to +263.6 ps. From the stages, the wake stages miss by 14.4 ps and the
-       lane stages by 67.5 ps, on their way to the ports, which global route's repair must take.
+     - None. At the unrepaired global route's estimate of top 23, the flights into the slice wake,
+       wake, status, configuration and lane stages meet by +40.9 to +263.6 ps. From the stages, the
+       wake stages miss by 14.4 ps and the lane stages by 67.5 ps on their way to the ports, which
+       global route's repair must take.
      - global route of top 23 (run record "Narrower slices")
    * - R8-7
      - Nets kept from repair have no slew repair; the longest, 189 um of M7 and up to 55 um of M6
        from a BUFx6f repeater, has about 55 ps of wire delay.
      - low
-     - Confirmed by top 24: its kept nets reached 949 ps of slew at the global route's estimate,
-       and the change was taken back. Flight nets are repaired as before.
+     - Confirmed (949 ps of slew on the kept nets of top 24 at the global route's estimate). Flight
+       nets are not kept from repair but repaired on their own layers, M6 and M7.
      - electrical report of top 24 after global route
    * - R8-8
      - The token row read 110.08 um with a 7.2 um gap between the pairs.

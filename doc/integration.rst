@@ -46,8 +46,7 @@ Partitions and floorplan).
      - 54 um (``north_strip``)
      - ``flow/config/qm_top.tcl``
 
-The die follows from the slice abstract and these settings in ``flow/floorplan_qm_top.tcl``. Top 14
-is the last run on this outline (run record "Global route of the top on the new floorplan").
+The die follows from the slice abstract and these settings in ``flow/floorplan_qm_top.tcl``.
 
 The block routes signals on M1 to M7 and uses M8 and M9 for power only. Its abstract is written
 with every layer that it uses obstructed over the whole outline, as the slice's is, so no
@@ -89,7 +88,8 @@ The project's own ``constraints/qm_top.sdc`` takes the mode from the Tcl variabl
 and sources ``/opt/signoff/sdc.tcl`` of the sign-off installation for ``at_mean_arrival``, which
 picks the register nearest the mean clock arrival as the port budgets' reference, once, as the
 SDC is read; the flow reads it after the routed block's extracted parasitics, so that the pick is
-the one that sign-off makes. The written files need neither. They were written only for slice 14 so far, since the top is not routed.
+the one that sign-off makes. The written files need neither. They exist only for the slice, since
+the top is not routed.
 The kit's SRAM models are abstract and typical only, so SRAM timing and power in every view are
 estimates.
 
@@ -204,9 +204,8 @@ The budgets below are set in ``constraints/qm_top.sdc``, and those of the core a
 locked in the sign-off limits of ``qm_top``. They count from the mean arrival of the port's clock at the block's registers, so the
 block's clock insertion delay is not part of the budget. The Liberty views carry that insertion
 in the block's arcs, and the chip's tree should clock the cores' port registers about that much
-after the block's ``clk`` pin. On top 14 the designed tree balanced its roots and the
-slices at about 764 ps at SS, on placement estimates (run record "Global route of the top on the new
-floorplan").
+after the block's ``clk`` pin. On top 45 the balance target at the first global route is
+635.2 ps at SS (run record "Slice 16's fifth to seventh ECO rounds, and top 45's route stage").
 
 .. list-table::
    :header-rows: 1
@@ -366,9 +365,9 @@ and tokens, like a reset. Clearing RUN before the march ends aborts the test, an
 0 until BUSY falls. After ``rst_n`` a start is taken only once RUN has been seen at 0, so a RUN left
 at 1 from before the reset must be cleared first.
 
-The fault test of the march found 165 of 165 injected faults in the three macro types (run record
-"Testbench and protocol models"). The power of the BIST workload has not been measured at either
-level (Jesi-QM bumps and power grid, section Open).
+The fault test of the march detects 168 of 168 injected faults in the three macro types (run
+record "Slice 15 and tops 41 and 42 on the changed allocator and TAP"). The power of the BIST
+workload is measured at the slice only (Jesi-QM bumps and power grid, section Open).
 
 Tie-offs
 --------
@@ -421,43 +420,40 @@ or in the README's status.
    * - Item
      - Present figure
      - Run
-   * - slice setup at SS
-     - -50.8 ps on 151 endpoints, the S3 loop between the two pipelines
-     - slice 6
-   * - slice slew
-     - 127 pins above 320 ps at SS, the worst 398 ps
-     - slice 6
    * - slice clock slew
-     - 95.4 ps at TT on 27 clock pins, against 60 ps
-     - slice 6
-   * - slice routing
-     - 2 router markers at the pins of state SRAM 2
-     - slice 6
+     - 64.6 ps at TT on 2 of 5,292 clock pins, against 60 ps
+     - slice 16 after seven ECO rounds
+   * - slice checks of the final database
+     - BIST power and IR, scan shift, four-state run, SLVT share and utilization run on the fourth
+       ECO round's database only
+     - slice 16
    * - top routing
-     - global route overflow 16,409, cuts through slices 1 and 2 at 77% to 91% of the tracks
-       against 70%
-     - top 14
+     - not routed in detail, and the route stage leaves no congested edge and 129 pins over the
+       slew limit, up to 831.8 ps
+     - top 45
    * - top timing
-     - setup -420 ps at global route, -776.6 ps and hold -67.7 ps after the clock tree (placement
-       estimate)
-     - top 14
+     - -3.1 ps after placement, -12.7 ps with hold +4.4 ps after the clock tree, -12.7 ps with hold
+       +5.0 ps at the route stage's end, on the views of slice 16 after four ECO rounds
+     - top 45
    * - top sign-off
      - not run (routing, GDS, ``signoff run``, flat timing, clock-tree check, scan shift and
        four-state runs on a final netlist, power and IR)
      - none
    * - memory BIST workload
-     - power and IR not run at either level
-     - none
+     - power and IR measured at the slice only
+     - slice 16
+
+The slice's and top 45's figures come from run records "Slice 16, the port budgets' reference
+register, and tops 43 and 44" and "Slice 16's fifth to seventh ECO rounds, and top 45's route
+stage".
 
 What this means for integration:
 
 - No view of ``qm_top`` exists yet. Only the slice has been taken to GDS.
-- The top's long flights (wake delivery, response lanes, drain status, configuration read) need
-  register stages that are not in the RTL yet. The plan keeps the pop latency within its 12 cycles
-  with them, but some paths will take one more cycle than the interface states today.
-- The slices' side pins, which the core ports feed, are to be spread over the whole slice edge for
-  the top's routing (Jesi-QM implementation plan, section Routing budget). The core pins will move
-  with that change and with the outline.
-- The clock insertion delay of the block is large (about 764 ps at SS on top 14), and the trees
-  behind the top's clock gates were not balanced with their siblings, so the latest port register
-  was clocked at 1,022 ps. Both figures will change with the next tree.
+- The top's long flights (wake delivery, response lanes, drain status, configuration read) pass
+  register stages, so a pop takes 10 or 11 cycles by pair (Jesi-QM interface, section Throughput
+  and latency).
+- The core pins follow the bit-sliced order of the slices' side pins, and they will move with the
+  outline until it is frozen.
+- The clock insertion delay of the block is large, about 635 ps at SS at the top's first global
+  route, and will change with the final tree.

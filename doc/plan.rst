@@ -526,9 +526,10 @@ Each synchronizer is two plain flops, so both assertion and release are synchron
 can be distributed over a full cycle. The ``clk`` synchronizer stands at mid-height beside the clock
 trunk, and each copy register beside the logic that it resets, so every reset wire that crosses the
 die runs between two registers. Each slice registers its ``rst_n`` input once before its own tree,
-so the slices and the top's logic enter reset on the same edge. The first placed top showed
-why: an asynchronously asserted reset that gated the port outputs within the cycle needed 1.35 ns
-from the pin to the far core ports, against 0.61 ns. The minimum reset length of three cycles
+so the slices and the top's logic enter reset on the same edge. An asynchronously asserted reset
+that gated the port outputs within the cycle would need 1.35 ns from the pin to the far core ports,
+against 0.61 ns (run record "First placement of the top and the reset change"). The minimum reset
+length of three cycles
 covers the two synchronizer stages. When both edges of such a reset resolve late in the first stage,
 the synchronized reset is low for two cycles only. The status stage then still holds the open level
 at the first edge after the handshake flops leave reset, while the port's logic copy is still low.
@@ -562,7 +563,7 @@ S4 and the forwarding copies held on a conflict, it finds no error in 3,187,856 
 stage and lane repeats a response and loses a pop's token. Without the S6 forwarding copy, a push
 followed by a push on the same channel three cycles later uses a stale state word.
 
-The pipeline model holds at most three operations in flight, since four did not finish in five
+The pipeline model holds at most three operations in flight, since four do not finish in five
 minutes. It leaves out waiter bits, try forms, ERROR, configuration operations, parity and the input
 queues. The four-operation case of DR-2 is therefore covered by ``+test=conflict`` only.
 
@@ -699,18 +700,18 @@ is taken midway between early and late, as the regions' registers are. The lates
 the target, and every other one takes as many delay buffers in front of its root or feed as its
 lead needs, until each is within 8 ps. Each pass measures a chain's delay per buffer from the pass
 before, and a chain that overshoots loses buffers from its front, so that no pass raises the
-target (it rose from 698.5 to 938.1 ps in top 29, and stays at 705.8 ps in top 31). The global
-route stage balances the tree again on the routed clock wires, which left the region means of top
-29 spread from 1,053 to 1,183 ps, and top 33's within 791.6 to 805.4 ps. A port's delay buffers stand beside the spine in the channel row above
-its slice, which the regions leave free, and every other root's or feed's beside it; each pass
-measures them after legalization. The first buffer of a port's chain drives the wire back to the
-root at the slice's middle, so it is a root buffer, and later delay buffers join the chain ahead of
-it. A delay buffer there gave the root 220 ps of slew after global route (top 26). The clock slew
-repair that follows the tree grows drivers and cuts nets, which moved the port regions' means apart
-by up to 80 ps at SS (top 25), so the balance runs once more after it. Stacked at a port's root, in the middle of its region, they were
-spread up to 45 um by legalization, and four ports ended 100 to 190 ps later than the balance had
-measured (top 15). The port budgets count from the registers' mean arrival, which this
-balance sets.
+target. The global route stage balances the tree again on the routed clock wires, which spread the
+regions' means well beyond the tree stage's estimate.
+
+A port's delay buffers stand beside the spine in the channel row above its slice, which the regions
+leave free, and every other root's or feed's beside it. Stacked at a port's root, in the middle of
+its region, they would be spread along the strip by legalization and leave the port later than the
+balance measured, so each pass also measures them after legalization. The first buffer of a port's
+chain drives the wire back to the root at the slice's middle. It is a root buffer, because a delay
+buffer is too weak for that wire, and later delay buffers join the chain ahead of it. The clock
+slew repair that follows the tree grows drivers and cuts nets, which moves the port regions' means
+apart, so the balance runs once more after it. The port budgets count from the registers' mean
+arrival, which this balance sets.
 
 The sign-off bar for a clock pin on this kit is 60 ps of slew at TT. Every pin of the tree is held to
 55 ps at SS while it is built, so the placed tree also meets 60 ps at SS, with room for the routed
@@ -792,27 +793,24 @@ The following flops have an asynchronous reset and stay off the chains:
 Partitions and floorplan
 ------------------------
 
-The die is 140 um by 700 um with the long axis north-south. The long edges face the core columns.
-The outline is set at RTL freeze from the synthesized area and never grows.
+The die's long axis runs north-south, and its long edges face the core columns. The outline is set
+at RTL freeze from the synthesized area and never grows.
 
 We count utilization as the placed instance area, macros included, over the slice area. A slice
-120 um wide at 52% then needs a height of ``(6,741 + A) / (0.52 x 120)`` um, with ``A`` the
+``w`` um wide at 52% needs a height of ``(6,741 + A) / (0.52 x w)`` um, with ``A`` the
 standard-cell area. At 21,000 cells and 0.13 to 0.145 um² a cell (a quarter of them scan flops of
-0.36 um²), ``A`` is 2,730 to 3,050 um² and the height 152 to 157 um. The first cut uses 152 um. The
-stack of four slices, four 10 um channels and a 52 um north strip then fills the 700 um.
+0.36 um²), ``A`` is 2,730 to 3,050 um². Until the outline is frozen, the floorplan stage takes the
+height from the synthesized area.
 
-The placement runs moved this first cut (run records "First placement of the slice", "Placement
-of the top after the reset change" and "Congestion of the top"). The measured slice area gave a
-height of 169.0 um at 52% and 120 um of width, with 14.9 um strips, a die of 149.84 um by
-761.67 um (5.08:1). At that width a core port filled its strip, and the top's global route
-overflowed the strips vertically (top 20, 45,574 of 69,493 tracks of overflow on M3, M5 and M7).
-
-The slice is now 110 um wide. Its token rows keep their four SRAMs each, with 5 um from the side
+The slice is 110 um wide. Its token rows keep their four SRAMs each, with 5 um from the side
 edges, 13 um pin channels and 7.16 um between the pairs, and the measured area at 52% gives a height
 of 184.68 um. The strips are 19.9 um, so a port's region of 18.4 um by 184.7 um holds its 1,090 um2
-of cells at 32%, against 47% before. The north strip is 54 um, and the die is 149.84 um by
+of cells at 32%. A 120 um slice would leave 14.9 um strips, which a core port fills, and the top's
+global route then overflows them vertically (45,574 of 69,493 tracks of overflow on M3, M5 and M7,
+run record "Narrower slices"). The north strip is 54 um, and the die is 149.84 um by
 823.5 um (5.50:1), within the 5.5:1 that the outline may reach until RTL freeze and under the
-150 um of three bump columns (run record "Narrower slices"). The table below gives the present regions, as the floorplan stage of top 23 placed them. The 54 um
+150 um of three bump columns (run record "Narrower slices"). The table below gives the regions as
+the floorplan stage places them (top 23). The 54 um
 of the north strip include the 10 um row above slice 3, which holds the clock tree's tap for slice 3
 and the north ends of the flights, so the strip's own logic has 44 um.
 
@@ -862,7 +860,7 @@ are found by name, and the combinational cells join the port whose cells alone t
 which takes in the lane decoders beside the slice pins. A cell that several ports of one side
 share, such as a lane bit's inverter that feeds the slots of two ports, then joins the port beside
 the slice that it reads or drives, or else the port with most of its neighbours. Left free, such
-cells were placed as far as the far end of the die (top 22). The north strip's logic grows alike
+cells can be placed as far as the far end of the die. The north strip's logic grows alike
 from its own registers and stays outside the regions. A port then takes about 1,090 um² of its
 3,400 um² region. The regions hold through global placement and are released before repair, whose repeaters
 then stand wherever their nets run, and legalization moves each cell only a little. The strip rows
@@ -878,9 +876,10 @@ of the same function and names each after its own output, so that the floorplan 
 channels are 10 um wide, below the limit of 12 um. A channel row carries 1,350 to 1,820 flight
 repeaters (the buses of both sides). Half of a side's repeaters stand in the strip's part of the
 row, and at most 300, since a port's own wiring takes 600 to 650 of the about 1,000 vertical tracks
-that cross the strip level with its cells (top 29). The global router holds back 15% of M2 to M4
-for the detailed router and 5% of M5 to M7, which carry only long wires and the turns onto the
-slices' side pins. With both, the top's first global route left no overflow (top 32).
+that cross the strip level with its cells (run record "Slice 14 through sign-off, and the top's
+flight nets"). The global router holds back 15% of M2 to M4 for the detailed router and 5% of M5
+to M7, which carry only long wires and the turns onto the slices' side pins. With both, the top's
+first global route leaves no overflow (run record "The top's global route without overflow").
 
 Slice interior
 ~~~~~~~~~~~~~~
@@ -895,9 +894,9 @@ Slice interior
 - The four state SRAMs sit in the middle band in two pairs (MY and R0) with 10 um pin channels, one
   pair at each end, each flush with the inner edge of its side's token pair channel. The pipelines
   and the crossbar stand between the pairs, where the band keeps its full 92 um of height for the
-  pipelines' crossing traffic. Centred, state SRAMs 1 and 2 shared their columns with four token
-  banks and left 50 um there, which overflowed (run record "State SRAM pairs at the ends of the
-  middle band").
+  pipelines' crossing traffic. Centred, state SRAMs 1 and 2 would share their columns with four
+  token banks and leave 50 um there, which overflows (run record "State SRAM pairs at the ends of
+  the middle band").
 - The input queues of cores 0 to 3 sit at the west edge and those of cores 4 to 7 at the east edge,
   beside their pins.
 - The wake FIFO, the configuration port and the BIST engine sit near the north edge pins.
@@ -948,10 +947,9 @@ Pins
 The west and east pins of a slice are spread evenly over the whole edge, from 1 um above the
 south corner to 1 um below the north corner (3,784 M4 tracks for 397 pins, 2.2 pins a um). A pin in
 front of a token row reaches the middle band through the 5 um corridor between the edge and the
-SRAM, on M3 and M5, about 100 wires a corridor. Packed by the pin placer into about 15 um, the pins
-of top 14 made every M6 turn of a side's buses meet there, and M6 overflowed. Spread over the middle
-band alone (72 um, 5.5 pins a um), they still asked more of M6 than the global router offers over a
-slice (top 15, see Routing budget).
+SRAM, on M3 and M5, about 100 wires a corridor. The pins take the whole edge because the M6 turns
+of a side's buses onto a narrower band would ask more of M6 than the global router offers over a
+slice (see Routing budget).
 
 The side pins and the top's core pins are bit-sliced. From south to north a slice edge carries, for
 each token bit ``b`` from 0 to 63, ``req_token`` bit ``b`` of its four cores and the lane's token bit
@@ -959,23 +957,21 @@ each token bit ``b`` from 0 to 63, ``req_token`` bit ``b`` of its four cores and
 valid, op, channel, slot and credit return, and the lane's valid, core, slot and status). A core's
 161 pins follow the same order, token bits 0 to 63 (request and response of each bit together) and
 then the control pins, spread over the slice's height less 2 um at each end.
-With the narrow fields in the middle of the band, level with state SRAMs 0 and 1, which block both
-horizontal layers, the slice's global route left 33 edges over around state SRAM 1 (slice 8, review
-R7-2); at the north end it left 18 (slice 9).
+The narrow fields stand at the north end, clear of the state SRAMs, which block both horizontal
+layers and would congest the allocator's nets around them (review R7-2).
 Bit ``b`` of a request, of its bus and of every lane therefore stands at about one height in the
 port and in every slice. A port's slots, its reorder selects and its request buffer for bit ``b``
 sit at that height, and only the port's controls (slot enables, lane selects, head and tail) run
-along it. Placed by the pin placer, a port spread its slots over its whole strip, and its own nets
-took 430 to 500 vertical tracks at a cut (top 14).
+along it. Placed by the pin placer, a port would spread its slots over its whole strip and fill
+the strip's vertical tracks with its own nets.
 
 The north pins stand over the 7.16 um gap between the two
 north pairs and 6 um into each pair's inner SRAM, whose 4 um corridor to the north edge takes their
 nets to the gap, so that they reach the middle band without crossing a macro. The slice's M5 straps
 run to its north edge, so its pins are placed after the grid and keep 0.1 um clear of every strap.
-That leaves about 350 of the 399 M5 tracks over those 19.2 um for the 134 pins, two tracks apart
-(30 pins moved off the straps in slice 14). Packed onto adjacent tracks in the 13 um gap alone, the pins of
-every edge took that spacing, and the slice's global route no longer converged (slice 6). The
-floorplan check fails on any pin that a strap of its layer crosses.
+That leaves about 350 of the 399 M5 tracks over those 19.2 um for the 134 pins, two tracks apart,
+since pins on adjacent tracks keep the slice's global route from converging. The floorplan check
+fails on any pin that a strap of its layer crosses.
 
 The top's scan ports, the slices' chains among them, stand on the north edge with APB, TAP and the
 resets, as the requirements place them.
@@ -1079,7 +1075,7 @@ Both candidates are measured, and the grid is sized for the one with the larger 
   logic.
 
 The BIST workload leads by 54 mW in the SRAMs, while the functional one toggles the logic of all
-102,000 cells, so the larger one cannot be named before the measurement. The run records will give
+102,000 cells, so the larger one cannot be named before the measurement. The run records give
 both figures and name the workload that sized the grid.
 
 Derived budgets
@@ -1126,10 +1122,11 @@ wire delay. The longest flight, from core 3 beside slice 3 to slice 0, crosses f
 far below the roughly 0.7 ns that the cycle leaves after uncertainty, clock-to-output, setup and
 three gate levels at the receiver.
 
-The global route of top 14 contradicts this estimate. With each port held beside its slice, the
-lanes from slices 0 and 3 to the ports at the other end, the wake delivery from the north strip to
-ports 0 and 4 and the drain status miss the cycle by up to 420 ps, because each carries more logic
-at its ends than the three gate levels counted here and its repeaters were spaced for slew. We
+This estimate does not hold for flights with logic at an end. With each port held beside its slice,
+the lanes from slices 0 and 3 to the ports at the other end, the wake delivery from the north strip
+to ports 0 and 4 and the drain status miss the cycle by up to 420 ps at the top's global route (run
+record "Global route of the top on the new floorplan"), because each carries more logic at its ends
+than the three gate levels counted here and its repeaters are spaced for slew. We
 therefore put a register stage in a channel row on every flight with logic at an end that is longer
 than about two slice heights. The slice pitch is 194.7 um, so these are the lanes to ports two
 and three slices away, the wake delivery to ports 0, 1, 4 and 5, the wakes of slices 0 and 1, and the
@@ -1168,8 +1165,9 @@ loads at edge 10, so the core samples the token at edge 11. Pop latency in cycle
      - 10
 
 The request buses and the credit returns take no stage. Each runs from a register on one side to a
-register on the other, with no logic at either end, and the request buses were not among the failing
-paths of top 14. A stage on a credit return would also lengthen the credit round trip (see Credits).
+register on the other, with no logic at either end, and the request buses are not among the failing
+paths at the top's global route. A stage on a credit return would also lengthen the credit round
+trip (see Credits).
 
 Each stage's registers carry a prefix by which the floorplan finds them. Where a stage stands is
 chosen so that the flight with logic at its end is the shorter one.
@@ -1213,13 +1211,13 @@ far end of port 2's region, and slice 0's wake into its stage), and a register t
 most about 540 um (slice 3's lane into its stage beside ports 0 and 1). No stage register resets.
 Each of its sources resets, and a synchronized reset of three cycles leaves the stages empty. A
 synchronized reset of two cycles can leave the open level in the status stage for one cycle, which
-the core ports mask (see Core port and the review's R7-1). Top 15 placed the stages with slice 3's
-lane stage between slices 1 and 2, and its flight to port 0's slot and head logic read -492 ps after
-the tree at the placement estimate (run record "Bit-sliced pins and channel stages"), so the lane
-stages of slices 0 and 3 now stand beside the ports they serve. That placement has not been run yet.
+the core ports mask (see Core port and the review's R7-1). The lane stages of slices 0 and 3 stand
+beside the ports they serve, because the flight from a stage in the middle of the die to a port's
+slot and head logic misses the cycle by hundreds of picoseconds (run record "Bit-sliced pins and
+channel stages").
 
-Between the north strip and the slices, the cut through slice 3 carried 311 signal nets of the
-slices below it and of the ports' drain status. With the stages, the read data of slices 0 to 2 (96
+Between the north strip and the slices, without the stages, the cut through slice 3 would carry
+311 signal nets of the slices below it and of the ports' drain status. With the stages, the read data of slices 0 to 2 (96
 nets) can go north as one 27-bit bus and their status (15 nets) with the drain status of ports 0 to
 2 and 4 to 6 (6 nets) as six combined bits, so the cut carries 227 nets, 84 fewer or about 42 per
 side. This holds if the joins with slice 2's read data and status are placed below the cut, which
@@ -1302,115 +1300,39 @@ the pins with the same margin.
    * - clock tree and top scan chains
      - about 40
 
-At every cut through a slice, 70% of the supply is 1,205 tracks (1,072 with 120 um slices). The
-busiest cut is the one through slice 3 below its side pins. With the stages it carries 332 bus and
-292 lane wires, 114 nets to and from the north strip, about 40 of clock and scan, 42 of wake
-delivery to the three ports below and about 5 drain, open and reset lines, about 825 in all. That
-leaves about 380 tracks (245 with 120 um slices) for port 3's own vertical wiring there.
+At every cut through a slice, 70% of the supply is 1,205 tracks. The busiest cut is the one
+through slice 3 below its side pins. With the stages it carries 332 bus and 292 lane wires, 114 nets
+to and from the north strip, about 40 of clock and scan, 42 of wake delivery to the three ports
+below and about 5 drain, open and reset lines, about 825 in all. That leaves about 380 tracks for
+port 3's own vertical wiring there.
 
-The global route of top 14, with every port held beside its slice, measured the cuts (run record
-"Global route of the top on the new floorplan"):
+The side pins set a second bound that the cut count leaves out. Each of an edge's 397 side pins is
+reached by an M6 run from its bus track to the edge at the pin's height, and the global router
+offers 3 M6 tracks per 0.57 um gcell (5.3 per um) over a slice (run record "Top congestion, clock
+balance and the first routed bit-sliced slice"). The budget therefore needs, at every slice edge,
+the M6 runs per um of height within 70% of that supply. The side pins span the whole edge, which
+gives 2.2 runs per um, within the bound.
 
-.. list-table::
-   :header-rows: 1
+Level with a port's cells, the port's own wiring takes 600 to 650 of the about 1,000 vertical tracks
+that the router offers at a cut through the strip after its derating (run record "The top's global
+route without overflow"). The strips therefore carry as few flights as the timing allows:
 
-   * - Cut
-     - Fill, west and east
-     - Port's own wiring, west (tracks)
-   * - through slice 0
-     - 57%, 53%
-     - 426
-   * - through slice 1
-     - 82%, 77%
-     - 453
-   * - through slice 2
-     - 85%, 91%
-     - 497
-   * - channel between slices 2 and 3
-     - 53%, 55%
-     - 189
-   * - through slice 3
-     - 57%, 63%
-     - 449
+- Every net whose pins span more than 0.9 slice heights gets one flight repeater in each channel
+  row that it crosses, placed before electrical repair and spread across the side's half of the
+  slices, so that the wires between the channels run over the slices on M7. Left to electrical
+  repair, which estimates every wire on the kit's mean signal layer, such nets take a repeater every
+  20 to 50 um in the strips, more than twice what the strips can carry (run record "Repeaters in the
+  channel rows, and the top's first routes after them").
+- The flight nets are repaired on M6 and M7, which carry them, after the other nets on the kit's
+  mean layer, so that a repeater does not drive a buffer in the strip.
+- Half of each channel's repeaters, those of the nets with the least slack and at most 300 a channel
+  side, stand in the strips' part of the rows, so that those flights turn in no channel row. Every
+  other flight turns between the strip and the slice half at both of its ends (review R8-5).
+- M5 to M7 in the strips carry no standard cell pin, so the router holds back 5% of their tracks
+  instead of 15%.
 
-The buses and north nets fit the budget at every cut. The cuts through slices 1 and 2 miss it,
-because a port 12.3 um wide and 169 um tall takes 430 to 500 vertical tracks for its own slots and
-selects, most of them on the strip's M3. The M6 turns onto the side pins overflow within 15 um of
-the slice edges, where the pins crowd the middle of the band. The budget is therefore not met yet.
-The changes that the figures call for are, in this order:
-
-- the slices' side pins spread over the whole edge and ordered like the bus tracks, so that the
-  turns spread over the edge's M6 rows;
-- more room for each port across the strip, from narrower and taller slices within the 5.5:1
-  outline, or part of its reorder slots in the channel rows beside it;
-- a narrower configuration path to the slices (one read bus passed from slice to slice, status
-  and BIST signals combined), which removes about 100 north nets per side, where a cut through
-  slice 3 still needs the room.
-
-All three were built into top 15, which still did not route: its global route left M3 at 96.5% and
-M5 at 87.7% in the strips and the worst edges over the slices within 20 um of their side edges (run
-record "Top congestion, clock balance and the first routed bit-sliced slice"). The side pins set a
-second bound that the cut count leaves out. Each of an edge's 397 side pins is reached by an M6 run
-from its bus track to the edge at the pin's height, and in the 72 um band that is 5.5 runs per um of
-height at the edge, against 3 M6 tracks per 0.57 um gcell (5.3 per um) that the global router offered
-over a slice in that run. The budget therefore needs, at every slice edge,
-the M6 runs per um of height within 70% of that supply, which pins in the middle band miss by half.
-The side pins now span the whole edge (2.2 runs per um with 110 um slices, within the bound).
-
-The first route of top 18, with the pins spread, shows that M6 was not the main bound (run record
-"Side pins over the whole edge, and what the top's first route measures"). Its M6 overflow fell to
-4,741 from top 17's 8,293, but 577,548 of its 881,217 tracks of overflow are on M3, in the strips at
-the cuts through slices 1 and 2, where the ports' own wiring meets the buses. The cut budget above
-counts the strip's M3 and M5 as free for the buses, less what the port uses, and the port uses more
-than the strip has. The next step is to take the port's vertical wiring off the strip's M3, either by
-moving part of each port into the channel rows or by keeping the buses off M3 in the strips.
-
-A count of the nets at each cut then showed where the strips' tracks went. After global placement
-665 nets crossed the cut through slice 1 in the west strip alone, within its 790 free tracks; after
-the tree 1,788 did. Electrical repair, which estimates every wire with the kit's mean signal layer,
-had put a repeater every 20 to 50 um on each bus and lane, and the strips held all of them. The
-buses now take the plan's repeaters, one in each channel row that a net crosses, placed before
-electrical repair and spread across the side's half of the slices so that the wires between the
-channels can run over the slices on M7. The first global route after placement fell from 423,369 to
-59,497 tracks of overflow (run record "Repeaters in the channel rows, and the top's first routes
-after them"). What remains lies at the channel rows' ends beside the strips and along the slices'
-side edges beside slices 0 and 3, where the lanes and buses climb from their pins to the channel.
-
-With 110 um slices and 19.9 um strips the strips' vertical overflow is nearly gone: the flow's
-global route of top 23 left 35,346 tracks of overflow, 4,824 of them on M3, M5 and M7 (top 20:
-45,574), and 26,312 of the 30,066 tracks of horizontal overflow in its congestion report lie
-within 10 um of a channel row and within 20 um of a strip. Many of the nets there run between a
-flight repeater in the channel and a buffer that electrical repair put in the strip, so each such
-wire went from the slice half into the strip and back. Keeping the nets from a repeater to further
-repeaters and slice pins from repair cut the overflow to 29,681 tracks but left those nets at up to
-949 ps of slew from one BUFx6f, and setup at the route's estimate fell from -168.2 to -229.9 ps
-(top 24, run record "Narrower slices"), so the change was taken back. Every flight turns between
-the strip and the slice half at both of its ends, and a route between a pin in the strip and a
-repeater in a channel row turns in that row unless the router takes it over the slice on M6, which
-it leaves mostly free. The channel rows' ends therefore need a budget of their own for these turns
-(review R8-5).
-
-Two changes took those turns out of the channel rows (run record "Slice 14 through sign-off, and
-the top's flight nets"). Repair now estimates the flight nets on M6 and M7, which carry them, after
-the other nets on the kit's mean layer, so a repeater drives a strip buffer on one net instead of
-1,285 (top 25). That alone left 31,026 tracks, since about 470 of the nets at the row's end still
-joined a repeater in the channel to a port cell or a buffer in the strip, and the router, which
-sees three horizontal layers in a channel row and three vertical ones in a strip against one of
-each over a slice, routed them along the row and up the strip on M3. Half of each channel's
-repeaters, those of the nets with the least slack, now stand in the strips' part of the rows
-(332 to 457 a channel and side), so that those flights stay in the strip, and the other half
-spread over the slice half as before. The overflow fell to 4,888 tracks, 3,954 of them vertical in
-the strips beside slices 1 and 2, where the strip's flights meet the ports' own wiring (top 28). The
-strips' share of the flights is therefore the next budget to set, at the cuts through slices 1 and
-2.
-
-That budget was read from the nets at each cut through the west strip of top 29 (run record "The
-top's global route without overflow"). Level with a port's cells, its own wiring takes 600 to 650 of
-the about 1,000 vertical tracks that the router offers after its derating, and the flights there
-were 245 and 265, against 65 beside slice 3. At most 300 repeaters of a channel side now stand in
-the strip (top 31: 3,880 tracks). M5 to M7 in the strips carry no standard cell pin, so the router
-holds back 5% of their tracks instead of 15%, and the first global route then left no overflow
-(top 32) and 10 tracks (top 33). The detailed route decides whether 5% is enough.
+With these, the top's first global route leaves no overflow (run record "The top's global route
+without overflow"). The detailed route decides whether 5% is enough.
 
 Cells
 ~~~~~
@@ -1449,8 +1371,8 @@ corrected with the synthesized count, and nothing is cut or padded.
 The register stages on the long flights add 752 flops, 584 of them in the eight lane copies. The
 deeper wake buffers of ports 0, 1, 4 and 5 and the router's extra entries for slices 0 and 1 add
 about 150, and the bridge's landing registers shrink from 112 to 31. The top gains about 850 flops
-in all. With these alone it passes the planned 54,000 cells (53,413 at the last synthesis), and
-how many cells the stages take in all is known only once the top is synthesized with them.
+in all. With them the top synthesizes to 61,301 cells, above the planned 54,000 (run record
+"Slice 16, the port budgets' reference register, and tops 43 and 44").
 
 Throughput
 ~~~~~~~~~~

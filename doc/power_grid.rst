@@ -28,7 +28,7 @@ floorplan stage reports it as follows:
 
     floorplan: slice 110.042 x 184.680 um, die 149.842 x 823.500 um
 
-Top 23 was placed on the same outline (run record "Narrower slices"). The outline gives three bump
+The outline gives three bump
 columns at x = 0, 50 and 100 um and seventeen rows at y = 0 to 800 um, 51 bumps in all, 26 VDD and
 25 VSS. The east edge lies 49.8 um beyond the last column and the north edge 23.5 um beyond the
 last row. The west column and the south row lie on the outline. They count as
@@ -142,9 +142,9 @@ Grid of the slice
 
 M1 and M2 carry 0.018 um rails on the cell rows, 0.54 um apart per net, as at the top.
 
-The M5 straps connect down to the M2 rails and to the M4 supply pins of the twelve SRAMs. The strap
-pitch was halved from 5.4 um to 2.7 um for slice 5, because a row between state SRAMs 0 and 1 was
-reached by one strap only and dropped 0.85% at its far end on slice 4 (run record "Second pass").
+The M5 straps connect down to the M2 rails and to the M4 supply pins of the twelve SRAMs. They
+stand 2.7 um apart, because at 5.4 um a row between state SRAMs 0 and 1 is reached by one strap
+only and drops 0.85% at its far end (run record "First full pass").
 
 Slice supply pins
 ~~~~~~~~~~~~~~~~~
@@ -257,49 +257,19 @@ Power and IR figures
      - Worst static drop
      - Share
      - Source
-   * - slice 4
-     - functional, without SRAM power
-     - 56.5 mW
-     - 0.85% (VDD), 0.87% (VSS)
-     - 0.6%
-     - run record "First full pass"
-   * - slice 5
+   * - slice 16, four ECO rounds
      - functional
-     - 76.2 mW
-     - 0.36% (VDD), 0.39% (VSS)
+     - 75.93 mW
+     - 0.32% (2.25 mV), worst rail
      - 0.6%
-     - run record "Second pass"
-   * - slice 6
-     - functional
-     - 76.5 mW
-     - 0.38% (2.68 mV), worst rail
-     - 0.6%
-     - sign-off run of slice 6 (run record "Slice pins clear of the straps", README section
-       Targets)
-   * - slice 13
-     - functional
-     - 76.1 mW
-     - 0.36% (2.50 mV), worst rail
-     - 0.6%
-     - sign-off run of slice 13 (run record "Narrower slices")
-   * - slice 13
+     - sign-off run (run record "Slice 16, the port budgets' reference register, and tops 43 and
+       44")
+   * - slice 16, four ECO rounds
      - memory BIST, slice
-     - 71.2 mW
-     - 0.35% (2.43 mV), worst rail
+     - 71.12 mW
+     - 0.32% (2.24 mV), worst rail
      - 0.6%
-     - ``signoff run --only power,ir`` of slice 13 (run record "Narrower slices")
-   * - slice 14
-     - functional
-     - 75.7 mW
-     - 0.35% (2.46 mV), worst rail
-     - 0.6%
-     - sign-off run of slice 14 (run record "Slice 14 through sign-off, and the top's flight nets")
-   * - slice 14
-     - memory BIST, slice
-     - 71.1 mW
-     - 0.35% (2.46 mV), worst rail
-     - 0.6%
-     - ``signoff run --only power,ir`` of slice 14 (same run record)
+     - ``signoff run --only power,ir`` with ``signoff/qm_slice.bist.toml`` (same run record)
    * - none
      - functional, top
      - not run
@@ -314,16 +284,16 @@ Power and IR figures
      - the top is not routed
 
 The slice figures are for slice 0 at the workload's power, without the factor 1.25, which the
-shares already contain. Slice 6 meets its share with 0.22% to spare.
+shares already contain. Slice 16 meets its share with 0.28% to spare.
 
 Open
 ----
 
 - No IR or power figure exists for the top, because the top is not routed. The top's share of
   1.8% is unmeasured.
-- The memory BIST workload has been run at the slice only. On slices 13 and 14 it takes 4 to 5 mW
-  less than the functional workload, with the same or a lower worst drop, so the functional
-  workload sizes the slice's grid. At the top it has not been run.
+- The memory BIST workload is measured at the slice only. It takes about 5 mW less than the
+  functional workload, with the same worst drop, so the functional workload sizes the slice's grid.
+  At the top it is not run.
 - The plan's first-cut estimate for M6 (2.7 mV) assumed straps 1 um wide every 10 um per net, fed
   60 um apart. The grid as built feeds M6 from M7 every 16 um with narrower straps. No analysis of
   the top has checked it.

@@ -44,17 +44,6 @@ seventh ECO round.
 This is the fifteenth pass. Neither the slice nor the top is signed off, and the RTL is not
 frozen.
 
-What changed (run record 37):
-
-- Slice ECO: after taking delay buffers out above late port registers it takes the mean clock
-  arrival that the removals leave, and a register still late may hang its clock pin on the net that
-  feeds its leaf buffer, a buffer of its gate's tree as well as a route-stage cut. Seven rounds by
-  default (`ECO=N` sets another number). The slice's views are written again from the seventh round.
-- Top route stage: each round's electrical repair runs in a router session of its own and is
-  legalized and routed before setup repair reads it, and the first route takes the router's
-  resistance-aware layer assignment. Top 44 read -919.7 ps after its first electrical repair and
-  -745.8 ps after setup repair; top 45 ended its route stage at -12.7 ps.
-
 Run and passed:
 
 - `.ci/run` in a fresh clone of 5f049f7 with an empty HOME: 9 passed, 0 failed, 21 minutes
@@ -70,8 +59,8 @@ Run and passed:
 
 Failed or open, each with its figure in `signoff/pending` and run record 37:
 
-- the slice's clock slew at TT: 64.6 ps against 60 ps on the two entry registers that the sixth ECO
-  round moved above their leaf buffers (the move does not check the slew it leaves); below a leaf
+- the slice's clock slew at TT: 64.6 ps against 60 ps on the two entry registers that the ECO
+  moves above their leaf buffers (the move does not check the slew it leaves); below a leaf
   buffer they would miss port skew by about 7 ps, and the ECO has no move that shortens their clock
   wire
 - the BIST workload's power and IR, the scan shift, four-state run, SLVT share and utilization of
