@@ -392,7 +392,7 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
        was.
      - high
      - A spine repeater stands level with each slice's middle, and each port's root beside it, so no
-       spine wire is longer than about 90 um.
+       spine wire is longer than about 98 um.
      - clock slew at SS after the tree (clock-tree stage report), ``scripts/check_clock_tree``
    * - R6-2
      - The tree is built to 55 ps at SS against a bar of 60 ps at TT. A pin built at 55 ps that
@@ -416,15 +416,16 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
      - The pin table still put ``clk`` at y = 319 um, inside port 1's region and 29 um below the
        channel where the trunk starts.
      - medium
-     - The table now gives y = 353.6 um, the middle of the channel between slices 1 and 2, where the
-       floorplan script places the pin from the slice rows.
+     - The table now gives the middle of the channel between slices 1 and 2, where the floorplan
+       script places the pin from the slice rows (R8-3).
      - ``scripts/check_floorplan`` (pin sides), floorplan log
    * - R6-5
      - The plan listed 45 bumps up to y = 700 um, but the 761.67 um die has a row at y = 750 um:
        48 bumps, 24 of each net. The east edge is 49.8 um from the last column, not 40 um.
      - medium
-     - The plan gives 48 bumps and the east edge's distance. The grid script places its M8 and M9
-       straps from the outline, so the bumps over the north strip were already fed.
+     - The plan gives the bumps of the outline (R8-4) and the east edge's distance. The grid script
+       places its M8 and M9 straps from the outline, so the bumps over the north strip were already
+       fed.
      - static IR of the routed top
    * - R6-6
      - The plan described one M7 pair over each slice's middle, while the supply table counted
@@ -436,9 +437,9 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
    * - R6-7
      - "134 pins one track apart" fits the 225 free M5 tracks only on adjacent tracks.
      - low
-     - The north pins also use the 2 um keep-outs beside the gap, which leaves about 290 free
-       tracks, and stand two tracks apart, because pins packed onto adjacent tracks keep the
-       slice's global route from converging.
+     - The north pins also stand over 6 um of each inner SRAM beside the gap, whose corridor to the
+       north edge takes their nets, and stand two tracks apart, because pins packed onto adjacent
+       tracks keep the slice's global route from converging.
      - ``scripts/check_floorplan`` (pins under straps)
    * - R6-8
      - The reset copies in the channels went to the nearest root, a port root 157 um away, whose tree
@@ -488,11 +489,11 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
        filled the cuts through slices 1 and 2 to 77 to 91% against the 70% budget, and the M6 turns
        onto the slices' side pins, packed into 15 um of each edge, overflowed (12,167 of 16,409).
      - high
-     - The slices' side pins and the top's core pins are bit-sliced and spread evenly over the
-       band between the token rows, so that bit b of a port, its bus and the lanes stand at one
-       height, a port needs vertical wiring only for its controls, and the turns spread over the
-       whole band. The strips' tracks are kept from electrical repair's repeaters on the long nets
-       (T23) and from the flights (R8-5), and the top's global route leaves no overflow.
+     - The slices' side pins and the top's core pins are bit-sliced and spread evenly over the whole
+       edge (T12), so that bit b of a port, its bus and the lanes stand at one height, a port needs
+       vertical wiring only for its controls, and the turns spread over the whole edge. The strips'
+       tracks are kept from electrical repair's repeaters on the long nets (T23) and from the
+       flights (R8-5), and the top's global route leaves no overflow.
      - global route of the top (run records "Bit-sliced pins and channel stages", "Repeaters in
        the channel rows, and the top's first routes after them" and "The top's global route
        without overflow")
@@ -546,7 +547,7 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
        bus track to the edge, while the router offers 5.3 M6 tracks a um over a slice (less than
        half of what the 64 nm pitch gives, for a reason not yet found).
      - high
-     - The side pins span the whole edge (2.4 a um), and a pin in front of a token row reaches the
+     - The side pins span the whole edge (2.2 a um), and a pin in front of a token row reaches the
        middle band through the corridor between the edge and the SRAM. The spread halves the M6
        overflow of the first route, and the rest of that overflow lies on M3 in the strips (T6).
      - first global route of tops 17 and 18 (run record "Side pins over the whole edge, and what
@@ -614,9 +615,9 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
        to 70 and 100 to 120 um); with the narrow fields at the north end of the side pins, their
        wiring meets the SRAMs' data pins there.
      - high
-     - The band between the state row and the token rows carries the pipelines' crossing
-       traffic, which needs room of its own there, so the state pairs stand one at each end of the
-       middle band and the band between them keeps its 76 um. The side queues' registers stand on
+     - The band between the state row and the token rows carries the pipelines' crossing traffic,
+       which needs room of its own there, so the state pairs stand one at each end of the middle
+       band and the band between them keeps its full height. The side queues' registers stand on
        both sides of state SRAMs 0 and 3.
      - ``signoff run`` of the slice (checks ``routing``, ``drc``, ``lvs``), which slice 16 passes
        (run record "Slice 16's fifth to seventh ECO rounds, and top 45's route stage")
@@ -628,8 +629,12 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
        every net whose pins, places and footprints are unchanged, routes with the routing stage's
        iterations, and runs each routing attempt in a session of its own, because after DRT-1231 a
        second attempt in the same session routes as if no wire were kept. It leaves the clock tree
-       as routed, apart from delay buffers ahead of early port registers, since cuts and larger
-       drivers in the tree make hold and setup worse.
+       as routed apart from its clock edits at port registers. It puts delay buffers ahead of early
+       ones. Above late ones it removes the tree builder's delay buffers and the route stage's cuts,
+       and a register still late moves onto the net that feeds its leaf buffer. Each edit is timed
+       before and after on the net that it changes. The net's driver is grown through the clock
+       buffer sizes while the driver's own input net stays under the ECO's clock slew target (60 ps
+       at SS), and an edit whose net still misses it is undone.
      - the slice's ECO stage log, ``signoff run`` of the slice (check ``routing``)
    * - T21
      - The slices' timing views carry no slew limit on their pins, so electrical repair left core 0's
@@ -755,7 +760,8 @@ cut. R7-1 was confirmed by a simulation of the RTL.
      - The routing budget counted up to 200 north nets per side and left 160 tracks for port 3's
        own wiring, figures from before the stages.
      - low
-     - Recounted: about 825 wires at the cut through slice 3, which leaves about 245 tracks.
+     - Recounted: about 825 wires at the cut through slice 3, which leaves about 380 tracks with
+       the present 19.9 um strips.
      - the plan's routing budget
    * - R7-4
      - The throughput section gave a slot lifetime of 11 cycles, while a core with half its traffic
@@ -803,7 +809,7 @@ reach to the slice centres, the pop latency and the flights' lengths on the new 
        outline.
      - medium
      - The floorplan places the pin by query at the middle of the channel between slices 1 and 2
-       (384.9 um), and the plan now says so.
+       (385.4 um), and the plan now says so.
      - floorplan stage of top 23
    * - R8-4
      - Rows of bumps at y = 0 to 800 um all lie over the die: 51 bumps, 26 VDD and 25 VSS, not 48.
@@ -861,6 +867,6 @@ reach to the slice centres, the pop latency and the flights' lengths on the new 
      - Several derived figures were stale: slice pitch, segment length and delay, spine length,
        side pin density.
      - low
-     - Updated in the plan (slice pitch 194.7 um, 195 um segments with about 24 ps of wire delay,
+     - Updated in the plan (slice pitch 194.95 um, 195 um segments with about 24 ps of wire delay,
        spine wires up to about 98 um, 2.2 side pins per um).
      - plan text

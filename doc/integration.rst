@@ -28,13 +28,14 @@ Partitions and floorplan).
      - Present value
      - Source
    * - outline
-     - 149.842 um by 823.500 um (5.50:1)
-     - floorplan stage of ``qm_top``, top 23
+     - 149.842 um by 824.580 um (5.50:1)
+     - floorplan stage of ``qm_top``, tops 41 to 45
    * - slice outline
-     - 110.042 um by 184.680 um, placed four times, unflipped
-     - floorplan stage of ``qm_slice``, slice 14
+     - 110.042 um by 184.950 um, placed four times, unflipped
+     - floorplan stage of ``qm_slice``, slices 15 and 16 (run record "Slice 15 and tops 41 and 42
+       on the changed allocator and TAP")
    * - slices
-     - x = 19.92 to 129.96 um, from y = 0.58, 195.26, 389.90 and 584.59 um
+     - x = 19.90 to 129.94 um, from y = 0.54, 195.49, 390.44 and 585.39 um
      - floorplan stage of ``qm_top``
    * - side strips
      - 19.9 um (``edge_strip``)
@@ -98,9 +99,12 @@ Pins
 
 The pins of each core face that core. Their positions are set by ``flow/floorplan_qm_top.tcl`` from
 the slice positions, with the layers of ``flow/config/qm_top.tcl``, and the floorplan check fails on
-a pin on another edge or layer. The pin placer packs each core's pins into about 15 um within its
-range. The present positions below are those that the floorplan stage places from the committed
-scripts. The LEF of the final block is binding, since the pins will still move (see Known limits).
+a pin on another edge or layer. A core's 161 pins are spread evenly over the height of the slice
+that it faces, less 2 um at each end, about 1.12 um apart on M4 tracks, in the bit-sliced order of
+the slice's side pins (Jesi-QM implementation plan, section Pins). The pin placer puts ``clk`` and
+the north pins within their ranges. The present positions below are those that the floorplan
+stage places from the committed scripts on the present slice outline. The LEF of the final block is
+binding, since the pins will still move (see Known limits).
 
 .. list-table::
    :header-rows: 1
@@ -115,32 +119,32 @@ scripts. The LEF of the final block is binding, since the pins will still move (
      - 161 each
      - west, east
      - M4
-     - y = 2.54 to 167.56
-     - y = 152.2 to 167.5
+     - y = 2.54 to 183.49
+     - y = 3.08 to 182.94
    * - ``core1_*``, ``core5_*``
      - 161 each
      - west, east
      - M4
-     - y = 181.56 to 346.58
-     - y = 331.2 to 346.6
+     - y = 197.49 to 378.44
+     - y = 198.06 to 377.87
    * - ``core2_*``, ``core6_*``
      - 161 each
      - west, east
      - M4
-     - y = 360.58 to 525.60
-     - y = 373.2 to 388.5 (core 2), 379.8 to 395.1 (core 6)
+     - y = 392.44 to 573.39
+     - y = 392.99 to 572.84
    * - ``core3_*``, ``core7_*``
      - 161 each
      - west, east
      - M4
-     - y = 539.60 to 704.62
-     - y = 539.6 to 555.0
+     - y = 587.39 to 768.34
+     - y = 587.96 to 767.77
    * - ``clk``
      - 1
      - west
      - M4
-     - y = 352.58 to 354.58, the middle of the channel between slices 1 and 2
-     - y = 354.5
+     - y = 384.44 to 386.44, the middle of the channel between slices 1 and 2
+     - one M4 track within the range
    * - APB, TAP, ``rst_n``, ``pclk``, ``preset_n``, ``scan_en``, ``test_mode``, ``scan_in``,
        ``scan_out``
      - 298

@@ -621,8 +621,9 @@ one slice cover 8 x 702.2 + 4 x 280.9 = 6,741 um².
 
 Each macro sits behind a ``qm_sram_*`` wrapper that holds the BIST multiplexer. The simulation
 models of the three macros are written here, because the kit's model ORs a written word into the
-old one instead of replacing it. Clock gates (``qm_clock_gate``, mapped to ``ICGx1_ASAP7_75t_R``) and
-synchronizers (``qm_sync``, ``qm_reset_sync``) have wrappers too.
+old one instead of replacing it. Clock gates (``qm_clock_gate``, mapped to ``ICGx1_ASAP7_75t_R``,
+which the clock-tree stage of both levels replaces with ``ICGx4_ASAP7_75t_L``) and synchronizers
+(``qm_sync``, ``qm_reset_sync``) have wrappers too.
 
 Clocks and modes
 ----------------
@@ -686,8 +687,9 @@ stack. The top's tree is built as a structure, and the tree builder only adds th
   from the top of the west spine.
 - Every sink of the clock pin moves to a root: a port's registers and clock gates to its region's
   root, any other sink to the nearest channel or north root. The tree builder then builds each
-  root's tree, the tree behind each clock gate from the gate's output, and the trees of ``pclk``
-  and ``tck`` in the north strip.
+  root's tree, the tree behind each clock gate of more than 24 registers from the gate's output,
+  and the trees of ``pclk`` and ``tck`` in the north strip. A gate of up to 24 registers drives
+  them itself.
 - Each slice's clock pin, at the middle of its north edge, is fed by a buffer beside it from the
   west tap in the channel above it.
 
@@ -804,13 +806,15 @@ height from the synthesized area.
 
 The slice is 110 um wide. Its token rows keep their four SRAMs each, with 5 um from the side
 edges, 13 um pin channels and 7.16 um between the pairs, and the measured area at 52% gives a height
-of 184.68 um. The strips are 19.9 um, so a port's region of 18.4 um by 184.7 um holds its 1,090 um2
+of 184.95 um (slice 15, run record "Slice 15 and tops 41 and 42 on the changed allocator and TAP").
+The strips are 19.9 um, so a port's region of 18.4 um by 184.95 um holds its 1,090 um2
 of cells at 32%. A 120 um slice would leave 14.9 um strips, which a core port fills, and the top's
 global route then overflows them vertically (45,574 of 69,493 tracks of overflow on M3, M5 and M7,
 run record "Narrower slices"). The north strip is 54 um, and the die is 149.84 um by
-823.5 um (5.50:1), within the 5.5:1 that the outline may reach until RTL freeze and under the
-150 um of three bump columns (run record "Narrower slices"). The table below gives the regions as
-the floorplan stage places them (top 23). The 54 um
+824.58 um (5.50:1), at the 5.5:1 that the outline may reach until RTL freeze and under the
+150 um of three bump columns. The floorplan stage rounds the height up to a whole cell row, which
+gives the north strip 54.24 um. The table below gives the regions as the floorplan stage places
+them on that slice (tops 41 to 45). The 54 um
 of the north strip include the 10 um row above slice 3, which holds the clock tree's tap for slice 3
 and the north ends of the flights, so the strip's own logic has 44 um.
 
@@ -823,35 +827,35 @@ and the north ends of the flights, so the strip's own logic has 44 um.
      - Contents
    * - west strip
      - 0 to 19.90
-     - 0 to 769.26
+     - 0 to 770.34
      - core ports 0 to 3 with reorder buffers and wake outputs
    * - east strip
      - 129.94 to 149.84
-     - 0 to 769.26
+     - 0 to 770.34
      - core ports 4 to 7
    * - slice 0
      - 19.90 to 129.94
-     - 0.54 to 185.22
+     - 0.54 to 185.49
      - ``u_slice0``, R0
    * - slice 1
      - 19.90 to 129.94
-     - 195.22 to 379.90
+     - 195.49 to 380.44
      - ``u_slice1``, R0
    * - slice 2
      - 19.90 to 129.94
-     - 389.90 to 574.58
+     - 390.44 to 575.39
      - ``u_slice2``, R0
    * - slice 3
      - 19.90 to 129.94
-     - 584.58 to 769.26
+     - 585.39 to 770.34
      - ``u_slice3``, R0
    * - channels
      - 19.90 to 129.94
-     - 185.22 to 195.22, 379.90 to 389.90, 574.58 to 584.58
+     - 185.49 to 195.49, 380.44 to 390.44, 575.39 to 585.39
      - flight repeaters, register stages, clock branches
    * - north strip
      - 0 to 149.84
-     - 769.26 to 823.50
+     - 770.34 to 824.58
      - APB, TAP, test control, top BIST, wake queues and their SRAMs, reset synchronizers
 
 Core ``k`` and core ``k + 4`` face slice ``k``. Each core port is held in a placement region, the
@@ -920,7 +924,7 @@ Pins
      - 161 per core
    * - ``qm_top``
      - ``clk``
-     - west, y = 384.9 um, the middle of the channel between slices 1 and 2
+     - west, y = 385.4 um, the middle of the channel between slices 1 and 2
      - M4
      - 1
    * - ``qm_top``
@@ -945,7 +949,7 @@ Pins
      - 134
 
 The west and east pins of a slice are spread evenly over the whole edge, from 1 um above the
-south corner to 1 um below the north corner (3,784 M4 tracks for 397 pins, 2.2 pins a um). A pin in
+south corner to 1 um below the north corner (3,789 M4 tracks for 397 pins, 2.2 pins a um). A pin in
 front of a token row reaches the middle band through the 5 um corridor between the edge and the
 SRAM, on M3 and M5, about 100 wires a corridor. The pins take the whole edge because the M6 turns
 of a side's buses onto a narrower band would ask more of M6 than the global router offers over a
@@ -1032,8 +1036,8 @@ Bumps and grid
 
 Supply enters only at the package bumps over the block. They sit on a 50 um grid from the outline's
 lower-left corner. Bump (i, j) at (50i, 50j) um is VDD where i + j is even and VSS where it is odd.
-The columns are at x = 0, 50 and 100 um and the rows at y = 0 to 750 um, 48 bumps in all, 24 of
-them VDD and 24 VSS. The east edge lies 49.8 um beyond the last column.
+The columns are at x = 0, 50 and 100 um and the rows at y = 0 to 800 um, 51 bumps in all, 26 of
+them VDD and 25 VSS. The east edge lies 49.8 um beyond the last column.
 
 - M9 carries a VDD and a VSS strap under each bump column, and each bump lands on the strap of its
   net.
@@ -1128,7 +1132,7 @@ to ports 0 and 4 and the drain status miss the cycle by up to 420 ps at the top'
 record "Global route of the top on the new floorplan"), because each carries more logic at its ends
 than the three gate levels counted here and its repeaters are spaced for slew. We
 therefore put a register stage in a channel row on every flight with logic at an end that is longer
-than about two slice heights. The slice pitch is 194.7 um, so these are the lanes to ports two
+than about two slice heights. The slice pitch is 194.95 um, so these are the lanes to ports two
 and three slices away, the wake delivery to ports 0, 1, 4 and 5, the wakes of slices 0 and 1, and the
 status, control and configuration signals of slices 0 and 1 and of the ports beside them.
 

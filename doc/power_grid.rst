@@ -20,17 +20,17 @@ The bumps sit on a 50 um grid (``bump_pitch`` in the top's settings) whose origi
 lower-left corner. Bump (i, j) is at (50i, 50j) um. It is VDD where i + j is even and VSS where it
 is odd, so each column and each row alternates between the two nets.
 
-The present outline is 149.842 um by 823.500 um. It follows from the slice abstract (110.042 um by
-184.680 um), the 19.9 um side strips, the 10 um channels and the 54 um north strip, and the top's
+The present outline is 149.842 um by 824.580 um. It follows from the slice abstract (110.042 um by
+184.950 um), the 19.9 um side strips, the 10 um channels and the 54 um north strip, and the top's
 floorplan stage reports it as follows:
 
 .. code-block:: text
 
-    floorplan: slice 110.042 x 184.680 um, die 149.842 x 823.500 um
+    floorplan: slice 110.042 x 184.950 um, die 149.842 x 824.580 um
 
 The outline gives three bump
 columns at x = 0, 50 and 100 um and seventeen rows at y = 0 to 800 um, 51 bumps in all, 26 VDD and
-25 VSS. The east edge lies 49.8 um beyond the last column and the north edge 23.5 um beyond the
+25 VSS. The east edge lies 49.8 um beyond the last column and the north edge 24.6 um beyond the
 last row. The west column and the south row lie on the outline. They count as
 the block's, and the chip's bump plan must count them the same way.
 
@@ -150,7 +150,7 @@ Slice supply pins
 ~~~~~~~~~~~~~~~~~
 
 The M5 straps are the slice's supply pins (``supply_pin_layer`` M5). They run from the south edge
-to the north edge, so each pin is 184.68 um long.
+to the north edge, so each pin is 184.95 um long.
 
 .. list-table::
    :header-rows: 1
@@ -178,8 +178,8 @@ crosses.
 Supply to the slice centres
 ---------------------------
 
-The short side spans only three bump columns. The slices stand between x = 19.92 and 129.96 um,
-with their centres at x = 74.94 um and y = 92.9, 287.6, 482.2 and 676.9 um, so no column passes
+The short side spans only three bump columns. The slices stand between x = 19.90 and 129.94 um,
+with their centres at x = 74.92 um and y = 93.0, 288.0, 482.9 and 677.9 um, so no column passes
 over a slice centre, and the current reaches the centres through the straps alone. A centre lies
 about 20 um from the M9 pair of the middle column and about 26 um from that of the east column.
 

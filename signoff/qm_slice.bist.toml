@@ -1,4 +1,4 @@
-# The memory BIST workload of the requirements' two peak workloads: every SRAM
+# The memory BIST workload of the specification's two peak workloads: every SRAM
 # accessed in every cycle. Power and IR of qm_slice on 4,000 cycles inside the
 # march of the bench's BIST run (make bist-power-qm_slice); the functional workload
 # is the level's own configuration.
