@@ -59,9 +59,10 @@ place_pairs [lrange $tokens 4 7] $token_width $south_y R180 MX $token_edge_gap $
 
 # State banks 0 to 3 go west to east, one pair at each end of the middle
 # band, each pair flush with the inner edge of its side's token channel.
-# Between the pairs the band keeps all of its 76 um for the pipelines'
-# crossing traffic. Centred, state SRAMs 1 and 2 would share columns with
-# token banks 1, 2, 5 and 6 and leave that traffic 50 um, which overflows.
+# Between the pairs the band keeps its full 92 um height, 40.6 um wide, for
+# the pipelines' crossing traffic. Centred, state SRAMs 1 and 2 would share
+# columns with token banks 1, 2, 5 and 6 and leave that traffic 50 um, which
+# overflows.
 set states [masters_named fakeregfile_128x64]
 lassign [master_size fakeregfile_128x64] state_width state_height
 set state_first_x [expr {$token_edge_gap + $token_width + $token_pair_channel - 2 * $state_width - $state_pair_channel}]
@@ -78,9 +79,9 @@ foreach inst [$block getInsts] {
 # SIDE PINS
 # At the top each core's bus comes down from M7 and turns on M6 onto these M4
 # pins. Every side pin has its own track, spread evenly over the whole edge at
-# 2.4 pins a um, because global routing offers about 5.3 tracks a um of M6
+# 2.2 pins a um, because global routing offers about 5.3 tracks a um of M6
 # over a slice and the turns of a denser band overflow it. A pin in front of
-# a token row reaches the middle band through the 6 um corridor between the
+# a token row reaches the middle band through the 5 um corridor between the
 # edge and the SRAM, on M3 and M5.
 # The pins are bit-sliced: token bit b of the four request buses and of the
 # lane stand together, from bit 0 in the south, and the narrow fields follow

@@ -12,7 +12,7 @@ set synth_separate {qm_core_port$*}
 # The slices stand in a column between a strip on each long edge, with 10 um
 # channels between them and the 54 um north strip above. The strips take the
 # die to just under 150 um, the width of three bump columns, and the slices'
-# height then sets the aspect just under 5.5:1. The 14.9 um strips beside a
+# height then sets the aspect at 5.5:1. The 14.9 um strips beside a
 # 120 um slice overflow vertically with a core port's own wiring (run record
 # 22).
 set edge_strip 19.9
