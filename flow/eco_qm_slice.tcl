@@ -30,6 +30,8 @@ proc eco_summary {label} {
         set clock_worst [expr {max($clock_worst, $slew)}]
         if {$slew > $::eco_clock_slew_target} {
             incr clock_misses
+            puts [format "eco %s: clock net %s at %.1f ps, driven by %s" $label [[$driver getNet] getName] $slew \
+                [[[$driver getInst] getMaster] getName]]
         }
     }
     puts [format "eco %s: setup %.1f ps, hold %.1f ps, %d slew violations, clock slew %.1f ps at SS (%d nets above %.0f ps)" \
@@ -40,15 +42,17 @@ proc eco_summary {label} {
 # ROUTING MARKERS
 # The routing stage can leave markers where its guides run through the gcells
 # that a state SRAM's edge cuts, and the router keeps them on the same guides.
-# The signal nets named in them lose their wires and get new guides of their
-# own.
+# The signal and clock nets named in them lose their wires and get new guides
+# of their own. A clock net's marker is as real as a signal net's (a leaf net
+# can short to an SRAM's supply pin), and the clock edits below strip clock
+# nets in the same way.
 proc marker_nets {} {
     set nets {}
     set stream [open $::reports/$::eco_markers]
     foreach line [split [read $stream] \n] {
         foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
             set net [$::block findNet $name]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
             dict set nets $name $net
         }
     }
@@ -458,7 +462,10 @@ proc clock_drivers_above {iterm} {
     }
     return $drivers
 }
+# An edit that is undone leaves the arrivals stale, and the path iterator
+# then finds no clock at the pin, so the timing is brought up to date first.
 proc arrival_ss {pin_name} {
+    sta::worst_slack_cmd max
     set pin [sta::find_pin $pin_name]
     return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk SS]]
 }
@@ -774,7 +781,7 @@ dict for {name net} $marker_nets {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "eco routing markers: [dict size $marker_nets] signal nets in the routing stage's markers lose their wires"
+puts "eco routing markers: [dict size $marker_nets] signal and clock nets in the routing stage's markers lose their wires"
 
 # GLOBAL ROUTE
 # A fresh session's global router sees no demand from nets that have wires,
