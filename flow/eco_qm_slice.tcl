@@ -313,10 +313,11 @@ proc net_driver {net} {
 # Returns 1 when the net fits, with its driver grown as far as needed, and 0
 # with the driver as it was.
 proc fit_clock_slew {net label} {
+    set limit [expr {$::eco_clock_slew_target - $::eco_clock_slew_guard}]
     set slew [clock_slew_after $net]
     set driver [net_driver $net]
     set original [expr {$driver eq "" ? "" : [$driver getMaster]}]
-    while {$slew > $::eco_clock_slew_target} {
+    while {$slew > $limit} {
         set size [expr {$driver eq "" ? -1 : [lsearch $::clock_sizes [[$driver getMaster] getName]]}]
         set input [expr {$driver eq "" ? "NULL" : [[$driver findITerm A] getNet]}]
         if {$size < 0 || $size == [llength $::clock_sizes] - 1 || $input eq "NULL"} break
@@ -324,7 +325,7 @@ proc fit_clock_slew {net label} {
         set master [$driver getMaster]
         $driver swapMaster [[ord::get_db] findMaster [lindex $::clock_sizes [expr {$size + 1}]]]
         set input_slew [clock_slew_after $input]
-        if {$input_slew > $::eco_clock_slew_target} {
+        if {$input_slew > $limit} {
             $driver swapMaster $master
             clock_slew_after $input
             puts [format "eco clock slew: %s not grown, its input net %s would reach %.1f ps" [$driver getName] [$input getName] $input_slew]
@@ -332,7 +333,7 @@ proc fit_clock_slew {net label} {
         }
         set slew [clock_slew_after $net]
     }
-    if {$slew <= $::eco_clock_slew_target} {
+    if {$slew <= $limit} {
         if {$driver ne "" && [$driver getMaster] ne $original} {
             puts [format "eco clock slew: %s grows from %s to %s for %s (%.1f ps on %s)" [$driver getName] [$original getName] \
                 [[$driver getMaster] getName] $label $slew [$net getName]]
@@ -344,10 +345,61 @@ proc fit_clock_slew {net label} {
         $driver swapMaster $original
         clock_slew_after [[$driver findITerm A] getNet]
     }
-    puts [format "eco clock slew: %s undone, %.1f ps on %s against %.0f ps" $label $slew [$net getName] $::eco_clock_slew_target]
+    puts [format "eco clock slew: %s undone, %.1f ps on %s against %.0f ps" $label $slew [$net getName] $limit]
     incr ::clock_slew_undone
     return 0
 }
+
+# CLOCK NETS OVER THE TARGET
+# A net that feeds leaf buffers and carries register clock pins that an
+# earlier round hung on it can come out over the target once routed. Its
+# registers go back below the nearest leaf buffer on the net, farthest from
+# the driver first, until the net fits. They may then be late again, and the
+# move below takes them up only where the net keeps the guard.
+proc distance {first second} {
+    lassign [$first getLocation] x1 y1
+    lassign [$second getLocation] x2 y2
+    return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+set returned 0
+dict for {driver slew} [clock_net_slews] {
+    if {$slew <= $eco_clock_slew_target - $eco_clock_slew_guard} continue
+    set net [$driver getNet]
+    set registers {}
+    set leaves {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match BUF* [$master getName]]} {
+            lappend leaves $inst
+        } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+            lappend registers [list [distance $inst [$driver getInst]] $iterm]
+        }
+    }
+    if {![llength $registers] || ![llength $leaves]} continue
+    clock_slew_before $net
+    foreach entry [lsort -real -decreasing -index 0 $registers] {
+        set iterm [lindex $entry 1]
+        set inst [$iterm getInst]
+        set nearest [lindex $leaves 0]
+        foreach leaf $leaves {
+            if {[distance $leaf $inst] < [distance $nearest $inst]} {
+                set nearest $leaf
+            }
+        }
+        set leaf_net [[$nearest findITerm Y] getNet]
+        clock_slew_before $leaf_net
+        $iterm disconnect
+        $iterm connect $leaf_net
+        incr returned
+        set after [clock_slew_after $net]
+        puts [format "eco clock slew: %s goes back below %s, %s then %.1f ps (%.1f ps as routed), %s %.1f ps" [$inst getName] \
+            [$nearest getName] [$net getName] $after $slew [$leaf_net getName] [clock_slew_after $leaf_net]]
+        if {$after <= $eco_clock_slew_target - $eco_clock_slew_guard} break
+    }
+}
+puts "eco clock slew: $returned registers go back below a leaf buffer"
 
 # PORT CLOCK DELAYS
 # Registers on port paths whose clock comes early against the mean of all
