@@ -74,7 +74,7 @@ build/%/10_detail_route.odb: build/%/9_global_route.odb flow/detail_route.tcl fl
 # A level with an ECO script repairs its routed database before the final stage,
 # in ECO rounds, each on the database of the round before. ECO=0 finishes from
 # the detailed route instead.
-ECO ?= 7
+ECO ?= 2
 export ECO
 eco_inputs = flow/eco_qm_slice.tcl flow/clock_slew.tcl flow/reports.tcl flow/load.tcl constraints/qm_slice.sdc
 build/qm_slice/10_1_eco.odb: build/qm_slice/10_detail_route.odb $(eco_inputs)
