@@ -481,8 +481,7 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
    * - T5
      - The memory BIST workload has not been run for power and IR at either level.
      - medium
-     - Both workloads are run on the slice (run record "Slice 16, the port budgets' reference
-       register, and tops 43 and 44"). At the top they wait until it is routed.
+     - Both workloads are run on the slice (run record "Slice 17: the ECO's clock edits held to the clock slew target"). At the top they wait until it is routed.
      - listed in ``signoff/pending``
    * - T6
      - The top did not route at 14.9 um strips. Each port's own vertical wiring (430 to 500 tracks)
@@ -619,8 +618,8 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
        which needs room of its own there, so the state pairs stand one at each end of the middle
        band and the band between them keeps its full height. The side queues' registers stand on
        both sides of state SRAMs 0 and 3.
-     - ``signoff run`` of the slice (checks ``routing``, ``drc``, ``lvs``), which slice 16 passes
-       (run record "Slice 16's fifth to seventh ECO rounds, and top 45's route stage")
+     - ``signoff run`` of the slice (checks ``routing``, ``drc``, ``lvs``), which slice 17 passes
+       (run record "Slice 17: the ECO's clock edits held to the clock slew target")
    * - T20
      - The slice's ECO took 1,025 repaired nets' wires off and could not route them again in its
        three iterations (23,071 markers in the second, against the routing stage's 1,006).
@@ -634,8 +633,11 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
        and a register still late moves onto the net that feeds its leaf buffer. Each edit is timed
        before and after on the net that it changes. The net's driver is grown through the clock
        buffer sizes while the driver's own input net stays under the ECO's clock slew target (60 ps
-       at SS), and an edit whose net still misses it is undone.
-     - the slice's ECO stage log, ``signoff run`` of the slice (check ``routing``)
+       at SS) less a guard of 6 ps, and an edit whose net still misses it is undone. Registers that
+       an earlier round hung on a feed net that is over the target once routed go back below its
+       nearest leaf buffer.
+     - the slice's ECO stage log, ``signoff run`` of the slice (checks ``routing`` and ``clocks``:
+       slice 17 reads 49.0 ps of clock slew at TT and 46.2 ps of port skew at SS, run record "Slice 17: the ECO's clock edits held to the clock slew target")
    * - T21
      - The slices' timing views carry no slew limit on their pins, so electrical repair left core 0's
        bus valid bare into slice 3 (one inverter, 115 fF, 2.7 ns of slew, -459 ps after the tree of

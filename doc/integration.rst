@@ -415,8 +415,10 @@ budget.
 Known limits
 ------------
 
-The block is not signed off. Each open item below stands in ``signoff/pending`` with its figure,
-or in the README's status.
+The slice signs off: slice 17 after two ECO rounds passes ``signoff run`` with nothing pending
+for it, and the project's own checks pass on the same database (run record "Slice 17: the ECO's clock edits held to the clock slew target").
+The block is not signed off, because the top is not. Each open item below stands in
+``signoff/pending`` with its figure, or in the README's status.
 
 .. list-table::
    :header-rows: 1
@@ -424,13 +426,6 @@ or in the README's status.
    * - Item
      - Present figure
      - Run
-   * - slice clock slew
-     - 64.6 ps at TT on 2 of 5,292 clock pins, against 60 ps
-     - slice 16 after seven ECO rounds
-   * - slice checks of the final database
-     - BIST power and IR, scan shift, four-state run, SLVT share and utilization run on the fourth
-       ECO round's database only
-     - slice 16
    * - top routing
      - not routed in detail, and the route stage leaves no congested edge and 129 pins over the
        slew limit, up to 831.8 ps
@@ -445,11 +440,10 @@ or in the README's status.
      - none
    * - memory BIST workload
      - power and IR measured at the slice only
-     - slice 16
+     - slice 17
 
-The slice's and top 45's figures come from run records "Slice 16, the port budgets' reference
-register, and tops 43 and 44" and "Slice 16's fifth to seventh ECO rounds, and top 45's route
-stage".
+Top 45's figures come from run record "Slice 16's fifth to seventh ECO rounds, and top 45's route
+stage", on the views of slice 16 after four ECO rounds. The top has not run on slice 17's views.
 
 What this means for integration:
 

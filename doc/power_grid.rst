@@ -257,16 +257,15 @@ Power and IR figures
      - Worst static drop
      - Share
      - Source
-   * - slice 16, four ECO rounds
+   * - slice 17, two ECO rounds
      - functional
-     - 75.93 mW
+     - 75.85 mW
      - 0.32% (2.25 mV), worst rail
      - 0.6%
-     - sign-off run (run record "Slice 16, the port budgets' reference register, and tops 43 and
-       44")
-   * - slice 16, four ECO rounds
+     - sign-off run (run record "Slice 17: the ECO's clock edits held to the clock slew target")
+   * - slice 17, two ECO rounds
      - memory BIST, slice
-     - 71.12 mW
+     - 71.11 mW
      - 0.32% (2.24 mV), worst rail
      - 0.6%
      - ``signoff run --only power,ir`` with ``signoff/qm_slice.bist.toml`` (same run record)
@@ -284,7 +283,7 @@ Power and IR figures
      - the top is not routed
 
 The slice figures are for slice 0 at the workload's power, without the factor 1.25, which the
-shares already contain. Slice 16 meets its share with 0.28% to spare.
+shares already contain. Slice 17 meets its share with 0.28% to spare.
 
 Open
 ----

@@ -730,6 +730,36 @@ slice 14, which is 110 um wide, and the tops on it (from top 22).
      - not run
      - 123,557
      - 37_slice16_rounds5_to_7_and_top45
+   * - slice 17, route stage and detailed route
+     - ``qm_slice``
+     - detailed route
+     - -45.0 (route stage's estimate)
+     - -0.669
+     - +4.9 (FF)
+     - 0 congested edges
+     - 8 router markers, among them a clock net shorted to an SRAM's VSS pin
+     - 20,352
+     - 38_slice17_eco_clock_slew
+   * - slice 17 with one ECO round
+     - ``qm_slice``
+     - ECO round 1 (routed database only)
+     - -26.6
+     - -0.229
+     - -1.8 (FF)
+     - 0 congested edges
+     - 1 router marker (a clock net against VSS on M2)
+     - 20,352
+     - 38_slice17_eco_clock_slew
+   * - slice 17 with two ECO rounds
+     - ``qm_slice``
+     - GDS and sign-off (SIGNOFF PASS)
+     - +19.9
+     - 0
+     - +6.1 (FF)
+     - 0 congested edges
+     - 1 router marker (a clock net against VSS on M2); sign-off's routing, DRC and LVS pass
+     - 20,352
+     - 38_slice17_eco_clock_slew
 
 Records without a row: 01_first_synthesis (cell counts), 04_bench_and_models and
 05_verification_after_reset_change (testbench, mutants, coverage, Murphi models, BIST fault test),
