@@ -312,8 +312,18 @@ proc net_driver {net} {
 
 # Returns 1 when the net fits, with its driver grown as far as needed, and 0
 # with the driver as it was.
+# The guard holds only where the prediction adds an estimated change to an
+# extracted slew. A net that the edit makes new is judged on its placement
+# estimate, which reads a short new net high.
+proc clock_slew_limit {net} {
+    if {[dict exists $::clock_slew_base [$net getName]]} {
+        return [expr {$::eco_clock_slew_target - $::eco_clock_slew_guard}]
+    }
+    return $::eco_clock_slew_target
+}
+
 proc fit_clock_slew {net label} {
-    set limit [expr {$::eco_clock_slew_target - $::eco_clock_slew_guard}]
+    set limit [clock_slew_limit $net]
     set slew [clock_slew_after $net]
     set driver [net_driver $net]
     set original [expr {$driver eq "" ? "" : [$driver getMaster]}]
@@ -325,7 +335,7 @@ proc fit_clock_slew {net label} {
         set master [$driver getMaster]
         $driver swapMaster [[ord::get_db] findMaster [lindex $::clock_sizes [expr {$size + 1}]]]
         set input_slew [clock_slew_after $input]
-        if {$input_slew > $limit} {
+        if {$input_slew > [clock_slew_limit $input]} {
             $driver swapMaster $master
             clock_slew_after $input
             puts [format "eco clock slew: %s not grown, its input net %s would reach %.1f ps" [$driver getName] [$input getName] $input_slew]

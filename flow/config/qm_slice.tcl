@@ -112,8 +112,8 @@ set eco_threads 12
 set eco_route_iterations $route_iterations
 set eco_setup_margin 10
 set eco_clock_slew_target 60
-# A clock edit must fit 6 ps under the target, because the estimate reads a
-# new branch of a routed clock net short (58.9 ps predicted, 64.4 ps once
+# A clock edit on a routed net must fit 6 ps under the target, because the
+# estimate reads a new branch of a routed clock net short (58.9 ps predicted, 64.4 ps once
 # routed, on the feed net of g_queue[4]'s input registers, run record 38).
 set eco_clock_slew_guard 6
 # The Liberty's slew limit, and the margin below it in percent that the
