@@ -167,3 +167,46 @@ Not judged and weak points
 - Port skew at SS is 46.2 ps against 46.9 ps, 0.7 ps to spare.
 - A rebuild from the final commit runs round 1 with the guard and its own result; it is reported
   under "Rebuild" below.
+
+Rebuild
+-------
+
+To see whether the committed flow makes a slice that signs off, the ECO rounds, final stage and
+``signoff run`` ran again on e023c4f (both rounds with the guard), in a separate checkout whose
+build folder holds copies of slice 17's databases up to the detailed route (their inputs are
+unchanged; the files were touched so that make starts at the ECO).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice 17 (rounds on 437c91b and e521c34)
+     - Rebuild on e023c4f
+   * - round 1, routed (setup, hold)
+     - -26.6, -1.8 ps
+     - -27.6, -1.6 ps; markers 1852 367 320 9 4 4 1 1 1
+   * - round 2, feed net of ``g_queue[4]``'s input registers as loaded
+     - 64.4 ps, six registers returned
+     - 55.9 ps, two registers returned
+   * - round 2, routed (setup, hold)
+     - +18.1, +3.5 ps
+     - +17.3, +3.6 ps; markers 587 196 181 1 1 1
+   * - final (setup, hold)
+     - +19.9, +6.1 ps
+     - +20.1, +5.8 ps
+   * - ``signoff run``
+     - SIGNOFF PASS
+     - SIGNOFF FAIL, 27 passed, clocks failed
+
+.. code-block:: text
+
+    fail port_skew/func/SS/clk: 0.0539 ns (at most 0.046875),
+         g_queue[5].u_queue.credit$_SDFF_PN0_/CLK at 0.253, mean 0.3069; 4 of 963 port registers over
+
+The four are early registers whose port clock delay buffer the guard undid in both rounds
+(``eco_port_clock_net_22…`` at 57.6 ps on its placement estimate, against 54 ps); slice 17's
+first round, without the guard, had kept that buffer, and its routed net passes sign-off's clock
+slew. The guard was measured on a branch added to a routed net; a delay buffer's net is new and is
+judged on its estimate alone. Change (ca7554e): the guard holds only on nets that have an extracted
+slew, and a new net is held to the target itself. A second rebuild on ca7554e was started; its
+result is not in this record.
