@@ -633,7 +633,8 @@ latency and the credit loop. Latency, credits, resets and memory BIST are unchan
        and a register still late moves onto the net that feeds its leaf buffer. Each edit is timed
        before and after on the net that it changes. The net's driver is grown through the clock
        buffer sizes while the driver's own input net stays under the ECO's clock slew target (60 ps
-       at SS) less a guard of 6 ps, and an edit whose net still misses it is undone. Registers that
+       at SS), less a guard of 6 ps on a net that was routed, and an edit whose net still misses it is
+       undone. Registers that
        an earlier round hung on a feed net that is over the target once routed go back below its
        nearest leaf buffer.
      - the slice's ECO stage log, ``signoff run`` of the slice (checks ``routing`` and ``clocks``:

@@ -204,7 +204,8 @@ unchanged; the files were touched so that make starts at the ECO).
          g_queue[5].u_queue.credit$_SDFF_PN0_/CLK at 0.253, mean 0.3069; 4 of 963 port registers over
 
 The four are early registers whose port clock delay buffer the guard undid in both rounds
-(``eco_port_clock_net_22…`` at 57.6 ps on its placement estimate, against 54 ps); slice 17's
+(``eco_port_clock_net_228817`` in round 1 and ``eco_port_clock_net_39179`` in round 2, 57.6 ps on
+the placement estimate, against 54 ps); slice 17's
 first round, without the guard, had kept that buffer, and its routed net passes sign-off's clock
 slew. The guard was measured on a branch added to a routed net; a delay buffer's net is new and is
 judged on its estimate alone. Change (ca7554e): the guard holds only on nets that have an extracted

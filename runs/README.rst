@@ -760,6 +760,17 @@ slice 14, which is 110 um wide, and the tops on it (from top 22).
      - 1 router marker (a clock net against VSS on M2); sign-off's routing, DRC and LVS pass
      - 20,352
      - 38_slice17_eco_clock_slew
+   * - slice 17 rebuild on e023c4f
+     - ``qm_slice``
+     - GDS and sign-off from slice 17's detailed route (SIGNOFF FAIL: port skew at SS, 53.9 ps on 4
+       early registers)
+     - +20.1
+     - 0
+     - +5.8 (FF)
+     - 0 congested edges
+     - 1 router marker (a clock net against VSS on M2); sign-off's routing, DRC and LVS pass
+     - 20,352
+     - 38_slice17_eco_clock_slew
 
 Records without a row: 01_first_synthesis (cell counts), 04_bench_and_models and
 05_verification_after_reset_change (testbench, mutants, coverage, Murphi models, BIST fault test),
