@@ -165,8 +165,8 @@ Not judged and weak points
   them to the Liberty limit, which they meet; the ECO does not mend them. The route stage checks
   clock slew before its last round's cuts and not after them.
 - Port skew at SS is 46.2 ps against 46.9 ps, 0.7 ps to spare.
-- A rebuild from the final commit runs round 1 with the guard and its own result; it is reported
-  under "Rebuild" below.
+- A rebuild from the committed flow runs round 1 with the guard and gives its own result; both
+  rebuilds are reported under "Rebuild" below.
 
 Rebuild
 -------
@@ -209,5 +209,35 @@ the placement estimate, against 54 ps); slice 17's
 first round, without the guard, had kept that buffer, and its routed net passes sign-off's clock
 slew. The guard was measured on a branch added to a routed net; a delay buffer's net is new and is
 judged on its estimate alone. Change (ca7554e): the guard holds only on nets that have an extracted
-slew, and a new net is held to the target itself. A second rebuild on ca7554e was started; its
-result is not in this record.
+slew, and a new net is held to the target itself.
+
+A second rebuild, of both rounds, the final stage and ``signoff run`` on ca7554e in the same way,
+kept that delay buffer (only the two at 74.0 and 62.6 ps were undone against 60 ps) and gave the
+figures below. The project's own checks and the views ran on its final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rebuild on ca7554e
+   * - round 1, routed (setup, hold)
+     - -26.2, -1.6 ps; markers 1893 358 315 9 4 4 1 1 1
+   * - round 2, routed (setup, hold)
+     - +7.8, +3.6 ps; two registers returned to their leaf buffer; markers 607 199 180 1 1 1
+   * - final (setup, hold)
+     - +13.4, +5.8 ps
+   * - ``signoff run``
+     - SIGNOFF PASS, 28 passed (``record`` among them); setup +15.3 ps at SS, hold +6.2 ps at FF,
+       clock slew 49.0 ps at TT, port skew 46.3 ps at SS, power 75.85 mW, IR 0.32% (2.26 mV)
+   * - memory BIST workload
+     - power and IR pass, 71.11 mW, 0.32% (2.24 mV)
+   * - ``scripts/scan_shift``, ``scripts/x_check`` (final netlist)
+     - PASS, PASS
+   * - ``scripts/check_slvt``, ``scripts/check_utilization``
+     - 1.11%, 56.4%
+   * - views, mean clock arrival
+     - 278.33 ps at SS, 217.77 at TT, 183.43 at FF
+
+``make qm_slice`` from ca7554e and later therefore rebuilds a slice that signs off, from the same
+detailed route. Synthesis to detailed route was not run again on ca7554e; its inputs are those of
+29d61cb. ``scripts/x_check`` on the RTL was not run again (the RTL is unchanged).

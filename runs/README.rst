@@ -771,6 +771,16 @@ slice 14, which is 110 um wide, and the tops on it (from top 22).
      - 1 router marker (a clock net against VSS on M2); sign-off's routing, DRC and LVS pass
      - 20,352
      - 38_slice17_eco_clock_slew
+   * - slice 17 rebuild on ca7554e
+     - ``qm_slice``
+     - GDS and sign-off from slice 17's detailed route (SIGNOFF PASS)
+     - +15.3
+     - 0
+     - +6.2 (FF)
+     - 0 congested edges
+     - 1 router marker (a clock net against VSS on M2); sign-off's routing, DRC and LVS pass
+     - 20,352
+     - 38_slice17_eco_clock_slew
 
 Records without a row: 01_first_synthesis (cell counts), 04_bench_and_models and
 05_verification_after_reset_change (testbench, mutants, coverage, Murphi models, BIST fault test),

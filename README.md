@@ -15,7 +15,7 @@ Figures are from the runs named in [runs/README.rst](runs/README.rst). The slice
 437c91b and e521c34, sign-off on 81d9231), on the RTL of 356cf40 (the allocator's pointers move
 only on a side's own pick; `tdo` clears on `trst_n`). The top's are from top 45, whose route stage
 ran on f84bf5f on the views of slice 16 after four ECO rounds (run record 37). Verification figures
-name their commit and run; `.ci/run` passes in a fresh clone of e023c4f with an empty HOME (9 passed, 0 failed). The slice is signed off: slice
+name their commit and run; `.ci/run` passes in a fresh clone of fdb35f1 with an empty HOME (9 passed, 0 failed). The slice is signed off: slice
 17 passes `signoff run` with nothing pending for it, and the project's own checks pass on the same
 database. The design is not signed off, because the top is not routed in detail. The picture is
 slice 17 as signed off.
@@ -46,7 +46,7 @@ is not signed off, and the RTL is not frozen.
 
 Run and passed:
 
-- `.ci/run` in a fresh clone of e023c4f with an empty HOME: 9 passed, 0 failed, 28 minutes (beside a
+- `.ci/run` in a fresh clone of fdb35f1 with an empty HOME: 9 passed, 0 failed, 25 minutes (beside a
   slice rebuild)
 - `signoff run` of slice 17 after two ECO rounds (run record 38): SIGNOFF PASS, 27 checks passed
   and none pending, among them slack (+19.9 ps setup at SS, +6.1 ps hold at FF in every mode),
@@ -65,11 +65,12 @@ Run and passed:
 
 Failed or open, each with its figure in `signoff/pending` or run record 38:
 
-- slice 17's two ECO rounds ran on two commits (437c91b, then e521c34 with the slew guard and the
-  return of registers). A rebuild of both rounds on e023c4f, with the guard in round 1, failed
-  sign-off on port skew at SS (53.9 ps against 46.9 ps on 4 early registers whose delay buffer the
-  guard undid; run record 38). The guard now holds only on routed nets (ca7554e); a rebuild on that
-  commit has not finished, so `make signoff` from the present commit is not yet shown to pass
+- slice 17's two ECO rounds ran on two commits (437c91b, then e521c34). A rebuild of both rounds on
+  e023c4f failed sign-off on port skew at SS (53.9 ps against 46.9 ps on 4 early registers whose
+  delay buffer the slew guard undid); with the guard held to routed nets (ca7554e), a rebuild from
+  the same detailed route passes `signoff run` (+15.3 ps setup, +6.2 ps hold, port skew 46.3 ps,
+  clock slew 49.0 ps) and the project's own checks (run record 38). Synthesis to detailed route
+  did not run again on ca7554e
 - three clock nets of slice 17 read 74 to 86 ps of slew at TT at clock buffer inputs, where their
   wires run round the state SRAM row; sign-off judges clock slew at register clock pins (49.0 ps),
   and the route stage does not check clock slew after its last round's cuts
